@@ -1,0 +1,149 @@
+=====================================
+Bellows-IBOC interface description
+=====================================
+
+1 Ports
+=======
+
+The ports below are those of ``iboc_chip`` and of ``iboc_core`` alike. At
+``iboc_chip`` each is a pad. Formats are given in the specification, sections
+2 and 3.
+
+============== ===== ===== ============ ================================================
+Port           Dir   Width Clock        Function
+============== ===== ===== ============ ================================================
+``clk_core``   in    1     (clock)      engine clock, 90 MHz
+``fe_clk``     in    1     (clock)      front-end clock, 25 MHz, asynchronous
+``fe_data``    in    16    ``fe_clk``   header and sample words; ``scan_in[7:0]`` in test
+``fe_valid``   in    1     ``fe_clk``   word qualifier
+``fe_sob``     in    1     ``fe_clk``   header marker
+``ofs_data``   out   4     ``fe_clk``   offset report nibbles
+``ofs_valid``  out   1     ``fe_clk``   nibble qualifier
+``sb_clk``     out   1     (clock)      forwarded soft-bit clock, ``clk_core`` / 2
+``sb_data``    out   8     ``sb_clk``   job bytes; ``scan_out[7:0]`` in test
+``sb_valid``   out   1     ``sb_clk``   byte qualifier
+``sb_last``    out   1     ``sb_clk``   last byte of a job
+``spi_sck``    in    1     (clock)      SPI clock, 10 MHz, only inside a frame
+``spi_csn``    in    1     ``spi_sck``  SPI frame select, active low
+``spi_mosi``   in    1     ``spi_sck``  SPI data in
+``spi_miso``   out   1     ``spi_sck``  SPI data out
+``spi_irq``    out   1     (none)       interrupt, active high, level
+``rst_n``      in    1     (none)       chip reset, active low, asynchronous assertion
+``test_mode``  in    1     (none)       scan mode select, static in each mode
+``scan_en``    in    1     ``test_clk`` scan shift enable
+``test_clk``   in    1     (clock)      scan clock, 80 MHz, four 20 MHz groups
+============== ===== ===== ============ ================================================
+
+1.1 Timing at the pins
+----------------------
+
+The budgets below are the specification's, at the slow corner (1.08 V,
+125 C) with 5% OCV.
+
+================================ ============= ========== ========== ========
+Ports                            Clock         Input      Output     Load
+================================ ============= ========== ========== ========
+``fe_data``, ``fe_valid``,       ``fe_clk``    2.0 to     (none)     (none)
+``fe_sob``                                     26.0 ns
+``ofs_data``, ``ofs_valid``      ``fe_clk``    (none)     26.0 ns    5 pF
+``sb_data``, ``sb_valid``,       ``sb_clk`` at (none)     10.0 ns    10 pF
+``sb_last``                      the pin
+``spi_csn``, ``spi_mosi``,       ``spi_sck``   40.0 ns    40.0 ns    5 pF
+``spi_miso``
+all, shift and capture           ``test_clk``  20%        20%        5 pF
+================================ ============= ========== ========== ========
+
+The ``fe_clk`` insertion delay from the pad to the capture registers is at
+most 3.5 ns.
+
+2 SPI
+=====
+
+The SPI slave works in mode 0 (data sampled on the rising edge of
+``spi_sck``, changed on the falling edge), most significant bit first. A frame
+is 32 bits while ``spi_csn`` is low.
+
+===== =========== ===============================================
+Bits  Field       Meaning
+===== =========== ===============================================
+31    read        1 for a read, 0 for a write
+30:24 address     register address
+23:16 turnaround  ignored on ``spi_mosi``, 0 on ``spi_miso``
+15:0  data        write data on ``spi_mosi``, read data on ``spi_miso``
+===== =========== ===============================================
+
+``spi_miso`` is 0 outside the data field. A read returns the register's value
+taken within 8 ``clk_core`` cycles after the 8th rising edge of ``spi_sck``. A
+write takes effect within 8 ``clk_core`` cycles after the 32nd rising edge.
+A frame that ends before its 32nd rising edge writes nothing, and bits after
+the 32nd are ignored. ``spi_csn`` must be high for at least 200 ns between
+frames. The first frame after ``rst_n`` is released works like any other.
+
+3 Registers
+===========
+
+Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reset
+values apply after ``rst_n``. The soft resets do not change the registers.
+
+========= ================ ======= ========== ==========================================
+Address   Name             Access  Reset      Function
+========= ================ ======= ========== ==========================================
+0x00      ``ID``           R       0x1B0C     device identifier
+0x01      ``CONTROL``      RW      0x0001     bit 0 ``REPORT_EN``, bit 8 ``CORE_RESET``,
+                                              bit 9 ``FE_RESET``
+0x02      ``STATUS``       R/W1C   0x0000     event flags, table below
+0x03      ``IRQ_MASK``     RW      0x0000     ``spi_irq`` = OR of ``STATUS`` and ``IRQ_MASK``
+0x04      ``JOB_COUNT``    R       0x0000     jobs whose ``sb_last`` has left, modulo 2^16
+0x10-0x17 ``SLOT_EN0..7``  RW      0x0000     bit b of ``SLOT_ENn`` enables slot 16 n + b
+========= ================ ======= ========== ==========================================
+
+Bits 8 to 15 of ``SLOT_EN7`` (slots 120 to 127) read 0 and ignore writes.
+Bits 7 to 15 of ``STATUS`` and ``IRQ_MASK`` read 0.
+Writing 1 to ``CORE_RESET`` or ``FE_RESET`` starts that soft reset, and the bit
+reads 1 while its pulse lasts. Writing 1 again during the pulse restarts it,
+and writing 0 has no effect. A core soft reset also stops ``sb_clk`` for its
+length and the two synchronizer cycles after it.
+
+``STATUS`` bits are set by the events below and cleared by writing 1.
+
+=== ======================= ==============================================================
+Bit Name                    Set when
+=== ======================= ==============================================================
+0   ``SLOT_RANGE``          a header names slot 120 to 127
+1   ``SLOT_DISABLED``       a header names a disabled slot
+2   ``SHORT_BLOCK``         a header ends an accepted block before its 540th sample word
+3   ``LONG_BLOCK``          a sample word follows the 540th of a block before the next header
+4   ``FIFO_OVERRUN``        a word finds the sample FIFO full
+5   ``RETUNE_UNEXPECTED``   a retune flag names a slot with no outstanding report
+6   ``BUSY_DROP``           a header finds both FFT input buffers occupied
+=== ======================= ==============================================================
+
+4 Requests that meet
+====================
+
+The outcomes below hold wherever two requests reach one address or resource
+in the same cycle or in one transfer.
+
+============================================== ==================================================
+Case                                           Outcome
+============================================== ==================================================
+Write 1 to a ``STATUS`` bit in the cycle its   the bit stays 1 (set wins)
+event sets it
+``SLOT_EN`` write during a block of that slot  takes effect at the slot's next header; the open
+                                               block finishes under the old setting
+Slot disabled and enabled again while its      the slot is fresh at its next header; the old job
+last job is still in the pipeline              finishes and writes its state, which the fresh job
+                                               ignores
+Two blocks of a fresh slot back to back        the first commits and clears the fresh mark; the
+                                               second starts from the first's loop state
+Retune flag and a new report of the same slot  the flagged block applies the outstanding report;
+                                               a new report may follow at the end of that block
+Soft reset during a word in the sample FIFO    the word is lost; the open block is discarded
+                                               without any slot-state write
+Soft reset during a report on ``ofs_data``     the report is cut off; ``ofs_valid`` falls with
+                                               the reset and the report is cancelled
+Core soft reset during a job on ``sb_data``    the job is cut off; ``sb_valid`` falls with the
+                                               reset
+SPI frame while its ``CORE_RESET`` pulse runs  the register file works; the write lands
+``rst_n`` during an SPI frame                  the frame is abandoned and writes nothing
+============================================== ==================================================

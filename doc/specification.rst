@@ -1,0 +1,458 @@
+=====================================
+Bellows-IBOC demodulator specification
+=====================================
+
+1 Design
+========
+
+Bellows-IBOC demodulates hybrid AM IBOC (HD Radio) signals for up to 120
+station slots. It is built in IHP SG13G2 and runs its engine at 90 MHz. A
+board front end channelizes the 530 to 1700 kHz band and sends each station's
+complex baseband at 46.5 ksps in blocks of one OFDM symbol plus its guard
+interval (270 samples). One block of one slot is one job. The chip recovers the
+analog carrier, transforms the symbol, cancels the analog host, equalizes every
+active subcarrier and returns soft bits.
+
+The design has two levels. ``iboc_core`` holds all logic and the 13 SRAMs and
+is hardened as one block. ``iboc_chip`` holds the 65 pads, corner and filler
+cells, bond pads, the supply ring, the seal ring and metal fill, with
+``iboc_core`` as its only block. Port names are the same at both levels.
+
+1.1 Units
+---------
+
+The units of ``iboc_core`` are listed below in data-flow order.
+
+================= ================== ====================================================== =======================
+Unit              Module             Function                                               Clock
+================= ================== ====================================================== =======================
+Front-end receive ``iboc_fe_rx``     pin capture, sample FIFO, block framing and acceptance ``fe_clk``, ``clk_core``
+Carrier recovery  ``iboc_cr``        loop per slot, derotation, guard removal, reports      ``clk_core``
+Offset return     ``iboc_ofs_tx``    report FIFO, nibble serializer on ``ofs_*``            ``clk_core``, ``fe_clk``
+FFT               ``iboc_fft``       256-point radix-4, ``FFT_MULTS`` real multipliers      ``clk_core``
+Combiner          ``iboc_comb``      complementary pairs, reference and symbol extraction   ``clk_core``
+Equalizer         ``iboc_eq``        per-carrier coefficient and noise weight               ``clk_core``
+Demapper          ``iboc_demap``     soft bits for 64-QAM, 16-QAM, QPSK and BPSK            ``clk_core``
+Soft-bit output   ``iboc_sb_tx``     soft-bit buffer, job framing, forwarded ``sb_clk``     ``clk_core``
+Configuration     ``iboc_spi``,      SPI slave, register file, interrupt                    ``spi_sck``, ``clk_core``
+                  ``iboc_regs``
+Test control      ``iboc_tcu``       staggered group clocks, clock muxes, scan I/O muxes    ``test_clk``
+Reset             ``iboc_rst``       one reset synchronizer per clock domain, soft resets   all
+================= ================== ====================================================== =======================
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only
+through the wrappers ``iboc_sram_2048x64``, ``iboc_sram_256x64``,
+``iboc_sram_256x48``, ``iboc_sram_256x32``, ``iboc_clock_gate``,
+``iboc_clock_mux`` and ``iboc_sync``.
+
+The sizing parameter ``FFT_MULTS`` (2, 3 or 4) sets the FFT's real multiplier
+count. It is a parameter of ``iboc_core`` with its default (4) set in the RTL
+and is never overridden at instantiation. The FFT gives the same numbers at
+every value.
+
+1.2 Sustained rate and latency
+------------------------------
+
+A block is one header word and 540 sample words, 541 ``fe_clk`` cycles or
+1,948 ``clk_core`` cycles at the full bus rate. The sustained load is 120 blocks
+in 522,000 ``clk_core`` cycles, one every 4,350 cycles. Because the front end
+may send blocks back to back, every shared unit finishes a job in less than
+1,948 cycles, so a burst of any length does not accumulate latency.
+
+The latency of a job is counted in ``clk_core`` cycles from the last sample
+word at the pins to ``sb_last``. Its limit is 4,000 cycles. The planned budget
+is given below.
+
+================================================= ============= =============
+Step                                              FFT_MULTS = 4 FFT_MULTS = 2
+================================================= ============= =============
+Last sample through FIFO and carrier recovery     20            20
+FFT (stage 1 256, stages 2 to 4, pipeline fill)   950           1,550
+Combiner, equalizer, demapper to first soft bit   100           100
+Soft-bit drain (463 bytes at 2 cycles)            926           926
+Latency, last sample to ``sb_last``               1,996         2,596
+================================================= ============= =============
+
+2 Interfaces
+============
+
+Section 2 gives the formats. Ports, timing and registers are tabulated in
+the interface description.
+
+2.1 Block format
+----------------
+
+A block on ``fe_data`` is one header word with ``fe_sob`` high, followed by
+540 sample words, I then Q for 270 samples. Every word, header included, is
+qualified by ``fe_valid``. ``fe_sob`` is ignored while ``fe_valid`` is low. Sample
+words are two's complement. All 16-bit codes are accepted, and full scale is
+32,767. The header holds:
+
+===== =========== =====================================================
+Bits  Field       Meaning
+===== =========== =====================================================
+6:0   slot        station slot, 0 to 119
+7     retune      first block tuned with the slot's outstanding report
+15:8  reserved    ignored
+===== =========== =====================================================
+
+2.2 Block acceptance
+--------------------
+
+A block is accepted when its slot is below 120 and enabled at its header, and
+committed when its 540th sample word arrives. Acceptance is decided in the
+``clk_core`` domain as the words leave the sample FIFO.
+
+* A header with slot 120 to 127 sets ``STATUS.SLOT_RANGE``, and a disabled slot
+  sets ``STATUS.SLOT_DISABLED``. The block's words are discarded.
+* A header that arrives before the 540th sample word of an accepted block
+  ends that block unfinished. It is discarded without any write to slot state
+  (loop state, fresh bit, report, equalizer) and sets ``STATUS.SHORT_BLOCK``.
+  The new header is then processed normally.
+* Sample words after the 540th and before the next header are discarded and
+  set ``STATUS.LONG_BLOCK``. The committed block stays valid.
+* Sample words that arrive with no accepted block open (after reset, or after
+  a rejected header) are discarded silently.
+* A word that finds the sample FIFO full is lost and sets
+  ``STATUS.FIFO_OVERRUN``. The block it belonged to is then short and is
+  discarded by the rule above.
+* A block whose header finds both FFT input buffers occupied is discarded and
+  sets ``STATUS.BUSY_DROP``. This cannot happen at the specified rates.
+
+2.3 Offset report
+-----------------
+
+A report on ``ofs_data`` is six nibbles, most significant first, each with
+``ofs_valid`` high for one ``fe_clk`` cycle, in consecutive cycles: the slot as
+8 bits, then a 16-bit two's complement frequency offset ``r``. ``r`` counts in
+units of 46,500 / 2^18 Hz (0.1774 Hz). The front end retunes the slot by ``r``
+at a block boundary and sets the retune flag on the first block tuned with it.
+
+Each slot has at most one outstanding report. A report is sent at the end of
+a committed block only if reports are enabled (``CONTROL.REPORT_EN``), the
+block was locked (section 3.5), the slot has no outstanding report, and
+|r| >= 16. It is then outstanding until a block of that slot with the retune
+flag is accepted. At that block's start carrier recovery subtracts ``r`` from
+the slot's frequency state and clears the outstanding mark. A retune flag on
+a slot with no outstanding report sets ``STATUS.RETUNE_UNEXPECTED`` and is
+otherwise ignored. A front-end soft reset, a core soft reset and ``rst_n``
+cancel every outstanding report, so a report lost in a reset never blocks the
+slot. Reports leave in the order of their blocks.
+
+2.4 Soft-bit job
+----------------
+
+A job on ``sb_data`` is 463 bytes, one per ``sb_clk`` cycle with ``sb_valid``
+high, in consecutive cycles: the slot (bit 7 zero), the slot's symbol count
+(modulo 256, 0 for the first symbol after the slot became fresh), and 461 soft
+bits. ``sb_last`` is high with the last byte. Data changes after the rising
+edge of ``sb_clk`` and is sampled by the board on the next rising edge.
+``sb_clk`` runs continuously at 45 MHz in functional mode, except while a core
+soft reset or ``rst_n`` holds the soft-bit output in reset. Jobs leave in the
+order in which their blocks were committed.
+
+A soft bit is a signed byte. A positive value means that the bit is more
+likely 0. Section 3.9 gives the order of bits in a job.
+
+3 Signal processing
+===================
+
+All arithmetic is in two's complement integers. ``a >> n`` is an arithmetic
+shift (floor), ``rnd(a, n)`` is ``(a + 2^(n-1)) >> n``, ``sat(a, w)`` clamps to
+the w-bit signed range, and ``msb(a)`` is the index of the highest set bit of
+a non-negative ``a`` (0 for 0). The reference model in ``model/`` follows this
+section bit for bit.
+
+3.1 Carrier map
+---------------
+
+Subcarrier ``k`` is FFT bin ``k mod 256``. The map below gives each symbol
+``i`` of a job, in output order. A complementary pair carries one symbol ``d``
+as ``X(k) = d`` and ``X(-k) = -conj(d)``, in quadrature to the analog host.
+
+======== ================================ ========== =========== =========
+Symbols  Subcarriers                      Kind       Modulation  Soft bits
+======== ================================ ========== =========== =========
+0        +1 with -1                       reference  BPSK        1
+1-25     +2..+26 with -2..-26             tertiary   QPSK        50
+26-50    +28..+52 with -28..-52           secondary  16-QAM      100
+51-60    -56, -55, -54, -53, -27,         ID         BPSK        10
+         +27, +53, +54, +55, +56
+61-110   -81..-57, then +57..+81          primary    64-QAM      300
+======== ================================ ========== =========== =========
+
+The 111 symbols cover the 162 active subcarriers (+-1 to +-81). A job has 461
+soft bits.
+
+3.2 Carrier recovery
+--------------------
+
+Each slot's loop state is a phase ``theta`` (16 bits, a full turn is 2^16), a
+frequency ``f`` (signed 18 bits, units of 2^-20 turn per sample) and an
+amplitude estimate ``A`` (unsigned 13 bits, units of 8 LSB of ``y``). A fresh
+slot starts with ``theta = 0``, ``f = 0`` and ``A = 2048``. Within a block the
+loop keeps a 20-bit phase ``p = theta * 16`` (fraction cleared at the block
+start) and stores ``p >> 4`` at the end.
+
+For each sample ``n = 0..269`` with input ``(xi, xq)``:
+
+1. ``idx = (p >> 10) mod 1024``, ``c = C(idx)``, ``s = S(idx)`` with
+   ``C(m) = round(32767 cos(2 pi m / 1024))`` and
+   ``S(m) = round(32767 sin(2 pi m / 1024))`` (round half away from zero).
+2. ``yi = rnd(xi*c + xq*s, 15)``, ``yq = rnd(xq*c - xi*s, 15)`` (18 bits).
+3. ``sh = 10 - msb(A)`` (-2 to 10). ``ni = yi << sh`` or ``yi >> -sh``, and
+   likewise ``nq``. ``ui = sat(ni, 16)``, ``uq = sat(nq, 16)``.
+4. ``e = sat(uq >> 4, 12)``.
+5. ``f' = sat(f + rnd(e, 6), 18)``, ``p' = (p + f' + 4*e) mod 2^20``,
+   ``A' = clamp(A + rnd((yi >> 3) - A, 6), 0, 8191)``.
+
+The loop closes in four ``clk_core`` cycles (table, multiply, normalize and
+error, update), so one sample's error steers the next sample's rotation.
+Samples 0 to 13 are the guard interval. For samples 14 to 269, ``(ui, uq)`` is
+the derotated sample ``m = n - 14``, written to the FFT input buffer at
+address ``digitrev4(m)`` (the base-4 digits of the 8-bit index reversed), with
+I in bits 31:16 and Q in bits 15:0.
+
+A block with the retune flag and an outstanding report first sets
+``f = sat(f - 4*r, 18)``.
+
+3.3 Lock and report
+-------------------
+
+``E`` is the sum of ``|e|`` over samples 14 to 269. The block is locked when
+``E < 24576`` (a mean phase error below about 0.19 rad). At the end of a locked
+block the report value is ``r = f >> 2``.
+
+3.4 FFT
+-------
+
+The FFT is a 256-point radix-4 decimation in time, in place, on 24-bit I and
+Q. ``a[j] = x[j]`` is read in address order from the input buffer (so
+``a[j]`` holds sample ``digitrev4(j)``). For stage ``s = 0..3`` with
+``L = 4^s``, each butterfly takes ``j = 0..L-1`` within a group of ``4L``
+entries starting at ``g``, indices ``i_m = g + j + m L`` for ``m = 0..3``:
+
+* ``b_0 = a[i_0]``.
+* For ``s = 0``, ``b_m = a[i_m]``. For ``s >= 1``, ``b_m = rnd(a[i_m] * W(e_m), 15)``
+  per component, with ``e_m = m j 4^(3-s)``, ``W(e) = (wr, wi)``,
+  ``wr = round(32767 cos(2 pi e / 256))``, ``wi = -round(32767 sin(2 pi e / 256))``,
+  the exact products ``pr = ar wr - ai wi`` and ``pi = ar wi + ai wr``.
+  Every butterfly of stages 2 to 4 multiplies three inputs, also for ``j = 0``.
+* ``y_0 = b_0 + b_1 + b_2 + b_3``, ``y_1 = b_0 - j b_1 - b_2 + j b_3``,
+  ``y_2 = b_0 - b_1 + b_2 - b_3``, ``y_3 = b_0 + j b_1 - b_2 - j b_3``.
+* Stage 0 stores ``y_q >> 1`` per component, the other stages ``y_q``, at ``a[i_q]``.
+
+After stage 3, ``a[k]`` is bin ``k``. No value leaves 24 bits: a sample's
+magnitude is at most 32,768 sqrt(2), halved growth gives at most 2^7 times
+that, 5.93 M, against 8.39 M. With three multipliers the products are formed
+as ``k1 = wr (ar + ai)``, ``k2 = ar (wi - wr)``, ``k3 = ai (wr + wi)``,
+``pr = k1 - k3``, ``pi = k1 + k2``, which are exact, so the numbers do not
+change with ``FFT_MULTS``.
+
+Working-set storage: entry ``k`` of frame ``F`` is in bank
+``(k0 + k1 + k2 + k3) mod 4`` (``k_d`` the base-4 digits of ``k``) at word
+``64 F + (k >> 2)``, I in bits 47:24 and Q in bits 23:0. The four entries of a
+butterfly always lie in four banks.
+
+3.5 Combiner
+------------
+
+For each symbol the combiner forms ``D`` from the frame's bins and scales it:
+
+* Complementary pairs (symbols 0 to 50), bin ``k > 0``:
+  ``Dr = X_r(k) - X_r(-k)``, ``Di = X_i(k) + X_i(-k)``, then
+  ``v = sat(rnd(D, 2), 16)`` per component (half the difference, scaled by 2).
+* Single carriers (symbols 51 to 110): ``v = sat(rnd(X(k), 1), 16)``.
+
+The analog host is conjugate symmetric and cancels in a pair.
+
+3.6 Equalizer
+-------------
+
+Each slot has 111 entries, one per symbol, two to a word (entry ``2w`` in
+bits 31:0 of word ``w``, entry ``2w+1`` in bits 63:32). An entry holds the
+coefficient ``g = (gr, gi)`` (signed 12 bits each, 1.0 = 1024) in bits 11:0
+and 23:12, and the noise weight ``nw`` (unsigned 8 bits) in bits 31:24. Slot
+``s`` lives in bank ``s mod 5`` from word ``81 (s div 5)``: words 0 to 55 hold
+the entries, word 56 holds the symbol count in bits 7:0, and words 57 to 80
+are reserved. A fresh job ignores what it reads and uses ``g = (1024, 0)``,
+``nw = 32`` and symbol count 0.
+
+For each symbol ``v`` with entry ``(g, nw)``:
+
+1. ``zr = sat(rnd(gr vr - gi vi, 10), 16)``, ``zi = sat(rnd(gr vi + gi vr, 10), 16)``.
+2. The decision ``d`` slices each component to the nearest level of the
+   symbol's alphabet: ``+-L, +-3L, +-5L, +-7L`` with ``L = 1024`` for 64-QAM,
+   ``+-L, +-3L`` with ``L = 2048`` for 16-QAM, ``+-4096`` for QPSK, and
+   ``+-4096`` in I with 0 in Q for BPSK. Per component,
+   ``d = L (2 floor(z / 2L) + 1)`` clamped to the outer levels.
+3. ``er = dr - zr``, ``ei = di - zi``.
+4. ``gr' = sat(gr + rnd(er vr + ei vi, 20), 12)``,
+   ``gi' = sat(gi + rnd(ei vr - er vi, 20), 12)``.
+5. ``m = min(255, (|er| + |ei|) >> 5)``, ``nw' = nw + ((m - nw + 4) >> 3)``.
+
+The demapper gets ``z`` and the old ``nw``. The entry is written back with
+``g'`` and ``nw'``, and word 56 with the symbol count plus one.
+
+3.7 Demapper
+------------
+
+Per component ``u`` (``zr`` then ``zi``) the metrics are:
+
+* 64-QAM: ``u``, ``4L - |u|``, ``2L - ||u| - 4L|`` with ``L = 1024``.
+* 16-QAM: ``u``, ``2L - |u|`` with ``L = 2048``.
+* QPSK: ``u``.
+* BPSK: ``zr`` only.
+
+Each metric ``t`` gives the soft bit ``sat(t >> (5 + q), 8)`` with
+``q = min(msb(nw), 4)``. A 64-QAM symbol gives its bits in the order I
+metrics then Q metrics (six bytes), 16-QAM four bytes, QPSK two and BPSK one.
+
+3.8 Soft-bit order
+------------------
+
+A job's soft bits are the demapper's bytes for symbols 0 to 110 in turn.
+
+4 Internal interfaces
+=====================
+
+4.1 Job descriptor
+------------------
+
+A job descriptor travels with every job from carrier recovery to the
+soft-bit output. It holds ``slot`` (7 bits) and ``fresh`` (1 bit). The
+equalizer adds the symbol count (8 bits).
+
+4.2 Unit ports
+--------------
+
+All streams below are in the ``clk_core`` domain, active-high, with no
+back-pressure unless a ready is listed. Unit boundaries are:
+
+* ``iboc_fe_rx`` to ``iboc_cr``: ``smp_valid``, ``smp_start`` (the word is a
+  header), ``smp_data[15:0]``, and ``smp_ready`` from carrier recovery. The
+  front-end receive pops a word when valid and ready are both high.
+* ``iboc_cr`` to ``iboc_fft``: input buffer write port ``in_we``,
+  ``in_buf``, ``in_addr[7:0]``, ``in_wdata[31:0]``; ``in_free[1:0]`` from the
+  FFT; ``in_commit`` (one cycle) with ``in_commit_buf``, ``in_commit_slot[6:0]``
+  and ``in_commit_fresh``. A buffer is owned by carrier recovery from the
+  header until commit or discard, and by the FFT from commit until its stage
+  1 has read it.
+* ``iboc_fft`` to ``iboc_comb``: ``frame_ready`` with ``frame_id[1:0]``,
+  ``frame_slot[6:0]``, ``frame_fresh``; ``frame_take`` (one cycle) from the
+  combiner; read port ``rd_req``, ``rd_frame[1:0]``, ``rd_bin[7:0]``, ``rd_grant``
+  and, three cycles after a granted request, ``rd_valid`` with
+  ``rd_data[47:0]``; ``frame_release`` (one cycle) returns the frame. The FFT
+  grants a read only in a cycle in which it does not use the bank.
+* ``iboc_comb`` to ``iboc_eq``: ``sym_start`` (one cycle, with ``sym_slot`` and
+  ``sym_fresh``), then 111 pulses of ``sym_valid`` with ``sym_index[6:0]``,
+  ``sym_re[15:0]``, ``sym_im[15:0]``. The combiner starts a job only while
+  ``sb_space`` from the soft-bit output is high.
+* ``iboc_eq`` to ``iboc_demap``: ``eqo_start`` with ``eqo_slot``,
+  ``eqo_count[7:0]``; ``eqo_valid`` with ``eqo_index[6:0]``, ``eqo_re``,
+  ``eqo_im``, ``eqo_nw[7:0]``.
+* ``iboc_demap`` to ``iboc_sb_tx``: ``sbw_start`` with ``sbw_slot`` and
+  ``sbw_count``; ``sbw_valid`` with ``sbw_byte[7:0]``; ``sbw_end`` with the
+  461st soft bit. ``sb_space`` is high while the soft-bit buffer has a free
+  half (two jobs of 116 words each).
+* ``iboc_cr`` to ``iboc_ofs_tx``: ``rep_valid`` with ``rep_slot[6:0]`` and
+  ``rep_value[15:0]``.
+
+5 Memories
+==========
+
+Every SRAM's read data is registered next to its pins, because the
+2048-word read takes 9.05 ns of the 11.11 ns period at the slow corner.
+``A_DLY`` is tied high and the BIST ports are tied off. While ``test_mode`` is
+high every SRAM is held idle (``A_MEN``, ``A_WEN`` and ``A_REN`` low).
+
+================ =================================== ===== =================================================
+Instance         Macro                               Count Contents
+================ =================================== ===== =================================================
+``u_eq_bank``    ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` 5     equalizer entries and symbol count (section 3.6)
+``u_cr_state``   ``RM_IHPSG13_1P_256x64_c2_bm_bist``  1     loop state, word = slot
+``u_fft_in``     ``RM_IHPSG13_1P_256x32_c2_bm_bist``  2     derotated symbol, ping-pong
+``u_fft_ws``     ``RM_IHPSG13_1P_256x48_c2_bm_bist``  4     FFT working set, four frames
+``u_sb_buf``     ``RM_IHPSG13_1P_256x32_c2_bm_bist``  1     soft bits, four a word, two jobs
+================ =================================== ===== =================================================
+
+A loop-state word holds ``theta`` in bits 15:0, ``f`` in bits 33:16, ``A`` in
+bits 46:34 and the outstanding report value ``r`` in bits 62:47. The
+outstanding marks (120 bits) and the fresh marks (120 bits) are registers.
+
+A slot's state is valid only after its first committed block. The fresh mark
+of a slot is set by ``rst_n``, by a core soft reset, and when the slot is
+enabled (its ``SLOT_EN`` bit goes from 0 to 1). Carrier recovery copies the
+mark into the job descriptor at the block's header and clears it when it
+commits the block's loop state, unless the slot was enabled again after that
+header. The equalizer uses only the descriptor's copy. A fresh job starts the
+loop and the equalizer from the values of sections 3.2 and 3.6, so no memory
+sweep follows a reset.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+================ ============================================ ========== ================
+Clock            Source                                       Period     Modes
+================ ============================================ ========== ================
+``clk_core``     pad ``clk_core``                             11.111 ns  func
+``fe_clk``       pad ``fe_clk``, asynchronous                 40 ns      func
+``spi_sck``      pad ``spi_sck``, asynchronous                100 ns     func
+``sb_clk``       ``clk_core`` divided by 2, port ``sb_clk``   22.222 ns  func
+``test_clk``     pad ``test_clk``                             12.5 ns    shift, capture
+``tck_g0..3``    clock gates on ``test_clk``                  50 ns      shift, capture
+================ ============================================ ========== ================
+
+A 2-bit counter on ``test_clk`` and one clock gate per group make the four
+group clocks. Group ``g`` pulses when the count is ``g``, in shift and in
+capture alike, so the group edges are 12.5 ns apart and no edge clocks more
+than a quarter of the flops. The capture response follows the group order.
+One clock mux per group on ``clk_core``, and one each on ``fe_clk`` and
+``spi_sck``, selects the group clock while ``test_mode`` is high. The
+``fe_clk`` and ``spi_sck`` domains take group 0, the north band. The counter
+and its clock gates are the only flops outside the scan chains.
+
+6.2 Resets
+----------
+
+================ ================================================ =================== ==========================
+Reset            Clears                                           Minimum length      Release
+================ ================================================ =================== ==========================
+``rst_n``        everything, registers included                   200 ns low          two-stage synchronizer per
+                                                                                      domain, SPI by ``spi_csn``
+Core soft reset  ``clk_core`` logic except the register file and  16 ``clk_core``     end of the counted pulse
+                 SPI handshake, the read end of the sample FIFO   cycles (counted)
+                 and the write end of the report FIFO
+Front-end soft   ``fe_clk`` logic, both ends of both crossing     16 ``clk_core``     two-stage synchronizer in
+reset            FIFOs, outstanding report marks                  cycles (counted)    ``fe_clk``
+SPI frame        SPI transaction logic                            ``spi_csn`` high    falling ``spi_csn``
+================ ================================================ =================== ==========================
+
+``rst_n`` asserts asynchronously in every domain. The SPI transaction logic is
+held in reset while ``rst_n`` is low or ``spi_csn`` is high, because
+``spi_sck`` runs only inside a frame. A soft reset is started by writing 1 to
+its bit in ``CONTROL``. The pulse is counted in ``clk_core`` and lasts 16
+cycles; the bit reads 1 until the pulse ends. Each soft reset resets both
+ends of both crossing FIFOs. After any reset the front-end receive drops
+words until the next header, and carrier recovery discards an unfinished
+block and ignores words until a header, so the two sides of the sample FIFO
+never disagree about framing. No port accepts a transfer while the logic
+behind it is in reset. In test mode the synchronizers are bypassed and
+``rst_n`` drives the resets directly.
+
+6.3 Modes
+---------
+
+======== ========== ========= =====================================================
+Mode     test_mode  scan_en   Clocks
+======== ========== ========= =====================================================
+func     0          0         ``clk_core``, ``fe_clk``, ``spi_sck``, ``sb_clk``
+shift    1          1         ``test_clk`` and ``tck_g0..3``, chains shift
+capture  1          0         ``test_clk`` and ``tck_g0..3``, one capture per group
+======== ========== ========= =====================================================
+
+There are eight scan chains, two per group. Chain ``c`` shifts in on
+``fe_data[c]`` and out on ``sb_data[c]`` while ``test_mode`` is high.
