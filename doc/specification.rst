@@ -152,7 +152,7 @@ soft reset or ``rst_n`` holds the soft-bit output in reset. Jobs leave in the
 order in which their blocks were committed.
 
 A soft bit is a signed byte. A positive value means that the bit is more
-likely 0. Section 3.9 gives the order of bits in a job.
+likely 0. Section 3.8 gives the order of bits in a job.
 
 3 Signal processing
 ===================
