@@ -1,0 +1,93 @@
+// ============================================================================
+// iboc_rst.v : reset synchronizers and soft-reset combining
+// ============================================================================
+
+module iboc_rst (
+    input  clk,
+    input  fe_clk,
+    input  rst_n,
+    input  test_mode,
+    input  spi_csn,
+    input  core_reset,
+    input  fe_reset,
+    output regs_rst_n,
+    output core_rst_n,
+    output fifo_rst_n,
+    output fe_rst_n,
+    output fe_fifo_rst_n,
+    output spi_rst_n,
+    output frame_rst_n
+);
+
+    wire core_pulse;
+    wire fe_pulse;
+    wire core_clear_n;
+    wire fe_clear_n;
+    wire fifo_clear_n;
+    wire regs_sync;
+    wire core_sync;
+    wire fifo_sync;
+    wire fe_sync;
+    wire fe_fifo_sync;
+
+    // The soft-reset pulses come from scan flops, so they are masked in test
+    // mode to keep the synchronizer flops clear of random values in shift.
+    assign core_pulse = core_reset & ~test_mode;
+    assign fe_pulse = fe_reset & ~test_mode;
+
+    // asynchronous clears
+    assign core_clear_n = rst_n & ~core_pulse;
+    assign fe_clear_n = rst_n & ~fe_pulse;
+    assign fifo_clear_n = rst_n & ~core_pulse & ~fe_pulse;
+
+    // clk_core domain
+    iboc_sync u_sync_regs (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (1'b1),
+        .q     (regs_sync)
+    );
+
+    iboc_sync u_sync_core (
+        .clk   (clk),
+        .rst_n (core_clear_n),
+        .d     (1'b1),
+        .q     (core_sync)
+    );
+
+    iboc_sync u_sync_fifo (
+        .clk   (clk),
+        .rst_n (fifo_clear_n),
+        .d     (1'b1),
+        .q     (fifo_sync)
+    );
+
+    // fe_clk domain
+    iboc_sync u_sync_fe (
+        .clk   (fe_clk),
+        .rst_n (fe_clear_n),
+        .d     (1'b1),
+        .q     (fe_sync)
+    );
+
+    iboc_sync u_sync_fe_fifo (
+        .clk   (fe_clk),
+        .rst_n (fifo_clear_n),
+        .d     (1'b1),
+        .q     (fe_fifo_sync)
+    );
+
+    // test mode bypass
+    assign regs_rst_n = test_mode ? rst_n : regs_sync;
+    assign core_rst_n = test_mode ? rst_n : core_sync;
+    assign fifo_rst_n = test_mode ? rst_n : fifo_sync;
+    assign fe_rst_n = test_mode ? rst_n : fe_sync;
+    assign fe_fifo_rst_n = test_mode ? rst_n : fe_fifo_sync;
+
+    // SPI
+    // spi_sck runs only inside a frame, so the handshake flops take rst_n
+    // unsynchronized and the frame logic is released by spi_csn falling.
+    assign spi_rst_n = rst_n;
+    assign frame_rst_n = test_mode ? rst_n : (rst_n & ~spi_csn);
+
+endmodule
