@@ -424,8 +424,7 @@ Reset            Clears                                           Minimum length
 ``rst_n``        everything, registers included                   200 ns low          two-stage synchronizer per
                                                                                       domain, SPI by ``spi_csn``
 Core soft reset  ``clk_core`` logic except the register file and  16 ``clk_core``     end of the counted pulse
-                 SPI handshake, the read end of the sample FIFO   cycles (counted)
-                 and the write end of the report FIFO
+                 SPI handshake, both ends of both crossing FIFOs  cycles (counted)
 Front-end soft   ``fe_clk`` logic, both ends of both crossing     16 ``clk_core``     two-stage synchronizer in
 reset            FIFOs, outstanding report marks                  cycles (counted)    ``fe_clk``
 SPI frame        SPI transaction logic                            ``spi_csn`` high    falling ``spi_csn``
