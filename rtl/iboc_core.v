@@ -190,7 +190,6 @@ module iboc_core #(
     // front-end receive
     iboc_fe_rx u_fe_rx (
         .clk               (group_clk[0]),
-        .rst_n             (core_rst_n),
         .fifo_rst_n        (fifo_rst_n),
         .fe_clk            (fe_clk_muxed),
         .fe_rst_n          (fe_rst_n),

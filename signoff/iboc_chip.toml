@@ -1,0 +1,47 @@
+# ============================================================================
+# iboc_chip.toml : sign-off configuration of the chip with its pad ring
+# ============================================================================
+include = "signoff/iboc_chip.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/chip/synth/iboc_chip.v"
+odb   = "build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.odb"
+gds   = "build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/iboc_chip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/iboc_chip.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/iboc_chip.capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened block and macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "iboc_core"
+lef  = "build/views/iboc_core.lef"
+gds  = "build/views/iboc_core.gds"
+lib  = { slow = "build/views/iboc_core_slow.lib", typical = "build/views/iboc_core_typ.lib", fast = "build/views/iboc_core_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
