@@ -101,8 +101,7 @@ Bits 8 to 15 of ``SLOT_EN7`` (slots 120 to 127) read 0 and ignore writes.
 Bits 7 to 15 of ``STATUS`` and ``IRQ_MASK`` read 0.
 Writing 1 to ``CORE_RESET`` or ``FE_RESET`` starts that soft reset, and the bit
 reads 1 while its pulse lasts. Writing 1 again during the pulse restarts it,
-and writing 0 has no effect. A core soft reset also stops ``sb_clk`` for its
-length and the two synchronizer cycles after it.
+and writing 0 has no effect.
 
 ``STATUS`` bits are set by the events below and cleared by writing 1.
 

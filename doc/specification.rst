@@ -147,8 +147,8 @@ high, in consecutive cycles: the slot (bit 7 zero), the slot's symbol count
 (modulo 256, 0 for the first symbol after the slot became fresh), and 461 soft
 bits. ``sb_last`` is high with the last byte. Data changes after the rising
 edge of ``sb_clk`` and is sampled by the board on the next rising edge.
-``sb_clk`` runs continuously at 45 MHz in functional mode, except while a core
-soft reset or ``rst_n`` holds the soft-bit output in reset. Jobs leave in the
+``sb_clk`` runs continuously at 45 MHz in functional mode. Only ``rst_n``
+stops it, and a core soft reset leaves it running. Jobs leave in the
 order in which their blocks were committed.
 
 A soft bit is a signed byte. A positive value means that the bit is more

@@ -493,7 +493,7 @@ class Chip:
         elif address == REG_STATUS:
             self.status &= ~data
         elif address == REG_IRQ_MASK:
-            self.irq_mask = data
+            self.irq_mask = data & 0x7F
         elif REG_SLOT_EN <= address < REG_SLOT_EN + 8:
             base = 16 * (address - REG_SLOT_EN)
             for b in range(16):

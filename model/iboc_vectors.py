@@ -14,6 +14,7 @@ KIND_SPI_WAIT = 3
 KIND_SPI_READ = 4
 KIND_JOB_WAIT = 5
 KIND_IDLE = 6
+KIND_READ_MASK = 7
 KIND_END = 15
 
 MARK_JOB = 1 << 18
@@ -106,8 +107,9 @@ class CaseBuilder:
     def spi_read(self, address, expect, mask=0xFFFF):
         start = max(self.time, self.spi_free)
         self.spi_free = start + SPI_FRAME_CYCLES + SPI_GAP_CYCLES
-        self.stim.append((KIND_SPI_READ << 36) | ((mask & 0xFFFF) << 20) | (address << 16)
-                         | (expect & mask & 0xFFFF))
+        if mask != 0xFFFF:
+            self.stim.append((KIND_READ_MASK << 36) | (mask & 0xFFFF))
+        self.stim.append((KIND_SPI_READ << 36) | (address << 16) | (expect & mask & 0xFFFF))
 
     # Queued writes land before the read samples, so they count here.
     def spi_read_now(self, address, mask=0xFFFF):
@@ -325,6 +327,8 @@ def replay(path):
             pending = []
             spi_free = time
             chip.rst_n()
+        elif kind == KIND_READ_MASK:
+            pass
         elif kind == KIND_JOB_WAIT:
             time += DRAIN_CYCLES
         elif kind == KIND_END:

@@ -352,6 +352,7 @@ module iboc_core #(
     iboc_sb_tx u_sb_tx (
         .clk       (group_clk[3]),
         .rst_n     (core_rst_n),
+        .clock_rst_n (regs_rst_n),
         .test_mode (test_mode),
         .sbw_start (sbw_start),
         .sbw_slot  (sbw_slot),

@@ -5,6 +5,7 @@
 module iboc_sb_tx (
     input            clk,
     input            rst_n,
+    input            clock_rst_n,
     input            test_mode,
 
     // soft-bit stream
@@ -213,6 +214,16 @@ assign sb_space = ~(occupied[0] & occupied[1]);
 // Drain
 // -----------------------------------------------------------------------------
 
+// Forwarded clock on the chip reset alone, so that a core soft reset
+// leaves the board's clock running.
+always @(posedge clk or negedge clock_rst_n) begin
+    if (!clock_rst_n) begin
+        sb_clk <= 1'b0;
+    end else begin
+        sb_clk <= ~sb_clk;
+    end
+end
+
 // Data loads on the clk_core edge at which sb_clk rises.
 assign load_now = ~sb_clk;
 assign word_boundary = (out_byte[1:0] == 2'd0);
@@ -233,7 +244,6 @@ end
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        sb_clk <= 1'b0;
         sb_data <= 8'd0;
         sb_valid <= 1'b0;
         sb_last <= 1'b0;
@@ -244,7 +254,6 @@ always @(posedge clk or negedge rst_n) begin
         next_ready <= 1'b0;
         read_return <= 3'd0;
     end else begin
-        sb_clk <= ~sb_clk;
         job_done <= 1'b0;
         read_return <= {read_return[1:0], read_now};
 

@@ -151,6 +151,7 @@ iboc_demap u_demap (
 iboc_sb_tx u_sb_tx (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clock_rst_n (rst_n),
     .test_mode (1'b0),
     .sbw_start (sbw_start),
     .sbw_slot  (sbw_slot),

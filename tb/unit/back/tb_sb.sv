@@ -66,6 +66,7 @@ endfunction
 iboc_sb_tx dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clock_rst_n (rst_n),
     .test_mode (1'b0),
     .sbw_start (sbw_start),
     .sbw_slot  (sbw_slot),

@@ -1,0 +1,1067 @@
+// ============================================================================
+// iboc_tb.sv : self-checking chip testbench from vector cases
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module iboc_tb;
+
+  // vector store sizes
+  localparam int STIM_WORDS   = 1 << 20;
+  localparam int JOB_WORDS    = 1 << 20;
+  localparam int REPORT_WORDS = 1 << 14;
+  localparam int MAX_JOBS     = 1 << 12;
+
+  // stimulus kinds
+  localparam logic [3:0] KIND_CYCLE = 4'd0;
+  localparam logic [3:0] KIND_WRITE = 4'd1;
+  localparam logic [3:0] KIND_RESET = 4'd2;
+  localparam logic [3:0] KIND_DRAIN = 4'd3;
+  localparam logic [3:0] KIND_READ  = 4'd4;
+  localparam logic [3:0] KIND_JOBS  = 4'd5;
+  localparam logic [3:0] KIND_IDLE  = 4'd6;
+  localparam logic [3:0] KIND_MASK  = 4'd7;
+  localparam logic [3:0] KIND_END   = 4'd15;
+
+  // job format
+  localparam int JOB_BYTES = 463;
+
+  // pin timing
+  localparam real FE_PERIOD      = 40.0;
+  localparam real FE_INPUT_DELAY = 4.0;
+  localparam real SPI_HALF       = 50.0;
+  localparam real SPI_MOSI_DELAY = 5.0;
+  localparam real SPI_GAP        = 550.0;
+  localparam real TEST_HALF      = 6.25;
+  localparam real RESET_LENGTH   = 307.3;
+
+  // The first fe_clk edge falls 5 sqrt(2) ns after the clock starts, so it
+  // never shares an edge with clk_core.
+  localparam real FE_PHASE = 7.0710678;
+
+  // Outputs are compared as they stood 1 ps before the sampling edge, as a
+  // board register would see them, so zero-delay launches cannot race.
+  localparam real SAMPLE_HOLD = 0.001;
+
+  // waits, in clk_core cycles and ns
+  localparam int  LATENCY_LIMIT = 4000;
+  localparam int  QUIET_CYCLES  = 4500;
+  localparam int  GAP_CYCLES    = 1000;
+  localparam int  DRAIN_CYCLES  = 20000;
+  localparam real JOB_WAIT_NS   = 2.0e6;
+
+  // scan windows
+  localparam int SCAN_WINDOWS = 1024;
+  localparam int SCAN_MARGIN  = 64;
+
+  // ==========================================================================
+  // Pins and design
+  // ==========================================================================
+
+  logic        clk_core  = 1'b0;
+  logic        fe_clk    = 1'b0;
+  logic [15:0] fe_data   = 16'h0000;
+  logic        fe_valid  = 1'b0;
+  logic        fe_sob    = 1'b0;
+  logic        spi_sck   = 1'b0;
+  logic        spi_csn   = 1'b0;
+  logic        spi_mosi  = 1'b0;
+  logic        rst_n     = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic        test_clk  = 1'b0;
+
+  wire  [3:0]  ofs_data;
+  wire         ofs_valid;
+  wire         sb_clk;
+  wire  [7:0]  sb_data;
+  wire         sb_valid;
+  wire         sb_last;
+  wire         spi_miso;
+  wire         spi_irq;
+
+  iboc_chip dut (
+    .clk_core  (clk_core),
+    .fe_clk    (fe_clk),
+    .fe_data   (fe_data),
+    .fe_valid  (fe_valid),
+    .fe_sob    (fe_sob),
+    .ofs_data  (ofs_data),
+    .ofs_valid (ofs_valid),
+    .sb_clk    (sb_clk),
+    .sb_data   (sb_data),
+    .sb_valid  (sb_valid),
+    .sb_last   (sb_last),
+    .spi_sck   (spi_sck),
+    .spi_csn   (spi_csn),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .spi_irq   (spi_irq),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .test_clk  (test_clk)
+  );
+
+  // sampled outputs
+  wire [7:0] sb_data_seen;
+  wire       sb_valid_seen;
+  wire       sb_last_seen;
+  wire [3:0] ofs_data_seen;
+  wire       ofs_valid_seen;
+  wire       rst_n_seen;
+
+  assign #(SAMPLE_HOLD) sb_data_seen   = sb_data;
+  assign #(SAMPLE_HOLD) sb_valid_seen  = sb_valid;
+  assign #(SAMPLE_HOLD) sb_last_seen   = sb_last;
+  assign #(SAMPLE_HOLD) ofs_data_seen  = ofs_data;
+  assign #(SAMPLE_HOLD) ofs_valid_seen = ofs_valid;
+  assign #(SAMPLE_HOLD) rst_n_seen     = rst_n;
+
+  // ==========================================================================
+  // Run settings and verdict
+  // ==========================================================================
+
+  string case_name   = "";
+  string test_name   = "";
+  string cases_dir   = "tests/cases";
+  real   core_period = 11.111;
+  real   core_high   = 5.556;
+  real   core_low    = 5.555;
+  bit    failed      = 1'b0;
+  int    error_limit = 1;
+  int    errors      = 0;
+  string first_error = "";
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s", reason);
+      $finish;
+    end
+  endtask
+
+  // +errors=N lets a run go on past N - 1 data mismatches, for debugging
+  task automatic mismatch(input string reason);
+    errors++;
+    if (errors == 1)
+      first_error = reason;
+    if (errors >= error_limit)
+      fail(reason);
+    else if (errors <= 20)
+      $display("mismatch: %s", reason);
+  endtask
+
+  function automatic string kind_name(input bit optional);
+    if (optional)
+      return "optional";
+    return "mandatory";
+  endfunction
+
+  function automatic real cycles_of(input real nanoseconds);
+    return nanoseconds / core_period;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  bit core_running = 1'b0;
+  bit fe_running   = 1'b0;
+  bit test_running = 1'b0;
+
+  initial begin : core_clock
+    forever begin
+      wait (core_running);
+      while (core_running) begin
+        #(core_low);
+        clk_core = 1'b1;
+        #(core_high);
+        clk_core = 1'b0;
+      end
+    end
+  end
+
+  initial begin : fe_clock
+    forever begin
+      wait (fe_running);
+      #(FE_PHASE);
+      while (fe_running) begin
+        fe_clk = 1'b1;
+        #(FE_PERIOD / 2.0);
+        fe_clk = 1'b0;
+        #(FE_PERIOD / 2.0);
+      end
+    end
+  end
+
+  initial begin : test_clock
+    forever begin
+      wait (test_running);
+      while (test_running) begin
+        #(TEST_HALF);
+        test_clk = 1'b1;
+        #(TEST_HALF);
+        test_clk = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  logic [39:0] stim    [0:STIM_WORDS-1];
+  logic [11:0] jobs    [0:JOB_WORDS-1];
+  logic [27:0] reports [0:REPORT_WORDS-1];
+
+  // job entries
+  int entry_count          = 0;
+  int entry_start          [0:MAX_JOBS-1];
+  bit entry_optional       [0:MAX_JOBS-1];
+  int last_mandatory_entry = -1;
+
+  // report entries
+  int report_count          = 0;
+  int last_mandatory_report = -1;
+
+  // stimulus totals
+  int  stim_marks      = 0;
+  bit  stim_optional   [0:MAX_JOBS-1];
+  int  stim_spi        = 0;
+  int  stim_job_waits  = 0;
+  real stim_fe_cycles  = 0.0;
+  real stim_reset_ns   = 0.0;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string folder;
+    folder = {cases_dir, "/", case_name};
+    if (!file_exists({folder, "/stim.hex"}) || !file_exists({folder, "/jobs.hex"})
+        || !file_exists({folder, "/reports.hex"}))
+    begin
+      fail($sformatf("case %s: stim.hex, jobs.hex or reports.hex missing in %s", case_name, folder));
+      return;
+    end
+
+    // Fill with an invalid kind first, so a file without its end marker is
+    // caught instead of running into whatever the array held.
+    for (int i = 0; i < STIM_WORDS; i++)
+      stim[i] = 40'he000000000;
+    for (int i = 0; i < JOB_WORDS; i++)
+      jobs[i] = 12'he00;
+    for (int i = 0; i < REPORT_WORDS; i++)
+      reports[i] = 28'he000000;
+
+    $readmemh({folder, "/stim.hex"}, stim);
+    $readmemh({folder, "/jobs.hex"}, jobs);
+    $readmemh({folder, "/reports.hex"}, reports);
+
+    scan_stimulus();
+    if (!failed)
+      scan_jobs();
+    if (!failed)
+      scan_reports();
+    if (failed)
+      return;
+    if (entry_count != stim_marks)
+      fail($sformatf("case %s: %0d marked blocks in stim.hex but %0d jobs in jobs.hex",
+                     case_name, stim_marks, entry_count));
+    $display("case %s: %0d jobs (%0d mandatory), %0d reports, %0d SPI frames, %0.0f fe_clk cycles",
+             case_name, entry_count, mandatory_jobs(), report_count, stim_spi, stim_fe_cycles);
+  endtask
+
+  function automatic int mandatory_jobs();
+    int total = 0;
+    for (int k = 0; k < entry_count; k++)
+      if (!entry_optional[k]) total++;
+    return total;
+  endfunction
+
+  task automatic scan_stimulus();
+    int  position = 0;
+    int  mark     = 0;
+    bit  ended    = 1'b0;
+    logic [39:0] word;
+    bit optional_mark [0:MAX_JOBS-1];
+    while (!ended && !failed) begin
+      if (position >= STIM_WORDS) begin
+        fail("stim.hex: no end word");
+        return;
+      end
+      word = stim[position];
+      if (word == 40'he000000000) begin
+        fail($sformatf("stim.hex: no end word after %0d words", position));
+        return;
+      end
+      case (word[39:36])
+        KIND_CYCLE: begin
+          stim_fe_cycles += 1.0;
+          if (word[18] && word[19])
+            fail($sformatf("stim.hex word %0d: both job marks set", position));
+          if (word[18] || word[19]) begin
+            if (mark >= MAX_JOBS) begin
+              fail("stim.hex: too many marked blocks");
+              return;
+            end
+            optional_mark[mark] = word[19];
+            mark++;
+          end
+        end
+        KIND_IDLE: begin
+          if (word[15:0] == 16'd0)
+            fail($sformatf("stim.hex word %0d: idle of 0 cycles", position));
+          stim_fe_cycles += real'(word[15:0]);
+        end
+        KIND_WRITE: stim_spi++;
+        KIND_READ: begin
+          if (word[35:23] != 13'd0) begin
+            fail($sformatf("stim.hex word %0d: read %010h sets bits 35:23, where a mask would overlap the address, so masks go in kind-7 words",
+                           position, word));
+            return;
+          end
+          stim_spi++;
+        end
+        KIND_MASK: ;
+        KIND_RESET: begin
+          if (word[15:0] == 16'd0)
+            fail($sformatf("stim.hex word %0d: reset of 0 ns", position));
+          stim_reset_ns += real'(word[15:0]);
+        end
+        KIND_DRAIN: ;
+        KIND_JOBS: stim_job_waits++;
+        KIND_END: ended = 1'b1;
+        default: fail($sformatf("stim.hex word %0d: unknown kind %0d", position, word[39:36]));
+      endcase
+      position++;
+    end
+    stim_marks = mark;
+    for (int k = 0; k < mark; k++)
+      stim_optional[k] = optional_mark[k];
+  endtask
+
+  task automatic scan_jobs();
+    int   position = 0;
+    int   bytes    = 0;
+    bit   ended    = 1'b0;
+    logic [11:0] word;
+    while (!ended && !failed) begin
+      if (position >= JOB_WORDS) begin
+        fail("jobs.hex: no end word");
+        return;
+      end
+      word = jobs[position];
+      if (word == 12'he00) begin
+        fail($sformatf("jobs.hex: no end word after %0d words", position));
+        return;
+      end
+      if (word == 12'hf00 || word[11:8] == 4'h1 || word[11:8] == 4'h2) begin
+        if (entry_count > 0 && bytes != JOB_BYTES)
+          fail($sformatf("jobs.hex: job %0d has %0d bytes, not %0d", entry_count - 1, bytes, JOB_BYTES));
+        if (word == 12'hf00) begin
+          ended = 1'b1;
+        end else begin
+          if (entry_count >= MAX_JOBS) begin
+            fail("jobs.hex: too many jobs");
+            return;
+          end
+          entry_start[entry_count]    = position;
+          entry_optional[entry_count] = (word[11:8] == 4'h2);
+          if (word[11:8] == 4'h1)
+            last_mandatory_entry = entry_count;
+          entry_count++;
+          bytes = 0;
+        end
+      end else if (word[11:8] == 4'h0) begin
+        if (entry_count == 0)
+          fail("jobs.hex: byte before the first job start");
+        bytes++;
+      end else begin
+        fail($sformatf("jobs.hex word %0d: %03h is not a job start, byte or end", position, word));
+      end
+      position++;
+    end
+    for (int k = 0; k < entry_count && k < stim_marks; k++)
+      if (entry_optional[k] != stim_optional[k])
+        fail($sformatf("job %0d is %s in jobs.hex but its block is marked %s in stim.hex", k,
+                       kind_name(entry_optional[k]), kind_name(stim_optional[k])));
+  endtask
+
+  task automatic scan_reports();
+    bit ended = 1'b0;
+    while (!ended && !failed) begin
+      if (report_count >= REPORT_WORDS) begin
+        fail("reports.hex: no end word");
+        return;
+      end
+      if (reports[report_count] == 28'he000000) begin
+        fail($sformatf("reports.hex: no end word after %0d words", report_count));
+        return;
+      end
+      case (reports[report_count][27:24])
+        4'd0: begin
+          last_mandatory_report = report_count;
+          report_count++;
+        end
+        4'd1: report_count++;
+        4'd15: ended = 1'b1;
+        default: fail($sformatf("reports.hex word %0d: unknown kind %0d", report_count,
+                                reports[report_count][27:24]));
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Marked blocks
+  // ==========================================================================
+
+  int  mark_count     = 0;
+  real mark_time      [0:MAX_JOBS-1];
+  real last_mark_time = 0.0;
+
+  // ==========================================================================
+  // Soft-bit output check
+  // ==========================================================================
+
+  bit  monitors_on      = 1'b0;
+  bit  job_open         = 1'b0;
+  int  job_entry        = 0;
+  int  job_byte         = 0;
+  int  next_entry       = 0;
+  int  jobs_done        = 0;
+  int  jobs_skipped     = 0;
+  int  jobs_cut         = 0;
+  int  worst_latency    = -1;
+  int  latency_jobs     = 0;
+  real first_last_time  = 0.0;
+  real final_last_time  = 0.0;
+  int  last_times       = 0;
+  real last_output_time = 0.0;
+  real sb_previous_edge = -1.0;
+  real last_reset_edge  = 0.0;
+  string clock_fault    = "";
+
+  always @(posedge sb_clk)
+    if (monitors_on && !failed)
+      sample_soft_bits();
+
+  task automatic sample_soft_bits();
+    real  now = $realtime;
+    logic [11:0] expected;
+    bit   last_expected;
+
+    // The forwarded clock is judged at the end, so that one fault in it
+    // does not hide the data checks behind it.
+    if (sb_previous_edge > last_reset_edge && rst_n && clock_fault == "") begin
+      if (now - sb_previous_edge > 2.0 * core_period + 0.003
+          || now - sb_previous_edge < 2.0 * core_period - 0.003) begin
+        clock_fault = $sformatf("sb_clk rising edges %0.3f ns apart at %0.3f ns, not two clk_core periods (%0.3f ns)",
+                                now - sb_previous_edge, now, 2.0 * core_period);
+        $display("%0.3f ns: %s", now, clock_fault);
+      end
+    end
+    sb_previous_edge = now;
+
+    if (!sb_valid_seen) begin
+      if (job_open) begin
+        if (entry_optional[job_entry]) begin
+          $display("%0.3f ns: optional job %0d cut off after %0d bytes", now, job_entry, job_byte);
+          jobs_cut++;
+          job_open = 1'b0;
+          next_entry = job_entry + 1;
+        end else begin
+          fail($sformatf("job %0d (slot %02h): sb_valid low after %0d of %0d bytes at %0.3f ns",
+                         job_entry, jobs[entry_start[job_entry] + 1][7:0], job_byte, JOB_BYTES, now));
+        end
+      end
+      return;
+    end
+
+    last_output_time = now;
+    if (!job_open)
+      open_job(sb_data_seen, now);
+    if (failed)
+      return;
+
+    expected = jobs[entry_start[job_entry] + 1 + job_byte];
+    last_expected = (job_byte == JOB_BYTES - 1);
+    if (sb_data_seen !== expected[7:0] || sb_last_seen !== last_expected)
+      mismatch($sformatf("job %0d (%s, slot %02h) byte %0d at %0.3f ns: sb_data %02h sb_last %0b, expected %02h sb_last %0b",
+                     job_entry, kind_name(entry_optional[job_entry]),
+                     jobs[entry_start[job_entry] + 1][7:0], job_byte, now,
+                     sb_data_seen, sb_last_seen, expected[7:0], last_expected));
+    job_byte++;
+    if (last_expected)
+      close_job(now);
+  endtask
+
+  // An optional job is taken when its first byte matches and is skipped
+  // otherwise, as the vector format defines.
+  task automatic open_job(input logic [7:0] first, input real now);
+    while (1) begin
+      if (next_entry >= entry_count) begin
+        fail($sformatf("unexpected job with first byte %02h at %0.3f ns, after all %0d expected jobs",
+                       first, now, entry_count));
+        return;
+      end
+      if (!entry_optional[next_entry] || jobs[entry_start[next_entry] + 1][7:0] == first)
+        break;
+      jobs_skipped++;
+      next_entry++;
+    end
+    if (next_entry >= mark_count)
+      fail($sformatf("unexpected job with first byte %02h at %0.3f ns: only %0d marked blocks sent so far",
+                     first, now, mark_count));
+    job_entry = next_entry;
+    job_byte  = 0;
+    job_open  = 1'b1;
+  endtask
+
+  task automatic close_job(input real now);
+    int latency;
+    job_open   = 1'b0;
+    next_entry = job_entry + 1;
+    jobs_done++;
+    if (!entry_optional[job_entry]) begin
+      latency = int'($ceil(cycles_of(now - mark_time[job_entry]) - 1.0e-6));
+      if (latency > worst_latency)
+        worst_latency = latency;
+      latency_jobs++;
+      if (last_times == 0)
+        first_last_time = now;
+      final_last_time = now;
+      last_times++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Offset report check
+  // ==========================================================================
+
+  int          report_next    = 0;
+  int          report_nibbles = 0;
+  logic [23:0] report_value   = 24'h000000;
+  int          reports_done   = 0;
+  int          reports_cut    = 0;
+
+  always @(posedge fe_clk)
+    if (monitors_on && !failed)
+      sample_reports();
+
+  task automatic sample_reports();
+    real now = $realtime;
+
+    // No output moves while the chip is in reset.
+    if (!rst_n_seen && (ofs_valid_seen || sb_valid_seen))
+      fail($sformatf("ofs_valid %0b, sb_valid %0b at %0.3f ns while rst_n is low",
+                     ofs_valid_seen, sb_valid_seen, now));
+
+    if (ofs_valid_seen) begin
+      last_output_time = now;
+      report_value = {report_value[19:0], ofs_data_seen};
+      report_nibbles++;
+      if (report_nibbles == 6) begin
+        take_report(report_value, now);
+        report_nibbles = 0;
+      end
+    end else if (report_nibbles != 0) begin
+      take_cut_report(report_value, report_nibbles, now);
+      report_nibbles = 0;
+    end
+  endtask
+
+  task automatic take_report(input logic [23:0] value, input real now);
+    while (report_next < report_count && reports[report_next][27:24] == 4'd1
+           && reports[report_next][23:0] != value)
+      report_next++;
+    if (report_next >= report_count) begin
+      fail($sformatf("unexpected report slot %02h value %04h at %0.3f ns", value[23:16], value[15:0], now));
+    end else if (reports[report_next][23:0] != value) begin
+      report_next++;
+      mismatch($sformatf("report %0d at %0.3f ns: slot %02h value %04h, expected slot %02h value %04h",
+                     report_next - 1, now, value[23:16], value[15:0],
+                     reports[report_next - 1][23:16], reports[report_next - 1][15:0]));
+    end else begin
+      report_next++;
+      reports_done++;
+    end
+  endtask
+
+  // A report cut off by a reset must be an optional one whose first
+  // nibbles it matches.
+  task automatic take_cut_report(input logic [23:0] value, input int nibbles, input real now);
+    int shift = 4 * (6 - nibbles);
+    while (report_next < report_count && reports[report_next][27:24] == 4'd1
+           && (reports[report_next][23:0] >> shift) != (value & ((24'h1 << (4 * nibbles)) - 1)))
+      report_next++;
+    if (report_next >= report_count || reports[report_next][27:24] != 4'd1)
+      fail($sformatf("report cut off after %0d nibbles at %0.3f ns and no optional report matches", nibbles, now));
+    else begin
+      $display("%0.3f ns: optional report %0d cut off after %0d nibbles", now, report_next, nibbles);
+      report_next++;
+      reports_cut++;
+    end
+  endtask
+
+  // ==========================================================================
+  // SPI master
+  // ==========================================================================
+
+  logic [39:0] spi_queue [$];
+  logic [15:0] spi_mask  [$];
+  int          spi_line  [$];
+  int          spi_pushed = 0;
+  int          spi_done   = 0;
+  int          spi_reads  = 0;
+
+  function automatic bit spi_busy();
+    return spi_pushed != spi_done;
+  endfunction
+
+  initial begin : spi_master
+    logic [39:0] operation;
+    logic [15:0] mask;
+    int          line;
+    logic [31:0] frame;
+    logic [31:0] received;
+    forever begin
+      wait (spi_pushed != spi_done);
+      operation = spi_queue.pop_front();
+      mask      = spi_mask.pop_front();
+      line      = spi_line.pop_front();
+      frame     = {operation[39:36] == KIND_READ, operation[22:16], 8'h00, operation[15:0]};
+      spi_frame(frame, 32, received);
+      if (received[31:16] != 16'h0000)
+        fail($sformatf("stim.hex word %0d: spi_miso %04h outside the data field, expected 0",
+                       line, received[31:16]));
+      if (operation[39:36] == KIND_READ) begin
+        spi_reads++;
+        if ((received[15:0] & mask) != (operation[15:0] & mask))
+          fail($sformatf("stim.hex word %0d: read of %02h at %0.3f ns gives %04h, expected %04h under mask %04h",
+                         line, operation[22:16], $realtime, received[15:0], operation[15:0], mask));
+      end
+      spi_done++;
+    end
+  end
+
+  // Mode 0: the master changes spi_mosi after the falling edge and samples
+  // spi_miso just before the rising edge. Edges past the 32nd send ones.
+  task automatic spi_frame(input logic [31:0] frame, input int edges, output logic [31:0] received);
+    received = 32'h0;
+    spi_csn  = 1'b0;
+    spi_mosi = frame[31];
+    #(SPI_HALF);
+    for (int edge_index = 0; edge_index < edges; edge_index++) begin
+      if (edge_index < 32)
+        received[31 - edge_index] = spi_miso;
+      spi_sck = 1'b1;
+      #(SPI_HALF);
+      spi_sck = 1'b0;
+      #(SPI_MOSI_DELAY);
+      if (edge_index < 31)
+        spi_mosi = frame[30 - edge_index];
+      else
+        spi_mosi = (edge_index < edges - 1);
+      #(SPI_HALF - SPI_MOSI_DELAY);
+    end
+    spi_mosi = 1'b0;
+    spi_csn  = 1'b1;
+    #(SPI_GAP);
+  endtask
+
+  // register addresses
+  localparam logic [6:0] ADDRESS_STATUS   = 7'h02;
+  localparam logic [6:0] ADDRESS_IRQ_MASK = 7'h03;
+
+  task automatic expect_register(input logic [6:0] address, input logic [15:0] mask,
+                                 input logic [15:0] expected, input string step);
+    logic [31:0] received;
+    spi_frame({1'b1, address, 8'h00, 16'h0000}, 32, received);
+    if (received[31:16] != 16'h0000)
+      fail($sformatf("registers, %s: spi_miso %04h outside the data field", step, received[31:16]));
+    else if ((received[15:0] & mask) != (expected & mask))
+      fail($sformatf("registers, %s: read of %02h gives %04h, expected %04h under mask %04h",
+                     step, address, received[15:0], expected, mask));
+  endtask
+
+  task automatic write_register(input logic [6:0] address, input logic [15:0] data, input int edges);
+    logic [31:0] received;
+    spi_frame({1'b0, address, 8'h00, data}, edges, received);
+  endtask
+
+  task automatic expect_irq(input logic expected, input string step);
+    if (spi_irq !== expected)
+      fail($sformatf("registers, %s: spi_irq %0b, expected %0b", step, spi_irq, expected));
+  endtask
+
+  // The vector format has no kind for these: frames of other lengths than
+  // 32 bits, and the spi_irq pin.
+  task automatic check_registers();
+    $display("registers: STATUS clear, spi_irq, 31-bit and 40-bit frames");
+    write_register(ADDRESS_IRQ_MASK, 16'h0001, 32);
+    write_register(ADDRESS_STATUS, 16'h0001, 32);
+    expect_register(ADDRESS_STATUS, 16'h0001, 16'h0000, "SLOT_RANGE cleared");
+    expect_irq(1'b0, "SLOT_RANGE cleared");
+
+    fe_cycle(1'b1, 1'b1, 16'h007f);
+    repeat (25)
+      fe_cycle(1'b0, 1'b0, 16'h0000);
+    expect_register(ADDRESS_STATUS, 16'h0001, 16'h0001, "SLOT_RANGE after a header of slot 127");
+    expect_irq(1'b1, "SLOT_RANGE set and unmasked");
+
+    write_register(ADDRESS_STATUS, 16'h0001, 32);
+    expect_register(ADDRESS_STATUS, 16'h0001, 16'h0000, "SLOT_RANGE cleared by writing 1");
+    expect_irq(1'b0, "SLOT_RANGE cleared by writing 1");
+
+    // Values stay within the seven STATUS bits, which every reading of
+    // IRQ_MASK stores.
+    write_register(ADDRESS_IRQ_MASK, 16'h0054, 31);
+    expect_register(ADDRESS_IRQ_MASK, 16'hffff, 16'h0001, "a 31-bit frame writes nothing");
+    write_register(ADDRESS_IRQ_MASK, 16'h002a, 40);
+    expect_register(ADDRESS_IRQ_MASK, 16'hffff, 16'h002a, "bits after the 32nd are ignored");
+    write_register(ADDRESS_IRQ_MASK, 16'h0000, 32);
+    expect_register(ADDRESS_IRQ_MASK, 16'hffff, 16'h0000, "IRQ_MASK cleared");
+    expect_irq(1'b0, "IRQ_MASK cleared");
+  endtask
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  // One fe_clk cycle: the inputs change FE_INPUT_DELAY after the rising edge
+  // and are taken by the chip at the next one.
+  task automatic fe_cycle(input logic valid, input logic start, input logic [15:0] data);
+    @(posedge fe_clk);
+    #(FE_INPUT_DELAY);
+    fe_valid = valid;
+    fe_sob   = start;
+    if (valid)
+      fe_data = data;
+  endtask
+
+  real reset_release_time = 0.0;
+
+  task automatic pulse_reset(input real length);
+    if ($realtime + length > reset_release_time)
+      reset_release_time = $realtime + length;
+    rst_n = 1'b0;
+    last_reset_edge = $realtime;
+    fork
+      begin
+        #(length);
+        if ($realtime >= reset_release_time) begin
+          rst_n = 1'b1;
+          last_reset_edge = $realtime;
+        end
+      end
+    join_none
+  endtask
+
+  function automatic bit jobs_caught_up();
+    for (int k = next_entry; k < mark_count; k++)
+      if (!entry_optional[k])
+        return 1'b0;
+    if (next_entry < mark_count)
+      return !job_open && cycles_of($realtime - last_mark_time) >= real'(QUIET_CYCLES);
+    return 1'b1;
+  endfunction
+
+  task automatic run_stimulus();
+    int          position = 0;
+    bit          ended    = 1'b0;
+    logic [39:0] word;
+    logic [15:0] read_mask = 16'hffff;
+    real         start;
+    while (!ended && !failed) begin
+      word = stim[position];
+      case (word[39:36])
+        KIND_CYCLE: begin
+          fe_cycle(word[17], word[16], word[15:0]);
+          if (word[18] || word[19]) begin
+            mark_time[mark_count] = $realtime - FE_INPUT_DELAY + FE_PERIOD;
+            last_mark_time = mark_time[mark_count];
+            mark_count++;
+          end
+        end
+        KIND_IDLE: begin
+          fe_cycle(1'b0, 1'b0, 16'h0000);
+          repeat (int'(word[15:0]) - 1)
+            @(posedge fe_clk);
+        end
+        KIND_MASK: read_mask = word[15:0];
+        KIND_WRITE, KIND_READ: begin
+          spi_queue.push_back(word);
+          spi_mask.push_back(read_mask);
+          spi_line.push_back(position);
+          spi_pushed++;
+          read_mask = 16'hffff;
+        end
+        KIND_DRAIN: begin
+          while (spi_busy())
+            fe_cycle(1'b0, 1'b0, 16'h0000);
+        end
+        KIND_RESET: pulse_reset(real'(word[15:0]));
+        KIND_JOBS: begin
+          start = $realtime;
+          while (!jobs_caught_up() && $realtime - start < JOB_WAIT_NS)
+            fe_cycle(1'b0, 1'b0, 16'h0000);
+          if (!jobs_caught_up())
+            $display("%0.3f ns: stim.hex word %0d: jobs still missing after 2 ms, going on", $realtime, position);
+        end
+        KIND_END: ended = 1'b1;
+        default: fail($sformatf("stim.hex word %0d: unknown kind", position));
+      endcase
+      position++;
+    end
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  function automatic bit mandatory_outstanding();
+    return (next_entry <= last_mandatory_entry) || (report_next <= last_mandatory_report);
+  endfunction
+
+  task automatic finish_run();
+    real deadline;
+    while (spi_busy() && !failed)
+      fe_cycle(1'b0, 1'b0, 16'h0000);
+
+    deadline = (last_mark_time > $realtime ? last_mark_time : $realtime) + DRAIN_CYCLES * core_period;
+    while (mandatory_outstanding() && $realtime < deadline && !failed)
+      fe_cycle(1'b0, 1'b0, 16'h0000);
+
+    // quiet window for anything unexpected
+    deadline = $realtime + DRAIN_CYCLES * core_period;
+    while ((job_open || report_nibbles != 0
+            || cycles_of($realtime - last_mark_time) < real'(QUIET_CYCLES)
+            || cycles_of($realtime - last_output_time) < real'(GAP_CYCLES))
+           && $realtime < deadline && !failed)
+      fe_cycle(1'b0, 1'b0, 16'h0000);
+    if (failed)
+      return;
+
+    if (job_open)
+      fail($sformatf("job %0d still open at the end, after %0d bytes", job_entry, job_byte));
+    for (int k = next_entry; k < entry_count && !failed; k++)
+      if (!entry_optional[k])
+        fail($sformatf("job %0d (slot %02h) missing: %0d of %0d mandatory jobs arrived",
+                       k, jobs[entry_start[k] + 1][7:0], latency_jobs, mandatory_jobs()));
+    for (int k = report_next; k < report_count && !failed; k++)
+      if (reports[k][27:24] == 4'd0)
+        fail($sformatf("report %0d (slot %02h value %04h) missing", k, reports[k][23:16], reports[k][15:0]));
+    if (failed)
+      return;
+    if (case_name == "spi")
+      check_registers();
+    if (failed)
+      return;
+
+    $display("case %s: %0d jobs checked (%0d optional skipped, %0d cut off), %0d reports (%0d cut off), %0d SPI reads",
+             case_name, jobs_done, jobs_skipped, jobs_cut, reports_done, reports_cut, spi_reads);
+    if (latency_jobs > 0)
+      $display("FIGURE latency_cycles %0d", worst_latency);
+    if (case_name == "burst") begin
+      if (last_times < 2)
+        fail("burst: fewer than two jobs to measure symbol_cycles");
+      else
+        $display("FIGURE symbol_cycles %0d",
+                 int'(cycles_of(final_last_time - first_last_time) / real'(last_times - 1) + 0.5));
+    end
+    if (worst_latency > LATENCY_LIMIT)
+      $display("note: latency %0d cycles is above the %0d-cycle limit", worst_latency, LATENCY_LIMIT);
+    if (errors > 0)
+      fail($sformatf("%0d mismatches, the first: %s", errors, first_error));
+    if (clock_fault != "")
+      fail(clock_fault);
+  endtask
+
+  // ==========================================================================
+  // Scan shift and capture
+  // ==========================================================================
+
+  logic [7:0] scan_in_bits  [0:SCAN_WINDOWS-1];
+  logic [7:0] scan_out_bits [0:SCAN_WINDOWS-1];
+  int         chain_delay   [0:7];
+  logic [31:0] scan_pattern = 32'h1b0c_5eed;
+
+  function automatic logic [7:0] next_pattern();
+    for (int i = 0; i < 8; i++)
+      scan_pattern = {scan_pattern[30:0], scan_pattern[31] ^ scan_pattern[21] ^ scan_pattern[1] ^ scan_pattern[0]};
+    return scan_pattern[7:0];
+  endfunction
+
+  // Every group clock pulses once in four test_clk cycles, so each window
+  // of four cycles shifts every chain by one. Inputs change and outputs are
+  // read on falling edges, away from every group edge.
+  task automatic shift_windows(input string phase);
+    for (int window = 0; window < SCAN_WINDOWS; window++) begin
+      @(negedge test_clk);
+      if ($isunknown(sb_data[7:0]))
+        fail($sformatf("scan %s: sb_data[7:0] unknown (%b) at %0.3f ns", phase, sb_data[7:0], $realtime));
+      scan_out_bits[window] = sb_data[7:0];
+      scan_in_bits[window]  = next_pattern();
+      fe_data[7:0] = scan_in_bits[window];
+      repeat (3) begin
+        @(negedge test_clk);
+        if ($isunknown(sb_data[7:0]))
+          fail($sformatf("scan %s: sb_data[7:0] unknown (%b) at %0.3f ns", phase, sb_data[7:0], $realtime));
+      end
+    end
+  endtask
+
+  function automatic bit chain_follows(input int chain, input int delay);
+    for (int window = delay; window < SCAN_WINDOWS; window++)
+      if (scan_out_bits[window][chain] != scan_in_bits[window - delay][chain])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string chain_activity(input int chain);
+    int changes = 0;
+    for (int window = 1; window < SCAN_WINDOWS; window++)
+      if (scan_out_bits[window][chain] != scan_out_bits[window - 1][chain])
+        changes++;
+    if (changes == 0)
+      return $sformatf("held at %0b", scan_out_bits[0][chain]);
+    return $sformatf("changed %0d times", changes);
+  endfunction
+
+  task automatic run_scan();
+    $display("scan: shift %0d windows, capture, shift %0d windows", SCAN_WINDOWS, SCAN_WINDOWS);
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    rst_n     = 1'b0;
+    fe_valid  = 1'b0;
+    fe_sob    = 1'b0;
+    test_running = 1'b1;
+    #(RESET_LENGTH);
+    @(negedge test_clk);
+    rst_n   = 1'b1;
+    @(negedge test_clk);
+    scan_en = 1'b1;
+
+    // shift and find each chain
+    shift_windows("shift");
+    for (int chain = 0; chain < 8; chain++) begin
+      chain_delay[chain] = -1;
+      for (int delay = 0; delay <= SCAN_WINDOWS - SCAN_MARGIN && chain_delay[chain] < 0; delay++)
+        if (chain_follows(chain, delay))
+          chain_delay[chain] = delay;
+      if (chain_delay[chain] >= 0)
+        $display("scan: fe_data[%0d] reaches sb_data[%0d] after %0d shifts", chain, chain, chain_delay[chain]);
+      else
+        $display("scan: fe_data[%0d] does not reach sb_data[%0d] within %0d shifts, sb_data[%0d] %s (no stitched chain)",
+                 chain, chain, SCAN_WINDOWS - SCAN_MARGIN, chain, chain_activity(chain));
+    end
+
+    // one capture per group
+    @(negedge test_clk);
+    scan_en = 1'b0;
+    repeat (4) begin
+      @(negedge test_clk);
+      if ($isunknown(sb_data[7:0]))
+        fail($sformatf("scan capture: sb_data[7:0] unknown (%b) at %0.3f ns", sb_data[7:0], $realtime));
+    end
+    scan_en = 1'b1;
+
+    // unload, then the new pattern must follow each found chain
+    shift_windows("unload");
+    for (int chain = 0; chain < 8; chain++)
+      if (chain_delay[chain] >= 0 && !chain_follows(chain, chain_delay[chain]))
+        fail($sformatf("scan: chain %0d no longer shifts with %0d flops after capture", chain, chain_delay[chain]));
+
+    // back to functional mode under reset
+    @(negedge test_clk);
+    test_running = 1'b0;
+    rst_n        = 1'b0;
+    scan_en      = 1'b0;
+    test_mode    = 1'b0;
+    fe_data      = 16'h0000;
+    $display("scan: done at %0.3f ns, functional mode follows", $realtime);
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  task automatic start_watchdog();
+    real budget;
+    budget = stim_fe_cycles * FE_PERIOD
+           + real'(stim_spi) * (64.0 * SPI_HALF + SPI_HALF + SPI_GAP + 2.0 * SPI_MOSI_DELAY)
+           + real'(stim_job_waits) * JOB_WAIT_NS
+           + stim_reset_ns
+           + 2.0 * DRAIN_CYCLES * core_period
+           + 1.0e5;
+    fork
+      begin
+        #(budget);
+        fail($sformatf("watchdog: no verdict after %0.1f us of functional time", budget / 1000.0));
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin : run
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("errors=%d", error_limit));
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      if (core_period < 1.0 || core_period > 1000.0)
+        fail($sformatf("+period_ns=%0.3f is out of range", core_period));
+    end
+    core_high = real'(int'(core_period * 500.0)) / 1000.0;
+    core_low  = core_period - core_high;
+
+    if (test_name != "" && test_name != "scan")
+      fail($sformatf("unknown +test=%s", test_name));
+    // Resets that are low from time zero give no falling edge, so flops on
+    // clocks that are still stopped (spi_sck) would keep their start values.
+    #(1.0);
+    rst_n = 1'b0;
+    spi_csn = 1'b1;
+
+    if (case_name == "")
+      fail("no +case=NAME given");
+    load_case();
+
+    if (!failed && test_name == "scan")
+      run_scan();
+
+    // functional start under reset
+    if (!failed) begin
+      rst_n        = 1'b0;
+      core_running = 1'b1;
+      fe_running   = 1'b1;
+      #(RESET_LENGTH);
+      rst_n = 1'b1;
+      last_reset_edge = $realtime;
+      monitors_on = 1'b1;
+      start_watchdog();
+
+      // The first word is taken at the third fe_clk edge after release, the
+      // first one after the two-stage reset synchronizer lets go.
+      @(posedge fe_clk);
+      run_stimulus();
+    end
+    if (!failed)
+      finish_run();
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
