@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import copy
 import os
 import sys
 
@@ -389,6 +390,66 @@ def case_spi():
     return case
 
 
+# -----------------------------------------------------------------------------
+# cutoff
+# -----------------------------------------------------------------------------
+
+# The first report leaves about 10 fe_clk cycles after its block's last word,
+# and a job's bytes from about 390 to 640 cycles after it.
+REPORT_CUT_CYCLES = 12
+JOB_CUT_CYCLES = 515
+
+
+def first_report_block(case, station, slot, limit=8):
+    shadow_case = copy.deepcopy(case)
+    shadow_station = copy.deepcopy(station)
+    for index in range(limit):
+        before = len(shadow_case.chip.reports)
+        shadow_case.station_block(shadow_station, slot)
+        if len(shadow_case.chip.reports) > before:
+            return index
+    raise RuntimeError("slot %d gives no report in %d blocks" % (slot, limit))
+
+
+# rst_n lands 4 ns after an fe_clk edge, as inside a block
+def reset_after(case, cycles):
+    case.idle(cycles - 1)
+    case.idle(1)
+    case.rst_n(200)
+    case.idle(6)
+
+
+def case_cutoff():
+    case = CaseBuilder("cutoff", "Report and job cut off by rst_n")
+    reported = stimulus.Station(900, level_shift=1, offset_hz=50.0)
+    streamed = stimulus.Station(901, level_shift=1, offset_hz=2.0)
+    enable_slots(case, (40,))
+
+    # rst_n during the first report of slot 40
+    count = first_report_block(case, reported, 40)
+    for index in range(count):
+        case.station_block(reported, 40)
+    case.drain()
+    before = len(case.reports)
+    case.station_block(reported, 40, optional=True)
+    if len(case.reports) != before + 1:
+        raise RuntimeError("cutoff: the report block gives no report")
+    case.reports[-1] = (1,) + case.reports[-1][1:]
+    reset_after(case, REPORT_CUT_CYCLES)
+
+    # rst_n while slot 41's job is on sb_data
+    case.spi_write(model.REG_CONTROL, 0x0000)
+    enable_slots(case, (41,))
+    case.station_block(streamed, 41, optional=True)
+    reset_after(case, JOB_CUT_CYCLES)
+
+    # a full job after both
+    enable_slots(case, (41,))
+    case.station_block(streamed, 41)
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "burst": case_burst,
@@ -398,6 +459,7 @@ CASES = {
     "fresh": case_fresh,
     "resets": case_resets,
     "spi": case_spi,
+    "cutoff": case_cutoff,
 }
 
 

@@ -195,11 +195,16 @@ module iboc_tb;
     end
   end
 
+  // Rising edges are counted before test_clk moves, so that a monitor woken
+  // by the edge already sees the new count.
+  int test_rises = 0;
+
   initial begin : test_clock
     forever begin
       wait (test_running);
       while (test_running) begin
         #(TEST_HALF);
+        test_rises++;
         test_clk = 1'b1;
         #(TEST_HALF);
         test_clk = 1'b0;
@@ -555,6 +560,19 @@ module iboc_tb;
     if (monitors_on && !failed)
       sample_reports();
 
+  // rst_n asserts asynchronously in every domain, so the qualifiers and
+  // spi_irq fall in the time step of its falling edge.
+  always @(negedge rst_n)
+    if (monitors_on && !failed)
+      check_reset_outputs();
+
+  task automatic check_reset_outputs();
+    #(SAMPLE_HOLD);
+    if (!rst_n && (ofs_valid !== 1'b0 || sb_valid !== 1'b0 || sb_last !== 1'b0 || spi_irq !== 1'b0))
+      fail($sformatf("ofs_valid %b, sb_valid %b, sb_last %b, spi_irq %b at %0.3f ns, %0.3f ns after rst_n fell",
+                     ofs_valid, sb_valid, sb_last, spi_irq, $realtime, SAMPLE_HOLD));
+  endtask
+
   task automatic sample_reports();
     real now = $realtime;
 
@@ -885,13 +903,65 @@ module iboc_tb;
   endtask
 
   // ==========================================================================
+  // Group clocks at the pins
+  // ==========================================================================
+
+  // After rst_n the counter reads 0, so the n-th rising edge of test_clk
+  // (n from 1) belongs to group (n - 1) mod 4.
+  int    group_base     = 0;
+  bit    group_watch    = 1'b0;
+  string scan_phase     = "";
+  logic  sb_clk_last    = 1'b0;
+  int    sb_clk_changes = 0;
+
+  function automatic int edges_since_release();
+    return test_rises - group_base;
+  endfunction
+
+  function automatic int group_3_edges();
+    return edges_since_release() / 4;
+  endfunction
+
+  function automatic string edge_place();
+    if (edges_since_release() == 0)
+      return "before the first test_clk edge after reset";
+    return $sformatf("test_clk %s after rising edge %0d, a group %0d edge",
+                     test_clk ? "high" : "low", edges_since_release(), (edges_since_release() - 1) % 4);
+  endfunction
+
+  // The soft-bit output is clocked by group 3, so in test mode its pins move
+  // only right after a group 3 edge. Zero-delay cells make that the edge's
+  // own time step.
+  always @(sb_clk or sb_valid or sb_last)
+    if (group_watch && !failed)
+      check_group_3_pins();
+
+  task automatic check_group_3_pins();
+    if ($isunknown({sb_clk, sb_valid, sb_last})) begin
+      fail($sformatf("scan %s: sb_clk %b sb_valid %b sb_last %b unknown at %0.3f ns",
+                     scan_phase, sb_clk, sb_valid, sb_last, $realtime));
+      return;
+    end
+    if (test_clk !== 1'b1 || edges_since_release() == 0 || edges_since_release() % 4 != 0) begin
+      fail($sformatf("scan %s: sb_clk %0b sb_valid %0b sb_last %0b changed at %0.3f ns, %s, not at a group 3 edge",
+                     scan_phase, sb_clk, sb_valid, sb_last, $realtime, edge_place()));
+      return;
+    end
+    if (sb_clk !== sb_clk_last) begin
+      sb_clk_changes++;
+      sb_clk_last = sb_clk;
+    end
+  endtask
+
+  // ==========================================================================
   // Scan shift and capture
   // ==========================================================================
 
   logic [7:0] scan_in_bits  [0:SCAN_WINDOWS-1];
   logic [7:0] scan_out_bits [0:SCAN_WINDOWS-1];
   int         chain_delay   [0:7];
-  logic [31:0] scan_pattern = 32'h1b0c_5eed;
+  logic [31:0] scan_pattern  = 32'h1b0c_5eed;
+  logic [7:0]  scan_out_high = 8'h00;
 
   function automatic logic [7:0] next_pattern();
     for (int i = 0; i < 8; i++)
@@ -899,21 +969,26 @@ module iboc_tb;
     return scan_pattern[7:0];
   endfunction
 
+  // every falling edge in test mode
+  task automatic sample_scan_outputs();
+    if ($isunknown(sb_data[7:0]))
+      fail($sformatf("scan %s: sb_data[7:0] unknown (%b) at %0.3f ns", scan_phase, sb_data[7:0], $realtime));
+    scan_out_high = scan_out_high | sb_data[7:0];
+  endtask
+
   // Every group clock pulses once in four test_clk cycles, so each window
   // of four cycles shifts every chain by one. Inputs change and outputs are
   // read on falling edges, away from every group edge.
-  task automatic shift_windows(input string phase);
+  task automatic shift_windows();
     for (int window = 0; window < SCAN_WINDOWS; window++) begin
       @(negedge test_clk);
-      if ($isunknown(sb_data[7:0]))
-        fail($sformatf("scan %s: sb_data[7:0] unknown (%b) at %0.3f ns", phase, sb_data[7:0], $realtime));
+      sample_scan_outputs();
       scan_out_bits[window] = sb_data[7:0];
       scan_in_bits[window]  = next_pattern();
       fe_data[7:0] = scan_in_bits[window];
       repeat (3) begin
         @(negedge test_clk);
-        if ($isunknown(sb_data[7:0]))
-          fail($sformatf("scan %s: sb_data[7:0] unknown (%b) at %0.3f ns", phase, sb_data[7:0], $realtime));
+        sample_scan_outputs();
       end
     end
   endtask
@@ -936,6 +1011,9 @@ module iboc_tb;
   endfunction
 
   task automatic run_scan();
+    int chains_found    = 0;
+    int capture_changes = 0;
+    int capture_edges   = 0;
     $display("scan: shift %0d windows, capture, shift %0d windows", SCAN_WINDOWS, SCAN_WINDOWS);
     test_mode = 1'b1;
     scan_en   = 1'b0;
@@ -945,42 +1023,76 @@ module iboc_tb;
     test_running = 1'b1;
     #(RESET_LENGTH);
     @(negedge test_clk);
-    rst_n   = 1'b1;
+    rst_n       = 1'b1;
+    group_base  = test_rises;
+    sb_clk_last = sb_clk;
+    scan_phase  = "shift";
+    group_watch = 1'b1;
     @(negedge test_clk);
+    sample_scan_outputs();
     scan_en = 1'b1;
 
     // shift and find each chain
-    shift_windows("shift");
+    shift_windows();
     for (int chain = 0; chain < 8; chain++) begin
       chain_delay[chain] = -1;
       for (int delay = 0; delay <= SCAN_WINDOWS - SCAN_MARGIN && chain_delay[chain] < 0; delay++)
         if (chain_follows(chain, delay))
           chain_delay[chain] = delay;
-      if (chain_delay[chain] >= 0)
+      if (chain_delay[chain] >= 0) begin
+        chains_found++;
         $display("scan: fe_data[%0d] reaches sb_data[%0d] after %0d shifts", chain, chain, chain_delay[chain]);
-      else
+      end else begin
         $display("scan: fe_data[%0d] does not reach sb_data[%0d] within %0d shifts, sb_data[%0d] %s (no stitched chain)",
                  chain, chain, SCAN_WINDOWS - SCAN_MARGIN, chain, chain_activity(chain));
+      end
     end
 
-    // one capture per group
+    // One capture per group. sb_clk takes its functional input, its own
+    // inverse, at the group 3 edge, on every netlist.
     @(negedge test_clk);
+    sample_scan_outputs();
     scan_en = 1'b0;
+    scan_phase = "capture";
+    capture_changes = sb_clk_changes;
+    capture_edges   = group_3_edges();
     repeat (4) begin
       @(negedge test_clk);
-      if ($isunknown(sb_data[7:0]))
-        fail($sformatf("scan capture: sb_data[7:0] unknown (%b) at %0.3f ns", sb_data[7:0], $realtime));
+      sample_scan_outputs();
     end
+    capture_changes = sb_clk_changes - capture_changes;
+    capture_edges   = group_3_edges() - capture_edges;
     scan_en = 1'b1;
+    scan_phase = "unload";
+    if (capture_edges != 1)
+      fail($sformatf("scan capture: %0d group 3 edges in the capture cycles, the bench expects one", capture_edges));
+    else if (capture_changes != 1)
+      fail($sformatf("scan capture: sb_clk changed %0d times at the capture's group 3 edge, expected one toggle",
+                     capture_changes));
 
     // unload, then the new pattern must follow each found chain
-    shift_windows("unload");
+    shift_windows();
     for (int chain = 0; chain < 8; chain++)
       if (chain_delay[chain] >= 0 && !chain_follows(chain, chain_delay[chain]))
         fail($sformatf("scan: chain %0d no longer shifts with %0d flops after capture", chain, chain_delay[chain]));
 
+    // An output with no chain behind it carries its tie cell, 0.
+    for (int chain = 0; chain < 8; chain++)
+      if (chain_delay[chain] < 0 && scan_out_high[chain])
+        fail($sformatf("scan: sb_data[%0d] carries no chain but read 1 in test mode; an unstitched scan output is tied low",
+                       chain));
+    if (chains_found != 0 && chains_found != 8)
+      fail($sformatf("scan: %0d of the eight chains found", chains_found));
+
+    // With no chain stitched, sb_clk is a plain toggle in shift as well.
+    if (chains_found == 0 && sb_clk_changes != group_3_edges())
+      fail($sformatf("scan: sb_clk changed %0d times at %0d group 3 edges in test mode, expected a toggle at each",
+                     sb_clk_changes, group_3_edges()));
+    $display("scan: sb_clk changed %0d times, all at group 3 edges (%0d)", sb_clk_changes, group_3_edges());
+
     // back to functional mode under reset
     @(negedge test_clk);
+    group_watch  = 1'b0;
     test_running = 1'b0;
     rst_n        = 1'b0;
     scan_en      = 1'b0;
