@@ -80,6 +80,7 @@
       "+case=fresh",
       "+case=resets",
       "+case=spi",
+      "+case=cutoff",
       "+test=scan +case=spi"
     ]
   },
