@@ -1,0 +1,78 @@
+# ============================================================================
+# Makefile : Bellows-IBOC builds, tests and sign-off
+# ============================================================================
+
+SHELL      := /bin/bash
+PDK_ROOT   ?= /opt/pdk
+PYTHON_EXE ?= /opt/eda/bin/python
+export PDK_ROOT
+
+.PHONY: all test ci model-test cases chip-synth early signoff-ci \
+        check-floorplan bench-fft2 signoff help
+
+all: place chip-synth
+
+help:
+	@echo "make test        CI: model tests, bench, flow to global placement, early checks"
+	@echo "make cases       regenerate tests/cases from the stimulus generator"
+	@echo "make fft-test    FFT unit test at FFT_MULTS 2, 3 and 4"
+	@echo "make tb-all      every bench run under Verilator"
+	@echo "make bench-fft2  the chip bench with FFT_MULTS = 2"
+	@echo "make place       iboc_core through detailed placement"
+
+include tb/tb.mk
+include tb/unit/fft/fft.mk
+include tb/unit/back/back.mk
+include tb/unit/cr/cr.mk
+include tb/unit/fe/fe.mk
+include mk/flow.mk
+
+# ----------------------------------------------------------------------------
+# Model and vectors
+# ----------------------------------------------------------------------------
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 scripts/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Chip netlist (pads and the core as a block)
+# ----------------------------------------------------------------------------
+CHIP_SYNTH := build/chip/synth/iboc_chip.v
+
+chip-synth: $(CHIP_SYNTH)
+
+$(CHIP_SYNTH): rtl/iboc_chip.v rtl/iboc_core.v flow/iboc_chip/synth.ys
+	@mkdir -p $(dir $@)
+	yosys -q -l build/chip/synth/yosys.log -s flow/iboc_chip/synth.ys
+
+# ----------------------------------------------------------------------------
+# Sign-off runs for CI (each with its own output folder)
+# ----------------------------------------------------------------------------
+CI_CHECKS ?= lock,design,bench
+
+signoff-ci:
+	signoff run signoff/iboc_core.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_core
+	signoff run signoff/iboc_chip.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_chip
+
+early: global_place chip-synth
+	signoff run signoff/iboc_core.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/iboc_chip.toml --early $(CHIP_SYNTH)
+
+test ci: model-test signoff-ci flow-ci early
+
+# ----------------------------------------------------------------------------
+# The chip bench at the small end of the FFT (two real multipliers)
+# ----------------------------------------------------------------------------
+# The bench may not override parameters, so a copy of the RTL with the
+# other default is built under build/.
+FFT2_RTL := build/fft2/rtl
+
+bench-fft2:
+	rm -rf $(FFT2_RTL) && mkdir -p $(FFT2_RTL)
+	cp rtl/*.v $(FFT2_RTL)/
+	sed -i 's/parameter FFT_MULTS = 4/parameter FFT_MULTS = 2/' $(FFT2_RTL)/iboc_core.v
+	grep -q 'parameter FFT_MULTS = 2' $(FFT2_RTL)/iboc_core.v
+	$(MAKE) --no-print-directory tb-all TB_DIR=build/fft2/tb \
+	    TB_DESIGN="$(addprefix $(FFT2_RTL)/,$(notdir $(sort $(wildcard rtl/*.v))))"

@@ -1,0 +1,123 @@
+# ==============================================================================
+# flow.mk -- iboc_core through ORFS, rebuilt by content
+# ==============================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_CORES     ?= 8
+FLOW_WORK      := build/flow/iboc_core
+FLOW_CONFIG    := flow/iboc_core/config.mk
+FLOW_RESULTS   := $(FLOW_WORK)/results/ihp-sg13g2/iboc_core/base
+FLOW_LOGS      := $(FLOW_WORK)/logs/ihp-sg13g2/iboc_core/base
+FLOW_REPORTS   := $(FLOW_WORK)/reports/ihp-sg13g2/iboc_core/base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) IBOC_ROOT=$(CURDIR) \
+  FLOW_BUILD=$(CURDIR)/$(FLOW_WORK)
+
+# ------------------------------------------------------------------------------
+# Inputs of each stage
+# ------------------------------------------------------------------------------
+
+FLOW_RTL       := $(sort $(filter-out rtl/iboc_chip.v,$(wildcard rtl/*.v)))
+FLOW_SDC       := constraints/iboc_core.flow.sdc constraints/iboc_core_budgets.tcl constraints/iboc_constraints.tcl
+FLOW_SYNTH_IN  := $(FLOW_CONFIG) $(FLOW_RTL) $(FLOW_SDC) flow/scripts/core_size.tcl
+FLOW_FLOOR_IN  := $(FLOW_WORK)/synth.key $(FLOW_WORK)/core_size.mk \
+  $(addprefix flow/scripts/,floorplan.tcl pins.tcl make_tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl)
+FLOW_GP_IN     := $(FLOW_WORK)/floorplan.key flow/scripts/global_place.tcl flow/scripts/connect_supplies.tcl
+FLOW_PLACE_IN  := $(FLOW_WORK)/global_place.key
+
+# A stage runs again only when the hash of its inputs changes. $(1) stage,
+# $(2) input files, $(3) commands that build it; the key is written last,
+# so a failed stage never counts as built.
+define flow_stage
+	@mkdir -p $(FLOW_WORK)
+	@key=$$(cat $(2) | sha256sum | cut -c1-16); \
+	stamp=$(FLOW_WORK)/$(1).key; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$key" ]; then \
+	  echo "flow: $(1) is up to date ($$key)"; \
+	else \
+	  rm -f $$stamp; start=$$(date +%s); \
+	  $(3) || exit 1; \
+	  echo $$key > $$stamp; \
+	  echo "flow: $(1) built in $$(( $$(date +%s) - start )) s ($$key)"; \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan global_place place flow-ci flow-image flow-clean
+
+synth:
+	$(call flow_stage,synth,$(FLOW_SYNTH_IN),\
+	  $(ORFS) clean_synth && $(ORFS) synth && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_size.tcl RUN_LOG_NAME_STEM=1_4_core_size \
+	    IBOC_CORE_SIZE_FILE=$(CURDIR)/$(FLOW_WORK)/core_size.mk)
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOW_FLOOR_IN),\
+	  $(ORFS) clean_floorplan && $(ORFS) do-floorplan)
+
+global_place: floorplan
+	$(call flow_stage,global_place,$(FLOW_GP_IN),\
+	  $(ORFS) clean_place && \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global_place
+	$(call flow_stage,place,$(FLOW_PLACE_IN),\
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# ------------------------------------------------------------------------------
+# CI: through global placement, then the floorplan and constraint checks
+# ------------------------------------------------------------------------------
+
+FLOW_MODES     := flow func shift capture
+FLOW_GP_ODB    := $(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Each mode's SDC is read on the placed database in a session of its own.
+# The verdict reads every report and log: a FAIL line, an STA or tool
+# warning about the constraints, or a report that is missing or short fails.
+flow-ci: global_place
+	@rm -f $(FLOW_REPORTS)/3_9_*.txt $(FLOW_LOGS)/3_9_*.log
+	@for mode in $(FLOW_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=3_9_flow_checks_$$mode \
+	    IBOC_CHECK_MODE=$$mode IBOC_CHECK_ODB=$(FLOW_GP_ODB) \
+	    IBOC_CHECK_REPORT=$(CURDIR)/$(FLOW_REPORTS)/3_9_flow_checks_$$mode.txt > /dev/null || true; \
+	done
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/check_floorplan.py RUN_LOG_NAME_STEM=3_9_check_floorplan \
+	  IBOC_CHECK_ODB=$(FLOW_GP_ODB) > /dev/null || true
+	@status=0; \
+	for mode in $(FLOW_MODES); do \
+	  report=$(FLOW_REPORTS)/3_9_flow_checks_$$mode.txt; \
+	  if [ ! -f $$report ] || [ $$(grep -c '^\(PASS\|FAIL\) ' $$report) -ne 4 ]; then \
+	    echo "FAIL flow checks ($$mode): $$report is missing or incomplete"; status=1; continue; fi; \
+	  cat $$report; \
+	  grep -q '^FAIL' $$report && status=1; \
+	  if grep -n 'WARNING STA\|ERROR' $(FLOW_LOGS)/3_9_flow_checks_$$mode.log; then status=1; fi; \
+	done; \
+	if grep -n 'WARNING STA\|ERROR STA' $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_1_floorplan.log; then \
+	  echo "FAIL constraints: the flow's own reading of the SDC warned"; status=1; fi; \
+	log=$(FLOW_LOGS)/3_9_check_floorplan.log; \
+	grep '^\(PASS\|FAIL\|  \)' $$log 2>/dev/null; \
+	tail -1 $$log 2>/dev/null | grep -q '^[0-9]* passed, 0 failed$$' || { echo "FAIL floorplan checks: see $$log"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "flow-ci: PASS"; else echo "flow-ci: FAIL"; fi; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Layout picture of the placed partition
+# ------------------------------------------------------------------------------
+
+FLOW_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM_LEF  := $(foreach m,2048x64 256x64 256x48 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+
+flow-image: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_9_write_def \
+	  IBOC_DEF_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb IBOC_DEF_OUT=$(CURDIR)/$(FLOW_WORK)/iboc_core_place.def > /dev/null
+	$(PYTHON_EXE) flow/scripts/layout_image.py --def $(FLOW_WORK)/iboc_core_place.def \
+	  --lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$(FLOW_SRAM_LEF)) --layers $(FLOW_PLATFORM)/sg13g2.lyp --png $(FLOW_WORK)/iboc_core_place.png
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
