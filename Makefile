@@ -8,7 +8,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 export PDK_ROOT
 
 .PHONY: all test ci model-test cases chip-synth early signoff-ci \
-        check-floorplan bench-fft2 signoff help
+        check-floorplan bench-fft4 signoff help
 
 all: place chip-synth
 
@@ -17,7 +17,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the stimulus generator"
 	@echo "make fft-test    FFT unit test at FFT_MULTS 2, 3 and 4"
 	@echo "make tb-all      every bench run under Verilator"
-	@echo "make bench-fft2  the chip bench with FFT_MULTS = 2"
+	@echo "make bench-fft4  the chip bench with FFT_MULTS = 4"
 	@echo "make place       iboc_core through detailed placement"
 
 include tb/tb.mk
@@ -63,16 +63,16 @@ early: global_place chip-synth
 test ci: model-test signoff-ci flow-ci early
 
 # ----------------------------------------------------------------------------
-# The chip bench at the small end of the FFT (two real multipliers)
+# The chip bench at the large end of the FFT (four real multipliers)
 # ----------------------------------------------------------------------------
 # The bench may not override parameters, so a copy of the RTL with the
 # other default is built under build/.
-FFT2_RTL := build/fft2/rtl
+FFT4_RTL := build/fft4/rtl
 
-bench-fft2:
-	rm -rf $(FFT2_RTL) && mkdir -p $(FFT2_RTL)
-	cp rtl/*.v $(FFT2_RTL)/
-	sed -i 's/parameter FFT_MULTS = 4/parameter FFT_MULTS = 2/' $(FFT2_RTL)/iboc_core.v
-	grep -q 'parameter FFT_MULTS = 2' $(FFT2_RTL)/iboc_core.v
-	$(MAKE) --no-print-directory tb-all TB_DIR=build/fft2/tb \
-	    TB_DESIGN="$(addprefix $(FFT2_RTL)/,$(notdir $(sort $(wildcard rtl/*.v))))"
+bench-fft4:
+	rm -rf $(FFT4_RTL) && mkdir -p $(FFT4_RTL)
+	cp rtl/*.v $(FFT4_RTL)/
+	sed -i 's/parameter FFT_MULTS = 2/parameter FFT_MULTS = 4/' $(FFT4_RTL)/iboc_core.v
+	grep -q 'parameter FFT_MULTS = 4' $(FFT4_RTL)/iboc_core.v
+	$(MAKE) --no-print-directory tb-all TB_DIR=build/fft4/tb \
+	    TB_DESIGN="$(addprefix $(FFT4_RTL)/,$(notdir $(sort $(wildcard rtl/*.v))))"

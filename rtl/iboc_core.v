@@ -3,7 +3,7 @@
 // ============================================================================
 
 module iboc_core #(
-    parameter FFT_MULTS = 4
+    parameter FFT_MULTS = 2
 ) (
     input         clk_core,
     input         fe_clk,

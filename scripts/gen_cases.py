@@ -395,9 +395,9 @@ def case_spi():
 # -----------------------------------------------------------------------------
 
 # The first report leaves about 10 fe_clk cycles after its block's last word,
-# and a job's bytes from about 390 to 640 cycles after it.
+# and with FFT_MULTS = 2 a job's bytes from about 550 to 800 cycles after it.
 REPORT_CUT_CYCLES = 12
-JOB_CUT_CYCLES = 515
+JOB_CUT_CYCLES = 675
 
 
 def first_report_block(case, station, slot, limit=8):
@@ -443,9 +443,10 @@ def case_cutoff():
     case.station_block(streamed, 41, optional=True)
     reset_after(case, JOB_CUT_CYCLES)
 
-    # a full job after both
-    enable_slots(case, (41,))
-    case.station_block(streamed, 41)
+    # A full job after both, of another slot, so that its header cannot
+    # be taken for the cut job's.
+    enable_slots(case, (42,))
+    case.station_block(streamed, 42)
     case.finish()
     return case
 
