@@ -26,6 +26,48 @@ name = "capture"
 sdc  = ["constraints/iboc_core.capture.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets: the chip's, less the pad cells (derived in
+# constraints/iboc_core_budgets.tcl from the IO Liberty)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name     = ["fe_data*", "fe_valid", "fe_sob"]
+modes    = ["func"]
+input_ns = [2.0, 26.83]
+
+[[timing.port]]
+name      = ["ofs_*"]
+modes     = ["func"]
+output_ns = [1.03, 29.65]
+
+[[timing.port]]
+name      = ["sb_data*", "sb_valid", "sb_last"]
+modes     = ["func"]
+output_ns = [-0.61, 10.42]
+against   = "pin"
+
+[[timing.port]]
+name      = ["spi_*"]
+modes     = ["func"]
+input_ns  = [0.0, 40.83]
+output_ns = [1.03, 43.65]
+
+[[timing.port]]
+name       = ["sb_*"]
+modes      = ["shift", "capture"]
+output_pct = [10.7, 54.8]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift", "capture"]
+input_pct  = [0.0, 26.6]
+output_pct = [8.3, 49.2]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 40
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

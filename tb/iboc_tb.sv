@@ -457,6 +457,27 @@ module iboc_tb;
     if (monitors_on && !failed)
       sample_soft_bits();
 
+  // The soft-bit pins may move only in the time step of a rising sb_clk
+  // edge; the constraints' two-cycle setup on these ports rests on that.
+  real sb_rise_time = -1.0;
+
+  always @(posedge sb_clk)
+    sb_rise_time = $realtime;
+
+  always @(sb_data or sb_valid or sb_last)
+    if (monitors_on && !failed && !test_mode && rst_n)
+      check_soft_bit_phase();
+
+  task automatic check_soft_bit_phase();
+    real changed = $realtime;
+    #(SAMPLE_HOLD);
+    // A core soft reset clears the pins at once, which is the one change
+    // allowed off the edge.
+    if (rst_n && sb_rise_time != changed && {sb_data, sb_valid, sb_last} !== 10'd0)
+      fail($sformatf("sb_data %02h sb_valid %b sb_last %b changed at %0.3f ns, not with a rising sb_clk edge",
+                     sb_data, sb_valid, sb_last, changed));
+  endtask
+
   task automatic sample_soft_bits();
     real  now = $realtime;
     logic [11:0] expected;
