@@ -49,6 +49,8 @@ reg  [1:0]   stage;
 reg  [7:0]   word;
 reg  [5:0]   butterfly;
 reg  [2:0]   phase;
+reg          first_stage;
+reg          bank_issue;
 reg          job_buffer_q;
 reg  [1:0]   job_frame_q;
 wire         job_ready;
@@ -58,7 +60,6 @@ wire         job_start;
 wire         job_done;
 wire         input_issue;
 wire         input_last;
-wire         bank_issue;
 wire         issue_last;
 
 // read side
@@ -115,7 +116,6 @@ reg  [47:0]  input_word_2;
 wire         input_load;
 
 // butterfly and write side
-wire         first_stage;
 wire         butterfly_load;
 wire [47:0]  butterfly_in_0;
 wire [47:0]  butterfly_in_1;
@@ -204,9 +204,10 @@ iboc_fft_frames u_frames (
 // every 3 or 6 cycles. A stage issues its first read in the cycle after the
 // previous stage's last write, because its butterflies read entries from
 // the whole frame. The bank then sees the write one edge before the read.
-assign input_issue = (state == STATE_RUN) & (stage == 2'd0);
+// first_stage and bank_issue are decoded a cycle early into registers,
+// which keeps the wide stage decode off the bank enable path.
+assign input_issue = (state == STATE_RUN) & first_stage;
 assign input_last = input_issue & (word == 8'd255);
-assign bank_issue = (state == STATE_RUN) & (stage != 2'd0) & (phase == 3'd0);
 assign issue_last = bank_issue & (butterfly == 6'd63);
 assign job_start = (state == STATE_IDLE) & job_ready;
 assign job_done = (state == STATE_DRAIN) & write_last & (stage == 2'd3);
@@ -218,21 +219,26 @@ always @(posedge clk or negedge rst_n) begin
         word <= 8'd0;
         butterfly <= 6'd0;
         phase <= 3'd0;
+        first_stage <= 1'b1;
+        bank_issue <= 1'b0;
         job_buffer_q <= 1'b0;
         job_frame_q <= 2'd0;
     end else begin
+        bank_issue <= 1'b0;
+
         case (state)
             STATE_IDLE: begin
                 if (job_ready) begin
                     state <= STATE_RUN;
                     stage <= 2'd0;
+                    first_stage <= 1'b1;
                     word <= 8'd0;
                     job_buffer_q <= job_buffer;
                     job_frame_q <= job_frame;
                 end
             end
             STATE_RUN: begin
-                if (stage == 2'd0) begin
+                if (first_stage) begin
                     word <= word + 8'd1;
                     if (input_last) begin
                         state <= STATE_DRAIN;
@@ -240,6 +246,7 @@ always @(posedge clk or negedge rst_n) begin
                 end else begin
                     if (phase == PERIOD_LAST) begin
                         phase <= 3'd0;
+                        bank_issue <= 1'b1;
                         butterfly <= butterfly + 6'd1;
                     end else begin
                         phase <= phase + 3'd1;
@@ -256,8 +263,10 @@ always @(posedge clk or negedge rst_n) begin
                     end else begin
                         state <= STATE_RUN;
                         stage <= stage + 2'd1;
+                        first_stage <= 1'b0;
                         butterfly <= 6'd0;
                         phase <= 3'd0;
+                        bank_issue <= 1'b1;
                     end
                 end
             end
@@ -460,7 +469,6 @@ assign input_load = input_read_pipe[3] & (input_entry_pipe_3 == 2'd3);
 // Butterfly
 // -----------------------------------------------------------------------------
 
-assign first_stage = stage == 2'd0;
 assign butterfly_load = input_load | mul_load;
 assign butterfly_in_0 = first_stage ? input_word_0 : entry_0_store[entry_0_read];
 assign butterfly_in_1 = first_stage ? input_word_1 : product_1;
@@ -519,7 +527,8 @@ assign write_data[191:144] = bank_word({result_3, result_2, result_1, result_0},
 // A butterfly uses all four banks in its read cycle and in its write cycle.
 // The write follows its read by 14 cycles (3-cycle period) or 17 (6-cycle
 // period), so it falls on phase 2 or 5 and never meets a read issue, and
-// every period leaves at least one cycle for the bin read port.
+// every period leaves at least one cycle for the bin read port. The enables
+// use rd_req rather than rd_grant: when the banks are busy all four are on.
 assign bank_busy = write_valid | bank_issue;
 
 always @(posedge clk or negedge rst_n) begin
@@ -527,10 +536,10 @@ always @(posedge clk or negedge rst_n) begin
         ws_en <= 4'd0;
         ws_we <= 4'd0;
     end else begin
-        ws_en[0] <= bank_busy | (rd_grant & (rd_bank == 2'd0));
-        ws_en[1] <= bank_busy | (rd_grant & (rd_bank == 2'd1));
-        ws_en[2] <= bank_busy | (rd_grant & (rd_bank == 2'd2));
-        ws_en[3] <= bank_busy | (rd_grant & (rd_bank == 2'd3));
+        ws_en[0] <= bank_busy | (rd_req & (rd_bank == 2'd0));
+        ws_en[1] <= bank_busy | (rd_req & (rd_bank == 2'd1));
+        ws_en[2] <= bank_busy | (rd_req & (rd_bank == 2'd2));
+        ws_en[3] <= bank_busy | (rd_req & (rd_bank == 2'd3));
         ws_we <= {4{write_valid}};
     end
 end
