@@ -50,7 +50,7 @@ $(CHIP_SYNTH): rtl/iboc_chip.v rtl/iboc_core.v flow/iboc_chip/synth.ys
 # ----------------------------------------------------------------------------
 # Sign-off runs for CI (each with its own output folder)
 # ----------------------------------------------------------------------------
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 signoff-ci:
 	signoff run signoff/iboc_core.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_core

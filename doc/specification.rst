@@ -46,9 +46,10 @@ through the wrappers ``iboc_sram_2048x64``, ``iboc_sram_256x64``,
 ``iboc_clock_mux`` and ``iboc_sync``.
 
 The sizing parameter ``FFT_MULTS`` (2, 3 or 4) sets the FFT's real multiplier
-count. It is a parameter of ``iboc_core`` with its default (4) set in the RTL
-and is never overridden at instantiation. The FFT gives the same numbers at
-every value.
+count. It is a parameter of ``iboc_core`` with its default set in the RTL, and
+it is never overridden at instantiation. The FFT gives the same numbers at
+every value. The default is 2: the first synthesis gave 53,132 cells at 4 and
+47,842 at 2 (buffers aside), so 2 lies nearest the planned 30,000.
 
 1.2 Sustained rate and latency
 ------------------------------
@@ -60,23 +61,28 @@ may send blocks back to back, every shared unit finishes a job in less than
 1,948 cycles, so a burst of any length does not accumulate latency.
 
 The latency of a job is counted in ``clk_core`` cycles from the last sample
-word at the pins to ``sb_last``. Its limit is 4,000 cycles. The planned budget
-is given below.
+word at the pins to ``sb_last``. Its limit is 4,000 cycles. The budget below
+gives the planned and the measured figures. The FFT times are those of its
+unit test. A job drains to the pins only once it is completely in the
+soft-bit buffer, so that its bytes leave without a gap whatever the FFT
+grants to the combiner's reads. This costs about 470 cycles against a
+streamed drain.
 
 ================================================= ============= =============
 Step                                              FFT_MULTS = 4 FFT_MULTS = 2
 ================================================= ============= =============
 Last sample through FIFO and carrier recovery     20            20
-FFT (stage 1 256, stages 2 to 4, pipeline fill)   950           1,550
-Combiner, equalizer, demapper to first soft bit   100           100
+FFT, commit to frame ready                        876           1,452
+Combiner, equalizer, demapper into the buffer     about 480     about 480
 Soft-bit drain (463 bytes at 2 cycles)            926           926
-Latency, last sample to ``sb_last``               1,996         2,596
+Latency, planned                                  about 2,300   about 2,880
+Latency, measured by the bench                    2,316         2,892
 ================================================= ============= =============
 
 2 Interfaces
 ============
 
-Section 2 gives the formats. Ports, timing and registers are tabulated in
+This section gives the formats. Ports, timing and registers are tabulated in
 the interface description.
 
 2.1 Block format
@@ -455,3 +461,75 @@ capture  1          0         ``test_clk`` and ``tck_g0..3``, one capture per gr
 
 There are eight scan chains, two per group. Chain ``c`` shifts in on
 ``fe_data[c]`` and out on ``sb_data[c]`` while ``test_mode`` is high.
+
+7 Floorplan and sizes
+=====================
+
+7.1 Outline
+-----------
+
+The core is square and sized for 53% utilization, counting the cells and
+macros of ``iboc_core``. The flow derives it from the synthesized netlist as
+``side = sqrt((macros + 1.15 cells) / 0.53)``, with each flop counted at the
+area of its scan twin, ABC buffers left out, and 15% for the clock tree and
+repair. The figures below are from the first synthesis at each end of
+``FFT_MULTS`` (runs 2 and 3 of the run table).
+
+====================== ============= =============
+Figure                 FFT_MULTS = 4 FFT_MULTS = 2
+====================== ============= =============
+Macros                 2.983 mm2     2.983 mm2
+Cells (scan flops)     0.814 mm2     0.746 mm2
+Core side              2,720 um      2,692 um
+====================== ============= =============
+
+The pad ring adds about 360 um per side, so the die is about 3.41 mm square
+at ``FFT_MULTS`` = 2.
+
+7.2 Regions
+-----------
+
+The five 2048-word banks block Metal1 to Metal4. Banks 0 to 2 form the south
+row in MX (pins up), flush with the core edge, and banks 3 and 4 the
+north-east row in R0 (pins down). The loop-state memory and the two FFT
+input buffers sit in the middle band west, beside front-end receive and
+carrier recovery. The four working-set banks face each other in two pairs
+in the centre, and the soft-bit buffer sits in the middle band east beside
+the combiner, equalizer, demapper and soft-bit output. Each SRAM's read and
+write registers are placed in a channel of at least 60 um along its pin
+edge, with soft blockages at the channel mouths and hard blockages on
+slivers of rows. Pins face their pads. ``clk_core`` enters through the gap
+west of bank 1, because bank 1 covers the middle of the south edge.
+
+7.3 Power grid
+--------------
+
+``iboc_core`` has Metal1 followpins, Metal5 straps over the SRAMs (crossing
+their Metal4 supply pins), and TopMetal1 straps run to its north and south
+edges, which are its supply pins. The 2% static drop at 1.25 times power is
+shared as 1.6% for ``iboc_chip`` and 0.4% for ``iboc_core``, which are 1.28%
+and 0.32% at the sign-off's 1.0 times power.
+
+8 Port budgets of iboc_core
+===========================
+
+The core's budgets are the chip's less the pad cells, from the IO Liberty at
+the slow and fast corners. A pad adds 0.753 ns (slow) or 0.045 ns (fast) on
+an input, 3.439 ns or 1.127 ns on a 16 mA output at 5 pF, and 4.115 ns or
+1.447 ns on a 30 mA output at 10 pF. A late pad counts 1.05 times and an
+early one 0.95 times, and 0.038 ns more covers the clock pad's own OCV. The
+soft-bit outputs and ``sb_clk`` pass through identical pads, so only their
+difference counts.
+
+=========================== ======== ============== ==============
+Ports                       Clock    Input (ns)     Output (ns)
+=========================== ======== ============== ==============
+``fe_data``, ``fe_valid``,  fe_clk   2.0 to 26.83   (none)
+``fe_sob``
+``ofs_*``                   fe_clk   (none)         1.03 to 29.65
+``sb_data``, ``sb_valid``,  sb_clk   (none)         -0.61 to 10.42
+``sb_last``
+``spi_*``                   spi_sck  0.0 to 40.83   1.03 to 43.65
+all, shift and capture      test     0 to 26.6%     8.3 to 49.2%
+``sb_*``, shift and capture test     (none)         10.7 to 54.8%
+=========================== ======== ============== ==============

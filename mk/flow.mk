@@ -67,7 +67,8 @@ global_place: floorplan
 
 place: global_place
 	$(call flow_stage,place,$(FLOW_PLACE_IN),\
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	  $(ORFS) do-3_6_place_repair_timing)
 
 # ------------------------------------------------------------------------------
 # CI: through global placement, then the floorplan and constraint checks
@@ -114,10 +115,23 @@ FLOW_SRAM_LEF  := $(foreach m,2048x64 256x64 256x48 256x32,$(PDK_ROOT)/ihp-sg13g
 
 flow-image: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_9_write_def \
-	  IBOC_DEF_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb IBOC_DEF_OUT=$(CURDIR)/$(FLOW_WORK)/iboc_core_place.def > /dev/null
+	  IBOC_DEF_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_6_place_repair_timing.odb IBOC_DEF_OUT=$(CURDIR)/$(FLOW_WORK)/iboc_core_place.def > /dev/null
 	$(PYTHON_EXE) flow/scripts/layout_image.py --def $(FLOW_WORK)/iboc_core_place.def \
 	  --lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(addprefix --lef ,$(FLOW_SRAM_LEF)) --layers $(FLOW_PLATFORM)/sg13g2.lyp --png $(FLOW_WORK)/iboc_core_place.png
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# ------------------------------------------------------------------------------
+# Placed setup of one mode at the slow corner
+# ------------------------------------------------------------------------------
+
+FLOW_MODE ?= func
+
+report-placed: place
+	IBOC_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb IBOC_MODE=$(FLOW_MODE) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	SLOW_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(foreach m,$(notdir $(FLOW_SRAM_LEF:.lef=)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)" \
+	openroad -no_init -exit -threads $(FLOW_CORES) flow/scripts/report_placed.tcl | tee $(FLOW_WORK)/placed_$(FLOW_MODE).txt

@@ -1,0 +1,33 @@
+=====================================
+Bellows-IBOC run table
+=====================================
+
+Each row is one run of the flow on ``iboc_core`` at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.33 ns setup uncertainty. WNS and TNS are
+the functional mode's setup at the stage reached, from
+``flow/scripts/report_placed.tcl`` on the placed database unless noted.
+Hold, overflow and DRC are not judged before routing. Area is the cell area
+at synthesis (flops at their scan area, buffers aside) plus 2.983 mm2 of
+SRAMs.
+
+=== ============ ============ ============ ========== ========== ============ ====== ================== ===========
+No. Commit       FFT_MULTS    Stage        WNS (ns)   TNS (ns)   Hold         DRC    Overflow, GPL      Record
+=== ============ ============ ============ ========== ========== ============ ====== ================== ===========
+1   (stub)       (none)       detailed     -0.13 [1]  (n/a)      not judged   n/a    0.099, 1.04        r01
+                              placement
+2   59e82d2 [2]  4            detailed     -3.44 [1]  -92.4 [1]  not judged   n/a    0.0995, 1.03       r02
+                              placement
+3   34ae148      2            detailed     -0.264     -4.71      not judged   n/a    0.0997, 1.03       r03
+                              placement
+4   51b7134      2            placement    +0.087     0.000      1,293 buffers n/a    0.0986, 1.03       r04
+                              repair                                 (ideal clocks)
+=== ============ ============ ============ ========== ========== ============ ====== ================== ===========
+
+[1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
+report gives it, not the functional mode alone.
+
+[2] RTL of commit 3e7b60f with the constraints and flow of 59e82d2, before
+they were committed.
+
+Cell counts at synthesis are 53,132 at ``FFT_MULTS`` = 4 (run 2) and 47,842
+at 2 (run 3), buffers aside, with 5,645 and 5,423 flops.
