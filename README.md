@@ -29,7 +29,7 @@ the table names another run; `runs/runs.rst` lists the runs.
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
 | Bench on RTL | every run passes | 10 of 10 | `signoff --only bench`, both levels |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `signoff --only mutants` on `iboc_chip` at `34ae148` |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 on `iboc_chip`; 23 of 30, 18 of 20 on `iboc_core` (open) | `signoff --only mutants` at `34ae148` and `1684082` |
 | Early checks (constraints, exceptions, SDC) | pass | pass at both levels | `signoff --early` |
 | Hold, routing, DRC, LVS, IR drop, power | per limits | not run | |
 
