@@ -80,7 +80,8 @@
       "+case=resets",
       "+case=spi",
       "+case=cutoff",
-      "+test=scan +case=spi"
+      "+test=scan +case=spi",
+      "+test=shiftfill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,13 @@ def enable_words(slots):
     return words
 
 
+# A soft reset with no block on the bus, and the bus idle until it ends
+def soft_reset_between_blocks(case, bits):
+    early, late = case.soft_reset(bits)
+    case.spi_wait()
+    case.idle(max(late - case.time, 0))
+
+
 def enable_slots(case, slots):
     for index, word in enumerate(enable_words(slots)):
         if word:
@@ -106,13 +113,42 @@ def case_levels():
 # -----------------------------------------------------------------------------
 
 def case_retune():
-    case = CaseBuilder("retune", "Offset reports and retuned blocks")
+    case = CaseBuilder("retune", "Offset reports, retuned blocks, front-end reset")
     near = stimulus.Station(400, level_shift=0, offset_hz=20.0)
+    below = stimulus.Station(402, level_shift=2, offset_hz=-35.0)
     far = stimulus.Station(401, level_shift=1, offset_hz=50.0)
-    enable_slots(case, (5, 77))
+    stations = ((near, 5), (below, 20), (far, 77))
+    enable_slots(case, [slot for station, slot in stations])
     for index in range(8):
+        for station, slot in stations:
+            case.station_block(station, slot)
+    case.spi_read_now(model.REG_STATUS, 0x007F)
+
+    # Front-end soft reset once every report has left. After an odd count of
+    # reports the report FIFO's pointers stand away from their reset value,
+    # so a FIFO end that the reset missed would send a stale report.
+    if len(case.reports) % 2 == 0:
+        raise RuntimeError("retune: %d reports before the front-end reset" % len(case.reports))
+    case.drain()
+    soft_reset_between_blocks(case, model.CONTROL_FE_RESET)
+    case.spi_read_now(model.REG_STATUS, 0x007F)
+    for station, slot in stations:
+        case.station_block(station, slot)
+
+    # Front-end soft reset while a report is outstanding. The reset cancels
+    # the report, so the slot's next locked block reports again.
+    near.offset_hz += 25.0
+    count = first_report_block(case, near, 5)
+    for index in range(count + 1):
         case.station_block(near, 5)
-        case.station_block(far, 77)
+    soft_reset_between_blocks(case, model.CONTROL_FE_RESET)
+    before = len(case.reports)
+    case.station_block(near, 5)
+    if len(case.reports) == before:
+        raise RuntimeError("retune: no new report after the cancelled one")
+    case.station_block(near, 5)
+    case.station_block(near, 5)
+    case.spi_read_now(model.REG_STATUS, 0x007F)
     case.finish()
     return case
 
@@ -274,10 +310,16 @@ def case_resets():
     def fe_mid():
         case.soft_reset(model.CONTROL_FE_RESET)
 
+    case.spi_write(model.REG_STATUS, 0x007F)
+
     case.station_block(stations[28], 28)
     case.station_block(stations[29], 29, events={20: fe_mid})
     case.spi_wait()
     case.station_block(stations[28], 28)
+
+    # The cut block ends with the reset, so the next header finds no short
+    # block open.
+    case.spi_read_now(model.REG_STATUS, 0x007F)
 
     # Front-end soft reset on the last words of a block (slot 30 not used again)
     case.idle(40)

@@ -54,6 +54,10 @@ module iboc_tb;
   localparam int SCAN_WINDOWS = 1024;
   localparam int SCAN_MARGIN  = 64;
 
+  // The shift fill loads every chain in its first half and shifts random
+  // data through full chains in its second.
+  localparam int FILL_WINDOWS = 2048;
+
   // ==========================================================================
   // Pins and design
   // ==========================================================================
@@ -740,6 +744,35 @@ module iboc_tb;
       fail($sformatf("registers, %s: spi_irq %0b, expected %0b", step, spi_irq, expected));
   endtask
 
+  // After the fill every register must read its reset value, with no
+  // event from words left in the sample FIFO.
+  localparam logic [6:0] ADDRESS_ID      = 7'h00;
+  localparam logic [6:0] ADDRESS_CONTROL = 7'h01;
+
+  task automatic check_reset_registers();
+    $display("registers: reset values after the fill");
+    expect_register(ADDRESS_ID, 16'hffff, 16'h1b0c, "ID after the fill");
+    expect_register(ADDRESS_CONTROL, 16'hffff, 16'h0001, "CONTROL after the fill");
+    expect_register(ADDRESS_STATUS, 16'hffff, 16'h0000, "STATUS after the fill");
+    expect_register(ADDRESS_IRQ_MASK, 16'hffff, 16'h0000, "IRQ_MASK after the fill");
+    expect_irq(1'b0, "after the fill");
+  endtask
+
+  // With no case, one rejected header is followed from the fe pins to
+  // STATUS and spi_irq.
+  task automatic check_rejected_header();
+    $display("registers: a header of slot 127 after the fill");
+    write_register(ADDRESS_IRQ_MASK, 16'h0001, 32);
+    fe_cycle(1'b1, 1'b1, 16'h007f);
+    repeat (25)
+      fe_cycle(1'b0, 1'b0, 16'h0000);
+    expect_register(ADDRESS_STATUS, 16'hffff, 16'h0001, "SLOT_RANGE after a header of slot 127");
+    expect_irq(1'b1, "SLOT_RANGE set and unmasked");
+    write_register(ADDRESS_STATUS, 16'h0001, 32);
+    expect_register(ADDRESS_STATUS, 16'hffff, 16'h0000, "SLOT_RANGE cleared by writing 1");
+    expect_irq(1'b0, "SLOT_RANGE cleared by writing 1");
+  endtask
+
   // The vector format has no kind for these: frames of other lengths than
   // 32 bits, and the spi_irq pin.
   task automatic check_registers();
@@ -923,6 +956,17 @@ module iboc_tb;
       fail(clock_fault);
   endtask
 
+  // A run with no case ends after a quiet window in which no job may leave.
+  task automatic finish_quiet();
+    #(real'(GAP_CYCLES) * core_period);
+    if (failed)
+      return;
+    if (clock_fault != "")
+      fail(clock_fault);
+    else if (sb_previous_edge <= last_reset_edge)
+      fail("sb_clk did not run after rst_n");
+  endtask
+
   // ==========================================================================
   // Group clocks at the pins
   // ==========================================================================
@@ -932,15 +976,15 @@ module iboc_tb;
   int    group_base     = 0;
   bit    group_watch    = 1'b0;
   string scan_phase     = "";
-  logic  sb_clk_last    = 1'b0;
   int    sb_clk_changes = 0;
 
   function automatic int edges_since_release();
     return test_rises - group_base;
   endfunction
 
-  function automatic int group_3_edges();
-    return edges_since_release() / 4;
+  // rising edges of one group since the release
+  function automatic int group_edges(input int group);
+    return (edges_since_release() + 3 - group) / 4;
   endfunction
 
   function automatic string edge_place();
@@ -950,37 +994,111 @@ module iboc_tb;
                      test_clk ? "high" : "low", edges_since_release(), (edges_since_release() - 1) % 4);
   endfunction
 
-  // The soft-bit output is clocked by group 3, so in test mode its pins move
-  // only right after a group 3 edge. Zero-delay cells make that the edge's
-  // own time step.
-  always @(sb_clk or sb_valid or sb_last)
-    if (group_watch && !failed)
-      check_group_3_pins();
+  // An edge kind is 0 to 3 for the rising edge of that group, and 4 to 7
+  // for the falling test_clk edge that follows it.
+  function automatic string edge_name(input int edge_kind);
+    if (edge_kind >= 4)
+      return $sformatf("falling edge of group %0d", edge_kind % 4);
+    return $sformatf("rising edge of group %0d", edge_kind);
+  endfunction
 
-  task automatic check_group_3_pins();
-    if ($isunknown({sb_clk, sb_valid, sb_last})) begin
-      fail($sformatf("scan %s: sb_clk %b sb_valid %b sb_last %b unknown at %0.3f ns",
-                     scan_phase, sb_clk, sb_valid, sb_last, $realtime));
+  // Output pins in test mode. Each comes from one flop, so it moves only at
+  // the edges of one group. The fe_clk and spi_sck domains take group 0,
+  // and spi_miso is launched on the falling spi_sck edge. The group of a
+  // clk_core flop follows its place in the core, so for the scan outputs,
+  // the soft-bit pins and spi_irq the first move fixes the edge.
+  localparam int PINS     = 18;
+  localparam int PIN_CLK  = 8;
+  localparam int PIN_MISO = 17;
+
+  logic [PINS-1:0] pins_last = '0;
+  int              pin_edge  [0:PINS-1];
+
+  function automatic logic [PINS-1:0] test_pins();
+    return {spi_miso, ofs_data, ofs_valid, spi_irq, sb_last, sb_valid, sb_clk, sb_data};
+  endfunction
+
+  function automatic string pin_name(input int pin);
+    if (pin < 8)
+      return $sformatf("sb_data[%0d]", pin);
+    case (pin)
+      8:  return "sb_clk";
+      9:  return "sb_valid";
+      10: return "sb_last";
+      11: return "spi_irq";
+      12: return "ofs_valid";
+      17: return "spi_miso";
+      default: return $sformatf("ofs_data[%0d]", pin - 13);
+    endcase
+  endfunction
+
+  // the edge a pin is held to from the start, or -1 for one it learns
+  function automatic int fixed_edge(input int pin);
+    if (pin == PIN_MISO)
+      return 4;
+    if (pin >= 12)
+      return 0;
+    return -1;
+  endfunction
+
+  task automatic start_pin_watch(input string phase);
+    pins_last = test_pins();
+    for (int pin = 0; pin < PINS; pin++)
+      pin_edge[pin] = fixed_edge(pin);
+    sb_clk_changes = 0;
+    scan_phase  = phase;
+    group_watch = 1'b1;
+  endtask
+
+  always @(sb_data or sb_clk or sb_valid or sb_last or spi_irq or ofs_data or ofs_valid or spi_miso)
+    if (group_watch && !failed)
+      check_pin_moves();
+
+  task automatic check_pin_moves();
+    logic [PINS-1:0] now;
+    logic [PINS-1:0] moved;
+    int edge_kind;
+    now = test_pins();
+    if ($isunknown(now)) begin
+      fail($sformatf("scan %s: output pins unknown (%b) at %0.3f ns", scan_phase, now, $realtime));
       return;
     end
-    if (test_clk !== 1'b1 || edges_since_release() == 0 || edges_since_release() % 4 != 0) begin
-      fail($sformatf("scan %s: sb_clk %0b sb_valid %0b sb_last %0b changed at %0.3f ns, %s, not at a group 3 edge",
-                     scan_phase, sb_clk, sb_valid, sb_last, $realtime, edge_place()));
+    moved = now ^ pins_last;
+    pins_last = now;
+    if (moved == '0)
+      return;
+    if (edges_since_release() == 0) begin
+      fail($sformatf("scan %s: output pins moved (%b) at %0.3f ns, %s", scan_phase, moved, $realtime, edge_place()));
       return;
     end
-    if (sb_clk !== sb_clk_last) begin
+    edge_kind = (test_clk === 1'b1 ? 0 : 4) + (edges_since_release() - 1) % 4;
+    if (moved[PIN_CLK])
       sb_clk_changes++;
-      sb_clk_last = sb_clk;
+    for (int pin = 0; pin < PINS && !failed; pin++) begin
+      if (!moved[pin])
+        continue;
+      if (pin_edge[pin] < 0)
+        pin_edge[pin] = edge_kind;
+      else if (pin_edge[pin] != edge_kind)
+        fail($sformatf("scan %s: %s moved at the %s at %0.3f ns, where it moves at the %s",
+                       scan_phase, pin_name(pin), edge_name(edge_kind), $realtime, edge_name(pin_edge[pin])));
     end
   endtask
+
+  // rising edges of the group that clocks sb_clk, once it has moved
+  function automatic int sb_clk_group_edges();
+    if (pin_edge[PIN_CLK] < 0)
+      return 0;
+    return group_edges(pin_edge[PIN_CLK] % 4);
+  endfunction
 
   // ==========================================================================
   // Scan shift and capture
   // ==========================================================================
 
-  logic [7:0] scan_in_bits  [0:SCAN_WINDOWS-1];
-  logic [7:0] scan_out_bits [0:SCAN_WINDOWS-1];
-  int         chain_delay   [0:7];
+  logic [7:0]  scan_in_bits  [0:FILL_WINDOWS-1];
+  logic [7:0]  scan_out_bits [0:FILL_WINDOWS-1];
+  int          chain_delay   [0:7];
   logic [31:0] scan_pattern  = 32'h1b0c_5eed;
   logic [7:0]  scan_out_high = 8'h00;
 
@@ -997,16 +1115,32 @@ module iboc_tb;
     scan_out_high = scan_out_high | sb_data[7:0];
   endtask
 
+  // Random values on the pins that are not scan inputs. The functional
+  // clocks stay low, and rst_n, test_mode and scan_en stay where they are.
+  task automatic fill_other_inputs();
+    logic [7:0] high_byte;
+    logic [7:0] controls;
+    high_byte = next_pattern();
+    controls  = next_pattern();
+    fe_data[15:8] = high_byte;
+    fe_valid = controls[0];
+    fe_sob   = controls[1];
+    spi_mosi = controls[2];
+    spi_csn  = controls[3];
+  endtask
+
   // Every group clock pulses once in four test_clk cycles, so each window
   // of four cycles shifts every chain by one. Inputs change and outputs are
   // read on falling edges, away from every group edge.
-  task automatic shift_windows();
-    for (int window = 0; window < SCAN_WINDOWS; window++) begin
+  task automatic shift_windows(input int windows, input bit fill);
+    for (int window = 0; window < windows; window++) begin
       @(negedge test_clk);
       sample_scan_outputs();
       scan_out_bits[window] = sb_data[7:0];
       scan_in_bits[window]  = next_pattern();
       fe_data[7:0] = scan_in_bits[window];
+      if (fill)
+        fill_other_inputs();
       repeat (3) begin
         @(negedge test_clk);
         sample_scan_outputs();
@@ -1014,16 +1148,16 @@ module iboc_tb;
     end
   endtask
 
-  function automatic bit chain_follows(input int chain, input int delay);
-    for (int window = delay; window < SCAN_WINDOWS; window++)
+  function automatic bit chain_follows(input int chain, input int delay, input int windows);
+    for (int window = delay; window < windows; window++)
       if (scan_out_bits[window][chain] != scan_in_bits[window - delay][chain])
         return 1'b0;
     return 1'b1;
   endfunction
 
-  function automatic string chain_activity(input int chain);
+  function automatic string chain_activity(input int chain, input int windows);
     int changes = 0;
-    for (int window = 1; window < SCAN_WINDOWS; window++)
+    for (int window = 1; window < windows; window++)
       if (scan_out_bits[window][chain] != scan_out_bits[window - 1][chain])
         changes++;
     if (changes == 0)
@@ -1031,11 +1165,27 @@ module iboc_tb;
     return $sformatf("changed %0d times", changes);
   endfunction
 
-  task automatic run_scan();
-    int chains_found    = 0;
-    int capture_changes = 0;
-    int capture_edges   = 0;
-    $display("scan: shift %0d windows, capture, shift %0d windows", SCAN_WINDOWS, SCAN_WINDOWS);
+  // Each chain is found by the shortest delay at which its output follows
+  // its input for the rest of the windows.
+  task automatic find_chains(input int windows, input int longest, output int chains_found);
+    chains_found = 0;
+    for (int chain = 0; chain < 8; chain++) begin
+      chain_delay[chain] = -1;
+      for (int delay = 0; delay <= longest && chain_delay[chain] < 0; delay++)
+        if (chain_follows(chain, delay, windows))
+          chain_delay[chain] = delay;
+      if (chain_delay[chain] >= 0) begin
+        chains_found++;
+        $display("scan: fe_data[%0d] reaches sb_data[%0d] after %0d shifts", chain, chain, chain_delay[chain]);
+      end else begin
+        $display("scan: fe_data[%0d] does not reach sb_data[%0d] within %0d shifts, sb_data[%0d] %s (no stitched chain)",
+                 chain, chain, longest, chain, chain_activity(chain, windows));
+      end
+    end
+  endtask
+
+  // test mode under rst_n, then shift with the group clocks running
+  task automatic enter_test_mode(input string phase);
     test_mode = 1'b1;
     scan_en   = 1'b0;
     rst_n     = 1'b0;
@@ -1044,74 +1194,16 @@ module iboc_tb;
     test_running = 1'b1;
     #(RESET_LENGTH);
     @(negedge test_clk);
-    rst_n       = 1'b1;
-    group_base  = test_rises;
-    sb_clk_last = sb_clk;
-    scan_phase  = "shift";
-    group_watch = 1'b1;
+    rst_n      = 1'b1;
+    group_base = test_rises;
+    start_pin_watch(phase);
     @(negedge test_clk);
     sample_scan_outputs();
     scan_en = 1'b1;
+  endtask
 
-    // shift and find each chain
-    shift_windows();
-    for (int chain = 0; chain < 8; chain++) begin
-      chain_delay[chain] = -1;
-      for (int delay = 0; delay <= SCAN_WINDOWS - SCAN_MARGIN && chain_delay[chain] < 0; delay++)
-        if (chain_follows(chain, delay))
-          chain_delay[chain] = delay;
-      if (chain_delay[chain] >= 0) begin
-        chains_found++;
-        $display("scan: fe_data[%0d] reaches sb_data[%0d] after %0d shifts", chain, chain, chain_delay[chain]);
-      end else begin
-        $display("scan: fe_data[%0d] does not reach sb_data[%0d] within %0d shifts, sb_data[%0d] %s (no stitched chain)",
-                 chain, chain, SCAN_WINDOWS - SCAN_MARGIN, chain, chain_activity(chain));
-      end
-    end
-
-    // One capture per group. sb_clk takes its functional input, its own
-    // inverse, at the group 3 edge, on every netlist.
-    @(negedge test_clk);
-    sample_scan_outputs();
-    scan_en = 1'b0;
-    scan_phase = "capture";
-    capture_changes = sb_clk_changes;
-    capture_edges   = group_3_edges();
-    repeat (4) begin
-      @(negedge test_clk);
-      sample_scan_outputs();
-    end
-    capture_changes = sb_clk_changes - capture_changes;
-    capture_edges   = group_3_edges() - capture_edges;
-    scan_en = 1'b1;
-    scan_phase = "unload";
-    if (capture_edges != 1)
-      fail($sformatf("scan capture: %0d group 3 edges in the capture cycles, the bench expects one", capture_edges));
-    else if (capture_changes != 1)
-      fail($sformatf("scan capture: sb_clk changed %0d times at the capture's group 3 edge, expected one toggle",
-                     capture_changes));
-
-    // unload, then the new pattern must follow each found chain
-    shift_windows();
-    for (int chain = 0; chain < 8; chain++)
-      if (chain_delay[chain] >= 0 && !chain_follows(chain, chain_delay[chain]))
-        fail($sformatf("scan: chain %0d no longer shifts with %0d flops after capture", chain, chain_delay[chain]));
-
-    // An output with no chain behind it carries its tie cell, 0.
-    for (int chain = 0; chain < 8; chain++)
-      if (chain_delay[chain] < 0 && scan_out_high[chain])
-        fail($sformatf("scan: sb_data[%0d] carries no chain but read 1 in test mode; an unstitched scan output is tied low",
-                       chain));
-    if (chains_found != 0 && chains_found != 8)
-      fail($sformatf("scan: %0d of the eight chains found", chains_found));
-
-    // With no chain stitched, sb_clk is a plain toggle in shift as well.
-    if (chains_found == 0 && sb_clk_changes != group_3_edges())
-      fail($sformatf("scan: sb_clk changed %0d times at %0d group 3 edges in test mode, expected a toggle at each",
-                     sb_clk_changes, group_3_edges()));
-    $display("scan: sb_clk changed %0d times, all at group 3 edges (%0d)", sb_clk_changes, group_3_edges());
-
-    // back to functional mode under reset
+  // back to functional mode under reset
+  task automatic leave_test_mode(input string name);
     @(negedge test_clk);
     group_watch  = 1'b0;
     test_running = 1'b0;
@@ -1119,7 +1211,87 @@ module iboc_tb;
     scan_en      = 1'b0;
     test_mode    = 1'b0;
     fe_data      = 16'h0000;
-    $display("scan: done at %0.3f ns, functional mode follows", $realtime);
+    fe_valid     = 1'b0;
+    fe_sob       = 1'b0;
+    spi_mosi     = 1'b0;
+    spi_csn      = 1'b1;
+    $display("%s: done at %0.3f ns, functional mode follows", name, $realtime);
+  endtask
+
+  // An output with no chain behind it carries its tie cell, 0, and with no
+  // chain stitched sb_clk is a plain toggle in shift as well.
+  task automatic check_chain_outputs(input int chains_found);
+    for (int chain = 0; chain < 8; chain++)
+      if (chain_delay[chain] < 0 && scan_out_high[chain])
+        fail($sformatf("scan: sb_data[%0d] carries no chain but read 1 in test mode; an unstitched scan output is tied low",
+                       chain));
+    if (chains_found != 0 && chains_found != 8)
+      fail($sformatf("scan: %0d of the eight chains found", chains_found));
+    if (chains_found == 0 && (sb_clk_changes == 0 || sb_clk_changes != sb_clk_group_edges()))
+      fail($sformatf("scan: sb_clk changed %0d times at %0d edges of its group in test mode, expected a toggle at each",
+                     sb_clk_changes, sb_clk_group_edges()));
+    if (pin_edge[PIN_CLK] >= 0)
+      $display("scan: sb_clk changed %0d times, all at the %s", sb_clk_changes, edge_name(pin_edge[PIN_CLK]));
+  endtask
+
+  task automatic run_scan();
+    int chains_found    = 0;
+    int capture_changes = 0;
+    int capture_edges   = 0;
+    $display("scan: shift %0d windows, capture, shift %0d windows", SCAN_WINDOWS, SCAN_WINDOWS);
+    enter_test_mode("shift");
+
+    // shift and find each chain
+    shift_windows(SCAN_WINDOWS, 1'b0);
+    find_chains(SCAN_WINDOWS, SCAN_WINDOWS - SCAN_MARGIN, chains_found);
+
+    // One capture per group. sb_clk takes its functional input, its own
+    // inverse, at its group's edge, on every netlist.
+    @(negedge test_clk);
+    sample_scan_outputs();
+    scan_en = 1'b0;
+    scan_phase = "capture";
+    capture_changes = sb_clk_changes;
+    capture_edges   = edges_since_release();
+    repeat (4) begin
+      @(negedge test_clk);
+      sample_scan_outputs();
+    end
+    capture_changes = sb_clk_changes - capture_changes;
+    capture_edges   = edges_since_release() - capture_edges;
+    scan_en = 1'b1;
+    scan_phase = "unload";
+    if (capture_edges != 4)
+      fail($sformatf("scan capture: %0d test_clk edges in the capture cycles, the bench expects four, one per group",
+                     capture_edges));
+    else if (capture_changes != 1)
+      fail($sformatf("scan capture: sb_clk changed %0d times in the capture's four edges, expected one toggle",
+                     capture_changes));
+
+    // unload, then the new pattern must follow each found chain
+    shift_windows(SCAN_WINDOWS, 1'b0);
+    for (int chain = 0; chain < 8; chain++)
+      if (chain_delay[chain] >= 0 && !chain_follows(chain, chain_delay[chain], SCAN_WINDOWS))
+        fail($sformatf("scan: chain %0d no longer shifts with %0d flops after capture", chain, chain_delay[chain]));
+
+    check_chain_outputs(chains_found);
+    leave_test_mode("scan");
+  endtask
+
+  // Random-fill shift, the activity for the static drop in shift mode. The
+  // FIGURE lines give the window in which every chain is full.
+  task automatic run_shiftfill();
+    int  chains_found = 0;
+    real fill_start;
+    $display("shiftfill: shift %0d windows of random scan and pin data", FILL_WINDOWS);
+    enter_test_mode("shift fill");
+    fill_start = $realtime;
+    shift_windows(FILL_WINDOWS, 1'b1);
+    find_chains(FILL_WINDOWS, FILL_WINDOWS / 2, chains_found);
+    check_chain_outputs(chains_found);
+    $display("FIGURE shift_fill_from_ns %0d", int'(fill_start + real'(FILL_WINDOWS / 2) * 4.0 * 2.0 * TEST_HALF));
+    $display("FIGURE shift_fill_to_ns %0d", int'($realtime));
+    leave_test_mode("shiftfill");
   endtask
 
   // ==========================================================================
@@ -1158,7 +1330,7 @@ module iboc_tb;
     core_high = real'(int'(core_period * 500.0)) / 1000.0;
     core_low  = core_period - core_high;
 
-    if (test_name != "" && test_name != "scan")
+    if (test_name != "" && test_name != "scan" && test_name != "shiftfill")
       fail($sformatf("unknown +test=%s", test_name));
     // Resets that are low from time zero give no falling edge, so flops on
     // clocks that are still stopped (spi_sck) would keep their start values.
@@ -1166,31 +1338,48 @@ module iboc_tb;
     rst_n = 1'b0;
     spi_csn = 1'b1;
 
-    if (case_name == "")
+    // The shift fill may run alone, with its own short functional check.
+    if (case_name != "")
+      load_case();
+    else if (test_name != "shiftfill")
       fail("no +case=NAME given");
-    load_case();
 
     if (!failed && test_name == "scan")
       run_scan();
+    if (!failed && test_name == "shiftfill")
+      run_shiftfill();
 
     // functional start under reset
     if (!failed) begin
       rst_n        = 1'b0;
       core_running = 1'b1;
-      fe_running   = 1'b1;
+
+      // After the fill, fe_clk starts only once rst_n has risen and the
+      // registers have been read, as with a front end that comes up late.
+      // rst_n asserts asynchronously, so the fe_clk side must be clear
+      // without a single edge.
+      fe_running = (test_name != "shiftfill");
       #(RESET_LENGTH);
       rst_n = 1'b1;
       last_reset_edge = $realtime;
       monitors_on = 1'b1;
       start_watchdog();
+      if (test_name == "shiftfill")
+        check_reset_registers();
+      fe_running = 1'b1;
 
       // The first word is taken at the third fe_clk edge after release, the
       // first one after the two-stage reset synchronizer lets go.
       @(posedge fe_clk);
-      run_stimulus();
+      if (case_name != "")
+        run_stimulus();
+      else
+        check_rejected_header();
     end
-    if (!failed)
+    if (!failed && case_name != "")
       finish_run();
+    else if (!failed)
+      finish_quiet();
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
