@@ -26,6 +26,7 @@ include tb/unit/back/back.mk
 include tb/unit/cr/cr.mk
 include tb/unit/fe/fe.mk
 include mk/flow.mk
+include mk/checks.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors
@@ -50,7 +51,7 @@ $(CHIP_SYNTH): rtl/iboc_chip.v rtl/iboc_core.v flow/iboc_chip/synth.ys
 # ----------------------------------------------------------------------------
 # Sign-off runs for CI (each with its own output folder)
 # ----------------------------------------------------------------------------
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run signoff/iboc_core.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_core

@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 rtl=${1:-rtl}
-out=build/xcheck
+out=${CHECKS_OUT:-build/checks}/xcheck
 mkdir -p "$out"
 
 fail() {

@@ -28,6 +28,49 @@ module tb_reset_xcheck;
     wire        spi_miso;
     wire        spi_irq;
 
+    // SRAM controls at the macro pins
+    wire [38:0] sram_controls = {
+        u_chip.u_core.u_cr.u_cr_state.u_macro.A_MEN,
+        u_chip.u_core.u_cr.u_cr_state.u_macro.A_WEN,
+        u_chip.u_core.u_cr.u_cr_state.u_macro.A_REN,
+        u_chip.u_core.u_fft.u_fft_in_0.u_macro.A_MEN,
+        u_chip.u_core.u_fft.u_fft_in_0.u_macro.A_WEN,
+        u_chip.u_core.u_fft.u_fft_in_0.u_macro.A_REN,
+        u_chip.u_core.u_fft.u_fft_in_1.u_macro.A_MEN,
+        u_chip.u_core.u_fft.u_fft_in_1.u_macro.A_WEN,
+        u_chip.u_core.u_fft.u_fft_in_1.u_macro.A_REN,
+        u_chip.u_core.u_fft.u_fft_ws_0.u_macro.A_MEN,
+        u_chip.u_core.u_fft.u_fft_ws_0.u_macro.A_WEN,
+        u_chip.u_core.u_fft.u_fft_ws_0.u_macro.A_REN,
+        u_chip.u_core.u_fft.u_fft_ws_1.u_macro.A_MEN,
+        u_chip.u_core.u_fft.u_fft_ws_1.u_macro.A_WEN,
+        u_chip.u_core.u_fft.u_fft_ws_1.u_macro.A_REN,
+        u_chip.u_core.u_fft.u_fft_ws_2.u_macro.A_MEN,
+        u_chip.u_core.u_fft.u_fft_ws_2.u_macro.A_WEN,
+        u_chip.u_core.u_fft.u_fft_ws_2.u_macro.A_REN,
+        u_chip.u_core.u_fft.u_fft_ws_3.u_macro.A_MEN,
+        u_chip.u_core.u_fft.u_fft_ws_3.u_macro.A_WEN,
+        u_chip.u_core.u_fft.u_fft_ws_3.u_macro.A_REN,
+        u_chip.u_core.u_eq.u_eq_bank_0.u_macro.A_MEN,
+        u_chip.u_core.u_eq.u_eq_bank_0.u_macro.A_WEN,
+        u_chip.u_core.u_eq.u_eq_bank_0.u_macro.A_REN,
+        u_chip.u_core.u_eq.u_eq_bank_1.u_macro.A_MEN,
+        u_chip.u_core.u_eq.u_eq_bank_1.u_macro.A_WEN,
+        u_chip.u_core.u_eq.u_eq_bank_1.u_macro.A_REN,
+        u_chip.u_core.u_eq.u_eq_bank_2.u_macro.A_MEN,
+        u_chip.u_core.u_eq.u_eq_bank_2.u_macro.A_WEN,
+        u_chip.u_core.u_eq.u_eq_bank_2.u_macro.A_REN,
+        u_chip.u_core.u_eq.u_eq_bank_3.u_macro.A_MEN,
+        u_chip.u_core.u_eq.u_eq_bank_3.u_macro.A_WEN,
+        u_chip.u_core.u_eq.u_eq_bank_3.u_macro.A_REN,
+        u_chip.u_core.u_eq.u_eq_bank_4.u_macro.A_MEN,
+        u_chip.u_core.u_eq.u_eq_bank_4.u_macro.A_WEN,
+        u_chip.u_core.u_eq.u_eq_bank_4.u_macro.A_REN,
+        u_chip.u_core.u_sb_tx.u_sb_buf.u_macro.A_MEN,
+        u_chip.u_core.u_sb_tx.u_sb_buf.u_macro.A_WEN,
+        u_chip.u_core.u_sb_tx.u_sb_buf.u_macro.A_REN
+    };
+
     reg         watching;
     integer     samples;
     integer     unknown;
@@ -64,15 +107,15 @@ module tb_reset_xcheck;
         .test_clk  (test_clk)
     );
 
-    // Every control output is sampled on both clk_core edges once rst_n
-    // has been low for 20 ns.
+    // Every control output and SRAM control is sampled on both clk_core
+    // edges once rst_n has been low for 20 ns.
     always @(clk_core) begin
         if (watching) begin
             samples = samples + 1;
-            if ((^{ofs_valid, sb_valid, sb_last, sb_clk, spi_miso, spi_irq}) === 1'bx) begin
+            if ((^{ofs_valid, sb_valid, sb_last, sb_clk, spi_miso, spi_irq, sram_controls}) === 1'bx) begin
                 if (unknown < 10) begin
-                    $display("UNKNOWN at %0t ps: ofs_valid=%b sb_valid=%b sb_last=%b sb_clk=%b spi_miso=%b spi_irq=%b",
-                             $time, ofs_valid, sb_valid, sb_last, sb_clk, spi_miso, spi_irq);
+                    $display("UNKNOWN at %0t ps: ofs_valid=%b sb_valid=%b sb_last=%b sb_clk=%b spi_miso=%b spi_irq=%b sram %b",
+                             $time, ofs_valid, sb_valid, sb_last, sb_clk, spi_miso, spi_irq, sram_controls);
                 end
                 unknown = unknown + 1;
             end

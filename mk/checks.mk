@@ -1,0 +1,59 @@
+# ==============================================================================
+# checks.mk -- the project's own sign-off checks beside signoff
+# ==============================================================================
+
+CHECKS_OUT      ?= build/checks
+CHECKS_THREADS  ?= 4
+CHECKS_CORE_ODB ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/base/6_final.odb
+CHECKS_CHIP_ODB ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.odb
+CHECKS_SIGNOFF  ?= build/signoff
+export CHECKS_OUT CHECKS_THREADS CHECKS_CORE_ODB CHECKS_CHIP_ODB CHECKS_SIGNOFF
+
+OWN_CHECKS := check-reset check-utilization check-insertion check-hold-buffers \
+              check-flat-timing check-shift-ir
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# ------------------------------------------------------------------------------
+# Each check alone
+# ------------------------------------------------------------------------------
+
+check-reset:
+	scripts/reset_xcheck.sh
+
+check-utilization:
+	IBOC_CORE_ODB=$(CHECKS_CORE_ODB) IBOC_CHIP_ODB=$(CHECKS_CHIP_ODB) \
+	  openroad -no_init -exit -threads 1 scripts/check_utilization.tcl
+
+check-insertion:
+	IBOC_CORE_OUT=$(CHECKS_SIGNOFF)/iboc_core IBOC_CHIP_OUT=$(CHECKS_SIGNOFF)/iboc_chip \
+	  scripts/flat_timing.sh insertion
+
+check-hold-buffers:
+	IBOC_CORE_ODB=$(CHECKS_CORE_ODB) openroad -no_init -exit -threads 1 scripts/check_hold_buffers.tcl
+
+check-flat-timing:
+	IBOC_CORE_OUT=$(CHECKS_SIGNOFF)/iboc_core IBOC_CHIP_OUT=$(CHECKS_SIGNOFF)/iboc_chip \
+	  scripts/flat_timing.sh
+
+# Core first, then chip
+check-shift-ir:
+	signoff run signoff/iboc_core_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_core_shift
+	signoff run signoff/iboc_chip_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_chip_shift
+
+# ------------------------------------------------------------------------------
+# All of them, one line each
+# ------------------------------------------------------------------------------
+
+# Every check runs even after a failure. Its summary is the last verdict
+# line of its log, and the exit status decides.
+own-checks:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  log=$(CHECKS_OUT)/$$check.log; \
+	  if $(MAKE) --no-print-directory -f mk/checks.mk $$check > $$log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  summary=$$(grep -E "PASS|FAIL|PARTIAL" $$log | grep -v "^make" | tail -n 1 | sed "s/; not run:.*//"); \
+	  printf "%-4s %-19s %s\n" $$verdict $$check "$${summary:-no verdict in $$log}"; \
+	done; \
+	exit $$failed
