@@ -30,6 +30,11 @@ if {$::iboc_mode eq "func"} {
 } elseif {!$merged} {
   set_case_analysis 1 [must_ports test_mode]
 }
+# The tester releases rst_n before it raises test_mode and holds it high
+# through shift and capture, so the reset paths are timed in func alone.
+if {$::iboc_mode in {shift capture}} {
+  set_case_analysis 1 [must_ports rst_n]
+}
 if {$::iboc_mode eq "func" || $::iboc_mode eq "capture"} {
   set_case_analysis 0 [must_ports scan_en]
 } elseif {$::iboc_mode eq "shift"} {
@@ -211,10 +216,25 @@ if {$testing} {
   set_input_delay {*}[at_mean_arrival test_clk] {*}$add -max $budget(test_in_max) $test_inputs
   set_input_delay {*}[at_mean_arrival test_clk] {*}$add -min $budget(test_in_min) $test_inputs
 
+  # rst_n is static while test_mode is high (see the mode settings above).
+  if {$merged} {
+    set_false_path -from [must_ports rst_n] -to [get_clocks {test_clk tck_g*}]
+  }
+
   set wide_pad_ports [concat $soft_bit_ports [must_ports sb_clk]]
   set narrow_pad_ports [must_ports {ofs_data[*] ofs_valid spi_miso spi_irq}]
   set_output_delay {*}[at_mean_arrival test_clk] {*}$add -max $budget(test_out_max) $narrow_pad_ports
   set_output_delay {*}[at_mean_arrival test_clk] {*}$add -min $budget(test_out_min) $narrow_pad_ports
   set_output_delay {*}[at_mean_arrival test_clk] {*}$add -max $budget(test_sb_out_max) $wide_pad_ports
   set_output_delay {*}[at_mean_arrival test_clk] {*}$add -min $budget(test_sb_out_min) $wide_pad_ports
+
+  # Each group clock pulses once in four test_clk periods, so what it
+  # launches holds for 50 ns. The tester strobes every output one test_clk
+  # period after the pulse that changed it, which also covers the SPI output
+  # register on the falling edge. Hold stays on the launching edge. Behind
+  # the core's timing model the group clocks are test_clk itself.
+  set output_ports [all_outputs]
+  set group_clocks [expr {[llength $gates] == 4 ? [get_clocks tck_g*] : [get_clocks test_clk]}]
+  set_multicycle_path 2 -setup -end -from $group_clocks -to $output_ports
+  set_multicycle_path 1 -hold -end -from $group_clocks -to $output_ports
 }

@@ -26,6 +26,11 @@ FLOW_FLOOR_IN  := $(FLOW_WORK)/synth.key $(FLOW_WORK)/core_size.mk \
   $(addprefix flow/scripts/,floorplan.tcl pins.tcl make_tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl)
 FLOW_GP_IN     := $(FLOW_WORK)/floorplan.key flow/scripts/global_place.tcl flow/scripts/connect_supplies.tcl
 FLOW_PLACE_IN  := $(FLOW_WORK)/global_place.key
+FLOW_BACKEND   := flow/iboc_core/backend.mk
+FLOW_CTS_IN    := $(FLOW_WORK)/place.key $(FLOW_BACKEND) flow/scripts/post_cts.tcl
+FLOW_GRT_IN    := $(FLOW_WORK)/cts.key flow/scripts/pre_global_route.tcl
+FLOW_ROUTE_IN  := $(FLOW_WORK)/grt.key
+FLOW_FINAL_IN  := $(FLOW_WORK)/route.key
 
 # A stage runs again only when the hash of its inputs changes. $(1) stage,
 # $(2) input files, $(3) commands that build it; the key is written last,
@@ -48,7 +53,7 @@ endef
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place place flow-ci flow-image flow-clean
+.PHONY: synth floorplan global_place place cts grt route final flow-ci flow-image flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_IN),\
@@ -67,8 +72,23 @@ global_place: floorplan
 
 place: global_place
 	$(call flow_stage,place,$(FLOW_PLACE_IN),\
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
-	  $(ORFS) do-3_6_place_repair_timing)
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call flow_stage,cts,$(FLOW_CTS_IN),\
+	  $(ORFS) clean_cts && $(ORFS) do-cts)
+
+grt: cts
+	$(call flow_stage,grt,$(FLOW_GRT_IN),\
+	  $(ORFS) clean_route && $(ORFS) do-5_1_grt)
+
+route: grt
+	$(call flow_stage,route,$(FLOW_ROUTE_IN),\
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call flow_stage,final,$(FLOW_FINAL_IN),\
+	  $(ORFS) do-finish && $(ORFS) do-gds)
 
 # ------------------------------------------------------------------------------
 # CI: through global placement, then the floorplan and constraint checks
@@ -115,7 +135,7 @@ FLOW_SRAM_LEF  := $(foreach m,2048x64 256x64 256x48 256x32,$(PDK_ROOT)/ihp-sg13g
 
 flow-image: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_9_write_def \
-	  IBOC_DEF_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_6_place_repair_timing.odb IBOC_DEF_OUT=$(CURDIR)/$(FLOW_WORK)/iboc_core_place.def > /dev/null
+	  IBOC_DEF_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb IBOC_DEF_OUT=$(CURDIR)/$(FLOW_WORK)/iboc_core_place.def > /dev/null
 	$(PYTHON_EXE) flow/scripts/layout_image.py --def $(FLOW_WORK)/iboc_core_place.def \
 	  --lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(addprefix --lef ,$(FLOW_SRAM_LEF)) --layers $(FLOW_PLATFORM)/sg13g2.lyp --png $(FLOW_WORK)/iboc_core_place.png
@@ -130,8 +150,27 @@ flow-clean:
 FLOW_MODE ?= func
 
 report-placed: place
-	IBOC_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb IBOC_MODE=$(FLOW_MODE) \
+	IBOC_ODB=$(FLOW_RESULTS)/3_place.odb IBOC_MODE=$(FLOW_MODE) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	SLOW_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  $(foreach m,$(notdir $(FLOW_SRAM_LEF:.lef=)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)" \
 	openroad -no_init -exit -threads $(FLOW_CORES) flow/scripts/report_placed.tcl | tee $(FLOW_WORK)/placed_$(FLOW_MODE).txt
+
+# ------------------------------------------------------------------------------
+# Timing of one stage, mode and corner
+# ------------------------------------------------------------------------------
+
+FLOW_STAGE  ?= 5_1_grt
+FLOW_CORNER ?= slow
+FLOW_SRAM_NAMES := $(notdir $(FLOW_SRAM_LEF:.lef=))
+FLOW_LIBS_slow := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(FLOW_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+FLOW_LIBS_fast := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(FLOW_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+report-stage:
+	@IBOC_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb IBOC_MODE=$(FLOW_MODE) IBOC_CORNER=$(FLOW_CORNER) \
+	IBOC_LIBS="$(FLOW_LIBS_$(FLOW_CORNER))" PLATFORM_DIR=$(FLOW_PLATFORM) \
+	openroad -no_init -exit -threads $(FLOW_CORES) flow/scripts/report_stage.tcl \
+	  > $(FLOW_WORK)/$(FLOW_STAGE)_$(FLOW_MODE)_$(FLOW_CORNER).txt 2>&1; \
+	status=$$?; grep -A3 '^report_stage:' $(FLOW_WORK)/$(FLOW_STAGE)_$(FLOW_MODE)_$(FLOW_CORNER).txt; exit $$status

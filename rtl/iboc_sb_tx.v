@@ -30,6 +30,9 @@ module iboc_sb_tx (
 localparam LAST_BYTE = 9'd462;
 localparam LAST_WORD = 7'd115;
 
+// forwarded clock
+reg         clock_phase;
+
 // halves
 reg  [1:0]  occupied;
 reg  [1:0]  full;
@@ -216,6 +219,9 @@ assign sb_space = ~(occupied[0] & occupied[1]);
 
 // Forwarded clock on the chip reset alone, so that a core soft reset
 // leaves the board's clock running.
+// The pin has a register of its own, placed with the data registers, so
+// that the forwarded clock and the data leave on like paths. The drain
+// logic reads an equal copy.
 always @(posedge clk or negedge clock_rst_n) begin
     if (!clock_rst_n) begin
         sb_clk <= 1'b0;
@@ -224,8 +230,16 @@ always @(posedge clk or negedge clock_rst_n) begin
     end
 end
 
+always @(posedge clk or negedge clock_rst_n) begin
+    if (!clock_rst_n) begin
+        clock_phase <= 1'b0;
+    end else begin
+        clock_phase <= ~clock_phase;
+    end
+end
+
 // Data loads on the clk_core edge at which sb_clk rises.
-assign load_now = ~sb_clk;
+assign load_now = ~clock_phase;
 assign word_boundary = (out_byte[1:0] == 2'd0);
 assign byte_due = draining & load_now & (~word_boundary | next_ready);
 

@@ -95,15 +95,9 @@ export POST_RESIZE_TCL        = $(IBOC_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(IBOC_ROOT)/flow/scripts/connect_supplies.tcl
 
 # ------------------------------------------------------------------------------
-# Clock tree and repair
+# Clock tree, routing and finishing
 # ------------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds the tree too. Repair waits for
-# post_cts.tcl, which first reads the SDC again against the built tree.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(IBOC_ROOT)/flow/scripts/post_cts.tcl
-export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.05
-export TNS_END_PERCENT        = 100
+# Settings of the stages after placement stand apart, so that a change there
+# does not rebuild synthesis and placement.
+include $(IBOC_ROOT)/flow/iboc_core/backend.mk

@@ -64,3 +64,6 @@ puts "global_place: $moved wrapper cells moved to their SRAM pin channels"
 # Port buffers and tie cells come after pdngen, and the stock flow connects
 # their supplies only at the final report.
 global_connect
+
+# Clock muxes and test-clock gates, once the chains set each group's loads
+source [file join [file dirname [info script]] clock_cells.tcl]

@@ -1,0 +1,39 @@
+# ==============================================================================
+# backend.mk -- iboc_core settings from clock tree to GDS
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the tree too. Repair waits for
+# post_cts.tcl, which first reads the SDC again against the built tree.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+
+# Each SRAM gets a leaf of its own: clustered, their clock pins sat at the
+# end of millimetre wires beyond the slew limit.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -macro_clustering_size 1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(IBOC_ROOT)/flow/scripts/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+export TNS_END_PERCENT        = 100
+
+# test_mode selects every clock ahead of the port budgets' reference pins,
+# and the stock metrics report then never ends.
+export SKIP_REPORT_METRICS    = 1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_GLOBAL_ROUTE_TCL   = $(IBOC_ROOT)/flow/scripts/pre_global_route.tcl
+
+# Decap cells break Metal1 spacing here, so rows are filled with fill cells only.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
