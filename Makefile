@@ -27,6 +27,7 @@ include tb/unit/cr/cr.mk
 include tb/unit/fe/fe.mk
 include mk/flow.mk
 include mk/checks.mk
+include tb/scan/scan.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors

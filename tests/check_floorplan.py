@@ -435,6 +435,195 @@ for net_name in ("VDD", "VSS"):
             failures.append(f"no {net_name} Metal5 strap crosses {name}")
 check("supply grid and pins", failures[:20])
 
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+CHAIN_COUNT = 8
+GROUP_COUNT = 4
+BAND_TOLERANCE = 0.15
+COUNTER = re.compile(r"^u_tcu\.phase\[[01]\]")
+SYNC_STAGE = re.compile(r"^(.+\.u_sync_[a-z_]+)\.stage([12])(\[\d+\])?\$")
+PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate)")
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+# The net that a pin really sees, behind any buffers or delay cells
+def source_net(net):
+    for _ in range(100):
+        source = driver(net)
+        if source is None or not PASS_CELL.match(source.getInst().getMaster().getName()):
+            return net
+        net = source.getInst().findITerm("A").getNet()
+        if net is None:
+            return None
+    return None
+
+
+def output_net(name, pin):
+    inst = block.findInst(name)
+    if inst is None:
+        return None
+    iterm = inst.findITerm(pin)
+    return iterm.getNet() if iterm else None
+
+
+failures = []
+group_nets = {}
+domain_nets = set()
+for group in range(GROUP_COUNT):
+    net = output_net(f"u_tcu.u_mux_g{group}.u_cell", "X")
+    if net is None:
+        failures.append(f"no clock mux u_tcu.u_mux_g{group}")
+    else:
+        group_nets[net.getName()] = group
+for domain in ("fe", "spi"):
+    net = output_net(f"u_tcu.u_mux_{domain}.u_cell", "X")
+    if net is None:
+        failures.append(f"no clock mux u_tcu.u_mux_{domain}")
+    else:
+        domain_nets.add(net.getName())
+
+# Scan flops and their clocks: group, domain (fe_clk or spi_sck) or inverted
+flops = {}
+counter = []
+for inst in block.getInsts():
+    if inst.getMaster().findMTerm("SCD") is None:
+        continue
+    name = clean(inst.getName())
+    if COUNTER.match(name):
+        counter.append(inst)
+        continue
+    clock = inst.findITerm("CLK").getNet()
+    kind = None
+    if clock is not None:
+        clock_source = source_net(clock)
+        if clock_source is not None and clock_source.getName() in group_nets:
+            kind = ("group", group_nets[clock_source.getName()])
+        elif clock_source is not None and clock_source.getName() in domain_nets:
+            kind = ("domain", 0)
+        elif clock_source is not None:
+            inverter = driver(clock_source)
+            if inverter is not None and inverter.getInst().getMaster().getName().startswith("sg13g2_inv_"):
+                upstream = source_net(inverter.getInst().findITerm("A").getNet())
+                if upstream is not None and upstream.getName() in domain_nets:
+                    kind = ("inverted", 0)
+    if kind is None:
+        failures.append(f"{name} is on no group, fe_clk or spi_sck clock")
+        continue
+    box = inst.getBBox()
+    flops[name] = {"inst": inst, "kind": kind[0], "group": kind[1], "y": um((box.yMin() + box.yMax()) / 2)}
+
+# Test clock counter: outside the chains, scan pins tied low
+if len(counter) != 2:
+    failures.append(f"{len(counter)} test clock counter flops, 2 expected")
+for inst in counter:
+    for pin in ("SCE", "SCD"):
+        net = inst.findITerm(pin).getNet()
+        tie = driver(net) if net is not None else None
+        if tie is None or tie.getInst().getMaster().getName() != "sg13g2_tielo":
+            failures.append(f"{clean(inst.getName())}/{pin} is not tied low")
+
+# Scan enable
+scan_enable = block.findBTerm("scan_en")
+scan_enable = scan_enable.getNet().getName() if scan_enable and scan_enable.getNet() else None
+for name, flop in flops.items():
+    net = flop["inst"].findITerm("SCE").getNet()
+    net = source_net(net) if net is not None else None
+    if net is None or scan_enable is None or net.getName() != scan_enable:
+        failures.append(f"{name}/SCE is not on scan_en")
+
+# Each chain is traced back from its output mux through Q to SCD links.
+chains = {}
+for chain in range(CHAIN_COUNT):
+    scan_in = block.findBTerm(f"fe_data[{chain}]")
+    scan_in = scan_in.getNet().getName() if scan_in and scan_in.getNet() else None
+    net = output_net(f"u_tcu.u_scan_mux_{chain}.u_cell", "A1")
+    members = []
+    while True:
+        net = source_net(net) if net is not None else None
+        if net is None:
+            failures.append(f"chain {chain} breaks after {len(members)} flops from its end")
+            break
+        if net.getName() == scan_in:
+            break
+        source = driver(net)
+        if source is None or source.getMTerm().getName() != "Q" or clean(source.getInst().getName()) not in flops:
+            failures.append(f"chain {chain} reaches {net.getName()}, which is no scan flop's Q and not fe_data[{chain}]")
+            break
+        name = clean(source.getInst().getName())
+        if name in members or len(members) > len(flops):
+            failures.append(f"chain {chain} loops at {name}")
+            break
+        members.append(name)
+        net = source.getInst().findITerm("SCD").getNet()
+    members.reverse()
+    chains[chain] = members
+
+# Every flop but the counter in exactly one chain
+seen = {}
+for chain, members in chains.items():
+    for name in members:
+        seen[name] = seen.get(name, 0) + 1
+for name in sorted(flops):
+    if seen.get(name, 0) != 1:
+        failures.append(f"{name} is in {seen.get(name, 0)} chains")
+
+# Groups: chains 2g and 2g+1 on group g's clock (or the fe_clk and spi_sck
+# muxes in group 0), bands disjoint from north to south, a quarter each
+bands = {}
+for chain, members in chains.items():
+    group = chain // 2
+    for name in members:
+        flop = flops[name]
+        if flop["group"] != group:
+            failures.append(f"{name} in chain {chain} is clocked by group {flop['group']}")
+        bands.setdefault(group, []).append(flop["y"])
+quarter = sum(len(m) for m in chains.values()) / GROUP_COUNT
+for group in range(GROUP_COUNT):
+    ys = bands.get(group, [])
+    if abs(len(ys) - quarter) > BAND_TOLERANCE * quarter:
+        failures.append(f"band {group} holds {len(ys)} flops, outside {quarter:.0f} +- {BAND_TOLERANCE:.0%}")
+    if group > 0 and ys and bands.get(group - 1) and max(ys) >= min(bands[group - 1]):
+        failures.append(f"band {group} reaches {max(ys):.1f} um, above the foot of band {group - 1} "
+                        f"at {min(bands[group - 1]):.1f} um")
+
+# Synchronizers: stage 2 right after stage 1, no chain ending on stage 1
+for chain, members in chains.items():
+    for position, name in enumerate(members):
+        match = SYNC_STAGE.match(name)
+        if not match or match.group(2) != "1":
+            continue
+        second = f"{match.group(1)}.stage2{match.group(3) or ''}"
+        following = members[position + 1] if position + 1 < len(members) else None
+        if following is None or not following.startswith(second + "$"):
+            failures.append(f"{name} in chain {chain} is followed by {following}, not by its second stage")
+
+# Falling-edge flops at the chain heads
+for chain, members in chains.items():
+    heads = 0
+    while heads < len(members) and flops[members[heads]]["kind"] == "inverted":
+        heads += 1
+    for name in members[heads:]:
+        if flops[name]["kind"] == "inverted":
+            failures.append(f"{name} is on an inverted clock inside chain {chain}, not at its head")
+
+for chain, members in chains.items():
+    group = chain // 2
+    ys = bands.get(group, [0.0])
+    print(f"     chain {chain}: group {group}, {len(members)} flops, band y {min(ys):.1f} to {max(ys):.1f} um")
+check("scan chains", failures[:20])
+
 passed = sum(1 for _, f in results if not f)
 failed = len(results) - passed
 print(f"{passed} passed, {failed} failed")

@@ -210,3 +210,9 @@ foreach a $boxes {
 }
 
 puts "floorplan: [llength $boxes] macros placed, $slivers sliver blockages, $mouths channel-mouth blockages"
+
+# ------------------------------------------------------------------------------
+# Test regions
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] test_regions.tcl]

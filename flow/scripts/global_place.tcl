@@ -61,6 +61,9 @@ foreach macro [$block getInsts] {
 }
 puts "global_place: $moved wrapper cells moved to their SRAM pin channels"
 
+# Scan chains, stitched by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Port buffers and tie cells come after pdngen, and the stock flow connects
 # their supplies only at the final report.
 global_connect
