@@ -113,6 +113,24 @@ if {$functional} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan data pins
+# ------------------------------------------------------------------------------
+
+# With scan_en low (func and capture) every scan flop takes its D input, as
+# the case analysis on scan_en shows, so its scan data pin carries no data.
+# The first flop of each chain would otherwise time fe_data against the
+# core clock. Once scan is swapped in, the flow times these pins in the test
+# family alone.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins] > 0} {
+  if {$::iboc_mode in {func capture}} {
+    set_false_path -to $scan_data_pins
+  } elseif {$merged} {
+    set_false_path -from [get_clocks {clk_core fe_clk spi_sck}] -to $scan_data_pins
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Derates and electrical limits
 # ------------------------------------------------------------------------------
 
@@ -191,9 +209,10 @@ if {$functional} {
 
   # scan_en and test_mode are constant in every sign-off mode; in the flow
   # they are left free only so that both families and the scan paths are
-  # timed, and no path starts at them.
+  # timed. Toward the functional clocks no path starts at them, while the
+  # scan enable tree is timed against the test clocks.
   if {$merged} {
-    set_false_path -from [must_ports {scan_en test_mode}]
+    set_false_path -from [must_ports {scan_en test_mode}] -to [get_clocks {clk_core fe_clk spi_sck sb_clk}]
   }
 }
 

@@ -421,6 +421,11 @@ One clock mux per group on ``clk_core``, and one each on ``fe_clk`` and
 ``fe_clk`` and ``spi_sck`` domains take group 0, the north band. The counter
 and its clock gates are the only flops outside the scan chains.
 
+``sb_clk`` leaves from a register of its own beside the soft-bit output
+registers. The soft bits change on the ``clk_core`` edge at which ``sb_clk``
+rises, and each functional soft-bit path carries four delay cells, so that
+the data trail ``sb_clk`` at the pins by the board's hold time.
+
 6.2 Resets
 ----------
 
@@ -461,6 +466,14 @@ capture  1          0         ``test_clk`` and ``tck_g0..3``, one capture per gr
 
 There are eight scan chains, two per group. Chain ``c`` shifts in on
 ``fe_data[c]`` and out on ``sb_data[c]`` while ``test_mode`` is high.
+
+The tester releases ``rst_n`` before it raises ``test_mode`` and holds it
+high through shift and capture. It drives inputs within 20% of the
+``test_clk`` period after each rising edge. A group's registers change once
+in four ``test_clk`` periods, so the tester strobes each output 20% before
+the end of the ``test_clk`` period that follows the group pulse which
+changed it. The SPI output register changes on the falling edge of group 0's
+pulse and is strobed at the same time.
 
 7 Floorplan and sizes
 =====================

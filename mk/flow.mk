@@ -4,7 +4,7 @@
 
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_CORES     ?= 8
-FLOW_WORK      := build/flow/iboc_core
+FLOW_WORK      ?= build/flow/iboc_core
 FLOW_CONFIG    := flow/iboc_core/config.mk
 FLOW_RESULTS   := $(FLOW_WORK)/results/ihp-sg13g2/iboc_core/base
 FLOW_LOGS      := $(FLOW_WORK)/logs/ihp-sg13g2/iboc_core/base
@@ -23,11 +23,13 @@ FLOW_RTL       := $(sort $(filter-out rtl/iboc_chip.v,$(wildcard rtl/*.v)))
 FLOW_SDC       := constraints/iboc_core.flow.sdc constraints/iboc_core_budgets.tcl constraints/iboc_constraints.tcl
 FLOW_SYNTH_IN  := $(FLOW_CONFIG) $(FLOW_RTL) $(FLOW_SDC) flow/scripts/core_size.tcl
 FLOW_FLOOR_IN  := $(FLOW_WORK)/synth.key $(FLOW_WORK)/core_size.mk \
-  $(addprefix flow/scripts/,floorplan.tcl pins.tcl make_tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl)
-FLOW_GP_IN     := $(FLOW_WORK)/floorplan.key flow/scripts/global_place.tcl flow/scripts/connect_supplies.tcl
-FLOW_PLACE_IN  := $(FLOW_WORK)/global_place.key
+  $(addprefix flow/scripts/,floorplan.tcl test_regions.tcl pins.tcl make_tracks.tcl fastroute.tcl \
+    tapcell.tcl pdn.tcl layer_rc.tcl)
+FLOW_GP_IN     := $(FLOW_WORK)/floorplan.key \
+  $(addprefix flow/scripts/,global_place.tcl scan_stitch.tcl clock_cells.tcl connect_supplies.tcl)
 FLOW_BACKEND   := flow/iboc_core/backend.mk
-FLOW_CTS_IN    := $(FLOW_WORK)/place.key $(FLOW_BACKEND) flow/scripts/post_cts.tcl
+FLOW_PLACE_IN  := $(FLOW_WORK)/global_place.key $(FLOW_BACKEND)
+FLOW_CTS_IN    := $(FLOW_WORK)/place.key flow/scripts/post_cts.tcl
 FLOW_GRT_IN    := $(FLOW_WORK)/cts.key flow/scripts/pre_global_route.tcl
 FLOW_ROUTE_IN  := $(FLOW_WORK)/grt.key
 FLOW_FINAL_IN  := $(FLOW_WORK)/route.key

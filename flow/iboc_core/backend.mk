@@ -1,5 +1,5 @@
 # ==============================================================================
-# backend.mk -- iboc_core settings from clock tree to GDS
+# backend.mk -- iboc_core settings from placement repair to GDS
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -19,8 +19,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -macro_clustering_size 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(IBOC_ROOT)/flow/scripts/post_cts.tcl
-export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.05
+# Margins for the difference between estimated wires and the extraction
+export SETUP_SLACK_MARGIN     = 0.2
+export HOLD_SLACK_MARGIN      = 0.1
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export TNS_END_PERCENT        = 100
 
 # test_mode selects every clock ahead of the port budgets' reference pins,

@@ -78,6 +78,8 @@ export IO_CONSTRAINTS         = $(IBOC_ROOT)/flow/scripts/pins.tcl
 export TAPCELL_TCL            = $(IBOC_ROOT)/flow/scripts/tapcell.tcl
 export PDN_TCL                = $(IBOC_ROOT)/flow/scripts/pdn.tcl
 
+export LAYER_PARASITICS_FILE  = $(IBOC_ROOT)/flow/scripts/layer_rc.tcl
+
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = TopMetal1
 

@@ -4,12 +4,15 @@
 
 # Run in openroad with IBOC_ODB, IBOC_MODE, IBOC_CORNER (slow or fast) and
 # IBOC_LIBS (that corner's Liberty files) set. Wires come from global route
-# when the database holds it, else from placement.
+# when the database holds it, else from placement, with the corner's
+# capacitance scale.
+define_corners $::env(IBOC_CORNER)
 foreach lib $::env(IBOC_LIBS) {
   read_liberty $lib
 }
 read_db $::env(IBOC_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set ::env(CORNERS) $::env(IBOC_CORNER)
+source flow/scripts/layer_rc.tcl
 set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] > 0}]
 read_sdc constraints/iboc_core.$::env(IBOC_MODE).sdc
 
