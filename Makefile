@@ -28,6 +28,8 @@ include tb/unit/fe/fe.mk
 include mk/flow.mk
 include mk/checks.mk
 include tb/scan/scan.mk
+include mk/views.mk
+include mk/chip.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors

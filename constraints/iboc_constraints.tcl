@@ -118,13 +118,17 @@ if {$functional} {
 
 # With scan_en low (func and capture) every scan flop takes its D input, as
 # the case analysis on scan_en shows, so its scan data pin carries no data.
-# The first flop of each chain would otherwise time fe_data against the
-# core clock. Once scan is swapped in, the flow times these pins in the test
-# family alone.
+# Chains pass between clock domains, so these paths keep a bound of one
+# clk_core period, as crossings do, and no hold check. The first flop of
+# each chain reads fe_data, whose input delay alone is 26.83 ns, so the
+# chain heads are bounded at the fe_clk period instead. Once scan is
+# swapped in, the flow times these pins in the test family alone.
 set scan_data_pins [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data_pins] > 0} {
   if {$::iboc_mode in {func capture}} {
-    set_false_path -to $scan_data_pins
+    set_max_delay 11.111 -ignore_clock_latency -to $scan_data_pins
+    set_max_delay 40.0 -ignore_clock_latency -from [must_ports {fe_data[*]}] -to $scan_data_pins
+    set_false_path -hold -to $scan_data_pins
   } elseif {$merged} {
     set_false_path -from [get_clocks {clk_core fe_clk spi_sck}] -to $scan_data_pins
   }

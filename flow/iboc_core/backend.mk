@@ -40,3 +40,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(IBOC_ROOT)/flow/scripts/pre_global_route.tcl
 
 # Decap cells break Metal1 spacing here, so rows are filled with fill cells only.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# Metal fill of the block itself: the chip fills only outside it, and the
+# chip's density windows reach over the core.
+export USE_FILL               = 1

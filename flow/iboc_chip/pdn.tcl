@@ -1,0 +1,49 @@
+# ==============================================================================
+# pdn.tcl -- chip supply ring and core straps
+# ==============================================================================
+
+# Supply pins of the core block and of cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_side [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set core [$block getCoreArea]
+
+# Ring position: the outer ring starts IBOC_RING_PAD_OFFSET inside the pads
+set pad_inner [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)}]
+set ring_width $::env(IBOC_RING_WIDTH)
+set ring_spacing $::env(IBOC_RING_SPACING)
+set ring_inner [expr {$pad_inner + $::env(IBOC_RING_PAD_OFFSET) + 2 * $ring_width + $ring_spacing}]
+
+# ------------------------------------------------------------------------------
+# Ring, followpins and core straps
+# ------------------------------------------------------------------------------
+
+# pdngen draws the ring outside the core area; the offsets (left, bottom,
+# right, top) put its inner edge at the same place on every side.
+set offsets [list \
+  [expr {[$core xMin] / double($dbu) - $ring_inner}] \
+  [expr {[$core yMin] / double($dbu) - $ring_inner}] \
+  [expr {$die_side - $ring_inner - [$core xMax] / double($dbu)}] \
+  [expr {$die_side - $ring_inner - [$core yMax] / double($dbu)}]]
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# VDD is the inner ring, VSS the outer one
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+  -core_offsets $offsets
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(IBOC_STRAP_WIDTH) -pitch $::env(IBOC_STRAP_PITCH) \
+  -offset [expr {$::env(IBOC_STRAP_PITCH) / 4.0}] -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Core block
+# Its TopMetal1 straps are its supply pins; the TopMetal2 straps land on
+# every one of them.
+define_pdn_grid -name block -macro -instances u_core -halo {0 0 0 0}
+add_pdn_connect -grid block -layers {TopMetal1 TopMetal2}

@@ -1,0 +1,64 @@
+# ==============================================================================
+# views.mk -- abstract views of iboc_core for the chip
+# ==============================================================================
+
+# The views come from the routed partition by default. Any other stage may
+# stand in while the partition is not routed, for example:
+#   make views VIEWS_DIR=build/chip_dev/views VIEWS_STAGE=3_6_place_repair_timing
+VIEWS_DIR      ?= build/views
+VIEWS_STAGE    ?= 6_final
+VIEWS_CORES    ?= 4
+VIEWS_CORNERS  := slow typ fast
+VIEWS_ODB      ?= $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
+VIEWS_SDC      ?= $(FLOW_RESULTS)/$(VIEWS_STAGE).sdc
+VIEWS_SPEF     ?= $(FLOW_RESULTS)/$(VIEWS_STAGE).spef
+VIEWS_GDS      ?= $(FLOW_RESULTS)/$(VIEWS_STAGE).gds
+VIEWS_WORK     := $(VIEWS_DIR)/work
+VIEWS_LOGS     := $(VIEWS_WORK)/logs/ihp-sg13g2/iboc_core/base
+VIEWS_FILES    := $(VIEWS_DIR)/iboc_core.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/iboc_core_$(corner).lib)
+
+# The partition's own settings give the Liberty files of each corner; the
+# sessions log to a work folder of their own.
+VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(VIEWS_WORK) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(VIEWS_CORES) IBOC_ROOT=$(CURDIR) \
+  FLOW_BUILD=$(CURDIR)/$(FLOW_WORK)
+
+.PHONY: views views-abstract
+
+views: views-abstract $(VIEWS_DIR)/iboc_core.gds
+
+views-abstract: $(VIEWS_FILES)
+
+# ------------------------------------------------------------------------------
+# One session per view
+# ------------------------------------------------------------------------------
+
+# $(1) view (lef or a corner), $(2) output file. The ORFS run target does
+# not return the tool's status, so the file and the log are checked.
+define write_view
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(2)
+	@test -f $(VIEWS_ODB) || { echo "views: $(VIEWS_ODB) does not exist"; exit 1; }
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	  IBOC_VIEW=$(1) IBOC_VIEW_ODB=$(CURDIR)/$(VIEWS_ODB) IBOC_VIEW_SDC=$(CURDIR)/$(VIEWS_DIR)/iboc_core_views.sdc \
+	  IBOC_VIEW_SPEF=$(CURDIR)/$(VIEWS_SPEF) IBOC_VIEW_OUT=$(CURDIR)/$(2) > /dev/null
+	@if grep -n '^\[ERROR\|^Error' $(VIEWS_LOGS)/views_$(1).log; then rm -f $(2); exit 1; fi
+	@test -s $(2) || { echo "views: $(2) was not written, see $(VIEWS_LOGS)/views_$(1).log"; exit 1; }
+	@echo "views: $(2)"
+endef
+
+# The partition's SDC without its input drivers
+$(VIEWS_DIR)/iboc_core_views.sdc: $(VIEWS_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell ' $< > $@
+
+$(VIEWS_DIR)/iboc_core.lef: $(VIEWS_ODB) flow/scripts/write_views.tcl
+	$(call write_view,lef,$@)
+
+$(VIEWS_DIR)/iboc_core_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/iboc_core_views.sdc flow/scripts/write_views.tcl
+	$(call write_view,$*,$@)
+
+$(VIEWS_DIR)/iboc_core.gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
