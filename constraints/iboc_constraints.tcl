@@ -121,8 +121,9 @@ if {$functional} {
 # Chains pass between clock domains, so these paths keep a bound of one
 # clk_core period, as crossings do, and no hold check. The first flop of
 # each chain reads fe_data, whose input delay alone is 26.83 ns, so the
-# chain heads are bounded at the fe_clk period instead. Once scan is
-# swapped in, the flow times these pins in the test family alone.
+# chain heads are bounded at the fe_clk period instead. In the flow only
+# the functional launch of fe_data at the chain heads is cut, which keeps
+# the read of the constraints short and the scan-in hold repairable.
 set scan_data_pins [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data_pins] > 0} {
   if {$::iboc_mode in {func capture}} {
@@ -130,7 +131,7 @@ if {[llength $scan_data_pins] > 0} {
     set_max_delay 40.0 -ignore_clock_latency -from [must_ports {fe_data[*]}] -to $scan_data_pins
     set_false_path -hold -to $scan_data_pins
   } elseif {$merged} {
-    set_false_path -from [get_clocks {clk_core fe_clk spi_sck}] -to $scan_data_pins
+    set_false_path -from [get_clocks fe_clk] -to $scan_data_pins
   }
 }
 
@@ -239,9 +240,14 @@ if {$testing} {
   set_input_delay {*}[at_mean_arrival test_clk] {*}$add -max $budget(test_in_max) $test_inputs
   set_input_delay {*}[at_mean_arrival test_clk] {*}$add -min $budget(test_in_min) $test_inputs
 
-  # rst_n is static while test_mode is high (see the mode settings above).
+  # rst_n is static while test_mode is high (see the mode settings above),
+  # and test_mode selects the scan input of each soft-bit output mux.
   if {$merged} {
     set_false_path -from [must_ports rst_n] -to [get_clocks {test_clk tck_g*}]
+    set scan_mux_functional [get_pins -quiet -hierarchical u_tcu.u_scan_mux_*.u_cell/A0]
+    if {[llength $scan_mux_functional] == 8} {
+      set_false_path -from [get_clocks {test_clk tck_g*}] -through $scan_mux_functional
+    }
   }
 
   set wide_pad_ports [concat $soft_bit_ports [must_ports sb_clk]]

@@ -55,7 +55,7 @@ endef
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place place cts grt route final flow-ci flow-image flow-clean
+.PHONY: synth floorplan global_place place cts grt route final eco final-eco flow-ci flow-image flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_IN),\
@@ -91,6 +91,20 @@ route: grt
 final: route
 	$(call flow_stage,final,$(FLOW_FINAL_IN),\
 	  $(ORFS) do-finish && $(ORFS) do-gds)
+
+# Repair on extracted parasitics and an incremental reroute of the routed
+# block, written as the variant "eco"; make final-eco finishes it. Not yet
+# in the default chain: one round has run, on run 6's database.
+FLOW_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/iboc_core/eco
+
+eco: route
+	$(call flow_stage,eco,$(FLOW_WORK)/route.key flow/scripts/eco.tcl flow/scripts/extract_corners.tcl,\
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    IBOC_ECO_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb IBOC_ECO_RESULT=$(CURDIR)/$(FLOW_ECO_RESULTS)/5_route.odb)
+
+final-eco: eco
+	$(call flow_stage,final-eco,$(FLOW_WORK)/eco.key,\
+	  $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds)
 
 # ------------------------------------------------------------------------------
 # CI: through global placement, then the floorplan and constraint checks

@@ -60,3 +60,25 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
+# Output pads at the board's load
+# ----------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["u_pad_e_sb_*/pad", "u_pad_n_ofs_*/pad", "u_pad_n_spi_miso/pad", "u_pad_n_spi_irq/pad"]
+reason = "the specification's board loads (10 pF on the soft-bit pins, 5 pF elsewhere) lie above the output pads' own Liberty limits, though within their delay tables"
+
+# ----------------------------------------------------------------------------
+# Crossings at the chip level
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.rst_n"]
+reason = "chip reset into the hardened core, which releases it through its own synchronizers; the core's crossings are judged at its own level"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.spi_irq"]
+to     = ["spi_irq"]
+reason = "interrupt level that the host samples at any time, bounded by set_max_delay"

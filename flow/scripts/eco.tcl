@@ -1,0 +1,309 @@
+# ==============================================================================
+# eco.tcl -- iboc_core repair on extracted parasitics, incremental reroute
+# ==============================================================================
+
+# Reads the routed database IBOC_ECO_ODB and writes IBOC_ECO_RESULT, with its
+# SDC, corner SPEF and route report beside it.
+set script_dir [file dirname [file normalize [info script]]]
+set source_database [file normalize $::env(IBOC_ECO_ODB)]
+set result_database [file normalize $::env(IBOC_ECO_RESULT)]
+set result_root [file rootname $result_database]
+set route_report ${result_root}_drc.rpt
+file mkdir [file dirname $result_database]
+
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+# Step times
+set ::step_start [clock milliseconds]
+set ::step_times {}
+proc step_done {name} {
+  set seconds [expr {([clock milliseconds] - $::step_start) / 1000.0}]
+  lappend ::step_times $name $seconds
+  puts [format "eco: step %-22s %8.1f s" $name $seconds]
+  set ::step_start [clock milliseconds]
+}
+
+# Corner parasitics of a database on disk, extracted in a session of its own
+proc read_corner_spef {database prefix} {
+  set ::env(IBOC_EXTRACT_ODB) $database
+  set ::env(IBOC_SPEF_PREFIX) $prefix
+  exec openroad -no_init -exit -threads 1 [file join $::script_dir extract_corners.tcl] >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Slack and electrical misses per corner, kept in ::figures by stage
+set ::figures [dict create]
+proc timing_summary {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set worst [dict create]
+      foreach end [sta::find_timing_paths -path_delay $side -scenes $scene \
+                     -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_full_name [$end pin]]
+        set slack [$end slack]
+        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+          dict set worst $pin $slack
+        }
+      }
+      set total 0.0
+      foreach slack [dict values $worst] {
+        set total [expr {$total + $slack}]
+      }
+      dict set ::figures $stage "$corner $check WNS ns" [format %.3f [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
+      dict set ::figures $stage "$corner $check TNS ns" [format %.3f [expr {$total * 1e9}]]
+      dict set ::figures $stage "$corner $check failing" [dict size $worst]
+    }
+    foreach check {max_slew max_capacitance max_fanout} {
+      sta::redirect_string_begin
+      report_check_types -scenes $corner -$check -violators
+      dict set ::figures $stage "$corner $check pins" [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+    }
+  }
+}
+
+# Detailed routing
+# An ECO's detailed_route can stop with DRT-1231, a pin without an access
+# point, on a net that the ECO did not touch. That net's wires are destroyed
+# as well and the router runs again.
+proc route_detailed {report} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+      return
+    }
+    if {$attempt > 3 || ![regexp {No access point for (\S+)/([^/\s]+) \(} $message -> instance pin]} {
+      error $message
+    }
+    set net [[[ord::get_db_block] findITerm $instance/$pin] getNet]
+    puts "eco: DRT-1231 at $instance/$pin, net [$net getName] rerouted"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Database, corners and estimates for the nets that change
+# ------------------------------------------------------------------------------
+
+puts "eco: [ord::thread_count] threads"
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $source_database
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+step_done load
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics and constraints
+# ------------------------------------------------------------------------------
+
+# The SPEF replaces the estimates of every routed net; nets that the repair
+# creates or changes get global-route estimates.
+read_corner_spef $source_database ${result_root}_input
+step_done extract_input
+
+# The SDC takes port budgets from the mean clock arrival, so it is read
+# once the parasitics are in. It sources its parts from the repository root.
+cd $::env(IBOC_ROOT)
+set ::clock_tree_built 1
+read_sdc $::env(IBOC_SDC)
+set_propagated_clock [all_clocks]
+
+timing_summary before
+set cells_before [llength [$block getInsts]]
+step_done report_input
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Placement and connections before the repair
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  set connected([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+repair_design -slew_margin 20 -cap_margin 20
+step_done repair_design
+
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+step_done repair_setup
+
+repair_timing -hold -hold_margin 0.05
+step_done repair_hold
+
+# Remaining hold misses
+# repair_timing -hold can leave a few endpoints (RSZ-0064). Each one with
+# room for setup gets a delay cell ahead of its pin.
+set delay_cell sg13g2_dlygate4sd3_1
+set hold_pins [dict create]
+foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [$end pin]
+  if {![$pin is_top_level_port] && [get_property $pin slack_max] > 1.0} {
+    dict set hold_pins [get_full_name $pin] $pin
+  }
+}
+set delayed 0
+dict for {name pin} $hold_pins {
+  set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+  set location [lmap coordinate $location {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
+  incr delayed
+  insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins $pin -location $location -buffer_name eco_hold_$delayed -net_name eco_hold_$delayed
+}
+puts "eco: $delayed delay cells on remaining hold misses"
+step_done hold_delay_cells
+
+# repair_design can leave its own buffers above the fanout limit, and the
+# timing repair moves loads too, so a second pass follows.
+repair_design -slew_margin 20 -cap_margin 20
+step_done repair_design_again
+
+# ------------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ------------------------------------------------------------------------------
+
+# Only the new and resized cells may move, so the others are locked.
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists placed($name)]} {
+    incr added
+  } elseif {[lindex $placed($name) 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $added cells added, $resized resized"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step_done detailed_placement
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Wires of every net whose pins changed or moved
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists placed($name)] ||
+      $placed($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set moved $name 1
+  }
+}
+# The incremental global router already drops the wires of the nets that
+# the repair edits, so most of them have none left here.
+set rerouted 0
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} {
+    incr unwired
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  set touched [expr {![info exists connected($name)] || $connected($name) ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: wires of $rerouted nets destroyed, $unwired nets without wires"
+
+global_route -end_incremental
+step_done global_route
+
+route_detailed $route_report
+step_done detailed_route
+
+# Antennas
+# Rerouted long nets can break the antenna rule again. Diodes go in and the
+# router runs again, as often as the flow's detailed routing allows.
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  route_detailed $route_report
+  incr antenna_rounds
+}
+set antenna_nets [check_antennas]
+step_done antennas
+
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+set channel [open $route_report]
+set route_markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set cells_after [llength [$block getInsts]]
+
+# ------------------------------------------------------------------------------
+# Fill, supplies and result
+# ------------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $result_database
+write_sdc -no_timestamp $result_root.sdc
+step_done write
+
+# ------------------------------------------------------------------------------
+# Result on extracted parasitics
+# ------------------------------------------------------------------------------
+
+read_corner_spef $result_database $result_root
+timing_summary after
+step_done report_result
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+puts ""
+puts [format "eco: %-34s %10s %10s" figure before after]
+dict for {name value} [dict get $figures before] {
+  puts [format "eco: %-34s %10s %10s" $name $value [dict get $figures after $name]]
+}
+puts [format "eco: %-34s %10s %10s" "cells, fill aside" $cells_before $cells_after]
+puts [format "eco: %-34s %10s %10s" "router markers" - $route_markers]
+puts [format "eco: %-34s %10s %10s" "antenna nets" - $antenna_nets]
+puts [format "eco: %-34s %10s %10s" "antenna rounds" - $antenna_rounds]
+puts ""
+set total 0.0
+foreach {name seconds} $::step_times {
+  set total [expr {$total + $seconds}]
+}
+puts [format "eco: step %-22s %8.1f s" total $total]
