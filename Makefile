@@ -7,7 +7,7 @@ PDK_ROOT   ?= /opt/pdk
 PYTHON_EXE ?= /opt/eda/bin/python
 export PDK_ROOT
 
-.PHONY: all test ci model-test cases chip-synth early signoff-ci \
+.PHONY: signoff all test ci model-test cases chip-synth early signoff-ci \
         check-floorplan bench-fft4 signoff help
 
 all: place chip-synth
@@ -65,6 +65,20 @@ early: global_place chip-synth
 	signoff run signoff/iboc_chip.toml --early $(CHIP_SYNTH)
 
 test ci: model-test signoff-ci flow-ci early
+
+# ----------------------------------------------------------------------------
+# Every level to GDS, then the whole sign-off and the own checks
+# ----------------------------------------------------------------------------
+# Each step runs even after a failure; the exit status reports any.
+views-abstract: final
+
+signoff: final views chip chip-image
+	@status=0; \
+	signoff run signoff/iboc_core.toml --out build/signoff/iboc_core || status=1; \
+	signoff run signoff/iboc_chip.toml --out build/signoff/iboc_chip || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # The chip bench at the large end of the FFT (four real multipliers)

@@ -28,23 +28,28 @@ R3   The first SPI frame after ``rst_n`` is two     serious  SPI logic held in r
 R4   A soft reset of one domain clears one FIFO     serious  Each soft reset is a counted pulse of 16     bench ``resets``: each soft reset in
      pointer, the other side reads stale words,              ``clk_core`` cycles and clears both ends of   mid-block and in mid-transfer, first
      swaps I and Q and may start a phantom job.              both FIFOs; start marks through the FIFO      block after it checked
-R5   All groups pulsing together in capture, and    serious  Group g pulses on count g in shift and in    bench ``test=scan``; shift and capture
-     SRAM accesses on test edges, overload the               capture; every SRAM idle while                IR runs and staggered-edge hold (open,
-     grid on one edge.                                       ``test_mode`` is high                         first full pass)
-R6   The chip level carries all current from six    serious  Drop shares 1.6% for ``iboc_chip`` and 0.4%  signoff ``ir`` at both levels in func
-     pads and drops more than its planned share.             for ``iboc_core`` at 1.25 times power; ring   and shift (open, first full pass)
-                                                             of 20 um on both top metals
+R5   All groups pulsing together in capture, and    serious  Group g pulses on count g in shift and in    bench ``test=scan`` and ``shiftfill``;
+     SRAM accesses on test edges, overload the               capture; every SRAM idle while                scan shift simulation on the routed
+     grid on one edge.                                       ``test_mode`` is high                         netlist (run 6); shift-mode IR variant
+                                                                                                           and staggered-edge hold (open: shift
+                                                                                                           hold -3.62 ns at test-mode inputs)
+R6   The chip level carries all current from six    serious  Drop shares 1.6% for ``iboc_chip`` and 0.4%  signoff ``ir``: core 0.106% in func
+     pads and drops more than its planned share.             for ``iboc_core`` at 1.25 times power; ring   (run 6); chip figure open, since its
+                                                             of 20 um on both top metals                   run took no core current; shift
+                                                                                                           variants open
 R7   A full-scale sample derotates past 16 bits,    moderate Amplitude normalization of error and         bench ``levels``; model FFT full-scale
      a clipped tone overflows the 24-bit FFT, and            samples, saturation at 16 bits, stage 1      test
      level spread detunes the loop.                          halves its outputs
-R8   The fresh bit is cleared by carrier recovery   moderate Fresh bit carried in the job descriptor      bench ``fresh``; gate-level runs from
-     long before the equalizer reads never-                                                                random memory (open, first full pass)
-     written words.
+R8   The fresh bit is cleared by carrier recovery   moderate Fresh bit carried in the job descriptor      bench ``fresh``; gate-level runs of the
+     long before the equalizer reads never-                                                                routed core from random memory and
+     written words.                                                                                        random starts (signoff ``gatesim``,
+                                                                                                           run 6)
 R9   At 0.55 mm2 of cells the core leaves 14 um     moderate Core sized from the measured cell area;      floorplan check in CI
      beside the south row.                                   rows flush with the core edge, hard
                                                              blockages on slivers
-R10  The ``fe_clk`` domain spread over two bands    moderate Whole ``fe_clk`` domain in the north-west,   ``fe_clk`` insertion script and chain
-     gives a 1,900 um tree on one clock mux.                 group 0                                       check (open, first full pass)
+R10  The ``fe_clk`` domain spread over two bands    moderate Whole ``fe_clk`` domain fenced in the        ``make check-insertion``: 1.79 ns from
+     gives a 1,900 um tree on one clock mux.                 north-west, group 0                           the pad (run 6, flat, slow corner);
+                                                                                                           chain check in CI
 S1   A locked slot with +50 Hz reports twice,       serious  One outstanding report per slot, its value   bench ``retune``; model test
      because the next block is already collected;            stored in the loop state; cancelled by every
      the residual cycles 50, 50, 0, -50 for ever.            reset

@@ -372,15 +372,15 @@ Every SRAM's read data is registered next to its pins, because the
 ``A_DLY`` is tied high and the BIST ports are tied off. While ``test_mode`` is
 high every SRAM is held idle (``A_MEN``, ``A_WEN`` and ``A_REN`` low).
 
-================ =================================== ===== =================================================
-Instance         Macro                               Count Contents
-================ =================================== ===== =================================================
+================ ==================================== ===== =================================================
+Instance         Macro                                Count Contents
+================ ==================================== ===== =================================================
 ``u_eq_bank``    ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` 5     equalizer entries and symbol count (section 3.6)
 ``u_cr_state``   ``RM_IHPSG13_1P_256x64_c2_bm_bist``  1     loop state, word = slot
 ``u_fft_in``     ``RM_IHPSG13_1P_256x32_c2_bm_bist``  2     derotated symbol, ping-pong
 ``u_fft_ws``     ``RM_IHPSG13_1P_256x48_c2_bm_bist``  4     FFT working set, four frames
 ``u_sb_buf``     ``RM_IHPSG13_1P_256x32_c2_bm_bist``  1     soft bits, four a word, two jobs
-================ =================================== ===== =================================================
+================ ==================================== ===== =================================================
 
 A loop-state word holds ``theta`` in bits 15:0, ``f`` in bits 33:16, ``A`` in
 bits 46:34 and the outstanding report value ``r`` in bits 62:47. The
@@ -498,6 +498,16 @@ Core side              2,720 um      2,692 um
 
 The pad ring adds about 360 um per side, so the die is about 3.41 mm square
 at ``FFT_MULTS`` = 2.
+
+The routed core of run 6 has 0.961 mm2 of cells, 28% over the synthesized
+area where 15% was allowed, and fills 54.3% of its own core. The chip's
+core area holds the block, its gap and the supply ring, and measures
+2,747.5 x 2,744.3 um, so the block's cells and macros fill 52.3% of it.
+Each side of the die adds 390 um to the block (seal ring and bond pad
+140 um, pad 180 um, rings and gaps 70 um), and the die is 3,498 um square.
+
+The RTL is frozen at commit ``21cd248`` with this outline. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 7.2 Regions
 -----------

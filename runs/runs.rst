@@ -10,18 +10,23 @@ Hold, overflow and DRC are not judged before routing. Area is the cell area
 at synthesis (flops at their scan area, buffers aside) plus 2.983 mm2 of
 SRAMs.
 
-=== ============ ============ ============ ========== ========== ============ ====== ================== ===========
-No. Commit       FFT_MULTS    Stage        WNS (ns)   TNS (ns)   Hold         DRC    Overflow, GPL      Record
-=== ============ ============ ============ ========== ========== ============ ====== ================== ===========
-1   (stub)       (none)       detailed     -0.13 [1]  (n/a)      not judged   n/a    0.099, 1.04        r01
-                              placement
-2   59e82d2 [2]  4            detailed     -3.44 [1]  -92.4 [1]  not judged   n/a    0.0995, 1.03       r02
-                              placement
-3   34ae148      2            detailed     -0.264     -4.71      not judged   n/a    0.0997, 1.03       r03
-                              placement
-4   51b7134      2            placement    +0.087     0.000      1,293 buffers n/a    0.0986, 1.03       r04
-                              repair                                 (ideal clocks)
-=== ============ ============ ============ ========== ========== ============ ====== ================== ===========
+=== ============ ========= ============ ========== ========== ================ ======= ============= ======
+No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        DRC     Overflow, GPL Record
+=== ============ ========= ============ ========== ========== ================ ======= ============= ======
+1   (stub)       (none)    detailed     -0.13 [1]  (n/a)      not judged       n/a     0.099, 1.04   r01
+                           placement
+2   59e82d2 [2]  4         detailed     -3.44 [1]  -92.4 [1]  not judged       n/a     0.0995, 1.03  r02
+                           placement
+3   34ae148      2         detailed     -0.264     -4.71      not judged       n/a     0.0997, 1.03  r03
+                           placement
+4   51b7134      2         placement    +0.087 [3] 0.000      1,293 buffers    n/a     0.0986, 1.03  r04
+                           repair                             (ideal clocks)
+5   21cd248 [4]  2         GDS, no scan -1.745 [5] -32.8      -0.214 [5]       0       0, 1.03       r05
+                           chains
+6   ee06549 [6]  2         GDS          -1.082 [5] -33.8      -3.62 (shift),   0 [5]   0, 1.03       r05
+                                                              -0.150 (func)
+6e  a54599a      2         ECO on run 5 -0.076 [7] -1.91      -0.060           1       (n/a)         r05
+=== ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
 report gives it, not the functional mode alone.
@@ -31,3 +36,21 @@ they were committed.
 
 Cell counts at synthesis are 53,132 at ``FFT_MULTS`` = 4 (run 2) and 47,842
 at 2 (run 3), buffers aside, with 5,645 and 5,423 flops.
+
+[3] Measured on ``3_6_place_repair_timing.odb``, which the clock tree stage
+never read (ORFS builds the tree from the database before that repair).
+The stage was dropped after run 4.
+
+[4] Constraints and flow of ``21cd248`` without scan stitching.
+
+[5] signoff's own figures (extracted, slow corner with 1.12 times the
+capacitance, fast with 0.88), worst over the modes for hold. DRC is
+signoff's ``drc`` check on the core's GDS.
+
+[6] Flow of ``ee06549`` with the wire capacitance per corner and the repair
+margins that ``69c1c1c`` commits, before its scan-pin constraints. The whole
+signoff run is in ``build/signoff/iboc_core``.
+
+[7] The ECO stage's own figures on its result, equal to signoff's
+``slack`` and ``electrical`` on the same database (func mode).
+

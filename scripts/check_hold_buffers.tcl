@@ -24,8 +24,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Areas
 # OpenROAD's hold repair names each cell that it inserts hold1, hold2 and so
-# on, and marks it as a timing cell. Fill and decap (CORE SPACER) and the
-# macros are no standard-cell area.
+# on, and marks it as a timing cell. The delay chains on the soft-bit paths
+# (sb_hold_*, post_cts.tcl) are hold cells too. Fill and decap (CORE
+# SPACER) and the macros are no standard-cell area.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  set named [regexp {^hold[0-9]+$} [$inst getName]]
+  set named [regexp {^(hold[0-9]+|sb_hold_.*)$} [$inst getName]]
   set repair [expr {[$inst getSourceType] eq "TIMING"}]
   if {$named && !$repair} {
     fail "[$inst getName] has a hold cell's name but was not inserted by repair"
