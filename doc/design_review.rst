@@ -33,10 +33,10 @@ R5   All groups pulsing together in capture, and    serious  Group g pulses on c
      grid on one edge.                                       ``test_mode`` is high                         netlist (run 6); shift-mode IR variant
                                                                                                            and staggered-edge hold (open: shift
                                                                                                            hold -3.62 ns at test-mode inputs)
-R6   The chip level carries all current from six    serious  Drop shares 1.6% for ``iboc_chip`` and 0.4%  signoff ``ir``: core 0.106% in func
-     pads and drops more than its planned share.             for ``iboc_core`` at 1.25 times power; ring   (run 6); chip figure open, since its
-                                                             of 20 um on both top metals                   run took no core current; shift
-                                                                                                           variants open
+R6   The chip level carries all current from six    serious  Drop shares 1.6% for ``iboc_chip`` and 0.4%  signoff ``ir``: core 0.106% in func and
+     pads and drops more than its planned share.             for ``iboc_core`` at 1.25 times power; ring   0.053% in shift (run 6); chip 0.071%
+                                                             of 20 um on both top metals                   with the core at its functional
+                                                                                                           power (``make check-shift-ir``)
 R7   A full-scale sample derotates past 16 bits,    moderate Amplitude normalization of error and         bench ``levels``; model FFT full-scale
      a clipped tone overflows the 24-bit FFT, and            samples, saturation at 16 bits, stage 1      test
      level spread detunes the loop.                          halves its outputs

@@ -43,9 +43,11 @@ shifted random data through all eight chains of the routed netlist
 
 At the chip level placement, macros, grid, routing, antenna, power and
 ``ir`` passed, and LVS passed 25 of 26 items (the core is a black box
-until its own run passes). The chip's ``ir`` figure (0.005 mV) counts no
-current of the core: the core's power was not taken into the chip's run,
-so that pass does not stand for the chip's drop. The kit's DRC deck on the
+until its own run passes). The chip's ``ir`` figure in that run (0.005 mV)
+counts no current of the core, whose own run had not finished. The shift
+variants (``make check-shift-ir``) then gave 0.053% for the core at
+25.7 mW and 0.071% for the chip, which took the core at its functional
+44.9 mW, against limits of 0.32% and 1.28%. The kit's DRC deck on the
 whole chip needed about 45 GB and did not finish beside the other runs.
 
 3 Causes and fixes

@@ -42,7 +42,9 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 | Utilization over the chip's core | 53% | 52.3% | `make check-utilization`, runs 6 and chip |
 | `fe_clk` insertion from the pad | 3.5 ns | 1.79 ns (flat, slow corner) | `make check-insertion` |
 | Hold-buffer area | under 10% of cell area | 4.63% | `make check-hold-buffers`, run 6 |
-| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.106% (1.27 mV at 44.9 mW); chip figure counts no core current | run 6, chip |
+| Flat timing, both levels | 0 ns | setup -1.082 ns, hold -3.303 ns (the core's misses) | `make check-flat-timing`, run 6 and chip |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.106% (1.27 mV at 44.9 mW); chip 0.071% with the core at its functional power (the chip's own func run took no core current) | run 6, chip, `make check-shift-ir` |
+| IR drop, shift (random fill) | 0.32% (core), 1.28% (chip) | core 0.053% at 25.7 mW; chip 0.071% | `make check-shift-ir` on run 6 |
 | DRC, LVS of `iboc_core` | clean | clean (SRAMs as the kit's black boxes) | run 6 |
 | Scan shift through every chain | passes | 8 of 8 chains, lengths 648 to 707 | `make scan-sim` on run 6 |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
