@@ -214,10 +214,13 @@ if {$functional} {
 
   # scan_en and test_mode are constant in every sign-off mode; in the flow
   # they are left free only so that both families and the scan paths are
-  # timed. Toward the functional clocks no path starts at them, while the
-  # scan enable tree is timed against the test clocks.
+  # timed. Toward the functional clocks no path starts at them. The scan
+  # enable tree keeps its setup against the test clocks but no hold check,
+  # which asked for 7,491 hold repairs that no mode needs: the tester holds
+  # scan_en for whole test_clk periods around each change.
   if {$merged} {
     set_false_path -from [must_ports {scan_en test_mode}] -to [get_clocks {clk_core fe_clk spi_sck sb_clk}]
+    set_false_path -hold -from [must_ports scan_en]
   }
 }
 
@@ -241,12 +244,15 @@ if {$testing} {
   set_input_delay {*}[at_mean_arrival test_clk] {*}$add -min $budget(test_in_min) $test_inputs
 
   # rst_n is static while test_mode is high (see the mode settings above),
-  # and test_mode selects the scan input of each soft-bit output mux.
+  # and test_mode selects one input of each soft-bit output mux, the scan
+  # input in the test family and the functional one otherwise.
   if {$merged} {
     set_false_path -from [must_ports rst_n] -to [get_clocks {test_clk tck_g*}]
     set scan_mux_functional [get_pins -quiet -hierarchical u_tcu.u_scan_mux_*.u_cell/A0]
-    if {[llength $scan_mux_functional] == 8} {
+    set scan_mux_scan [get_pins -quiet -hierarchical u_tcu.u_scan_mux_*.u_cell/A1]
+    if {[llength $scan_mux_functional] == 8 && [llength $scan_mux_scan] == 8} {
       set_false_path -from [get_clocks {test_clk tck_g*}] -through $scan_mux_functional
+      set_false_path -from [get_clocks {clk_core fe_clk spi_sck}] -through $scan_mux_scan
     }
   }
 
