@@ -84,8 +84,13 @@ read registers, whose SRAM clock branch arrives 1.1 ns after them.
 4 Not run or left open
 ======================
 
-Run 7, with the scan-pin constraints, was started and had not reached
-routing when these figures were written. The ECO stage has run once and is
+Run 7, with the scan-pin constraints, was stopped in the clock tree stage:
+with scan_en timed against the test clocks in the flow SDC, hold repair
+found 7,491 endpoints (the scan enable pins, 3.5 ns each, and a -3.34 ns
+miss from the sb_clk register at the end of chain 4 to sb_data[4] through
+the scan input of its output mux), none of which any mode has. Commit
+``244213d`` drops the scan enable's hold check and cuts the unselected
+input of each output mux in the flow SDC; run 8 was started on it. The ECO stage has run once and is
 not in the default chain. The chip's timing model of the core carries no
 test_clk register arcs, so shift and capture are not timed at the chip,
 and func setup there reads -16.3 ns from fe_data into the model, not yet

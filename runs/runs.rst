@@ -26,6 +26,8 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
 6   ee06549 [6]  2         GDS          -1.082 [5] -33.8      -3.62 (shift),   0 [5]   0, 1.03       r05
                                                               -0.150 (func)
 6e  a54599a      2         ECO on run 5 -0.076 [7] -1.91      -0.060           1       (n/a)         r05
+7   a54599a      2         clock tree,  (n/a)      (n/a)      7,491 endpoints  n/a     (n/a)         r05
+                           stopped
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
