@@ -90,7 +90,11 @@ found 7,491 endpoints (the scan enable pins, 3.5 ns each, and a -3.34 ns
 miss from the sb_clk register at the end of chain 4 to sb_data[4] through
 the scan input of its output mux), none of which any mode has. Commit
 ``244213d`` drops the scan enable's hold check and cuts the unselected
-input of each output mux in the flow SDC; run 8 was started on it. The ECO stage has run once and is
+input of each output mux in the flow SDC. Run 8 on that commit reached
+global route with hold met in every mode at both corners (+0.093 ns func,
++0.103 ns shift, +0.112 ns capture, fast corner) and func setup at
+-0.273 ns (slow), by ``report_stage.tcl`` on estimated wires; it was not
+routed before these figures were written. The ECO stage has run once and is
 not in the default chain. The chip's timing model of the core carries no
 test_clk register arcs, so shift and capture are not timed at the chip,
 and func setup there reads -16.3 ns from fe_data into the model, not yet

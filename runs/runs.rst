@@ -28,6 +28,8 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
 6e  a54599a      2         ECO on run 5 -0.076 [7] -1.91      -0.060           1       (n/a)         r05
 7   a54599a      2         clock tree,  (n/a)      (n/a)      7,491 endpoints  n/a     (n/a)         r05
                            stopped
+8   244213d      2         global route -0.273 [8] -1.96      +0.093 (func),   n/a     0, 1.03       r05
+                                                              +0.103 (shift)
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -55,4 +57,8 @@ signoff run is in ``build/signoff/iboc_core``.
 
 [7] The ECO stage's own figures on its result, equal to signoff's
 ``slack`` and ``electrical`` on the same database (func mode).
+
+[8] ``flow/scripts/report_stage.tcl`` at global route with estimated wires
+and the per-corner capacitance, one corner per session; worst hold over
+the modes at the fast corner. Shift and capture setup +0.903 ns (slow).
 
