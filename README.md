@@ -24,8 +24,11 @@ gate-level simulation, equivalence and crossings pass. The chip level is
 built to a sealed, filled GDS; its timing is open because the core's timing
 model carries no test-clock arcs, and its DRC did not run (the kit's deck
 needs about 45 GB on the whole chip). The ECO stage (`make eco`) has run once
-and is not in the default chain. Open items stand in `signoff/pending` with
-their figures, and `runs/runs.rst` lists the runs.
+and is not in the default chain. Run 8, on the constraint fixes of
+`244213d`, met hold in every mode at both corners at global route, with
+func setup at -0.273 ns; it was not routed in time for these figures. Open
+items stand in `signoff/pending` with their figures, and `runs/runs.rst`
+lists the runs.
 
 The RTL is frozen at commit `21cd248`. Later RTL changes need a reason from
 a report, a review or a failing test. The outline at the freeze is the
