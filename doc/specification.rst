@@ -473,7 +473,16 @@ high through shift and capture. It drives inputs within 20% of the
 in four ``test_clk`` periods, so the tester strobes each output 20% before
 the end of the ``test_clk`` period that follows the group pulse which
 changed it. The SPI output register changes on the falling edge of group 0's
-pulse and is strobed at the same time.
+pulse and is strobed at the same time. While ``test_mode`` is high the
+tester holds ``clk_core``, ``fe_clk`` and ``spi_sck`` low; the clock muxes
+then pass ``test_clk`` alone.
+
+The chip is timed with one view of ``iboc_core`` per corner. It joins the
+timing models of the three modes, each written from that mode's own
+constraints, and every arc carries the condition of its mode on
+``test_mode`` and ``scan_en`` (``!test_mode``, ``test_mode & scan_en``,
+``test_mode & !scan_en``), so that the chip's case analysis keeps the arcs of
+the mode it times.
 
 7 Floorplan and sizes
 =====================

@@ -2,8 +2,8 @@
 # write_views.tcl -- one abstract view of iboc_core per session
 # ==============================================================================
 
-# IBOC_VIEW is lef or a corner (slow, typ, fast). Each corner runs in a
-# session of its own: with several corners loaded, write_timing_model gives
+# IBOC_VIEW is lef or a corner (slow, typ, fast). Each corner and mode runs
+# in a session of its own: with several corners loaded, write_timing_model gives
 # every view the slow corner's clock-to-output, which hides hold at the chip.
 
 set view $::env(IBOC_VIEW)
@@ -92,8 +92,18 @@ if {$view eq "lef"} {
 }
 
 # ------------------------------------------------------------------------------
-# Liberty of one corner
+# Liberty of one corner in one mode
 # ------------------------------------------------------------------------------
+
+# IBOC_VIEW_MODE names the sign-off mode (func, shift, capture) whose own
+# SDC the model is written from. A model written from the flow's merged SDC
+# mixes the modes: it gave fe_data[0] a setup arc against the falling edge of
+# spi_sck (the head of chain 0) and no arc against test_clk. The chip reads
+# one view per corner, joined from the three models by merge_views.py.
+set mode $::env(IBOC_VIEW_MODE)
+if {$mode ni {func shift capture}} {
+  error "write_views: unknown mode $mode"
+}
 
 array set corner_libs [list \
   slow $::env(SLOW_LIB_FILES) \
@@ -105,23 +115,50 @@ if {![info exists corner_libs($view)]} {
 foreach lib $corner_libs($view) {
   read_liberty $lib
 }
+source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The SDC comes without set_driving_cell: write_timing_model would count
+# A database with a clock tree is timed with propagated clocks, and the
+# port budgets count from the clock arrival at the registers.
+set tree_built [expr {[llength [get_nets -quiet -hierarchical clknet_*]] > 0}]
+set ::clock_tree_built $tree_built
+
+# The mode's SDC without set_driving_cell: write_timing_model would count
 # the driving cell into every arc from an input, including the clock ports.
-read_sdc $::env(IBOC_VIEW_SDC)
+rename ::sta::set_driving_cell ::sta::iboc_views_set_driving_cell
+proc ::sta::set_driving_cell {args} {}
+catch {rename ::set_driving_cell {}}
+proc ::set_driving_cell {args} {}
+cd $::env(IBOC_ROOT)
+read_sdc constraints/iboc_core.$mode.sdc
 
+# write_timing_model relates arcs only to clocks that enter at a port.
 # A generated clock on an output port (sb_clk) is declared again by the
-# chip. While the port is a clock source, write_timing_model relates the
-# port's arcs to the port itself, so the view times it from its master
-# clock instead.
+# chip, and while the port is a clock source the model relates the port's
+# arcs to the port itself, so the view times it from its master clock. The
+# test modes' group clocks are generated at the test control unit's clock
+# gates: without them test_clk passes the gates, and the model relates the
+# group registers to test_clk, as the chip's constraints take them.
 foreach clock [all_clocks] {
-  set sources [get_full_name [get_property $clock sources]]
-  if {[get_property $clock is_generated] && [llength [get_ports -quiet $sources]] > 0} {
+  if {[get_property $clock is_generated]} {
+    puts "write_views: generated clock [get_property $clock name] taken back to its master"
     delete_generated_clock $clock
   }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
 
+# With scan_en low (func and capture) the scan data pins carry no data. The
+# core's own SDC bounds them by set_max_delay for its crossings check, which
+# the model would turn into a setup arc against the capturing flop's clock
+# (fe_data[0] against falling spi_sck at the head of chain 0). Those bounds
+# are signed off at the core, so the model leaves these pins out.
+if {$mode in {func capture}} {
+  set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+  if {[llength $scan_data_pins] == 0} {
+    error "write_views: no scan data pins found"
+  }
+  set_false_path -to $scan_data_pins
+}
+
+# Parasitics after the SDC, whose port loads they would otherwise miss
 set spef $::env(IBOC_VIEW_SPEF)
 if {[file exists $spef]} {
   read_spef $spef
@@ -129,12 +166,10 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
-# A database with a clock tree is timed with propagated clocks
-set tree_built [expr {[llength [get_nets -quiet -hierarchical clknet_*]] > 0}]
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name iboc_core_$view -cell_name iboc_core $out
-puts "write_views: $view view written to $out, propagated clocks: $tree_built"
+write_timing_model -library_name iboc_core_${mode}_$view -cell_name iboc_core $out
+puts "write_views: $mode $view view written to $out, propagated clocks: $tree_built"
