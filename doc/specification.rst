@@ -418,8 +418,11 @@ capture alike, so the group edges are 12.5 ns apart and no edge clocks more
 than a quarter of the flops. The capture response follows the group order.
 One clock mux per group on ``clk_core``, and one each on ``fe_clk`` and
 ``spi_sck``, selects the group clock while ``test_mode`` is high. The
-``fe_clk`` and ``spi_sck`` domains take group 0, the north band. The counter
-and its clock gates are the only flops outside the scan chains.
+``fe_clk`` and ``spi_sck`` domains take group 0, the north band. The groups
+are four horizontal bands of the core, set after global placement with a
+quarter of the flops each; every ``clk_core`` register and every SRAM takes
+the group of the band that holds it. The counter and its clock gates are
+the only flops outside the scan chains.
 
 ``sb_clk`` leaves from a register of its own beside the soft-bit output
 registers. The soft bits change on the ``clk_core`` edge at which ``sb_clk``

@@ -4,7 +4,7 @@
 
 CHECKS_OUT      ?= build/checks
 CHECKS_THREADS  ?= 4
-CHECKS_CORE_ODB ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/base/6_final.odb
+CHECKS_CORE_ODB ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco/6_final.odb
 CHECKS_CHIP_ODB ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.odb
 CHECKS_SIGNOFF  ?= build/signoff
 export CHECKS_OUT CHECKS_THREADS CHECKS_CORE_ODB CHECKS_CHIP_ODB CHECKS_SIGNOFF

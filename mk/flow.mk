@@ -9,6 +9,10 @@ FLOW_CONFIG    := flow/iboc_core/config.mk
 FLOW_RESULTS   := $(FLOW_WORK)/results/ihp-sg13g2/iboc_core/base
 FLOW_LOGS      := $(FLOW_WORK)/logs/ihp-sg13g2/iboc_core/base
 FLOW_REPORTS   := $(FLOW_WORK)/reports/ihp-sg13g2/iboc_core/base
+# The routed block is repaired on extracted parasitics (stage eco) and
+# finished as the flow variant "eco": its final database, netlist, SPEF
+# and GDS are the block's results.
+FLOW_FINAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/iboc_core/eco
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
@@ -32,7 +36,8 @@ FLOW_PLACE_IN  := $(FLOW_WORK)/global_place.key $(FLOW_BACKEND)
 FLOW_CTS_IN    := $(FLOW_WORK)/place.key flow/scripts/post_cts.tcl
 FLOW_GRT_IN    := $(FLOW_WORK)/cts.key flow/scripts/pre_global_route.tcl
 FLOW_ROUTE_IN  := $(FLOW_WORK)/grt.key
-FLOW_FINAL_IN  := $(FLOW_WORK)/route.key
+FLOW_ECO_IN    := $(FLOW_WORK)/route.key flow/scripts/eco.tcl flow/scripts/extract_corners.tcl
+FLOW_FINAL_IN  := $(FLOW_WORK)/eco.key
 
 # A stage runs again only when the hash of its inputs changes. $(1) stage,
 # $(2) input files, $(3) commands that build it; the key is written last,
@@ -55,7 +60,7 @@ endef
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place place cts grt route final eco final-eco flow-ci flow-image flow-clean
+.PHONY: synth floorplan global_place place cts grt route eco final flow-ci flow-image flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_IN),\
@@ -88,22 +93,16 @@ route: grt
 	$(call flow_stage,route,$(FLOW_ROUTE_IN),\
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final: route
-	$(call flow_stage,final,$(FLOW_FINAL_IN),\
-	  $(ORFS) do-finish && $(ORFS) do-gds)
-
 # Repair on extracted parasitics and an incremental reroute of the routed
-# block, written as the variant "eco"; make final-eco finishes it. Not yet
-# in the default chain: one round has run, on run 6's database.
-FLOW_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/iboc_core/eco
-
+# block, written as the variant "eco" (one round; a second round on its own
+# result stops with RSZ-0074), then finished there.
 eco: route
-	$(call flow_stage,eco,$(FLOW_WORK)/route.key flow/scripts/eco.tcl flow/scripts/extract_corners.tcl,\
+	$(call flow_stage,eco,$(FLOW_ECO_IN),\
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    IBOC_ECO_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb IBOC_ECO_RESULT=$(CURDIR)/$(FLOW_ECO_RESULTS)/5_route.odb)
+	    IBOC_ECO_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb IBOC_ECO_RESULT=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route.odb)
 
-final-eco: eco
-	$(call flow_stage,final-eco,$(FLOW_WORK)/eco.key,\
+final: eco
+	$(call flow_stage,final,$(FLOW_FINAL_IN),\
 	  $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds)
 
 # ------------------------------------------------------------------------------

@@ -434,6 +434,49 @@ dict for {chain record} $chains {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------------------
+
+# Each SRAM on a group clock takes the group of the band that holds its
+# clock pin, as the flops do, so that it shares a tree with the registers
+# beside it. The RTL's group for a unit can lie across the die: an SRAM in
+# the north band clocked by the south band's tree arrived 1.55 ns after its
+# read registers (run 8, slow corner). In func every group carries
+# clk_core, and in shift and capture every SRAM is idle.
+proc scan_band_of_y {y band_top} {
+  for {set band 0} {$band < [llength $band_top] - 1} {incr band} {
+    if {$y <= [lindex $band_top $band] && $y >= [lindex $band_top [expr {$band + 1}]]} {
+      return $band
+    }
+  }
+  error "scan_stitch: height $y lies in no band"
+}
+set group_net_list [dict values $group_nets]
+set sram_bands {}
+set sram_moved 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm A_CLK]
+  if {$iterm eq "NULL"} {
+    error "scan_stitch: SRAM [scan_name $inst] has no A_CLK pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [lsearch -exact $group_net_list $net] < 0} {
+    error "scan_stitch: SRAM [scan_name $inst] is clocked by [expr {$net eq "NULL" ? "nothing" : [$net getName]}], no group clock"
+  }
+  set box [$iterm getBBox]
+  set band [scan_band_of_y [expr {([$box yMin] + [$box yMax]) / 2}] $band_top]
+  if {$net ne [dict get $group_nets $band]} {
+    scan_connect $inst A_CLK [dict get $group_nets $band]
+    incr sram_moved
+  }
+  dict set sram_bands [scan_name $inst] $band
+}
+if {[dict size $sram_bands] == 0} {
+  error "scan_stitch: no SRAM found"
+}
+
+# ------------------------------------------------------------------------------
 # Trace
 # ------------------------------------------------------------------------------
 
@@ -466,6 +509,12 @@ dict for {chain record} $chains {
   }
 }
 
+dict for {name band} $sram_bands {
+  if {[[[scan_find $block $name] findITerm A_CLK] getNet] ne [dict get $group_nets $band]} {
+    error "scan_stitch: SRAM $name is not on the clock of group $band"
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
@@ -487,6 +536,9 @@ lappend lines ""
 lappend lines [format "flops %d in chains, %d counter flops outside, bands of %s flops, %d moved off a boundary, wire %.0f um, %.1f s" \
   $flop_count [llength $counter] [join [lmap band {0 1 2 3} {expr {[lindex $cuts [expr {$band + 1}]] - [lindex $cuts $band]}}] /] \
   $nudged [expr {$total_wire / $um}] $seconds]
+lappend lines [format "SRAMs by band: %s; %d of %d moved to another group clock" \
+  [join [lmap band {0 1 2 3} {llength [lsearch -all -exact [dict values $sram_bands] $band]}] /] \
+  $sram_moved [dict size $sram_bands]]
 foreach line $lines {
   puts "scan_stitch: $line"
 }
