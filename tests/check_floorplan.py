@@ -598,6 +598,45 @@ for group in range(GROUP_COUNT):
         failures.append(f"band {group} reaches {max(ys):.1f} um, above the foot of band {group - 1} "
                         f"at {min(bands[group - 1]):.1f} um")
 
+# SRAMs: each on the group clock of the band that holds its clock pin. A
+# band reaches halfway to its neighbours' flops; within 10 um of such a
+# boundary either neighbour is taken, since the flops beside it may move.
+BOUNDARY_SLACK_UM = 10.0
+edges = {}
+for group in range(1, GROUP_COUNT):
+    if bands.get(group) and bands.get(group - 1):
+        edges[group] = (max(bands[group]) + min(bands[group - 1])) / 2
+sram_failures = []
+sram_count = 0
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("RM_IHPSG13_"):
+        continue
+    sram_count += 1
+    name = clean(inst.getName())
+    iterm = inst.findITerm("A_CLK")
+    net = iterm.getNet() if iterm else None
+    source = source_net(net) if net is not None else None
+    if source is None or source.getName() not in group_nets:
+        sram_failures.append(f"{name} is on no group clock")
+        continue
+    group = group_nets[source.getName()]
+    box = iterm.getBBox()
+    y = um((box.yMin() + box.yMax()) / 2)
+    allowed = set()
+    for band in range(GROUP_COUNT):
+        top = edges.get(band, float("inf"))
+        bottom = edges.get(band + 1, float("-inf"))
+        if bottom - BOUNDARY_SLACK_UM <= y <= top + BOUNDARY_SLACK_UM:
+            allowed.add(band)
+    if group not in allowed:
+        sram_failures.append(f"{name} has its clock pin at y {y:.1f} um, in band {sorted(allowed)}, "
+                             f"and is clocked by group {group}")
+if sram_count == 0:
+    sram_failures.append("no SRAM found")
+print(f"     SRAM clocks: {sram_count} SRAMs, band edges at "
+      + ", ".join(f"{edges[g]:.1f}" for g in sorted(edges)) + " um")
+check("SRAM clocks", sram_failures)
+
 # Synchronizers: stage 2 right after stage 1, no chain ending on stage 1
 for chain, members in chains.items():
     for position, name in enumerate(members):
