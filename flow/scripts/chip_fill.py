@@ -109,11 +109,15 @@ def fill(name, area, pitch_x, pitch_y, shapes):
     print(f"chip_fill: {name} {count} shapes")
 
 
-# Activ with GatPoly, 1.1 um apart inside a tile and across tiles
+# Activ with GatPoly, 1.1 um apart inside a tile and across tiles. The
+# Activ square is the widest that the rules allow (5 um), 1.2 um from the
+# next tile's: with the 3.4 um squares of the kit's fill pattern the chip's
+# global Activ density was 33.6%, under its 35% minimum, since the core
+# block takes no device fill at this level.
 keep_device = (drawn(1).sized(um(0.42)) + (drawn(5) + drawn(6) + drawn(14)).sized(um(1.1))
                + drawn(31).sized(um(1.1)) + drawn(26).sized(um(1.1)) + cells.sized(um(1.5)))
-fill("ActGatP", inside_seal - keep_device, 6.4, 7.0,
-     [(1, (0.55, 0.55, 3.95, 3.95)), (5, (0.55, 5.05, 5.55, 6.45))])
+fill("ActGatP", inside_seal - keep_device, 6.2, 8.0,
+     [(1, (0.6, 0.6, 5.6, 5.6)), (5, (0.6, 6.7, 5.6, 7.5))])
 
 # Metal1 to Metal5: 3.5 um squares, 1.5 um apart
 for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
