@@ -242,7 +242,11 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $rerouted nets destroyed, $unwired nets without wires"
 
-global_route -end_incremental
+# The incremental router can leave a little overflow where a legalized
+# buffer landed in a crowded spot (GRT-0116 on run 10, 499 new nets); the
+# detailed router resolves it, and its markers and signoff's routing and
+# drc checks judge the result.
+global_route -end_incremental -allow_congestion -congestion_report_file [file rootname $route_report]_congestion.rpt
 step_done global_route
 
 route_detailed $route_report
