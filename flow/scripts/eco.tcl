@@ -104,6 +104,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
+# The flow's layer adjustments hold capacity back for the first routing.
+# Here the routed wires themselves fill the grid, and with the adjustments
+# on top the incremental router found congestion where the detailed
+# router then refused its guides (DRT-0352 in the antenna round of run
+# 10). The ECO's few nets get the layers' whole capacity.
+set_global_routing_layer_adjustment Metal2-$::env(MAX_ROUTING_LAYER) 0.0
+
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
