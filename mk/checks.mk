@@ -6,11 +6,13 @@ CHECKS_OUT      ?= build/checks
 CHECKS_THREADS  ?= 4
 CHECKS_CORE_ODB ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco/6_final.odb
 CHECKS_CHIP_ODB ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.odb
+CHECKS_CHIP_GDS ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.gds
 CHECKS_SIGNOFF  ?= build/signoff
-export CHECKS_OUT CHECKS_THREADS CHECKS_CORE_ODB CHECKS_CHIP_ODB CHECKS_SIGNOFF
+PYTHON_EXE      ?= /opt/eda/bin/python
+export CHECKS_OUT CHECKS_THREADS CHECKS_CORE_ODB CHECKS_CHIP_ODB CHECKS_SIGNOFF PYTHON_EXE
 
 OWN_CHECKS := check-reset check-utilization check-insertion check-hold-buffers \
-              check-flat-timing check-shift-ir
+              check-flat-timing check-shift-ir check-chip-drc
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -40,6 +42,11 @@ check-flat-timing:
 check-shift-ir:
 	signoff run signoff/iboc_core_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_core_shift
 	signoff run signoff/iboc_chip_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_chip_shift
+
+# The kit's DRC deck on the chip in deep mode, standing in for signoff's drc
+# check, whose parallel flat runs outgrow this machine (signoff/pending)
+check-chip-drc:
+	scripts/chip_drc.sh $(CHECKS_CHIP_GDS) $(CHECKS_OUT)/chip_drc
 
 # ------------------------------------------------------------------------------
 # All of them, one line each
