@@ -262,10 +262,27 @@ step_done detailed_route
 # Antennas
 # Rerouted long nets can break the antenna rule again. Diodes go in and the
 # router runs again, as often as the flow's detailed routing allows.
+# Where the incremental router left overflow, the diodes' routing marks the
+# guides congested and the detailed router refuses them (DRT-0352, run 10).
+# The guides are then taken once more from an incremental route that allows
+# the overflow; if the router still refuses, the round ends and the
+# remaining antenna nets stand in the summary for signoff to judge.
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  route_detailed $route_report
+  if {[catch {route_detailed $route_report} message]} {
+    if {![string match *DRT-0352* $message] && ![string match "*guides are congested*" $message]} {
+      error $message
+    }
+    puts "eco: the detailed router refused congested guides after the diodes; guides routed again"
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+    if {[catch {route_detailed $route_report} message]} {
+      puts "eco: antenna round [expr {$antenna_rounds + 1}] not routed: $message"
+      incr antenna_rounds
+      break
+    }
+  }
   incr antenna_rounds
 }
 set antenna_nets [check_antennas]
