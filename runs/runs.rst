@@ -30,6 +30,14 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            stopped
 8   244213d      2         global route -0.273 [8] -1.96      +0.093 (func),   n/a     0, 1.03       r05
                                                               +0.103 (shift)
+8r  244213d      2         routed       -0.883 [9] -32.7      -0.905 [9]       n/a     (n/a)         r06
+8e  244213d      2         ECO on run   -0.577 [9] -21.9      +0.076 (shift,   0       (n/a)         r06
+                           8r                                 capture), -0.002
+                                                              (func) [10]
+9   f5ac870      2         route, then  (n/a)      (n/a)      (n/a)            n/a     (n/a)         r06
+                           stopped [11]
+10  95a4d9d      2         GDS with ECO -0.461 [9] -7.86      -0.803 [9]       0 [12]  0, 1.03       r06
+                           [13]
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -61,4 +69,26 @@ signoff run is in ``build/signoff/iboc_core``.
 [8] ``flow/scripts/report_stage.tcl`` at global route with estimated wires
 and the per-corner capacitance, one corner per session; worst hold over
 the modes at the fast corner. Shift and capture setup +0.903 ns (slow).
+
+[9] The ECO stage's own figures (``flow/scripts/eco.tcl``) on its corner
+SPEF, from the flow's merged SDC, in which test-clock paths add hold
+misses that no sign-off mode has; "before" is the routed database (rows 8r
+and the input of 10), "after" the ECO's result.
+
+[10] ``flow/scripts/eco_timing.tcl`` on run 8e's result and its fast SPEF,
+one sign-off mode per session.
+
+[11] ``make signoff FLOW_CORES=6`` in a clean clone of ``f5ac870`` with an
+empty build folder: synthesis to detailed routing ran (synth 94 s, cts
+930 s, grt 662 s, route 1,620 s) with the same stage keys as run 10; it
+was stopped before its ECO stage, which failed in run 10 at that commit
+(GRT-0116, then DRT-0352) and was fixed in ``029128f`` and ``95a4d9d``.
+
+[12] Router markers after the ECO's detailed routing; signoff's own
+figures for run 10 are in ``runs/r06_views_eco.rst``.
+
+[13] Flow content of ``95a4d9d``: stages to detailed routing from the
+kept build folder of ``d0bf92c`` (same stage keys), then the ECO and the
+finish of the variant ``eco``. Global route: func setup +0.132 ns (slow,
+``report_stage.tcl``). Eight threads.
 
