@@ -620,8 +620,11 @@ for inst in block.getInsts():
         sram_failures.append(f"{name} is on no group clock")
         continue
     group = group_nets[source.getName()]
-    box = iterm.getBBox()
-    y = um((box.yMin() + box.yMax()) / 2)
+    found, _, y_dbu = iterm.getAvgXY()
+    if not found:
+        sram_failures.append(f"{name} has no clock pin shape")
+        continue
+    y = um(y_dbu)
     allowed = set()
     for band in range(GROUP_COUNT):
         top = edges.get(band, float("inf"))
