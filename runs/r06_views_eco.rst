@@ -49,11 +49,67 @@ flow's merged SDC gave -1.071 ns and 114 slew, 60 capacitance pins; after
 the ECO -0.461 ns (47 endpoints), 10 slew, 13 capacitance and 2 fanout
 pins, no router marker and no antenna net (``eco.tcl`` summary).
 
-SIGNOFF_CORE_RESULTS
+The whole ``signoff run signoff/iboc_core.toml`` on run 10 ended SIGNOFF
+FAIL: 25 checks pass, ``crossings`` and ``clocks`` fail, and ``slack``,
+``electrical`` and ``record`` stand open on their pending rows.
 
-SIGNOFF_CHIP_RESULTS
+=================================================== ===========================================================
+Checks                                              Result
+=================================================== ===========================================================
+lock, design, bench, size, coverage, mutants,       pass
+gatesim, equiv, rtl, structure, placement, macros,
+grid, routing, antenna, power, ir, drc, lvs,
+corners, parasitics, constrained, exceptions, sdc,
+goals
+slack                                               open: func setup -0.461 ns at the slow corner, 7 of 11,676
+                                                    endpoints (1.31 ns in all), FFT write-back; hold met in every
+                                                    mode at every corner (worst +0.009 ns)
+electrical                                          open: 10 slew pins (worst 2.69 ns, limit 2.507 ns) and 13
+                                                    capacitance pins (worst 380 fF, limit 300 fF) at the slow
+                                                    corner, 3 and 1 capacitance pins at typical and fast
+clocks                                              fail: clock slew 434 ps (limit 150 ps) at 6 of 5,426 clock
+                                                    pins, typical corner only
+crossings                                           fail: the 16 ``fe_data`` inputs count as asynchronous,
+                                                    since the SDC bounds them to the chain heads by
+                                                    ``set_max_delay -from fe_data``; a bound that names the
+                                                    heads as endpoints needs a netlist walk (the installed
+                                                    OpenSTA has no ``all_fanout``), not done yet
+=================================================== ===========================================================
+
+Figures from the same run: 47,848 logic cells, 65,385 placed cells, cell
+area 0.966 mm2, power 45.3 mW on the bench workload, static drop 1.26 mV
+(0.105%), wire length 4.93 m, clock latency 3.96 ns and skew 1.78 ns as
+signoff reports them. DRC passed with the kit's deck without density
+(the SRAMs as the kit's black boxes) in 57 minutes. The shift variant
+(``signoff/iboc_core_shift.toml``, ``--only power,ir``) gave 26.2 mW and
+passed ``ir``. Own checks on run 10: utilization 52.38% of the chip's
+core (target 53 +- 1.5), hold-buffer area 4.65% of the cell area, and the
+four-state reset check passed.
+
+The chip was rebuilt on run 10's views (``make views``, ``make chip``) and
+``signoff run signoff/iboc_chip.toml --only`` every group but ``drc``
+started on it; the run ended with the session before ``lvs``, ``mutants``,
+``levels`` and ``record`` reported. Every check that reported passed:
+lock, size, structure, equiv, crossings, rtl, placement, antenna,
+parasitics, grid, clocks, constrained, slack, exceptions, electrical,
+corners, sdc, macros, bench, design, power, gatesim, coverage, routing and
+ir. Worst chip slack by the core's views: setup +2.31 ns (func, slow),
+hold +0.967 ns (shift, fast). ``make check-flat-timing`` with both final
+netlists and their parasitics gave setup -0.461 ns (the core's miss) and
+hold +0.009 ns (func, fast); shift and capture setup +0.818 ns (slow).
+``make check-insertion``: ``fe_clk`` 1.797 ns from the pad. ``make
+scan-sim`` passed all eight chains on run 10's netlist.
 
 3 Open
 ======
 
-OPEN_ITEMS
+- Core: func setup -0.461 ns on the FFT write-back; 10 slew and 13
+  capacitance pins; clock slew at six pins at the typical corner, which
+  the ECO does not repair; crossings (``fe_data`` as an asynchronous input
+  through the chain-head bound of the SDC).
+- Chip: DRC (``tool:`` row; the stand-in's density part shows the core's
+  own metal fill too sparse for the density rules, which the core's own
+  drc check leaves out); LVS, mutants and levels not reported in this run.
+- ``make signoff`` from a clean checkout (run 9 stopped before the ECO).
+- The locked planned size of 60,000 cells against the requirements'
+  30,000 (``cells_planned``).

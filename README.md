@@ -10,25 +10,39 @@ Full scan runs on four staggered group clocks in shift and capture.
 ![iboc_chip with its pad ring](doc/iboc_chip.png)
 
 The picture shows `iboc_chip` as `make chip` builds it on the routed core
-of run 6: 65 pads with bond pads and I/O fillers, the 20 um supply ring on
-TopMetal1 and TopMetal2, the TopMetal2 straps over the core, and inside the
-core the south row of three 2048-word banks, two more in the north-east,
-and the smaller SRAMs in the middle band.
+of run 10 (`95a4d9d`): 65 pads with bond pads and I/O fillers, the 20 um
+supply ring on TopMetal1 and TopMetal2, the TopMetal2 straps over the
+core, and inside the core the south row of three 2048-word banks, two more
+in the north-east, and the smaller SRAMs in the middle band.
 
 ## Status
 
-The design is **not signed off**. `iboc_core` is routed to GDS with eight
-scan chains, and its whole `signoff` run (run 6) passes every check but
-`slack` and `electrical`: DRC, LVS, routing, antennas, power, IR drop,
-gate-level simulation, equivalence and crossings pass. The chip level is
-built to a sealed, filled GDS; its timing is open because the core's timing
-model carries no test-clock arcs, and its DRC did not run (the kit's deck
-needs about 45 GB on the whole chip). The ECO stage (`make eco`) has run once
-and is not in the default chain. Run 8, on the constraint fixes of
-`244213d`, met hold in every mode at both corners at global route, with
-func setup at -0.273 ns; it was not routed in time for these figures. Open
-items stand in `signoff/pending` with their figures, and `runs/runs.rst`
-lists the runs.
+The design is **not signed off**. Figures below are from run 10 (flow
+content of `95a4d9d`, eight threads) and its whole `signoff` runs, unless
+a row names another run; `runs/runs.rst` and `runs/r06_views_eco.rst`
+give the details.
+
+`iboc_core` is routed to GDS with eight scan chains, repaired by one ECO
+round on extracted parasitics (now part of `make final`). Its whole
+`signoff` run misses on func setup at the slow corner (-0.461 ns, 7
+endpoints), 10 slew and 13 capacitance pins, 6 clock pins over the clock
+slew limit at the typical corner, and the crossings check (the SDC's bound
+from `fe_data` to the chain heads makes `fe_data` an asynchronous input);
+hold is met in every mode at every corner. `iboc_chip`, rebuilt on run 10's views
+(one timing model per mode, joined under mode conditions), passes every
+check of its run that finished: timing in all three modes at all corners
+(setup +2.31 ns, hold +0.967 ns worst), electrical, clocks, constrained,
+crossings, power, IR drop, grid, routing, antenna, gate-level simulation,
+bench and coverage; its LVS, mutants and levels did not finish before the
+session's end, and its DRC is a `tool:` row (below).
+
+`make signoff` has not run whole from a clean checkout: run 9, a clean
+clone with an empty build folder, rebuilt the core through detailed
+routing and was stopped before the ECO stage, which needed two fixes
+after it started. The chip's DRC with `signoff` cannot run on this
+machine (its parallel flat runs pass 47 GB); `make check-chip-drc` stands
+in and has not finished on the whole chip either, while its density part
+shows the core's metal fill too sparse for the chip's density rules.
 
 The RTL is frozen at commit `21cd248`. Later RTL changes need a reason from
 a report, a review or a failing test. The outline at the freeze is the
@@ -37,25 +51,28 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, func setup, slow corner | 0 ns | -1.082 ns (104 endpoints); -0.076 ns after one ECO round on run 5 | runs 6, 6e |
-| Hold, fast and slow corners | 0 ns | func -0.150 ns, shift -3.62 ns, capture -2.13 ns (test-mode inputs and chain heads) | run 6 |
-| Shift and capture setup | 0 ns | +0.38 ns (slow) | run 6 |
-| Slew and capacitance | Liberty and SDC limits | 37 slew, 16 capacitance pins over (slow) | run 6 |
-| Cells of `iboc_core` (planned) | about 30,000 | 47,848 logic cells | run 6 |
-| Utilization over the chip's core | 53% | 52.3% | `make check-utilization`, runs 6 and chip |
-| `fe_clk` insertion from the pad | 3.5 ns | 1.79 ns (flat, slow corner) | `make check-insertion` |
-| Hold-buffer area | under 10% of cell area | 4.63% | `make check-hold-buffers`, run 6 |
-| Flat timing, both levels | 0 ns | setup -1.082 ns, hold -3.303 ns (the core's misses) | `make check-flat-timing`, run 6 and chip |
-| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.106% (1.27 mV at 44.9 mW); chip 0.071% with the core at its functional power (the chip's own func run took no core current) | run 6, chip, `make check-shift-ir` |
-| IR drop, shift (random fill) | 0.32% (core), 1.28% (chip) | core 0.053% at 25.7 mW; chip 0.071% | `make check-shift-ir` on run 6 |
-| DRC, LVS of `iboc_core` | clean | clean (SRAMs as the kit's black boxes) | run 6 |
-| Scan shift through every chain | passes | 8 of 8 chains, lengths 648 to 707 | `make scan-sim` on run 6 |
+| Core clock, func setup, slow corner | 0 ns | -0.461 ns (7 endpoints, FFT write-back) | run 10 |
+| Hold, every mode, fast and slow corners | 0 ns | met, worst +0.009 ns (func, fast) | run 10, core and flat |
+| Shift and capture setup | 0 ns | +0.818 ns (slow, flat) | run 10 |
+| Slew and capacitance | Liberty and SDC limits | 10 slew, 13 capacitance pins over (slow) | run 10 |
+| Clock slew | 150 ps | 434 ps at 6 clock pins, typical corner only | run 10 |
+| Chip timing, all modes and corners | 0 ns | met: setup +2.31 ns, hold +0.967 ns (core by its views) | run 10 chip |
+| Cells of `iboc_core` (planned) | about 30,000 | 47,848 logic cells, 65,385 placed | run 10 |
+| Utilization over the chip's core | 53% | 52.38% | `make check-utilization`, run 10 |
+| `fe_clk` insertion from the pad | 3.5 ns | 1.80 ns (flat, slow corner) | `make check-insertion`, run 10 |
+| Hold-buffer area | under 10% of cell area | 4.65% | `make check-hold-buffers`, run 10 |
+| Flat timing, both levels | 0 ns | setup -0.461 ns (the core's miss), hold +0.009 ns | `make check-flat-timing`, run 10 |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.105% (1.26 mV at 45.3 mW); chip passes (`ir` check) | run 10 |
+| IR drop, shift (random fill) | 0.32% (core) | core passes at 26.2 mW | `iboc_core_shift.toml`, run 10 |
+| DRC, LVS of `iboc_core` | clean | clean (kit deck without density; SRAMs as the kit's black boxes) | run 10 |
+| DRC of `iboc_chip` | clean | not run whole: `signoff` passes 47 GB (`tool:` row); the stand-in's density part found the core's metal fill too sparse (run 6 core) | see `signoff/pending` |
+| Activ density of the chip | 35% global, 25% per window | 35.9%, windows 27.4% to 44.2% (run 6 core, new fill, estimate from merged layers) | KLayout |
+| Scan shift through every chain | passes | 8 of 8 chains, lengths 648 to 707 | `make scan-sim`, run 10 |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
-| Bench on RTL and the final netlist | every run passes | 11 of 11 on RTL; gate-level runs of the routed core pass from random starts | `signoff` bench and gatesim, run 6 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 on `iboc_chip`; 26 of 30, 18 of 20 on `iboc_core` | `signoff --only mutants` at `7a318c1` |
-| Coverage, lines and branches | 90% | 98.27%, 98.36% at both levels | `signoff --only coverage` at `7a318c1` |
-| Early checks (constraints, exceptions, SDC) | pass | pass at both levels | `signoff --early` |
+| Bench on RTL and the final netlist | every run passes | 11 of 11 on RTL; gate-level runs of the routed core pass from random starts | `signoff` bench and gatesim, run 10 |
+| Mutants, coverage | 90% lines and branches | mutants pass; 98.27% lines, 98.36% branches | `signoff`, run 10 |
+| Crossings | entries for every crossing | fail: `fe_data` taken as asynchronous through the SDC's chain-head bound | run 10 |
 
 Open items stand in `signoff/pending`, with their reasons.
 
@@ -80,16 +97,19 @@ placed core and the chip netlist.
 Other targets: `make cases` regenerates the bench vectors, `make fft-test`
 runs the FFT unit test at `FFT_MULTS` 2, 3 and 4, `make tb-all` every bench
 run, `make bench-fft4` the bench at four multipliers. `make place`, `cts`,
-`grt`, `route` and `final` take the core through each stage to GDS (each
-stage reruns only when the content of its inputs changes), `make eco` and
-`final-eco` repair the routed core on extracted parasitics, `make views`
-writes its LEF, Liberty per corner and GDS, and `make chip` builds the chip
-with its pad ring, seal ring and fill. `make scan-sim` shifts through every
-chain of the core's final netlist, and `make own-checks` runs the project's
-own checks (four-state reset, utilization, `fe_clk` insertion, hold-buffer
-area, flat timing of both levels, shift-mode IR drop). `make signoff`
-builds every level to GDS and runs `signoff` on both levels, the scan
-simulation and the own checks; it has not yet run from a clean checkout.
+`grt`, `route`, `eco` and `final` take the core through each stage to GDS
+(each stage reruns only when the content of its inputs changes; `eco`
+repairs the routed core on extracted parasitics and `final` finishes that
+result), `make views` writes its LEF, its Liberty per corner (one timing
+model per mode from that mode's SDC, joined under mode conditions) and GDS,
+and `make chip` builds the chip with its pad ring, seal ring and fill.
+`make scan-sim` shifts through every chain of the core's final netlist, and
+`make own-checks` runs the project's own checks (four-state reset,
+utilization, `fe_clk` insertion, hold-buffer area, flat timing of both
+levels, shift-mode IR drop, and the kit's DRC deck on the chip in deep
+mode, which stands in for `signoff`'s chip DRC). `make signoff` builds
+every level to GDS and runs `signoff` on both levels, the scan simulation
+and the own checks; it has not yet run whole from a clean checkout.
 `build/` may be a link to a cache folder.
 
 ## Layout
