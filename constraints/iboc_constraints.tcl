@@ -121,14 +121,67 @@ if {$functional} {
 # Chains pass between clock domains, so these paths keep a bound of one
 # clk_core period, as crossings do, and no hold check. The first flop of
 # each chain reads fe_data, whose input delay alone is 26.83 ns, so the
-# chain heads are bounded at the fe_clk period instead. In the flow only
-# the functional launch of fe_data at the chain heads is cut, which keeps
-# the read of the constraints short and the scan-in hold repairable.
+# chain heads are bounded at the fe_clk period instead. The heads are
+# named as endpoints, found by a walk from the fe_data ports through
+# buffers and delay cells: a bound that starts at fe_data would make it an
+# asynchronous input for the crossings check. Before the chains are
+# stitched no head exists. In the flow only the functional launch of
+# fe_data at the chain heads is cut, which keeps the read of the
+# constraints short and the scan-in hold repairable.
+proc iboc_chain_heads {ports} {
+  set heads {}
+  set seen {}
+  set frontier {}
+  foreach port $ports {
+    lappend frontier [get_nets -quiet [get_full_name $port]]
+  }
+  for {set depth 0} {$depth < 200 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {[string match */SCD $name]} {
+          lappend heads $pin
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^sg13g2_(buf|dlygate|inv)} [get_property $cell ref_name]]} {
+          foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            lappend next [get_nets -quiet -of_objects $out]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $heads
+}
+
 set scan_data_pins [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data_pins] > 0} {
   if {$::iboc_mode in {func capture}} {
-    set_max_delay 11.111 -ignore_clock_latency -to $scan_data_pins
-    set_max_delay 40.0 -ignore_clock_latency -from [must_ports {fe_data[*]}] -to $scan_data_pins
+    set chain_heads [iboc_chain_heads [must_ports {fe_data[*]}]]
+    set head_names {}
+    foreach pin $chain_heads {
+      lappend head_names [get_full_name $pin]
+    }
+    set other_pins {}
+    foreach pin $scan_data_pins {
+      if {[get_full_name $pin] ni $head_names} {
+        lappend other_pins $pin
+      }
+    }
+    puts "constraints: [llength $chain_heads] chain heads read fe_data"
+    if {[llength $chain_heads] ni {0 8}} {
+      error "constraints: eight chain heads expected behind fe_data, found [llength $chain_heads]"
+    }
+    set_max_delay 11.111 -ignore_clock_latency -to $other_pins
+    if {[llength $chain_heads] > 0} {
+      set_max_delay 40.0 -ignore_clock_latency -to $chain_heads
+    }
     set_false_path -hold -to $scan_data_pins
   } elseif {$merged} {
     set_false_path -from [get_clocks fe_clk] -to $scan_data_pins
