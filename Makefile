@@ -70,14 +70,22 @@ test ci: model-test signoff-ci flow-ci early
 # Every level to GDS, then the whole sign-off and the own checks
 # ----------------------------------------------------------------------------
 # Each step runs even after a failure; the exit status reports any.
+#
+# The chip's run leaves out signoff's drc: its flat runs of the kit's decks
+# outgrow this machine's memory on the whole chip (signoff/pending,
+# iboc_chip:drc). Its stand-in, make check-chip-drc, takes hours and runs
+# on its own; make signoff runs the other own checks.
 views-abstract: final
+
+CHIP_SIGNOFF_CHECKS ?= project,function,logic,layout,lvs,timing
+SIGNOFF_OWN_CHECKS  ?= $(filter-out check-chip-drc,$(OWN_CHECKS))
 
 signoff: final views chip chip-image
 	@status=0; \
 	signoff run signoff/iboc_core.toml --out build/signoff/iboc_core || status=1; \
-	signoff run signoff/iboc_chip.toml --out build/signoff/iboc_chip || status=1; \
+	signoff run signoff/iboc_chip.toml --only $(CHIP_SIGNOFF_CHECKS) --out build/signoff/iboc_chip || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
