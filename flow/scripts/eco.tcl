@@ -151,7 +151,12 @@ foreach net [$block getNets] {
 repair_design -slew_margin 20 -cap_margin 20
 step_done repair_design
 
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# Nets that the repair changes are timed on global-route estimates, and
+# after detailed routing the worst path came out about 0.25 ns slower than
+# estimated. With a margin of 0.1 ns run 10's ECO ended at -0.461 ns; with
+# 0.3 ns and a second round after repair_design, -0.218 ns on the same
+# routed database (run 12; the stage's own figures, merged SDC).
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 step_done repair_setup
 
 repair_timing -hold -hold_margin 0.05
@@ -183,6 +188,13 @@ step_done hold_delay_cells
 # timing repair moves loads too, so a second pass follows.
 repair_design -slew_margin 20 -cap_margin 20
 step_done repair_design_again
+
+# The second pass of repair_design resizes and buffers again, which moves
+# the setup and hold of the paths that it touches.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+step_done repair_setup_again
+repair_timing -hold -hold_margin 0.05
+step_done repair_hold_again
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
