@@ -178,10 +178,13 @@ if {[llength $scan_data_pins] > 0} {
     if {[llength $chain_heads] ni {0 8}} {
       error "constraints: eight chain heads expected behind fe_data, found [llength $chain_heads]"
     }
+    # Scan data pins between flops: one clk_core period, as crossings have
     set_max_delay 11.111 -ignore_clock_latency -to $other_pins
     if {[llength $chain_heads] > 0} {
+      # Chain heads behind fe_data: one fe_clk period, beyond its input delay
       set_max_delay 40.0 -ignore_clock_latency -to $chain_heads
     }
+    # Scan data carries no data with scan_en low, so no hold check
     set_false_path -hold -to $scan_data_pins
   } elseif {$merged} {
     set_false_path -from [get_clocks fe_clk] -to $scan_data_pins
