@@ -122,40 +122,36 @@ if {$functional} {
 # clk_core period, as crossings do, and no hold check. The first flop of
 # each chain reads fe_data, whose input delay alone is 26.83 ns, so the
 # chain heads are bounded at the fe_clk period instead. The heads are
-# named as endpoints, found by a walk from the fe_data ports through
-# buffers and delay cells: a bound that starts at fe_data would make it an
-# asynchronous input for the crossings check. Before the chains are
+# named as endpoints: each scan data pin whose driver, behind buffers and
+# delay cells, is a port (the core's own, or its boundary in the flat
+# chip). A bound that starts at fe_data would make it an asynchronous
+# input for the crossings check. Before the chains are
 # stitched no head exists. In the flow only the functional launch of
 # fe_data at the chain heads is cut, which keeps the read of the
 # constraints short and the scan-in hold repairable.
-proc iboc_chain_heads {ports} {
+proc iboc_chain_heads {scan_data_pins} {
   set heads {}
-  set seen {}
-  set frontier {}
-  foreach port $ports {
-    lappend frontier [get_nets -quiet [get_full_name $port]]
-  }
-  for {set depth 0} {$depth < 200 && [llength $frontier] > 0} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach pin [get_pins -quiet -of_objects $net] {
-        if {[get_property $pin direction] ne "input"} continue
-        set name [get_full_name $pin]
-        if {[dict exists $seen $name]} continue
-        dict set seen $name 1
-        if {[string match */SCD $name]} {
-          lappend heads $pin
-          continue
-        }
-        set cell [get_cells -of_objects $pin]
-        if {[regexp {^sg13g2_(buf|dlygate|inv)} [get_property $cell ref_name]]} {
-          foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-            lappend next [get_nets -quiet -of_objects $out]
-          }
+  foreach head $scan_data_pins {
+    set pin $head
+    for {set depth 0} {$depth < 200} {incr depth} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} break
+      set driver ""
+      foreach candidate [get_pins -quiet -of_objects $net] {
+        if {[get_property $candidate direction] eq "output"} {
+          set driver $candidate
         }
       }
+      if {$driver eq ""} {
+        # Driven from a port: at the core its own, in the flat chip the
+        # core's boundary
+        lappend heads $head
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^sg13g2_(buf|dlygate|inv)} [get_property $cell ref_name]]} break
+      set pin [lindex [get_pins -quiet -of_objects $cell -filter "direction == input"] 0]
     }
-    set frontier $next
   }
   return $heads
 }
@@ -163,7 +159,7 @@ proc iboc_chain_heads {ports} {
 set scan_data_pins [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data_pins] > 0} {
   if {$::iboc_mode in {func capture}} {
-    set chain_heads [iboc_chain_heads [must_ports {fe_data[*]}]]
+    set chain_heads [iboc_chain_heads $scan_data_pins]
     set head_names {}
     foreach pin $chain_heads {
       lappend head_names [get_full_name $pin]
@@ -174,9 +170,9 @@ if {[llength $scan_data_pins] > 0} {
         lappend other_pins $pin
       }
     }
-    puts "constraints: [llength $chain_heads] chain heads read fe_data"
+    puts "constraints: [llength $chain_heads] chain heads read a port"
     if {[llength $chain_heads] ni {0 8}} {
-      error "constraints: eight chain heads expected behind fe_data, found [llength $chain_heads]"
+      error "constraints: eight chain heads expected behind the scan-in ports, found [llength $chain_heads]"
     }
     # Scan data pins between flops: one clk_core period, as crossings have
     set_max_delay 11.111 -ignore_clock_latency -to $other_pins

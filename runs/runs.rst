@@ -38,6 +38,14 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            stopped [11]
 10  95a4d9d      2         GDS with ECO -0.461 [9] -7.86      -0.803 [9]       0 [12]  0, 1.03       r06
                            [13]
+11  d63478b      2         make         -0.461 [5] -1.31 [5]  +0.009 [5]       0 [5]   0, 1.03       r07
+                           signoff [14]
+12  cd5ff58      2         ECO on run   -0.217 [5] -0.72 [5]  +0.005 [5]       not     (n/a)         r07
+                           10's route                                          run [15]
+                           [15]
+13  (working     2         ECO on run   -0.217 [5] -0.72 [5]  (n/a)            0 [12]  (n/a)         r07
+    tree)                  10's route
+                           [16]
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -91,4 +99,23 @@ figures for run 10 are in ``runs/r06_views_eco.rst``.
 kept build folder of ``d0bf92c`` (same stage keys), then the ECO and the
 finish of the variant ``eco``. Global route: func setup +0.132 ns (slow,
 ``report_stage.tcl``). Eight threads.
+
+[14] ``make signoff FLOW_CORES=8`` in a clean clone of ``d63478b`` with an
+empty build folder, eight threads: synth 117 s, floorplan 19 s, global
+placement 95 s, placement 161 s, clock tree 1,099 s, global route 711 s,
+detailed route 1,431 s, ECO 2,544 s, finish 269 s. Every figure of the
+flow, the ECO's included, equals run 10's, whose stage keys differ only by
+the SDC's chain-head bound. Figures are signoff's whole run of the core
+(``runs/r07_clean_signoff.rst``).
+
+[15] Run 10's routed database repaired by the ECO of ``cd5ff58`` (four
+threads), finished as its own variant and judged by a whole ``signoff``
+run of the core with the SDC of ``0aba9e2``. The kernel's out-of-memory
+killer stopped that run's own process (22 GB) while its ``drc`` ran beside
+run 11's sign-off; every other check had reported. Hold is from its
+``signoff --only timing`` run.
+
+[16] As run 12, with an ECO step that moved two ``fe_clk`` leaf buffers to
+the centre of their sinks; ``signoff --only timing``. The clock slew it
+aimed at rose from 432 to 439 ps, so the step was not committed.
 

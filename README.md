@@ -17,32 +17,31 @@ in the north-east, and the smaller SRAMs in the middle band.
 
 ## Status
 
-The design is **not signed off**. Figures below are from run 10 (flow
-content of `95a4d9d`, eight threads) and its whole `signoff` runs, unless
-a row names another run; `runs/runs.rst` and `runs/r06_views_eco.rst`
-give the details.
+The design is **not signed off**. `make signoff` has run whole from a clean
+checkout: run 11, a clean clone of `d63478b` with an empty build folder
+and eight threads, built the core and the chip to GDS and ran every sign-off
+step in about 3.5 hours. Figures below are from run 11 and from run 12 (run
+10's routed core, whose figures run 11 repeats exactly, repaired by the ECO
+of `cd5ff58`), unless a row names another run; `runs/runs.rst` and
+`runs/r07_clean_signoff.rst` give the details.
 
-`iboc_core` is routed to GDS with eight scan chains, repaired by one ECO
-round on extracted parasitics (now part of `make final`). Its whole
-`signoff` run misses on func setup at the slow corner (-0.461 ns, 7
-endpoints), 10 slew and 13 capacitance pins, 6 clock pins over the clock
-slew limit at the typical corner, and the crossings check (the SDC's bound
-from `fe_data` to the chain heads makes `fe_data` an asynchronous input);
-hold is met in every mode at every corner. `iboc_chip`, rebuilt on run 10's views
-(one timing model per mode, joined under mode conditions), passes every
-check of its run that finished: timing in all three modes at all corners
-(setup +2.31 ns, hold +0.967 ns worst), electrical, clocks, constrained,
-crossings, power, IR drop, grid, routing, antenna, gate-level simulation,
-bench and coverage; its LVS, mutants and levels did not finish before the
-session's end, and its DRC is a `tool:` row (below).
-
-`make signoff` has not run whole from a clean checkout: run 9, a clean
-clone with an empty build folder, rebuilt the core through detailed
-routing and was stopped before the ECO stage, which needed two fixes
-after it started. The chip's DRC with `signoff` cannot run on this
-machine (its parallel flat runs pass 47 GB); `make check-chip-drc` stands
-in and has not finished on the whole chip either, while its density part
-shows the core's metal fill too sparse for the chip's density rules.
+`iboc_core`'s whole `signoff` run (run 11) passes 25 checks, among them
+drc, lvs, crossings, gatesim, equiv, power and IR drop. Open: func setup
+at the slow corner on the FFT write-back (-0.461 ns in run 11, -0.217 ns
+and 6 endpoints in run 12), 10 slew and 11 to 13 capacitance pins at the
+slow corner, and 6 clock pins over the clock slew limit at the typical
+corner, all on one `fe_clk` leaf whose route is far longer than its span.
+Run 11 also failed `exceptions` (three exceptions without a reason comment
+beside them); `0aba9e2` adds the comments and the check passes on run 12.
+Hold is met in every mode at every corner. `iboc_chip` (run 11, every
+check but `drc`) passes 27 checks, lvs with the core as a signed-off block
+among them; timing in all three modes at all corners has setup +2.31 ns
+and hold +0.967 ns worst. Its `levels` check waits for a passing core.
+The chip's DRC cannot run in `signoff` on this machine (a `tool:` row in
+`signoff/pending`); `make check-chip-drc` stands in and has not finished on
+the whole chip, while its density part shows the core's metal fill too
+sparse for the chip's density rules (run 10's core: Metal1 26.6%, Metal2
+30.0% over the core, against 35%; KLayout estimate).
 
 The RTL is frozen at commit `21cd248`. Later RTL changes need a reason from
 a report, a review or a failing test. The outline at the freeze is the
@@ -51,28 +50,37 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, func setup, slow corner | 0 ns | -0.461 ns (7 endpoints, FFT write-back) | run 10 |
-| Hold, every mode, fast and slow corners | 0 ns | met, worst +0.009 ns (func, fast) | run 10, core and flat |
-| Shift and capture setup | 0 ns | +0.818 ns (slow, flat) | run 10 |
-| Slew and capacitance | Liberty and SDC limits | 10 slew, 13 capacitance pins over (slow) | run 10 |
-| Clock slew | 150 ps | 434 ps at 6 clock pins, typical corner only | run 10 |
-| Chip timing, all modes and corners | 0 ns | met: setup +2.31 ns, hold +0.967 ns (core by its views) | run 10 chip |
-| Cells of `iboc_core` (planned) | about 30,000 | 47,848 logic cells, 65,385 placed | run 10 |
-| Utilization over the chip's core | 53% | 52.38% | `make check-utilization`, run 10 |
-| `fe_clk` insertion from the pad | 3.5 ns | 1.80 ns (flat, slow corner) | `make check-insertion`, run 10 |
-| Hold-buffer area | under 10% of cell area | 4.65% | `make check-hold-buffers`, run 10 |
-| Flat timing, both levels | 0 ns | setup -0.461 ns (the core's miss), hold +0.009 ns | `make check-flat-timing`, run 10 |
-| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.105% (1.26 mV at 45.3 mW); chip passes (`ir` check) | run 10 |
+| Core clock, func setup, slow corner | 0 ns | -0.217 ns (6 endpoints, FFT write-back); -0.461 ns in run 11 | run 12 |
+| Hold, every mode, fast and slow corners | 0 ns | met, worst +0.005 ns (run 12), +0.009 ns (run 11, core and flat) | runs 11, 12 |
+| Shift and capture setup | 0 ns | +0.818 ns (slow, flat) | run 11 [a] |
+| Slew and capacitance | Liberty and SDC limits | 10 slew, 11 capacitance pins over (slow) | run 12 |
+| Clock slew | 150 ps | 432 ps at 6 clock pins on one `fe_clk` leaf, typical corner | runs 11, 12 |
+| Chip timing, all modes and corners | 0 ns | met: setup +2.31 ns, hold +0.967 ns (core by its views) | run 11 |
+| Cells of `iboc_core` (planned) | about 30,000 | 47,848 logic cells, 65,385 placed | run 11 |
+| Utilization over the chip's core | 53% | 52.38% | `make check-utilization`, run 11 |
+| `fe_clk` insertion from the pad | 3.5 ns | 1.80 ns (flat, slow corner) | `make check-insertion`, run 11 |
+| Hold-buffer area | under 10% of cell area | 4.65% | `make check-hold-buffers`, run 11 |
+| Flat timing, both levels | 0 ns | setup -0.461 ns (the core's miss), hold +0.009 ns | `scripts/flat_timing.sh` on run 11 with the SDC of the head of main [a] |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.105% (1.26 mV at 45.3 mW); chip 0.072% (0.86 mV at 55.4 mW) | run 11 |
 | IR drop, shift (random fill) | 0.32% (core) | core passes at 26.2 mW | `iboc_core_shift.toml`, run 10 |
-| DRC, LVS of `iboc_core` | clean | clean (kit deck without density; SRAMs as the kit's black boxes) | run 10 |
-| DRC of `iboc_chip` | clean | not run whole: `signoff` passes 47 GB (`tool:` row); the stand-in's density part found the core's metal fill too sparse (run 6 core) | see `signoff/pending` |
+| DRC, LVS of `iboc_core` | clean | clean (kit deck without density; SRAMs as the kit's black boxes) | run 11 |
+| DRC of `iboc_chip` | clean | not run: `signoff` 1.6d passed 36 GB before any deck ran (`tool:` row); the stand-in's density part found the core's metal fill too sparse (run 6 core) | see `signoff/pending` |
 | Activ density of the chip | 35% global, 25% per window | 35.9%, windows 27.4% to 44.2% (run 6 core, new fill, estimate from merged layers) | KLayout |
-| Scan shift through every chain | passes | 8 of 8 chains, lengths 648 to 707 | `make scan-sim`, run 10 |
+| Scan shift through every chain | passes | 8 of 8 chains, lengths 648 to 707 | `make scan-sim`, run 11 |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
-| Bench on RTL and the final netlist | every run passes | 11 of 11 on RTL; gate-level runs of the routed core pass from random starts | `signoff` bench and gatesim, run 10 |
-| Mutants, coverage | 90% lines and branches | mutants pass; 98.27% lines, 98.36% branches | `signoff`, run 10 |
-| Crossings | entries for every crossing | fail: `fe_data` taken as asynchronous through the SDC's chain-head bound | run 10 |
+| Bench on RTL and the final netlist | every run passes | 11 of 11 on RTL; gate-level runs of the routed core pass from random starts | `signoff` bench and gatesim, run 11 |
+| Mutants, coverage | 90% lines and branches | mutants pass; 98.27% lines, 98.36% branches | `signoff`, run 11 |
+| Crossings | entries for every crossing | pass | runs 11, 12 |
+| LVS of `iboc_chip` | clean | clean, the core as a block signed off by its own drc and lvs | run 11 |
+
+[a] Within run 11, `make check-flat-timing` read the SDC of `d63478b`,
+whose chain-head walk stopped at the pads of the flat chip: the chain heads
+then kept the 11.111 ns bound behind `fe_data`'s input delay, and the check
+read func setup -27.84 ns and capture -4.02 ns. The walk now starts at the
+scan data pins and goes back to a port or the core's boundary; on run 11's
+netlists and parasitics it finds the eight heads at both levels, and the
+check reads the figures above (FLAT FAIL only on the core's own setup miss).
 
 Open items stand in `signoff/pending`, with their reasons.
 
@@ -108,8 +116,10 @@ and `make chip` builds the chip with its pad ring, seal ring and fill.
 utilization, `fe_clk` insertion, hold-buffer area, flat timing of both
 levels, shift-mode IR drop, and the kit's DRC deck on the chip in deep
 mode, which stands in for `signoff`'s chip DRC). `make signoff` builds
-every level to GDS and runs `signoff` on both levels, the scan simulation
-and the own checks; it has not yet run whole from a clean checkout.
+every level to GDS and runs the whole `signoff` on the core, `signoff` on
+the chip without its `drc` check (which outgrows this machine, see
+`signoff/pending`), the scan simulation and the own checks but
+`check-chip-drc`, which takes hours and runs on its own.
 `build/` may be a link to a cache folder.
 
 ## Layout
