@@ -110,4 +110,40 @@ hold +0.967 ns worst; power 55.4 mW, static drop 0.86 mV (0.072%).
 
 Run 11, the rest of ``make signoff``: ``make scan-sim`` shifted all eight
 chains of the final netlist (SCAN SHIFT PASS), and the own checks gave
-OWN_CHECKS_PLACEHOLDER
+four-state reset PASS (2,138 samples), utilization 52.38% PASS,
+``fe_clk`` insertion 1.797 ns PASS, hold-buffer area 4.65% PASS and shift
+IR PASS (``--only power,ir`` on both levels). Flat timing FAILED at func
+setup -27.84 ns and capture -4.02 ns: in the flat chip, the SDC's walk from
+the ``fe_data`` ports stopped at the input pads, found no chain head, and
+left the heads under the 11.111 ns bound behind ``fe_data``'s input delay.
+``59568a1`` walks back from each scan data pin to a port or the core's
+boundary instead; ``scripts/flat_timing.sh`` on run 11's netlists and
+parasitics with that SDC finds the eight heads at both levels and reads
+func setup -0.461 ns (the core's own miss), shift and capture +0.818 ns,
+hold +0.009 ns worst.
+
+``make signoff`` took 214.9 minutes and exited with status 2, as the
+sign-off verdicts and the flat timing above give.
+
+3 Open
+======
+
+- Setup on the FFT write-back (run 12: -0.217 ns): the paths run through
+  fanout trees of ``sg13g2_buf_1`` cells with 120 to 270 fF loads and
+  0.7 to 0.85 ns slews (``u_fft.write_butterfly`` decode to the
+  ``ws_wdata`` muxes); the repair estimates them met and detailed routing
+  takes about 0.25 ns back.
+- In the flow's merged SDC, ``test_mode`` paths to the soft-bit outputs
+  against ``test_clk`` stay the worst endpoint at global route
+  (``sb_data[0]``, -0.547 ns estimated), which no sign-off mode has, since
+  ``test_mode`` is constant in each; the repair stops on them. Not changed
+  in this run.
+- The one ``fe_clk`` leaf with 432 ps of clock slew (section 2).
+- Hold delay cells over the capacitance limit on long nets, and one FFT
+  working-set SRAM data pin over its slew limit.
+- The core's metal density: on run 10's core GDS (KLayout, merged drawn
+  and fill layers, the core's outline, 800 um windows in steps of 400 um)
+  Metal1 26.6% and Metal2 30.0% overall, with 9 of 25 windows under 25% on
+  each; Metal3 32.8%, Metal4 36.0%, Metal5 37.7%, TopMetal1 33.5%. These
+  are estimates, not the kit's deck.
+- The chip's DRC (``tool:`` row) and the core's ``record``.

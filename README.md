@@ -60,7 +60,7 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 | Utilization over the chip's core | 53% | 52.38% | `make check-utilization`, run 11 |
 | `fe_clk` insertion from the pad | 3.5 ns | 1.80 ns (flat, slow corner) | `make check-insertion`, run 11 |
 | Hold-buffer area | under 10% of cell area | 4.65% | `make check-hold-buffers`, run 11 |
-| Flat timing, both levels | 0 ns | setup -0.461 ns (the core's miss), hold +0.009 ns | `scripts/flat_timing.sh` on run 11 with the SDC of the head of main [a] |
+| Flat timing, both levels | 0 ns | setup -0.461 ns (the core's miss), hold +0.009 ns | `scripts/flat_timing.sh` on run 11 with the SDC of `59568a1` [a] |
 | IR drop, func | 0.32% (core), 1.28% (chip) | core 0.105% (1.26 mV at 45.3 mW); chip 0.072% (0.86 mV at 55.4 mW) | run 11 |
 | IR drop, shift (random fill) | 0.32% (core) | core passes at 26.2 mW | `iboc_core_shift.toml`, run 10 |
 | DRC, LVS of `iboc_core` | clean | clean (kit deck without density; SRAMs as the kit's black boxes) | run 11 |
