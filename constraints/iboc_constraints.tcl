@@ -269,9 +269,15 @@ if {$functional} {
   # timed. Toward the functional clocks no path starts at them. The scan
   # enable tree keeps its setup against the test clocks but no hold check,
   # which asked for 7,491 hold repairs that no mode needs: the tester holds
-  # scan_en for whole test_clk periods around each change.
+  # scan_en for whole test_clk periods around each change. test_mode stays
+  # at one value through a whole test (case analysis in every sign-off
+  # mode), so no path starts at it toward any clock. Timed against
+  # test_clk, its paths through the soft-bit output muxes were the flow's
+  # worst endpoint at global route (-0.547 ns, run 11), on which repair
+  # stopped.
   if {$merged} {
-    set_false_path -from [must_ports {scan_en test_mode}] -to [get_clocks {clk_core fe_clk spi_sck sb_clk}]
+    set_false_path -from [must_ports scan_en] -to [get_clocks {clk_core fe_clk spi_sck sb_clk}]
+    set_false_path -from [must_ports test_mode]
     set_false_path -hold -from [must_ports scan_en]
   }
 }

@@ -94,12 +94,17 @@ route: grt
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Repair on extracted parasitics and an incremental reroute of the routed
-# block, written as the variant "eco" (one round; a second round on its own
-# result stops with RSZ-0074), then finished there.
+# block, written as the variant "eco", then finished there. The nets that a
+# round reroutes come out slower than its estimates, so a second round
+# repairs the first one's result on its own extraction.
 eco: route
 	$(call flow_stage,eco,$(FLOW_ECO_IN),\
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    IBOC_ECO_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb IBOC_ECO_RESULT=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route.odb)
+	    IBOC_ECO_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb \
+	    IBOC_ECO_RESULT=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route_round1.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco IBOC_ECO_ESTIMATE=placement \
+	    IBOC_ECO_ODB=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route_round1.odb \
+	    IBOC_ECO_RESULT=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route.odb)
 
 final: eco
 	$(call flow_stage,final,$(FLOW_FINAL_IN),\

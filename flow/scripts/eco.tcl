@@ -111,9 +111,25 @@ source $::env(FASTROUTE_TCL)
 # 10). The ECO's few nets get the layers' whole capacity.
 set_global_routing_layer_adjustment Metal2-$::env(MAX_ROUTING_LAYER) 0.0
 
+# Estimates for the nets that the repair changes: from an incremental
+# global route in the first round. In a second round, on the first one's
+# result, the router's routes miss pins on some nets (EST-0026), and
+# repair_design stopped there with RSZ-0074 (a route to 2 of a net's 3
+# pins), repair_timing with GRT-0703, even with the stored guides cleared.
+# That round (IBOC_ECO_ESTIMATE = placement) estimates from placement and
+# routes globally only once the repair is done, which leaves routed nets as
+# they are and gives guides to the nets without wires.
+set estimate [expr {[info exists ::env(IBOC_ECO_ESTIMATE)] ? $::env(IBOC_ECO_ESTIMATE) : "global_routing"}]
+if {$estimate ni {global_routing placement}} {
+  error "eco: IBOC_ECO_ESTIMATE is $estimate, not global_routing or placement"
+}
+set incremental [expr {$estimate eq "global_routing"}]
+puts "eco: estimates for changed nets from $estimate"
 remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
+if {$incremental} {
+  global_route -start_incremental
+}
+estimate_parasitics -$estimate
 step_done load
 
 # ------------------------------------------------------------------------------
@@ -121,7 +137,7 @@ step_done load
 # ------------------------------------------------------------------------------
 
 # The SPEF replaces the estimates of every routed net; nets that the repair
-# creates or changes get global-route estimates.
+# creates or changes get the estimates above.
 read_corner_spef $source_database ${result_root}_input
 step_done extract_input
 
@@ -164,24 +180,35 @@ step_done repair_hold
 
 # Remaining hold misses
 # repair_timing -hold can leave a few endpoints (RSZ-0064). Each one with
-# room for setup gets a delay cell ahead of its pin.
-set delay_cell sg13g2_dlygate4sd3_1
-set hold_pins [dict create]
-foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-  set pin [$end pin]
-  if {![$pin is_top_level_port] && [get_property $pin slack_max] > 1.0} {
-    dict set hold_pins [get_full_name $pin] $pin
+# room for setup gets a delay cell ahead of its pin, placed at the pin, so
+# that it drives that pin alone. Names count on from those of an earlier
+# round on the same block.
+proc delay_hold_misses {} {
+  set block [ord::get_db_block]
+  set delay_cell sg13g2_dlygate4sd3_1
+  set hold_pins [dict create]
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$end pin]
+    if {![$pin is_top_level_port] && [get_property $pin slack_max] > 1.0} {
+      dict set hold_pins [get_full_name $pin] $pin
+    }
   }
+  set delayed 0
+  set index 0
+  dict for {name pin} $hold_pins {
+    set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+    set location [lmap coordinate $location {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
+    incr index
+    while {[$block findInst eco_hold_$index] ne "NULL" || [$block findNet eco_hold_$index] ne "NULL"} {
+      incr index
+    }
+    incr delayed
+    insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins $pin -location $location -buffer_name eco_hold_$index -net_name eco_hold_$index
+  }
+  puts "eco: $delayed delay cells on remaining hold misses"
 }
-set delayed 0
-dict for {name pin} $hold_pins {
-  set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
-  set location [lmap coordinate $location {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
-  incr delayed
-  insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $pin]] \
-    -load_pins $pin -location $location -buffer_name eco_hold_$delayed -net_name eco_hold_$delayed
-}
-puts "eco: $delayed delay cells on remaining hold misses"
+delay_hold_misses
 step_done hold_delay_cells
 
 # repair_design can leave its own buffers above the fanout limit, and the
@@ -195,6 +222,54 @@ repair_timing -setup -setup_margin 0.3 -repair_tns 100
 step_done repair_setup_again
 repair_timing -hold -hold_margin 0.05
 step_done repair_hold_again
+
+# SRAM inputs over their slew limit
+# repair_design leaves them: on run 12 a delay cell drove an SRAM's A_DIN[42]
+# over 88 fF of wire at 0.753 ns, against the pin's 0.595 ns, and stayed so
+# when repair_design ran on the extracted database. Each such pin gets a
+# buffer beside it.
+proc buffer_macro_slew_pins {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -scenes slow -max_slew -violators -digits 3
+  set report [sta::redirect_string_end]
+  set pins [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict set pins $name $pin
+    }
+  }
+  set buffered 0
+  set index 0
+  dict for {name pin} $pins {
+    set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+    set location [lmap coordinate $location {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
+    incr index
+    while {[$block findInst eco_pin_$index] ne "NULL" || [$block findNet eco_pin_$index] ne "NULL"} {
+      incr index
+    }
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins $pin -location $location -buffer_name eco_pin_$index -net_name eco_pin_$index
+  }
+  puts "eco: $buffered buffers at SRAM inputs over their slew limit"
+}
+buffer_macro_slew_pins
+step_done macro_slew_pins
+
+# The hold round drives whole nets from delay cells, which on run 12 left
+# 11 pins over the capacitance limit and 10 over the slew limit at the slow
+# corner, most of them at delay cells' pins (hold14550/X: 381 fF against
+# 300). A last repair_design mends them, and the hold misses that it leaves
+# get delay cells at their pins, which drive nothing else.
+repair_design -slew_margin 20 -cap_margin 20
+step_done repair_design_last
+delay_hold_misses
+step_done hold_delay_cells_last
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -265,7 +340,11 @@ puts "eco: wires of $rerouted nets destroyed, $unwired nets without wires"
 # buffer landed in a crowded spot (GRT-0116 on run 10, 499 new nets); the
 # detailed router resolves it, and its markers and signoff's routing and
 # drc checks judge the result.
-global_route -end_incremental -allow_congestion -congestion_report_file [file rootname $route_report]_congestion.rpt
+if {$incremental} {
+  global_route -end_incremental -allow_congestion -congestion_report_file [file rootname $route_report]_congestion.rpt
+} else {
+  global_route -allow_congestion -congestion_report_file [file rootname $route_report]_congestion.rpt
+}
 step_done global_route
 
 route_detailed $route_report
@@ -287,8 +366,12 @@ while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER
       error $message
     }
     puts "eco: the detailed router refused congested guides after the diodes; guides routed again"
-    global_route -start_incremental
-    global_route -end_incremental -allow_congestion
+    if {$incremental} {
+      global_route -start_incremental
+      global_route -end_incremental -allow_congestion
+    } else {
+      global_route -allow_congestion
+    }
     if {[catch {route_detailed $route_report} message]} {
       puts "eco: antenna round [expr {$antenna_rounds + 1}] not routed: $message"
       incr antenna_rounds
