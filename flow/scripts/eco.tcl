@@ -264,10 +264,14 @@ step_done macro_slew_pins
 # The hold round drives whole nets from delay cells, which on run 12 left
 # 11 pins over the capacitance limit and 10 over the slew limit at the slow
 # corner, most of them at delay cells' pins (hold14550/X: 381 fF against
-# 300). A last repair_design mends them, and the hold misses that it leaves
-# get delay cells at their pins, which drive nothing else.
+# 300). A last repair_design mends them and a last hold round follows; the
+# hold misses that it leaves get delay cells at their pins, which drive
+# nothing else. The path search straight after repair_design crashed
+# (signal 11 in sta::Path::vertex); after the hold round it runs.
 repair_design -slew_margin 20 -cap_margin 20
 step_done repair_design_last
+repair_timing -hold -hold_margin 0.05
+step_done repair_hold_last
 delay_hold_misses
 step_done hold_delay_cells_last
 
