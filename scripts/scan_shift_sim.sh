@@ -10,6 +10,8 @@ netlist=${1:-}
 report=${2:-build/flow/iboc_core/reports/ihp-sg13g2/iboc_core/base/3_3_scan_chains.txt}
 out=${SCAN_SIM_DIR:-build/scan_sim}
 threads=${SCAN_SIM_THREADS:-4}
+# extra plusargs, such as +output_hold=N
+extra_args=${SCAN_SIM_ARGS:-}
 
 fail() {
     echo "SCAN SHIFT FAIL: $1"
@@ -53,9 +55,9 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
     > "$out/build.log" 2>&1 || { grep -m 5 '%Error' "$out/build.log"; fail "build, see $out/build.log"; }
 
 # run
-timeout 1200 "$out/obj/Vscan_shift_tb" +verilator+seed+1 $(cat "$out/lengths.args") > "$out/run.log" 2>&1
+timeout 1200 "$out/obj/Vscan_shift_tb" +verilator+seed+1 $(cat "$out/lengths.args") $extra_args > "$out/run.log" 2>&1
 run_status=$?
-grep -E "^(chain [0-9]+ group|SCAN SHIFT)" "$out/run.log"
+grep -E "^(chain [0-9]+ group|output |SCAN SHIFT)" "$out/run.log"
 grep -q "^SCAN SHIFT PASS" "$out/run.log" && [ $run_status -eq 0 ] || fail "shift, see $out/run.log"
 [ $trace_status -eq 0 ] || fail "the netlist's chains differ from $report"
 echo "SCAN SHIFT PASS: $netlist"

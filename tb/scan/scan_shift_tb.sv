@@ -47,6 +47,23 @@ module scan_shift_tb;
     integer     matching_lag;
     integer     failed_chains;
 
+    // Output hold in shift mode
+    // The test-mode SDC gives the paths from the group clocks to the output
+    // ports a setup of two test_clk periods, since each group pulses once in
+    // four. That holds only if every output, once changed, keeps its value
+    // for the next test_clk period too. The bench samples every output port
+    // once a period, 1 ns before the rising edge, and counts the changes
+    // that the next sample undoes or changes again. +output_hold=N asks for
+    // N periods instead of 2.
+    localparam OUTPUTS = 18;
+    integer     output_hold;
+    reg  [OUTPUTS-1:0] sample_now;
+    reg  [OUTPUTS-1:0] sample_before;
+    integer     unchanged_for [0:OUTPUTS-1];
+    integer     hold_faults;
+    integer     output_index;
+    integer     shortest_hold;
+
     iboc_core dut (
         .clk_core  (clk_core),
         .fe_clk    (fe_clk),
@@ -69,6 +86,18 @@ module scan_shift_tb;
         .scan_en   (scan_en),
         .test_clk  (test_clk)
     );
+
+    // Port name of a bit of the output sample
+    function automatic string output_name(input integer index);
+        if (index >= 14) return $sformatf("ofs_data[%0d]", index - 14);
+        if (index == 13) return "ofs_valid";
+        if (index == 12) return "sb_clk";
+        if (index >= 4)  return $sformatf("sb_data[%0d]", index - 4);
+        if (index == 3)  return "sb_valid";
+        if (index == 2)  return "sb_last";
+        if (index == 1)  return "spi_miso";
+        return "spi_irq";
+    endfunction
 
     // Mismatches of one chain's output against its input delayed by lag pulses
     function automatic integer mismatches(input integer c, input integer delay);
@@ -94,6 +123,15 @@ module scan_shift_tb;
             if (length[chain] > longest) begin
                 longest = length[chain];
             end
+        end
+
+        if (!$value$plusargs("output_hold=%d", output_hold)) begin
+            output_hold = 2;
+        end
+        hold_faults = 0;
+        shortest_hold = -1;
+        for (output_index = 0; output_index < OUTPUTS; output_index = output_index + 1) begin
+            unchanged_for[output_index] = -1;
         end
 
         // Every chain sees at least as many checked bits as its length.
@@ -155,6 +193,30 @@ module scan_shift_tb;
             for (chain = 2 * group; chain < 2 * group + 2; chain = chain + 1) begin
                 shifted_out[chain][pulse] = sb_data[chain];
             end
+            // unchanged_for counts the periods since an output last changed,
+            // -1 until its first change after the first pulse
+            sample_now = {ofs_data, ofs_valid, sb_clk, sb_data, sb_valid, sb_last, spi_miso, spi_irq};
+            if (cycle > 0) begin
+                for (output_index = 0; output_index < OUTPUTS; output_index = output_index + 1) begin
+                    if (sample_now[output_index] !== sample_before[output_index]) begin
+                        if (unchanged_for[output_index] >= 0 && unchanged_for[output_index] < output_hold) begin
+                            hold_faults = hold_faults + 1;
+                            if (hold_faults <= 5) begin
+                                $display("output %s changed again %0d period(s) after its last change, at cycle %0d",
+                                         output_name(output_index), unchanged_for[output_index], cycle);
+                            end
+                        end
+                        if (unchanged_for[output_index] >= 0 &&
+                            (shortest_hold < 0 || unchanged_for[output_index] < shortest_hold)) begin
+                            shortest_hold = unchanged_for[output_index];
+                        end
+                        unchanged_for[output_index] = 1;
+                    end else if (unchanged_for[output_index] >= 0) begin
+                        unchanged_for[output_index] = unchanged_for[output_index] + 1;
+                    end
+                end
+            end
+            sample_before = sample_now;
             #1.0;
             test_clk = 1'b1;
             #6.25;
@@ -189,11 +251,19 @@ module scan_shift_tb;
             end
         end
 
-        if (failed_chains == 0) begin
+        if (hold_faults == 0) begin
+            $display("output hold: PASS (every output held at least %0d periods; shortest %0d)",
+                     output_hold, shortest_hold);
+        end else begin
+            $display("output hold: FAIL (%0d changes held under %0d periods; shortest %0d)",
+                     hold_faults, output_hold, shortest_hold);
+        end
+
+        if (failed_chains == 0 && hold_faults == 0) begin
             $display("SCAN SHIFT PASS");
             $finish;
         end else begin
-            $display("SCAN SHIFT FAIL: %0d of %0d chains", failed_chains, CHAINS);
+            $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d output hold faults", failed_chains, CHAINS, hold_faults);
             $fatal(1);
         end
     end
