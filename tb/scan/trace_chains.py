@@ -171,6 +171,47 @@ chained = sum(len(members) for members in traced.values())
 if chained + len(counter) != len(scan_flops):
     failures.append(f"{len(scan_flops)} scan flops in the netlist, {chained} in chains and {len(counter)} in the counter")
 
+# Scan enables
+# The func and capture SDC drop hold checks to the scan data pins, since a
+# scan flop ignores SCD with SCE low and those modes hold scan_en at 0.
+# That rests on every SCE pin following scan_en through buffers and an even
+# number of inverters, or being tied low: traced here for every scan flop.
+TIE_LOW = re.compile(r"^sg13g2_tielo")
+CONSTANT_LOW = re.compile(r"^1'[bh]0$")
+enable_sources = {}
+for name in sorted(scan_flops):
+    net = instances[name][1].get("SCE")
+    inversions = 0
+    source = None
+    for _ in range(200):
+        if net is None:
+            source = "an unconnected pin"
+            break
+        net = resolve(net)
+        if net == "scan_en" or CONSTANT_LOW.match(net):
+            source = net if inversions % 2 == 0 else f"{net} inverted"
+            break
+        if net not in drivers:
+            source = f"{net}, which has no driver"
+            break
+        driver, pin = drivers[net]
+        cell = instances[driver][0]
+        if TIE_LOW.match(cell):
+            source = "a tie-low cell" if inversions % 2 == 0 else "a tie-low cell inverted"
+            break
+        if PASS_CELL.match(cell) or INVERTER.match(cell):
+            inversions += 1 if INVERTER.match(cell) else 0
+            net = instances[driver][1].get("A")
+            continue
+        source = f"{driver}/{pin} ({cell})"
+        break
+    enable_sources.setdefault(source, []).append(name)
+for source, names in sorted(enable_sources.items(), key=lambda item: -len(item[1])):
+    print(f"scan enable: {len(names)} scan flops follow {source}")
+    if source not in ("scan_en", "a tie-low cell") and not (source and CONSTANT_LOW.match(source)):
+        failures.append(f"{len(names)} scan flops have SCE from {source}, not from scan_en or a constant 0 "
+                        f"(first {names[0]})")
+
 # The simulation shifts against the report's lengths.
 with open(arguments.plusargs, "w") as plusargs:
     plusargs.write(" ".join(f"+length{chain}={len(planned[chain])}" for chain in range(CHAINS)) + "\n")
