@@ -487,6 +487,25 @@ constraints, and every arc carries the condition of its mode on
 ``test_mode & !scan_en``), so that the chip's case analysis keeps the arcs of
 the mode it times.
 
+Three timing exceptions of the sign-off modes lie within one clock family,
+and each rests on a check of the project:
+
+=============================================== ===============================================
+Exception                                       Held by
+=============================================== ===============================================
+Soft-bit outputs: setup over two ``clk_core``   the chip bench: the soft-bit pins move only in
+cycles, hold on the launching edge (func)       the time step of a rising ``sb_clk`` edge
+Group clocks to every output: setup over two    the scan shift bench on the final netlist
+``test_clk`` periods, hold on the launching     (``make scan-sim``): every output port, once
+edge (shift, capture)                           changed, holds for two periods at least, in
+                                                shift mode; capture mode is not simulated
+No hold check to the scan data pins (func,      the chain trace of ``make scan-sim``: every
+capture)                                        scan flop's SCE follows ``scan_en`` through
+                                                buffers and an even number of inverters, or a
+                                                tie-low cell, so SCD is ignored while
+                                                ``scan_en`` is low
+=============================================== ===============================================
+
 7 Floorplan and sizes
 =====================
 

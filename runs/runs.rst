@@ -40,12 +40,22 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            [13]
 11  d63478b      2         make         -0.461 [5] -1.31 [5]  +0.009 [5]       0 [5]   0, 1.03       r07
                            signoff [14]
-12  cd5ff58      2         ECO on run   -0.217 [5] -0.72 [5]  +0.005 [5]       not     (n/a)         r07
-                           10's route                                          run [15]
+12  cd5ff58      2         ECO on run   -0.217 [5] -0.72 [5]  +0.005 [5]       not run (n/a)         r07
+                           10's route                                          [15]
                            [15]
 13  (working     2         ECO on run   -0.217 [5] -0.72 [5]  (n/a)            0 [12]  (n/a)         r07
     tree)                  10's route
                            [16]
+14  51e6a45      2         make         -0.969 [9] -1.2 [9]   (n/a)            3 [18]  0, 1.03       r08
+    [17]                   signoff,
+                           stopped in
+                           the ECO [17]
+15  cfd5d52      2         ECO round 2  +0.280 [5] 0.000 [5]  -0.003 [5]       0 [12]  (n/a)         r08
+                           on run 12
+                           [19]
+16  (working     2         ECO round 3  (n/a)      (n/a)      (n/a)            1,185   (n/a)         r08
+    tree)                  on run 15,                                          [20]
+                           stopped [20]
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -118,4 +128,24 @@ run 11's sign-off; every other check had reported. Hold is from its
 [16] As run 12, with an ECO step that moved two ``fe_clk`` leaf buffers to
 the centre of their sinks; ``signoff --only timing``. The clock slew it
 aimed at rose from 432 to 439 ps, so the step was not committed.
+
+[17] ``make signoff FLOW_CORES=8`` in a clean clone with an empty build
+folder, started at ``d5fc976`` and stopped by GRT-0116 in global route;
+the clone was moved to ``51e6a45`` (layer adjustments at that stage) and
+started again in the same build folder, where synthesis to the clock tree
+kept their stage keys. Synth 95 s, floorplan 20 s, global placement 104 s,
+placement 202 s, clock tree 365 s, global route 579 s, detailed route
+2,643 s. WNS and TNS (summed over endpoints) are those that the first ECO
+round's repair_timing starts from, on its corner SPEF and the merged SDC. The session's runs ended while the ECO's first round ran its
+antenna rounds.
+
+[18] Router markers at the end of the flow's detailed routing.
+
+[19] The second ECO round of ``cfd5d52`` on run 12's routed result, four
+threads, finished as its own variant; ``signoff --only timing``.
+
+[20] A third ECO round on run 15's result that also routed again the 298
+nets routed over three times their pins' span plus 100 um; router
+violations after 13 iterations (78 minutes), when it was stopped. Not
+committed.
 

@@ -20,20 +20,25 @@ in the north-east, and the smaller SRAMs in the middle band.
 The design is **not signed off**. `make signoff` has run whole from a clean
 checkout: run 11, a clean clone of `d63478b` with an empty build folder
 and eight threads, built the core and the chip to GDS and ran every sign-off
-step in about 3.5 hours. Figures below are from run 11 and from run 12 (run
-10's routed core, whose figures run 11 repeats exactly, repaired by the ECO
-of `cd5ff58`), unless a row names another run; `runs/runs.rst` and
-`runs/r07_clean_signoff.rst` give the details.
+step in about 3.5 hours. Since then the flow SDC holds `test_mode` false
+(the clock tree stage took 365 s instead of 1,099 s, and repair at global
+route ends met instead of stopping at -0.547 ns), and the ECO runs two
+rounds, the second on the first one's extraction. That second round, run
+on run 12's database (run 15), took func setup from -0.217 ns to +0.280 ns.
+A whole `make signoff` with both changes (run 14, `51e6a45`) passed
+global route only with smaller layer adjustments, routed in 1.85 times
+run 11's time, and had not finished its ECO when the session's runs ended.
+Figures below name their run; `runs/runs.rst`, `runs/r07_clean_signoff.rst`
+and `runs/r08_two_round_eco.rst` give the details.
 
 `iboc_core`'s whole `signoff` run (run 11) passes 25 checks, among them
-drc, lvs, crossings, gatesim, equiv, power and IR drop. Open: func setup
-at the slow corner on the FFT write-back (-0.461 ns in run 11, -0.217 ns
-and 6 endpoints in run 12), 10 slew and 11 to 13 capacitance pins at the
-slow corner, and 6 clock pins over the clock slew limit at the typical
-corner, all on one `fe_clk` leaf whose route is far longer than its span.
-Run 11 also failed `exceptions` (three exceptions without a reason comment
-beside them); `0aba9e2` adds the comments and the check passes on run 12.
-Hold is met in every mode at every corner. `iboc_chip` (run 11, every
+drc, lvs, crossings, gatesim, equiv, power and IR drop. Open in the latest
+figures (run 15): hold -0.003 ns at one func endpoint at the fast corner,
+6 slew and 7 capacitance pins at the slow corner, and 6 clock pins over
+the clock slew limit at the typical corner, all on one `fe_clk` leaf. Those
+nets, and 298 others, are routed three or more times longer than their
+pins' span, in the channel under the west SRAMs' pins, in the north-west
+corner and at the middle SRAMs' data pins. `iboc_chip` (run 11, every
 check but `drc`) passes 27 checks, lvs with the core as a signed-off block
 among them; timing in all three modes at all corners has setup +2.31 ns
 and hold +0.967 ns worst. Its `levels` check waits for a passing core.
@@ -50,11 +55,11 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, func setup, slow corner | 0 ns | -0.217 ns (6 endpoints, FFT write-back); -0.461 ns in run 11 | run 12 |
-| Hold, every mode, fast and slow corners | 0 ns | met, worst +0.005 ns (run 12), +0.009 ns (run 11, core and flat) | runs 11, 12 |
+| Core clock, func setup, slow corner | 0 ns | +0.280 ns (two-round ECO on run 10's route); -0.461 ns in run 11 | run 15 |
+| Hold, every mode, fast and slow corners | 0 ns | -0.003 ns at one func endpoint, fast (run 15); +0.009 ns (run 11, core and flat) | runs 11, 15 |
 | Shift and capture setup | 0 ns | +0.818 ns (slow, flat) | run 11 [a] |
-| Slew and capacitance | Liberty and SDC limits | 10 slew, 11 capacitance pins over (slow) | run 12 |
-| Clock slew | 150 ps | 432 ps at 6 clock pins on one `fe_clk` leaf, typical corner | runs 11, 12 |
+| Slew and capacitance | Liberty and SDC limits | 6 slew, 7 capacitance pins over (slow) | run 15 |
+| Clock slew | 150 ps | 431 ps at 6 clock pins on one `fe_clk` leaf, typical corner | runs 11, 12, 15 |
 | Chip timing, all modes and corners | 0 ns | met: setup +2.31 ns, hold +0.967 ns (core by its views) | run 11 |
 | Cells of `iboc_core` (planned) | about 30,000 | 47,848 logic cells, 65,385 placed | run 11 |
 | Utilization over the chip's core | 53% | 52.38% | `make check-utilization`, run 11 |
@@ -66,7 +71,7 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 | DRC, LVS of `iboc_core` | clean | clean (kit deck without density; SRAMs as the kit's black boxes) | run 11 |
 | DRC of `iboc_chip` | clean | not run: `signoff` 1.6d passed 36 GB before any deck ran (`tool:` row); the stand-in's density part found the core's metal fill too sparse (run 6 core) | see `signoff/pending` |
 | Activ density of the chip | 35% global, 25% per window | 35.9%, windows 27.4% to 44.2% (run 6 core, new fill, estimate from merged layers) | KLayout |
-| Scan shift through every chain | passes | 8 of 8 chains, lengths 648 to 707 | `make scan-sim`, run 11 |
+| Scan shift through every chain | passes | 8 of 8 chains, lengths 648 to 707; every output held 4 `test_clk` periods at least; 5,424 scan enables follow `scan_en`, 2 are tied low | `make scan-sim`, run 11 (output hold and scan enables: the bench of `b85b65b` on run 11's netlist) |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
 | Bench on RTL and the final netlist | every run passes | 11 of 11 on RTL; gate-level runs of the routed core pass from random starts | `signoff` bench and gatesim, run 11 |
@@ -107,11 +112,13 @@ runs the FFT unit test at `FFT_MULTS` 2, 3 and 4, `make tb-all` every bench
 run, `make bench-fft4` the bench at four multipliers. `make place`, `cts`,
 `grt`, `route`, `eco` and `final` take the core through each stage to GDS
 (each stage reruns only when the content of its inputs changes; `eco`
-repairs the routed core on extracted parasitics and `final` finishes that
-result), `make views` writes its LEF, its Liberty per corner (one timing
+repairs the routed core on extracted parasitics in two rounds, the second
+on the first one's extraction, and `final` finishes that result), `make views` writes its LEF, its Liberty per corner (one timing
 model per mode from that mode's SDC, joined under mode conditions) and GDS,
 and `make chip` builds the chip with its pad ring, seal ring and fill.
-`make scan-sim` shifts through every chain of the core's final netlist, and
+`make scan-sim` traces every chain and scan enable of the core's final
+netlist and shifts through every chain, with each output port held for two
+`test_clk` periods at least, and
 `make own-checks` runs the project's own checks (four-state reset,
 utilization, `fe_clk` insertion, hold-buffer area, flat timing of both
 levels, shift-mode IR drop, and the kit's DRC deck on the chip in deep
