@@ -49,12 +49,29 @@ placement 104 s, placement 202 s, clock tree 365 s (run 11: 1,099 s; its
 repair no longer stops on the ``test_mode`` paths), global route 579 s,
 whose repair ended at +0.017 ns on the merged SDC (run 11: -0.547 ns) with
 no overflow, detailed route 2,643 s (run 11: 1,431 s), which ended with 3
-router markers after 64 iterations. The ECO's first round found -0.969 ns
-at 21 endpoints on the merged SDC (run 11: -1.071 ns at 131) and repaired
-to +0.322 ns estimated with 123 cells added and 55 resized; its detailed
-routing took 1,764 s and ended with 14 markers, and its antenna rounds
-each route the whole block again with 20 to 25 stubborn markers.
-The session's runs ended while the first round was in its antenna rounds.
+router markers after 64 iterations. The ECO's first round repaired to
++0.322 ns estimated with 123 cells added and 55 resized. Its detailed
+routing took 1,764 s and ended with 14 markers, and each of its five
+antenna rounds routed the whole block again against 20 to 25 stubborn
+markers (5,928 s in all). Its own summary, on its extraction and the merged
+SDC:
+
+=================================== ============ ============
+First ECO round, run 14             before       after
+=================================== ============ ============
+slow setup WNS, failing endpoints   -0.780 ns,   +0.325 ns, 0
+                                    16
+slow hold WNS                       -0.100 ns    +0.042 ns
+slow slew, capacitance pins         102, 13      4, 2
+fast hold WNS [a]                   -0.960 ns    -0.744 ns
+router markers, antenna nets        3, 0         22, 1
+=================================== ============ ============
+
+[a] The merged SDC's test-clock paths to the soft-bit outputs, which no
+sign-off mode has.
+
+The second round was routing when the session's runs ended, so run 14 has
+no finished database, views, chip or sign-off.
 
 Run 15, the ECO's own summary on the merged SDC: slow setup -0.218 ns
 before, +0.280 ns after, with no failing endpoint; slow slew pins 10 to 6,
@@ -95,9 +112,10 @@ detour.
 3 Open
 ======
 
-- Run 14 did not finish within the session: its ECO ran its antenna
-  rounds when the session's runs ended, so the two-round ECO, the views,
-  the chip and the sign-off of ``51e6a45`` have no figures yet.
+- Run 14 did not finish within the session: its second ECO round was
+  routing when the session's runs ended, so the two-round ECO within the
+  flow, the views, the chip and the sign-off of ``51e6a45`` have no
+  figures yet. Its first round left 22 router markers and one antenna net.
 - The layer adjustments of ``51e6a45`` let global route pass, but
   detailed routing took 1.85 times as long as run 11's and left markers,
   and the ECO's routing met stubborn markers in each antenna round. The

@@ -46,7 +46,7 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
 13  (working     2         ECO on run   -0.217 [5] -0.72 [5]  (n/a)            0 [12]  (n/a)         r07
     tree)                  10's route
                            [16]
-14  51e6a45      2         make         -0.969 [9] -1.2 [9]   (n/a)            3 [18]  0, 1.03       r08
+14  51e6a45      2         make         +0.325 [9] 0.000 [9]  +0.042 (slow)    22 [18] 0, 1.03       r08
     [17]                   signoff,
                            stopped in
                            the ECO [17]
@@ -135,11 +135,13 @@ the clone was moved to ``51e6a45`` (layer adjustments at that stage) and
 started again in the same build folder, where synthesis to the clock tree
 kept their stage keys. Synth 95 s, floorplan 20 s, global placement 104 s,
 placement 202 s, clock tree 365 s, global route 579 s, detailed route
-2,643 s. WNS and TNS (summed over endpoints) are those that the first ECO
-round's repair_timing starts from, on its corner SPEF and the merged SDC. The session's runs ended while the ECO's first round ran its
+2,643 s. WNS, TNS and hold are the first ECO round's result on its own
+extraction and the merged SDC (before it: -0.780 ns, 16 endpoints). The
+session's runs ended in the second round. The session's runs ended while the ECO's first round ran its
 antenna rounds.
 
-[18] Router markers at the end of the flow's detailed routing.
+[18] Router markers after the first ECO round (3 after the flow's
+detailed routing).
 
 [19] The second ECO round of ``cfd5d52`` on run 12's routed result, four
 threads, finished as its own variant; ``signoff --only timing``.

@@ -26,8 +26,10 @@ route ends met instead of stopping at -0.547 ns), and the ECO runs two
 rounds, the second on the first one's extraction. That second round, run
 on run 12's database (run 15), took func setup from -0.217 ns to +0.280 ns.
 A whole `make signoff` with both changes (run 14, `51e6a45`) passed
-global route only with smaller layer adjustments, routed in 1.85 times
-run 11's time, and had not finished its ECO when the session's runs ended.
+global route only with smaller layer adjustments and routed in 1.85 times
+run 11's time. Its first ECO round ended at +0.325 ns of func setup on its
+own extraction and the merged SDC, but with 22 router markers, and the
+session's runs ended in its second round.
 Figures below name their run; `runs/runs.rst`, `runs/r07_clean_signoff.rst`
 and `runs/r08_two_round_eco.rst` give the details.
 
