@@ -77,6 +77,7 @@
       "+case=retune",
       "+case=reject",
       "+case=fresh",
+      "+case=weakfresh",
       "+case=resets",
       "+case=spi",
       "+case=cutoff",

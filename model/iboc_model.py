@@ -349,7 +349,7 @@ def fresh_entries():
 
 
 # Returns z, old nw, new entries, count used, next count
-def equalize(entries, symbols, fresh, count=0):
+def equalize(entries, symbols, fresh, count=0, locked=True):
     if fresh:
         entries = fresh_entries()
         count = 0
@@ -370,7 +370,10 @@ def equalize(entries, symbols, fresh, count=0):
         new_nw = nw + ((m - nw + 4) >> NW_SHIFT)
         outputs.append((zr, zi))
         weights.append(nw)
-        updated.append((new_gr, new_gi, new_nw))
+        if locked:
+            updated.append((new_gr, new_gi, new_nw))
+        else:
+            updated.append(entry)
     return outputs, weights, updated, count, (count + 1) & 255
 
 
@@ -431,10 +434,10 @@ def demap(outputs, weights):
 # Job from a block
 # -----------------------------------------------------------------------------
 
-def process_job(buffer, slot, entries, count, fresh):
+def process_job(buffer, slot, entries, count, fresh, locked=True):
     bins = fft256(buffer)
     symbols = combine(bins)
-    outputs, weights, updated, used_count, new_count = equalize(entries, symbols, fresh, count)
+    outputs, weights, updated, used_count, new_count = equalize(entries, symbols, fresh, count, locked)
     bits = demap(outputs, weights)
     job = [slot & 0x7F, used_count] + [b & 0xFF for b in bits]
     return job, updated, new_count, symbols, outputs
@@ -594,7 +597,7 @@ class Chip:
             self.reports.append((slot, to_unsigned(report, 16)))
 
         job, updated, new_count, symbols, outputs = process_job(
-            buffer, slot, self.eq_entries[slot], self.eq_count[slot], block["fresh"])
+            buffer, slot, self.eq_entries[slot], self.eq_count[slot], block["fresh"], locked)
         self.eq_entries[slot] = updated
         self.eq_count[slot] = new_count
         self.job_count += 1

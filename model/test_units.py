@@ -295,6 +295,20 @@ def test_equalizer_update():
     assert next_count == 0
 
 
+def test_equalizer_unlocked_keeps_entries():
+    entries = [(900, -40, 17)] * model.SYMBOLS
+    symbols = [(32767, -32768)] * model.SYMBOLS
+    locked = model.equalize(entries, symbols, False, 9)
+    unlocked = model.equalize(entries, symbols, False, 9, locked=False)
+    assert unlocked[0] == locked[0] and unlocked[1] == locked[1]
+    assert locked[2] != entries
+    assert unlocked[2] == entries
+    assert unlocked[3:] == (9, 10)
+    fresh = model.equalize(entries, symbols, True, 9, locked=False)
+    assert fresh[2] == model.fresh_entries()
+    assert fresh[3:] == (0, 1)
+
+
 def test_equalizer_words():
     entries = [(-1, 1023, 255)] * model.SYMBOLS
     words = model.eq_words(entries, 300)

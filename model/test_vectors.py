@@ -10,7 +10,8 @@ from model import iboc_vectors as vectors
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-NAMES = ("workload", "burst", "levels", "retune", "reject", "fresh", "resets", "spi", "cutoff")
+NAMES = ("workload", "burst", "levels", "retune", "reject", "fresh", "weakfresh", "resets", "spi",
+         "cutoff")
 CASE_LIMIT_CYCLES = 250000
 
 

@@ -11,6 +11,7 @@ module iboc_comb (
     input      [1:0]  frame_id,
     input      [6:0]  frame_slot,
     input             frame_fresh,
+    input             frame_locked,
     output reg        frame_take,
     output reg        frame_release,
 
@@ -29,6 +30,7 @@ module iboc_comb (
     output reg        sym_start,
     output reg [6:0]  sym_slot,
     output reg        sym_fresh,
+    output reg        sym_locked,
     output reg        sym_valid,
     output reg [6:0]  sym_index,
     output reg [15:0] sym_re,
@@ -147,6 +149,7 @@ always @(posedge clk or negedge rst_n) begin
         sym_start <= 1'b0;
         sym_slot <= 7'd0;
         sym_fresh <= 1'b0;
+        sym_locked <= 1'b0;
         rd_frame <= 2'd0;
         rd_req <= 1'b0;
         rd_bin <= 8'd0;
@@ -167,6 +170,7 @@ always @(posedge clk or negedge rst_n) begin
                     sym_start <= 1'b1;
                     sym_slot <= frame_slot;
                     sym_fresh <= frame_fresh;
+                    sym_locked <= frame_locked;
                     rd_frame <= frame_id;
                     rd_bin <= 8'd1;
                     req_symbol <= 7'd0;

@@ -70,6 +70,7 @@ module iboc_core #(
     wire         in_commit_buf;
     wire [6:0]   in_commit_slot;
     wire         in_commit_fresh;
+    wire         in_commit_locked;
 
     // offset reports
     wire         rep_valid;
@@ -81,6 +82,7 @@ module iboc_core #(
     wire [1:0]   frame_id;
     wire [6:0]   frame_slot;
     wire         frame_fresh;
+    wire         frame_locked;
     wire         frame_take;
     wire         rd_req;
     wire [1:0]   rd_frame;
@@ -94,6 +96,7 @@ module iboc_core #(
     wire         sym_start;
     wire [6:0]   sym_slot;
     wire         sym_fresh;
+    wire         sym_locked;
     wire         sym_valid;
     wire [6:0]   sym_index;
     wire [15:0]  sym_re;
@@ -228,6 +231,7 @@ module iboc_core #(
         .in_commit_buf         (in_commit_buf),
         .in_commit_slot        (in_commit_slot),
         .in_commit_fresh       (in_commit_fresh),
+        .in_commit_locked      (in_commit_locked),
         .rep_valid             (rep_valid),
         .rep_slot              (rep_slot),
         .rep_value             (rep_value),
@@ -254,30 +258,32 @@ module iboc_core #(
     iboc_fft #(
         .FFT_MULTS (FFT_MULTS)
     ) u_fft (
-        .clk             (group_clk[2]),
-        .rst_n           (core_rst_n),
-        .test_mode       (test_mode),
-        .in_we           (in_we),
-        .in_buf          (in_buf),
-        .in_addr         (in_addr),
-        .in_wdata        (in_wdata),
-        .in_free         (in_free),
-        .in_commit       (in_commit),
-        .in_commit_buf   (in_commit_buf),
-        .in_commit_slot  (in_commit_slot),
-        .in_commit_fresh (in_commit_fresh),
-        .frame_ready     (frame_ready),
-        .frame_id        (frame_id),
-        .frame_slot      (frame_slot),
-        .frame_fresh     (frame_fresh),
-        .frame_take      (frame_take),
-        .rd_req          (rd_req),
-        .rd_frame        (rd_frame),
-        .rd_bin          (rd_bin),
-        .rd_grant        (rd_grant),
-        .rd_valid        (rd_valid),
-        .rd_data         (rd_data),
-        .frame_release   (frame_release)
+        .clk              (group_clk[2]),
+        .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
+        .in_we            (in_we),
+        .in_buf           (in_buf),
+        .in_addr          (in_addr),
+        .in_wdata         (in_wdata),
+        .in_free          (in_free),
+        .in_commit        (in_commit),
+        .in_commit_buf    (in_commit_buf),
+        .in_commit_slot   (in_commit_slot),
+        .in_commit_fresh  (in_commit_fresh),
+        .in_commit_locked (in_commit_locked),
+        .frame_ready      (frame_ready),
+        .frame_id         (frame_id),
+        .frame_slot       (frame_slot),
+        .frame_fresh      (frame_fresh),
+        .frame_locked     (frame_locked),
+        .frame_take       (frame_take),
+        .rd_req           (rd_req),
+        .rd_frame         (rd_frame),
+        .rd_bin           (rd_bin),
+        .rd_grant         (rd_grant),
+        .rd_valid         (rd_valid),
+        .rd_data          (rd_data),
+        .frame_release    (frame_release)
     );
 
     // combiner
@@ -288,6 +294,7 @@ module iboc_core #(
         .frame_id      (frame_id),
         .frame_slot    (frame_slot),
         .frame_fresh   (frame_fresh),
+        .frame_locked  (frame_locked),
         .frame_take    (frame_take),
         .rd_req        (rd_req),
         .rd_frame      (rd_frame),
@@ -299,6 +306,7 @@ module iboc_core #(
         .sym_start     (sym_start),
         .sym_slot      (sym_slot),
         .sym_fresh     (sym_fresh),
+        .sym_locked    (sym_locked),
         .sym_valid     (sym_valid),
         .sym_index     (sym_index),
         .sym_re        (sym_re),
@@ -308,24 +316,25 @@ module iboc_core #(
 
     // equalizer
     iboc_eq u_eq (
-        .clk       (group_clk[3]),
-        .rst_n     (core_rst_n),
-        .test_mode (test_mode),
-        .sym_start (sym_start),
-        .sym_slot  (sym_slot),
-        .sym_fresh (sym_fresh),
-        .sym_valid (sym_valid),
-        .sym_index (sym_index),
-        .sym_re    (sym_re),
-        .sym_im    (sym_im),
-        .eqo_start (eqo_start),
-        .eqo_slot  (eqo_slot),
-        .eqo_count (eqo_count),
-        .eqo_valid (eqo_valid),
-        .eqo_index (eqo_index),
-        .eqo_re    (eqo_re),
-        .eqo_im    (eqo_im),
-        .eqo_nw    (eqo_nw)
+        .clk        (group_clk[3]),
+        .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
+        .sym_start  (sym_start),
+        .sym_slot   (sym_slot),
+        .sym_fresh  (sym_fresh),
+        .sym_locked (sym_locked),
+        .sym_valid  (sym_valid),
+        .sym_index  (sym_index),
+        .sym_re     (sym_re),
+        .sym_im     (sym_im),
+        .eqo_start  (eqo_start),
+        .eqo_slot   (eqo_slot),
+        .eqo_count  (eqo_count),
+        .eqo_valid  (eqo_valid),
+        .eqo_index  (eqo_index),
+        .eqo_re     (eqo_re),
+        .eqo_im     (eqo_im),
+        .eqo_nw     (eqo_nw)
     );
 
     // demapper

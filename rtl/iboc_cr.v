@@ -22,6 +22,7 @@ module iboc_cr (
     output         in_commit_buf,
     output [6:0]   in_commit_slot,
     output         in_commit_fresh,
+    output         in_commit_locked,
 
     output         rep_valid,
     output [6:0]   rep_slot,
@@ -315,6 +316,7 @@ end
 reg          commit_buffer_q;
 reg  [6:0]   commit_slot_q;
 reg          commit_fresh_q;
+reg          commit_locked_q;
 reg  [15:0]  report_value_q;
 
 always @(posedge clk) begin
@@ -322,6 +324,7 @@ always @(posedge clk) begin
         commit_buffer_q <= buffer;
         commit_slot_q <= slot;
         commit_fresh_q <= fresh_copy;
+        commit_locked_q <= loop_locked;
         report_value_q <= report_value;
     end
 end
@@ -331,6 +334,7 @@ assign in_commit = commit_q;
 assign in_commit_buf = commit_buffer_q;
 assign in_commit_slot = commit_slot_q;
 assign in_commit_fresh = commit_fresh_q;
+assign in_commit_locked = commit_locked_q;
 
 assign rep_valid = report_q;
 assign rep_slot = commit_slot_q;

@@ -11,6 +11,7 @@ module iboc_eq (
     input             sym_start,
     input      [6:0]  sym_slot,
     input             sym_fresh,
+    input             sym_locked,
     input             sym_valid,
     input      [6:0]  sym_index,
     input      [15:0] sym_re,
@@ -38,6 +39,7 @@ genvar bank;
 // job context
 reg  [6:0]  job_slot;
 reg         job_fresh;
+reg         job_locked;
 reg  [4:0]  job_quotient;
 reg  [10:0] job_base;
 reg  [2:0]  job_bank;
@@ -163,6 +165,7 @@ always @(posedge clk or negedge rst_n) begin
         start_pipe <= 7'd0;
         job_slot <= 7'd0;
         job_fresh <= 1'b0;
+        job_locked <= 1'b0;
         job_quotient <= 5'd0;
         job_base <= 11'd0;
         job_bank <= 3'd0;
@@ -176,6 +179,7 @@ always @(posedge clk or negedge rst_n) begin
         if (sym_start) begin
             job_slot <= sym_slot;
             job_fresh <= sym_fresh;
+            job_locked <= sym_locked;
         end
 
         if (start_pipe[0]) begin
@@ -592,12 +596,20 @@ always @(*) begin
     end
 end
 
+// An unlocked job writes its entries back as read, because a coefficient
+// updated while the loop pulls in can settle at a 90 or 180 degree turn.
 always @(posedge clk) begin
     if (symbol_at[11]) begin
         t12_index <= t10_index;
-        t12_entry[11:0] <= gr_sat;
-        t12_entry[23:12] <= gi_sat;
-        t12_entry[31:24] <= t10_nw + {t11_nw_step[6], t11_nw_step};
+        if (job_locked) begin
+            t12_entry[11:0] <= gr_sat;
+            t12_entry[23:12] <= gi_sat;
+            t12_entry[31:24] <= t10_nw + {t11_nw_step[6], t11_nw_step};
+        end else begin
+            t12_entry[11:0] <= t10_gr;
+            t12_entry[23:12] <= t10_gi;
+            t12_entry[31:24] <= t10_nw;
+        end
     end
 end
 

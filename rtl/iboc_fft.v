@@ -18,11 +18,13 @@ module iboc_fft #(
     input          in_commit_buf,
     input  [6:0]   in_commit_slot,
     input          in_commit_fresh,
+    input          in_commit_locked,
 
     output         frame_ready,
     output [1:0]   frame_id,
     output [6:0]   frame_slot,
     output         frame_fresh,
+    output         frame_locked,
     input          frame_take,
     input          frame_release,
 
@@ -175,25 +177,27 @@ endfunction
 // -----------------------------------------------------------------------------
 
 iboc_fft_frames u_frames (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .in_commit       (in_commit),
-    .in_commit_buf   (in_commit_buf),
-    .in_commit_slot  (in_commit_slot),
-    .in_commit_fresh (in_commit_fresh),
-    .in_free         (in_free),
-    .job_start       (job_start),
-    .input_done      (input_last),
-    .job_done        (job_done),
-    .job_ready       (job_ready),
-    .job_buffer      (job_buffer),
-    .job_frame       (job_frame),
-    .frame_ready     (frame_ready),
-    .frame_id        (frame_id),
-    .frame_slot      (frame_slot),
-    .frame_fresh     (frame_fresh),
-    .frame_take      (frame_take),
-    .frame_release   (frame_release)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .in_commit        (in_commit),
+    .in_commit_buf    (in_commit_buf),
+    .in_commit_slot   (in_commit_slot),
+    .in_commit_fresh  (in_commit_fresh),
+    .in_commit_locked (in_commit_locked),
+    .in_free          (in_free),
+    .job_start        (job_start),
+    .input_done       (input_last),
+    .job_done         (job_done),
+    .job_ready        (job_ready),
+    .job_buffer       (job_buffer),
+    .job_frame        (job_frame),
+    .frame_ready      (frame_ready),
+    .frame_id         (frame_id),
+    .frame_slot       (frame_slot),
+    .frame_fresh      (frame_fresh),
+    .frame_locked     (frame_locked),
+    .frame_take       (frame_take),
+    .frame_release    (frame_release)
 );
 
 // -----------------------------------------------------------------------------

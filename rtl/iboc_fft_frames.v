@@ -10,6 +10,7 @@ module iboc_fft_frames (
     input        in_commit_buf,
     input  [6:0] in_commit_slot,
     input        in_commit_fresh,
+    input        in_commit_locked,
     output [1:0] in_free,
 
     input        job_start,
@@ -23,6 +24,7 @@ module iboc_fft_frames (
     output [1:0] frame_id,
     output [6:0] frame_slot,
     output       frame_fresh,
+    output       frame_locked,
     input        frame_take,
     input        frame_release
 );
@@ -30,9 +32,9 @@ module iboc_fft_frames (
 reg  [1:0] buffer_busy;
 reg        queue_valid_0;
 reg        queue_valid_1;
-reg  [8:0] queue_entry_0;
-reg  [8:0] queue_entry_1;
-wire [8:0] commit_entry;
+reg  [9:0] queue_entry_0;
+reg  [9:0] queue_entry_1;
+wire [9:0] commit_entry;
 
 reg  [2:0] alloc_count;
 reg  [2:0] done_count;
@@ -43,11 +45,11 @@ wire       frame_free;
 wire       take;
 wire       release_frame;
 
-reg  [7:0] frame_job_0;
-reg  [7:0] frame_job_1;
-reg  [7:0] frame_job_2;
-reg  [7:0] frame_job_3;
-reg  [7:0] head_job;
+reg  [8:0] frame_job_0;
+reg  [8:0] frame_job_1;
+reg  [8:0] frame_job_2;
+reg  [8:0] frame_job_3;
+reg  [8:0] head_job;
 
 // buffer ownership
 always @(posedge clk or negedge rst_n) begin
@@ -55,7 +57,7 @@ always @(posedge clk or negedge rst_n) begin
         buffer_busy <= 2'b00;
     end else begin
         if (input_done) begin
-            buffer_busy[queue_entry_0[8]] <= 1'b0;
+            buffer_busy[queue_entry_0[9]] <= 1'b0;
         end
         if (in_commit) begin
             buffer_busy[in_commit_buf] <= 1'b1;
@@ -67,14 +69,14 @@ assign in_free = ~buffer_busy;
 
 // Committed buffers queue in commit order, because carrier recovery may
 // fill the same buffer twice while the other one waits.
-assign commit_entry = {in_commit_buf, in_commit_fresh, in_commit_slot};
+assign commit_entry = {in_commit_buf, in_commit_locked, in_commit_fresh, in_commit_slot};
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         queue_valid_0 <= 1'b0;
         queue_valid_1 <= 1'b0;
-        queue_entry_0 <= 9'd0;
-        queue_entry_1 <= 9'd0;
+        queue_entry_0 <= 10'd0;
+        queue_entry_1 <= 10'd0;
     end else begin
         case ({input_done, in_commit})
             2'b01: begin
@@ -134,19 +136,19 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// slot and fresh bit per frame
+// slot, fresh and lock bits per frame
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        frame_job_0 <= 8'd0;
-        frame_job_1 <= 8'd0;
-        frame_job_2 <= 8'd0;
-        frame_job_3 <= 8'd0;
+        frame_job_0 <= 9'd0;
+        frame_job_1 <= 9'd0;
+        frame_job_2 <= 9'd0;
+        frame_job_3 <= 9'd0;
     end else if (job_start) begin
         case (alloc_count[1:0])
-            2'd0: frame_job_0 <= queue_entry_0[7:0];
-            2'd1: frame_job_1 <= queue_entry_0[7:0];
-            2'd2: frame_job_2 <= queue_entry_0[7:0];
-            default: frame_job_3 <= queue_entry_0[7:0];
+            2'd0: frame_job_0 <= queue_entry_0[8:0];
+            2'd1: frame_job_1 <= queue_entry_0[8:0];
+            2'd2: frame_job_2 <= queue_entry_0[8:0];
+            default: frame_job_3 <= queue_entry_0[8:0];
         endcase
     end
 end
@@ -161,12 +163,13 @@ always @(*) begin
 end
 
 assign job_ready = queue_valid_0 & frame_free;
-assign job_buffer = queue_entry_0[8];
+assign job_buffer = queue_entry_0[9];
 assign job_frame = alloc_count[1:0];
 
 assign frame_ready = done_count != take_count;
 assign frame_id = take_count[1:0];
 assign frame_slot = head_job[6:0];
 assign frame_fresh = head_job[7];
+assign frame_locked = head_job[8];
 
 endmodule

@@ -232,6 +232,36 @@ def case_fresh():
 
 
 # -----------------------------------------------------------------------------
+# weakfresh
+# -----------------------------------------------------------------------------
+
+WEAK_FRESH_BLOCKS = 6
+WEAK_FRESH_CLEAN = 3
+
+
+def case_weakfresh():
+    case = CaseBuilder("weakfresh", "Weak fresh stations at +50 and -50 Hz")
+    stations = {14: stimulus.Station(301, level_shift=4, offset_hz=50.0),
+                15: stimulus.Station(309, level_shift=4, offset_hz=-50.0)}
+    enable_slots(case, stations)
+
+    # The first two blocks of each slot are unlocked and must leave its
+    # equalizer entries as they were, or symbols 0 to 2 stay in error.
+    for index in range(WEAK_FRESH_BLOCKS):
+        for slot, station in stations.items():
+            samples, retune, symbols = station.next_block()
+            before = len(case.chip.reports)
+            case.block(slot, samples, retune=retune)
+            for report_slot, value in case.chip.reports[before:]:
+                station.apply_report(value)
+            errors = stimulus.bit_errors(case.chip.block_log[-1]["job"], symbols)
+            if index >= WEAK_FRESH_CLEAN and sum(errors.values()):
+                raise RuntimeError("weakfresh: slot %d block %d errors %s" % (slot, index, errors))
+    case.finish()
+    return case
+
+
+# -----------------------------------------------------------------------------
 # resets
 # -----------------------------------------------------------------------------
 
@@ -500,6 +530,7 @@ CASES = {
     "retune": case_retune,
     "reject": case_reject,
     "fresh": case_fresh,
+    "weakfresh": case_weakfresh,
     "resets": case_resets,
     "spi": case_spi,
     "cutoff": case_cutoff,

@@ -105,11 +105,12 @@ def slot_words(memory, slot):
     return memory[bank][base:base + 57]
 
 
-def run_equalizer(memory, slot, fresh, values):
+def run_equalizer(memory, slot, fresh, values, locked=1):
     words = slot_words(memory, slot)
     entries = entries_from_words(words)
     count = words[56] & 0xFF
-    outputs, weights, updated, used_count, new_count = model.equalize(entries, values, fresh, count)
+    outputs, weights, updated, used_count, new_count = model.equalize(entries, values, fresh, count,
+                                                                      bool(locked))
     bank, base = model.eq_location(slot, 0)
     for offset, word in enumerate(model.eq_words(updated, new_count)):
         memory[bank][base + offset] = word
@@ -129,14 +130,19 @@ def make_comb(rng, path):
         bins = random_bins(rng, style)
         slot = rng.randrange(120)
         fresh = rng.randrange(2)
-        jobs_out.append((fresh << 7) | slot)
+        locked = number % 3 != 1
+        jobs_out.append((locked << 8) | (fresh << 7) | slot)
         bins_out.extend(bins_word(b) for b in bins)
         for re, im in model.combine(bins):
             expect_out.append((u16(re) << 16) | u16(im))
     write_hex(os.path.join(path, "bins.hex"), bins_out, 12)
-    write_hex(os.path.join(path, "jobs.hex"), jobs_out, 2)
+    write_hex(os.path.join(path, "jobs.hex"), jobs_out, 3)
     write_hex(os.path.join(path, "expect.hex"), expect_out, 8)
     return len(styles)
+
+
+# Unlocked jobs write their entries back as read
+EQ_UNLOCKED_JOBS = (2, 5, 11, 12, 20)
 
 
 def eq_job_plan():
@@ -158,17 +164,18 @@ def make_eq(rng, path):
     symbols_out = []
     expect_out = []
     counts_out = []
-    for slot, fresh, style in eq_job_plan():
+    for number, (slot, fresh, style) in enumerate(eq_job_plan()):
         values = symbol_values(rng, style)
-        outputs, weights, used_count = run_equalizer(memory, slot, fresh, values)
-        jobs_out.append((fresh << 7) | slot)
+        locked = int(number not in EQ_UNLOCKED_JOBS)
+        outputs, weights, used_count = run_equalizer(memory, slot, fresh, values, locked)
+        jobs_out.append((locked << 8) | (fresh << 7) | slot)
         counts_out.append(used_count)
         symbols_out.extend((u16(re) << 16) | u16(im) for re, im in values)
         expect_out.extend((u16(z[0]) << 24) | (u16(z[1]) << 8) | nw for z, nw in zip(outputs, weights))
     final = [word for bank in memory for word in bank]
     write_hex(os.path.join(path, "init.hex"), initial, 16)
     write_hex(os.path.join(path, "final.hex"), final, 16)
-    write_hex(os.path.join(path, "jobs.hex"), jobs_out, 2)
+    write_hex(os.path.join(path, "jobs.hex"), jobs_out, 3)
     write_hex(os.path.join(path, "symbols.hex"), symbols_out, 8)
     write_hex(os.path.join(path, "expect.hex"), expect_out, 10)
     write_hex(os.path.join(path, "counts.hex"), counts_out, 2)
@@ -224,29 +231,29 @@ def make_sb(rng, path):
 
 
 def make_chain(rng, path):
-    plan = [(5, 1, "small"), (5, 0, "small"), (10, 1, "mixed"), (5, 0, "small"),
-            (10, 0, "small"), (99, 1, "full"), (99, 0, "small"), (5, 0, "mixed"),
-            (0, 1, "small"), (0, 0, "small")]
+    plan = [(5, 1, 1, "small"), (5, 0, 1, "small"), (10, 1, 0, "mixed"), (5, 0, 1, "small"),
+            (10, 0, 1, "small"), (99, 1, 1, "full"), (99, 0, 0, "small"), (5, 0, 1, "mixed"),
+            (0, 1, 1, "small"), (0, 0, 1, "small")]
     memory = random_memory(rng)
     initial = [word for bank in memory for word in bank]
     bins_out = []
     jobs_out = []
     expect_out = []
-    for slot, fresh, style in plan:
+    for slot, fresh, locked, style in plan:
         bins = random_bins(rng, style)
         values = model.combine(bins)
-        outputs, weights, used_count = run_equalizer(memory, slot, fresh, values)
+        outputs, weights, used_count = run_equalizer(memory, slot, fresh, values, locked)
         bits = model.demap(outputs, weights)
         job = [slot & 0x7F, used_count] + [b & 0xFF for b in bits]
         assert len(job) == model.JOB_BYTES
         bins_out.extend(bins_word(b) for b in bins)
-        jobs_out.append((fresh << 7) | slot)
+        jobs_out.append((locked << 8) | (fresh << 7) | slot)
         expect_out.extend(job)
     final = [word for bank in memory for word in bank]
     write_hex(os.path.join(path, "init.hex"), initial, 16)
     write_hex(os.path.join(path, "final.hex"), final, 16)
     write_hex(os.path.join(path, "bins.hex"), bins_out, 12)
-    write_hex(os.path.join(path, "jobs.hex"), jobs_out, 2)
+    write_hex(os.path.join(path, "jobs.hex"), jobs_out, 3)
     write_hex(os.path.join(path, "expect.hex"), expect_out, 2)
     return len(plan)
 

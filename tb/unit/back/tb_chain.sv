@@ -17,6 +17,7 @@ reg         frame_ready;
 reg  [1:0]  frame_id;
 reg  [6:0]  frame_slot;
 reg         frame_fresh;
+reg         frame_locked;
 wire        frame_take;
 wire        frame_release;
 wire        rd_req;
@@ -31,6 +32,7 @@ wire        sb_space;
 wire        sym_start;
 wire [6:0]  sym_slot;
 wire        sym_fresh;
+wire        sym_locked;
 wire        sym_valid;
 wire [6:0]  sym_index;
 wire [15:0] sym_re;
@@ -58,7 +60,7 @@ wire        sb_last;
 wire        job_done;
 
 reg  [47:0] bin_memory [0:MAX_JOBS*256-1];
-reg  [7:0]  jobs [0:MAX_JOBS-1];
+reg  [8:0]  jobs [0:MAX_JOBS-1];
 reg  [7:0]  expect_bytes [0:MAX_JOBS*463-1];
 reg  [63:0] initial_words [0:5*BANK_WORDS-1];
 reg  [63:0] final_words [0:5*BANK_WORDS-1];
@@ -90,6 +92,7 @@ iboc_comb u_comb (
     .frame_id      (frame_id),
     .frame_slot    (frame_slot),
     .frame_fresh   (frame_fresh),
+    .frame_locked  (frame_locked),
     .frame_take    (frame_take),
     .frame_release (frame_release),
     .rd_req        (rd_req),
@@ -102,6 +105,7 @@ iboc_comb u_comb (
     .sym_start     (sym_start),
     .sym_slot      (sym_slot),
     .sym_fresh     (sym_fresh),
+    .sym_locked    (sym_locked),
     .sym_valid     (sym_valid),
     .sym_index     (sym_index),
     .sym_re        (sym_re),
@@ -109,24 +113,25 @@ iboc_comb u_comb (
 );
 
 iboc_eq u_eq (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (1'b0),
-    .sym_start (sym_start),
-    .sym_slot  (sym_slot),
-    .sym_fresh (sym_fresh),
-    .sym_valid (sym_valid),
-    .sym_index (sym_index),
-    .sym_re    (sym_re),
-    .sym_im    (sym_im),
-    .eqo_start (eqo_start),
-    .eqo_slot  (eqo_slot),
-    .eqo_count (eqo_count),
-    .eqo_valid (eqo_valid),
-    .eqo_index (eqo_index),
-    .eqo_re    (eqo_re),
-    .eqo_im    (eqo_im),
-    .eqo_nw    (eqo_nw)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (1'b0),
+    .sym_start  (sym_start),
+    .sym_slot   (sym_slot),
+    .sym_fresh  (sym_fresh),
+    .sym_locked (sym_locked),
+    .sym_valid  (sym_valid),
+    .sym_index  (sym_index),
+    .sym_re     (sym_re),
+    .sym_im     (sym_im),
+    .eqo_start  (eqo_start),
+    .eqo_slot   (eqo_slot),
+    .eqo_count  (eqo_count),
+    .eqo_valid  (eqo_valid),
+    .eqo_index  (eqo_index),
+    .eqo_re     (eqo_re),
+    .eqo_im     (eqo_im),
+    .eqo_nw     (eqo_nw)
 );
 
 iboc_demap u_demap (
@@ -176,6 +181,7 @@ always @(*) begin
     frame_id = taken[1:0];
     frame_slot = jobs[taken % MAX_JOBS][6:0];
     frame_fresh = jobs[taken % MAX_JOBS][7];
+    frame_locked = jobs[taken % MAX_JOBS][8];
 end
 
 // FFT read port with bank use like stages 2 to 4

@@ -15,6 +15,7 @@ reg         frame_ready;
 reg  [1:0]  frame_id;
 reg  [6:0]  frame_slot;
 reg         frame_fresh;
+reg         frame_locked;
 wire        frame_take;
 wire        frame_release;
 wire        rd_req;
@@ -27,13 +28,14 @@ reg         sb_space;
 wire        sym_start;
 wire [6:0]  sym_slot;
 wire        sym_fresh;
+wire        sym_locked;
 wire        sym_valid;
 wire [6:0]  sym_index;
 wire [15:0] sym_re;
 wire [15:0] sym_im;
 
 reg  [47:0] bin_memory [0:MAX_JOBS*256-1];
-reg  [7:0]  jobs [0:MAX_JOBS-1];
+reg  [8:0]  jobs [0:MAX_JOBS-1];
 reg  [31:0] expect_symbols [0:MAX_JOBS*111-1];
 
 integer job_count;
@@ -69,6 +71,7 @@ iboc_comb dut (
     .frame_id      (frame_id),
     .frame_slot    (frame_slot),
     .frame_fresh   (frame_fresh),
+    .frame_locked  (frame_locked),
     .frame_take    (frame_take),
     .frame_release (frame_release),
     .rd_req        (rd_req),
@@ -81,6 +84,7 @@ iboc_comb dut (
     .sym_start     (sym_start),
     .sym_slot      (sym_slot),
     .sym_fresh     (sym_fresh),
+    .sym_locked    (sym_locked),
     .sym_valid     (sym_valid),
     .sym_index     (sym_index),
     .sym_re        (sym_re),
@@ -98,6 +102,7 @@ always @(*) begin
     frame_id = taken[1:0];
     frame_slot = jobs[taken % MAX_JOBS][6:0];
     frame_fresh = jobs[taken % MAX_JOBS][7];
+    frame_locked = jobs[taken % MAX_JOBS][8];
 end
 
 always @(posedge clk) begin
@@ -167,8 +172,8 @@ always @(posedge clk) begin
             $display("ERROR cycle %0d: sym_start %0d cycles after the last symbol", cycle, cycle - last_symbol_cycle);
             errors = errors + 1;
         end
-        if (sym_slot != jobs[started][6:0] || sym_fresh != jobs[started][7]) begin
-            $display("ERROR cycle %0d: job %0d descriptor %0d/%0d", cycle, started, sym_slot, sym_fresh);
+        if (sym_slot != jobs[started][6:0] || sym_fresh != jobs[started][7] || sym_locked != jobs[started][8]) begin
+            $display("ERROR cycle %0d: job %0d descriptor %0d/%0d/%0d", cycle, started, sym_slot, sym_fresh, sym_locked);
             errors = errors + 1;
         end
         started <= started + 1;

@@ -14,6 +14,7 @@ reg         rst_n = 1'b1;
 reg         sym_start = 1'b0;
 reg  [6:0]  sym_slot = 7'd0;
 reg         sym_fresh = 1'b0;
+reg         sym_locked = 1'b0;
 reg         sym_valid = 1'b0;
 reg  [6:0]  sym_index = 7'd0;
 reg  [15:0] sym_re = 16'd0;
@@ -29,7 +30,7 @@ wire [7:0]  eqo_nw;
 
 reg  [63:0] initial_words [0:5*BANK_WORDS-1];
 reg  [63:0] final_words [0:5*BANK_WORDS-1];
-reg  [7:0]  jobs [0:MAX_JOBS-1];
+reg  [8:0]  jobs [0:MAX_JOBS-1];
 reg  [31:0] symbols [0:MAX_JOBS*111-1];
 reg  [39:0] expect_out [0:MAX_JOBS*111-1];
 reg  [7:0]  counts [0:MAX_JOBS-1];
@@ -50,24 +51,25 @@ function integer interval_of(input integer index);
 endfunction
 
 iboc_eq dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (1'b0),
-    .sym_start (sym_start),
-    .sym_slot  (sym_slot),
-    .sym_fresh (sym_fresh),
-    .sym_valid (sym_valid),
-    .sym_index (sym_index),
-    .sym_re    (sym_re),
-    .sym_im    (sym_im),
-    .eqo_start (eqo_start),
-    .eqo_slot  (eqo_slot),
-    .eqo_count (eqo_count),
-    .eqo_valid (eqo_valid),
-    .eqo_index (eqo_index),
-    .eqo_re    (eqo_re),
-    .eqo_im    (eqo_im),
-    .eqo_nw    (eqo_nw)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (1'b0),
+    .sym_start  (sym_start),
+    .sym_slot   (sym_slot),
+    .sym_fresh  (sym_fresh),
+    .sym_locked (sym_locked),
+    .sym_valid  (sym_valid),
+    .sym_index  (sym_index),
+    .sym_re     (sym_re),
+    .sym_im     (sym_im),
+    .eqo_start  (eqo_start),
+    .eqo_slot   (eqo_slot),
+    .eqo_count  (eqo_count),
+    .eqo_valid  (eqo_valid),
+    .eqo_index  (eqo_index),
+    .eqo_re     (eqo_re),
+    .eqo_im     (eqo_im),
+    .eqo_nw     (eqo_nw)
 );
 
 always #5.5555 clk = ~clk;
@@ -154,6 +156,7 @@ task automatic drive_job(input integer job, input integer tight);
     sym_start <= 1'b1;
     sym_slot <= jobs[job][6:0];
     sym_fresh <= jobs[job][7];
+    sym_locked <= jobs[job][8];
     @(posedge clk);
     sym_start <= 1'b0;
     wait_cycles = tight ? 7 : 7 + ($urandom % 6);

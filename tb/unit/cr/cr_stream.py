@@ -77,7 +77,7 @@ class CarrierRecoveryReference:
         outstanding = block["outstanding"] if block["retune"] else self.outstanding[slot]
         buffer, new_state, error_sum, locked, report, new_outstanding, _ = model.cr_block(
             start, outstanding, block["retune"], samples, report_enable=self.report_en)
-        self.expected.append(f"C {self.buffer} {slot} {int(block['fresh'])}")
+        self.expected.append(f"C {self.buffer} {slot} {int(block['fresh'])} {int(locked)}")
         for value in buffer:
             self.expected.append(f"D {model.fft_in_word(value):08x}")
         if report is not None:

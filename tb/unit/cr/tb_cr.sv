@@ -24,6 +24,7 @@ wire          in_commit;
 wire          in_commit_buf;
 wire  [6:0]   in_commit_slot;
 wire          in_commit_fresh;
+wire          in_commit_locked;
 wire          rep_valid;
 wire  [6:0]   rep_slot;
 wire  [15:0]  rep_value;
@@ -52,6 +53,7 @@ iboc_cr dut (
     .in_commit_buf        (in_commit_buf),
     .in_commit_slot       (in_commit_slot),
     .in_commit_fresh      (in_commit_fresh),
+    .in_commit_locked     (in_commit_locked),
     .rep_valid            (rep_valid),
     .rep_slot             (rep_slot),
     .rep_value            (rep_value),
@@ -100,7 +102,7 @@ always @(posedge clk) begin
         write_count[in_buf] <= write_count[in_buf] + 1;
     end
     if (in_commit) begin
-        $fdisplay(output_file, "C %0d %0d %0d", in_commit_buf, in_commit_slot, in_commit_fresh);
+        $fdisplay(output_file, "C %0d %0d %0d %0d", in_commit_buf, in_commit_slot, in_commit_fresh, in_commit_locked);
         for (int a = 0; a < 256; a++) begin
             $fdisplay(output_file, "D %08x", buffer_memory[in_commit_buf][a]);
         end

@@ -34,6 +34,7 @@ wire          in_commit;
 wire          in_commit_buf;
 wire  [6:0]   in_commit_slot;
 wire          in_commit_fresh;
+wire          in_commit_locked;
 wire          rep_valid;
 wire  [6:0]   rep_slot;
 wire  [15:0]  rep_value;
@@ -107,6 +108,7 @@ iboc_cr u_cr (
     .in_commit_buf        (in_commit_buf),
     .in_commit_slot       (in_commit_slot),
     .in_commit_fresh      (in_commit_fresh),
+    .in_commit_locked     (in_commit_locked),
     .rep_valid            (rep_valid),
     .rep_slot             (rep_slot),
     .rep_value            (rep_value),
@@ -160,7 +162,7 @@ always @(posedge clk) begin
     // random initial values last until the first clock edge applies the reset
     if (core_cycle >= 2) begin
         if (in_commit) begin
-            $fdisplay(output_file, "C %0d %0d %0d", in_commit_buf, in_commit_slot, in_commit_fresh);
+            $fdisplay(output_file, "C %0d %0d %0d %0d", in_commit_buf, in_commit_slot, in_commit_fresh, in_commit_locked);
             for (int a = 0; a < 256; a++) $fdisplay(output_file, "D %08x", buffer_memory[in_commit_buf][a]);
             if (core_cycle - last_word_cycle > max_commit_delay) max_commit_delay = core_cycle - last_word_cycle;
         end

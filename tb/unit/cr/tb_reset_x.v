@@ -26,6 +26,7 @@ wire         in_commit;
 wire         in_commit_buf;
 wire [6:0]   in_commit_slot;
 wire         in_commit_fresh;
+wire         in_commit_locked;
 wire         rep_valid;
 wire [6:0]   rep_slot;
 wire [15:0]  rep_value;
@@ -95,6 +96,7 @@ iboc_cr u_cr (
     .in_commit_buf         (in_commit_buf),
     .in_commit_slot        (in_commit_slot),
     .in_commit_fresh       (in_commit_fresh),
+    .in_commit_locked      (in_commit_locked),
     .rep_valid             (rep_valid),
     .rep_slot              (rep_slot),
     .rep_value             (rep_value),

@@ -41,11 +41,13 @@ logic        in_commit = 1'b0;
 logic        in_commit_buf = 1'b0;
 logic [6:0]  in_commit_slot = 7'd0;
 logic        in_commit_fresh = 1'b0;
+logic        in_commit_locked = 1'b0;
 
 logic        frame_ready;
 logic [1:0]  frame_id;
 logic [6:0]  frame_slot;
 logic        frame_fresh;
+logic        frame_locked;
 logic        frame_take = 1'b0;
 logic        frame_release = 1'b0;
 
@@ -61,30 +63,32 @@ always #5 clk = ~clk;
 iboc_fft #(
     .FFT_MULTS (FFT_MULTS)
 ) dut (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .test_mode       (test_mode),
-    .in_we           (in_we),
-    .in_buf          (in_buf),
-    .in_addr         (in_addr),
-    .in_wdata        (in_wdata),
-    .in_free         (in_free),
-    .in_commit       (in_commit),
-    .in_commit_buf   (in_commit_buf),
-    .in_commit_slot  (in_commit_slot),
-    .in_commit_fresh (in_commit_fresh),
-    .frame_ready     (frame_ready),
-    .frame_id        (frame_id),
-    .frame_slot      (frame_slot),
-    .frame_fresh     (frame_fresh),
-    .frame_take      (frame_take),
-    .frame_release   (frame_release),
-    .rd_req          (rd_req),
-    .rd_frame        (rd_frame),
-    .rd_bin          (rd_bin),
-    .rd_grant        (rd_grant),
-    .rd_valid        (rd_valid),
-    .rd_data         (rd_data)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .in_we            (in_we),
+    .in_buf           (in_buf),
+    .in_addr          (in_addr),
+    .in_wdata         (in_wdata),
+    .in_free          (in_free),
+    .in_commit        (in_commit),
+    .in_commit_buf    (in_commit_buf),
+    .in_commit_slot   (in_commit_slot),
+    .in_commit_fresh  (in_commit_fresh),
+    .in_commit_locked (in_commit_locked),
+    .frame_ready      (frame_ready),
+    .frame_id         (frame_id),
+    .frame_slot       (frame_slot),
+    .frame_fresh      (frame_fresh),
+    .frame_locked     (frame_locked),
+    .frame_take       (frame_take),
+    .frame_release    (frame_release),
+    .rd_req           (rd_req),
+    .rd_frame         (rd_frame),
+    .rd_bin           (rd_bin),
+    .rd_grant         (rd_grant),
+    .rd_valid         (rd_valid),
+    .rd_data          (rd_data)
 );
 
 // -----------------------------------------------------------------------------
@@ -206,6 +210,7 @@ initial begin : carrier_recovery
                 in_commit_buf = buffer;
                 in_commit_slot = job_words[job + 1][6:0];
                 in_commit_fresh = job_words[job + 1][7];
+                in_commit_locked = ^job_words[job + 1][7:0];
                 commit_cycle[job] = cycle;
             end
             @(negedge clk);
@@ -223,6 +228,7 @@ initial begin : carrier_recovery
             in_commit_buf = buffer;
             in_commit_slot = job_words[job + 1][6:0];
             in_commit_fresh = job_words[job + 1][7];
+            in_commit_locked = ^job_words[job + 1][7:0];
             commit_cycle[job] = cycle;
             @(negedge clk);
             in_commit = 1'b0;
@@ -338,9 +344,11 @@ initial begin : combiner
         if ((flags & WAIT_IDLE) != 0 && int'(cycle - commit_cycle[job]) > longest_latency) begin
             longest_latency = int'(cycle - commit_cycle[job]);
         end
-        if (frame_slot != job_words[job + 1][6:0] || frame_fresh != job_words[job + 1][7]) begin
-            fail($sformatf("job %0d: frame slot %0d fresh %0d, expected %0d %0d", job, frame_slot,
-                           frame_fresh, job_words[job + 1][6:0], job_words[job + 1][7]));
+        if (frame_slot != job_words[job + 1][6:0] || frame_fresh != job_words[job + 1][7]
+            || frame_locked != ^job_words[job + 1][7:0]) begin
+            fail($sformatf("job %0d: frame slot %0d fresh %0d locked %0d, expected %0d %0d %0d", job, frame_slot,
+                           frame_fresh, frame_locked, job_words[job + 1][6:0], job_words[job + 1][7],
+                           ^job_words[job + 1][7:0]));
         end
         frame = int'(frame_id);
         frame_job[frame] = job;
