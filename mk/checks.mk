@@ -64,3 +64,17 @@ own-checks:
 	  printf "%-4s %-19s %s\n" $$verdict $$check "$${summary:-no verdict in $$log}"; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# IR-drop maps of both modes
+# ------------------------------------------------------------------------------
+
+IR_MAPS_SIGNOFF ?= $(CHECKS_SIGNOFF)
+IR_MAPS_OUT     ?= doc/ir
+IR_MAPS_RUN     ?=
+
+.PHONY: ir-maps
+
+# Every title and table row names the run, so IR_MAPS_RUN must be given
+ir-maps:
+	$(PYTHON_EXE) scripts/ir_maps.py --signoff $(IR_MAPS_SIGNOFF) --run "$(IR_MAPS_RUN)" --out $(IR_MAPS_OUT)
