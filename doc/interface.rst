@@ -50,7 +50,7 @@ Ports                            Clock         Input      Output     Load
 ``sb_last``                      the pin
 ``spi_csn``, ``spi_mosi``,       ``spi_sck``   40.0 ns    40.0 ns    5 pF
 ``spi_miso``
-all, shift and capture           ``test_clk``  20%        20%        5 pF
+all, shift and capture           ``test_clk``  20%        20%        5 pF, ``sb_*`` 10 pF
 ================================ ============= ========== ========== ========
 
 The ``fe_clk`` insertion delay from the pad to the capture registers is at
@@ -92,7 +92,7 @@ Address   Name             Access  Reset      Function
 0x01      ``CONTROL``      RW      0x0001     bit 0 ``REPORT_EN``, bit 8 ``CORE_RESET``,
                                               bit 9 ``FE_RESET``
 0x02      ``STATUS``       R/W1C   0x0000     event flags, table below
-0x03      ``IRQ_MASK``     RW      0x0000     ``spi_irq`` = OR of ``STATUS`` and ``IRQ_MASK``
+0x03      ``IRQ_MASK``     RW      0x0000     ``spi_irq`` is high while a ``STATUS`` bit and its mask bit are 1
 0x04      ``JOB_COUNT``    R       0x0000     jobs whose ``sb_last`` has left, modulo 2^16
 0x10-0x17 ``SLOT_EN0..7``  RW      0x0000     bit b of ``SLOT_ENn`` enables slot 16 n + b
 ========= ================ ======= ========== ==========================================

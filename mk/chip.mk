@@ -50,7 +50,7 @@ define chip_stage
 	fi
 endef
 
-.PHONY: chip chip-floorplan chip-place chip-route chip-final chip-image chip-clean
+.PHONY: chip chip-floorplan chip-place chip-route chip-final chip-image chip-clean pad-list
 
 chip: chip-final
 
@@ -102,6 +102,17 @@ chip-final: chip-route $(CHIP_CORE_GDS)
 chip-image: chip-final
 	$(PYTHON_EXE) flow/scripts/chip_image.py --gds $(CHIP_RESULTS)/6_final.gds \
 	  --layers $(CHIP_PLATFORM)/sg13g2.lyp --png $(CHIP_IMAGE)
+
+# ------------------------------------------------------------------------------
+# Pad list
+# ------------------------------------------------------------------------------
+
+# Read from the final database as it stands, so make chip comes first
+PAD_LIST_ODB ?= $(CHIP_RESULTS)/6_final.odb
+
+pad-list:
+	openroad -python -no_init -no_splash -exit scripts/pad_list.py \
+	  --odb $(PAD_LIST_ODB) --out doc/pad_list.rst
 
 chip-clean:
 	rm -rf $(CHIP_WORK)

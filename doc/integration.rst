@@ -1,0 +1,364 @@
+=====================================
+Bellows-IBOC integration notes
+=====================================
+
+1 Design
+========
+
+``iboc_chip`` is a 3,498 um square die in IHP SG13G2 that demodulates
+hybrid AM IBOC for up to 120 station slots. It holds the hardened block
+``iboc_core`` inside a ring of 65 pads: 45 signal pads, 6 core VDD and 6 core
+VSS pads, and 8 I/O supply pads. The core runs at 1.2 V (1.08 to 1.32 V over
+the sign-off corners) and the pad ring at 3.3 V (3.0 to 3.6 V). Formats,
+registers and the port list are given in the specification and the interface
+description. These notes cover what a board and a tester must provide.
+The pad list and every figure of the chip come from run 11's chip, whose
+database is the same as run 10's.
+
+The design is not signed off. Section 8 lists every open item, and each
+figure below names the run that produced it.
+
+2 Pads
+======
+
+The pad list gives every pad's cell, edge, order and coordinates. It is
+generated from the chip's final database, and the generator fails on any
+pad count or edge that differs from the split below.
+
+====== ============================================================ ====== ============ ========== =====
+Edge   Signal pads, in order                                        Signal Core VDD/VSS I/O supply Total
+====== ============================================================ ====== ============ ========== =====
+West   ``fe_clk``, ``fe_valid``, ``fe_sob``, ``fe_data[0]`` to      19     1 pair       1 pair     23
+       ``fe_data[15]``, from the north corner
+North  ``ofs_data[0..3]``, ``ofs_valid``, ``spi_sck``, ``spi_csn``, 14     2 pairs      1 pair     20
+       ``spi_mosi``, ``spi_miso``, ``spi_irq``, ``rst_n``,
+       ``test_mode``, ``scan_en``, ``test_clk``, from the west
+       corner
+East   ``sb_valid``, ``sb_data[0..3]``, ``sb_clk``,                 11     1 pair       1 pair     15
+       ``sb_data[4..7]``, ``sb_last``, north to south
+South  ``clk_core``                                                 1      2 pairs      1 pair     7
+====== ============================================================ ====== ============ ========== =====
+
+Every input is an ``sg13g2_IOPadIn``. ``ofs_*``, ``spi_miso`` and
+``spi_irq`` leave through ``sg13g2_IOPadOut16mA`` pads, and ``sb_*`` and
+``sb_clk`` through ``sg13g2_IOPadOut30mA`` pads. No pad is bidirectional,
+and no pad has a pull-up or pull-down, so every input must be driven at all
+times, and ``test_mode`` and ``scan_en`` must be held low in functional use.
+
+3 Clocks and board timing
+=========================
+
+3.1 Clocks
+----------
+
+The chip has four clock inputs and one forwarded clock output.
+
+============ ========== ========================= ================================ ==============
+Clock        Pad        Frequency                 Relation                         Modes
+============ ========== ========================= ================================ ==============
+``clk_core`` south, 4   90 MHz (11.111 ns)        engine clock                     func
+``fe_clk``   west, 1    25 MHz (40 ns)            asynchronous to ``clk_core``     func
+``spi_sck``  north, 6   10 MHz at most (100 ns)   asynchronous, only inside a      func
+                                                  frame
+``sb_clk``   east, 8    45 MHz (``clk_core`` / 2) output, forwarded with the soft  func
+                                                  bits, running continuously
+``test_clk`` north, 14  80 MHz (12.5 ns)          four 20 MHz group clocks inside  shift, capture
+============ ========== ========================= ================================ ==============
+
+Every clock is constrained with a 50% duty cycle, 0.33 ns setup and 0.05 ns
+hold uncertainty, except ``fe_clk``, which carries 1.0 ns for both. The
+``fe_clk`` tree from the pad to the capture registers is 1.797 ns against
+its limit of 3.5 ns (run 11, flat, slow corner). The two pad cells, the
+clock pad and the tree share the 14 ns that the board's 26 ns leave of the
+``fe_clk`` period, and the chip's timing in all three modes at every corner
+shows setup +2.31 ns and hold +0.967 ns worst (run 11, by the core's
+timing views).
+
+3.2 Timing at the pins
+----------------------
+
+The constraints assume the board timing below at the chip's pins. It is
+checked at the slow and fast corners with 5% OCV. A port launched by the chip changes after the
+named edge, and a port captured by the chip is sampled at the next rising
+edge of its clock.
+
+============================== ================= ======================================== ========
+Ports                          Reference         At the pins                              Load
+============================== ================= ======================================== ========
+``fe_data``, ``fe_valid``,     ``fe_clk`` rise   the board changes them 2.0 to 26.0 ns    (none)
+``fe_sob``                                       after a rising edge
+``ofs_data``, ``ofs_valid``    ``fe_clk`` rise   valid 26.0 ns before the next rising     5 pF
+                                                 edge, unchanged before the launching one
+``sb_data``, ``sb_valid``,     ``sb_clk`` rise   valid 10.0 ns before the next rising     10 pF
+``sb_last``                    at its own pin    edge, unchanged before the launching one
+``sb_clk``                     (clock)           forwarded from a register beside the     10 pF
+                                                 soft-bit output registers
+``spi_csn``, ``spi_mosi``      ``spi_sck`` rise  arrive 0 to 40.0 ns after a rising edge  (none)
+``spi_miso``                   ``spi_sck`` fall  valid 40.0 ns before the next rising     5 pF
+                                                 edge
+``spi_irq``                    none              within 51.1 ns of the ``clk_core`` edge  5 pF
+                                                 that sets it (level)
+``rst_n``                      none              asynchronous assertion                   (none)
+============================== ================= ======================================== ========
+
+The soft bits are timed over two ``clk_core`` cycles. Each byte leaves with
+a rising edge of ``sb_clk`` and is sampled by the board at the next one.
+Four delay cells on every functional soft-bit path make the data trail
+``sb_clk`` at the pins, so a board register with a hold time of 0 ns or
+less, flight skew included, captures them. Inputs are timed with the edge
+rate of an ``sg13g2_buf_4`` driver at the pad.
+
+4 Resets
+========
+
+4.1 Start-up
+------------
+
+The chip is brought up as follows:
+
+1. Hold ``test_mode`` and ``scan_en`` low and ``rst_n`` low. ``test_clk``
+   may stop or run, since in functional mode it clocks only the test clock
+   counter.
+2. Start ``clk_core`` and ``fe_clk``.
+3. Release ``rst_n`` after at least 200 ns. The release passes a two-stage
+   synchronizer in each of the two clock domains, so both clocks must run.
+4. Configure the chip over SPI. The first frame after the release works
+   like any other. After ``rst_n`` every slot is disabled, ``REPORT_EN`` is
+   1 and ``IRQ_MASK`` is 0.
+5. Enable slots in ``SLOT_EN0`` to ``SLOT_EN7``. An enable takes effect at
+   the slot's next header, and blocks of a disabled slot are dropped and
+   flagged in ``STATUS``.
+
+4.2 Reset lengths
+-----------------
+
+Each reset and its minimum length are listed below. No port accepts a
+transfer while the logic behind it is in reset.
+
+================== ======================== ====================== =========================================
+Reset              Started by               Minimum length         Released
+================== ======================== ====================== =========================================
+``rst_n``          pin low                  200 ns                 two-stage synchronizers in ``clk_core``
+                                                                   and ``fe_clk``, SPI at the next falling
+                                                                   ``spi_csn``
+Core soft reset    1 to ``CONTROL`` bit 8   16 ``clk_core`` cycles two-stage synchronizer in ``clk_core``
+                                            (178 ns), counted on
+                                            chip
+Front-end soft     1 to ``CONTROL`` bit 9   16 ``clk_core`` cycles two-stage synchronizer in ``fe_clk``
+reset                                       (178 ns), counted on
+                                            chip
+SPI frame          ``spi_csn`` high         200 ns between frames  falling ``spi_csn``
+================== ======================== ====================== =========================================
+
+A soft reset bit reads 1 until its pulse ends, so the host can read
+``CONTROL`` to see the pulse end. A core soft reset cuts off a job on
+``sb_data`` and leaves ``sb_clk`` running. After any reset the front-end
+receive drops words until the next header, so the front end must resume
+with a header. The effects of each reset are given in the specification,
+section 6.2.
+
+5 Test mode and scan
+====================
+
+5.1 Group clocks
+----------------
+
+Every flop but the two-bit test clock counter is a scan flop, 5,424 in
+all, in eight chains of two per group. A group is a horizontal band of the
+core with about a quarter of the flops. The counter advances on every
+rising edge of ``test_clk`` and is cleared by ``rst_n``, and group g is
+clocked at the edges where the count is g. The first rising edge after
+``rst_n`` rises therefore clocks group 0, the next group 1, and so on, so
+each group runs at 20 MHz and consecutive group edges are 12.5 ns apart.
+Shift and capture use the same stagger.
+
+The chains are listed below with their lengths in run 11's final netlist.
+
+===== ============== ============== ===== ============ ======
+Chain Scan in        Scan out       Group Band         Length
+===== ============== ============== ===== ============ ======
+0     ``fe_data[0]`` ``sb_data[0]`` 0     north        648
+1     ``fe_data[1]`` ``sb_data[1]`` 0     north        649
+2     ``fe_data[2]`` ``sb_data[2]`` 1     upper middle 694
+3     ``fe_data[3]`` ``sb_data[3]`` 1     upper middle 695
+4     ``fe_data[4]`` ``sb_data[4]`` 2     lower middle 706
+5     ``fe_data[5]`` ``sb_data[5]`` 2     lower middle 707
+6     ``fe_data[6]`` ``sb_data[6]`` 3     south        662
+7     ``fe_data[7]`` ``sb_data[7]`` 3     south        663
+===== ============== ============== ===== ============ ======
+
+The ``fe_clk`` and ``spi_sck`` domains take group 0. ``make scan-sim``
+shifted random data through all eight chains of run 11's final netlist and
+passed.
+
+5.2 Sequence
+------------
+
+A test runs as follows:
+
+1. With ``clk_core``, ``fe_clk``, ``spi_sck`` and ``test_clk`` held low,
+   pulse ``rst_n`` low for at least 200 ns. This also clears the test clock
+   counter.
+2. Raise ``test_mode``, then ``scan_en`` for shift. ``rst_n`` stays high
+   through shift and capture, and the functional clocks stay low, so the
+   clock muxes pass the group clocks alone.
+3. For shift, run ``test_clk`` at 80 MHz or slower. Chain c reads ``fe_data[c]``
+   at its group's edge and drives ``sb_data[c]``. A full load takes 707
+   pulses of group 2, that is 2,828 ``test_clk`` periods (35.4 us at
+   80 MHz).
+4. For capture, hold ``scan_en`` low for four ``test_clk`` periods, so that each
+   group captures once, in counter order. A group that captures later sees
+   the values already captured by the groups before it, which the test
+   patterns must model.
+5. Raise ``scan_en`` and unload while the next pattern loads.
+6. To leave test mode, assert ``rst_n``, lower ``scan_en`` and
+   ``test_mode``, start the functional clocks and release ``rst_n`` after
+   200 ns, as in section 4.1.
+
+The tester drives every input 0 to 2.5 ns after a rising edge of
+``test_clk`` at the pins and holds it to the next rising edge. Each output
+changes once per four periods, after its group's edge, and is strobed 2.5 ns
+before the end of the ``test_clk`` period that follows that edge. The
+outputs carry 5 pF in these modes, and ``sb_*`` and ``sb_clk`` 10 pF. The
+constraints time every output over two periods, which rests on each output
+holding at least two periods. The scan bench measured at least four, in
+shift only, on run 11's netlist.
+
+While ``test_mode`` is high every SRAM is held idle (``A_MEN``, ``A_WEN`` and
+``A_REN`` low) and the reset synchronizers are bypassed. The SRAMs are
+therefore not covered by the scan patterns, and their BIST ports are tied
+off, so the memories have no test of their own. ``ofs_*``, ``sb_valid``,
+``sb_last``, ``sb_clk``, ``spi_miso`` and ``spi_irq`` follow scan flops in
+test mode and can be compared after capture or masked.
+
+A slower ``test_clk`` keeps the order of the group edges and moves them
+further apart, which adds margin to every path between groups. Timing was
+checked at 12.5 ns only.
+
+6 Power
+=======
+
+6.1 Supplies
+------------
+
+The core supply enters through 6 VDD and 6 VSS pads into a ring of 20 um on
+TopMetal1 and TopMetal2, with TopMetal2 straps joined to every TopMetal1
+strap of ``iboc_core``. The I/O ring is fed by 4 IOVDD and 4 IOVSS pads, one
+pair on each edge.
+
+6.2 Power and static drop
+-------------------------
+
+The figures below are ``signoff``'s at the typical corner, static, with
+every supply pad taken as an ideal source. The functional power is that of
+the bench's sustained 120-station workload, and the shift power that of
+random-fill shift at 80 MHz.
+
+======================== ============== ========== ================ ========== =====
+Level and mode           Power          Drop VDD   Drop VSS         Limit [a]  Run
+======================== ============== ========== ================ ========== =====
+``iboc_core``, func      45.3 mW        0.105%     0.089% (1.07 mV) 0.32%      11
+                                        (1.26 mV)
+``iboc_core``, shift     26.2 mW        0.058%     0.043% (0.52 mV) 0.32%      11
+                                        (0.69 mV)
+``iboc_chip``, func      55.4 mW, of    0.072%     0.058% (0.70 mV) 1.28%      11
+[b]                      which pads     (0.86 mV)
+                         10.1 mW
+``iboc_chip``, shift     46.9 mW, of    0.072%     0.058% (0.70 mV) 1.28%      11
+[b] [c]                  which pads     (0.86 mV)
+                         1.6 mW
+======================== ============== ========== ================ ========== =====
+
+[a] At 1.0 times power. The 2% limit at 1.25 times power is shared as 1.6%
+for ``iboc_chip`` and 0.4% for ``iboc_core``. The two levels' drops add, so
+the func mode drops about 0.22% at 1.25 times power (estimate, scaled
+linearly from the sum).
+
+[b] Estimate. The chip's analysis takes the core as one block with its
+current at a single point, leaves out the pads' own current and does not
+analyse IOVDD and IOVSS.
+
+[c] The chip's shift run takes the core at its functional power (45.3 mW),
+so its figure bounds the shift case from above.
+
+These figures belong to run 11's core, and no drop has been computed for
+the ECO result of run 15. The maps of both modes at both levels, drawn from
+the same results of run 11, are given in the static IR drop document with the
+place and cause of each worst point.
+
+7 Package and tester assumptions
+================================
+
+The shift clocks are staggered because the package's ground
+pads and the tester's supply cannot take every flop switching on one edge.
+The design meets that by clocking one group per ``test_clk`` edge, in
+shift and in capture, and by holding the SRAMs idle in test mode. The
+groups of run 11 hold 1,297, 1,389, 1,413 and 1,325 flops, so no edge
+clocks more than 26.1% of them.
+
+The assumptions behind this are listed below.
+
+* The core draws 26.2 mW in random-fill shift (run 11, typical corner),
+  that is 21.8 mA from VDD on average and about 330 pJ per ``test_clk``
+  edge (estimate, averaged over the edges). Without the stagger the same
+  charge would fall on one edge in four.
+* Every one of the 6 VDD and 6 VSS pads is bonded and connected to the
+  tester's core supply, because the static drop above takes each as an
+  ideal source.
+* The tester runs ``test_clk`` at 80 MHz at most with a 50% duty cycle,
+  holds the functional clocks low, and meets the input and strobe times of
+  section 5.2 with 5 pF loads (10 pF on ``sb_*`` and ``sb_clk``).
+* No dynamic drop, bond-wire inductance or simultaneous switching of the
+  output pads has been analysed, so the margin per edge rests on the static
+  figures alone.
+
+8 Open items
+============
+
+The items below stand open in the latest figures. Most of them also stand,
+with their causes, among the project's pending sign-off items.
+
+============================== ==================================================== ========== =================
+Item                           Latest figure                                        Run        Limit
+============================== ==================================================== ========== =================
+Core setup, func, slow corner  +0.280 ns after the two-round ECO on run 12's route, 15, 11     0 ns
+                               not yet within a whole ``make signoff``, and
+                               -0.461 ns in run 11
+Core hold, func, fast corner   -0.003 ns at one endpoint in the FFT                 15         0 ns
+Slew and capacitance           6 slew and 7 capacitance pins over, slow corner,     15         Liberty and SDC
+                               in the north-west of the core                                   limits
+Clock slew                     431 ps at 6 clock pins of one ``fe_clk`` leaf,       11, 12, 15 150 ps
+                               typical corner
+Detoured nets                  298 nets routed over three times their pins' span    15         (none)
+                               plus 100 um
+Flat timing of both levels     setup -0.461 ns (the core's miss), hold +0.009 ns    11         0 ns
+Chip DRC                       not run, since ``signoff``'s check outgrows this     10, 6      clean
+                               machine (run 10's chip), and the stand-in has not
+                               finished (run 6's core)
+Core metal density             Metal1 26.6% and Metal2 30.0% over the core          10         35%
+                               (KLayout estimate)
+Core size                      47,842 cells at synthesis                            3          about 48,000
+Whole ``make signoff``         run 11 ended with failures, and the flow of run 14   11, 14     SIGNOFF PASS
+                               has no complete run
+Capture mode output hold       not simulated, since the scan bench covers shift     (none)     two periods
+                               only
+SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
+                               their BIST ports are tied off
+============================== ==================================================== ========== =================
+
+The chip's own sign-off (run 11, every check but DRC) passes 27 checks,
+LVS with the core as a signed-off block among them, and its ``levels``
+check waits for a passing core.
+
+Two weaknesses do not show in the figures above:
+
+* The SPI inputs are constrained against the rising edge of ``spi_sck``,
+  whereas a mode-0 host changes ``spi_mosi`` after the falling edge, so the
+  constraints do not check the capture margin of that launch.
+* The 200 ns minimum of ``spi_csn`` between frames has not been run in the
+  bench, whose frames are 550 ns apart.
+
+A weak station enabled fresh with a large carrier offset kept a few
+hard-decision errors per block in the lowest subcarrier pairs until the
+equalizer was changed to update only on locked blocks (specification,
+section 3.6). The bench case ``weakfresh`` covers it.
