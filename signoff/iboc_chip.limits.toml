@@ -92,3 +92,8 @@ max = 4000
 [[goal]]
 figure = "bench_max_symbol_cycles"
 max = 4350
+
+# outline at RTL freeze: 3,498 um square die, core cells and macros at 53% of the chip's core area
+[[goal]]
+figure = "die_area_um2"
+max = 12240000

@@ -9,6 +9,10 @@ ir_drop_pct = 0.32
 [routing]
 top_layer = "TopMetal1"
 
+# the block carries its own fill: the chip cannot add device or metal fill inside it
+[decks]
+density = true
+
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
