@@ -30,6 +30,7 @@ include mk/checks.mk
 include tb/scan/scan.mk
 include mk/views.mk
 include mk/chip.mk
+include mk/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors
