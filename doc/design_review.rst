@@ -73,3 +73,113 @@ Pads per edge (23, 20, 15 and 7), macro area (2.983 mm2), the equalizer map
 bus rate (1,948 cycles per block against 4,350 sustained), the latency budget
 and the soft-bit buffer (two jobs of 116 words) were recomputed and found
 sound.
+
+3 Floorplan change before its closure run
+=========================================
+
+The change moves the two FFT input buffers to the foot of the middle band
+under the loop-state memory, sets the west, north and east pins at the
+82 um pad pitch with each signal pad centred on its pin, lowers the
+placement density to 0.45, and returns the global-route adjustments to
+0.65, 0.5 and 0.15. It was reviewed against the requirements and sections
+1 to 8 of the specification before its closure run. No flow stage was run
+for the review. Its figures come from read-only queries on the last placed
+database of the old floorplan and on a copy of the change's floorplan
+database, on which the floorplan check and ``pins.tcl`` were also run. The
+findings are listed below. P1, P2 and P5 must be settled before the run.
+
+==== ============================================== ======== ============================================ =========================================
+No.  Failing case                                   Severity Fix or disposition                           Covered by
+==== ============================================== ======== ============================================ =========================================
+P1   The chip's pad script starts its count of pads serious  Start the count at 0, and show the check     floorplan stage of ``iboc_chip`` in the
+     that face their pins as an empty string and             failing once with one pad moved by 2 um.     closure run
+     then increments it. Tcl stops with "expected
+     integer but got """ at the first signal pad,
+     so the chip floorplan fails and the new pad
+     check has never run.
+P2   The backs of the two FFT input buffers stand   serious  Raise the two buffers by one channel and     congestion and detour count of the
+     exactly one channel (60 um) above the pins of           give carrier recovery 120 um again, which    change's first global route, and a
+     bank 0, from x = 10 to 863 um. Every SRAM               keeps the loop-state memory at y = 996.8 to  floorplan-check rule that keeps two
+     blocks Metal1 to Metal4, so the 153 nets that           1,115.6 um below the last west pin. The      channels clear in front of every
+     leave bank 0's wrapper (read data, write data,          present plan is kept only if the change's    2048-word bank
+     address and controls, counted on the old                first global route shows no gcell over
+     placed database) can leave only east along the          capacity in x = 10 to 964 um, y = 638 to 817
+     channel or over the buffers on TopMetal1. A 60          um and no detour on bank 0's nets. Section
+     um channel has 192 horizontal tracks after the          7.2 derives each channel's width from the
+     adjustments (71 on Metal3, 121 on Metal5), so           signals that pass it.
+     its east end is about 80% full before any
+     local wiring. This is the detour that the old
+     floorplan gave the loop-state memory, moved to
+     bank 0.
+P3   The soft-bit buffer is placed from the east    moderate Accepted if the change's first global route  congestion of the change's first global
+     pin span, so the 82 um pitch lowers its foot            shows no congestion there. Otherwise the     route at x = 1,918 to 2,703 um, y = 638
+     from 960.1 um to 729.1 um, 91 um above the              east pin run and the buffer are lifted       to 848 um
+     pins of bank 2. It covers the east 417 um of            together by one channel, which leaves the
+     that bank's 784 um pin edge, whose nets must            top pin 130 um clear of bank 4's window.
+     run west under its back (about 290 tracks)
+     before they can turn north.
+P4   The floorplan check requires each step between moderate Compare each pin with the first pin plus     floorplan check in CI
+     pins within 0.05 um of the pitch, but the pins          whole pitches within half a track (0.24 um),
+     snap to tracks (0.42 um in y on Metal3, 0.48            and hold the first west pin 41 um below and
+     um in x on Metal2). On the change's floorplan           the first north pin 20 um east of the core's
+     the steps are 81.9 and 82.32 um on the west             north-west corner. Each rule is seen to fail
+     and east and 81.6 and 82.08 um on the north,            once.
+     so "pin sides" fails, as it did at the old 40
+     um pitch (39.9 and 40.32 um). The check does
+     not hold the first west and north pins, on
+     which the pad script relies. It has no rule
+     that keeps the west pins at the north end, so
+     nothing else in it breaks.
+P5   The global-route adjustments return to 0.5 on  moderate The closure run starts only once the         the change's first global route and its
+     Metal3 and 0.15 above it, with which run 14's           change's first global route reports zero     run record
+     first global route left 5 gcells over capacity          overflow and its detour count at 0.5 and
+     (GRT-0116) and the router asked for 0.12                0.15, and the run record keeps both. On an
+     (GRT-0704). No figure yet shows that the new            overflow the override returns, with its
+     floorplan routes without overflow at these              reason in the run record.
+     values.
+P6   Fourteen of the 19 west pins lie below the 384 minor    Accepted. The input budget leaves 12.2 ns    signoff ``sta`` port budgets at both
+     x 386 um north-west region, whose foot is at            (40 ns less 26.83 ns and 1.0 ns of           corners, ``make check-insertion`` and
+     2,320.9 um. ``fe_data[15]`` at 1,189.4 um is            uncertainty) for the path from the pin to    flat timing
+     1,131 um from it, which adds about 8.4 mm of            its register, and the added delay counts
+     wire in all. Carrier recovery now stands about          only toward hold against the 2.0 ns minimum.
+     1,400 um from the receive FIFO (about 1,000 um          The ``fe_clk`` pin stays inside the region,
+     before).                                                so its tree is unchanged. The wire between
+                                                             pad and pin, which the core's budgets leave
+                                                             out, falls from up to about 830 um to about
+                                                             70 um.
+P7   Section 7.3 and a comment in ``pins.tcl`` say  minor    Both texts are corrected. The pad check then pad check of the chip floorplan
+     that the pad of ``clk_core`` stands at the              needs no exception for ``clk_core``.
+     middle of the south edge and is routed along
+     the ring. The pad script places it facing its
+     pin in the gap west of bank 1 (x = 1,232 to
+     1,312 um in the run 11 chip).
+P8   The pad positions in the integration notes,    minor    Regenerated from the chip of the closure     signoff ``ir`` on ``iboc_chip`` and the
+     the pad list and the chip's IR description are          run. The chip's drop of 0.071% against its   pad list
+     those of run 11. The west core pair moves               1.28% share leaves no IR risk from these
+     about 48 um north and the north supply pairs            moves.
+     up to 50 um west.
+==== ============================================== ======== ============================================ =========================================
+
+P1, P2, P4 and P7 were settled before the run. The pad count starts at 0,
+and the pad check stops the chip floorplan on the cores of earlier runs,
+whose pins stand at 40 um ("u_pad_e_sb_data_0 stands 168.1 um off its pin
+sb_data[0]"). The two FFT input buffers stand one channel above the band's
+foot, with 120 um for carrier recovery. The floorplan check compares each
+pin with the first pin plus whole pitches, within 0.5 um, and holds the
+first west and north pins. Both texts on ``clk_core`` are corrected. P3 and
+P5 are judged on the change's first global route, whose figures stand in
+the run record.
+
+The following were recomputed and found sound. The pads per edge (23, 20,
+15 and 7) and the supply pads are unchanged, and every run fits between the
+corners (west pads from y = 1,376 to 3,096 um with 82 um left to the
+corner, north pads from x = 383 to 1,529 um). Every signal pad lies within
+0.6 um of its pin. The check in ``pins.tcl`` passes with 13.8 um to spare
+below the last west pin and 7.6 um beside bank 3, and stops at an 84 um
+pitch on ``fe_data[15]`` beside the loop-state memory. The ``fe_clk`` and
+``spi_sck`` region stays in scan group 0, because only 590 of the 5,426
+flops of the old placement lie above its foot, against about 1,356 per
+band. The 180 um recovery channel has about 578 horizontal tracks for the
+324 nets that leave the wrappers of the loop-state memory and the input
+buffers. Bond pads 12 um apart keep more than the kit's recommended pad
+space of 8.4 um.

@@ -49,7 +49,8 @@ The sizing parameter ``FFT_MULTS`` (2, 3 or 4) sets the FFT's real multiplier
 count. It is a parameter of ``iboc_core`` with its default set in the RTL, and
 it is never overridden at instantiation. The FFT gives the same numbers at
 every value. The default is 2: the first synthesis gave 53,132 cells at 4 and
-47,842 at 2 (buffers aside), so 2 lies nearest the planned 30,000.
+47,842 at 2 (buffers aside), so 2 gives the smallest core. The planned size
+is therefore about 48,000 cells (section 7.1).
 
 1.2 Sustained rate and latency
 ------------------------------
@@ -298,7 +299,31 @@ For each symbol ``v`` with entry ``(g, nw)``:
 5. ``m = min(255, (|er| + |ei|) >> 5)``, ``nw' = nw + ((m - nw + 4) >> 3)``.
 
 The demapper gets ``z`` and the old ``nw``. The entry is written back with
-``g'`` and ``nw'``, and word 56 with the symbol count plus one.
+``g'`` and ``nw'`` (``g`` and ``nw`` on an unlocked job, see below), and word
+56 with the symbol count plus one.
+
+The update is applied only when the job's block was locked (section 3.3).
+An unlocked job writes every entry back as it was read (the fresh values for
+a fresh job), while ``z``, the soft bits and the symbol count are formed as
+usual. While the loop pulls in, the analog host does not cancel in the
+lowest pairs, so ``v`` of symbols 0 to 2 can reach the 16-bit limit, and one
+update would then move ``g`` by about 900. The decision-directed update
+would hold such a coefficient at a rotation of 90 or 180 degrees, which it
+cannot leave. The table below gives the hard-decision bit errors per block
+of the ``levels`` bench case's weak station (seed 301, level shift 4, noise
+at -70 dBc) enabled fresh on its own, from a model run of 22 blocks per
+offset. Its loop is locked from block 2.
+
+=========== ========== ========== ========================== ==========================
+Offset      Block 0    Block 1    Blocks 2 to 21, lock rule  Blocks 2 to 21, every job
+=========== ========== ========== ========================== ==========================
++50 Hz      169        42         0                          1 each (symbol 1)
+-50 Hz      163        28         0                          2 each (symbol 1)
+=========== ========== ========== ========================== ==========================
+
+Over seeds 295 to 310, the lock rule leaves no error from block 3 on in any
+of the 32 runs, and at most 2 in block 2. Updating on every job left 1 to 4
+errors on symbols 0 to 2 in every block from 2 to 21 in 25 of the runs.
 
 3.7 Demapper
 ------------
@@ -326,8 +351,9 @@ A job's soft bits are the demapper's bytes for symbols 0 to 110 in turn.
 ------------------
 
 A job descriptor travels with every job from carrier recovery to the
-soft-bit output. It holds ``slot`` (7 bits) and ``fresh`` (1 bit). The
-equalizer adds the symbol count (8 bits).
+soft-bit output. It holds ``slot`` (7 bits), ``fresh`` (1 bit) and
+``locked`` (1 bit, the block's lock decision of section 3.3). The equalizer
+adds the symbol count (8 bits).
 
 4.2 Unit ports
 --------------
@@ -340,20 +366,21 @@ back-pressure unless a ready is listed. Unit boundaries are:
   front-end receive pops a word when valid and ready are both high.
 * ``iboc_cr`` to ``iboc_fft``: input buffer write port ``in_we``,
   ``in_buf``, ``in_addr[7:0]``, ``in_wdata[31:0]``; ``in_free[1:0]`` from the
-  FFT; ``in_commit`` (one cycle) with ``in_commit_buf``, ``in_commit_slot[6:0]``
-  and ``in_commit_fresh``. A buffer is owned by carrier recovery from the
-  header until commit or discard, and by the FFT from commit until its stage
-  1 has read it.
+  FFT; ``in_commit`` (one cycle) with ``in_commit_buf``,
+  ``in_commit_slot[6:0]``, ``in_commit_fresh`` and ``in_commit_locked``. A
+  buffer is owned by carrier recovery from the header until commit or
+  discard, and by the FFT from commit until its stage 1 has read it.
 * ``iboc_fft`` to ``iboc_comb``: ``frame_ready`` with ``frame_id[1:0]``,
-  ``frame_slot[6:0]``, ``frame_fresh``; ``frame_take`` (one cycle) from the
-  combiner; read port ``rd_req``, ``rd_frame[1:0]``, ``rd_bin[7:0]``, ``rd_grant``
-  and, three cycles after a granted request, ``rd_valid`` with
-  ``rd_data[47:0]``; ``frame_release`` (one cycle) returns the frame. The FFT
-  grants a read only in a cycle in which it does not use the bank.
-* ``iboc_comb`` to ``iboc_eq``: ``sym_start`` (one cycle, with ``sym_slot`` and
-  ``sym_fresh``), then 111 pulses of ``sym_valid`` with ``sym_index[6:0]``,
-  ``sym_re[15:0]``, ``sym_im[15:0]``. The combiner starts a job only while
-  ``sb_space`` from the soft-bit output is high.
+  ``frame_slot[6:0]``, ``frame_fresh``, ``frame_locked``; ``frame_take`` (one
+  cycle) from the combiner; read port ``rd_req``, ``rd_frame[1:0]``,
+  ``rd_bin[7:0]``, ``rd_grant`` and, three cycles after a granted request,
+  ``rd_valid`` with ``rd_data[47:0]``; ``frame_release`` (one cycle) returns
+  the frame. The FFT grants a read only in a cycle in which it does not use
+  the bank.
+* ``iboc_comb`` to ``iboc_eq``: ``sym_start`` (one cycle, with ``sym_slot``,
+  ``sym_fresh`` and ``sym_locked``), then 111 pulses of ``sym_valid`` with
+  ``sym_index[6:0]``, ``sym_re[15:0]``, ``sym_im[15:0]``. The combiner starts
+  a job only while ``sb_space`` from the soft-bit output is high.
 * ``iboc_eq`` to ``iboc_demap``: ``eqo_start`` with ``eqo_slot``,
   ``eqo_count[7:0]``; ``eqo_valid`` with ``eqo_index[6:0]``, ``eqo_re``,
   ``eqo_im``, ``eqo_nw[7:0]``.
@@ -437,8 +464,8 @@ Reset            Clears                                           Minimum length
 ================ ================================================ =================== ==========================
 ``rst_n``        everything, registers included                   200 ns low          two-stage synchronizer per
                                                                                       domain, SPI by ``spi_csn``
-Core soft reset  ``clk_core`` logic except the register file and  16 ``clk_core``     end of the counted pulse
-                 SPI handshake, both ends of both crossing FIFOs  cycles (counted)
+Core soft reset  ``clk_core`` logic except the register file and  16 ``clk_core``     two-stage synchronizer in
+                 SPI handshake, both ends of both crossing FIFOs  cycles (counted)    ``clk_core`` after the pulse
 Front-end soft   ``fe_clk`` logic, both ends of both crossing     16 ``clk_core``     two-stage synchronizer in
 reset            FIFOs, outstanding report marks                  cycles (counted)    ``fe_clk``
 SPI frame        SPI transaction logic                            ``spi_csn`` high    falling ``spi_csn``
@@ -530,6 +557,14 @@ Core side              2,720 um      2,692 um
 The pad ring adds about 360 um per side, so the die is about 3.41 mm square
 at ``FFT_MULTS`` = 2.
 
+The planned size of ``iboc_core`` is about 48,000 cells at ``FFT_MULTS`` = 2.
+It is the count of the first synthesis with every unit and memory at full
+size (run 3: 47,842 cells with ABC buffers left out, 5,423 of them scan
+flops). The requirements' figure of about 30,000 cells was an estimate made
+before the units were written, and no unit is cut or padded to meet either
+figure. The routed core adds the clock tree, repair and hold buffers, tie
+cells and antenna diodes, which took run 11 to 65,385 placed cells.
+
 The routed core of run 6 has 0.961 mm2 of cells, 28% over the synthesized
 area where 15% was allowed, and fills 54.3% of its own core. The chip's
 core area holds the block, its gap and the supply ring, and measures
@@ -545,17 +580,60 @@ change needs a reason from a report, a review or a failing test.
 
 The five 2048-word banks block Metal1 to Metal4. Banks 0 to 2 form the south
 row in MX (pins up), flush with the core edge, and banks 3 and 4 the
-north-east row in R0 (pins down). The loop-state memory and the two FFT
-input buffers sit in the middle band west, beside front-end receive and
-carrier recovery. The four working-set banks face each other in two pairs
-in the centre, and the soft-bit buffer sits in the middle band east beside
-the combiner, equalizer, demapper and soft-bit output. Each SRAM's read and
-write registers are placed in a channel of at least 60 um along its pin
-edge, with soft blockages at the channel mouths and hard blockages on
-slivers of rows. Pins face their pads. ``clk_core`` enters through the gap
-west of bank 1, because bank 1 covers the middle of the south edge.
+north-east row in R0 (pins down). In the middle band west, the two FFT input
+buffers stand one channel above the band's foot in MX (pins up), flush with
+the west edge, so that the wires of bank 0's pin channel can leave over
+them. The loop-state memory stands above them in R0 (pins down). The 120 um
+channel between them holds carrier recovery, which reads the loop state and
+writes the input buffers. Front-end receive, the offset return,
+SPI, the registers and test control fill the north-west, between the loop
+state and the north edge, beside their pins. The four working-set banks face
+each other in two pairs in the centre, and the soft-bit buffer sits in the
+middle band east beside the combiner, equalizer, demapper and soft-bit
+output.
 
-7.3 Power grid
+Each SRAM's read and write registers are placed in a channel of at least
+60 um along its pin edge, together with their tie cells, with soft
+blockages at the channel mouths and hard blockages on slivers of rows.
+``clk_core`` enters through the gap west of bank 1, because bank 1 covers
+the middle of the south edge. Placement aims at a local density of 0.45.
+The cells fill about a fifth of the free area, so this keeps each unit
+together and leaves room for its routes.
+
+7.3 Pins and pads
+-----------------
+
+Every signal pin of ``iboc_core`` on the west, north and east edges stands
+at the pad pitch of 82 um (an 80 um pad and a 2 um I/O filler), and the chip
+centres each signal pad on its pin, so every route between a pad and its
+pin is straight and as short as the ring allows. The table gives each run
+of pins.
+
+=========== ================================================ ============= ==================
+Edge        Pins, in order                                   Pitch         First pin
+=========== ================================================ ============= ==================
+west        ``fe_clk``, ``fe_valid``, ``fe_sob``,            82 um         41 um below the
+            ``fe_data[0]`` to ``fe_data[15]``, north to                    core's north edge
+            south
+north       ``ofs_data[0]`` to ``ofs_data[3]``,              82 um         20 um east of the
+            ``ofs_valid``, ``spi_sck``, ``spi_csn``,                       core's west edge
+            ``spi_mosi``, ``spi_miso``, ``spi_irq``,
+            ``rst_n``, ``test_mode``, ``scan_en``,
+            ``test_clk``, west to east
+east        ``sb_valid``, ``sb_data[0]`` to ``sb_data[3]``,  82 um         centred on the
+            ``sb_clk``, ``sb_data[4]`` to ``sb_data[7]``,                  core's east edge
+            ``sb_last``, north to south
+south       ``clk_core``                                     (one)         west gap of the
+                                                                           south row
+=========== ================================================ ============= ==================
+
+The west run reaches 1,476 um down from its first pin, so it passes the
+north-west region and ends above the loop-state memory. No pin may stand
+beside an SRAM on its edge, and the pin script stops on one. The north run
+ends west of bank 3. ``clk_core`` enters through the gap west of bank 1, and
+the chip places its pad facing it.
+
+7.4 Power grid
 --------------
 
 ``iboc_core`` has Metal1 followpins, Metal5 straps over the SRAMs (crossing
@@ -563,6 +641,76 @@ their Metal4 supply pins), and TopMetal1 straps run to its north and south
 edges, which are its supply pins. The 2% static drop at 1.25 times power is
 shared as 1.6% for ``iboc_chip`` and 0.4% for ``iboc_core``, which are 1.28%
 and 0.32% at the sign-off's 1.0 times power.
+
+7.5 Fill
+--------
+
+``iboc_core`` carries its own fill, because the chip adds none inside the
+block and the block's sign-off runs the kit's density rules.
+``flow/scripts/core_fill.py`` reads the flow's merged GDS and writes
+``6_final_fill.gds``, which sign-off, the views and the chip read. Every
+fill shape is a rectangle on the kit's filler datatype 22 in the top cell.
+The shapes are laid in tiles, with a grid of their own in each free polygon,
+in two passes, the second filling what the first left.
+
+Metal fill keeps 0.6 um from every other shape of its layer (the rule is
+0.42 um) and 1.0 um from the block's edge, and stays off the SRAMs on
+Metal1 to Metal4, which their obstructions cover. It replaces the flow's
+own fill of Metal1 to Metal5, whose 1.0 um spacing and 5 x 2 um bars left
+Metal2 and Metal3 under their minimum in the routed areas. TopMetal1 and
+TopMetal2 keep the flow's fill. Activ fill lies only where no cell or SRAM
+stands, 1.1 um or more from their outlines, so it fills the halos and the
+core's margin. GatPoly is at 25% without fill and gets none, so that the
+free area goes to Activ. The tiles of each layer are these.
+
+=============== ============================================ ==========================
+Layer           First pass                                   Second pass
+=============== ============================================ ==========================
+Metal1          3.0 x 2.0 um, 0.8 um apart, between the      1.2 x 1.2 um, 0.6 um apart
+                rails of the rows' fill cells
+Metal2, Metal4  2.0 x 5.0 um (along the tracks), 1.2 um      1.0 x 2.0 um, 0.6 um apart
+                apart
+Metal3, Metal5  5.0 x 2.0 um (along the tracks), 1.2 um      2.0 x 1.0 um, 0.6 um apart
+                apart
+Activ           5.0 um squares, 1.2 um apart                 2.0 um squares, 0.6 um
+                                                             apart
+=============== ============================================ ==========================
+
+The densities of run 15 follow, before the fill (with the flow's fill) and
+after it. The script measures 800 um windows on a 2 um raster with the
+SRAMs' own layers spread evenly over their outlines, so its window figures
+are estimates. The kit's density deck on the filled GDS reports the global
+figures and no window under or over its limits.
+
+=========== ============= =============== =============== ==============
+Layer       Limits,       Before: global, After: global,  After, kit's
+            global and    worst window    worst window    deck, global
+            window
+=========== ============= =============== =============== ==============
+Activ       35-55%,       31.3%, 29.3%    33.3%, 31.2%    33.28%
+            25-65%
+GatPoly     15% or more   25.3%           25.3%           25.26%
+Metal1      35-60%,       26.6%, 16.3%    38.4%, 31.6%    38.35%
+            25-75%
+Metal2      35-60%,       30.0%, 18.1%    36.4%, 28.4%    36.36%
+            25-75%
+Metal3      35-60%,       32.8%, 21.5%    37.7%, 30.1%    37.74%
+            25-75%
+Metal4      35-60%,       36.0%, 20.9%    42.3%, 31.9%    42.29%
+            25-75%
+Metal5      35-60%,       37.7%, 29.3%    45.0%, 37.3%    44.96%
+            25-75%
+TopMetal1   25-70%        33.6%           33.6%           33.58%
+TopMetal2   25-70%        47.3%           47.3%           47.30%
+=========== ============= =============== =============== ==============
+
+Activ stays under its global minimum (AFil.g). Cells and SRAMs cover all
+but 0.33 mm2 (4.5%) of the block, and Activ needs 3.7 points more than they
+give, so no fill outside the cells can meet the rule. This is an open item.
+The fill is in the GDS alone, so the extraction that timing reads does not
+see it. The flow's TopMetal2 fill lies under the chip's TopMetal2 straps
+(22,149 fill shapes overlap them in run 11's chip), which the chip's DRC
+will flag.
 
 8 Port budgets of iboc_core
 ===========================
@@ -585,5 +733,5 @@ Ports                       Clock    Input (ns)     Output (ns)
 ``sb_last``
 ``spi_*``                   spi_sck  0.0 to 40.83   1.03 to 43.65
 all, shift and capture      test     0 to 26.6%     8.3 to 49.2%
-``sb_*``, shift and capture test     (none)         10.7 to 54.8%
+``sb_*``, shift and capture test     (none)         10.7 to 54.9%
 =========================== ======== ============== ==============

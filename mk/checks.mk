@@ -8,11 +8,13 @@ CHECKS_CORE_ODB ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco/6_final
 CHECKS_CHIP_ODB ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.odb
 CHECKS_CHIP_GDS ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.gds
 CHECKS_SIGNOFF  ?= build/signoff
+CHECKS_GRT_ODB  ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/base/5_1_grt.odb
+DETOUR_BOUND    ?= 0
 PYTHON_EXE      ?= /opt/eda/bin/python
 export CHECKS_OUT CHECKS_THREADS CHECKS_CORE_ODB CHECKS_CHIP_ODB CHECKS_SIGNOFF PYTHON_EXE
 
 OWN_CHECKS := check-reset check-utilization check-insertion check-hold-buffers \
-              check-flat-timing check-shift-ir check-chip-drc
+              check-flat-timing check-shift-ir check-detours check-chip-drc
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -37,6 +39,10 @@ check-hold-buffers:
 check-flat-timing:
 	IBOC_CORE_OUT=$(CHECKS_SIGNOFF)/iboc_core IBOC_CHIP_OUT=$(CHECKS_SIGNOFF)/iboc_chip \
 	  scripts/flat_timing.sh
+
+# Nets of the core's global route over three times their span plus 100 um
+check-detours:
+	openroad -no_init -python -exit flow/scripts/count_detours.py $(CHECKS_GRT_ODB) $(DETOUR_BOUND)
 
 # Core first, then chip
 check-shift-ir:

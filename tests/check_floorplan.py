@@ -13,7 +13,7 @@ import sys
 import odb
 
 SETTINGS = ("CORE_UTIL_TARGET", "CELL_GROWTH", "IBOC_UTIL_TOLERANCE", "CHANNEL_WIDTH",
-            "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER")
+            "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "IBOC_PIN_PITCH")
 ROUTING_FLOOR = "Metal1"
 ROUTING_CEILING = "TopMetal1"
 
@@ -354,13 +354,30 @@ for bterm in block.getBTerms():
     if not layer_levels[ROUTING_FLOOR] <= layer_levels.get(layer, 99) <= layer_levels[ROUTING_CEILING]:
         failures.append(f"{name} is on {layer}")
 if not failures:
-    die_x = (die[0] + die[2]) / 2.0
-    die_y = (die[1] + die[3]) / 2.0
+    # West, north and east runs at the pad pitch, beside no SRAM on their edge
+    # Pins snap to the routing tracks, so each may stand up to one track
+    # (0.48 um) off its place in the run.
+    pitch = float(settings["IBOC_PIN_PITCH"])
+    for edge, axis in (("west", 2), ("north", 1), ("east", 2)):
+        run = sorted(p[axis] for p in pins.values() if p[0] == edge)
+        worst = max((abs(value - run[0] - round((value - run[0]) / pitch) * pitch) for value in run), default=0.0)
+        if worst > 0.5:
+            failures.append(f"{edge} pins stand up to {worst:.2f} um off an {pitch} um pitch")
+    west_first = max((y for s, x, y in pins.values() if s == "west"), default=None)
+    north_first = min((x for s, x, y in pins.values() if s == "north"), default=None)
+    if west_first is None or abs(core_y1 - pitch / 2.0 - west_first) > 0.5:
+        failures.append(f"the first west pin is not half a pitch below the core's north edge")
+    if north_first is None or abs(core_x0 + 20.0 - north_first) > 0.5:
+        failures.append(f"the first north pin is not 20 um east of the core's west edge")
     for name, (side, x, y) in pins.items():
-        if side == "west" and y < die_y:
-            failures.append(f"{name} is not at the north end of the west edge")
-        if side == "north" and x > die_x:
-            failures.append(f"{name} is not at the west end of the north edge")
+        for other, macro in macros.items():
+            mx0, my0, mx1, my1 = macro["box"]
+            if side == "west" and mx0 - core_x0 < channel and my0 - channel < y < my1 + channel:
+                failures.append(f"{name} lies beside {other} on the west edge")
+            if side == "east" and core_x1 - mx1 < channel and my0 - channel < y < my1 + channel:
+                failures.append(f"{name} lies beside {other} on the east edge")
+            if side == "north" and core_y1 - my1 < channel and mx0 - channel / 6 < x < mx1 + channel / 6:
+                failures.append(f"{name} lies beside {other} on the north edge")
     offsets = [x for n, (s, x, y) in pins.items() if n.startswith("ofs_")]
     others = [x for n, (s, x, y) in pins.items() if s == "north" and not n.startswith("ofs_")]
     if max(offsets) > min(others):

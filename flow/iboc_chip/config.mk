@@ -52,8 +52,9 @@ export IBOC_BLOCK_HALO       = 0.96 0
 # The block is placed by floorplan.tcl; the macro placer only checks it
 export MACRO_PLACE_HALO      = 0 0
 
-# Pad pitch within a group of pads on one edge
-export IBOC_PAD_PITCH        = 90
+# Pad pitch within a group of pads on one edge: the 80 um pad and a 2 um
+# filler. The core's pins stand at the same pitch.
+export IBOC_PAD_PITCH        = 82
 
 # Core straps on TopMetal2, each net once per pitch
 export IBOC_STRAP_WIDTH      = 10

@@ -76,13 +76,13 @@ proc block_pin_centre {names axis} {
 # West edge, north to south
 # ------------------------------------------------------------------------------
 
-# fe_clk and the sample bus from the north corner, then the I/O supply
-# pair, then the core pair centred in what is left
+# fe_clk and the sample bus, each pad centred on its block pin, then the
+# I/O supply pair, then the core pair centred in what is left
 set west_signals {u_pad_w_fe_clk u_pad_w_fe_valid u_pad_w_fe_sob}
 for {set bit 0} {$bit < 16} {incr bit} {
   lappend west_signals u_pad_w_fe_data_$bit
 }
-set top [expr {$row_end - $end_gap - $pad_width}]
+set top [expr {round([block_pin_centre fe_clk y] - $pad_width / 2.0)}]
 place_run IO_WEST $top -1 [concat $west_signals {u_pad_w_iovdd_0 u_pad_w_iovss_0}]
 set free_top [expr {$top - ([llength $west_signals] + 1) * $pitch - $end_gap}]
 place_pair IO_WEST [expr {($row_start + $free_top) / 2.0}] +1 {u_pad_w_vdd_0 u_pad_w_vss_0}
@@ -99,7 +99,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 lappend north_signals u_pad_n_ofs_valid u_pad_n_spi_sck u_pad_n_spi_csn u_pad_n_spi_mosi \
   u_pad_n_spi_miso u_pad_n_spi_irq u_pad_n_rst_n u_pad_n_test_mode u_pad_n_scan_en u_pad_n_test_clk
-set left [expr {$row_start + $end_gap}]
+set left [expr {round([block_pin_centre {ofs_data[0]} x] - $pad_width / 2.0)}]
 place_run IO_NORTH $left +1 $north_signals
 set free_left [expr {$left + [llength $north_signals] * $pitch}]
 set share [expr {($row_end - $free_left) / 3.0}]
@@ -150,6 +150,26 @@ place_pair IO_SOUTH [expr {($east_free + $row_end) / 2.0}] -1 {u_pad_s_vdd_1 u_p
 # ------------------------------------------------------------------------------
 # Every pad placed, apart from its neighbours
 # ------------------------------------------------------------------------------
+
+# Each signal pad faces its block pin, so that the route between them is
+# straight
+set pad_pins 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]] || [string match *vdd* [$inst getName]] || [string match *vss* [$inst getName]]} continue
+  if {![regexp {^u_pad_[nesw]_(\w+?)(?:_(\d+))?$} [$inst getName] -> port bit]} {
+    error "pads: [$inst getName] names no port"
+  }
+  set pin [expr {$bit eq "" ? $port : "$port\[$bit\]"}]
+  set box [$inst getBBox]
+  set axis [expr {[$inst getOrient] in {R0 MX} ? "x" : "y"}]
+  set centre [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2.0 / $dbu : ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set offset [expr {abs($centre - [block_pin_centre [list $pin] $axis])}]
+  if {$offset > 1.0 && $pin ne "clk_core"} {
+    error "pads: [$inst getName] stands [format %.1f $offset] um off its pin $pin"
+  }
+  incr pad_pins
+}
+puts "pads: $pad_pins signal pads face their block pins"
 
 # Each pair of neighbours must leave room for at least one I/O filler,
 # because some supply pads break the kit's rules where they abut another.

@@ -69,7 +69,8 @@ export IBOC_CORE_MARGIN       = 10
 export CHANNEL_WIDTH          = 60
 export IBOC_MACRO_HALO        = 10 10
 export MACRO_PLACE_HALO       = $(IBOC_MACRO_HALO)
-export IBOC_PIN_PITCH         = 40
+# West, north and east pins stand at the chip's pad pitch, facing their pads
+export IBOC_PIN_PITCH         = 82
 
 export MAKE_TRACKS            = $(IBOC_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL          = $(IBOC_ROOT)/flow/scripts/fastroute.tcl
@@ -87,9 +88,11 @@ export MAX_ROUTING_LAYER      = TopMetal1
 # Placement
 # ------------------------------------------------------------------------------
 
-# Cells fill about a sixth of the free area; a local density of 0.55 keeps
-# each unit together instead of spreading it over the core.
-export PLACE_DENSITY          = 0.55
+# Cells fill about a fifth of the free area. A local density of 0.45 keeps
+# each unit together and leaves the routes room: at 0.55 the north-west
+# corner and the SRAM pin channels packed 55 to 85% of each 100 um bin,
+# and about 300 nets detoured three times their span.
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(IBOC_ROOT)/flow/scripts/global_place.tcl

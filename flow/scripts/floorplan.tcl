@@ -96,14 +96,18 @@ set band_y1 [expr {$y1 - $bank_h - $channel}]
 set middle_y [expr {($band_y0 + $band_y1) / 2.0}]
 set wide_channel [expr {2 * $channel}]
 
-# West: loop state above the two FFT input buffers, facing each other
-# across the carrier-recovery logic.
+# West: the two FFT input buffers low in the band and the loop state above
+# them, facing each other across the carrier-recovery logic. The buffers
+# stand one channel above bank 0's pin channel, whose wires leave over
+# them. The west edge above the loop state is left to the fe_* pins,
+# which face their pads one pad pitch apart.
 lassign [size_of $cr_state] state_w state_h
 lassign [size_of [lindex $fft_in 0]] in_w in_h
-place_sram $cr_state $x0 [snap [expr {$middle_y + $wide_channel / 2.0}]] R0
-set in_y [snap [expr {$middle_y - $wide_channel / 2.0 - $in_h}]]
+set recovery_channel $wide_channel
+set in_y [snap [expr {$band_y0 + $channel}]]
 place_sram [lindex $fft_in 0] $x0 $in_y MX
 place_sram [lindex $fft_in 1] [snap [expr {$x0 + $in_w + 2 * $halo_x}]] $in_y MX
+place_sram $cr_state $x0 [snap [expr {$in_y + $in_h + $recovery_channel}]] R0
 
 # Centre: the FFT working set as two facing pairs stacked in one column.
 lassign [size_of [lindex $fft_ws 0]] ws_w ws_h

@@ -17,6 +17,7 @@ set row_height [[$row getSite] getHeight]
 set core_y0 [[$block getCoreArea] yMin]
 
 set moved 0
+set ties 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   if {![regexp {^(.*)[./]u_macro$} [$macro getName] -> wrapper]} {
@@ -55,11 +56,27 @@ foreach macro [$block getInsts] {
     if {[llength $xs] == 0} continue
     set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) - [[$inst getMaster] getWidth] / 2}]
     set x [expr {max([$box xMin], min([$box xMax] - [[$inst getMaster] getWidth], $x))}]
-    $inst setLocation [expr {($x / $site_width) * $site_width}] $row_y
+    set x [expr {($x / $site_width) * $site_width}]
+    $inst setLocation $x $row_y
     incr moved
+
+    # A register's own tie cells follow it: left behind, a tie on the far
+    # side of the SRAM is routed around the whole macro.
+    set tie_x [expr {$x + [[$inst getMaster] getWidth]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isOutputSignal] || [llength [$net getITerms]] != 2} continue
+      foreach source [$net getITerms] {
+        set tie [$source getInst]
+        if {$tie eq $inst || ![string match sg13g2_tie* [[$tie getMaster] getName]]} continue
+        $tie setLocation $tie_x $row_y
+        set tie_x [expr {$tie_x + [[$tie getMaster] getWidth]}]
+        incr ties
+      }
+    }
   }
 }
-puts "global_place: $moved wrapper cells moved to their SRAM pin channels"
+puts "global_place: $moved wrapper cells and $ties of their tie cells moved to their SRAM pin channels"
 
 # Scan chains, stitched by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -70,3 +87,16 @@ global_connect
 
 # Clock muxes and test-clock gates, once the chains set each group's loads
 source [file join [file dirname [info script]] clock_cells.tcl]
+
+# North-west region
+# The region has served once the domains' flops are placed and stitched
+# into group 0's band. Kept, it shuts out every cell that joins later:
+# the hold buffers of the fe_clk paths then piled up along its foot, and
+# about 100 of their nets detoured there at global route.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+puts "global_place: north-west region released"

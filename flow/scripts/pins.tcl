@@ -43,12 +43,13 @@ proc pin_size {layer} {
   return {0.8 0.2}
 }
 
-# Each side follows the order of its pads in the chip, so that no route
-# between a pad and its pin crosses another.
+# Each side follows the order of its pads in the chip at the chip's pad
+# pitch, and the chip centres each pad on its pin, so every route between
+# a pad and its pin is straight and none crosses another.
 
 # West, from the north end: fe_clk, then the sample bus
 set west [bits fe_clk fe_valid fe_sob {fe_data[0:15]}]
-set y [expr {$core_y1 - $pitch}]
+set y [expr {$core_y1 - $pitch / 2.0}]
 foreach name $west {
   pin_at $name Metal3 0 $y
   set y [expr {$y - $pitch}]
@@ -56,7 +57,7 @@ foreach name $west {
 
 # North, from the west end: offset return, then SPI, reset and test
 set north [bits {ofs_data[0:3]} ofs_valid spi_sck spi_csn spi_mosi spi_miso spi_irq rst_n test_mode scan_en test_clk]
-set x [expr {$core_x0 + $pitch}]
+set x [expr {$core_x0 + 20.0}]
 foreach name $north {
   pin_at $name Metal2 $x $die_y1
   set x [expr {$x + $pitch}]
@@ -71,11 +72,34 @@ foreach name $east {
   set y [expr {$y - $pitch}]
 }
 
-# South: clk_core in the gap of the south row that floorplan.tcl left. Its
-# pad stands at the middle of the south edge, which bank 1 covers, so the
-# chip routes it about 400 um along the ring to this gap.
+# South: clk_core in the gap of the south row that floorplan.tcl left,
+# where the chip places its pad
 lassign $::iboc_clock_gap gap_x0 gap_x1
 pin_at clk_core Metal2 [expr {($gap_x0 + $gap_x1) / 2.0}] 0
+
+# A pin beside an SRAM that stands on its edge could be reached only
+# around the macro.
+set edge_pins [list west $west north $north east $east]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach {side names} $edge_pins {
+    foreach name $names {
+      set pin [[$block findBTerm $name] getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set reach [expr {round($::env(CHANNEL_WIDTH) * $dbu)}]
+      switch $side {
+        west {set blocked [expr {[$box xMin] - [$core xMin] < $reach && $pin_y > [$box yMin] - $reach && $pin_y < [$box yMax] + $reach}]}
+        north {set blocked [expr {[$core yMax] - [$box yMax] < $reach && $pin_x > [$box xMin] - $reach / 6 && $pin_x < [$box xMax] + $reach / 6}]}
+        east {set blocked [expr {[$core xMax] - [$box xMax] < $reach && $pin_y > [$box yMin] - $reach && $pin_y < [$box yMax] + $reach}]}
+      }
+      if {$blocked} {
+        error "pins: $name on the $side edge lies beside [$inst getName]"
+      }
+    }
+  }
+}
 
 # Every port is placed here, none by the pin placer
 foreach bterm [$block getBTerms] {

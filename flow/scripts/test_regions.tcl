@@ -12,7 +12,7 @@ set core [$block getCoreArea]
 # The placer keeps every cell outside a group out of its region, whatever the
 # region type. The domains' own next-state logic therefore joins the group,
 # or it would be pushed outside and stretch each of the domains' paths.
-set region_fill 0.5
+set region_fill 0.4
 
 # ------------------------------------------------------------------------------
 # Domain clocks
