@@ -101,7 +101,7 @@ foreach corner {slow fast} {
 read_db $source_database
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $script_dir layer_rc.tcl]
 source $::env(FASTROUTE_TCL)
 
 # The flow's layer adjustments hold capacity back for the first routing.
@@ -362,8 +362,12 @@ step_done detailed_route
 # The guides are then taken once more from an incremental route that allows
 # the overflow; if the router still refuses, the round ends and the
 # remaining antenna nets stand in the summary for signoff to judge.
+# A round that leaves as many antenna nets as the one before ends the
+# repair: each round routes the block again (about 15 minutes), and run 14
+# spent five of them on the same one or two nets.
 set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+set antenna_before [check_antennas]
+while {$antenna_before > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   if {[catch {route_detailed $route_report} message]} {
     if {![string match *DRT-0352* $message] && ![string match "*guides are congested*" $message]} {
@@ -383,6 +387,12 @@ while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER
     }
   }
   incr antenna_rounds
+  set antenna_after [check_antennas]
+  if {$antenna_after >= $antenna_before} {
+    puts "eco: antenna round $antenna_rounds left $antenna_after nets, $antenna_before before it; repair ends"
+    break
+  }
+  set antenna_before $antenna_after
 }
 set antenna_nets [check_antennas]
 step_done antennas
