@@ -38,6 +38,9 @@ FLOW_GRT_IN    := $(FLOW_WORK)/cts.key flow/scripts/pre_global_route.tcl
 FLOW_ROUTE_IN  := $(FLOW_WORK)/grt.key
 FLOW_ECO_IN    := $(FLOW_WORK)/route.key flow/scripts/eco.tcl flow/scripts/extract_corners.tcl
 FLOW_FINAL_IN  := $(FLOW_WORK)/eco.key
+FLOW_FILL_IN   := $(FLOW_FINAL_RESULTS)/6_1_merged.gds flow/scripts/core_fill.py
+FLOW_FILL_GDS  := $(FLOW_FINAL_RESULTS)/6_final_fill.gds
+FLOW_FILL_REPORT := $(FLOW_WORK)/reports/ihp-sg13g2/iboc_core/eco/6_fill.txt
 
 # A stage runs again only when the hash of its inputs changes. $(1) stage,
 # $(2) input files, $(3) commands that build it; the key is written last,
@@ -106,9 +109,16 @@ eco: route
 	    IBOC_ECO_ODB=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route_round1.odb \
 	    IBOC_ECO_RESULT=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route.odb)
 
+# The block's own fill goes into 6_final_fill.gds, which signoff, the views
+# and the chip read. Activ stays under its global minimum, because only the
+# halos and the core's margin are free of cells (an open item).
 final: eco
 	$(call flow_stage,final,$(FLOW_FINAL_IN),\
 	  $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds)
+	$(call flow_stage,fill,$(FLOW_FILL_IN),\
+	  rm -f $(FLOW_FILL_GDS) && mkdir -p $(dir $(FLOW_FILL_REPORT)) && \
+	  $(PYTHON_EXE) flow/scripts/core_fill.py --gds $(FLOW_FINAL_RESULTS)/6_1_merged.gds --top iboc_core \
+	    --out $(FLOW_FILL_GDS) --report $(FLOW_FILL_REPORT) --open Activ)
 
 # ------------------------------------------------------------------------------
 # CI: through global placement, then the floorplan and constraint checks

@@ -8,7 +8,7 @@ patience = 4
 [files]
 synth = "build/flow/iboc_core/results/ihp-sg13g2/iboc_core/base/1_2_yosys.v"
 odb   = "build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco/6_final.odb"
-gds   = "build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco/6_final.gds"
+gds   = "build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco/6_final_fill.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
