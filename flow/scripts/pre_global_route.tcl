@@ -1,5 +1,26 @@
 # ==============================================================================
-# pre_global_route.tcl -- supplies of cells added by the clock tree
+# pre_global_route.tcl -- supplies of new cells, Metal4 closed over SRAMs
 # ==============================================================================
 
 global_connect
+
+# SRAMs
+# The SRAMs leave gaps in Metal4 between their supply stripes, and the
+# Metal5 straps land on those stripes through via arrays. Wires routed
+# across a memory in those gaps shorted the stripes and the arrays (run
+# 18: 461 of 558 router violations over the loop-state memory), so
+# Metal4 is closed over each SRAM, 2 um clear of its pin edges, and the
+# routes cross on Metal5 and TopMetal1.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set closed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set margin [expr {2 * $dbu}]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [expr {[$box yMin] + $margin}] \
+    [$box xMax] [expr {[$box yMax] - $margin}]
+  incr closed
+}
+puts "pre_global_route: Metal4 closed over $closed SRAMs"
