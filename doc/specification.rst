@@ -679,8 +679,9 @@ Activ           5.0 um squares, 1.2 um apart                 2.0 um squares, 0.6
 The densities of run 15 follow, before the fill (with the flow's fill) and
 after it. The script measures 800 um windows on a 2 um raster with the
 SRAMs' own layers spread evenly over their outlines, so its window figures
-are estimates. The kit's density deck on the filled GDS reports the global
-figures and no window under or over its limits.
+are estimates. The kit's density deck on the filled GDS (run alone and
+within sign-off's drc) reports the global figures and no window under or
+over its limits.
 
 =========== ============= =============== =============== ==============
 Layer       Limits,       Before: global, After: global,  After, kit's
@@ -707,10 +708,10 @@ TopMetal2   25-70%        47.3%           47.3%           47.30%
 Activ stays under its global minimum (AFil.g). Cells and SRAMs cover all
 but 0.33 mm2 (4.5%) of the block, and Activ needs 3.7 points more than they
 give, so no fill outside the cells can meet the rule. This is an open item.
-The fill is in the GDS alone, so the extraction that timing reads does not
-see it. The flow's TopMetal2 fill lies under the chip's TopMetal2 straps
-(22,149 fill shapes overlap them in run 11's chip), which the chip's DRC
-will flag.
+The database keeps the flow's fill, so the extraction that timing reads
+does not see this fill. The flow's TopMetal2 fill lies under the chip's
+TopMetal2 straps (22,149 fill shapes overlap them in run 11's chip), where
+the kit's rule TM2Fil.c asks for 3 um between fill and TopMetal2.
 
 8 Port budgets of iboc_core
 ===========================
