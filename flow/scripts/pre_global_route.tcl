@@ -1,5 +1,5 @@
 # ==============================================================================
-# pre_global_route.tcl -- supplies of new cells, Metal4 closed over SRAMs
+# pre_global_route.tcl -- new cells' supplies, routes across SRAMs
 # ==============================================================================
 
 global_connect
@@ -24,3 +24,10 @@ foreach inst [$block getInsts] {
   incr closed
 }
 puts "pre_global_route: Metal4 closed over $closed SRAMs"
+
+# TopMetal1 carries the routes that cross an SRAM upright, between wide
+# supply straps, so the global router keeps half of it in reserve. With
+# Metal4 closed alone, the detailed router stood at 636 violations after
+# 12 iterations on TopMetal1 and Metal5 over the loop-state memory; with
+# the reserve it reached 0 in the seventh (runs 18a and 19).
+set_global_routing_layer_adjustment TopMetal1 0.5
