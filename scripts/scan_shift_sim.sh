@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 netlist=${1:-}
 report=${2:-build/flow/iboc_core/reports/ihp-sg13g2/iboc_core/base/3_3_scan_chains.txt}
 out=${SCAN_SIM_DIR:-build/scan_sim}
-threads=${SCAN_SIM_THREADS:-4}
+threads=${SCAN_SIM_THREADS:-2}
 # extra plusargs, such as +output_hold=N
 extra_args=${SCAN_SIM_ARGS:-}
 
@@ -32,8 +32,10 @@ TMPDIR=/tmp yosys -q -l "$out/cells.log" \
     > /dev/null 2>&1 || fail "cell models, see $out/cells.log"
 
 # Chains traced in the netlist against the report
+table_args=()
+[ -n "${SCAN_TABLE:-}" ] && table_args=(--table "$SCAN_TABLE" --source "${SCAN_RUN:-the final netlist}")
 python3 tb/scan/trace_chains.py --netlist "$netlist" --cells "$out/cells.v" --report "$report" \
-    --plusargs "$out/lengths.args" > "$out/trace.log" 2>&1
+    --plusargs "$out/lengths.args" "${table_args[@]}" > "$out/trace.log" 2>&1
 trace_status=$?
 cat "$out/trace.log"
 [ -s "$out/lengths.args" ] || fail "no chain lengths from $report"

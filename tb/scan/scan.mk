@@ -2,10 +2,31 @@
 # scan.mk : scan shift simulation of a core netlist
 # ============================================================================
 
-NETLIST     ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco/6_final.v
-SCAN_CHAINS ?= build/flow/iboc_core/reports/ihp-sg13g2/iboc_core/base/3_3_scan_chains.txt
+SCAN_RESULTS     ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco
+NETLIST          ?= $(SCAN_RESULTS)/6_final.v
+SCAN_ODB         ?= $(SCAN_RESULTS)/6_final.odb
+SCAN_CHAINS      ?= build/flow/iboc_core/reports/ihp-sg13g2/iboc_core/base/3_3_scan_chains.txt
+SCAN_PARASITICS  ?= build/signoff/iboc_core/parasitics
+SCAN_SPEF_slow   ?= $(SCAN_PARASITICS)/slow_1p08V_125C.spef
+SCAN_SPEF_fast   ?= $(SCAN_PARASITICS)/fast_1p32V_m40C.spef
+SCAN_SDF_CORNERS ?= slow fast
+SCAN_SIM_DIR     ?= build/scan_sim
+SCAN_TABLE       ?= $(SCAN_SIM_DIR)/scan_chains.rst
+SCAN_RUN         ?= the final netlist
 
-.PHONY: scan-sim
+.PHONY: scan-sim scan-sim-zero $(addprefix scan-sim-,$(SCAN_SDF_CORNERS))
 
+# Every run goes ahead after a failure; the exit status reports any.
 scan-sim:
-	scripts/scan_shift_sim.sh $(NETLIST) $(SCAN_CHAINS)
+	@status=0; \
+	for run in zero $(SCAN_SDF_CORNERS); do \
+	    $(MAKE) --no-print-directory scan-sim-$$run || status=1; \
+	done; \
+	exit $$status
+
+scan-sim-zero:
+	SCAN_SIM_DIR=$(SCAN_SIM_DIR)/zero SCAN_TABLE=$(SCAN_TABLE) SCAN_RUN="$(SCAN_RUN)" \
+	    scripts/scan_shift_sim.sh $(NETLIST) $(SCAN_CHAINS)
+
+$(addprefix scan-sim-,$(SCAN_SDF_CORNERS)): scan-sim-%:
+	SCAN_SIM_DIR=$(SCAN_SIM_DIR)/$* scripts/scan_sdf_sim.sh $* $(NETLIST) $(SCAN_ODB) $(SCAN_SPEF_$*) $(SCAN_CHAINS)

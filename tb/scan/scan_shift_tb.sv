@@ -99,6 +99,169 @@ module scan_shift_tb;
         return "spi_irq";
     endfunction
 
+    // Timing probes of the SDF runs
+    // Icarus applies the SDF delays but evaluates no timing check, so every
+    // flop and clock gate carries probes on its clock and data pins, with
+    // setup and hold limits from the SDF. A change is credited to the group
+    // that launched it: the chain neighbour's group on a scan data pin, and
+    // on a functional pin the group whose clock last reached a flop, or the
+    // ports if an input changed later. Sources 0 to 3 are the groups, 4 is
+    // test_clk (counter and gates), 5 the ports; kind 1 is the scan data pin.
+    localparam MAX_FLOPS = 8192;
+    localparam SOURCES   = 6;
+    localparam CAPTURES  = 5;
+    localparam KINDS     = 2;
+    localparam CROSSINGS = SOURCES * CAPTURES * KINDS;
+
+    integer     timing_faults;
+    integer     probes_armed;
+    real        armed_time;
+    real        input_time;
+    real        latest_clock;
+    real        pulse_time;
+    integer     latest_group;
+    integer     crossing;
+    integer     crossing_changes [0:CROSSINGS-1];
+    real        crossing_margin [0:CROSSINGS-1];
+    real        crossing_hold [0:CROSSINGS-1];
+    real        crossing_setup [0:CROSSINGS-1];
+    real        probe_edge [0:MAX_FLOPS-1];
+    integer     probe_group [0:MAX_FLOPS-1];
+    reg         probe_falling [0:MAX_FLOPS-1];
+    reg  [8*96-1:0] probe_name [0:MAX_FLOPS-1];
+    integer     probe_source [0:2*MAX_FLOPS-1];
+    real        hold_rise [0:2*MAX_FLOPS-1];
+    real        hold_fall [0:2*MAX_FLOPS-1];
+    real        setup_rise [0:2*MAX_FLOPS-1];
+    real        setup_fall [0:2*MAX_FLOPS-1];
+    real        change_time [0:2*MAX_FLOPS-1];
+    reg         change_value [0:2*MAX_FLOPS-1];
+    integer     change_source [0:2*MAX_FLOPS-1];
+
+    function automatic string source_name(input integer source);
+        if (source < 4) return $sformatf("g%0d", source);
+        if (source == 4) return "test_clk";
+        return "ports";
+    endfunction
+
+    function automatic real limit(input reg level, input real rise, input real fall);
+        if (level === 1'b1) return rise;
+        if (level === 1'b0) return fall;
+        return rise > fall ? rise : fall;
+    endfunction
+
+    // +fail_fast ends the run at the first violation.
+    task automatic timing_fault(input string check, input integer probe, input real slack);
+        timing_faults = timing_faults + 1;
+        if (timing_faults <= 10) begin
+            $display("%s violation at %0s/%0s, %0.3f ns, %0s to %0s, at %0.3f ns", check,
+                     probe_name[probe / 2], probe % 2 ? "SCD" : "D", slack,
+                     source_name(change_source[probe]), source_name(probe_group[probe / 2]), $realtime);
+        end
+        if ($test$plusargs("fail_fast")) begin
+            $display("SCAN SHIFT FAIL: %s violation with +fail_fast", check);
+            $fatal(1);
+        end
+    endtask
+
+    task automatic probe_clock(input integer flop);
+        integer slot;
+        integer probe;
+        integer index;
+        real margin;
+        real slack;
+        probe_edge[flop] = $realtime;
+        if (probe_group[flop] < 4) begin
+            latest_group = probe_group[flop];
+            latest_clock = $realtime;
+        end
+        // A change that the capturing group launched at this very pulse and
+        // that reached the pin ahead of the clock is a hold race, unless the
+        // flop captures on the falling edge of its group clock.
+        if (probes_armed) begin
+            for (slot = 0; slot < KINDS; slot = slot + 1) begin
+                probe = 2 * flop + slot;
+                if (probe_source[probe] > -2 && change_time[probe] >= armed_time) begin
+                    index = (change_source[probe] * CAPTURES + probe_group[flop]) * KINDS + slot;
+                    if (change_time[probe] > pulse_time && change_source[probe] == probe_group[flop]
+                        && !probe_falling[flop]) begin
+                        margin = change_time[probe] - $realtime;
+                        slack = margin - limit(change_value[probe], hold_rise[probe], hold_fall[probe]);
+                        crossing_changes[index] = crossing_changes[index] + 1;
+                        if (margin < crossing_margin[index]) crossing_margin[index] = margin;
+                        if (slack < crossing_hold[index]) crossing_hold[index] = slack;
+                        if (slack < 0.0) timing_fault("hold", probe, slack);
+                    end else begin
+                        slack = $realtime - change_time[probe]
+                                - limit(change_value[probe], setup_rise[probe], setup_fall[probe]);
+                        if (slack < crossing_setup[index]) crossing_setup[index] = slack;
+                        if (slack < 0.0) timing_fault("setup", probe, slack);
+                    end
+                end
+            end
+        end
+    endtask
+
+    task automatic probe_data(input integer probe, input reg level);
+        integer flop;
+        integer source;
+        integer index;
+        real margin;
+        real slack;
+        flop = probe / 2;
+        source = probe_source[probe];
+        if (source < 0) begin
+            source = input_time > latest_clock ? 5 : latest_group;
+        end
+        if (probes_armed && probe_edge[flop] >= armed_time) begin
+            margin = $realtime - probe_edge[flop];
+            slack = margin - limit(level, hold_rise[probe], hold_fall[probe]);
+            index = (source * CAPTURES + probe_group[flop]) * KINDS + probe % 2;
+            crossing_changes[index] = crossing_changes[index] + 1;
+            if (margin < crossing_margin[index]) crossing_margin[index] = margin;
+            if (slack < crossing_hold[index]) crossing_hold[index] = slack;
+            if (slack < 0.0) begin
+                change_source[probe] = source;
+                timing_fault("hold", probe, slack);
+            end
+        end
+        change_time[probe] = $realtime;
+        change_value[probe] = level;
+        change_source[probe] = source;
+    endtask
+
+    initial begin
+        timing_faults = 0;
+        probes_armed = 0;
+        armed_time = 0.0;
+        input_time = 0.0;
+        latest_clock = 0.0;
+        pulse_time = 0.0;
+        latest_group = 0;
+        for (crossing = 0; crossing < CROSSINGS; crossing = crossing + 1) begin
+            crossing_changes[crossing] = 0;
+            crossing_margin[crossing] = 1.0e9;
+            crossing_hold[crossing] = 1.0e9;
+            crossing_setup[crossing] = 1.0e9;
+        end
+        for (crossing = 0; crossing < 2 * MAX_FLOPS; crossing = crossing + 1) begin
+            probe_source[crossing] = -2;
+            change_time[crossing] = -1.0;
+            change_source[crossing] = 0;
+        end
+        for (crossing = 0; crossing < MAX_FLOPS; crossing = crossing + 1) begin
+            probe_edge[crossing] = -1.0;
+        end
+    end
+
+`ifdef SCAN_SDF
+    initial begin
+        $sdf_annotate(`SCAN_SDF, dut);
+    end
+
+`include "scan_probes.vh"
+`endif
+
     // Mismatches of one chain's output against its input delayed by lag pulses
     function automatic integer mismatches(input integer c, input integer delay);
         integer p;
@@ -116,7 +279,12 @@ module scan_shift_tb;
         // chain lengths
         longest = 0;
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-            if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
+            // Icarus reads a plusarg into a plain variable only.
+            lag = 0;
+            if ($value$plusargs($sformatf("length%0d=%%d", chain), lag)) begin
+                length[chain] = lag;
+            end
+            if (lag < 1) begin
                 $display("SCAN SHIFT FAIL: no +length%0d", chain);
                 $fatal(1);
             end
@@ -170,6 +338,7 @@ module scan_shift_tb;
             shifted_in[chain][0] = 1'($urandom);
             fe_data[chain] = shifted_in[chain][0];
         end
+        input_time = $realtime;
 
         // Test clock cycle n pulses group n mod 4 at its rising edge. A
         // group's inputs change 2 ns after its pulse ends and its outputs
@@ -186,6 +355,12 @@ module scan_shift_tb;
                         fe_data[chain] = shifted_in[chain][pulse];
                     end
                 end
+                input_time = $realtime;
+            end
+            // probes count from the third round of group pulses on
+            if (cycle == 2 * GROUPS) begin
+                probes_armed = 1;
+                armed_time = $realtime;
             end
             #3.25;
             group = cycle % GROUPS;
@@ -219,6 +394,7 @@ module scan_shift_tb;
             sample_before = sample_now;
             #1.0;
             test_clk = 1'b1;
+            pulse_time = $realtime;
             #6.25;
             test_clk = 1'b0;
         end
@@ -244,10 +420,13 @@ module scan_shift_tb;
                         matching_lag = lag;
                     end
                 end
-                $display("chain %0d group %0d length %0d: FAIL (%0d of %0d bits wrong, first at pulse %0d; %s)",
-                         chain, chain / 2, length[chain], errors, pulses - length[chain], first_error,
-                         matching_lag < 0 ? "the output matches no delay"
-                                          : $sformatf("the output matches a length of %0d", matching_lag));
+                if (matching_lag < 0) begin
+                    $display("chain %0d group %0d length %0d: FAIL (%0d of %0d bits wrong, first at pulse %0d; the output matches no delay)",
+                             chain, chain / 2, length[chain], errors, pulses - length[chain], first_error);
+                end else begin
+                    $display("chain %0d group %0d length %0d: FAIL (%0d of %0d bits wrong, first at pulse %0d; the output matches a length of %0d)",
+                             chain, chain / 2, length[chain], errors, pulses - length[chain], first_error, matching_lag);
+                end
             end
         end
 
@@ -259,11 +438,31 @@ module scan_shift_tb;
                      hold_faults, output_hold, shortest_hold);
         end
 
-        if (failed_chains == 0 && hold_faults == 0) begin
+`ifdef SCAN_SDF
+        // Smallest margin per group crossing
+        for (crossing = 0; crossing < CROSSINGS; crossing = crossing + 1) begin
+            if (crossing_changes[crossing] > 0) begin
+                $display("crossing %0s -> %0s %0s: %0d changes, hold margin %0.3f ns, hold slack %0.3f ns, setup slack %0.3f ns",
+                         source_name(crossing / (CAPTURES * KINDS)), source_name((crossing / KINDS) % CAPTURES),
+                         crossing % KINDS ? "scan" : "data", crossing_changes[crossing], crossing_margin[crossing],
+                         crossing_hold[crossing], crossing_setup[crossing]);
+            end
+        end
+        for (group = 0; group < GROUPS; group = group + 1) begin
+            if (crossing_changes[(group * CAPTURES + group) * KINDS + 1] == 0) begin
+                $display("crossing g%0d -> g%0d scan: no change seen", group, group);
+                timing_faults = timing_faults + 1;
+            end
+        end
+        $display("timing checks: %0d violations", timing_faults);
+`endif
+
+        if (failed_chains == 0 && hold_faults == 0 && timing_faults == 0) begin
             $display("SCAN SHIFT PASS");
             $finish;
         end else begin
-            $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d output hold faults", failed_chains, CHAINS, hold_faults);
+            $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d output hold faults, %0d timing faults",
+                     failed_chains, CHAINS, hold_faults, timing_faults);
             $fatal(1);
         end
     end

@@ -93,6 +93,9 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--cells", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--plusargs", required=True)
+parser.add_argument("--groups")
+parser.add_argument("--table")
+parser.add_argument("--source", default="the netlist")
 arguments = parser.parse_args()
 
 outputs = read_directions(arguments.cells)
@@ -211,6 +214,140 @@ for source, names in sorted(enable_sources.items(), key=lambda item: -len(item[1
     if source not in ("scan_en", "a tie-low cell") and not (source and CONSTANT_LOW.match(source)):
         failures.append(f"{len(names)} scan flops have SCE from {source}, not from scan_en or a constant 0 "
                         f"(first {names[0]})")
+
+# Clock group of every flop and clock gate
+# The clock pin is followed back through buffers, inverters and the clock
+# muxes' data inputs to a group clock gate of the test control unit or to
+# test_clk itself, which clocks the counter and the gates.
+GATE = re.compile(r"^u_tcu\.u_gate_g(\d)\.u_cell$")
+CLOCK_CELL = re.compile(r"^sg13g2_(buf|dlygate|inv|mux2)_")
+
+
+def clock_sources(net):
+    sources = set()
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        net, inversions = pending.pop()
+        net = resolve(net)
+        if (net, inversions % 2) in seen or len(seen) > 2000:
+            continue
+        seen.add((net, inversions % 2))
+        edge = "fall" if inversions % 2 else "rise"
+        if net == "test_clk":
+            sources.add(("test_clk", edge))
+            continue
+        if net in gate_outputs:
+            sources.add((f"g{GATE.match(gate_outputs[net]).group(1)}", edge))
+            continue
+        if net not in drivers:
+            continue
+        driver, pin = drivers[net]
+        cell, connections = instances[driver]
+        if CLOCK_CELL.match(cell):
+            inverted = inversions + (1 if INVERTER.match(cell) else 0)
+            pending.extend((connections[input_pin], inverted) for input_pin in ("A", "A0", "A1") if input_pin in connections)
+    return sources
+
+
+gates = sorted(name for name in instances if GATE.match(name))
+# The cell models leave out the clock gate, whose GCLK is found by name here.
+gate_outputs = {resolve(instances[name][1]["GCLK"]): name for name in gates if "GCLK" in instances[name][1]}
+# A flop behind an odd number of inverters captures on the group clock's
+# falling edge.
+groups = {}
+edges = {}
+for name in sorted(scan_flops) + gates:
+    found = clock_sources(instances[name][1]["CLK"]) if "CLK" in instances[name][1] else set()
+    # The clock muxes also reach clk_core, fe_clk or spi_sck, which are held low in test mode.
+    groups[name], edges[name] = sorted(found)[0] if len(found) == 1 else ("none", "none")
+    if len(found) != 1:
+        failures.append(f"{name}: clock from {sorted(found)}, one group clock expected")
+if len(gates) != 4:
+    failures.append(f"{len(gates)} group clock gates found, 4 expected")
+
+# Ports at both ends of each chain
+readers = {}
+for name, (cell, connections) in instances.items():
+    for pin, net in connections.items():
+        if pin not in outputs.get(cell, ()):
+            readers.setdefault(resolve(net), []).append((name, pin))
+
+
+header = open(arguments.netlist).read().split(";\n", 1)[1]
+output_bits = set()
+for width, names in re.findall(r"^\s*output\s+(\[\d+:\d+\]\s*)?([\w\s,]+);", header, re.M):
+    for port in re.split(r"\s*,\s*", names.strip()):
+        bits = re.match(r"\[(\d+):(\d+)\]", width.strip()) if width else None
+        if bits:
+            low, high = sorted(int(bound) for bound in bits.groups())
+            output_bits.update(f"{port}[{index}]" for index in range(low, high + 1))
+        else:
+            output_bits.add(port)
+ports_of = {}
+for alias in aliases:
+    if alias in output_bits:
+        ports_of.setdefault(resolve(alias), []).append(alias)
+
+
+def output_port(net):
+    for _ in range(200):
+        net = resolve(net)
+        if net in output_bits:
+            return net
+        if net in ports_of:
+            return ports_of[net][0]
+        following = [name for name, pin in readers.get(net, []) if PASS_CELL.match(instances[name][0])]
+        if len(following) != 1:
+            return None
+        net = instances[following[0]][1].get("X")
+    return None
+
+
+chain_rows = []
+for chain in range(CHAINS):
+    members = traced[chain]
+    chain_groups = sorted({groups.get(name, "none") for name in members})
+    if len(chain_groups) != 1:
+        failures.append(f"chain {chain}: flops on clocks {chain_groups}, one group expected")
+    mux = f"u_tcu.u_scan_mux_{chain}.u_cell"
+    tail = output_port(instances[mux][1].get("X")) if mux in instances else None
+    if tail != f"sb_data[{chain}]":
+        failures.append(f"chain {chain}: scan output mux drives {tail}, sb_data[{chain}] expected")
+    chain_rows.append((chain, "/".join(chain_groups), len(members), f"fe_data[{chain}]", tail or "none",
+                       members[0] if members else "none", members[-1] if members else "none"))
+    print(f"chain {chain}: group {chain_rows[-1][1]}, fe_data[{chain}] to {tail}")
+
+# Flop list for the SDF bench: group and the source of the scan data pin
+if arguments.groups:
+    with open(arguments.groups, "w") as listing:
+        listing.write("instance\tcell\tgroup\tedge\tscan_source\n")
+        predecessor = {}
+        for chain, members in traced.items():
+            for position, name in enumerate(members):
+                predecessor[name] = members[position - 1] if position else f"fe_data[{chain}]"
+        for name in sorted(groups):
+            listing.write(f"{name}\t{instances[name][0]}\t{groups[name]}\t{edges[name]}\t"
+                          f"{predecessor.get(name, '-')}\n")
+
+if arguments.table:
+    columns = ("Chain", "Group", "Length", "Scan in", "Scan out", "First flop", "Last flop")
+    rows = [tuple(str(value) for value in row) for row in chain_rows]
+    rows = [(row[0], row[1].replace("g", ""), *row[2:3], f"``{row[3]}``", f"``{row[4]}``",
+             f"``{row[5]}``", f"``{row[6]}``") for row in rows]
+    widths = [max(len(column), *(len(row[index]) for row in rows)) for index, column in enumerate(columns)]
+    rule = " ".join("=" * width for width in widths)
+    with open(arguments.table, "w") as table:
+        table.write(f".. Generated by tb/scan/trace_chains.py from {arguments.source}; do not edit.\n\n")
+        table.write("Scan chains\n===========\n\n")
+        table.write(f"The chains of ``iboc_core`` as traced in {arguments.source}, each from its\n"
+                    "scan-in port to its scan-out port, are listed below.\n\n")
+        table.write(rule + "\n")
+        table.write(" ".join(column.ljust(width) for column, width in zip(columns, widths)).rstrip() + "\n")
+        table.write(rule + "\n")
+        for row in rows:
+            table.write(" ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() + "\n")
+        table.write(rule + "\n")
 
 # The simulation shifts against the report's lengths.
 with open(arguments.plusargs, "w") as plusargs:
