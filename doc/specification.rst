@@ -649,19 +649,22 @@ and 0.32% at the sign-off's 1.0 times power.
 block and the block's sign-off runs the kit's density rules.
 ``flow/scripts/core_fill.py`` reads the flow's merged GDS and writes
 ``6_final_fill.gds``, which sign-off, the views and the chip read. Every
-fill shape is a rectangle on the kit's filler datatype 22 in the top cell.
-The shapes are laid in tiles, with a grid of their own in each free polygon,
-in two passes, the second filling what the first left.
+new fill shape is a rectangle on the kit's filler datatype 22 in the top
+cell. The shapes are laid in tiles, with a grid of their own in each free
+polygon, in two passes, the second filling what the first left.
 
 Metal fill keeps 0.6 um from every other shape of its layer (the rule is
 0.42 um) and 1.0 um from the block's edge, and stays off the SRAMs on
-Metal1 to Metal4, which their obstructions cover. It replaces the flow's
-own fill of Metal1 to Metal5, whose 1.0 um spacing and 5 x 2 um bars left
-Metal2 and Metal3 under their minimum in the routed areas. TopMetal1 and
-TopMetal2 keep the flow's fill. Activ fill lies only where no cell or SRAM
-stands, 1.1 um or more from their outlines, so it fills the halos and the
-core's margin. GatPoly is at 25% without fill and gets none, so that the
-free area goes to Activ. The tiles of each layer are these.
+Metal1 to Metal4, which their obstructions cover. The flow's own fill of
+every layer is kept, because sign-off compares the GDS with the database,
+and the new fill is laid in the gaps it leaves. Neighbouring free polygons
+have grids of their own, so one box of every pair that comes closer than
+the pass's spacing is dropped. The script then checks each metal's whole
+filler layer, the flow's fill included, for the kit's 0.42 um filler space
+(M1Fil.b to M5Fil.b) and fails on any error. Activ fill lies only where no
+cell or SRAM stands, 1.1 um or more from their outlines, so it fills the
+halos and the core's margin. GatPoly is at 25% without fill and gets
+none, so that the free area goes to Activ. The tiles of each layer are these.
 
 =============== ============================================ ==========================
 Layer           First pass                                   Second pass
@@ -677,11 +680,12 @@ Activ           5.0 um squares, 1.2 um apart                 2.0 um squares, 0.6
 =============== ============================================ ==========================
 
 The densities of run 15 follow, before the fill (with the flow's fill) and
-after it. The script measures 800 um windows on a 2 um raster with the
-SRAMs' own layers spread evenly over their outlines, so its window figures
-are estimates. The kit's density deck on the filled GDS (run alone and
-within sign-off's drc) reports the global figures and no window under or
-over its limits.
+after it, with the flow's fill kept. The script measures 800 um windows on
+a 2 um raster with the SRAMs' own layers spread evenly over their outlines,
+so its window figures are estimates. The last column is the kit's density deck (run alone and
+within sign-off's drc) on the earlier output of run 15, which replaced the
+flow's Metal1 to Metal5 fill. It reported no window under or over its
+limits, and the deck has not been run on the current output.
 
 =========== ============= =============== =============== ==============
 Layer       Limits,       Before: global, After: global,  After, kit's
@@ -691,15 +695,15 @@ Layer       Limits,       Before: global, After: global,  After, kit's
 Activ       35-55%,       31.3%, 29.3%    33.3%, 31.2%    33.28%
             25-65%
 GatPoly     15% or more   25.3%           25.3%           25.26%
-Metal1      35-60%,       26.6%, 16.3%    38.4%, 31.6%    38.35%
+Metal1      35-60%,       26.6%, 16.3%    40.0%, 31.9%    38.35%
             25-75%
-Metal2      35-60%,       30.0%, 18.1%    36.4%, 28.4%    36.36%
+Metal2      35-60%,       30.0%, 18.1%    37.0%, 29.2%    36.36%
             25-75%
-Metal3      35-60%,       32.8%, 21.5%    37.7%, 30.1%    37.74%
+Metal3      35-60%,       32.8%, 21.5%    38.3%, 31.0%    37.74%
             25-75%
-Metal4      35-60%,       36.0%, 20.9%    42.3%, 31.9%    42.29%
+Metal4      35-60%,       36.0%, 20.9%    43.2%, 33.3%    42.29%
             25-75%
-Metal5      35-60%,       37.7%, 29.3%    45.0%, 37.3%    44.96%
+Metal5      35-60%,       37.7%, 29.3%    45.5%, 37.9%    44.96%
             25-75%
 TopMetal1   25-70%        33.6%           33.6%           33.58%
 TopMetal2   25-70%        47.3%           47.3%           47.30%

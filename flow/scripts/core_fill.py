@@ -242,6 +242,18 @@ def measure(layer, drawn, fill, flow_fill=None):
 # Fill in tiles
 # ------------------------------------------------------------------------------
 
+FILLER_SPACE = 0.42
+
+
+def space_errors(boxes, space):
+    """Space check as the kit's filler rules run it: Euclidian, touching
+    corners included."""
+    region = boxes.dup()
+    region.merged_semantics = True
+    region.min_coherence = True
+    return region.space_check(um(space), False, db.Metrics.Euclidian, 90)
+
+
 def fill(layer, area, passes):
     """Boxes of the layer's filler datatype laid into area, in passes of
     (width, height, gap) from large to small; each pass fills what the ones
@@ -249,6 +261,7 @@ def fill(layer, area, passes):
     its own grid. The boxes land in the top cell."""
     index = layout.layer(layer, FILL)
     placed = db.Region()
+    dropped = 0
     for width, height, gap in passes:
         pattern = layout.create_cell("CORE_FILL_PATTERN")
         pattern.shapes(index).insert(db.Box(0, 0, um(width), um(height)))
@@ -258,10 +271,22 @@ def fill(layer, area, passes):
                            db.Vector(um(width + gap), 0), db.Vector(0, um(height + gap)), None)
         # Flattening with pruning also removes the pattern cell
         holder.flatten(True)
-        placed.insert(holder.shapes(index))
-        top.shapes(index).insert(holder.shapes(index))
+        boxes = db.Region(holder.shapes(index))
+        boxes.merged_semantics = False
         layout.delete_cell(holder.cell_index())
-    return placed
+
+        # Neighbouring free polygons have grids of their own, so their boxes
+        # can meet closer than the gap, often corner to corner. One box of
+        # each such pair is dropped until the pass is clean.
+        errors = space_errors(boxes, gap)
+        while not errors.is_empty():
+            markers = errors.first_edges().extended(0, 0, 1, 1, False)
+            dropped += boxes.interacting(markers).count()
+            boxes = boxes.not_interacting(markers)
+            errors = space_errors(boxes, gap)
+        placed.insert(boxes)
+        top.shapes(index).insert(boxes)
+    return placed, dropped
 
 
 def top_shapes(layers):
@@ -292,7 +317,7 @@ keep_device = (cells.sized(um(1.1))
                + top_shapes([(31, (0,)), (32, (0,))]).sized(um(1.0))
                + top_shapes([(46, (21,))]).sized(um(1.5))
                + top_shapes([(1, (NOFILL,))]))
-placed = fill(1, die_region.sized(-um(1.0)) - keep_device, [(5.0, 5.0, 1.2), (2.0, 2.0, 0.6)])
+placed, dropped = fill(1, die_region.sized(-um(1.0)) - keep_device, [(5.0, 5.0, 1.2), (2.0, 2.0, 0.6)])
 print(f"core_fill: Activ {placed.count()} shapes in {time.time() - step:.0f} s")
 measure(1, drawn, placed)
 
@@ -306,10 +331,10 @@ measure(5, drawn, db.Region())
 # Metal1 to Metal5
 # ------------------------------------------------------------------------------
 
-# The flow's own fill of these layers is replaced: its 1.0 um spacing and
-# 5 x 2 um bars leave the routed areas of Metal2 and Metal3 under the
-# minimum. Metal1 is free only between the rails of the rows' fill cells
-# (3.34 um), so its first bars are 2.0 um high, 0.6 um from the rails.
+# The flow's own fill stays, because sign-off compares the GDS with the
+# database, and new fill goes into the gaps it leaves. Metal1 is free only
+# between the rails of the rows' fill cells (3.34 um), so its first bars
+# are 2.0 um high, 0.6 um from the rails.
 METAL = {
     8:  (0.6, [(3.0, 2.0, 0.8), (1.2, 1.2, 0.6)]),
     10: (0.6, [(2.0, 5.0, 1.2), (1.0, 2.0, 0.6)]),
@@ -317,19 +342,13 @@ METAL = {
     50: (0.6, [(2.0, 5.0, 1.2), (1.0, 2.0, 0.6)]),
     67: (0.6, [(5.0, 2.0, 1.2), (2.0, 1.0, 0.6)]),
 }
-flow_fill = [instance for instance in top.each_inst() if instance.cell.name.endswith("_DEF_FILL")]
-
 # The macros' outlines stay free on their own layers, whose obstructions
 # cover them.
 edge = die_region.sized(-um(1.0))
 for layer, (space, passes) in METAL.items():
     step = time.time()
-    replaced = db.Region()
-    for instance in flow_fill:
-        for index in layer_indexes(layer, (FILL,)):
-            replaced.insert(instance.cell.shapes(index), instance.cplx_trans)
-            instance.cell.shapes(index).clear()
-    drawn = shapes_outside_macros(layer, COUNTED) - shapes_outside_macros(layer, (SLIT,))
+    flow_fill = shapes_outside_macros(layer, (FILL,))
+    drawn = shapes_outside_macros(layer, (0, 20)) - shapes_outside_macros(layer, (SLIT,))
     drawn.merge()
     keep = (shapes_outside_macros(layer, DRAWN).sized(um(space))
             + top_shapes([(layer, (NOFILL,)), (160, (0,)), (26, (0,))]).sized(um(1.0)))
@@ -338,9 +357,15 @@ for layer, (space, passes) in METAL.items():
         if any(not master.bbox_per_layer(index).empty() for index in layer_indexes(layer, DRAWN)):
             for instance in instances:
                 keep.insert(db.Region(instance.bbox()).sized(um(space)))
-    placed = fill(layer, edge - keep, passes)
-    measure(layer, drawn, placed, replaced)
-    print(f"core_fill: {DENSITY[layer][0]} {placed.count()} shapes in {time.time() - step:.0f} s")
+    placed, dropped = fill(layer, edge - keep, passes)
+
+    # Whole filler layer against the kit's rule, the flow's fill included
+    crowded = space_errors(placed + flow_fill, FILLER_SPACE).count()
+    measure(layer, drawn, placed + flow_fill, flow_fill)
+    if crowded:
+        summary[-1][4].append(f"{crowded} filler spaces under {FILLER_SPACE} um")
+    print(f"core_fill: {DENSITY[layer][0]} {placed.count()} shapes added to {flow_fill.count()}, "
+          f"{dropped} dropped for spacing, in {time.time() - step:.0f} s")
 
 # ------------------------------------------------------------------------------
 # TopMetal1 and TopMetal2

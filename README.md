@@ -115,20 +115,27 @@ run, `make bench-fft4` the bench at four multipliers. `make place`, `cts`,
 `grt`, `route`, `eco` and `final` take the core through each stage to GDS
 (each stage reruns only when the content of its inputs changes; `eco`
 repairs the routed core on extracted parasitics in two rounds, the second
-on the first one's extraction, and `final` finishes that result), `make views` writes its LEF, its Liberty per corner (one timing
-model per mode from that mode's SDC, joined under mode conditions) and GDS,
-and `make chip` builds the chip with its pad ring, seal ring and fill.
+on the first one's extraction, and `final` finishes that result and adds
+the core's own fill to the kit's density rules). `make views` writes its
+LEF, its Liberty per corner (one timing model per mode from that mode's
+SDC, joined under mode conditions) and GDS, and `make chip` builds the
+chip with its pad ring, seal ring and fill.
 `make scan-sim` traces every chain and scan enable of the core's final
-netlist and shifts through every chain, with each output port held for two
-`test_clk` periods at least, and
-`make own-checks` runs the project's own checks (four-state reset,
-utilization, `fe_clk` insertion, hold-buffer area, flat timing of both
-levels, shift-mode IR drop, and the kit's DRC deck on the chip in deep
-mode, which stands in for `signoff`'s chip DRC). `make signoff` builds
-every level to GDS and runs the whole `signoff` on the core, `signoff` on
-the chip without its `drc` check (which outgrows this machine, see
-`signoff/pending`), the scan simulation and the own checks but
-`check-chip-drc`, which takes hours and runs on its own.
+netlist and shifts through every chain at zero delay and with SDF at the
+slow and fast corners, with each output port held for two `test_clk`
+periods at least. `make own-checks` runs the project's own checks
+(four-state reset, utilization, `fe_clk` insertion, hold-buffer area, flat
+timing of both levels, shift-mode IR drop, detours at global route, and
+the kit's DRC deck on the chip in deep mode, which stands in for
+`signoff`'s chip DRC). `make signoff` builds every level to GDS and runs
+the whole `signoff` on the core, `signoff` on the chip without its `drc`
+check (which outgrows this machine, see `signoff/pending`), the scan
+simulation and the own checks but `check-chip-drc`, which takes hours and
+runs on its own. `make handoff HANDOFF_RUN=N` packs the views of both
+levels for chip integration with a manifest and reads each back,
+`make pad-list` writes `doc/pad_list.rst` from the chip database, and
+`make ir-maps IR_MAPS_RUN=N` draws the IR maps of `doc/ir.rst` from a
+sign-off run.
 `build/` may be a link to a cache folder.
 
 ## Layout
