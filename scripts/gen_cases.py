@@ -197,6 +197,15 @@ def case_reject():
 # fresh
 # -----------------------------------------------------------------------------
 
+# The write that disables slot 43 starts at this word of the slot 44 block
+# before it, so that with the bench's SPI and fe_clk timing it lands two
+# clk_core cycles after the slot 43 header is accepted and three before
+# carrier recovery takes it. A change of that timing must place it again,
+# because a write outside those five cycles either drops the block or no
+# longer tells the stored state from a fresh start.
+DISABLE_AFTER_ACCEPT_WORD = 465
+
+
 def case_fresh():
     case = CaseBuilder("fresh", "Slot enables and fresh blocks")
     stations = {slot: stimulus.Station(600 + slot, level_shift=slot % 3, offset_hz=slot - 12.0)
@@ -227,6 +236,26 @@ def case_fresh():
     case.station_block(stations[10], 10)
     case.station_block(stations[10], 10)
     case.station_block(stations[12], 12)
+
+    # Slot 43 disabled after its header is accepted, before carrier recovery
+    # takes it
+    late = {slot: stimulus.Station(600 + slot, level_shift=slot % 3, offset_hz=slot - 50.0)
+            for slot in (43, 44)}
+    enable_slots(case, (43, 44))
+    case.station_block(late[43], 43)
+    case.station_block(late[44], 44)
+    case.station_block(late[43], 43)
+
+    def disable_43():
+        case.spi_write(model.REG_SLOT_EN + 2, enable_words((44,))[2])
+
+    case.station_block(late[44], 44, events={DISABLE_AFTER_ACCEPT_WORD: disable_43})
+    case.station_block(late[43], 43)
+    case.spi_wait()
+
+    # enabled again, so fresh
+    enable_slots(case, (43, 44))
+    case.station_block(late[43], 43)
     case.finish()
     return case
 

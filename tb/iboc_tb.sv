@@ -1244,6 +1244,7 @@ module iboc_tb;
     // shift and find each chain
     shift_windows(SCAN_WINDOWS, 1'b0);
     find_chains(SCAN_WINDOWS, SCAN_WINDOWS - SCAN_MARGIN, chains_found);
+    scan_chains = chains_found;
 
     // One capture per group. sb_clk takes its functional input, its own
     // inverse, at its group's edge, on every netlist.
@@ -1292,6 +1293,105 @@ module iboc_tb;
     $display("FIGURE shift_fill_from_ns %0d", int'(fill_start + real'(FILL_WINDOWS / 2) * 4.0 * 2.0 * TEST_HALF));
     $display("FIGURE shift_fill_to_ns %0d", int'($realtime));
     leave_test_mode("shiftfill");
+  endtask
+
+  // ==========================================================================
+  // Group order in capture
+  // ==========================================================================
+
+  localparam logic [6:0] ADDRESS_SLOT_EN0 = 7'h10;
+  localparam int         ORDER_EDGES      = 256;
+
+  int scan_chains = 0;
+
+  // The functional clocks stop low before test_mode rises and rst_n stays
+  // high, so the registers keep what was written in functional mode.
+  task automatic enter_capture();
+    core_running = 1'b0;
+    fe_running   = 1'b0;
+    #(2.0 * FE_PERIOD);
+    test_mode    = 1'b1;
+    scan_en      = 1'b0;
+    test_running = 1'b1;
+  endtask
+
+  // test_clk gives one more pulse after test_running falls
+  task automatic leave_capture();
+    @(negedge test_clk);
+    test_running = 1'b0;
+    @(negedge test_clk);
+    test_mode    = 1'b0;
+    core_running = 1'b1;
+    fe_running   = 1'b1;
+  endtask
+
+  // One header, offered to the group 0 edge. The result counts the rising
+  // test_clk edges from that edge to the one that raises spi_irq, or is -1.
+  task automatic header_to_irq(input logic [15:0] header, output int edges);
+    int taken;
+    edges = -1;
+    @(negedge test_clk);
+    while (edges_since_release() % 4 != 0)
+      @(negedge test_clk);
+    fe_data  = header;
+    fe_valid = 1'b1;
+    fe_sob   = 1'b1;
+    @(negedge test_clk);
+    taken    = edges_since_release();
+    fe_valid = 1'b0;
+    fe_sob   = 1'b0;
+    while (edges < 0 && edges_since_release() - taken < ORDER_EDGES) begin
+      @(posedge test_clk);
+      #(SAMPLE_HOLD);
+      if (spi_irq === 1'b1)
+        edges = edges_since_release() - taken;
+    end
+  endtask
+
+  // Carrier recovery (group 1) takes a header in the round of the group 0
+  // edge that offers it, so RETUNE_UNEXPECTED reaches spi_irq at the same
+  // edge as SLOT_RANGE, where functional mode takes one clk_core cycle more.
+  // Stitched chains give each flop the group of its band, so the check
+  // holds only without them.
+  task automatic run_group_order();
+    int range_edges  = -1;
+    int retune_edges = -1;
+    if (scan_chains != 0) begin
+      $display("group order: not checked, the %0d stitched chains give each flop the group of its band", scan_chains);
+      return;
+    end
+    $display("group order: SLOT_RANGE and RETUNE_UNEXPECTED to spi_irq in capture");
+    monitors_on = 1'b0;
+    pulse_reset(RESET_LENGTH);
+    #(RESET_LENGTH + SPI_GAP);
+    group_base = test_rises;
+
+    // SLOT_RANGE from a header of slot 127
+    write_register(ADDRESS_IRQ_MASK, 16'h0001, 32);
+    write_register(ADDRESS_SLOT_EN0, 16'h0002, 32);
+    expect_irq(1'b0, "group order, before the slot 127 header");
+    enter_capture();
+    header_to_irq(16'h007f, range_edges);
+    leave_capture();
+
+    // RETUNE_UNEXPECTED from a flagged header of slot 1
+    write_register(ADDRESS_STATUS, 16'h0001, 32);
+    write_register(ADDRESS_IRQ_MASK, 16'h0020, 32);
+    expect_irq(1'b0, "group order, before the slot 1 header");
+    enter_capture();
+    header_to_irq(16'h0081, retune_edges);
+    leave_capture();
+    if (failed)
+      return;
+
+    if (range_edges < 0 || retune_edges < 0)
+      fail($sformatf("group order: spi_irq not raised within %0d test_clk edges (SLOT_RANGE %0d, RETUNE_UNEXPECTED %0d)",
+                     ORDER_EDGES, range_edges, retune_edges));
+    else if (retune_edges != range_edges)
+      fail($sformatf("group order: RETUNE_UNEXPECTED raised spi_irq %0d test_clk edges after its header, SLOT_RANGE %0d; group 1 must capture in the round of group 0",
+                     retune_edges, range_edges));
+    else
+      $display("group order: both raised spi_irq %0d test_clk edges after the header", range_edges);
   endtask
 
   // ==========================================================================
@@ -1380,6 +1480,8 @@ module iboc_tb;
       finish_run();
     else if (!failed)
       finish_quiet();
+    if (!failed && test_name == "scan")
+      run_group_order();
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
