@@ -88,12 +88,16 @@ def case_burst():
 # levels
 # -----------------------------------------------------------------------------
 
+OVERSIZED_SYMBOL = 40000
+
+
 def case_levels():
     case = CaseBuilder("levels", "Full-scale, weak and corner stations")
     full = stimulus.Station(300, level_shift=-1, offset_hz=12.0)
     weak = stimulus.Station(301, level_shift=4, offset_hz=-12.0)
     over = stimulus.Station(302, level_shift=-2, offset_hz=5.0)
-    enable_slots(case, (8, 9, 10, 11))
+    oversized = stimulus.Station(303, level_shift=1)
+    enable_slots(case, (8, 9, 10, 11, 12))
     for index in range(6):
         case.station_block(full, 8)
         case.station_block(weak, 9)
@@ -104,6 +108,20 @@ def case_levels():
     case.block(11, constant_samples((-32768, -32768)))
     case.block(11, constant_samples((32767, -32768)))
     case.block(11, [((-32768, 32767) if n % 2 else (32767, -32768)) for n in range(model.BLOCK_SAMPLES)])
+
+    # Carriers of +-40,000 after two training blocks take z past 16 bits
+    # both ways. The noise weight is still near its fresh value, so the soft
+    # bits tell the saturated z from any smaller value.
+    for index in range(2):
+        case.station_block(oversized, 12)
+    rng = np.random.default_rng(303)
+    symbols = [(int(rng.choice((-1, 1))) * OVERSIZED_SYMBOL,
+                0 if modulation == model.MOD_BPSK else int(rng.choice((-1, 1))) * OVERSIZED_SYMBOL)
+               for k, is_pair, kind, modulation in model.CARRIER_MAP]
+    samples, retune = oversized.next_block(symbols)[:2]
+    case.block(12, samples, retune=retune)
+    if not any(z == 32767 for pair in case.chip.block_log[-1]["z"] for z in pair):
+        raise RuntimeError("levels: no z saturates positive in the oversized block")
     case.finish()
     return case
 

@@ -801,6 +801,38 @@ module iboc_tb;
     write_register(ADDRESS_IRQ_MASK, 16'h0000, 32);
     expect_register(ADDRESS_IRQ_MASK, 16'hffff, 16'h0000, "IRQ_MASK cleared");
     expect_irq(1'b0, "IRQ_MASK cleared");
+    check_fifo_overrun();
+  endtask
+
+  // clk_core stops while fe_clk runs, so the eight-word sample FIFO fills
+  // behind a header of slot 127 and the words after it are lost. The
+  // soft-bit monitors are turned off first, because sb_clk stops as well.
+  localparam int OVERRUN_WORDS = 12;
+
+  task automatic check_fifo_overrun();
+    $display("registers: FIFO_OVERRUN alone in IRQ_MASK drives spi_irq");
+    write_register(ADDRESS_IRQ_MASK, 16'h0010, 32);
+    write_register(ADDRESS_STATUS, 16'h007f, 32);
+    expect_register(ADDRESS_STATUS, 16'hffff, 16'h0000, "STATUS cleared before the overrun");
+    expect_irq(1'b0, "STATUS cleared before the overrun");
+
+    monitors_on  = 1'b0;
+    core_running = 1'b0;
+    fe_cycle(1'b1, 1'b1, 16'h007f);
+    repeat (OVERRUN_WORDS)
+      fe_cycle(1'b1, 1'b0, 16'h0155);
+    fe_cycle(1'b0, 1'b0, 16'h0000);
+    core_running = 1'b1;
+    repeat (25)
+      fe_cycle(1'b0, 1'b0, 16'h0000);
+
+    expect_register(ADDRESS_STATUS, 16'hffff, 16'h0011, "SLOT_RANGE and FIFO_OVERRUN after the overrun");
+    expect_irq(1'b1, "FIFO_OVERRUN set and unmasked");
+    write_register(ADDRESS_STATUS, 16'h0010, 32);
+    expect_register(ADDRESS_STATUS, 16'hffff, 16'h0001, "FIFO_OVERRUN cleared by writing 1");
+    expect_irq(1'b0, "FIFO_OVERRUN cleared, SLOT_RANGE masked");
+    write_register(ADDRESS_STATUS, 16'h0001, 32);
+    write_register(ADDRESS_IRQ_MASK, 16'h0000, 32);
   endtask
 
   // ==========================================================================
