@@ -81,8 +81,8 @@ The change moves the two FFT input buffers to the foot of the middle band
 under the loop-state memory, sets the west, north and east pins at the
 82 um pad pitch with each signal pad centred on its pin, lowers the
 placement density to 0.45, and returns the global-route adjustments to
-0.65, 0.5 and 0.15. It was reviewed against the requirements and sections
-1 to 8 of the specification before its closure run. No flow stage was run
+0.65, 0.5 and 0.15. It was reviewed against the requirements and sections 1
+to 8 of the specification before its closure run. No flow stage was run
 for the review. Its figures come from read-only queries on the last placed
 database of the old floorplan and on a copy of the change's floorplan
 database, on which the floorplan check and ``pins.tcl`` were also run. The
@@ -179,7 +179,51 @@ below the last west pin and 7.6 um beside bank 3, and stops at an 84 um
 pitch on ``fe_data[15]`` beside the loop-state memory. The ``fe_clk`` and
 ``spi_sck`` region stays in scan group 0, because only 590 of the 5,426
 flops of the old placement lie above its foot, against about 1,356 per
-band. The 180 um recovery channel has about 578 horizontal tracks for the
-324 nets that leave the wrappers of the loop-state memory and the input
+band. The proposal's 180 um recovery channel had about 578 horizontal
+tracks for the 324 nets that leave the wrappers of the loop-state memory and the input
 buffers. Bond pads 12 um apart keep more than the kit's recommended pad
 space of 8.4 um.
+
+4 Findings of the first full pass
+=================================
+
+The records of runs 11 to 16 were read against the requirements. Each
+finding below was taken up before the next closure run, and the table gives
+its disposition with the run or test that covers it.
+
+==== ============================================== ======== ============================================ =========================================
+No.  Failing case                                   Severity Fix or disposition                           Covered by
+==== ============================================== ======== ============================================ =========================================
+F1   The west and north pins stood at 40 um in the  serious  Pins at the 82 um pad pitch, each signal pad  ``pins.tcl`` and the pad check of the
+     north-west corner while the west pads span              centred on its pin; the FFT input buffers    chip floorplan (seen to fail at 168.1 um
+     the edge. The detours, the slew and                     and the loop-state memory moved low in the   on a 40 um core); floorplan check in CI;
+     capacitance misses and the 431 ps ``fe_clk``            band; placement density 0.45; the north-west runs 17 to 20
+     leaf all lay there.                                     region released after stitching
+F2   About 300 nets were routed over three times    serious  As F1, with tie cells moved with their       ``make check-detours`` at global route;
+     their span plus 100 um.                                 registers and the layer adjustments          run 20: 119 nets (run 15: 298)
+                                                             explained in the run record. The nets left
+                                                             over the bound cross the working-set column
+                                                             and the loop-state memory, where carrier
+                                                             recovery and the FFT sit on both sides of
+                                                             a memory (open).
+F3   Global route read -0.273 ns and the routed     serious  Layer RC fitted to the block's extraction;   run 20: +0.207 ns at global route,
+     block -0.883 ns (run 8).                                timing-driven placement stops with RSZ-2008  +0.231 ns routed and extracted
+                                                             on this netlist and stays off
+F4   Clock slew of 431 ps at one ``fe_clk`` leaf,   serious  The leaf's corner is no longer crowded (F1,  signoff ``clocks`` passes on run 20
+     against 150 ps.                                         F2); no change to the tree settings
+F5   The core's Metal1, Metal2 and Metal5 were      serious  The block's own fill in its GDS, keeping the signoff ``drc`` with the density deck on
+     under the density minimum over the core.                flow's fill; Activ stays at 33.3% against    run 15's filled GDS, only AFil.g
+                                                             35%, because the cells leave only 4.5% of
+                                                             the block free (open)
+F6   The chip's ``drc`` in ``signoff`` ran out of   moderate Not tried again: the machine was never free  ``signoff/pending``, row ``iboc_chip:drc``
+     memory beside an ECO, and the stand-in never            for it in this pass (open)
+     finished.
+W1   A weak fresh station at +/-50 Hz is unlocked   serious  The equalizer updates only on a locked       bench ``weakfresh`` (+50 and -50 Hz),
+     in its first two blocks, where ``v`` of                 block; an unlocked job writes its entries    model test ``test_weak_fresh`` (no
+     symbols 0 to 2 reaches the 16-bit limit. One            back as read. The lock decision travels in   hard-decision error from block 3 over 20
+     update turns their coefficients by 90 or 180            the job descriptor to the equalizer.         blocks), unit bench ``eq`` with unlocked
+     degrees, which the decision-directed update                                                          jobs
+     cannot leave, so 1 to 4 hard-decision errors
+     stayed in every later block (25 of 32 seeds).
+==== ============================================== ======== ============================================ =========================================
+

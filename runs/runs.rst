@@ -56,6 +56,17 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
 16  (working     2         ECO round 3  (n/a)      (n/a)      (n/a)            1,185   (n/a)         r08
     tree)                  on run 15,                                          [20]
                            stopped [20]
+17  (working     2         global route -0.039 [8] (n/a)      not judged       n/a     0, 1.03       r10
+    tree) [21]             (trial)
+18  c99b661,     2         detailed     (n/a)      (n/a)      (n/a)            554,    0, 1.03       r10
+    c78c40b                routing,                                            636
+    [22]                   stopped                                             [22]
+19  30504a0      2         detailed     (n/a)      (n/a)      (n/a)            0       0, 1.03       r10
+    [23]                   routing
+                           (trial)
+20  30504a0,     2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [12]  0, 1.03       r10
+    4b6a3c2                signoff [24]
+    [24]
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -150,4 +161,35 @@ threads, finished as its own variant; ``signoff --only timing``.
 nets routed over three times their pins' span plus 100 um; router
 violations after 13 iterations (78 minutes), when it was stopped. Not
 committed.
+
+[21] The floorplan of ``8f8bb87`` without its release of the north-west
+region, and the fitted layer RC of ``5da096c``, from a working tree; eight
+threads. 213 nets over the detour bound at global route (run 14: 276),
+107 of them at the foot of the north-west region.
+
+[22] ``make signoff FLOW_CORES=8`` in a clean clone of ``c99b661`` with an
+empty build folder. Synth 96 s, floorplan 20 s, global placement 266 s,
+placement 144 s, clock tree 362 s, global route 278 s (no overflow, 37
+nets over the detour bound). Detailed routing stood at 554 violations
+after 12 iterations, 461 of them on Metal4 over the loop-state memory, and
+was stopped. At ``c78c40b`` (Metal4 closed over the SRAMs) the clone went
+on from the clock tree and stood at 636 after 12 iterations, on TopMetal1
+and Metal5 at the same place, and was stopped again.
+
+[23] From run 18's clock tree with TopMetal1's global-route adjustment at
+0.5, seven threads: 119 nets over the detour bound, router violations
+13,903, 2,290, 1,576, 34, 6, 6 and 0 in iterations 0 to 6.
+
+[24] Run 18's clone moved to ``30504a0`` and ``make signoff FLOW_CORES=8``
+started again; synthesis to the clock tree kept their stage keys. Global
+route 297 s, detailed route 1,278 s (0 violations), ECO 1,459 s (two
+rounds of 827 and 625 s), final 251 s, fill 221 s, the flow 73 minutes
+in all. Before the fill stage the clone was moved to ``4b6a3c2``, whose
+fill keeps the flow's fill; the earlier stages have the same keys at both
+commits. After the fill, make was stopped and its remaining steps were
+run by hand, the views and chip beside the core's signoff run, to finish
+within the session; the core's first signoff run was stopped by the
+kernel's out-of-memory killer (its own process at 31 GB beside the chip's
+run) and run again alone. Figures are signoff's own (see
+``runs/r10_floorplan_rework.rst``).
 

@@ -29,5 +29,5 @@ puts "pre_global_route: Metal4 closed over $closed SRAMs"
 # supply straps, so the global router keeps half of it in reserve. With
 # Metal4 closed alone, the detailed router stood at 636 violations after
 # 12 iterations on TopMetal1 and Metal5 over the loop-state memory; with
-# the reserve it reached 0 in the seventh (runs 18a and 19).
+# the reserve it reached 0 in the seventh (runs 18 and 19).
 set_global_routing_layer_adjustment TopMetal1 0.5

@@ -17,68 +17,80 @@ in the north-east, and the smaller SRAMs in the middle band.
 
 ## Status
 
-The design is **not signed off**. `make signoff` has run whole from a clean
-checkout: run 11, a clean clone of `d63478b` with an empty build folder
-and eight threads, built the core and the chip to GDS and ran every sign-off
-step in about 3.5 hours. Since then the flow SDC holds `test_mode` false
-(the clock tree stage took 365 s instead of 1,099 s, and repair at global
-route ends met instead of stopping at -0.547 ns), and the ECO runs two
-rounds, the second on the first one's extraction. That second round, run
-on run 12's database (run 15), took func setup from -0.217 ns to +0.280 ns.
-A whole `make signoff` with both changes (run 14, `51e6a45`) passed
-global route only with smaller layer adjustments and routed in 1.85 times
-run 11's time. Its first ECO round ended at +0.325 ns of func setup on its
-own extraction and the merged SDC, but with 22 router markers, and the
-session's runs ended in its second round.
-Figures below name their run; `runs/runs.rst`, `runs/r07_clean_signoff.rst`
-and `runs/r08_two_round_eco.rst` give the details.
+The design is **not signed off**. The latest whole pass is run 20 (commits
+`30504a0` to `4b6a3c2`, eight threads, a clean clone whose build folder
+kept run 18's stages to the clock tree under the same content keys). Its
+flow took the core to a filled GDS in 73 minutes. Against run 14 it carries
+the equalizer's lock rule (the weak fresh station fix), pins at the pad
+pitch facing their pads, the FFT input buffers and the loop-state memory
+lower in the band, a placement density of 0.45, a layer RC fitted to the
+block's own extraction, half of TopMetal1 held in reserve at global route,
+and the core's own fill. Make was stopped after the fill and its remaining
+steps were run by hand, two side by side, to finish within the session
+(`runs/r10_floorplan_rework.rst`).
 
-`iboc_core`'s whole `signoff` run (run 11) passes 25 checks, among them
-drc, lvs, crossings, gatesim, equiv, power and IR drop. Open in the latest
-figures (run 15): hold -0.003 ns at one func endpoint at the fast corner,
-6 slew and 7 capacitance pins at the slow corner, and 6 clock pins over
-the clock slew limit at the typical corner, all on one `fe_clk` leaf. Those
-nets, and 298 others, are routed three or more times longer than their
-pins' span, in the channel under the west SRAMs' pins, in the north-west
-corner and at the middle SRAMs' data pins. `iboc_chip` (run 11, every
-check but `drc`) passes 27 checks, lvs with the core as a signed-off block
-among them; timing in all three modes at all corners has setup +2.31 ns
-and hold +0.967 ns worst. Its `levels` check waits for a passing core.
-The chip's DRC cannot run in `signoff` on this machine (a `tool:` row in
-`signoff/pending`); `make check-chip-drc` stands in and has not finished on
-the whole chip, while its density part shows the core's metal fill too
-sparse for the chip's density rules (run 10's core: Metal1 26.6%, Metal2
-30.0% over the core, against 35%; KLayout estimate).
+On run 20, `iboc_core`'s signoff passes slack, clocks and electrical in
+every mode at both corners: func setup +0.231 ns (slow), hold +0.037 ns
+(func, fast), shift and capture setup +1.301 ns and hold +0.085 ns, with
+no slew, capacitance, fanout or clock slew miss. Its only failures there
+were the pending rows that no longer had a miss under them, which are
+removed. The routed core read +0.231 ns before its ECO (run 14: -0.780 ns),
+so the two ECO rounds took 24 minutes instead of over 1.5 hours. Routing,
+antenna, power, IR, lvs, gatesim, equiv, crossings, mutants and coverage
+pass. Its drc, with the kit's density deck now in the core's limits, was still running when this status was written; on run 15's filled GDS the same check found only Activ under its minimum.
 
-The RTL is frozen at commit `21cd248`. Later RTL changes need a reason from
-a report, a review or a failing test. The outline at the freeze is the
+Open on run 20:
+- 119 nets at global route (110 routed) over three times their span plus
+  100 um, where carrier recovery and the FFT sit on both sides of the
+  loop-state memory and of the working-set column (`make check-detours`;
+  run 15 had 298).
+- Activ at 33.3% of the block after its fill, against 35% (`AFil.g`).
+- `iboc_chip` on run 20 (every check but `drc`, beside the core's first
+  signoff run) passes 27 checks, with timing met in all modes at all
+  corners (setup +2.85 ns, hold +0.785 ns, the core by its views). Its lvs
+  wants the core signed off first, and its power and IR read no core power
+  because the core's run had not ended; both wait for a passing core, as
+  its `levels` check does. The chip's `drc` stays on its `tool:` row.
+- `make scan-sim` on run 20 fails with the slow SDF on the bench's own
+  probes of data pins that shift mode does not use (`signoff/pending`).
+- New mutant survivors of the latest draws (26, 27, 101 and 105 of the
+  core) have no test yet; the four survivors of the previous draws have
+  one each.
+
+Figures below name their run; `runs/runs.rst` and the records in `runs/`
+give the details.
+
+The RTL was frozen at commit `21cd248`. It has changed once since, at
+`3ab42a7`, for the weak fresh station finding of the design review (a
+failing model test and bench case). The outline at the freeze is the
 chip's core of 2,747.5 x 2,744.3 um inside a die of 3,498 um square, which
 puts the core's cells and macros at 52.3% of it (target 53%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, func setup, slow corner | 0 ns | +0.280 ns (two-round ECO on run 10's route); -0.461 ns in run 11 | run 15 |
-| Hold, every mode, fast and slow corners | 0 ns | -0.003 ns at one func endpoint, fast (run 15); +0.009 ns (run 11, core and flat) | runs 11, 15 |
-| Shift and capture setup | 0 ns | +0.818 ns (slow, flat) | run 11 [a] |
-| Slew and capacitance | Liberty and SDC limits | 6 slew, 7 capacitance pins over (slow) | run 15 |
-| Clock slew | 150 ps | 431 ps at 6 clock pins on one `fe_clk` leaf, typical corner | runs 11, 12, 15 |
-| Chip timing, all modes and corners | 0 ns | met: setup +2.31 ns, hold +0.967 ns (core by its views) | run 11 |
+| Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 20 |
+| Hold, every mode, fast and slow corners | 0 ns | +0.037 ns (func, fast); shift and capture +0.085 ns | run 20 |
+| Shift and capture setup | 0 ns | +1.301 ns (shift, slow), +1.956 ns (capture, slow) | run 20 |
+| Slew and capacitance | Liberty and SDC limits | none over, both corners | run 20 |
+| Clock slew | 150 ps | met at every register clock pin (signoff `clocks`) | run 20 |
+| Detours at global route | none over 3 x span + 100 um, or each listed | 119 nets, across the loop-state memory and the working-set column | `make check-detours`, run 20 |
+| Chip timing, all modes and corners | 0 ns | met: setup +2.85 ns, hold +0.785 ns (core by its views) | run 20 |
 | Cells of `iboc_core` (planned) | about 48,000 at `FFT_MULTS` = 2, corrected from the requirements' estimate of 30,000 (specification, section 7.1) | 47,848 logic cells, 65,385 placed | run 11 |
-| Utilization over the chip's core | 53% | 52.38% | `make check-utilization`, run 11 |
-| `fe_clk` insertion from the pad | 3.5 ns | 1.80 ns (flat, slow corner) | `make check-insertion`, run 11 |
-| Hold-buffer area | under 10% of cell area | 4.65% | `make check-hold-buffers`, run 11 |
-| Flat timing, both levels | 0 ns | setup -0.461 ns (the core's miss), hold +0.009 ns | `scripts/flat_timing.sh` on run 11 with the SDC of `59568a1` [a] |
-| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.105% (1.26 mV at 45.3 mW); chip 0.072% (0.86 mV at 55.4 mW) | run 11 |
+| Utilization over the chip's core | 53% | 52.34% | `make check-utilization`, run 20 |
+| `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 20 |
+| Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 20 |
+| Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 20 |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.102% (1.22 mV at 45.0 mW); chip 0.072% (0.86 mV, run 11) | runs 20, 11 |
 | IR drop, shift (random fill) | 0.32% (core) | core passes at 26.2 mW | `iboc_core_shift.toml`, run 10 |
 | DRC, LVS of `iboc_core` | clean | clean (kit deck without density; SRAMs as the kit's black boxes) | run 11 |
 | DRC of `iboc_chip` | clean | not run: `signoff` 1.6d passed 36 GB before any deck ran (`tool:` row); the stand-in's density part found the core's metal fill too sparse (run 6 core) | see `signoff/pending` |
 | Activ density of the chip | 35% global, 25% per window | 35.9%, windows 27.4% to 44.2% (run 6 core, new fill, estimate from merged layers) | KLayout |
-| Scan shift through every chain | passes | 8 of 8 chains, lengths 648 to 707; every output held 4 `test_clk` periods at least; 5,424 scan enables follow `scan_en`, 2 are tied low | `make scan-sim`, run 11 (output hold and scan enables: the bench of `b85b65b` on run 11's netlist) |
+| Scan shift through every chain | passes | 8 of 8 chains, lengths 648 to 707, at zero delay and with SDF at both corners (smallest hold margin 0.052 ns, fast) | `make scan-sim` on run 11's netlist (`runs/r09_scan_shift_sdf.rst`); run 20: zero delay and fast SDF pass, the slow SDF run fails on the bench's own data-pin probes |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
-| Bench on RTL and the final netlist | every run passes | 11 of 11 on RTL; gate-level runs of the routed core pass from random starts | `signoff` bench and gatesim, run 11 |
+| Bench on RTL and the final netlist | every run passes | 12 of 12 on RTL and at gate level | `signoff` bench and gatesim, run 20 |
 | Mutants, coverage | 90% lines and branches | mutants pass; 98.27% lines, 98.36% branches | `signoff`, run 11 |
-| Crossings | entries for every crossing | pass | runs 11, 12 |
+| Crossings | entries for every crossing | pass | run 20 |
 | LVS of `iboc_chip` | clean | clean, the core as a block signed off by its own drc and lvs | run 11 |
 
 [a] Within run 11, `make check-flat-timing` read the SDC of `d63478b`,
