@@ -12,8 +12,8 @@ VSS pads, and 8 I/O supply pads. The core runs at 1.2 V (1.08 to 1.32 V over
 the sign-off corners) and the pad ring at 3.3 V (3.0 to 3.6 V). Formats,
 registers and the port list are given in the specification and the interface
 description. These notes cover what a board and a tester must provide.
-The pad list and every figure of the chip come from run 11's chip, whose
-database is the same as run 10's.
+The pad list comes from run 20's chip, and every other figure names the
+run that produced it.
 
 The design is not signed off. Section 8 lists every open item, and each
 figure below names the run that produced it.
@@ -67,11 +67,11 @@ Clock        Pad        Frequency                 Relation                      
 
 Every clock is constrained with a 50% duty cycle, 0.33 ns setup and 0.05 ns
 hold uncertainty, except ``fe_clk``, which carries 1.0 ns for both. The
-``fe_clk`` tree from the pad to the capture registers is 1.797 ns against
-its limit of 3.5 ns (run 11, flat, slow corner). The two pad cells, the
+``fe_clk`` tree from the pad to the capture registers is 1.298 ns against
+its limit of 3.5 ns (run 20, flat, slow corner). The two pad cells, the
 clock pad and the tree share the 14 ns that the board's 26 ns leave of the
 ``fe_clk`` period, and the chip's timing in all three modes at every corner
-shows setup +2.31 ns and hold +0.967 ns worst (run 11, by the core's
+shows setup +2.85 ns and hold +0.785 ns worst (run 20, by the core's
 timing views).
 
 3.2 Timing at the pins
@@ -321,34 +321,32 @@ with their causes, among the project's pending sign-off items.
 ============================== ==================================================== ========== =================
 Item                           Latest figure                                        Run        Limit
 ============================== ==================================================== ========== =================
-Core setup, func, slow corner  +0.280 ns after the two-round ECO on run 12's route, 15, 11     0 ns
-                               not yet within a whole ``make signoff``, and
-                               -0.461 ns in run 11
-Core hold, func, fast corner   -0.003 ns at one endpoint in the FFT                 15         0 ns
-Slew and capacitance           6 slew and 7 capacitance pins over, slow corner,     15         Liberty and SDC
-                               in the north-west of the core                                   limits
-Clock slew                     431 ps at 6 clock pins of one ``fe_clk`` leaf,       11, 12, 15 150 ps
-                               typical corner
-Detoured nets                  298 nets routed over three times their pins' span    15         (none)
-                               plus 100 um
-Flat timing of both levels     setup -0.461 ns (the core's miss), hold +0.009 ns    11         0 ns
+Detoured nets                  119 nets at global route over three times their      20         (none)
+                               pins' span plus 100 um, across the loop-state
+                               memory and the FFT working-set column
+Core Activ density             33.3% after the core's own fill                      15         35%
 Chip DRC                       not run, since ``signoff``'s check outgrows this     10, 6      clean
                                machine (run 10's chip), and the stand-in has not
                                finished (run 6's core)
-Core metal density             Metal1 26.6% and Metal2 30.0% over the core          10         35%
-                               (KLayout estimate)
-Core size                      47,842 cells at synthesis                            3          about 48,000
-Whole ``make signoff``         run 11 ended with failures, and the flow of run 14   11, 14     SIGNOFF PASS
-                               has no complete run
+Chip LVS, power and IR         wait for the core's own sign-off, which had not      20         clean, 1.28%
+                               ended when the chip's run was made
+Scan shift with slow SDF       714 faults of the bench's own data-pin probes,       20         passes
+                               which shift mode does not use
+Whole ``make signoff``         run 20's flow ran whole; its sign-off steps were     20         SIGNOFF PASS
+                               run by hand, side by side
 Capture mode output hold       not simulated, since the scan bench covers shift     (none)     two periods
                                only
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
 ============================== ==================================================== ========== =================
 
-The chip's own sign-off (run 11, every check but DRC) passes 27 checks,
-LVS with the core as a signed-off block among them, and its ``levels``
-check waits for a passing core.
+The core's timing is met on run 20 in every mode at both corners (func
+setup +0.231 ns at the slow corner, hold +0.037 ns at the fast corner),
+with no slew, capacitance or clock slew miss, and flat timing across both
+levels passes.
+
+The chip's own sign-off (run 20, every check but DRC) passes 27 checks, and
+its ``levels`` check waits for a passing core.
 
 Two weaknesses do not show in the figures above:
 
