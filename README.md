@@ -9,11 +9,14 @@ Full scan runs on four staggered group clocks in shift and capture.
 
 ![iboc_chip with its pad ring](doc/iboc_chip.png)
 
-The picture shows `iboc_chip` as `make chip` builds it on the routed core
-of run 10 (`95a4d9d`): 65 pads with bond pads and I/O fillers, the 20 um
-supply ring on TopMetal1 and TopMetal2, the TopMetal2 straps over the
-core, and inside the core the south row of three 2048-word banks, two more
-in the north-east, and the smaller SRAMs in the middle band.
+The picture shows `iboc_chip` as `make chip` builds it on the routed and
+filled core of run 20 (`4b6a3c2`): 65 pads with bond pads and I/O fillers,
+the signal pads of the west, north and east edges facing their block pins
+at an 82 um pitch, the 20 um supply ring on TopMetal1 and TopMetal2, the
+TopMetal2 straps over the core, and inside the core the south row of three
+2048-word banks, two more in the north-east, the FFT input buffers and the
+loop-state memory low in the west of the middle band, the working set in
+its centre and the soft-bit buffer in its east.
 
 ## Status
 
