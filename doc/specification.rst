@@ -717,7 +717,29 @@ does not see this fill. The flow's TopMetal2 fill lies under the chip's
 TopMetal2 straps (22,149 fill shapes overlap them in run 11's chip), where
 the kit's rule TM2Fil.c asks for 3 um between fill and TopMetal2.
 
-8 Port budgets of iboc_core
+8 Measured results by mode and corner
+=====================================
+
+The design counts as done only when the functional and test modes meet
+their targets at both corners. The table gives the core's figures of run
+20's signoff run at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+corners, with 5% OCV on extracted parasitics. Slew and capacitance are
+within their Liberty and SDC limits everywhere. The static drop is
+measured at the typical corner at 1.0 times each mode's power, against the
+core's share of 0.32%.
+
+======== ======== ========== ========== =====================
+Mode     Corner   Setup      Hold       Static drop, VDD
+======== ======== ========== ========== =====================
+func     slow     +0.231 ns  +0.144 ns  0.102% (run 20)
+func     fast     +5.558 ns  +0.037 ns
+shift    slow     +1.301 ns  +0.311 ns  0.058% (run 11)
+shift    fast     +2.143 ns  +0.085 ns
+capture  slow     +1.956 ns  +0.317 ns  (as shift)
+capture  fast     +5.702 ns  +0.085 ns
+======== ======== ========== ========== =====================
+
+9 Port budgets of iboc_core
 ===========================
 
 The core's budgets are the chip's less the pad cells, from the IO Liberty at

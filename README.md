@@ -96,6 +96,20 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 | Crossings | entries for every crossing | pass | run 20 |
 | LVS of `iboc_chip` | clean | clean, the core as a block signed off by its own drc and lvs | run 11 |
 
+The table below gives the core in its functional and test modes at the
+slow and fast corners, from run 20's signoff run unless noted. IR is the
+worst static drop at the typical corner as signoff measures it (1.0 times
+each mode's power), against the core's share of 0.32%.
+
+| Mode | Corner | Setup | Hold | Slew, capacitance | IR drop |
+|---|---|---|---|---|---|
+| func | slow | +0.231 ns | +0.144 ns | none over | 0.102% (1.22 mV, run 20) |
+| func | fast | +5.558 ns | +0.037 ns | none over | |
+| shift | slow | +1.301 ns | +0.311 ns | none over | 0.058% (0.69 mV, run 11) |
+| shift | fast | +2.143 ns | +0.085 ns | none over | |
+| capture | slow | +1.956 ns | +0.317 ns | none over | (as shift) |
+| capture | fast | +5.702 ns | +0.085 ns | none over | |
+
 [a] Within run 11, `make check-flat-timing` read the SDC of `d63478b`,
 whose chain-head walk stopped at the pads of the flat chip: the chain heads
 then kept the 11.111 ns bound behind `fe_data`'s input delay, and the check
