@@ -212,7 +212,7 @@ F3   Global route read -0.273 ns and the routed     serious  Layer RC fitted to 
 F4   Clock slew of 431 ps at one ``fe_clk`` leaf,   serious  The leaf's corner is no longer crowded (F1,  signoff ``clocks`` passes on run 20
      against 150 ps.                                         F2); no change to the tree settings
 F5   The core's Metal1, Metal2 and Metal5 were      serious  The block's own fill in its GDS, keeping the signoff ``drc`` with the density deck on
-     under the density minimum over the core.                flow's fill; Activ stays at 33.3% against    run 15's filled GDS, only AFil.g
+     under the density minimum over the core.                flow's fill; Activ stays at 33.3% against    run 20, only AFil.g
                                                              35%, because the cells leave only 4.5% of
                                                              the block free (open)
 F6   The chip's ``drc`` in ``signoff`` ran out of   moderate Not tried again: the machine was never free  ``signoff/pending``, row ``iboc_chip:drc``

@@ -147,8 +147,13 @@ capture    +1.956 ns       +5.702 ns       +0.317 ns        +0.085 ns
 slack, clocks and electrical passed every item, and failed only on the
 pending rows of run 15's misses, which had nothing left under them and are
 removed. Routing, antenna, power, IR (VDD 1.22 mV at 45.0 mW), lvs,
-gatesim, equiv, crossings, mutants and coverage passed. Its drc, the kit's density deck included, was still running when this
-record was written.
+gatesim, equiv, crossings, mutants and coverage passed. Its drc (4,085 s, the kit's density deck included) reports only
+``AFil.g``: Activ at 33.1% of the block after the fill, against 35%, under
+its pending row. The fill stage's own summary reads Metal1 to Metal5 at
+41.5, 36.6, 38.1, 43.7 and 46.4% globally, with every 800 um window at
+29.2% or more (estimate), and the kit's fill rules pass. The run's
+verdict was SIGNOFF FAIL only on the three stale pending rows, so with
+them removed it stands at OPEN on drc and record.
 
 The own checks on run 20 (``make own-checks`` without the shift IR and the
 chip's DRC stand-in): reset, utilization (52.34%), ``fe_clk`` insertion

@@ -40,14 +40,14 @@ were the pending rows that no longer had a miss under them, which are
 removed. The routed core read +0.231 ns before its ECO (run 14: -0.780 ns),
 so the two ECO rounds took 24 minutes instead of over 1.5 hours. Routing,
 antenna, power, IR, lvs, gatesim, equiv, crossings, mutants and coverage
-pass. Its drc, with the kit's density deck now in the core's limits, was still running when this status was written; on run 15's filled GDS the same check found only Activ under its minimum.
+pass. Its drc, with the kit's density deck now in the core's limits, finds only Activ under its global minimum (`AFil.g`, open): the fill brings Metal1 to Metal5 to 36.6 to 46.4% of the block, with every 800 um window at 29.2% or more (script estimate), and the fill rules pass. With the stale rows gone, the core's run stands at SIGNOFF OPEN on drc and record.
 
 Open on run 20:
 - 119 nets at global route (110 routed) over three times their span plus
   100 um, where carrier recovery and the FFT sit on both sides of the
   loop-state memory and of the working-set column (`make check-detours`;
   run 15 had 298).
-- Activ at 33.3% of the block after its fill, against 35% (`AFil.g`).
+- Activ at 33.1% of the block after its fill, against 35% (`AFil.g`).
 - `iboc_chip` on run 20 (every check but `drc`, beside the core's first
   signoff run) passes 27 checks, with timing met in all modes at all
   corners (setup +2.85 ns, hold +0.785 ns, the core by its views). Its lvs
