@@ -152,8 +152,8 @@ gatesim, equiv, crossings, mutants and coverage passed. Its drc (4,085 s, the ki
 its pending row. The fill stage's own summary reads Metal1 to Metal5 at
 41.5, 36.6, 38.1, 43.7 and 46.4% globally, with every 800 um window at
 29.2% or more (estimate), and the kit's fill rules pass. The run's
-verdict was SIGNOFF FAIL only on the three stale pending rows, so with
-them removed it stands at OPEN on drc and record.
+verdict was SIGNOFF FAIL only on the three stale pending rows. With them
+removed it would read OPEN on drc and record; the run was not repeated.
 
 The own checks on run 20 (``make own-checks`` without the shift IR and the
 chip's DRC stand-in): reset, utilization (52.34%), ``fe_clk`` insertion

@@ -40,7 +40,7 @@ were the pending rows that no longer had a miss under them, which are
 removed. The routed core read +0.231 ns before its ECO (run 14: -0.780 ns),
 so the two ECO rounds took 24 minutes instead of over 1.5 hours. Routing,
 antenna, power, IR, lvs, gatesim, equiv, crossings, mutants and coverage
-pass. Its drc, with the kit's density deck now in the core's limits, finds only Activ under its global minimum (`AFil.g`, open): the fill brings Metal1 to Metal5 to 36.6 to 46.4% of the block, with every 800 um window at 29.2% or more (script estimate), and the fill rules pass. With the stale rows gone, the core's run stands at SIGNOFF OPEN on drc and record.
+pass. Its drc, with the kit's density deck now in the core's limits, finds only Activ under its global minimum (`AFil.g`, open): the fill brings Metal1 to Metal5 to 36.6 to 46.4% of the block, with every 800 um window at 29.2% or more (script estimate), and the fill rules pass. With the stale rows gone its verdict would read OPEN on drc and record; the run was not repeated to show it.
 
 Open on run 20:
 - 119 nets at global route (110 routed) over three times their span plus
