@@ -51,9 +51,9 @@ Open on run 20:
 - `iboc_chip` on run 20 (every check but `drc`, beside the core's first
   signoff run) passes 27 checks, with timing met in all modes at all
   corners (setup +2.85 ns, hold +0.785 ns, the core by its views). Its lvs
-  wants the core signed off first, and its power and IR read no core power
-  because the core's run had not ended; both wait for a passing core, as
-  its `levels` check does. The chip's `drc` stays on its `tool:` row.
+  wants the core signed off first and waits, as its `levels` check does,
+  for a passing core. Run again once the core's run had ended, its power
+  and IR pass (VDD 0.073% at 45.0 mW). The chip's `drc` stays on its `tool:` row.
 - `make scan-sim` on run 20 fails with the slow SDF on the bench's own
   probes of data pins that shift mode does not use (`signoff/pending`).
 - New mutant survivors of the latest draws (26, 27, 101 and 105 of the
@@ -83,7 +83,7 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 | `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 20 |
 | Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 20 |
 | Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 20 |
-| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.102% (1.22 mV at 45.0 mW); chip 0.072% (0.86 mV, run 11) | runs 20, 11 |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.102% (1.22 mV at 45.0 mW); chip 0.073% (0.87 mV at 45.0 mW) | run 20 [b] |
 | IR drop, shift (random fill) | 0.32% (core) | core passes at 26.2 mW | `iboc_core_shift.toml`, run 10 |
 | DRC, LVS of `iboc_core` | clean | clean (kit deck without density; SRAMs as the kit's black boxes) | run 11 |
 | DRC of `iboc_chip` | clean | not run: `signoff` 1.6d passed 36 GB before any deck ran (`tool:` row); the stand-in's density part found the core's metal fill too sparse (run 6 core) | see `signoff/pending` |
@@ -109,6 +109,8 @@ each mode's power), against the core's share of 0.32%.
 | shift | fast | +2.143 ns | +0.085 ns | none over | |
 | capture | slow | +1.956 ns | +0.317 ns | none over | (as shift) |
 | capture | fast | +5.702 ns | +0.085 ns | none over | |
+
+[b] The chip's power and IR were run again (`--only power,ir,lvs`, own output folder) once the core's signoff run had ended, since the chip's whole run had read no core power; its lvs had not ended when the session's runs stopped.
 
 [a] Within run 11, `make check-flat-timing` read the SDC of `d63478b`,
 whose chain-head walk stopped at the pads of the flat chip: the chain heads
