@@ -223,15 +223,21 @@ for index, (name, cell, group, edge, scan_source) in enumerate(flops):
                 lines.append(f"    {prefix}_{suffix}[{probe}] = {limit:.4f};")
 lines.append("end")
 lines.append("")
+# A flop's probes also pass its scan enable: the cell's mux takes D while SCE
+# is 0 and SCD while it is 1, so only the selected pin's checks apply (both
+# while SCE is unknown). The kit's model and Liberty check D and SCD whatever
+# SCE is, which in shift mode flags ports that move under an unused D pin.
+# A clock gate passes 0, so that its GATE pin is always checked.
 for index, (name, cell, group, edge, scan_source) in enumerate(flops):
     path = f"dut.{simulated(name)}"
     gate = cell.startswith("sg13g2_slgcp")
-    lines.append(f"always @(posedge {path}.CLK) probe_clock({index});")
     if gate:
-        lines.append(f"always @({path}.GATE) probe_data({2 * index}, {path}.GATE);")
+        lines.append(f"always @(posedge {path}.CLK) probe_clock({index}, 1'b0);")
+        lines.append(f"always @({path}.GATE) probe_data({2 * index}, {path}.GATE, 1'b0);")
     else:
-        lines.append(f"always @({path}.D) probe_data({2 * index}, {path}.D);")
-        lines.append(f"always @({path}.SCD) probe_data({2 * index + 1}, {path}.SCD);")
+        lines.append(f"always @(posedge {path}.CLK) probe_clock({index}, {path}.SCE);")
+        lines.append(f"always @({path}.D) probe_data({2 * index}, {path}.D, {path}.SCE);")
+        lines.append(f"always @({path}.SCD) probe_data({2 * index + 1}, {path}.SCD, {path}.SCE);")
 with open(arguments.probes, "w") as probes:
     probes.write("\n".join(lines) + "\n")
 

@@ -114,6 +114,7 @@ module scan_shift_tb;
     localparam CROSSINGS = SOURCES * CAPTURES * KINDS;
 
     integer     timing_faults;
+    integer     unselected_checks;
     integer     probes_armed;
     real        armed_time;
     real        input_time;
@@ -164,7 +165,15 @@ module scan_shift_tb;
         end
     endtask
 
-    task automatic probe_clock(input integer flop);
+    // A pin's checks apply while the flop's scan enable selects it: D while
+    // SCE is 0, SCD while it is 1, both while it is unknown. Checks left out
+    // so are counted and reported.
+    function automatic reg selected(input integer probe, input reg sce);
+        if (probe % 2) return sce !== 1'b0;
+        return sce !== 1'b1;
+    endfunction
+
+    task automatic probe_clock(input integer flop, input reg sce);
         integer slot;
         integer probe;
         integer index;
@@ -181,7 +190,10 @@ module scan_shift_tb;
         if (probes_armed) begin
             for (slot = 0; slot < KINDS; slot = slot + 1) begin
                 probe = 2 * flop + slot;
-                if (probe_source[probe] > -2 && change_time[probe] >= armed_time) begin
+                if (probe_source[probe] > -2 && change_time[probe] >= armed_time
+                    && !selected(probe, sce)) begin
+                    unselected_checks = unselected_checks + 1;
+                end else if (probe_source[probe] > -2 && change_time[probe] >= armed_time) begin
                     index = (change_source[probe] * CAPTURES + probe_group[flop]) * KINDS + slot;
                     if (change_time[probe] > pulse_time && change_source[probe] == probe_group[flop]
                         && !probe_falling[flop]) begin
@@ -202,7 +214,7 @@ module scan_shift_tb;
         end
     endtask
 
-    task automatic probe_data(input integer probe, input reg level);
+    task automatic probe_data(input integer probe, input reg level, input reg sce);
         integer flop;
         integer source;
         integer index;
@@ -213,7 +225,9 @@ module scan_shift_tb;
         if (source < 0) begin
             source = input_time > latest_clock ? 5 : latest_group;
         end
-        if (probes_armed && probe_edge[flop] >= armed_time) begin
+        if (probes_armed && probe_edge[flop] >= armed_time && !selected(probe, sce)) begin
+            unselected_checks = unselected_checks + 1;
+        end else if (probes_armed && probe_edge[flop] >= armed_time) begin
             margin = $realtime - probe_edge[flop];
             slack = margin - limit(level, hold_rise[probe], hold_fall[probe]);
             index = (source * CAPTURES + probe_group[flop]) * KINDS + probe % 2;
@@ -232,6 +246,7 @@ module scan_shift_tb;
 
     initial begin
         timing_faults = 0;
+        unselected_checks = 0;
         probes_armed = 0;
         armed_time = 0.0;
         input_time = 0.0;
@@ -454,7 +469,8 @@ module scan_shift_tb;
                 timing_faults = timing_faults + 1;
             end
         end
-        $display("timing checks: %0d violations", timing_faults);
+        $display("timing checks: %0d violations; %0d checks left out on pins that the scan enable did not select",
+                 timing_faults, unselected_checks);
 `endif
 
         if (failed_chains == 0 && hold_faults == 0 && timing_faults == 0) begin
