@@ -231,9 +231,12 @@ if {$functional} {
   set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to $soft_bit_ports
 
   # Configuration
+  # In SPI mode 0 the host changes spi_csn and spi_mosi on the falling edge
+  # of spi_sck and the core samples them on the next rising edge, so the
+  # input budgets count from the falling edge.
   set spi_inputs [must_ports {spi_csn spi_mosi}]
-  set_input_delay {*}[at_mean_arrival spi_sck] -max $budget(spi_in_max) $spi_inputs
-  set_input_delay {*}[at_mean_arrival spi_sck] -min $budget(spi_in_min) $spi_inputs
+  set_input_delay {*}[at_mean_arrival spi_sck] -clock_fall -max $budget(spi_in_max) $spi_inputs
+  set_input_delay {*}[at_mean_arrival spi_sck] -clock_fall -min $budget(spi_in_min) $spi_inputs
   set spi_outputs [must_ports {spi_miso spi_irq}]
   set_output_delay {*}[at_mean_arrival spi_sck] -max $budget(spi_out_max) $spi_outputs
   set_output_delay {*}[at_mean_arrival spi_sck] -min $budget(spi_out_min) $spi_outputs

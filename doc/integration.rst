@@ -348,13 +348,16 @@ levels passes.
 The chip's own sign-off (run 20, every check but DRC) passes 27 checks, and
 its ``levels`` check waits for a passing core.
 
-Two weaknesses do not show in the figures above:
+One weakness does not show in the figures above. The 200 ns minimum of
+``spi_csn`` between frames has not been run in the bench, whose frames are
+550 ns apart.
 
-* The SPI inputs are constrained against the rising edge of ``spi_sck``,
-  whereas a mode-0 host changes ``spi_mosi`` after the falling edge, so the
-  constraints do not check the capture margin of that launch.
-* The 200 ns minimum of ``spi_csn`` between frames has not been run in the
-  bench, whose frames are 550 ns apart.
+Up to run 20 the SPI inputs were constrained against the rising edge of
+``spi_sck``. They now count from the falling edge, on which a mode-0 host
+changes them, so the capture margin of that launch is checked. On run 20's
+routed core this reads +2.22 ns of setup at the slow corner (own STA session
+on signoff's parasitics), where the old constraint had led the flow to put
+nine hold buffers on ``spi_mosi``.
 
 A weak station enabled fresh with a large carrier offset kept a few
 hard-decision errors per block in the lowest subcarrier pairs until the

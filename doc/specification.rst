@@ -748,7 +748,9 @@ an input, 3.439 ns or 1.127 ns on a 16 mA output at 5 pF, and 4.115 ns or
 1.447 ns on a 30 mA output at 10 pF. A late pad counts 1.05 times and an
 early one 0.95 times, and 0.038 ns more covers the clock pad's own OCV. The
 soft-bit outputs and ``sb_clk`` pass through identical pads, so only their
-difference counts.
+difference counts. In SPI mode 0 the host changes ``spi_csn`` and ``spi_mosi``
+on the falling edge of ``spi_sck``, so their input budgets count from that
+edge, and the core samples them on the following rising edge.
 
 =========================== ======== ============== ==============
 Ports                       Clock    Input (ns)     Output (ns)
