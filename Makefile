@@ -79,12 +79,13 @@ test ci: model-test signoff-ci flow-ci early
 views-abstract: final
 
 CHIP_SIGNOFF_CHECKS ?= project,function,logic,layout,lvs,timing
+SIGNOFF_ARGS        ?=
 SIGNOFF_OWN_CHECKS  ?= $(filter-out check-chip-drc,$(OWN_CHECKS))
 
 signoff: final views chip chip-image
 	@status=0; \
-	signoff run signoff/iboc_core.toml --out build/signoff/iboc_core || status=1; \
-	signoff run signoff/iboc_chip.toml --only $(CHIP_SIGNOFF_CHECKS) --out build/signoff/iboc_chip || status=1; \
+	signoff run signoff/iboc_core.toml $(SIGNOFF_ARGS) --out build/signoff/iboc_core || status=1; \
+	signoff run signoff/iboc_chip.toml $(SIGNOFF_ARGS) --only $(CHIP_SIGNOFF_CHECKS) --out build/signoff/iboc_chip || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" || status=1; \
 	exit $$status

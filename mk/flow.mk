@@ -36,7 +36,8 @@ FLOW_PLACE_IN  := $(FLOW_WORK)/global_place.key $(FLOW_BACKEND)
 FLOW_CTS_IN    := $(FLOW_WORK)/place.key flow/scripts/post_cts.tcl
 FLOW_GRT_IN    := $(FLOW_WORK)/cts.key flow/scripts/pre_global_route.tcl
 FLOW_ROUTE_IN  := $(FLOW_WORK)/grt.key
-FLOW_ECO_IN    := $(FLOW_WORK)/route.key flow/scripts/eco.tcl flow/scripts/extract_corners.tcl
+FLOW_ECO_IN    := $(FLOW_WORK)/route.key flow/scripts/eco.tcl flow/scripts/extract_corners.tcl \
+                  flow/scripts/decap_fill.tcl
 FLOW_FINAL_IN  := $(FLOW_WORK)/eco.key
 FLOW_FILL_IN   := $(FLOW_FINAL_RESULTS)/6_1_merged.gds flow/scripts/core_fill.py
 FLOW_FILL_GDS  := $(FLOW_FINAL_RESULTS)/6_final_fill.gds
@@ -105,7 +106,7 @@ eco: route
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    IBOC_ECO_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb \
 	    IBOC_ECO_RESULT=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route_round1.odb && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco IBOC_ECO_ESTIMATE=placement \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco IBOC_ECO_ESTIMATE=placement IBOC_ECO_DECAP=1 \
 	    IBOC_ECO_ODB=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route_round1.odb \
 	    IBOC_ECO_RESULT=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route.odb)
 

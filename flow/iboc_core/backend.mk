@@ -38,7 +38,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_GLOBAL_ROUTE_TCL   = $(IBOC_ROOT)/flow/scripts/pre_global_route.tcl
 
-# Decap cells break Metal1 spacing here, so rows are filled with fill cells only.
+# Decap cells put in by the fill step break Metal1 spacing to the wires, so
+# rows are filled with fill cells, and the ECO's last round swaps in decap
+# cells where the router's checker allows them (decap_fill.tcl).
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ------------------------------------------------------------------------------

@@ -410,6 +410,12 @@ set cells_after [llength [$block getInsts]]
 # ------------------------------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
+set decap_counts {- - -}
+if {[info exists ::env(IBOC_ECO_DECAP)] && $::env(IBOC_ECO_DECAP)} {
+  source [file join $script_dir decap_fill.tcl]
+  set decap_counts [decap_fill ${result_root}_decap.rpt]
+  step_done decap
+}
 check_placement
 global_connect
 
@@ -438,6 +444,10 @@ puts [format "eco: %-34s %10s %10s" "cells, fill aside" $cells_before $cells_aft
 puts [format "eco: %-34s %10s %10s" "router markers" - $route_markers]
 puts [format "eco: %-34s %10s %10s" "antenna nets" - $antenna_nets]
 puts [format "eco: %-34s %10s %10s" "antenna rounds" - $antenna_rounds]
+lassign $decap_counts decap_markers decap_kept decap_reverted
+puts [format "eco: %-34s %10s %10s" "decap cells kept" - $decap_kept]
+puts [format "eco: %-34s %10s %10s" "decap cells back to fill" - $decap_reverted]
+puts [format "eco: %-34s %10s %10s" "markers with decap cells" - $decap_markers]
 puts ""
 set total 0.0
 foreach {name seconds} $::step_times {
