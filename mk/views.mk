@@ -19,6 +19,22 @@ VIEWS_FILES    := $(VIEWS_DIR)/iboc_core.lef $(foreach corner,$(VIEWS_CORNERS),$
 VIEWS_MODE_FILES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
   $(VIEWS_DIR)/modes/iboc_core_$(mode)_$(corner).lib))
 
+# Parasitics of each corner
+# The routed block's slow and fast models read the ECO's extraction at those
+# corners, scaled as sign-off scales it (1.12 and 0.88 times the nominal
+# capacitance), and the typical model the final nominal SPEF. A stand-in
+# stage has no ECO extraction and reads VIEWS_SPEF, or estimates if it has
+# none.
+ifeq ($(VIEWS_STAGE),6_final)
+VIEWS_SPEF_slow ?= $(FLOW_FINAL_RESULTS)/5_route_slow.spef
+VIEWS_SPEF_fast ?= $(FLOW_FINAL_RESULTS)/5_route_fast.spef
+VIEWS_SPEF_NEEDED := 1
+endif
+VIEWS_SPEF_slow ?= $(VIEWS_SPEF)
+VIEWS_SPEF_fast ?= $(VIEWS_SPEF)
+VIEWS_SPEF_typ  ?= $(VIEWS_SPEF)
+VIEWS_SPEF_lef  ?= $(VIEWS_SPEF)
+
 # The partition's own settings give the Liberty files of each corner; the
 # sessions log to a work folder of their own.
 VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -46,9 +62,10 @@ define write_view
 	@mkdir -p $(dir $(2))
 	@rm -f $(2)
 	@test -f $(VIEWS_ODB) || { echo "views: $(VIEWS_ODB) does not exist"; exit 1; }
+	@test -z "$(VIEWS_SPEF_NEEDED)" || test -f $(VIEWS_SPEF_$(1)) || { echo "views: $(VIEWS_SPEF_$(1)) does not exist"; exit 1; }
 	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)$(3) \
 	  IBOC_VIEW=$(1) IBOC_VIEW_MODE=$(3) IBOC_VIEW_ODB=$(CURDIR)/$(VIEWS_ODB) \
-	  IBOC_VIEW_SPEF=$(CURDIR)/$(VIEWS_SPEF) IBOC_VIEW_OUT=$(CURDIR)/$(2) > /dev/null
+	  IBOC_VIEW_SPEF=$(CURDIR)/$(VIEWS_SPEF_$(1)) IBOC_VIEW_OUT=$(CURDIR)/$(2) > /dev/null
 	@if grep -n '^\[ERROR\|^Error' $(VIEWS_LOGS)/views_$(1)$(3).log; then rm -f $(2); exit 1; fi
 	@test -s $(2) || { echo "views: $(2) was not written, see $(VIEWS_LOGS)/views_$(1)$(3).log"; exit 1; }
 	@echo "views: $(2)"
