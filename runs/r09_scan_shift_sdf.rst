@@ -28,6 +28,19 @@ unconditional arcs, and checks setup and hold itself: every flop and clock
 gate carries probes on its clock, data and scan data pins, with the limits
 that the SDF gives for that instance. A violation fails the run.
 
+The kit's models and Liberty check ``D`` and ``SCD`` whatever ``SCE`` is. On
+run 20's netlist the slow SDF run therefore failed on 714 setup faults at
+``D`` pins fed from the ports (worst -0.152 ns at
+``u_fe_rx.pin_data[7]``), which the cell's mux does not select in shift.
+Since ``39c5a7f`` each probe takes the flop's ``SCE`` and checks ``D`` only
+while it is 0 and ``SCD`` only while it is 1 (both while it is unknown),
+and the run reports how many checks were left out. On run 20's netlist and
+sign-off parasitics the slow SDF run then passes (10,819,466 checks left
+out, no violation), and the failing input of section 4, repeated on run 20
+at the fast corner (1.5 ns on the clock wire of
+``u_cr.u_loop.phase[11]``), still stops with a hold violation at its
+``SCD`` of -1.240 ns.
+
 2 Chains
 ========
 
