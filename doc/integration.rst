@@ -348,9 +348,14 @@ levels passes.
 The chip's own sign-off (run 20, every check but DRC) passes 27 checks, and
 its ``levels`` check waits for a passing core.
 
-One weakness does not show in the figures above. The 200 ns minimum of
-``spi_csn`` between frames has not been run in the bench, whose frames are
-550 ns apart.
+The register checks of the bench's ``spi`` case keep ``spi_csn`` high for
+the 200 ns minimum between frames, and the vector cases keep it high for
+550 ns.
+
+A write frame sent after ``rst_n`` rises but before ``clk_core`` runs is
+applied once the clock starts. This has been reasoned from the RTL and not
+simulated, and it may conflict with the rule of the specification (section
+6.2) that no port accepts a transfer while the logic behind it is in reset.
 
 Up to run 20 the SPI inputs were constrained against the rising edge of
 ``spi_sck``. They now count from the falling edge, on which a mode-0 host

@@ -32,6 +32,7 @@ module iboc_tb;
   localparam real SPI_HALF       = 50.0;
   localparam real SPI_MOSI_DELAY = 5.0;
   localparam real SPI_GAP        = 550.0;
+  localparam real SPI_MIN_GAP    = 200.0;
   localparam real TEST_HALF      = 6.25;
   localparam real RESET_LENGTH   = 307.3;
 
@@ -664,6 +665,9 @@ module iboc_tb;
   int          spi_done   = 0;
   int          spi_reads  = 0;
 
+  // spi_csn high time between frames
+  real spi_gap = SPI_GAP;
+
   function automatic bit spi_busy();
     return spi_pushed != spi_done;
   endfunction
@@ -716,7 +720,7 @@ module iboc_tb;
     end
     spi_mosi = 1'b0;
     spi_csn  = 1'b1;
-    #(SPI_GAP);
+    #(spi_gap);
   endtask
 
   // register addresses
@@ -774,9 +778,13 @@ module iboc_tb;
   endtask
 
   // The vector format has no kind for these: frames of other lengths than
-  // 32 bits, and the spi_irq pin.
+  // 32 bits, and the spi_irq pin. The frames keep spi_csn high for the
+  // specification's minimum between frames, so each read follows the write
+  // before it as closely as allowed.
   task automatic check_registers();
-    $display("registers: STATUS clear, spi_irq, 31-bit and 40-bit frames");
+    $display("registers: STATUS clear, spi_irq, 31-bit and 40-bit frames, %0.0f ns between frames",
+             SPI_MIN_GAP);
+    spi_gap = SPI_MIN_GAP;
     write_register(ADDRESS_IRQ_MASK, 16'h0001, 32);
     write_register(ADDRESS_STATUS, 16'h0001, 32);
     expect_register(ADDRESS_STATUS, 16'h0001, 16'h0000, "SLOT_RANGE cleared");
@@ -802,6 +810,9 @@ module iboc_tb;
     expect_register(ADDRESS_IRQ_MASK, 16'hffff, 16'h0000, "IRQ_MASK cleared");
     expect_irq(1'b0, "IRQ_MASK cleared");
     check_fifo_overrun();
+    if (!failed)
+      check_read_in_reset();
+    spi_gap = SPI_GAP;
   endtask
 
   // clk_core stops while fe_clk runs, so the eight-word sample FIFO fills
@@ -833,6 +844,42 @@ module iboc_tb;
     expect_irq(1'b0, "FIFO_OVERRUN cleared, SLOT_RANGE masked");
     write_register(ADDRESS_STATUS, 16'h0001, 32);
     write_register(ADDRESS_IRQ_MASK, 16'h0000, 32);
+  endtask
+
+  // rst_n falls and rises with every clock stopped, the host reads CONTROL,
+  // and two rounds of capture follow before clk_core runs again. The
+  // register file is still in reset at the read, so the read gives no
+  // defined data, but neither the read nor the capture may change a
+  // register. The one write after the first reset leaves the write handshake
+  // toggled, as any odd count of writes does, when the second reset comes.
+  task automatic check_read_in_reset();
+    logic [31:0] received;
+    $display("registers: a read of CONTROL after rst_n with the clocks stopped, then capture");
+    monitors_on = 1'b0;
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    #(spi_gap);
+    write_register(ADDRESS_IRQ_MASK, 16'h0000, 32);
+
+    core_running = 1'b0;
+    fe_running   = 1'b0;
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    #(spi_gap);
+    spi_frame({1'b1, ADDRESS_CONTROL, 8'h00, 16'h0000}, 32, received);
+    if (received[31:16] != 16'h0000)
+      fail($sformatf("registers, read in reset: spi_miso %04h outside the data field", received[31:16]));
+
+    enter_capture();
+    repeat (8)
+      @(negedge test_clk);
+    leave_capture();
+
+    expect_register(ADDRESS_CONTROL, 16'hffff, 16'h0001, "CONTROL after a read in reset and capture");
+    expect_register(ADDRESS_IRQ_MASK, 16'hffff, 16'h0000, "IRQ_MASK after a read in reset and capture");
+    expect_irq(1'b0, "after a read in reset and capture");
   endtask
 
   // ==========================================================================
@@ -1038,7 +1085,8 @@ module iboc_tb;
   // the edges of one group. The fe_clk and spi_sck domains take group 0,
   // and spi_miso is launched on the falling spi_sck edge. The group of a
   // clk_core flop follows its place in the core, so for the scan outputs,
-  // the soft-bit pins and spi_irq the first move fixes the edge.
+  // the soft-bit pins and spi_irq the first move fixes the edge. Every group
+  // clock rises with test_clk, so that edge must be a rising one.
   localparam int PINS     = 18;
   localparam int PIN_CLK  = 8;
   localparam int PIN_MISO = 17;
@@ -1109,7 +1157,10 @@ module iboc_tb;
     for (int pin = 0; pin < PINS && !failed; pin++) begin
       if (!moved[pin])
         continue;
-      if (pin_edge[pin] < 0)
+      if (pin_edge[pin] < 0 && edge_kind >= 4)
+        fail($sformatf("scan %s: %s moved at the %s at %0.3f ns, where a clk_core register moves only at a rising test_clk edge",
+                       scan_phase, pin_name(pin), edge_name(edge_kind), $realtime));
+      else if (pin_edge[pin] < 0)
         pin_edge[pin] = edge_kind;
       else if (pin_edge[pin] != edge_kind)
         fail($sformatf("scan %s: %s moved at the %s at %0.3f ns, where it moves at the %s",
@@ -1347,7 +1398,9 @@ module iboc_tb;
     test_running = 1'b1;
   endtask
 
-  // test_clk gives one more pulse after test_running falls
+  // test_clk gives one more pulse after test_running falls. In test mode
+  // only rst_n resets the SPI frame logic, which counts group 0 edges, so
+  // spi_csn stays high for the minimum gap before the next frame.
   task automatic leave_capture();
     @(negedge test_clk);
     test_running = 1'b0;
@@ -1355,6 +1408,7 @@ module iboc_tb;
     test_mode    = 1'b0;
     core_running = 1'b1;
     fe_running   = 1'b1;
+    #(spi_gap);
   endtask
 
   // One header, offered to the group 0 edge. The result counts the rising
