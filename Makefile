@@ -80,12 +80,17 @@ views-abstract: final
 
 CHIP_SIGNOFF_CHECKS ?= project,function,logic,layout,lvs,timing
 SIGNOFF_ARGS        ?=
+
+# At its default of every core, the core's run keeps up to nine KLayout,
+# OpenROAD and Magic processes beside its own 24 GB, and the kernel stopped
+# it at this machine's 47 GB in run 21. Six cores bound it.
+SIGNOFF_JOBS        ?= 6
 SIGNOFF_OWN_CHECKS  ?= $(filter-out check-chip-drc,$(OWN_CHECKS))
 
 signoff: final views chip chip-image
 	@status=0; \
-	signoff run signoff/iboc_core.toml $(SIGNOFF_ARGS) --out build/signoff/iboc_core || status=1; \
-	signoff run signoff/iboc_chip.toml $(SIGNOFF_ARGS) --only $(CHIP_SIGNOFF_CHECKS) --out build/signoff/iboc_chip || status=1; \
+	signoff run signoff/iboc_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_core || status=1; \
+	signoff run signoff/iboc_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --only $(CHIP_SIGNOFF_CHECKS) --out build/signoff/iboc_chip || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" || status=1; \
 	exit $$status
