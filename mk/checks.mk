@@ -7,6 +7,8 @@ CHECKS_THREADS  ?= 4
 CHECKS_CORE_ODB ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco/6_final.odb
 CHECKS_CHIP_ODB ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.odb
 CHECKS_CHIP_GDS ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.gds
+CHECKS_CORE_GDS ?= build/views/iboc_core.gds
+CHECKS_CHIP_DRC ?= band
 CHECKS_SIGNOFF  ?= build/signoff
 CHECKS_GRT_ODB  ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/base/5_1_grt.odb
 DETOUR_BOUND    ?= 0
@@ -50,9 +52,11 @@ check-shift-ir:
 	signoff run signoff/iboc_chip_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_chip_shift
 
 # The kit's DRC deck on the chip in deep mode, standing in for signoff's drc
-# check, whose parallel flat runs outgrow this machine (signoff/pending)
+# check, which outgrows this machine (signoff/pending). The band mode cuts
+# the core to its edge band and relies on the core's own drc for the rest.
 check-chip-drc:
-	scripts/chip_drc.sh $(CHECKS_CHIP_GDS) $(CHECKS_OUT)/chip_drc
+	CHIP_DRC_MODE=$(CHECKS_CHIP_DRC) CHIP_DRC_CORE_GDS=$(CHECKS_CORE_GDS) \
+	  scripts/chip_drc.sh $(CHECKS_CHIP_GDS) $(CHECKS_OUT)/chip_drc
 
 # ------------------------------------------------------------------------------
 # All of them, one line each
