@@ -128,10 +128,18 @@ for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"
 # nothing
 keep = drawn(126).sized(um(3.05)) + cells.sized(um(3.05))
 fill("TopMetal1", inside_seal - keep, 8.05, 13.05, [(126, (1.525, 1.525, 6.525, 11.525))])
+# The block's shapes are taken where the chip places it, not in the
+# block's own coordinates.
 block_top_metal2 = db.Region()
-for index in layout.layer_indexes():
-    if layout.get_info(index).layer == 134:
-        block_top_metal2.insert(db.Region(block_cell.begin_shapes_rec(index)))
+for instance in top.each_inst():
+    if instance.cell.name != args.block:
+        continue
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == 134:
+            shapes = db.Region(block_cell.begin_shapes_rec(index))
+            block_top_metal2.insert(shapes.transformed(instance.cplx_trans))
+if block_top_metal2.is_empty():
+    raise SystemExit(f"chip_fill: {args.block} has no TopMetal2 where the chip places it")
 keep = (drawn(134) + block_top_metal2).sized(um(3.05)) + cells_but_block.sized(um(3.05))
 fill("TopMetal2", inside_seal - keep, 8.05, 13.05, [(134, (1.525, 1.525, 6.525, 11.525))])
 
