@@ -42,7 +42,7 @@ chip's figures rest on that abstract and are estimates. The pads' own
 current is left out, as ``signoff`` does.
 
 Note that ``iboc_chip_shift`` counts the block at its functional power
-(45.3 mW). ``signoff`` takes a block's power from the block's whole run,
+(45.1 mW in run 21). ``signoff`` takes a block's power from the block's whole run,
 and only the functional run of ``iboc_core`` is whole. The chip's shift
 figures are therefore those of the functional run, which bounds them.
 
@@ -58,17 +58,25 @@ one cell.
 .. include:: ir/worst_drop.rst
 
 Every rail of both modes meets its share. The largest use is the core's
-functional VDD rail, at 33% of its 0.40%. Both levels together reach
-0.221% of the 2% limit on VDD in functional mode.
+functional VDD rail, at 32% of its 0.40%. Both levels together reach
+0.220% of the 2% limit on VDD in functional mode (run 21). Against run 11
+the core's functional drop at 1.0 times power fell from 1.260 to 1.236 mV
+on VDD and from 1.071 to 0.823 mV on VSS.
 
-The chip's drop at the core's shift power (26.2 mW) follows by the same
-linearity. It is 0.621 mV (0.052%) on VDD and 0.502 mV (0.042%) on VSS at
-1.25 times power, against 1.074 mV and 0.869 mV in the table. Both are
-estimates scaled from run 11. No chip run at the core's shift power was
+The chip's drop at the core's shift power (24.9 mW) follows by the same
+linearity. It is 0.60 mV (0.050%) on VDD and 0.48 mV (0.040%) on VSS at
+1.25 times power, against 1.094 mV and 0.869 mV in the table. Both are
+estimates scaled from run 21. No chip run at the core's shift power was
 made.
 
 4 Worst points
 ==============
+
+This section describes the worst points of run 11. In run 21 the core's
+worst pins moved (the table gives them): functional VDD to the clock root
+buffer of ``u_fe_rx`` at (1914, 2064) um, functional VSS to a hold buffer at
+(1452, 1591) um, and shift VDD and VSS to ``test_clk`` tree buffers at
+(1234, 1618) and (1049, 1887) um. Their causes have not been traced.
 
 4.1 iboc_core, functional
 -------------------------
@@ -130,35 +138,35 @@ to its own worst drop.
 
 .. figure:: ir/iboc_core_func_vdd.png
 
-   ``iboc_core``, functional, VDD (run 11)
+   ``iboc_core``, functional, VDD (run 21)
 
 .. figure:: ir/iboc_core_func_vss.png
 
-   ``iboc_core``, functional, VSS (run 11)
+   ``iboc_core``, functional, VSS (run 21)
 
 .. figure:: ir/iboc_core_shift_vdd.png
 
-   ``iboc_core``, shift, VDD (run 11)
+   ``iboc_core``, shift, VDD (run 21)
 
 .. figure:: ir/iboc_core_shift_vss.png
 
-   ``iboc_core``, shift, VSS (run 11)
+   ``iboc_core``, shift, VSS (run 21)
 
 .. figure:: ir/iboc_chip_func_vdd.png
 
-   ``iboc_chip``, functional, VDD (run 11, estimate)
+   ``iboc_chip``, functional, VDD (run 21, estimate)
 
 .. figure:: ir/iboc_chip_func_vss.png
 
-   ``iboc_chip``, functional, VSS (run 11, estimate)
+   ``iboc_chip``, functional, VSS (run 21, estimate)
 
 .. figure:: ir/iboc_chip_shift_vdd.png
 
-   ``iboc_chip``, shift, VDD, block at functional power (run 11, estimate)
+   ``iboc_chip``, shift, VDD, block at functional power (run 21, estimate)
 
 .. figure:: ir/iboc_chip_shift_vss.png
 
-   ``iboc_chip``, shift, VSS, block at functional power (run 11, estimate)
+   ``iboc_chip``, shift, VSS, block at functional power (run 21, estimate)
 
 6 Regeneration
 ==============
@@ -170,5 +178,4 @@ under ``IR_MAPS_SIGNOFF`` (default ``build/signoff``), and the limits from
 ``signoff/*.limits.toml``. A missing or unreadable file, an unparsed line,
 or a worst pin that differs from the worst drop in the solver's log stops
 it with an error before any file is written. The maps and the table above
-were drawn from run 11 (``d63478b``). The core of run 15 has not been
-analysed.
+were drawn from run 21 (flow at ``1fcc6a7``).
