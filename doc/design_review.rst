@@ -212,12 +212,16 @@ F3   Global route read -0.273 ns and the routed     serious  Layer RC fitted to 
 F4   Clock slew of 431 ps at one ``fe_clk`` leaf,   serious  The leaf's corner is no longer crowded (F1,  signoff ``clocks`` passes on run 20
      against 150 ps.                                         F2); no change to the tree settings
 F5   The core's Metal1, Metal2 and Metal5 were      serious  The block's own fill in its GDS, keeping the signoff ``drc`` with the density deck on
-     under the density minimum over the core.                flow's fill; Activ stays at 33.3% against    run 20, only AFil.g
-                                                             35%, because the cells leave only 4.5% of
-                                                             the block free (open)
-F6   The chip's ``drc`` in ``signoff`` ran out of   moderate Not tried again: the machine was never free  ``signoff/pending``, row ``iboc_chip:drc``
-     memory beside an ECO, and the stand-in never            for it in this pass (open)
-     finished.
+     under the density minimum over the core.                flow's fill, and decap cells in place of the run 21: pass, 0 markers
+                                                             rows' fill for Activ (37.3% after the fill,
+                                                             script estimate)
+F6   The chip's ``drc`` in ``signoff`` ran out of   moderate ``signoff``'s drc not tried again alone     ``make check-chip-drc`` (band mode), run
+     memory beside an ECO, and the stand-in never            (no window in which the machine was free).  21: fails; ``signoff/pending``, row
+     finished.                                               The stand-in now cuts the core to its edge   ``iboc_chip:drc``
+                                                             band and finishes; it found the chip's
+                                                             TopMetal2 fill placed against the core's
+                                                             fill in the core's own coordinates (fixed
+                                                             in ``8f10132``) (open)
 W1   A weak fresh station at +/-50 Hz is unlocked   serious  The equalizer updates only on a locked       bench ``weakfresh`` (+50 and -50 Hz),
      in its first two blocks, where ``v`` of                 block; an unlocked job writes its entries    model test ``test_weak_fresh`` (no
      symbols 0 to 2 reaches the 16-bit limit. One            back as read. The lock decision travels in   hard-decision error from block 3 over 20

@@ -68,11 +68,11 @@ Clock        Pad        Frequency                 Relation                      
 Every clock is constrained with a 50% duty cycle, 0.33 ns setup and 0.05 ns
 hold uncertainty, except ``fe_clk``, which carries 1.0 ns for both. The
 ``fe_clk`` tree from the pad to the capture registers is 1.298 ns against
-its limit of 3.5 ns (run 20, flat, slow corner). The two pad cells, the
+its limit of 3.5 ns (run 21, flat, slow corner). The two pad cells, the
 clock pad and the tree share the 14 ns that the board's 26 ns leave of the
 ``fe_clk`` period, and the chip's timing in all three modes at every corner
-shows setup +2.85 ns and hold +0.785 ns worst (run 20, by the core's
-timing views).
+shows setup +2.758 ns and hold +0.669 ns worst (run 21, by the core's
+timing views, each at its own corner's parasitics).
 
 3.2 Timing at the pins
 ----------------------
@@ -172,24 +172,24 @@ clocked at the edges where the count is g. The first rising edge after
 each group runs at 20 MHz and consecutive group edges are 12.5 ns apart.
 Shift and capture use the same stagger.
 
-The chains are listed below with their lengths in run 11's final netlist.
+The chains are listed below with their lengths in run 21's final netlist.
 
 ===== ============== ============== ===== ============ ======
 Chain Scan in        Scan out       Group Band         Length
 ===== ============== ============== ===== ============ ======
-0     ``fe_data[0]`` ``sb_data[0]`` 0     north        648
-1     ``fe_data[1]`` ``sb_data[1]`` 0     north        649
-2     ``fe_data[2]`` ``sb_data[2]`` 1     upper middle 694
-3     ``fe_data[3]`` ``sb_data[3]`` 1     upper middle 695
-4     ``fe_data[4]`` ``sb_data[4]`` 2     lower middle 706
-5     ``fe_data[5]`` ``sb_data[5]`` 2     lower middle 707
-6     ``fe_data[6]`` ``sb_data[6]`` 3     south        662
-7     ``fe_data[7]`` ``sb_data[7]`` 3     south        663
+0     ``fe_data[0]`` ``sb_data[0]`` 0     north        693
+1     ``fe_data[1]`` ``sb_data[1]`` 0     north        694
+2     ``fe_data[2]`` ``sb_data[2]`` 1     upper middle 641
+3     ``fe_data[3]`` ``sb_data[3]`` 1     upper middle 641
+4     ``fe_data[4]`` ``sb_data[4]`` 2     lower middle 686
+5     ``fe_data[5]`` ``sb_data[5]`` 2     lower middle 686
+6     ``fe_data[6]`` ``sb_data[6]`` 3     south        696
+7     ``fe_data[7]`` ``sb_data[7]`` 3     south        696
 ===== ============== ============== ===== ============ ======
 
 The ``fe_clk`` and ``spi_sck`` domains take group 0. ``make scan-sim``
-shifted random data through all eight chains of run 11's final netlist and
-passed.
+shifted random data through all eight chains of run 21's final netlist at
+zero delay and with SDF at the slow and fast corners, and passed.
 
 5.2 Sequence
 ------------
@@ -203,8 +203,8 @@ A test runs as follows:
    through shift and capture, and the functional clocks stay low, so the
    clock muxes pass the group clocks alone.
 3. For shift, run ``test_clk`` at 80 MHz or slower. Chain c reads ``fe_data[c]``
-   at its group's edge and drives ``sb_data[c]``. A full load takes 707
-   pulses of group 2, that is 2,828 ``test_clk`` periods (35.4 us at
+   at its group's edge and drives ``sb_data[c]``. A full load takes 696
+   pulses of group 3, that is 2,784 ``test_clk`` periods (34.8 us at
    80 MHz).
 4. For capture, hold ``scan_en`` low for four ``test_clk`` periods, so that each
    group captures once, in counter order. A group that captures later sees
@@ -222,7 +222,7 @@ before the end of the ``test_clk`` period that follows that edge. The
 outputs carry 5 pF in these modes, and ``sb_*`` and ``sb_clk`` 10 pF. The
 constraints time every output over two periods, which rests on each output
 holding at least two periods. The scan bench measured at least four, in
-shift only, on run 11's netlist.
+shift only, on run 21's netlist.
 
 While ``test_mode`` is high every SRAM is held idle (``A_MEN``, ``A_WEN`` and
 ``A_REN`` low) and the reset synchronizers are bypassed. The SRAMs are
@@ -321,32 +321,32 @@ with their causes, among the project's pending sign-off items.
 ============================== ==================================================== ========== =================
 Item                           Latest figure                                        Run        Limit
 ============================== ==================================================== ========== =================
-Detoured nets                  119 nets at global route over three times their      20         (none)
+Detoured nets                  119 nets at global route over three times their      21         (none)
                                pins' span plus 100 um, across the loop-state
                                memory and the FFT working-set column
-Core Activ density             33.3% after the core's own fill                      15         35%
-Chip DRC                       not run, since ``signoff``'s check outgrows this     10, 6      clean
-                               machine (run 10's chip), and the stand-in has not
-                               finished (run 6's core)
-Chip LVS, power and IR         wait for the core's own sign-off, which had not      20         clean, 1.28%
-                               ended when the chip's run was made
-Scan shift with slow SDF       714 faults of the bench's own data-pin probes,       20         passes
-                               which shift mode does not use
-Whole ``make signoff``         run 20's flow ran whole; its sign-off steps were     20         SIGNOFF PASS
-                               run by hand, side by side
+Chip DRC                       ``signoff``'s check outgrows this machine (run 10's  21         clean
+                               chip); the stand-in finishes and finds the core's
+                               TopMetal2 fill within 3 um of the chip's straps
+                               (TM2Fil.c), global Metal2 under 35% (M2.j) and
+                               markers inside the kit's bond pad and clamp cells
+Whole ``make signoff``         run 21's flow ran whole; its sign-off steps were     21         SIGNOFF PASS
+                               run by hand at the commit that bounds signoff's
+                               cores, after the core's run inside make ran out of
+                               memory
 Capture mode output hold       not simulated, since the scan bench covers shift     (none)     two periods
                                only
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
 ============================== ==================================================== ========== =================
 
-The core's timing is met on run 20 in every mode at both corners (func
-setup +0.231 ns at the slow corner, hold +0.037 ns at the fast corner),
-with no slew, capacitance or clock slew miss, and flat timing across both
-levels passes.
+The core is signed off on run 21 (SIGNOFF PASS), with timing met in every
+mode at both corners (func setup +0.231 ns at the slow corner, hold
++0.037 ns at the fast corner), no slew, capacitance or clock slew miss, and
+drc with the kit's density deck clean. Flat timing across both levels
+passes.
 
-The chip's own sign-off (run 20, every check but DRC) passes 27 checks, and
-its ``levels`` check waits for a passing core.
+The chip's own sign-off (run 21, every check but DRC) passes 29 checks,
+``levels`` and ``lvs`` on the passing core among them.
 
 The register checks of the bench's ``spi`` case keep ``spi_csn`` high for
 the 200 ns minimum between frames, and the vector cases keep it high for

@@ -709,33 +709,43 @@ TopMetal1   25-70%        33.6%           33.6%           33.58%
 TopMetal2   25-70%        47.3%           47.3%           47.30%
 =========== ============= =============== =============== ==============
 
-Activ stays under its global minimum (AFil.g). Cells and SRAMs cover all
-but 0.33 mm2 (4.5%) of the block, and Activ needs 3.7 points more than they
-give, so no fill outside the cells can meet the rule. This is an open item.
+With fill cells alone Activ stays under its global minimum (AFil.g),
+because cells and SRAMs cover all but 0.33 mm2 (4.5%) of the block. The
+rows therefore hold decap cells in place of fill: the ECO's last round
+swaps each ``sg13g2_fill_4`` for ``sg13g2_decap_4`` and each
+``sg13g2_fill_8`` for ``sg13g2_decap_8`` and ``sg13g2_fill_1``, runs the
+router's checker over the block, and returns every decap cell near a marker
+to its fill, because a decap's Metal1 put in after routing can come too
+close to a wire. The core's fill follows and keeps its spacing to them. In
+run 21 all 214,128 swaps stood, and the script reads Activ at 35.4% before
+the core's fill and 37.3% after it.
 The database keeps the flow's fill, so the extraction that timing reads
 does not see this fill. The flow's TopMetal2 fill lies under the chip's
 TopMetal2 straps (22,149 fill shapes overlap them in run 11's chip), where
-the kit's rule TM2Fil.c asks for 3 um between fill and TopMetal2.
+the kit's rule TM2Fil.c asks for 3 um between fill and TopMetal2. The
+chip's DRC stand-in counts 6,020 such markers on run 21's chip, which is
+an open item.
 
 8 Measured results by mode and corner
 =====================================
 
 The design counts as done only when the functional and test modes meet
 their targets at both corners. The table gives the core's figures of run
-20's signoff run at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-corners, with 5% OCV on extracted parasitics. Slew and capacitance are
-within their Liberty and SDC limits everywhere. The static drop is
-measured at the typical corner at 1.0 times each mode's power, against the
-core's share of 0.32%.
+21's signoff run (SIGNOFF PASS) at the slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C) corners, with 5% OCV on extracted parasitics. Slew and
+capacitance are within their Liberty and SDC limits everywhere. The static
+drop is measured at the typical corner at 1.0 times each mode's power
+(45.12 mW in func, 25.11 mW in random-fill shift), against the core's
+share of 0.32%.
 
 ======== ======== ========== ========== =====================
 Mode     Corner   Setup      Hold       Static drop, VDD
 ======== ======== ========== ========== =====================
-func     slow     +0.231 ns  +0.144 ns  0.102% (run 20)
+func     slow     +0.231 ns  +0.143 ns  0.103% (run 21)
 func     fast     +5.558 ns  +0.037 ns
-shift    slow     +1.301 ns  +0.311 ns  0.058% (run 11)
+shift    slow     +1.301 ns  +0.311 ns  0.036% (run 21)
 shift    fast     +2.143 ns  +0.085 ns
-capture  slow     +1.956 ns  +0.317 ns  (as shift)
+capture  slow     +1.955 ns  +0.317 ns  (as shift)
 capture  fast     +5.702 ns  +0.085 ns
 ======== ======== ========== ========== =====================
 

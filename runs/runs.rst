@@ -67,6 +67,9 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
 20  30504a0,     2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [12]  0, 1.03       r10
     4b6a3c2                signoff [24]
     [24]
+21  1fcc6a7,     2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r11
+    b7f0370                signoff [25]
+    [25]
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -192,4 +195,19 @@ within the session; the core's first signoff run was stopped by the
 kernel's out-of-memory killer (its own process at 31 GB beside the chip's
 run) and run again alone. Figures are signoff's own (see
 ``runs/r10_floorplan_rework.rst``).
+
+[25] ``make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record`` in a clean clone
+with an empty build folder, started at ``7225b28``, stopped in global route
+and started again at ``1fcc6a7`` (synthesis to the clock tree kept their
+keys): synth 71 s, floorplan 14 s, global placement 258 s, placement 140 s,
+clock tree 300 s, global route 306 s, detailed route 1,164 s, ECO 1,703 s
+(762 and 935 s, the second with 433 s of decap swap), final 466 s, fill
+255 s. The checkout was moved to ``12ae4bb`` (bench, pending rows, no flow
+input) before sign-off. The core's sign-off inside make was stopped by the
+out-of-memory killer after 27 minutes; make was stopped and the steps
+after it were run by hand at ``b7f0370``, which passes ``-j 6`` to
+signoff: the core's whole run (1 h 36 min, SIGNOFF PASS, recorded), then
+at ``d88cbbf`` the chip's (chip fill rebuilt with ``8f10132``), the scan
+simulation and the own checks (see
+``runs/r11_decap_record.rst``).
 

@@ -10,7 +10,7 @@ Full scan runs on four staggered group clocks in shift and capture.
 ![iboc_chip with its pad ring](doc/iboc_chip.png)
 
 The picture shows `iboc_chip` as `make chip` builds it on the routed and
-filled core of run 20 (`4b6a3c2`): 65 pads with bond pads and I/O fillers,
+filled core of run 21 (`1fcc6a7`, chip fill of `8f10132`): 65 pads with bond pads and I/O fillers,
 the signal pads of the west, north and east edges facing their block pins
 at an 82 um pitch, the 20 um supply ring on TopMetal1 and TopMetal2, the
 TopMetal2 straps over the core, and inside the core the south row of three
@@ -20,45 +20,54 @@ its centre and the soft-bit buffer in its east.
 
 ## Status
 
-The design is **not signed off**. The latest whole pass is run 20 (commits
-`30504a0` to `4b6a3c2`, eight threads, a clean clone whose build folder
-kept run 18's stages to the clock tree under the same content keys). Its
-flow took the core to a filled GDS in 73 minutes. Against run 14 it carries
-the equalizer's lock rule (the weak fresh station fix), pins at the pad
-pitch facing their pads, the FFT input buffers and the loop-state memory
-lower in the band, a placement density of 0.45, a layer RC fitted to the
-block's own extraction, half of TopMetal1 held in reserve at global route,
-and the core's own fill. Make was stopped after the fill and its remaining
-steps were run by hand, two side by side, to finish within the session
-(`runs/r10_floorplan_rework.rst`).
+`iboc_core` is signed off: run 21, a `make signoff FLOW_CORES=8` in a
+clean clone at `1fcc6a7` (flow) and `b7f0370` (the core's sign-off), gives
+**SIGNOFF PASS iboc_core** with 29 checks passed and its figures recorded
+in `runs/signoff.csv`. The chip is not signed off yet (see below). Against
+run 20 it carries decap cells in place of the rows' fill, which brings
+Activ to its global minimum, core views at their own corner's parasitics,
+SPI inputs timed from the falling edge of `spi_sck`, and a scan SDF bench
+that checks each flop's data pin only while its scan enable selects it
+(`runs/r11_decap_record.rst`).
 
-On run 20, `iboc_core`'s signoff passes slack, clocks and electrical in
-every mode at both corners: func setup +0.231 ns (slow), hold +0.037 ns
-(func, fast), shift and capture setup +1.301 ns and hold +0.085 ns, with
-no slew, capacitance, fanout or clock slew miss. Its only failures there
-were the pending rows that no longer had a miss under them, which are
-removed. The routed core read +0.231 ns before its ECO (run 14: -0.780 ns),
-so the two ECO rounds took 24 minutes instead of over 1.5 hours. Routing,
-antenna, power, IR, lvs, gatesim, equiv, crossings, mutants and coverage
-pass. Its drc, with the kit's density deck now in the core's limits, finds only Activ under its global minimum (`AFil.g`, open): the fill brings Metal1 to Metal5 to 36.6 to 46.4% of the block, with every 800 um window at 29.2% or more (script estimate), and the fill rules pass. With the stale rows gone its verdict would read OPEN on drc and record; the run was not repeated to show it.
+In run 21 the core meets every mode at every corner: func setup +0.231 ns
+(slow), hold +0.037 ns (func, fast), shift setup +1.301 ns and hold
++0.085 ns, capture setup +1.955 ns and hold +0.085 ns, with no slew,
+capacitance, fanout or clock-slew miss (worst clock slew 85.5 ps). Its drc
+with the kit's density deck passes with 0 markers, as do lvs, routing,
+antenna, power (45.12 mW), IR (0.103%), gatesim, equiv, crossings, mutants
+(93.3%) and coverage (98.47% lines, 98.51% branches). The core's sign-off
+inside make was stopped by the out-of-memory killer at this machine's
+47 GB, so make now passes `-j 6` to `signoff` and the run's remaining steps
+were run by hand in the same clone at that commit (1 h 36 min for the
+core, 44 GB at the peak).
 
-Open on run 20:
-- 119 nets at global route (110 routed) over three times their span plus
-  100 um, where carrier recovery and the FFT sit on both sides of the
-  loop-state memory and of the working-set column (`make check-detours`;
-  run 15 had 298).
-- Activ at 33.1% of the block after its fill, against 35% (`AFil.g`).
-- `iboc_chip` on run 20 (every check but `drc`, beside the core's first
-  signoff run) passes 27 checks, with timing met in all modes at all
-  corners (setup +2.85 ns, hold +0.785 ns, the core by its views). Its lvs
-  wants the core signed off first and waits, as its `levels` check does,
-  for a passing core. Run again once the core's run had ended, its power
-  and IR pass (VDD 0.073% at 45.0 mW). The chip's `drc` stays on its `tool:` row.
-- `make scan-sim` on run 20 fails with the slow SDF on the bench's own
-  probes of data pins that shift mode does not use (`signoff/pending`).
-- New mutant survivors of the latest draws (26, 27, 101 and 105 of the
-  core) have no test yet; the four survivors of the previous draws have
-  one each.
+Open:
+- `iboc_chip` passes 29 checks of its own run (every check but `drc`, at
+  `d88cbbf`, on the chip rebuilt with the fill fix of `8f10132`),
+  with `levels` and `lvs` on the signed-off core, timing met in every mode
+  and corner (setup +2.758 ns, hold +0.669 ns) and IR 0.073% at 55.24 mW.
+  `signoff`'s drc outgrows this machine on the whole chip (`tool:` row).
+  Its stand-in, `make check-chip-drc`, now cuts the core to its edge band
+  and finishes in 52 minutes. On run 21's chip it fails on the core's
+  TopMetal2 fill within 3 um of the chip's TopMetal2 straps (TM2Fil.c,
+  6,020 markers), on global Metal2 density under 35% (M2.j), and on 576
+  Pad.kR markers in the kit's bond pad and 12 off-grid Metal1 pins in the
+  kit's clamp cells. The chip's own fill had been placed against the core's
+  fill in the core's coordinates, which the stand-in showed and `8f10132`
+  fixed. The chip is therefore not signed off, and release 1.0 is not
+  marked.
+- The shift variants (`iboc_core_shift`, `iboc_chip_shift`) run power and
+  IR only (`make check-shift-ir`), since every other check reads the same
+  files as the main configurations; both pass.
+- 119 nets at global route over three times their span plus 100 um, where
+  carrier recovery and the FFT sit on both sides of the loop-state memory
+  and of the working-set column (`make check-detours`, run 21; run 15 had
+  298).
+- Mutant survivors 26 and 27 of the core change only the scan path, which
+  RTL without chains cannot show, and 105 (core), 95, 104 and 113 (chip)
+  alter logic that no reachable state uses. Survivor 101 is now caught by
+  the `spi` case.
 
 Figures below name their run; `runs/runs.rst` and the records in `runs/`
 give the details.
@@ -71,54 +80,44 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 20 |
-| Hold, every mode, fast and slow corners | 0 ns | +0.037 ns (func, fast); shift and capture +0.085 ns | run 20 |
-| Shift and capture setup | 0 ns | +1.301 ns (shift, slow), +1.956 ns (capture, slow) | run 20 |
-| Slew and capacitance | Liberty and SDC limits | none over, both corners | run 20 |
-| Clock slew | 150 ps | met at every register clock pin (signoff `clocks`) | run 20 |
-| Detours at global route | none over 3 x span + 100 um, or each listed | 119 nets, across the loop-state memory and the working-set column | `make check-detours`, run 20 |
-| Chip timing, all modes and corners | 0 ns | met: setup +2.85 ns, hold +0.785 ns (core by its views) | run 20 |
+| `signoff` verdict | SIGNOFF PASS | `iboc_core`: PASS (29 checks); `iboc_chip`: 29 checks pass, `drc` not run (`tool:` row) | run 21 |
+| Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 21 |
+| Hold, every mode, fast and slow corners | 0 ns | +0.037 ns (func, fast); shift and capture +0.085 ns | run 21 |
+| Shift and capture setup | 0 ns | +1.301 ns (shift, slow), +1.955 ns (capture, slow) | run 21 |
+| Slew and capacitance | Liberty and SDC limits | none over, both corners | run 21 |
+| Clock slew | 150 ps | 85.5 ps worst | run 21 |
+| Detours at global route | none over 3 x span + 100 um, or each listed | 119 nets, across the loop-state memory and the working-set column | `make check-detours`, run 21 |
+| Chip timing, all modes and corners | 0 ns | setup +2.758 ns, hold +0.669 ns (core by its views at their own corners) | run 21 |
 | Cells of `iboc_core` (planned) | about 48,000 at `FFT_MULTS` = 2, corrected from the requirements' estimate of 30,000 (specification, section 7.1) | 47,848 logic cells, 65,385 placed | run 11 |
-| Utilization over the chip's core | 53% | 52.34% | `make check-utilization`, run 20 |
-| `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 20 |
-| Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 20 |
-| Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 20 |
-| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.102% (1.22 mV at 45.0 mW); chip 0.073% (0.87 mV at 45.0 mW) | run 20 [b] |
-| IR drop, shift (random fill) | 0.32% (core) | core passes at 26.2 mW | `iboc_core_shift.toml`, run 10 |
-| DRC, LVS of `iboc_core` | clean | clean (kit deck without density; SRAMs as the kit's black boxes) | run 11 |
-| DRC of `iboc_chip` | clean | not run: `signoff` 1.6d passed 36 GB before any deck ran (`tool:` row); the stand-in's density part found the core's metal fill too sparse (run 6 core) | see `signoff/pending` |
-| Activ density of the chip | 35% global, 25% per window | 35.9%, windows 27.4% to 44.2% (run 6 core, new fill, estimate from merged layers) | KLayout |
-| Scan shift through every chain | passes | 8 of 8 chains, lengths 648 to 707, at zero delay and with SDF at both corners (smallest hold margin 0.052 ns, fast) | `make scan-sim` on run 11's netlist (`runs/r09_scan_shift_sdf.rst`); run 20: zero delay and fast SDF pass, the slow SDF run fails on the bench's own data-pin probes |
+| Utilization over the chip's core | 53% | 52.34% | `make check-utilization`, run 21 |
+| `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 21 |
+| Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 21 |
+| Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 21 |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.103% (1.24 mV at 45.12 mW); chip 0.073% (0.88 mV at 55.24 mW) | run 21 |
+| IR drop, shift (random fill) | 0.32% (core) | core 0.036% (0.43 mV at 25.11 mW) | `make check-shift-ir`, run 21 |
+| DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes) | run 21 |
+| DRC of `iboc_chip` | clean | `signoff`'s check not run (`tool:` row); the stand-in `make check-chip-drc` finishes (52 minutes, 2.4 GB) and fails on TM2Fil.c (6,020, the core's TopMetal2 fill within 3 um of the chip's straps), M2.j (global Metal2 under 35%) and 588 markers inside the kit's bond pad and clamp cells | run 21 |
+| Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them) | `make scan-sim`, run 21 |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
-| Bench on RTL and the final netlist | every run passes | 12 of 12 on RTL and at gate level | `signoff` bench and gatesim, run 20 |
-| Mutants, coverage | 90% lines and branches | mutants pass; 98.27% lines, 98.36% branches | `signoff`, run 11 |
-| Crossings | entries for every crossing | pass | run 20 |
-| LVS of `iboc_chip` | clean | clean, the core as a block signed off by its own drc and lvs | run 11 |
+| Bench on RTL and the final netlist | every run passes | 12 of 12 on RTL and at gate level | `signoff` bench and gatesim, run 21 |
+| Mutants, coverage | 90% lines and branches | mutants 93.3% (control 95.0%); 98.47% lines, 98.51% branches | `signoff`, run 21 |
+| Crossings | entries for every crossing | pass | run 21 |
+| LVS of `iboc_chip` | clean | clean, on the signed-off core | run 21 |
 
 The table below gives the core in its functional and test modes at the
-slow and fast corners, from run 20's signoff run unless noted. IR is the
-worst static drop at the typical corner as signoff measures it (1.0 times
-each mode's power), against the core's share of 0.32%.
+slow and fast corners, from run 21's signoff run. IR is the worst static
+drop at the typical corner as signoff measures it (1.0 times each mode's
+power), against the core's share of 0.32%.
 
 | Mode | Corner | Setup | Hold | Slew, capacitance | IR drop |
 |---|---|---|---|---|---|
-| func | slow | +0.231 ns | +0.144 ns | none over | 0.102% (1.22 mV, run 20) |
+| func | slow | +0.231 ns | +0.143 ns | none over | 0.103% (1.24 mV) |
 | func | fast | +5.558 ns | +0.037 ns | none over | |
-| shift | slow | +1.301 ns | +0.311 ns | none over | 0.058% (0.69 mV, run 11) |
+| shift | slow | +1.301 ns | +0.311 ns | none over | 0.036% (0.43 mV) |
 | shift | fast | +2.143 ns | +0.085 ns | none over | |
-| capture | slow | +1.956 ns | +0.317 ns | none over | (as shift) |
+| capture | slow | +1.955 ns | +0.317 ns | none over | (as shift) |
 | capture | fast | +5.702 ns | +0.085 ns | none over | |
-
-[b] The chip's power and IR were run again (`--only power,ir,lvs`, own output folder) once the core's signoff run had ended, since the chip's whole run had read no core power; its lvs had not ended when the session's runs stopped.
-
-[a] Within run 11, `make check-flat-timing` read the SDC of `d63478b`,
-whose chain-head walk stopped at the pads of the flat chip: the chain heads
-then kept the 11.111 ns bound behind `fe_data`'s input delay, and the check
-read func setup -27.84 ns and capture -4.02 ns. The walk now starts at the
-scan data pins and goes back to a port or the core's boundary; on run 11's
-netlists and parasitics it finds the eight heads at both levels, and the
-check reads the figures above (FLAT FAIL only on the core's own setup miss).
 
 Open items stand in `signoff/pending`, with their reasons.
 
@@ -157,12 +156,13 @@ slow and fast corners, with each output port held for two `test_clk`
 periods at least. `make own-checks` runs the project's own checks
 (four-state reset, utilization, `fe_clk` insertion, hold-buffer area, flat
 timing of both levels, shift-mode IR drop, detours at global route, and
-the kit's DRC deck on the chip in deep mode, which stands in for
-`signoff`'s chip DRC). `make signoff` builds every level to GDS and runs
-the whole `signoff` on the core, `signoff` on the chip without its `drc`
+the kit's DRC deck on the chip with the core cut to its edge band and
+the core's own drc, which stands in for `signoff`'s chip DRC). `make signoff` builds every level to GDS and runs
+the whole `signoff` on the core (with `-j $(SIGNOFF_JOBS)`, 6 by default, to
+stay within the machine's memory), `signoff` on the chip without its `drc`
 check (which outgrows this machine, see `signoff/pending`), the scan
-simulation and the own checks but `check-chip-drc`, which takes hours and
-runs on its own. `make handoff HANDOFF_RUN=N` packs the views of both
+simulation and the own checks but `check-chip-drc`, which takes about an
+hour and runs on its own. `make handoff HANDOFF_RUN=N` packs the views of both
 levels for chip integration with a manifest and reads each back,
 `make pad-list` writes `doc/pad_list.rst` from the chip database, and
 `make ir-maps IR_MAPS_RUN=N` draws the IR maps of `doc/ir.rst` from a
