@@ -654,8 +654,11 @@ cell. The shapes are laid in tiles, with a grid of their own in each free
 polygon, in two passes, the second filling what the first left.
 
 Metal fill keeps 0.6 um from every other shape of its layer (the rule is
-0.42 um) and 1.0 um from the block's edge, and stays off the SRAMs on
-Metal1 to Metal4, which their obstructions cover. The flow's own fill of
+0.42 um; 0.45 um on Metal2) and 1.0 um from the block's edge, and stays off
+the SRAMs on Metal1 to Metal4, which their obstructions cover. Metal2 is
+packed tighter than the other layers because the chip's global Metal2
+minimum (M2.j, 35%) rests mostly on the block: run 21's chip read 31.3%
+with the block at 36.6%. The flow's own fill of
 every layer is kept, because sign-off compares the GDS with the database,
 and the new fill is laid in the gaps it leaves. Neighbouring free polygons
 have grids of their own, so one box of every pair that comes closer than
@@ -671,14 +674,32 @@ Layer           First pass                                   Second pass
 =============== ============================================ ==========================
 Metal1          3.0 x 2.0 um, 0.8 um apart, between the      1.2 x 1.2 um, 0.6 um apart
                 rails of the rows' fill cells
-Metal2, Metal4  2.0 x 5.0 um (along the tracks), 1.2 um      1.0 x 2.0 um, 0.6 um apart
+Metal2          4.5 x 5.0 um, 0.45 um apart                  2.0 x 4.0 um, then 1.0 x 2.0
+                                                             um, then 1.0 um squares, all
+                                                             0.45 um apart
+Metal4          2.0 x 5.0 um (along the tracks), 1.2 um      1.0 x 2.0 um, 0.6 um apart
                 apart
 Metal3, Metal5  5.0 x 2.0 um (along the tracks), 1.2 um      2.0 x 1.0 um, 0.6 um apart
                 apart
 Activ           5.0 um squares, 1.2 um apart                 2.0 um squares, 0.6 um
                                                              apart
+TopMetal2       10 um squares, 3 um apart, outside the       5 um squares, 3 um apart
+                chip's strap lanes
 =============== ============================================ ==========================
 
+TopMetal2 belongs to the chip, whose supply straps cross the block on it:
+10 um wide, one every 50 um, VDD and VSS in turn. The kit asks for 3 um
+between TopMetal2 fill and TopMetal2 (TM2Fil.c), so the block's fill leaves
+a lane free for each strap. ``flow/straps.mk`` sets the strap width, their
+pitch and the centre of the lowest lane above the block's lower edge
+(25 um), and both the block's fill and the chip's grid read it. The flow
+fills no TopMetal2 (its fill rules are copied at run time without that
+layer); ``core_fill.py`` fills the gaps between the lanes, 3.5 um from each
+strap's edge, stops if any TopMetal2 of its input lies within 3 um of a
+lane, and checks its own fill against the lanes. The chip's grid sets its
+strap offset from the block's placement so that the straps fall in the
+lanes, and stops unless every lane holds one strap and no strap lies
+outside them.
 The densities of run 15 follow, before the fill (with the flow's fill) and
 after it, with the flow's fill kept. The script measures 800 um windows on
 a 2 um raster with the SRAMs' own layers spread evenly over their outlines,

@@ -26,7 +26,7 @@ CHIP_DIE_SIDE = $(word 6,$(shell grep '^export DIE_AREA' $(CHIP_WORK)/chip_size.
 # Inputs of each stage
 # ------------------------------------------------------------------------------
 
-CHIP_FLOOR_IN   = build/chip/synth/iboc_chip.v $(CHIP_CONFIG) $(CHIP_VIEW_FILES) \
+CHIP_FLOOR_IN   = build/chip/synth/iboc_chip.v $(CHIP_CONFIG) flow/straps.mk $(CHIP_VIEW_FILES) \
   $(addprefix constraints/,iboc_chip.func.sdc iboc_chip_budgets.tcl iboc_constraints.tcl) \
   flow/scripts/chip_size.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
   $(addprefix flow/iboc_chip/,floorplan.tcl pads.tcl rows.tcl pdn.tcl pdn_feeds.tcl)

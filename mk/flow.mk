@@ -14,6 +14,9 @@ FLOW_REPORTS   := $(FLOW_WORK)/reports/ihp-sg13g2/iboc_core/base
 # and GDS are the block's results.
 FLOW_FINAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/iboc_core/eco
 
+# The chip's TopMetal2 strap lanes, which the block's fill leaves free
+include flow/straps.mk
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) IBOC_ROOT=$(CURDIR) \
@@ -38,8 +41,8 @@ FLOW_GRT_IN    := $(FLOW_WORK)/cts.key flow/scripts/pre_global_route.tcl
 FLOW_ROUTE_IN  := $(FLOW_WORK)/grt.key
 FLOW_ECO_IN    := $(FLOW_WORK)/route.key flow/scripts/eco.tcl flow/scripts/extract_corners.tcl \
                   flow/scripts/decap_fill.tcl
-FLOW_FINAL_IN  := $(FLOW_WORK)/eco.key
-FLOW_FILL_IN   := $(FLOW_FINAL_RESULTS)/6_1_merged.gds flow/scripts/core_fill.py
+FLOW_FINAL_IN  := $(FLOW_WORK)/eco.key flow/scripts/fill_rules.py
+FLOW_FILL_IN   := $(FLOW_FINAL_RESULTS)/6_1_merged.gds flow/scripts/core_fill.py flow/straps.mk
 FLOW_FILL_GDS  := $(FLOW_FINAL_RESULTS)/6_final_fill.gds
 FLOW_FILL_REPORT := $(FLOW_WORK)/reports/ihp-sg13g2/iboc_core/eco/6_fill.txt
 
@@ -111,15 +114,20 @@ eco: route
 	    IBOC_ECO_RESULT=$(CURDIR)/$(FLOW_FINAL_RESULTS)/5_route.odb)
 
 # The block's own fill goes into 6_final_fill.gds, which signoff, the views
-# and the chip read. Activ stays under its global minimum, because only the
-# halos and the core's margin are free of cells (an open item).
+# and the chip read. The flow fills no TopMetal2: core_fill.py does, outside
+# the lanes of the chip's straps (flow/straps.mk).
+FLOW_FILL_RULES := $(FLOW_WORK)/fill_rules.json
 final: eco
 	$(call flow_stage,final,$(FLOW_FINAL_IN),\
-	  $(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds)
+	  $(PYTHON_EXE) flow/scripts/fill_rules.py --rules $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json \
+	    --out $(CURDIR)/$(FLOW_FILL_RULES) --drop TopMetal2 && \
+	  $(ORFS) FLOW_VARIANT=eco FILL_CONFIG=$(CURDIR)/$(FLOW_FILL_RULES) do-finish && \
+	  $(ORFS) FLOW_VARIANT=eco FILL_CONFIG=$(CURDIR)/$(FLOW_FILL_RULES) do-gds)
 	$(call flow_stage,fill,$(FLOW_FILL_IN),\
 	  rm -f $(FLOW_FILL_GDS) && mkdir -p $(dir $(FLOW_FILL_REPORT)) && \
 	  $(PYTHON_EXE) flow/scripts/core_fill.py --gds $(FLOW_FINAL_RESULTS)/6_1_merged.gds --top iboc_core \
-	    --out $(FLOW_FILL_GDS) --report $(FLOW_FILL_REPORT) --open Activ)
+	    --out $(FLOW_FILL_GDS) --report $(FLOW_FILL_REPORT) \
+	    --strap-lane $(IBOC_STRAP_LANE) --strap-pitch $(IBOC_STRAP_PITCH) --strap-width $(IBOC_STRAP_WIDTH))
 
 # ------------------------------------------------------------------------------
 # CI: through global placement, then the floorplan and constraint checks

@@ -28,8 +28,13 @@ deck=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 extra_deck=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
 python=${PYTHON_EXE:-python3}
 threads=${CHECKS_THREADS:-4}
+# The kit's I/O cells and bond pad as the chip merged them: markers inside
+# them are listed, not counted (count_markers.py)
+platform_gds=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/gds
+kit_gds=("$platform_gds/sg13g2_io.gds" "$platform_gds/bondpad_70x70.gds")
+kit=(--kit-gds "${kit_gds[0]}" --kit-gds "${kit_gds[1]}")
 
-for file in "$gds" "$deck" "$extra_deck"; do
+for file in "$gds" "$deck" "$extra_deck" "${kit_gds[@]}"; do
   if [ ! -f "$file" ]; then
     echo "FAIL chip DRC: $file does not exist"
     exit 1
@@ -74,7 +79,7 @@ if [ "$mode" = full ]; then
     tables=(--main --table sg13g2_maximal)
   fi
   run_deck full "$gds" "${options[@]}" || exit 1
-  "$python" scripts/count_markers.py "${tables[@]}" "$out/full"
+  "$python" scripts/count_markers.py "${tables[@]}" "${kit[@]}" "$out/full"
   exit
 fi
 if [ "$mode" != band ]; then
@@ -93,7 +98,7 @@ if "$python" scripts/chip_drc_band.py --gds "$gds" --block-gds "$core_gds" \
     --out "$out/band.gds" --extra-out "$out/band_extra.gds" --outline "$out/outline.json"; then
   echo "chip DRC cut: $((SECONDS - start)) s"
   if run_deck band "$out/band.gds" --no_density --disable_extra_rules --mp="$threads" --density_thr=1; then
-    "$python" scripts/count_markers.py --main --outline "$out/outline.json" "$out/band" || failed+=(band)
+    "$python" scripts/count_markers.py --main "${kit[@]}" --outline "$out/outline.json" "$out/band" || failed+=(band)
   else
     failed+=(band)
   fi
@@ -105,7 +110,7 @@ if "$python" scripts/chip_drc_band.py --gds "$gds" --block-gds "$core_gds" \
       -rd run_mode=deep -rd threads=1 -rd no_recommended=false \
       -rd report="$out/extra/band_extra_iboc_chip_sg13g2_maximal.lyrdb" \
       -rd log="$out/extra/band_extra_iboc_chip_sg13g2_maximal.log"; then
-    "$python" scripts/count_markers.py --table sg13g2_maximal --outline "$out/outline.json" "$out/extra" \
+    "$python" scripts/count_markers.py --table sg13g2_maximal "${kit[@]}" --outline "$out/outline.json" "$out/extra" \
       || failed+=(extra)
   else
     failed+=(extra)
@@ -115,7 +120,7 @@ else
 fi
 
 if run_deck density "$gds" --density_only --density_thr="$threads"; then
-  "$python" scripts/count_markers.py --table density "$out/density" || failed+=(density)
+  "$python" scripts/count_markers.py --table density "${kit[@]}" "$out/density" || failed+=(density)
 else
   failed+=(density)
 fi

@@ -7,12 +7,18 @@ Markers of Pad.fR (reported per metal, Pad.fR_M2 to Pad.fR_TM2), which
 the kit's bond pad breaks against its own I/O cell, are listed and not
 counted, as signoff's drc check does for the kit's pads.
 
+With --kit-gds (the GDS of the kit's I/O cells and bond pad, as the chip
+merged them), markers that the deck reports inside one of those cells, in
+the cell's own layout and not against the design's shapes, are listed and
+not counted, as signoff's drc takes the kit's pads as black boxes whose
+spacing and shorts to the design are checked.
+
 With --outline (written by chip_drc_band.py), markers that lie wholly in
 the block's interior, deeper than its counted band, or touch one of its
 black boxes, count only for rules of the layers kept over the whole block;
 the others are listed as left to the block's own drc.
 
-    count_markers.py [--main] [--table NAME]... [--outline FILE] RUN_DIR
+    count_markers.py [--main] [--table NAME]... [--kit-gds FILE]... [--outline FILE] RUN_DIR
 """
 
 import argparse
@@ -37,6 +43,7 @@ parser.add_argument("run_dir")
 parser.add_argument("--main", action="store_true", help="every table of the kit's main deck ran")
 parser.add_argument("--table", action="append", default=[], help="another deck that ran (density, sg13g2_maximal)")
 parser.add_argument("--outline", help="block outline and bands from chip_drc_band.py")
+parser.add_argument("--kit-gds", action="append", default=[], help="GDS of the kit's pad cells")
 args = parser.parse_args()
 
 
@@ -94,6 +101,23 @@ if finished - expected:
     fail(f"{', '.join(sorted(finished - expected))} ran in {run_dir}, where it was not expected")
 
 # ------------------------------------------------------------------------------
+# The kit's pad cells
+# ------------------------------------------------------------------------------
+
+kit_cells = set()
+for path in args.kit_gds:
+    try:
+        import klayout.db
+        layout = klayout.db.Layout()
+        layout.read(path)
+    except (ImportError, RuntimeError, OSError) as error:
+        fail(f"the kit's cells cannot be read from {path}: {error}")
+    names = {cell.name for cell in layout.each_cell()}
+    if not names:
+        fail(f"{path} holds no cell")
+    kit_cells |= names
+
+# ------------------------------------------------------------------------------
 # Block outline
 # ------------------------------------------------------------------------------
 
@@ -139,6 +163,7 @@ def left_to_block_marker(cell, values, top_cell):
 
 counts = collections.Counter()
 left_to_block = collections.Counter()
+in_kit_cells = collections.Counter()
 for report in reports:
     try:
         root = ElementTree.parse(report).getroot()
@@ -153,7 +178,10 @@ for report in reports:
         rule = category or "(no rule)"
         values = item.find("values")
         cell = (item.findtext("cell") or "").strip()
-        if (not OVER_CORE_RULE.search(rule) and values is not None
+        # A cell variant is reported as NAME:VARIANT
+        if cell.split(":")[0] in kit_cells:
+            in_kit_cells[(rule, cell.split(":")[0])] += 1
+        elif (not OVER_CORE_RULE.search(rule) and values is not None
                 and left_to_block_marker(cell, values.findall("value"), top_cell)):
             left_to_block[rule] += 1
         else:
@@ -163,6 +191,8 @@ counted = {rule: n for rule, n in counts.items() if rule.split("_")[0] not in NO
 for rule, n in sorted(counts.items()):
     note = " (not counted)" if rule not in counted else ""
     print(f"     {rule}: {n}{note}")
+for (rule, cell), n in sorted(in_kit_cells.items()):
+    print(f"     {rule}: {n} inside the kit's cell {cell} (not counted)")
 for rule, n in sorted(left_to_block.items()):
     print(f"     {rule}: {n} inside {outline['block']}, left to its own drc")
 summary = f"{sum(counted.values())} markers in {len(counted)} rules, {len(expected)} tables"

@@ -56,9 +56,9 @@ export MACRO_PLACE_HALO      = 0 0
 # filler. The core's pins stand at the same pitch.
 export IBOC_PAD_PITCH        = 82
 
-# Core straps on TopMetal2, each net once per pitch
-export IBOC_STRAP_WIDTH      = 10
-export IBOC_STRAP_PITCH      = 100
+# Core straps on TopMetal2, each net once per pitch, in the lanes that the
+# core block's fill leaves free
+include $(IBOC_ROOT)/flow/straps.mk
 
 export FOOTPRINT_TCL         = $(IBOC_ROOT)/flow/iboc_chip/floorplan.tcl
 export TAPCELL_TCL           = $(IBOC_ROOT)/flow/iboc_chip/rows.tcl

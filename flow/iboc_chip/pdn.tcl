@@ -30,6 +30,25 @@ set offsets [list \
   [expr {$die_side - $ring_inner - [$core xMax] / double($dbu)}] \
   [expr {$die_side - $ring_inner - [$core yMax] / double($dbu)}]]
 
+# The TopMetal2 straps cross the core block in its lanes (straps.mk): their
+# centres lie IBOC_STRAP_LANE above the block's lower edge and every half
+# pitch on. pdngen's offset is the first centre above the core area's edge.
+set core_block [$block findInst u_core]
+if {$core_block eq "NULL"} {
+  error "pdn: no instance u_core"
+}
+set lane_pitch [expr {$::env(IBOC_STRAP_PITCH) / 2.0}]
+set block_y [expr {[lindex [$core_block getLocation] 1] / double($dbu)}]
+set strap_offset [expr {fmod($block_y + $::env(IBOC_STRAP_LANE) - [$core yMin] / double($dbu), $lane_pitch)}]
+if {$strap_offset < $::env(IBOC_STRAP_WIDTH) / 2.0} {
+  set strap_offset [expr {$strap_offset + $lane_pitch}]
+}
+if {$strap_offset + $lane_pitch >= $::env(IBOC_STRAP_PITCH)} {
+  error "pdn: strap offset $strap_offset leaves no room for the second net in one pitch"
+}
+puts [format "pdn: TopMetal2 straps from %.3f um above the core area, block lanes at %.3f um" \
+  $strap_offset $::env(IBOC_STRAP_LANE)]
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # VDD is the inner ring, VSS the outer one
@@ -38,7 +57,7 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spaci
   -core_offsets $offsets
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(IBOC_STRAP_WIDTH) -pitch $::env(IBOC_STRAP_PITCH) \
-  -offset [expr {$::env(IBOC_STRAP_PITCH) / 4.0}] -extend_to_core_ring
+  -offset $strap_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -163,6 +163,38 @@ if {$stubs == 0} {
   error "pdn: no full-height TopMetal1 strap found on iboc_core"
 }
 
+# Every TopMetal2 strap over the block lies in one of its lanes (straps.mk),
+# which its fill leaves free, and every lane holds one.
+set lane_pitch [expr {$::env(IBOC_STRAP_PITCH) / 2.0}]
+set lanes [dict create]
+set block_x0 [expr {[$block_box xMin] / double($dbu)}]
+set block_x1 [expr {[$block_box xMax] / double($dbu)}]
+foreach name {VDD VSS} {
+  foreach box [net_boxes $name TopMetal2] {
+    lassign $box x0 y0 x1 y1 type
+    if {$type ne "STRIPE" || $x1 <= $block_x0 || $x0 >= $block_x1 || $y1 <= $block_y0 || $y0 >= $block_y1} continue
+    set centre [expr {($y0 + $y1) / 2.0 - $block_y0 - $::env(IBOC_STRAP_LANE)}]
+    set lane [expr {round($centre / $lane_pitch)}]
+    if {abs($centre - $lane * $lane_pitch) > 0.001 || abs($y1 - $y0 - $::env(IBOC_STRAP_WIDTH)) > 0.001} {
+      error [format "pdn: %s strap at y %.3f to %.3f um lies outside the block's lanes" $name $y0 $y1]
+    }
+    dict set lanes $lane $name
+  }
+}
+# Lanes whose strap would overlap the block
+set half_width [expr {$::env(IBOC_STRAP_WIDTH) / 2.0}]
+set expected 0
+for {set k [expr {int(floor((-$half_width - $::env(IBOC_STRAP_LANE)) / $lane_pitch))}]} \
+    {$::env(IBOC_STRAP_LANE) + $k * $lane_pitch - $half_width < $block_y1 - $block_y0} {incr k} {
+  if {$::env(IBOC_STRAP_LANE) + $k * $lane_pitch + $half_width > 0} {
+    incr expected
+  }
+}
+puts "pdn: [dict size $lanes] TopMetal2 straps over the block, each in a lane of its fill ($expected lanes)"
+if {[dict size $lanes] != $expected} {
+  error "pdn: [dict size $lanes] of the block's $expected strap lanes hold a strap"
+}
+
 # ------------------------------------------------------------------------------
 # Supply pads to the ring
 # ------------------------------------------------------------------------------

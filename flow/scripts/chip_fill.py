@@ -119,8 +119,16 @@ keep_device = (drawn(1).sized(um(0.42)) + (drawn(5) + drawn(6) + drawn(14)).size
 fill("ActGatP", inside_seal - keep_device, 6.2, 8.0,
      [(1, (0.6, 0.6, 5.6, 5.6)), (5, (0.6, 6.7, 5.6, 7.5))])
 
-# Metal1 to Metal5: 3.5 um squares, 1.5 um apart
+# Metal1 to Metal5: 3.5 um squares, 1.5 um apart. Metal2 takes 4.4 um
+# squares, 0.6 um apart and 1.0 um from the chip's own wires: the chip's
+# global Metal2 was 31.3% in run 21, under its 35% minimum (M2.j), and
+# outside the block only the ring, the gap around the block and the seal
+# ring's margin are free of cells.
 for layer, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")):
+    if layer == 10:
+        keep = drawn(layer).sized(um(1.0)) + cells.sized(um(1.5))
+        fill(name, inside_seal - keep, 5.0, 5.0, [(layer, (0.3, 0.3, 4.7, 4.7))])
+        continue
     keep = drawn(layer).sized(um(1.5)) + cells.sized(um(1.5))
     fill(name, inside_seal - keep, 5.0, 5.0, [(layer, (0.75, 0.75, 4.25, 4.25))])
 

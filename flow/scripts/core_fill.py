@@ -18,7 +18,15 @@ parser.add_argument("--macros", default="RM_IHPSG13_*")
 parser.add_argument("--report")
 parser.add_argument("--open", action="append", default=[], metavar="LAYER",
                     help="a layer whose miss is a listed open item and does not fail the run")
+# The chip's TopMetal2 straps over the block (flow/straps.mk), in um
+parser.add_argument("--strap-lane", type=float, required=True,
+                    help="centre of the lowest strap lane above the block's lower edge")
+parser.add_argument("--strap-pitch", type=float, required=True, help="pitch at which each net repeats")
+parser.add_argument("--strap-width", type=float, required=True)
 args = parser.parse_args()
+STRAP_LANE, STRAP_PITCH, STRAP_WIDTH = args.strap_lane, args.strap_pitch, args.strap_width
+if STRAP_WIDTH <= 0 or STRAP_PITCH <= 2 * STRAP_WIDTH:
+    raise SystemExit(f"core_fill: straps {STRAP_WIDTH} um wide at a {STRAP_PITCH} um pitch leave no room between them")
 
 start = time.time()
 layout = db.Layout()
@@ -334,10 +342,14 @@ measure(5, drawn, db.Region())
 # The flow's own fill stays, because sign-off compares the GDS with the
 # database, and new fill goes into the gaps it leaves. Metal1 is free only
 # between the rails of the rows' fill cells (3.34 um), so its first bars
-# are 2.0 um high, 0.6 um from the rails.
+# are 2.0 um high, 0.6 um from the rails. Metal2 is packed tighter (0.45 um
+# from other shapes and between boxes, in four passes from 4.5 x 5.0 um
+# down to 1.0 um squares): the chip's global Metal2 minimum (M2.j, 35%)
+# rests mostly on the block, and run 21's chip read 31.3% with the block at
+# 36.6%.
 METAL = {
     8:  (0.6, [(3.0, 2.0, 0.8), (1.2, 1.2, 0.6)]),
-    10: (0.6, [(2.0, 5.0, 1.2), (1.0, 2.0, 0.6)]),
+    10: (0.45, [(4.5, 5.0, 0.45), (2.0, 4.0, 0.45), (1.0, 2.0, 0.45), (1.0, 1.0, 0.45)]),
     30: (0.6, [(5.0, 2.0, 1.2), (2.0, 1.0, 0.6)]),
     50: (0.6, [(2.0, 5.0, 1.2), (1.0, 2.0, 0.6)]),
     67: (0.6, [(5.0, 2.0, 1.2), (2.0, 1.0, 0.6)]),
@@ -371,12 +383,56 @@ for layer, (space, passes) in METAL.items():
 # TopMetal1 and TopMetal2
 # ------------------------------------------------------------------------------
 
-# Measured only: the supply straps and the flow's fill meet their global
-# minimum.
-for layer in (126, 134):
-    drawn = shapes_outside_macros(layer, COUNTED) - shapes_outside_macros(layer, (SLIT,))
-    drawn.merge()
-    measure(layer, drawn, db.Region())
+# TopMetal1 is measured only: the supply straps and the flow's fill meet
+# its global minimum.
+drawn = shapes_outside_macros(126, COUNTED) - shapes_outside_macros(126, (SLIT,))
+drawn.merge()
+measure(126, drawn, db.Region())
+
+# TopMetal2 is the chip's: its straps cross the block in lanes, one every
+# half pitch (flow/straps.mk), and fill must keep 3 um from them (TM2Fil.c).
+# The flow fills no TopMetal2; this fill leaves each lane free for the
+# strap's width plus 3.5 um on each side. The lanes run on past the block's
+# edges, where a strap may pass just outside it.
+TM2_SPACE = 3.0
+lane_pitch = STRAP_PITCH / 2.0
+height = die.height() * dbu
+
+
+def lane_bands(margin):
+    bands = db.Region()
+    half = STRAP_WIDTH / 2.0 + margin
+    k = int(numpy.floor((-half - STRAP_LANE) / lane_pitch))
+    while STRAP_LANE + k * lane_pitch - half < height:
+        centre = STRAP_LANE + k * lane_pitch
+        bands.insert(db.Box(die.left, die.bottom + um(centre - half), die.right, die.bottom + um(centre + half)))
+        k += 1
+    return bands
+
+
+step = time.time()
+all_top_metal2 = shapes_outside_macros(134, COUNTED + (2,))
+strict_lanes = lane_bands(TM2_SPACE)
+inside_lanes = all_top_metal2 & strict_lanes
+if not inside_lanes.is_empty():
+    raise SystemExit(f"core_fill: {inside_lanes.count()} TopMetal2 shapes of the input lie within "
+                     f"{TM2_SPACE} um of the chip's strap lanes")
+for cell_index in macro_cells:
+    master = layout.cell(cell_index)
+    if any(not master.bbox_per_layer(index).empty() for index in layer_indexes(134, DRAWN)):
+        raise SystemExit(f"core_fill: macro {master.name} draws TopMetal2, which this fill does not expect")
+drawn = shapes_outside_macros(134, COUNTED) - shapes_outside_macros(134, (SLIT,))
+drawn.merge()
+keep = (shapes_outside_macros(134, DRAWN).sized(um(TM2_SPACE))
+        + top_shapes([(134, (NOFILL,)), (160, (0,)), (26, (0,))]).sized(um(1.0))
+        + lane_bands(TM2_SPACE + 0.5))
+placed, dropped = fill(134, edge - keep, [(10.0, 10.0, TM2_SPACE), (5.0, 5.0, TM2_SPACE)])
+measure(134, drawn, placed)
+in_lanes = placed & strict_lanes
+if not in_lanes.is_empty():
+    summary[-1][4].append(f"{in_lanes.count()} fill shapes within {TM2_SPACE} um of a strap lane")
+print(f"core_fill: TopMetal2 {placed.count()} shapes in {strict_lanes.count()} lanes' gaps, "
+      f"{dropped} dropped for spacing, in {time.time() - step:.0f} s")
 
 # ------------------------------------------------------------------------------
 # Output and summary
