@@ -194,7 +194,7 @@ its disposition with the run or test that covers it.
 ==== ============================================== ======== ============================================ =========================================
 No.  Failing case                                   Severity Fix or disposition                           Covered by
 ==== ============================================== ======== ============================================ =========================================
-F1   The west and north pins stood at 40 um in the  serious  Pins at the 82 um pad pitch, each signal pad  ``pins.tcl`` and the pad check of the
+F1   The west and north pins stood at 40 um in the  serious  Pins at the 82 um pad pitch, each signal pad ``pins.tcl`` and the pad check of the
      north-west corner while the west pads span              centred on its pin; the FFT input buffers    chip floorplan (seen to fail at 168.1 um
      the edge. The detours, the slew and                     and the loop-state memory moved low in the   on a 40 um core); floorplan check in CI;
      capacitance misses and the 431 ps ``fe_clk``            band; placement density 0.45; the north-west runs 17 to 20
@@ -212,16 +212,23 @@ F3   Global route read -0.273 ns and the routed     serious  Layer RC fitted to 
 F4   Clock slew of 431 ps at one ``fe_clk`` leaf,   serious  The leaf's corner is no longer crowded (F1,  signoff ``clocks`` passes on run 20
      against 150 ps.                                         F2); no change to the tree settings
 F5   The core's Metal1, Metal2 and Metal5 were      serious  The block's own fill in its GDS, keeping the signoff ``drc`` with the density deck on
-     under the density minimum over the core.                flow's fill, and decap cells in place of the run 21: pass, 0 markers
-                                                             rows' fill for Activ (37.3% after the fill,
-                                                             script estimate)
-F6   The chip's ``drc`` in ``signoff`` ran out of   moderate ``signoff``'s drc not tried again alone     ``make check-chip-drc`` (band mode), run
-     memory beside an ECO, and the stand-in never            (no window in which the machine was free).  21: fails; ``signoff/pending``, row
-     finished.                                               The stand-in now cuts the core to its edge   ``iboc_chip:drc``
-                                                             band and finishes; it found the chip's
-                                                             TopMetal2 fill placed against the core's
-                                                             fill in the core's own coordinates (fixed
-                                                             in ``8f10132``) (open)
+     under the density minimum over the core.                flow's fill, and decap cells in place of the run 22: pass, 0 markers (Metal2
+                                                             rows' fill for Activ (37.3% after the fill,  40.97%); chip stand-in density, run 22:
+                                                             script estimate). Metal2 packed tighter in   pass (chip Metal2 36.63%)
+                                                             both levels for the chip's global minimum;
+                                                             TopMetal2 fill outside the chip's strap
+                                                             lanes (TM2Fil.c)
+F6   The chip's ``drc`` in ``signoff`` ran out of   moderate Tried again alone at ``-j 1`` on run 21's    ``make check-chip-drc`` (band mode), run
+     memory beside an ECO, and the stand-in never            chip: its own process held the layout to the 22: passes, 0 markers counted;
+     finished.                                               database at up to 28.4 GB and was in its     ``signoff/pending``, row
+                                                             first deck (density) when stopped at 45      ``iboc_chip:drc``
+                                                             minutes (open, ``tool:`` row). The stand-in
+                                                             cuts the core to its edge band and finishes
+                                                             in 35 minutes; it found the chip's fill
+                                                             placed in the core's own coordinates (fixed
+                                                             in ``8f10132``) and the core's TopMetal2
+                                                             fill beside the chip's straps (fixed in
+                                                             ``ef5c4a9``)
 W1   A weak fresh station at +/-50 Hz is unlocked   serious  The equalizer updates only on a locked       bench ``weakfresh`` (+50 and -50 Hz),
      in its first two blocks, where ``v`` of                 block; an unlocked job writes its entries    model test ``test_weak_fresh`` (no
      symbols 0 to 2 reaches the 16-bit limit. One            back as read. The lock decision travels in   hard-decision error from block 3 over 20

@@ -321,31 +321,33 @@ with their causes, among the project's pending sign-off items.
 ============================== ==================================================== ========== =================
 Item                           Latest figure                                        Run        Limit
 ============================== ==================================================== ========== =================
-Detoured nets                  119 nets at global route over three times their      21         (none)
+Detoured nets                  119 nets at global route over three times their      22         (none)
                                pins' span plus 100 um, across the loop-state
                                memory and the FFT working-set column
-Chip DRC                       ``signoff``'s check outgrows this machine (run 10's  21         clean
-                               chip); the stand-in finishes and finds the core's
-                               TopMetal2 fill within 3 um of the chip's straps
-                               (TM2Fil.c), global Metal2 under 35% (M2.j) and
-                               markers inside the kit's bond pad and clamp cells
-Whole ``make signoff``         run 21's flow ran whole; its sign-off steps were     21         SIGNOFF PASS
-                               run by hand at the commit that bounds signoff's
-                               cores, after the core's run inside make ran out of
-                               memory
+Chip DRC                       ``signoff``'s check has not finished on this         22         clean
+                               machine (alone at one core it held the layout to
+                               the database at up to 28.4 GB and was in its first
+                               deck when stopped at 45 minutes); the stand-in
+                               passes with 0 markers, listing the kit's own
+                               markers inside its bond pad and clamp cells
+Whole ``make signoff``         run 21's flow ran whole inside make; run 22 redid    22         SIGNOFF PASS
+                               the fill, views and chip from its ECO and ran the
+                               sign-off steps by make target, not one ``make
+                               signoff`` from a clean checkout
 Capture mode output hold       not simulated, since the scan bench covers shift     (none)     two periods
                                only
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
 ============================== ==================================================== ========== =================
 
-The core is signed off on run 21 (SIGNOFF PASS), with timing met in every
+The core is signed off on run 21 and again on run 22, whose fill is new
+(SIGNOFF PASS both times, equal figures), with timing met in every
 mode at both corners (func setup +0.231 ns at the slow corner, hold
 +0.037 ns at the fast corner), no slew, capacitance or clock slew miss, and
 drc with the kit's density deck clean. Flat timing across both levels
 passes.
 
-The chip's own sign-off (run 21, every check but DRC) passes 29 checks,
+The chip's own sign-off (runs 21 and 22, every check but DRC) passes 29 checks,
 ``levels`` and ``lvs`` on the passing core among them.
 
 The register checks of the bench's ``spi`` case keep ``spi_csn`` high for

@@ -42,7 +42,7 @@ chip's figures rest on that abstract and are estimates. The pads' own
 current is left out, as ``signoff`` does.
 
 Note that ``iboc_chip_shift`` counts the block at its functional power
-(45.1 mW in run 21). ``signoff`` takes a block's power from the block's whole run,
+(45.1 mW in run 22). ``signoff`` takes a block's power from the block's whole run,
 and only the functional run of ``iboc_core`` is whole. The chip's shift
 figures are therefore those of the functional run, which bounds them.
 
@@ -59,21 +59,21 @@ one cell.
 
 Every rail of both modes meets its share. The largest use is the core's
 functional VDD rail, at 32% of its 0.40%. Both levels together reach
-0.220% of the 2% limit on VDD in functional mode (run 21). Against run 11
+0.220% of the 2% limit on VDD in functional mode (run 22). Against run 11
 the core's functional drop at 1.0 times power fell from 1.260 to 1.236 mV
 on VDD and from 1.071 to 0.823 mV on VSS.
 
 The chip's drop at the core's shift power (24.9 mW) follows by the same
 linearity. It is 0.60 mV (0.050%) on VDD and 0.48 mV (0.040%) on VSS at
-1.25 times power, against 1.094 mV and 0.869 mV in the table. Both are
-estimates scaled from run 21. No chip run at the core's shift power was
+1.25 times power, against 1.096 mV and 0.871 mV in the table. Both are
+estimates scaled from run 22. No chip run at the core's shift power was
 made.
 
 4 Worst points
 ==============
 
-This section describes the worst points of run 11. In run 21 the core's
-worst pins moved (the table gives them): functional VDD to the clock root
+This section describes the worst points of run 11. In runs 21 and 22 (the
+same routing) the core's worst pins moved (the table gives them): functional VDD to the clock root
 buffer of ``u_fe_rx`` at (1914, 2064) um, functional VSS to a hold buffer at
 (1452, 1591) um, and shift VDD and VSS to ``test_clk`` tree buffers at
 (1234, 1618) and (1049, 1887) um. Their causes have not been traced.
@@ -138,35 +138,35 @@ to its own worst drop.
 
 .. figure:: ir/iboc_core_func_vdd.png
 
-   ``iboc_core``, functional, VDD (run 21)
+   ``iboc_core``, functional, VDD (run 22)
 
 .. figure:: ir/iboc_core_func_vss.png
 
-   ``iboc_core``, functional, VSS (run 21)
+   ``iboc_core``, functional, VSS (run 22)
 
 .. figure:: ir/iboc_core_shift_vdd.png
 
-   ``iboc_core``, shift, VDD (run 21)
+   ``iboc_core``, shift, VDD (run 22)
 
 .. figure:: ir/iboc_core_shift_vss.png
 
-   ``iboc_core``, shift, VSS (run 21)
+   ``iboc_core``, shift, VSS (run 22)
 
 .. figure:: ir/iboc_chip_func_vdd.png
 
-   ``iboc_chip``, functional, VDD (run 21, estimate)
+   ``iboc_chip``, functional, VDD (run 22, estimate)
 
 .. figure:: ir/iboc_chip_func_vss.png
 
-   ``iboc_chip``, functional, VSS (run 21, estimate)
+   ``iboc_chip``, functional, VSS (run 22, estimate)
 
 .. figure:: ir/iboc_chip_shift_vdd.png
 
-   ``iboc_chip``, shift, VDD, block at functional power (run 21, estimate)
+   ``iboc_chip``, shift, VDD, block at functional power (run 22, estimate)
 
 .. figure:: ir/iboc_chip_shift_vss.png
 
-   ``iboc_chip``, shift, VSS, block at functional power (run 21, estimate)
+   ``iboc_chip``, shift, VSS, block at functional power (run 22, estimate)
 
 6 Regeneration
 ==============
@@ -178,4 +178,6 @@ under ``IR_MAPS_SIGNOFF`` (default ``build/signoff``), and the limits from
 ``signoff/*.limits.toml``. A missing or unreadable file, an unparsed line,
 or a worst pin that differs from the worst drop in the solver's log stops
 it with an error before any file is written. The maps and the table above
-were drawn from run 21 (flow at ``1fcc6a7``).
+were drawn from run 22 (run 21's routing with the fill of ``ef5c4a9``; the
+chip's straps moved into the core's lanes, which changed the chip's drop by
+under 0.01 mV).

@@ -741,18 +741,19 @@ close to a wire. The core's fill follows and keeps its spacing to them. In
 run 21 all 214,128 swaps stood, and the script reads Activ at 35.4% before
 the core's fill and 37.3% after it.
 The database keeps the flow's fill, so the extraction that timing reads
-does not see this fill. The flow's TopMetal2 fill lies under the chip's
-TopMetal2 straps (22,149 fill shapes overlap them in run 11's chip), where
-the kit's rule TM2Fil.c asks for 3 um between fill and TopMetal2. The
-chip's DRC stand-in counts 6,020 such markers on run 21's chip, which is
-an open item.
+does not see this fill. Up to run 21 the flow's TopMetal2 fill lay under
+and beside the chip's TopMetal2 straps, and the chip's DRC stand-in counted
+6,020 TM2Fil.c markers on run 21's chip. With the strap lanes it counts
+none on run 22's chip. The kit's density deck reads the block of run 22
+at 40.97% Metal2 and 30.81% TopMetal2, and the chip at 36.63% Metal2
+(31.32% in run 21).
 
 8 Measured results by mode and corner
 =====================================
 
 The design counts as done only when the functional and test modes meet
 their targets at both corners. The table gives the core's figures of run
-21's signoff run (SIGNOFF PASS) at the slow (1.08 V, 125 C) and fast
+22's signoff run (SIGNOFF PASS, equal to run 21's) at the slow (1.08 V, 125 C) and fast
 (1.32 V, -40 C) corners, with 5% OCV on extracted parasitics. Slew and
 capacitance are within their Liberty and SDC limits everywhere. The static
 drop is measured at the typical corner at 1.0 times each mode's power
@@ -762,9 +763,9 @@ share of 0.32%.
 ======== ======== ========== ========== =====================
 Mode     Corner   Setup      Hold       Static drop, VDD
 ======== ======== ========== ========== =====================
-func     slow     +0.231 ns  +0.143 ns  0.103% (run 21)
+func     slow     +0.231 ns  +0.143 ns  0.103% (run 22)
 func     fast     +5.558 ns  +0.037 ns
-shift    slow     +1.301 ns  +0.311 ns  0.036% (run 21)
+shift    slow     +1.301 ns  +0.311 ns  0.036% (run 22)
 shift    fast     +2.143 ns  +0.085 ns
 capture  slow     +1.955 ns  +0.317 ns  (as shift)
 capture  fast     +5.702 ns  +0.085 ns

@@ -70,6 +70,11 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
 21  1fcc6a7,     2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r11
     b7f0370                signoff [25]
     [25]
+22  ef5c4a9,     2         fill, views, +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r12
+    bfc86ab                chip and
+    [26]                   sign-off on
+                           run 21's ECO
+                           [26]
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -210,4 +215,14 @@ signoff: the core's whole run (1 h 36 min, SIGNOFF PASS, recorded), then
 at ``d88cbbf`` the chip's (chip fill rebuilt with ``8f10132``), the scan
 simulation and the own checks (see
 ``runs/r11_decap_record.rst``).
+
+[26] Run 21's ECO result (copied build folder, stage keys unchanged), then
+at ``ef5c4a9`` the final stage (575 s; the flow's fill rules without
+TopMetal2), the core's fill (332 s; TopMetal2 outside the chip's strap
+lanes, Metal2 packed tighter), the views and the chip; the core's
+sign-off alone (1 h 31 min, SIGNOFF PASS, recorded, figures equal to run
+21's), then at ``bfc86ab`` the chip's run, the scan simulation, the own
+checks and the chip DRC stand-in side by side (stand-in passes with 0
+markers, chip Metal2 36.63%). Not one ``make signoff`` from a clean
+checkout (see ``runs/r12_strap_lanes.rst``).
 

@@ -10,60 +10,63 @@ Full scan runs on four staggered group clocks in shift and capture.
 ![iboc_chip with its pad ring](doc/iboc_chip.png)
 
 The picture shows `iboc_chip` as `make chip` builds it on the routed and
-filled core of run 21 (`1fcc6a7`, chip fill of `8f10132`): 65 pads with bond pads and I/O fillers,
+filled core of run 22 (`ef5c4a9`): 65 pads with bond pads and I/O fillers,
 the signal pads of the west, north and east edges facing their block pins
 at an 82 um pitch, the 20 um supply ring on TopMetal1 and TopMetal2, the
-TopMetal2 straps over the core, and inside the core the south row of three
+TopMetal2 straps over the core in the lanes that the core's fill leaves
+free, and inside the core the south row of three
 2048-word banks, two more in the north-east, the FFT input buffers and the
 loop-state memory low in the west of the middle band, the working set in
 its centre and the soft-bit buffer in its east.
 
 ## Status
 
-`iboc_core` is signed off: run 21, a `make signoff FLOW_CORES=8` in a
-clean clone at `1fcc6a7` (flow) and `b7f0370` (the core's sign-off), gives
-**SIGNOFF PASS iboc_core** with 29 checks passed and its figures recorded
-in `runs/signoff.csv`. The chip is not signed off yet (see below). Against
-run 20 it carries decap cells in place of the rows' fill, which brings
-Activ to its global minimum, core views at their own corner's parasitics,
-SPI inputs timed from the falling edge of `spi_sck`, and a scan SDF bench
-that checks each flop's data pin only while its scan enable selects it
-(`runs/r11_decap_record.rst`).
+`iboc_core` is signed off: run 22 gives **SIGNOFF PASS iboc_core** (29
+checks) on the core of run 21's routing with its fill redone at `ef5c4a9`,
+and its figures, equal to run 21's, are recorded in `runs/signoff.csv`.
+`iboc_chip` passes its 29 checks (every check but `drc`) and its DRC
+stand-in; `signoff`'s own drc of the chip has not finished on this machine
+(`tool:` row). Release 1.0 is not marked, because no single `make
+signoff` has yet run from a clean checkout to its end.
 
-In run 21 the core meets every mode at every corner: func setup +0.231 ns
+Run 22 (`runs/r12_strap_lanes.rst`) closes the chip DRC stand-in's
+misses of run 21:
+- The chip's TopMetal2 straps cross the core in lanes that the core's
+  TopMetal2 fill leaves free (`flow/straps.mk`), so TM2Fil.c fell from
+  6,020 markers to 0.
+- The core's Metal2 fill is packed tighter (40.97% by the kit's deck, from
+  36.58%) and the chip's Metal2 fill takes larger squares, so the chip's
+  global Metal2 rose from 31.32% to 36.63% (M2.j, 35%).
+- The stand-in lists, and does not count, the markers that the deck
+  reports inside the kit's bond pad and clamp cells (576 Pad.kR, 12
+  off-grid pins), as `signoff` takes the kit's pads as black boxes.
+
+In run 22 the core meets every mode at every corner: func setup +0.231 ns
 (slow), hold +0.037 ns (func, fast), shift setup +1.301 ns and hold
 +0.085 ns, capture setup +1.955 ns and hold +0.085 ns, with no slew,
 capacitance, fanout or clock-slew miss (worst clock slew 85.5 ps). Its drc
 with the kit's density deck passes with 0 markers, as do lvs, routing,
 antenna, power (45.12 mW), IR (0.103%), gatesim, equiv, crossings, mutants
-(93.3%) and coverage (98.47% lines, 98.51% branches). The core's sign-off
-inside make was stopped by the out-of-memory killer at this machine's
-47 GB, so make now passes `-j 6` to `signoff` and the run's remaining steps
-were run by hand in the same clone at that commit (1 h 36 min for the
-core, 44 GB at the peak).
+(93.3%) and coverage (98.47% lines, 98.51% branches). It ran alone at
+`-j 6` in 1 h 31 min, its own process at 32.7 GB at the peak.
 
 Open:
-- `iboc_chip` passes 29 checks of its own run (every check but `drc`, at
-  `d88cbbf`, on the chip rebuilt with the fill fix of `8f10132`),
-  with `levels` and `lvs` on the signed-off core, timing met in every mode
-  and corner (setup +2.758 ns, hold +0.669 ns) and IR 0.073% at 55.24 mW.
-  `signoff`'s drc outgrows this machine on the whole chip (`tool:` row).
-  Its stand-in, `make check-chip-drc`, now cuts the core to its edge band
-  and finishes in 52 minutes. On run 21's chip it fails on the core's
-  TopMetal2 fill within 3 um of the chip's TopMetal2 straps (TM2Fil.c,
-  6,020 markers), on global Metal2 density under 35% (M2.j), and on 576
-  Pad.kR markers in the kit's bond pad and 12 off-grid Metal1 pins in the
-  kit's clamp cells. The chip's own fill had been placed against the core's
-  fill in the core's coordinates, which the stand-in showed and `8f10132`
-  fixed. The chip is therefore not signed off, and release 1.0 is not
-  marked.
+- `signoff`'s drc on the whole chip: tried again alone at `-j 1` on run
+  21's chip, it held the layout to the database for 24 minutes at up to
+  28.4 GB and was still in the first of its four decks when it was
+  stopped at 45 minutes. The stand-in, `make check-chip-drc`, passes on
+  run 22's chip in 35 minutes (largest process 2.6 GB).
+- No single `make signoff` has run from a clean checkout to its end. Run 21
+  built both levels inside make, and run 22 redid the fill, views and chip
+  from run 21's ECO and ran the sign-off steps at `bfc86ab`, whose `make
+  signoff` runs the steps after the core's run side by side.
 - The shift variants (`iboc_core_shift`, `iboc_chip_shift`) run power and
   IR only (`make check-shift-ir`), since every other check reads the same
   files as the main configurations; both pass.
 - 119 nets at global route over three times their span plus 100 um, where
   carrier recovery and the FFT sit on both sides of the loop-state memory
-  and of the working-set column (`make check-detours`, run 21; run 15 had
-  298).
+  and of the working-set column (`make check-detours`, run 22 on run 21's
+  global route; run 15 had 298).
 - Mutant survivors 26 and 27 of the core change only the scan path, which
   RTL without chains cannot show, and 105 (core), 95, 104 and 113 (chip)
   alter logic that no reachable state uses. Survivor 101 is now caught by
@@ -80,33 +83,33 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS | `iboc_core`: PASS (29 checks); `iboc_chip`: 29 checks pass, `drc` not run (`tool:` row) | run 21 |
-| Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 21 |
-| Hold, every mode, fast and slow corners | 0 ns | +0.037 ns (func, fast); shift and capture +0.085 ns | run 21 |
-| Shift and capture setup | 0 ns | +1.301 ns (shift, slow), +1.955 ns (capture, slow) | run 21 |
-| Slew and capacitance | Liberty and SDC limits | none over, both corners | run 21 |
-| Clock slew | 150 ps | 85.5 ps worst | run 21 |
-| Detours at global route | none over 3 x span + 100 um, or each listed | 119 nets, across the loop-state memory and the working-set column | `make check-detours`, run 21 |
-| Chip timing, all modes and corners | 0 ns | setup +2.758 ns, hold +0.669 ns (core by its views at their own corners) | run 21 |
+| `signoff` verdict | SIGNOFF PASS | `iboc_core`: PASS (29 checks); `iboc_chip`: 29 checks pass, `drc` not finished (`tool:` row, stand-in passes) | run 22 |
+| Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 22 |
+| Hold, every mode, fast and slow corners | 0 ns | +0.037 ns (func, fast); shift and capture +0.085 ns | run 22 |
+| Shift and capture setup | 0 ns | +1.301 ns (shift, slow), +1.955 ns (capture, slow) | run 22 |
+| Slew and capacitance | Liberty and SDC limits | none over, both corners | run 22 |
+| Clock slew | 150 ps | 85.5 ps worst | run 22 |
+| Detours at global route | none over 3 x span + 100 um, or each listed | 119 nets, across the loop-state memory and the working-set column | `make check-detours`, run 22 (run 21's global route) |
+| Chip timing, all modes and corners | 0 ns | setup +2.758 ns, hold +0.669 ns (core by its views at their own corners) | run 22 |
 | Cells of `iboc_core` (planned) | about 48,000 at `FFT_MULTS` = 2, corrected from the requirements' estimate of 30,000 (specification, section 7.1) | 47,848 logic cells, 65,385 placed | run 11 |
-| Utilization over the chip's core | 53% | 52.34% | `make check-utilization`, run 21 |
-| `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 21 |
-| Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 21 |
-| Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 21 |
-| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.103% (1.24 mV at 45.12 mW); chip 0.073% (0.88 mV at 55.24 mW) | run 21 |
-| IR drop, shift (random fill) | 0.32% (core) | core 0.036% (0.43 mV at 25.11 mW) | `make check-shift-ir`, run 21 |
-| DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes) | run 21 |
-| DRC of `iboc_chip` | clean | `signoff`'s check not run (`tool:` row); the stand-in `make check-chip-drc` finishes (52 minutes, 2.4 GB) and fails on TM2Fil.c (6,020, the core's TopMetal2 fill within 3 um of the chip's straps), M2.j (global Metal2 under 35%) and 588 markers inside the kit's bond pad and clamp cells | run 21 |
-| Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them) | `make scan-sim`, run 21 |
+| Utilization over the chip's core | 53% | 52.34% | `make check-utilization`, run 22 |
+| `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 22 |
+| Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 22 |
+| Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 22 |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.103% (1.24 mV at 45.12 mW); chip 0.073% (0.88 mV at 55.24 mW) | run 22 |
+| IR drop, shift (random fill) | 0.32% (core) | core 0.036% (0.43 mV at 25.11 mW) | `make check-shift-ir`, run 22 |
+| DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes; Metal2 40.97%, TopMetal2 30.81% outside the chip's strap lanes) | run 22 |
+| DRC of `iboc_chip` | clean | `signoff`'s check not finished (`tool:` row: 28.4 GB and 45 minutes alone at `-j 1`, first deck not done); the stand-in `make check-chip-drc` passes with 0 markers (35 minutes, 2.6 GB; global Metal2 36.63%; markers inside the kit's bond pad and clamp cells listed, not counted) | run 22 |
+| Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them) | `make scan-sim`, run 22 |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
-| Bench on RTL and the final netlist | every run passes | 12 of 12 on RTL and at gate level | `signoff` bench and gatesim, run 21 |
-| Mutants, coverage | 90% lines and branches | mutants 93.3% (control 95.0%); 98.47% lines, 98.51% branches | `signoff`, run 21 |
-| Crossings | entries for every crossing | pass | run 21 |
-| LVS of `iboc_chip` | clean | clean, on the signed-off core | run 21 |
+| Bench on RTL and the final netlist | every run passes | 12 of 12 on RTL and at gate level | `signoff` bench and gatesim, run 22 |
+| Mutants, coverage | 90% lines and branches | mutants 93.3% (control 95.0%); 98.47% lines, 98.51% branches | `signoff`, run 22 |
+| Crossings | entries for every crossing | pass | run 22 |
+| LVS of `iboc_chip` | clean | clean, on the signed-off core | run 22 |
 
 The table below gives the core in its functional and test modes at the
-slow and fast corners, from run 21's signoff run. IR is the worst static
+slow and fast corners, from run 22's signoff run. IR is the worst static
 drop at the typical corner as signoff measures it (1.0 times each mode's
 power), against the core's share of 0.32%.
 
@@ -157,12 +160,13 @@ periods at least. `make own-checks` runs the project's own checks
 (four-state reset, utilization, `fe_clk` insertion, hold-buffer area, flat
 timing of both levels, shift-mode IR drop, detours at global route, and
 the kit's DRC deck on the chip with the core cut to its edge band and
-the core's own drc, which stands in for `signoff`'s chip DRC). `make signoff` builds every level to GDS and runs
-the whole `signoff` on the core (with `-j $(SIGNOFF_JOBS)`, 6 by default, to
-stay within the machine's memory), `signoff` on the chip without its `drc`
-check (which outgrows this machine, see `signoff/pending`), the scan
-simulation and the own checks but `check-chip-drc`, which takes about an
-hour and runs on its own. `make handoff HANDOFF_RUN=N` packs the views of both
+the core's own drc, which stands in for `signoff`'s chip DRC). `make
+signoff` builds every level to GDS and runs the whole `signoff` on the
+core alone (with `-j $(SIGNOFF_JOBS)`, 6 by default, to stay within the
+machine's memory), then side by side `signoff` on the chip without its
+`drc` check (which has not finished on this machine, see
+`signoff/pending`), the scan simulation, the own checks and the chip DRC
+stand-in. `make handoff HANDOFF_RUN=N` packs the views of both
 levels for chip integration with a manifest and reads each back,
 `make pad-list` writes `doc/pad_list.rst` from the chip database, and
 `make ir-maps IR_MAPS_RUN=N` draws the IR maps of `doc/ir.rst` from a
