@@ -71,48 +71,40 @@ test ci: model-test signoff-ci flow-ci early
 # Every level to GDS, then the whole sign-off and the own checks
 # ----------------------------------------------------------------------------
 # Each step runs even after a failure; the exit status reports any.
-#
-# The chip's run leaves out signoff's drc: on the whole chip it holds the
-# layout to the database in one process of up to 28 GB and then runs the
-# kit's decks for hours (signoff/pending, iboc_chip:drc). Its stand-in,
-# make check-chip-drc, runs with the other own checks.
 views-abstract: final
 
-CHIP_SIGNOFF_CHECKS ?= project,function,logic,layout,lvs,timing
 SIGNOFF_ARGS        ?=
 
 # At its default of every core, the core's run keeps up to nine KLayout,
 # OpenROAD and Magic processes beside its own 24 GB, and the kernel stopped
 # it at this machine's 47 GB in run 21. Six cores bound it, and it runs
-# alone. The steps after it take a few GB each and run side by side, each
-# one's output printed whole when it ends.
+# alone. The steps after it run side by side, each one's output printed
+# whole when it ends: the chip's whole run (its drc holds the layout to the
+# database at up to 29 GB, then runs the density deck on one core for
+# about half an hour), the scan simulation and the own checks.
 SIGNOFF_JOBS        ?= 6
-SIGNOFF_OWN_CHECKS  ?= $(filter-out check-chip-drc,$(OWN_CHECKS))
-SIGNOFF_AFTER_CORE  := signoff-chip signoff-scan-sim signoff-own-checks signoff-chip-drc
+SIGNOFF_OWN_CHECKS  ?= $(OWN_CHECKS)
+SIGNOFF_AFTER_CORE  := signoff-chip signoff-scan-sim signoff-own-checks
 
 .PHONY: signoff-core $(SIGNOFF_AFTER_CORE)
 
 signoff: final views chip chip-image
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-core || status=1; \
-	$(MAKE) --no-print-directory -k -j 4 --output-sync=target $(SIGNOFF_AFTER_CORE) || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(SIGNOFF_AFTER_CORE) || status=1; \
 	exit $$status
 
 signoff-core:
 	signoff run signoff/iboc_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_core
 
 signoff-chip:
-	signoff run signoff/iboc_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --only $(CHIP_SIGNOFF_CHECKS) \
-	  --out build/signoff/iboc_chip
+	signoff run signoff/iboc_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_chip
 
 signoff-scan-sim:
 	$(MAKE) --no-print-directory scan-sim
 
 signoff-own-checks:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)"
-
-signoff-chip-drc:
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS=check-chip-drc
 
 # ----------------------------------------------------------------------------
 # The chip bench at the large end of the FFT (four real multipliers)

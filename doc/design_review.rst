@@ -218,17 +218,16 @@ F5   The core's Metal1, Metal2 and Metal5 were      serious  The block's own fil
                                                              both levels for the chip's global minimum;
                                                              TopMetal2 fill outside the chip's strap
                                                              lanes (TM2Fil.c)
-F6   The chip's ``drc`` in ``signoff`` ran out of   moderate Tried again alone at ``-j 1`` on run 21's    ``make check-chip-drc`` (band mode), run
-     memory beside an ECO, and the stand-in never            chip: its own process held the layout to the 22: passes, 0 markers counted;
-     finished.                                               database at up to 28.4 GB and was in its     ``signoff/pending``, row
-                                                             first deck (density) when stopped at 45      ``iboc_chip:drc``
-                                                             minutes (open, ``tool:`` row). The stand-in
-                                                             cuts the core to its edge band and finishes
-                                                             in 35 minutes; it found the chip's fill
-                                                             placed in the core's own coordinates (fixed
-                                                             in ``8f10132``) and the core's TopMetal2
-                                                             fill beside the chip's straps (fixed in
-                                                             ``ef5c4a9``)
+F6   The chip's ``drc`` in ``signoff`` ran out of   moderate Run alone: at ``-j 1`` on run 21's chip it   signoff ``drc`` on run 22's chip: pass (3
+     memory beside an ECO, and the stand-in never            was still in its first deck at 45 minutes    of 3 items, 51 minutes alone at ``-j 8``,
+     finished.                                               (stopped); at ``-j 8`` on run 22's chip it   29.2 GB at the peak); the stand-in ``make
+                                                             passed in 51 minutes at 29.2 GB. The         check-chip-drc`` passed on run 22's chip
+                                                             stand-in, which cut the core to its edge     before it was retired
+                                                             band, found the chip's fill placed in the
+                                                             core's own coordinates (fixed in
+                                                             ``8f10132``) and the core's TopMetal2 fill
+                                                             beside the chip's straps (fixed in
+                                                             ``ef5c4a9``), and is retired
 W1   A weak fresh station at +/-50 Hz is unlocked   serious  The equalizer updates only on a locked       bench ``weakfresh`` (+50 and -50 Hz),
      in its first two blocks, where ``v`` of                 block; an unlocked job writes its entries    model test ``test_weak_fresh`` (no
      symbols 0 to 2 reaches the 16-bit limit. One            back as read. The lock decision travels in   hard-decision error from block 3 over 20

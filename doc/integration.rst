@@ -324,12 +324,9 @@ Item                           Latest figure                                    
 Detoured nets                  119 nets at global route over three times their      22         (none)
                                pins' span plus 100 um, across the loop-state
                                memory and the FFT working-set column
-Chip DRC                       ``signoff``'s check has not finished on this         22         clean
-                               machine (alone at one core it held the layout to
-                               the database at up to 28.4 GB and was in its first
-                               deck when stopped at 45 minutes); the stand-in
-                               passes with 0 markers, listing the kit's own
-                               markers inside its bond pad and clamp cells
+Chip DRC                       passes in ``signoff``, in a run of its own (51       22         clean
+                               minutes alone); no single whole ``signoff`` run of
+                               the chip yet
 Whole ``make signoff``         run 21's flow ran whole inside make; run 22 redid    22         SIGNOFF PASS
                                the fill, views and chip from its ECO and ran the
                                sign-off steps by make target, not one ``make
@@ -348,7 +345,8 @@ drc with the kit's density deck clean. Flat timing across both levels
 passes.
 
 The chip's own sign-off (runs 21 and 22, every check but DRC) passes 29 checks,
-``levels`` and ``lvs`` on the passing core among them.
+``levels`` and ``lvs`` on the passing core among them, and its drc passes
+in a run of its own (run 22).
 
 The register checks of the bench's ``spi`` case keep ``spi_csn`` high for
 the 200 ns minimum between frames, and the vector cases keep it high for

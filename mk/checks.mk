@@ -6,9 +6,6 @@ CHECKS_OUT      ?= build/checks
 CHECKS_THREADS  ?= 4
 CHECKS_CORE_ODB ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco/6_final.odb
 CHECKS_CHIP_ODB ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.odb
-CHECKS_CHIP_GDS ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.gds
-CHECKS_CORE_GDS ?= build/views/iboc_core.gds
-CHECKS_CHIP_DRC ?= band
 CHECKS_SIGNOFF  ?= build/signoff
 CHECKS_GRT_ODB  ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/base/5_1_grt.odb
 DETOUR_BOUND    ?= 0
@@ -16,7 +13,7 @@ PYTHON_EXE      ?= /opt/eda/bin/python
 export CHECKS_OUT CHECKS_THREADS CHECKS_CORE_ODB CHECKS_CHIP_ODB CHECKS_SIGNOFF PYTHON_EXE
 
 OWN_CHECKS := check-reset check-utilization check-insertion check-hold-buffers \
-              check-flat-timing check-shift-ir check-detours check-chip-drc
+              check-flat-timing check-shift-ir check-detours
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -50,13 +47,6 @@ check-detours:
 check-shift-ir:
 	signoff run signoff/iboc_core_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_core_shift
 	signoff run signoff/iboc_chip_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_chip_shift
-
-# The kit's DRC deck on the chip in deep mode, standing in for signoff's drc
-# check, which outgrows this machine (signoff/pending). The band mode cuts
-# the core to its edge band and relies on the core's own drc for the rest.
-check-chip-drc:
-	CHIP_DRC_MODE=$(CHECKS_CHIP_DRC) CHIP_DRC_CORE_GDS=$(CHECKS_CORE_GDS) \
-	  scripts/chip_drc.sh $(CHECKS_CHIP_GDS) $(CHECKS_OUT)/chip_drc
 
 # ------------------------------------------------------------------------------
 # All of them, one line each

@@ -1,6 +1,6 @@
-========================================================================
-Run 22: strap lanes in the core's fill, denser Metal2, chip DRC stand-in
-========================================================================
+=====================================================================
+Run 22: strap lanes in the core's fill, denser Metal2, the chip's drc
+=====================================================================
 
 1 What ran
 ==========
@@ -159,8 +159,8 @@ counted.
 6 signoff's drc on the chip (F6)
 ================================
 
-``signoff run signoff/iboc_chip.toml --only drc -j 1`` ran on run 21's
-chip with nothing else on the machine (20 s samples of memory):
+First, ``signoff run signoff/iboc_chip.toml --only drc -j 1`` ran on run
+21's chip with nothing else on the machine (20 s samples of memory):
 
 ============ ================================================================
 Minutes      What it did
@@ -171,18 +171,44 @@ Minutes      What it did
              (44 MB) and ``density.gds`` (241 MB)
 24 to 45     the kit's density deck in one KLayout process (1.9 GB), at its
              window rules (M1Fil.k) 40 minutes in
-45           stopped, with the extra (flat), wells and main decks still to
-             run, to free the machine for this run
+45           stopped, with the extra, wells and main decks still to run, to
+             free the machine for this run
 ============ ================================================================
 
-Earlier tries had passed 36 GB at ``-j 4`` in 39 minutes, and 15 GB for
-each of two decks at ``-j 4`` beside an ECO. The ``tool:`` row stays, now
-with a passing stand-in.
+Then, once run 22's steps had ended, ``signoff run signoff/iboc_chip.toml
+--only drc -j 8 --out build/signoff/chip_drc_try22`` ran on run 22's chip,
+again alone, and passed in 51 minutes::
+
+    PASS  drc          3 of 3 items passed, 3058 s
+            note: black boxes, not checked inside: iboc_core (passed in .../signoff/iboc_core/report.json)
+            note: black boxes, not checked inside: bondpad_70x70, sg13g2_Corner, ... (the kit's)
+            note: not counted: 857 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+            note: nothing fails under the pending row iboc_chip:drc in signoff 1.6d: remove the row if its fault is mended
+
+============ ================================================================
+Minutes      What it did
+============ ================================================================
+0 to 21      held the layout to the database; its own process peaked at
+             29.2 GB (28.4 GB in the 20 s samples) 14 minutes in
+21 to 22     the main (front and back), extra and wells decks, side by side,
+             with the core and the kit's pads as black boxes: no marker but
+             the 857 Pad.fR
+21 to 51     the density deck on the whole chip in one KLayout process
+             (1.7 GB), single-threaded whatever ``-j`` says
+============ ================================================================
+
+The earlier tries had stopped in the first phase (past 36 GB at ``-j 4``
+in 39 minutes) or beside an ECO; with the machine free, the first phase
+fits. The ``tool:`` row is removed. The chip now passes every check of
+``signoff`` in run 22, though in two runs (29 checks, then drc), and
+``make signoff`` runs the chip's whole ``signoff`` from now on. The DRC
+stand-in has served its purpose and is retired from the project, since
+``signoff``'s own drc now serves the chip.
 
 7 Not run or left open
 ======================
 
-- No single ``make signoff`` has run from a clean checkout to its end.
-- ``signoff``'s drc on the chip has not been run to its end.
+- No single ``make signoff`` has run from a clean checkout to its end, and
+  no single run of the chip's whole ``signoff``.
 - The shift variants run power and IR only.
 - The worst points of the IR maps have not been traced to their causes.

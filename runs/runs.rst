@@ -223,6 +223,7 @@ lanes, Metal2 packed tighter), the views and the chip; the core's
 sign-off alone (1 h 31 min, SIGNOFF PASS, recorded, figures equal to run
 21's), then at ``bfc86ab`` the chip's run, the scan simulation, the own
 checks and the chip DRC stand-in side by side (stand-in passes with 0
-markers, chip Metal2 36.63%). Not one ``make signoff`` from a clean
+markers, chip Metal2 36.63%); then ``signoff``'s drc of the chip alone
+(``-j 8``, 51 minutes, pass). Not one ``make signoff`` from a clean
 checkout (see ``runs/r12_strap_lanes.rst``).
 

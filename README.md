@@ -24,22 +24,33 @@ its centre and the soft-bit buffer in its east.
 `iboc_core` is signed off: run 22 gives **SIGNOFF PASS iboc_core** (29
 checks) on the core of run 21's routing with its fill redone at `ef5c4a9`,
 and its figures, equal to run 21's, are recorded in `runs/signoff.csv`.
-`iboc_chip` passes its 29 checks (every check but `drc`) and its DRC
-stand-in; `signoff`'s own drc of the chip has not finished on this machine
-(`tool:` row). Release 1.0 is not marked, because no single `make
-signoff` has yet run from a clean checkout to its end.
+`iboc_chip` passes every check of `signoff` in run 22, in two runs: its 29
+checks but `drc` (SIGNOFF PARTIAL), and `drc` alone (3 of 3 items, 51
+minutes alone at `-j 8`, 29.2 GB at the peak), which had not finished on
+this machine before. The chip has therefore no single SIGNOFF PASS run
+yet, and release 1.0 is not marked, because no single `make signoff` has
+yet run from a clean checkout to its end.
 
-Run 22 (`runs/r12_strap_lanes.rst`) closes the chip DRC stand-in's
-misses of run 21:
+Run 22 (`runs/r12_strap_lanes.rst`) closes the misses that the chip's DRC
+stand-in found in run 21:
 - The chip's TopMetal2 straps cross the core in lanes that the core's
   TopMetal2 fill leaves free (`flow/straps.mk`), so TM2Fil.c fell from
   6,020 markers to 0.
 - The core's Metal2 fill is packed tighter (40.97% by the kit's deck, from
   36.58%) and the chip's Metal2 fill takes larger squares, so the chip's
   global Metal2 rose from 31.32% to 36.63% (M2.j, 35%).
-- The stand-in lists, and does not count, the markers that the deck
+- The stand-in listed, and did not count, the markers that the deck
   reports inside the kit's bond pad and clamp cells (576 Pad.kR, 12
-  off-grid pins), as `signoff` takes the kit's pads as black boxes.
+  off-grid pins), as `signoff` takes the kit's pads as black boxes; it
+  then passed with 0 markers in 35 minutes.
+- `signoff`'s own drc then ran on the chip alone at `-j 8` and passed: it
+  held the layout to the database for 21 minutes (29.2 GB), ran its main,
+  extra and wells decks in about a minute with the core and the kit's pads
+  as black boxes (the core's passing drc of run 22 covers its inside), and
+  the density deck on one core in 30 minutes. Its 857 Pad.fR markers where
+  the kit's bond pads meet their I/O cells are noted, not counted. The
+  `tool:` row is removed, and the stand-in is retired from `make
+  signoff`, which now runs the chip's whole `signoff`.
 
 In run 22 the core meets every mode at every corner: func setup +0.231 ns
 (slow), hold +0.037 ns (func, fast), shift setup +1.301 ns and hold
@@ -51,15 +62,12 @@ antenna, power (45.12 mW), IR (0.103%), gatesim, equiv, crossings, mutants
 `-j 6` in 1 h 31 min, its own process at 32.7 GB at the peak.
 
 Open:
-- `signoff`'s drc on the whole chip: tried again alone at `-j 1` on run
-  21's chip, it held the layout to the database for 24 minutes at up to
-  28.4 GB and was still in the first of its four decks when it was
-  stopped at 45 minutes. The stand-in, `make check-chip-drc`, passes on
-  run 22's chip in 35 minutes (largest process 2.6 GB).
-- No single `make signoff` has run from a clean checkout to its end. Run 21
-  built both levels inside make, and run 22 redid the fill, views and chip
-  from run 21's ECO and ran the sign-off steps at `bfc86ab`, whose `make
-  signoff` runs the steps after the core's run side by side.
+- No single `make signoff` has run from a clean checkout to its end, and
+  the chip has no single whole `signoff` run. Run 21 built both levels
+  inside make; run 22 redid the fill, views and chip from run 21's ECO and
+  ran the sign-off steps by make target at `bfc86ab`, and `signoff`'s drc
+  of the chip apart from its other checks. `make signoff` now runs the
+  chip's whole `signoff` after the core's.
 - The shift variants (`iboc_core_shift`, `iboc_chip_shift`) run power and
   IR only (`make check-shift-ir`), since every other check reads the same
   files as the main configurations; both pass.
@@ -83,7 +91,7 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS | `iboc_core`: PASS (29 checks); `iboc_chip`: 29 checks pass, `drc` not finished (`tool:` row, stand-in passes) | run 22 |
+| `signoff` verdict | SIGNOFF PASS | `iboc_core`: PASS (29 checks); `iboc_chip`: 29 checks pass, and `drc` passes in a run of its own | run 22 |
 | Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 22 |
 | Hold, every mode, fast and slow corners | 0 ns | +0.037 ns (func, fast); shift and capture +0.085 ns | run 22 |
 | Shift and capture setup | 0 ns | +1.301 ns (shift, slow), +1.955 ns (capture, slow) | run 22 |
@@ -99,7 +107,7 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 | IR drop, func | 0.32% (core), 1.28% (chip) | core 0.103% (1.24 mV at 45.12 mW); chip 0.073% (0.88 mV at 55.24 mW) | run 22 |
 | IR drop, shift (random fill) | 0.32% (core) | core 0.036% (0.43 mV at 25.11 mW) | `make check-shift-ir`, run 22 |
 | DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes; Metal2 40.97%, TopMetal2 30.81% outside the chip's strap lanes) | run 22 |
-| DRC of `iboc_chip` | clean | `signoff`'s check not finished (`tool:` row: 28.4 GB and 45 minutes alone at `-j 1`, first deck not done); the stand-in `make check-chip-drc` passes with 0 markers (35 minutes, 2.6 GB; global Metal2 36.63%; markers inside the kit's bond pad and clamp cells listed, not counted) | run 22 |
+| DRC of `iboc_chip` | clean | `signoff` drc passes (3 of 3 items, 51 minutes alone, 29.2 GB; core and the kit's pads as black boxes, 857 Pad.fR noted); global Metal2 36.63% | run 22 |
 | Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them) | `make scan-sim`, run 22 |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
@@ -158,15 +166,11 @@ netlist and shifts through every chain at zero delay and with SDF at the
 slow and fast corners, with each output port held for two `test_clk`
 periods at least. `make own-checks` runs the project's own checks
 (four-state reset, utilization, `fe_clk` insertion, hold-buffer area, flat
-timing of both levels, shift-mode IR drop, detours at global route, and
-the kit's DRC deck on the chip with the core cut to its edge band and
-the core's own drc, which stands in for `signoff`'s chip DRC). `make
-signoff` builds every level to GDS and runs the whole `signoff` on the
+timing of both levels, shift-mode IR drop and detours at global route).
+`make signoff` builds every level to GDS and runs the whole `signoff` on the
 core alone (with `-j $(SIGNOFF_JOBS)`, 6 by default, to stay within the
-machine's memory), then side by side `signoff` on the chip without its
-`drc` check (which has not finished on this machine, see
-`signoff/pending`), the scan simulation, the own checks and the chip DRC
-stand-in. `make handoff HANDOFF_RUN=N` packs the views of both
+machine's memory), then side by side the chip's whole `signoff`, the scan
+simulation and the own checks. `make handoff HANDOFF_RUN=N` packs the views of both
 levels for chip integration with a manifest and reads each back,
 `make pad-list` writes `doc/pad_list.rst` from the chip database, and
 `make ir-maps IR_MAPS_RUN=N` draws the IR maps of `doc/ir.rst` from a
