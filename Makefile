@@ -78,20 +78,31 @@ SIGNOFF_ARGS        ?=
 # At its default of every core, the core's run keeps up to nine KLayout,
 # OpenROAD and Magic processes beside its own 24 GB, and the kernel stopped
 # it at this machine's 47 GB in run 21. Six cores bound it, and it runs
-# alone. The steps after it run side by side, each one's output printed
-# whole when it ends: the chip's whole run (its drc holds the layout to the
-# database at up to 29 GB, then runs the density deck on one core for
-# about half an hour), the scan simulation and the own checks.
+# alone.
+#
+# The chip's lvs and drc each hold the whole chip in signoff's own process.
+# In run 23 they did so together, beside the scan simulation and the own
+# checks, until the kernel stopped the process at 44.5 GB. At -j 1 they
+# still overlapped (43.4 GB) while every tool ran one at a time, so the
+# chip keeps -j 6, runs beside the scan simulation alone (about 1 GB), and
+# the own checks follow it. On a machine of 47 GB, some swap guards the peak.
+# Each step's output is printed whole when it ends.
 SIGNOFF_JOBS        ?= 6
 SIGNOFF_OWN_CHECKS  ?= $(OWN_CHECKS)
-SIGNOFF_AFTER_CORE  := signoff-chip signoff-scan-sim signoff-own-checks
+SIGNOFF_AFTER_CORE  := signoff-chip-checks signoff-scan-sim
 
-.PHONY: signoff-core $(SIGNOFF_AFTER_CORE)
+.PHONY: signoff-core signoff-chip signoff-own-checks $(SIGNOFF_AFTER_CORE)
 
 signoff: final views chip chip-image
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-core || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(SIGNOFF_AFTER_CORE) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target $(SIGNOFF_AFTER_CORE) || status=1; \
+	exit $$status
+
+signoff-chip-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-chip || status=1; \
+	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
 	exit $$status
 
 signoff-core:

@@ -222,12 +222,16 @@ F6   The chip's ``drc`` in ``signoff`` ran out of   moderate Run alone: at ``-j 
      memory beside an ECO, and the stand-in never            was still in its first deck at 45 minutes    of 3 items, 51 minutes alone at ``-j 8``,
      finished.                                               (stopped); at ``-j 8`` on run 22's chip it   29.2 GB at the peak); the stand-in ``make
                                                              passed in 51 minutes at 29.2 GB. The         check-chip-drc`` passed on run 22's chip
-                                                             stand-in, which cut the core to its edge     before it was retired
+                                                             stand-in, which cut the core to its edge     before it was retired;
                                                              band, found the chip's fill placed in the
                                                              core's own coordinates (fixed in
                                                              ``8f10132``) and the core's TopMetal2 fill
                                                              beside the chip's straps (fixed in
-                                                             ``ef5c4a9``), and is retired
+                                                             ``ef5c4a9``), and is retired. The chip's     the chip's whole ``signoff`` run 23: pass
+                                                             whole run holds lvs and drc in one process   (drc 3 of 3 items)
+                                                             (44.5 GB at ``-j 6`` beside other steps,
+                                                             stopped by the kernel), so ``make signoff``
+                                                             runs it beside the scan simulation alone
 W1   A weak fresh station at +/-50 Hz is unlocked   serious  The equalizer updates only on a locked       bench ``weakfresh`` (+50 and -50 Hz),
      in its first two blocks, where ``v`` of                 block; an unlocked job writes its entries    model test ``test_weak_fresh`` (no
      symbols 0 to 2 reaches the 16-bit limit. One            back as read. The lock decision travels in   hard-decision error from block 3 over 20

@@ -72,54 +72,105 @@ made.
 4 Worst points
 ==============
 
-This section describes the worst points of run 11. In runs 21 and 22 (the
-same routing) the core's worst pins moved (the table gives them): functional VDD to the clock root
-buffer of ``u_fe_rx`` at (1914, 2064) um, functional VSS to a hold buffer at
-(1452, 1591) um, and shift VDD and VSS to ``test_clk`` tree buffers at
-(1234, 1618) and (1049, 1887) um. Their causes have not been traced.
+Each of the core's four worst points in run 22 lies on a Metal1 followpin
+that runs the full width of the block, from x = 10.08 to 2704.32 um. No
+SRAM cuts any of these rails, so each one is joined to every strap of its
+net at a pitch of 75.6 um. The via stack at a crossing is one row of five
+cuts on Via1 to Via4, which is all that the 0.44 um rail holds, and two
+cuts on TopVia1.
+
+The table gives the four points at 1.0 times power, as ``signoff``
+measured them in run 22, with the current of the nearest via stack from
+``ir/NET.current.csv``. The pins within the range of x agree within 1 uV,
+the resolution of the pin file, so the pin that section 3 names is only
+the first of them in the file. At 1.25 times power, the scale of section 3
+and of the maps, every drop is 1.25 times larger.
+
+===== ==== =========== ============ ============ ========== ========= ======
+Mode  Rail Rail y (um) Worst x (um) Stack x (um) Stack (uA) Drop (mV) Run
+===== ==== =========== ============ ============ ========== ========= ======
+func  VDD  2063.88     1827-1914    1875.88      68.7       1.236     run 22
+func  VSS  1591.38     1439-1452    1460.08      45.1       0.823     run 22
+shift VDD  1617.84     1234-1242    1195.48      19.4       0.427     run 22
+shift VSS  1886.22     1045-1056    1082.08      9.3        0.358     run 22
+===== ==== =========== ============ ============ ========== ========= ======
 
 4.1 iboc_core, functional
 -------------------------
 
-The worst VDD pins lie on the rail at y = 1527.12 um, between x = 1667 and
-1692 um, at the east edge of FFT working-set bank 2 (``u_fft_ws_2``). A
-pair of clock buffers of ``u_cr``'s register tree (``clkbuf_5_22_0`` and
-``clkbuf_5_23_0``, mirrored across the rail at x = 1692 um) draws 58 uA
-there. The SRAM cuts the rail, so the strap over the SRAM (x = 1649 um)
-has no via stack on it. The rail is fed from the east only, and the nearest
-stack (x = 1725 um) carries 45 uA. About 0.80 mV of the 1.26 mV is lost in
-that stack and the rest along 33 um of Metal1. The filler cells west of the
-buffers draw no current and show the same voltage.
+The worst VDD pins lie on the rail at y = 2063.88 um between x = 1827 and
+1914 um. The clock tree builder placed the delay chain at the root of
+``u_fe_rx.clk`` there, behind the clock mux ``u_tcu.u_mux_g0.u_cell``. The
+chain holds 15 ``sg13g2_buf_16`` delay buffers (``delaybuf_0_clk_core`` to
+``delaybuf_14_clk_core``) and ends in the tree's root buffer
+``clkbuf_0_u_fe_rx.clk``. Thirteen of the delay buffers sit on this rail,
+mirrored across it in the two rows that it feeds, and each draws 12.9 uA
+(15.5 uW), 168 uA together. With the root buffer and the two first-level
+buffers of the tree (15.6 to 16.5 uA each), the mux (8.7 uA) and a wire
+buffer (``wire12619``, 11.8 uA), the cells between the straps at
+x = 1800.28 and 1951.48 um draw 237 uA (284 uW).
 
-The worst VSS pins lie at (599, 1326) um in the channel above the pins of
-FFT input buffer 1. Two clock buffers of the FFT register tree
-(``clkbuf_4_0_0`` and ``clkbuf_4_1_0``), a wire buffer and the SRAM's read
-registers sit between the via stacks at x = 553 and 628 um. Each stack
-carries 53 uA, the most of any rail nearby.
+The VDD strap at x = 1875.88 um crosses the middle of the chain. Its stack
+carries 68.7 uA, the most of the 35 stacks on this rail, and the stacks at
+x = 1800.28 and 1951.48 um carry 62.9 and 55.1 uA. Every pin of the chain
+lies within a few microvolts of the foot of the middle stack, so nearly
+the whole drop is in the via stacks and not along the rail.
+
+The worst VSS pins lie on the rail at y = 1591.38 um between x = 1439 and
+1452 um. Two level-5 buffers of ``u_cr``'s register tree sit there,
+mirrored across the rail. They are ``clkbuf_5_28_0_u_cr.clk_regs`` at
+40.0 uA (48.0 uW) and ``clkbuf_5_30_0_u_cr.clk_regs`` at 28.7 uA
+(34.5 uW), both ``sg13g2_buf_16``. A second mirrored pair of level-4
+buffers (``clkbuf_4_14_0_u_cr.clk_regs`` and
+``clkbuf_4_15_0_u_cr.clk_regs``, 15.6 and 15.1 uA) lies 35 um east, and the
+cells between the straps at x = 1384.48 and 1535.68 um draw 155 uA
+(186 uW). The worst pins sit 8 to 21 um west of the stack at
+x = 1460.08 um (45.1 uA), where the current from the west stack
+(x = 1384.48 um, 42.2 uA) and the east one meets.
 
 4.2 iboc_core, shift
 --------------------
 
-In shift, the worst VDD pin is a hold buffer at (18, 2328) um on the west
-edge, among six leaf buffers of the ``fe_clk_muxed`` tree. The rails west
-of the first VDD strap (x = 61.5 um) are 51 um stubs fed from their east
-ends. The worst VSS pins are two more ``fe_clk_muxed`` clock buffers at
-(132, 2333) um, between the VSS straps at x = 99 and 175 um.
+In shift, both worst points are buffers of the ``test_clk`` tree.
 
-Every worst point of the core is local. It is set by the strap pitch, the
-via stacks and where the SRAMs cut the rails, not by the distance to the
-block's edge, because the block is fed along the full length of every
-TopMetal1 strap.
+The worst VDD pins lie on the rail at y = 1617.84 um between x = 1234 and
+1242 um. The tree's root buffer (``clkbuf_0_test_clk``, 13.9 uA, 16.6 uW)
+sits at x = 1196 um beside the VDD strap at 1195.48 um. The first-level
+buffer that it drives (``clkbuf_1_0_0_test_clk``, 13.4 uA, 16.1 uW) sits
+at x = 1234 um, 39 um east of that strap and 37 um west of the next one
+(x = 1271.08 um). Both are ``sg13g2_buf_16``, and the other cells between
+the two straps draw 4.0 uA. The west stack carries 19.4 uA and the east
+one 9.9 uA, so the first-level buffer is fed mostly along 39 um of
+Metal1 from the west.
+
+The worst VSS pins lie on the rail at y = 1886.22 um between x = 1045 and
+1056 um. A first-level buffer of the tree (``clkbuf_1_1_2_test_clk``,
+``sg13g2_buf_16``, 14.0 uA, 16.7 uW) and the max-length buffer on its
+output net (``max_length12609``, ``sg13g2_buf_8``, 8.2 uA, 9.8 uW) are
+mirrored across the rail there. They lie 43 um east of the VSS strap at
+x = 1006.48 um and 31 um west of the one at 1082.08 um, and the cells
+between these straps draw 25.2 uA. The two stacks carry 8.0 and 9.3 uA.
+
+Every worst point of the core is local. It is set by a few large clock
+buffers on one rail, by the five-cut via stacks and by the buffers'
+distance from a strap, not by an SRAM or by the distance to the block's
+edge, because the block is fed along the full length of every TopMetal1
+strap. The functional VDD point is a delay chain that the tree builder
+inserted on the core clock's tree (its buffers carry its delay-buffer
+names). Why the builder needed 15 stages there, and why it placed them
+in one column, was not traced. The figures in this section were read from
+run 22's pin and segment files and its database, and the tree was not
+changed to test a smaller or spread chain.
 
 4.3 iboc_chip
 -------------
 
 The chip's worst point is the block's supply pins, reported at the centre
-of the block (1739, 1749) um. The whole block current (37.7 mA on each rail
-in functional mode) enters through six pads. The centre is the point of the
-ring and strap mesh farthest from all of them. The VDD pads lie at the
-south (x = 681 and 2258 um), north (x = 1812 and 2870 um), west
-(y = 828 um) and east (y = 2776 um). The VSS pads on the west and east both
+of the block (1738, 1749) um. The whole block current (37.6 mA on each
+rail in functional mode, run 22) enters through six pads. The centre is
+the point of the ring and strap mesh farthest from all of them. The VDD
+pads lie at the south (x = 681 and 2258 um), north (x = 1812 and
+2870 um), west (y = 828 um) and east (y = 2776 um). The VSS pads on the west and east both
 sit in the southern half (y = 754 and 740 um). The filler cells in the
 gap between block and ring are the only other pins inside the ring. Their
 drop is lowest beside the west and east pads and highest in the corners

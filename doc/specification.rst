@@ -753,9 +753,10 @@ at 40.97% Metal2 and 30.81% TopMetal2, and the chip at 36.63% Metal2
 
 The design counts as done only when the functional and test modes meet
 their targets at both corners. The table gives the core's figures of run
-22's signoff run (SIGNOFF PASS, equal to run 21's) at the slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C) corners, with 5% OCV on extracted parasitics. Slew and
-capacitance are within their Liberty and SDC limits everywhere. The static
+23's signoff run (SIGNOFF PASS, equal to runs 21 and 22) at the slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with 5% OCV on
+extracted parasitics. Slew and capacitance are within their Liberty and
+SDC limits everywhere. The static
 drop is measured at the typical corner at 1.0 times each mode's power
 (45.12 mW in func, 25.11 mW in random-fill shift), against the core's
 share of 0.32%.
@@ -763,9 +764,9 @@ share of 0.32%.
 ======== ======== ========== ========== =====================
 Mode     Corner   Setup      Hold       Static drop, VDD
 ======== ======== ========== ========== =====================
-func     slow     +0.231 ns  +0.143 ns  0.103% (run 22)
-func     fast     +5.558 ns  +0.037 ns
-shift    slow     +1.301 ns  +0.311 ns  0.036% (run 22)
+func     slow     +0.231 ns  +0.143 ns  0.103% (run 23)
+func     fast     +6.069 ns  +0.037 ns
+shift    slow     +1.301 ns  +0.311 ns  0.036% (run 23)
 shift    fast     +2.143 ns  +0.085 ns
 capture  slow     +1.955 ns  +0.317 ns  (as shift)
 capture  fast     +5.702 ns  +0.085 ns

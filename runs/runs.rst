@@ -75,6 +75,8 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
     [26]                   sign-off on
                            run 21's ECO
                            [26]
+23  8933e1e      2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r13
+    [27]                   signoff [27]
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -227,3 +229,15 @@ markers, chip Metal2 36.63%); then ``signoff``'s drc of the chip alone
 (``-j 8``, 51 minutes, pass). Not one ``make signoff`` from a clean
 checkout (see ``runs/r12_strap_lanes.rst``).
 
+[27] ``make signoff FLOW_CORES=8`` in a clean clone of ``8933e1e`` with an
+empty build folder. Synth 73 s, floorplan 15 s, global placement 209 s,
+placement 133 s, clock tree 266 s, global route 259 s, detailed route
+1,150 s, ECO 1,723 s, final 511 s, fill 287 s. The first invocation asked
+for ``--record --release``, which ``signoff`` refuses, and the same target
+with ``--record`` then ran in the same build folder with every stage up to
+date: the core's sign-off passed (about 80 minutes alone), the chip's was
+stopped by the out-of-memory killer at 44.5 GB beside the scan simulation
+and the own checks. Apart from make, a run at ``-j 1`` was stopped for
+time after 52 minutes, and a run at ``-j 6`` with nothing beside it
+passed in 52 minutes (SIGNOFF PASS, 43.6 GB at the peak; see
+``runs/r13_clean_make_signoff.rst``).

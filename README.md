@@ -10,71 +10,60 @@ Full scan runs on four staggered group clocks in shift and capture.
 ![iboc_chip with its pad ring](doc/iboc_chip.png)
 
 The picture shows `iboc_chip` as `make chip` builds it on the routed and
-filled core of run 22 (`ef5c4a9`): 65 pads with bond pads and I/O fillers,
-the signal pads of the west, north and east edges facing their block pins
-at an 82 um pitch, the 20 um supply ring on TopMetal1 and TopMetal2, the
-TopMetal2 straps over the core in the lanes that the core's fill leaves
-free, and inside the core the south row of three
-2048-word banks, two more in the north-east, the FFT input buffers and the
-loop-state memory low in the west of the middle band, the working set in
-its centre and the soft-bit buffer in its east.
+filled core of run 23 (`8933e1e`, the same layout as run 22): 65 pads
+with bond pads and I/O fillers, the signal pads of the west, north and
+east edges facing their block pins at an 82 um pitch, the 20 um supply
+ring on TopMetal1 and TopMetal2, the TopMetal2 straps over the core in the
+lanes that the core's fill leaves free, and inside the core the south row
+of three 2048-word banks, two more in the north-east, the FFT input
+buffers and the loop-state memory low in the west of the middle band, the
+working set in its centre and the soft-bit buffer in its east.
 
 ## Status
 
-`iboc_core` is signed off: run 22 gives **SIGNOFF PASS iboc_core** (29
-checks) on the core of run 21's routing with its fill redone at `ef5c4a9`,
-and its figures, equal to run 21's, are recorded in `runs/signoff.csv`.
-`iboc_chip` passes every check of `signoff` in run 22, in two runs: its 29
-checks but `drc` (SIGNOFF PARTIAL), and `drc` alone (3 of 3 items, 51
-minutes alone at `-j 8`, 29.2 GB at the peak), which had not finished on
-this machine before. The chip has therefore no single SIGNOFF PASS run
-yet, and release 1.0 is not marked, because no single `make signoff` has
-yet run from a clean checkout to its end.
+Both levels are signed off on run 23, `make signoff FLOW_CORES=8` in a
+clean clone of `8933e1e` with an empty build folder
+(`runs/r13_clean_make_signoff.rst`):
+- **SIGNOFF PASS iboc_core** (29 checks), inside make, alone at `-j 6`
+  in about 80 minutes, recorded in `runs/signoff.csv`.
+- **SIGNOFF PASS iboc_chip** (30 checks), the chip's whole run, drc
+  included, at `-j 6` in 52 minutes with nothing beside it, apart from
+  make (see below), its figures equal to those in `runs/signoff.csv`.
+- The scan simulation and every own check pass, but `check-detours`
+  (119 nets, listed).
 
-Run 22 (`runs/r12_strap_lanes.rst`) closes the misses that the chip's DRC
-stand-in found in run 21:
-- The chip's TopMetal2 straps cross the core in lanes that the core's
-  TopMetal2 fill leaves free (`flow/straps.mk`), so TM2Fil.c fell from
-  6,020 markers to 0.
-- The core's Metal2 fill is packed tighter (40.97% by the kit's deck, from
-  36.58%) and the chip's Metal2 fill takes larger squares, so the chip's
-  global Metal2 rose from 31.32% to 36.63% (M2.j, 35%).
-- The stand-in listed, and did not count, the markers that the deck
-  reports inside the kit's bond pad and clamp cells (576 Pad.kR, 12
-  off-grid pins), as `signoff` takes the kit's pads as black boxes; it
-  then passed with 0 markers in 35 minutes.
-- `signoff`'s own drc then ran on the chip alone at `-j 8` and passed: it
-  held the layout to the database for 21 minutes (29.2 GB), ran its main,
-  extra and wells decks in about a minute with the core and the kit's pads
-  as black boxes (the core's passing drc of run 22 covers its inside), and
-  the density deck on one core in 30 minutes. Its 857 Pad.fR markers where
-  the kit's bond pads meet their I/O cells are noted, not counted. The
-  `tool:` row is removed, and the stand-in is retired from `make
-  signoff`, which now runs the chip's whole `signoff`.
+Run 23 did not go through in one invocation of make. The first asked
+`signoff` for `--record --release`, which it refuses after the build, and
+the second, in the same build folder with every stage up to date, had
+the chip's run stopped by the kernel's out-of-memory killer at 44.5 GB,
+because its lvs and drc each hold the whole chip in `signoff`'s process
+and ran together beside the scan simulation and the own checks. Its run
+apart from make then passed, with a peak of 43.6 GB. `make
+signoff` now runs the chip beside the scan simulation only and the own
+checks after it. The chip's run needs about 45 GB at its peak, so a
+machine of 47 GB needs some swap for it (24 GB was added for run 23).
+Release 1.0 is not marked yet: `signoff run --release` has not run on
+either level.
 
-In run 22 the core meets every mode at every corner: func setup +0.231 ns
-(slow), hold +0.037 ns (func, fast), shift setup +1.301 ns and hold
-+0.085 ns, capture setup +1.955 ns and hold +0.085 ns, with no slew,
+In run 23 the core meets every mode at every corner: func setup
++0.231 ns (slow), hold +0.037 ns (func, fast), shift setup +1.301 ns and
+hold +0.085 ns, capture setup +1.955 ns and hold +0.085 ns, with no slew,
 capacitance, fanout or clock-slew miss (worst clock slew 85.5 ps). Its drc
 with the kit's density deck passes with 0 markers, as do lvs, routing,
 antenna, power (45.12 mW), IR (0.103%), gatesim, equiv, crossings, mutants
-(93.3%) and coverage (98.47% lines, 98.51% branches). It ran alone at
-`-j 6` in 1 h 31 min, its own process at 32.7 GB at the peak.
+(93.3%) and coverage (98.47% lines, 98.51% branches). Every figure equals
+run 22's.
 
 Open:
-- No single `make signoff` has run from a clean checkout to its end, and
-  the chip has no single whole `signoff` run. Run 21 built both levels
-  inside make; run 22 redid the fill, views and chip from run 21's ECO and
-  ran the sign-off steps by make target at `bfc86ab`, and `signoff`'s drc
-  of the chip apart from its other checks. `make signoff` now runs the
-  chip's whole `signoff` after the core's.
+- No single invocation of `make signoff` has run to its end (see above).
+- Release 1.0: `signoff run --release` on each level.
 - The shift variants (`iboc_core_shift`, `iboc_chip_shift`) run power and
   IR only (`make check-shift-ir`), since every other check reads the same
   files as the main configurations; both pass.
 - 119 nets at global route over three times their span plus 100 um, where
   carrier recovery and the FFT sit on both sides of the loop-state memory
-  and of the working-set column (`make check-detours`, run 22 on run 21's
-  global route; run 15 had 298).
+  and of the working-set column (`make check-detours`, run 23; run 15 had
+  298).
 - Mutant survivors 26 and 27 of the core change only the scan path, which
   RTL without chains cannot show, and 105 (core), 95, 104 and 113 (chip)
   alter logic that no reachable state uses. Survivor 101 is now caught by
@@ -91,40 +80,40 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS | `iboc_core`: PASS (29 checks); `iboc_chip`: 29 checks pass, and `drc` passes in a run of its own | run 22 |
-| Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 22 |
-| Hold, every mode, fast and slow corners | 0 ns | +0.037 ns (func, fast); shift and capture +0.085 ns | run 22 |
-| Shift and capture setup | 0 ns | +1.301 ns (shift, slow), +1.955 ns (capture, slow) | run 22 |
-| Slew and capacitance | Liberty and SDC limits | none over, both corners | run 22 |
-| Clock slew | 150 ps | 85.5 ps worst | run 22 |
-| Detours at global route | none over 3 x span + 100 um, or each listed | 119 nets, across the loop-state memory and the working-set column | `make check-detours`, run 22 (run 21's global route) |
-| Chip timing, all modes and corners | 0 ns | setup +2.758 ns, hold +0.669 ns (core by its views at their own corners) | run 22 |
+| `signoff` verdict | SIGNOFF PASS | `iboc_core`: PASS (29 checks); `iboc_chip`: PASS (30 checks) | run 23 |
+| Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 23 |
+| Hold, every mode, fast and slow corners | 0 ns | +0.037 ns (func, fast); shift and capture +0.085 ns | run 23 |
+| Shift and capture setup | 0 ns | +1.301 ns (shift, slow), +1.955 ns (capture, slow) | run 23 |
+| Slew and capacitance | Liberty and SDC limits | none over, both corners | run 23 |
+| Clock slew | 150 ps | 85.5 ps worst | run 23 |
+| Detours at global route | none over 3 x span + 100 um, or each listed | 119 nets, across the loop-state memory and the working-set column | `make check-detours`, run 23 |
+| Chip timing, all modes and corners | 0 ns | setup +2.758 ns, hold +0.669 ns (core by its views at their own corners) | run 23 |
 | Cells of `iboc_core` (planned) | about 48,000 at `FFT_MULTS` = 2, corrected from the requirements' estimate of 30,000 (specification, section 7.1) | 47,848 logic cells, 65,385 placed | run 11 |
-| Utilization over the chip's core | 53% | 52.34% | `make check-utilization`, run 22 |
-| `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 22 |
-| Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 22 |
-| Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 22 |
-| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.103% (1.24 mV at 45.12 mW); chip 0.073% (0.88 mV at 55.24 mW) | run 22 |
-| IR drop, shift (random fill) | 0.32% (core) | core 0.036% (0.43 mV at 25.11 mW) | `make check-shift-ir`, run 22 |
-| DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes; Metal2 40.97%, TopMetal2 30.81% outside the chip's strap lanes) | run 22 |
-| DRC of `iboc_chip` | clean | `signoff` drc passes (3 of 3 items, 51 minutes alone, 29.2 GB; core and the kit's pads as black boxes, 857 Pad.fR noted); global Metal2 36.63% | run 22 |
-| Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them) | `make scan-sim`, run 22 |
+| Utilization over the chip's core | 53% | 52.34% | `make check-utilization`, run 23 |
+| `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 23 |
+| Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 23 |
+| Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 23 |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.103% (1.24 mV at 45.12 mW); chip 0.073% (0.88 mV at 55.24 mW) | run 23 |
+| IR drop, shift (random fill) | 0.32% (core) | core 0.036% (0.43 mV at 25.11 mW) | `make check-shift-ir`, run 23 |
+| DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes; Metal2 40.97%, TopMetal2 30.81% outside the chip's strap lanes) | run 23 |
+| DRC of `iboc_chip` | clean | `signoff` drc passes (3 of 3 items; core and the kit's pads as black boxes, 857 Pad.fR noted); global Metal2 36.63% (run 22) | run 23 |
+| Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them) | `make scan-sim`, run 23 |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
-| Bench on RTL and the final netlist | every run passes | 12 of 12 on RTL and at gate level | `signoff` bench and gatesim, run 22 |
-| Mutants, coverage | 90% lines and branches | mutants 93.3% (control 95.0%); 98.47% lines, 98.51% branches | `signoff`, run 22 |
-| Crossings | entries for every crossing | pass | run 22 |
-| LVS of `iboc_chip` | clean | clean, on the signed-off core | run 22 |
+| Bench on RTL and the final netlist | every run passes | 12 of 12 on RTL and at gate level | `signoff` bench and gatesim, run 23 |
+| Mutants, coverage | 90% lines and branches | mutants 93.3% (control 95.0%); 98.47% lines, 98.51% branches | `signoff`, run 23 |
+| Crossings | entries for every crossing | pass | run 23 |
+| LVS of `iboc_chip` | clean | clean, on the signed-off core | run 23 |
 
 The table below gives the core in its functional and test modes at the
-slow and fast corners, from run 22's signoff run. IR is the worst static
+slow and fast corners, from run 23's signoff run. IR is the worst static
 drop at the typical corner as signoff measures it (1.0 times each mode's
 power), against the core's share of 0.32%.
 
 | Mode | Corner | Setup | Hold | Slew, capacitance | IR drop |
 |---|---|---|---|---|---|
 | func | slow | +0.231 ns | +0.143 ns | none over | 0.103% (1.24 mV) |
-| func | fast | +5.558 ns | +0.037 ns | none over | |
+| func | fast | +6.069 ns | +0.037 ns | none over | |
 | shift | slow | +1.301 ns | +0.311 ns | none over | 0.036% (0.43 mV) |
 | shift | fast | +2.143 ns | +0.085 ns | none over | |
 | capture | slow | +1.955 ns | +0.317 ns | none over | (as shift) |
@@ -169,8 +158,10 @@ periods at least. `make own-checks` runs the project's own checks
 timing of both levels, shift-mode IR drop and detours at global route).
 `make signoff` builds every level to GDS and runs the whole `signoff` on the
 core alone (with `-j $(SIGNOFF_JOBS)`, 6 by default, to stay within the
-machine's memory), then side by side the chip's whole `signoff`, the scan
-simulation and the own checks. `make handoff HANDOFF_RUN=N` packs the views of both
+machine's memory), then the chip's whole `signoff` beside the scan
+simulation, and the own checks after the chip. The core's run peaks at
+about 33 GB and the chip's at about 45 GB (run 23), so a machine of 47 GB
+needs some swap beside them. `make handoff HANDOFF_RUN=N` packs the views of both
 levels for chip integration with a manifest and reads each back,
 `make pad-list` writes `doc/pad_list.rst` from the chip database, and
 `make ir-maps IR_MAPS_RUN=N` draws the IR maps of `doc/ir.rst` from a
