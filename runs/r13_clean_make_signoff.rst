@@ -33,7 +33,7 @@ final                                        511 s
 fill                                         287 s
 views and chip                               about 16 minutes
 core sign-off, alone                         about 80 minutes at ``-j 6``
-chip sign-off at ``-j 6``, in make          stopped after about 16 minutes
+chip sign-off at ``-j 6``, in make           stopped after about 16 minutes
 scan simulation (zero, slow, fast)           about 50 minutes
 own checks                                   about 30 minutes
 chip sign-off at ``-j 1``, apart             stopped after 52 minutes
