@@ -227,7 +227,7 @@ F6   The chip's ``drc`` in ``signoff`` ran out of   moderate Run alone: at ``-j 
                                                              core's own coordinates (fixed in
                                                              ``8f10132``) and the core's TopMetal2 fill
                                                              beside the chip's straps (fixed in
-                                                             ``ef5c4a9``), and is retired. The chip's     the chip's whole ``signoff`` run 23: pass
+                                                             ``ef5c4a9``), and is retired. The chip's     the chip's whole ``signoff`` runs 23, 24: pass
                                                              whole run holds lvs and drc in one process   (drc 3 of 3 items)
                                                              (44.5 GB at ``-j 6`` beside other steps,
                                                              stopped by the kernel), so ``make signoff``

@@ -15,9 +15,11 @@ description. These notes cover what a board and a tester must provide.
 The pad list comes from run 20's chip, and every other figure names the
 run that produced it.
 
-Both levels are signed off on run 23 (SIGNOFF PASS on ``iboc_core`` and
-``iboc_chip``), and release 1.0 is not yet marked. Section 8 lists every
-open item, and each figure below names the run that produced it.
+Release 1.0 is commit ``a2db86f``. Its one ``make signoff`` from a clean
+checkout (run 24) gives SIGNOFF PASS on ``iboc_core`` and ``iboc_chip``,
+each with ``signoff run --release``, and every figure equals run 23's.
+Section 8 lists every open item, and each figure below names the run that
+produced it.
 
 2 Pads
 ======
@@ -322,27 +324,27 @@ with their causes, among the project's pending sign-off items.
 ============================== ==================================================== ========== =================
 Item                           Latest figure                                        Run        Limit
 ============================== ==================================================== ========== =================
-Detoured nets                  119 nets at global route over three times their      23         (none)
+Detoured nets                  119 nets at global route over three times their      24         (none)
                                pins' span plus 100 um, across the loop-state
                                memory and the FFT working-set column
-Whole ``make signoff``         run 23 built every level and signed off the core     23         SIGNOFF PASS
-                               inside make; the chip's whole run passed apart
-                               from make, after the kernel stopped it inside
-                               make at 44.5 GB
+Chip sign-off memory           the chip's whole run peaks at 43.9 GB in its own     24         (none)
+                               process on a machine of 47 GB (1.8 GB left beside
+                               the scan simulation), with swap as a guard
 Capture mode output hold       not simulated, since the scan bench covers shift     (none)     two periods
                                only
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
 ============================== ==================================================== ========== =================
 
-The core is signed off on runs 21, 22 and 23 (SIGNOFF PASS each time,
-equal figures), with timing met in every mode at both corners (func setup
-+0.231 ns at the slow corner, hold +0.037 ns at the fast corner), no slew,
-capacitance or clock slew miss, and drc with the kit's density deck clean.
-Flat timing across both levels passes.
+The core is signed off on runs 21 to 24 (SIGNOFF PASS each time, equal
+figures; run 24 with ``--release``), with timing met in every mode at both
+corners (func setup +0.231 ns at the slow corner, hold +0.037 ns at the
+fast corner), no slew, capacitance or clock slew miss, and drc with the
+kit's density deck clean. Flat timing across both levels passes.
 
-The chip's whole sign-off passes in run 23 (29 checks, ``levels``, ``lvs``
-and ``drc`` on the passing core among them).
+The chip's whole sign-off passes in runs 23 and 24 (31 checks in run 24
+with ``--release``, ``levels``, ``lvs`` and ``drc`` on the passing core
+among them).
 
 The register checks of the bench's ``spi`` case keep ``spi_csn`` high for
 the 200 ns minimum between frames, and the vector cases keep it high for

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Bellows-IBOC demodulator specification
-=====================================
+======================================
 
 1 Design
 ========
@@ -135,16 +135,16 @@ A report on ``ofs_data`` is six nibbles, most significant first, each with
 units of 46,500 / 2^18 Hz (0.1774 Hz). The front end retunes the slot by ``r``
 at a block boundary and sets the retune flag on the first block tuned with it.
 
-Each slot has at most one outstanding report. A report is sent at the end of
-a committed block only if reports are enabled (``CONTROL.REPORT_EN``), the
-block was locked (section 3.5), the slot has no outstanding report, and
-|r| >= 16. It is then outstanding until a block of that slot with the retune
-flag is accepted. At that block's start carrier recovery subtracts ``r`` from
-the slot's frequency state and clears the outstanding mark. A retune flag on
-a slot with no outstanding report sets ``STATUS.RETUNE_UNEXPECTED`` and is
-otherwise ignored. A front-end soft reset, a core soft reset and ``rst_n``
-cancel every outstanding report, so a report lost in a reset never blocks the
-slot. Reports leave in the order of their blocks.
+Each slot has at most one outstanding report. A report is sent at the end of a
+committed block only if reports are enabled (``CONTROL.REPORT_EN``), the block
+was locked (section 3.5), the slot has no outstanding report, and ``|r|`` >=
+16. It is then outstanding until a block of that slot with the retune flag is
+accepted. At that block's start carrier recovery subtracts ``r`` from the
+slot's frequency state and clears the outstanding mark. A retune flag on a slot
+with no outstanding report sets ``STATUS.RETUNE_UNEXPECTED`` and is otherwise
+ignored. A front-end soft reset, a core soft reset and ``rst_n`` cancel every
+outstanding report, so a report lost in a reset never blocks the slot. Reports
+leave in the order of their blocks.
 
 2.4 Soft-bit job
 ----------------
@@ -753,20 +753,19 @@ at 40.97% Metal2 and 30.81% TopMetal2, and the chip at 36.63% Metal2
 
 The design counts as done only when the functional and test modes meet
 their targets at both corners. The table gives the core's figures of run
-23's signoff run (SIGNOFF PASS, equal to runs 21 and 22) at the slow
-(1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with 5% OCV on
-extracted parasitics. Slew and capacitance are within their Liberty and
-SDC limits everywhere. The static
-drop is measured at the typical corner at 1.0 times each mode's power
-(45.12 mW in func, 25.11 mW in random-fill shift), against the core's
-share of 0.32%.
+24's signoff run (SIGNOFF PASS with ``--release``, release 1.0, equal to
+runs 21 to 23) at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+corners, with 5% OCV on extracted parasitics. Slew and capacitance are
+within their Liberty and SDC limits everywhere. The static drop is
+measured at the typical corner at 1.0 times each mode's power (45.12 mW in
+func, 25.11 mW in random-fill shift), against the core's share of 0.32%.
 
 ======== ======== ========== ========== =====================
 Mode     Corner   Setup      Hold       Static drop, VDD
 ======== ======== ========== ========== =====================
-func     slow     +0.231 ns  +0.143 ns  0.103% (run 23)
+func     slow     +0.231 ns  +0.143 ns  0.103% (run 24)
 func     fast     +6.069 ns  +0.037 ns
-shift    slow     +1.301 ns  +0.311 ns  0.036% (run 23)
+shift    slow     +1.301 ns  +0.311 ns  0.036% (run 24)
 shift    fast     +2.143 ns  +0.085 ns
 capture  slow     +1.955 ns  +0.317 ns  (as shift)
 capture  fast     +5.702 ns  +0.085 ns

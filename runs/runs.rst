@@ -77,6 +77,11 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            [26]
 23  8933e1e      2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r13
     [27]                   signoff [27]
+24  a2db86f      2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r14
+    [28]                   signoff
+                           --release,
+                           release 1.0
+                           [28]
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -241,3 +246,16 @@ and the own checks. Apart from make, a run at ``-j 1`` was stopped for
 time after 52 minutes, and a run at ``-j 6`` with nothing beside it
 passed in 52 minutes (SIGNOFF PASS, 43.6 GB at the peak; see
 ``runs/r13_clean_make_signoff.rst``).
+
+[28] Release 1.0. ``make signoff FLOW_CORES=8 SIGNOFF_ARGS=--release`` in
+a clean clone of ``a2db86f`` with an empty build folder, run to its end in
+one invocation. Synth 61 s, floorplan 13 s, global placement 185 s,
+placement 112 s, clock tree 230 s, global route 253 s, detailed route
+1,061 s, ECO 1,679 s (rounds of about 735 and 945 s), final 502 s, fill
+279 s; the core's sign-off 52 minutes alone, the chip's 57 minutes beside
+the scan simulation, both SIGNOFF PASS with ``--release`` and their
+figures within the record; the own checks pass but ``check-detours`` (119
+nets). The netlist, DEF and LEF equal run 23's byte for byte, the GDS
+differs only in its time stamps (``strmcmp``), and the Liberty views only
+in the order of ``rst_n``'s timing groups (see
+``runs/r14_release_1_0.rst``).

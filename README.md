@@ -10,7 +10,7 @@ Full scan runs on four staggered group clocks in shift and capture.
 ![iboc_chip with its pad ring](doc/iboc_chip.png)
 
 The picture shows `iboc_chip` as `make chip` builds it on the routed and
-filled core of run 23 (`8933e1e`, the same layout as run 22): 65 pads
+filled core of run 23 (`8933e1e`, the same layout as runs 22 and 24): 65 pads
 with bond pads and I/O fillers, the signal pads of the west, north and
 east edges facing their block pins at an 82 um pitch, the 20 um supply
 ring on TopMetal1 and TopMetal2, the TopMetal2 straps over the core in the
@@ -21,53 +21,51 @@ working set in its centre and the soft-bit buffer in its east.
 
 ## Status
 
-Both levels are signed off on run 23, `make signoff FLOW_CORES=8` in a
-clean clone of `8933e1e` with an empty build folder
-(`runs/r13_clean_make_signoff.rst`):
-- **SIGNOFF PASS iboc_core** (29 checks), inside make, alone at `-j 6`
-  in about 80 minutes, recorded in `runs/signoff.csv`.
-- **SIGNOFF PASS iboc_chip** (30 checks), the chip's whole run, drc
-  included, at `-j 6` in 52 minutes with nothing beside it, apart from
-  make (see below), its figures equal to those in `runs/signoff.csv`.
+**Release 1.0** is commit `a2db86f`, signed off by run 24: one `make
+signoff FLOW_CORES=8 SIGNOFF_ARGS=--release` in a clean clone of that
+commit with an empty build folder, which ran to its end in one invocation
+in 208 minutes (`runs/r14_release_1_0.rst`):
+- **SIGNOFF PASS iboc_core** (30 checks, `--release`), alone at `-j 6`
+  in 52 minutes, its figures within the record of `runs/signoff.csv`.
+- **SIGNOFF PASS iboc_chip** (31 checks, `--release`, drc and lvs of the
+  whole chip included), at `-j 6` in 57 minutes beside the scan
+  simulation, its figures within the record.
 - The scan simulation and every own check pass, but `check-detours`
-  (119 nets, listed).
+  (119 nets, listed), so make ends with that check's failure.
 
-Run 23 did not go through in one invocation of make. The first asked
-`signoff` for `--record --release`, which it refuses after the build, and
-the second, in the same build folder with every stage up to date, had
-the chip's run stopped by the kernel's out-of-memory killer at 44.5 GB,
-because its lvs and drc each hold the whole chip in `signoff`'s process
-and ran together beside the scan simulation and the own checks. Its run
-apart from make then passed, with a peak of 43.6 GB. `make
-signoff` now runs the chip beside the scan simulation only and the own
-checks after it. The chip's run needs about 45 GB at its peak, so a
-machine of 47 GB needs some swap for it (24 GB was added for run 23).
-Release 1.0 is not marked yet: `signoff run --release` has not run on
-either level.
+The chip's run needs about 44 GB at its peak (run 24: 43.9 GB in its own
+process, 1.8 GB of the machine left beside the scan simulation), so a
+machine of 47 GB needs some swap as a guard (24 GB here, of which it took
+104 kB).
 
-In run 23 the core meets every mode at every corner: func setup
+In run 24 the core meets every mode at every corner: func setup
 +0.231 ns (slow), hold +0.037 ns (func, fast), shift setup +1.301 ns and
 hold +0.085 ns, capture setup +1.955 ns and hold +0.085 ns, with no slew,
 capacitance, fanout or clock-slew miss (worst clock slew 85.5 ps). Its drc
 with the kit's density deck passes with 0 markers, as do lvs, routing,
 antenna, power (45.12 mW), IR (0.103%), gatesim, equiv, crossings, mutants
 (93.3%) and coverage (98.47% lines, 98.51% branches). Every figure equals
-run 22's.
+runs 22 and 23's.
 
 Open:
-- No single invocation of `make signoff` has run to its end (see above).
-- Release 1.0: `signoff run --release` on each level.
 - The shift variants (`iboc_core_shift`, `iboc_chip_shift`) run power and
   IR only (`make check-shift-ir`), since every other check reads the same
   files as the main configurations; both pass.
 - 119 nets at global route over three times their span plus 100 um, where
   carrier recovery and the FFT sit on both sides of the loop-state memory
-  and of the working-set column (`make check-detours`, run 23; run 15 had
+  and of the working-set column (`make check-detours`, run 24; run 15 had
   298).
 - Mutant survivors 26 and 27 of the core change only the scan path, which
   RTL without chains cannot show, and 105 (core), 95, 104 and 113 (chip)
   alter logic that no reachable state uses. Survivor 101 is now caught by
   the `spi` case.
+- Capture mode's output hold is not simulated (the scan simulation
+  covers shift).
+- The chip's sign-off leaves little of a 47 GB machine free (see above).
+- A write frame sent after `rst_n` rises but before `clk_core` runs is
+  applied once the clock starts. This is reasoned from the RTL, not
+  simulated, and may conflict with the specification, section 6.2
+  (`doc/integration.rst`, section 8).
 
 Figures below name their run; `runs/runs.rst` and the records in `runs/`
 give the details.
@@ -80,33 +78,33 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `signoff` verdict | SIGNOFF PASS | `iboc_core`: PASS (29 checks); `iboc_chip`: PASS (30 checks) | run 23 |
-| Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 23 |
-| Hold, every mode, fast and slow corners | 0 ns | +0.037 ns (func, fast); shift and capture +0.085 ns | run 23 |
-| Shift and capture setup | 0 ns | +1.301 ns (shift, slow), +1.955 ns (capture, slow) | run 23 |
-| Slew and capacitance | Liberty and SDC limits | none over, both corners | run 23 |
-| Clock slew | 150 ps | 85.5 ps worst | run 23 |
-| Detours at global route | none over 3 x span + 100 um, or each listed | 119 nets, across the loop-state memory and the working-set column | `make check-detours`, run 23 |
-| Chip timing, all modes and corners | 0 ns | setup +2.758 ns, hold +0.669 ns (core by its views at their own corners) | run 23 |
+| `signoff` verdict | SIGNOFF PASS | `iboc_core`: PASS (30 checks); `iboc_chip`: PASS (31 checks), both with `--release` | run 24 |
+| Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 24 |
+| Hold, every mode, fast and slow corners | 0 ns | +0.037 ns (func, fast); shift and capture +0.085 ns | run 24 |
+| Shift and capture setup | 0 ns | +1.301 ns (shift, slow), +1.955 ns (capture, slow) | run 24 |
+| Slew and capacitance | Liberty and SDC limits | none over, both corners | run 24 |
+| Clock slew | 150 ps | 85.5 ps worst | run 24 |
+| Detours at global route | none over 3 x span + 100 um, or each listed | 119 nets, across the loop-state memory and the working-set column | `make check-detours`, run 24 |
+| Chip timing, all modes and corners | 0 ns | setup +2.758 ns, hold +0.669 ns (core by its views at their own corners) | run 24 |
 | Cells of `iboc_core` (planned) | about 48,000 at `FFT_MULTS` = 2, corrected from the requirements' estimate of 30,000 (specification, section 7.1) | 47,848 logic cells, 65,385 placed | run 11 |
-| Utilization over the chip's core | 53% | 52.34% | `make check-utilization`, run 23 |
-| `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 23 |
-| Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 23 |
-| Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 23 |
-| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.103% (1.24 mV at 45.12 mW); chip 0.073% (0.88 mV at 55.24 mW) | run 23 |
-| IR drop, shift (random fill) | 0.32% (core) | core 0.036% (0.43 mV at 25.11 mW) | `make check-shift-ir`, run 23 |
-| DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes; Metal2 40.97%, TopMetal2 30.81% outside the chip's strap lanes) | run 23 |
-| DRC of `iboc_chip` | clean | `signoff` drc passes (3 of 3 items; core and the kit's pads as black boxes, 857 Pad.fR noted); global Metal2 36.63% (run 22) | run 23 |
-| Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them) | `make scan-sim`, run 23 |
+| Utilization over the chip's core | 53% | 52.34% | `make check-utilization`, run 24 |
+| `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 24 |
+| Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 24 |
+| Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 24 |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.103% (1.24 mV at 45.12 mW); chip 0.073% (0.88 mV at 55.24 mW) | run 24 |
+| IR drop, shift (random fill) | 0.32% (core) | core 0.036% (0.43 mV at 25.11 mW) | `make check-shift-ir`, run 24 |
+| DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes; Metal2 40.97%, TopMetal2 30.81% outside the chip's strap lanes, run 22); the release ran the main and density rules (590), run 23 the extra rules too (862) | run 24 |
+| DRC of `iboc_chip` | clean | `signoff` drc passes (3 of 3 items; core and the kit's pads as black boxes, 857 Pad.fR noted); global Metal2 36.63% (run 22) | run 24 |
+| Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them) | `make scan-sim`, run 24 |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
-| Bench on RTL and the final netlist | every run passes | 12 of 12 on RTL and at gate level | `signoff` bench and gatesim, run 23 |
-| Mutants, coverage | 90% lines and branches | mutants 93.3% (control 95.0%); 98.47% lines, 98.51% branches | `signoff`, run 23 |
-| Crossings | entries for every crossing | pass | run 23 |
-| LVS of `iboc_chip` | clean | clean, on the signed-off core | run 23 |
+| Bench on RTL and the final netlist | every run passes | 12 of 12 on RTL and at gate level | `signoff` bench and gatesim, run 24 |
+| Mutants, coverage | 90% lines and branches | mutants 93.3% (control 95.0%); 98.47% lines, 98.51% branches | `signoff`, run 24 |
+| Crossings | entries for every crossing | pass | run 24 |
+| LVS of `iboc_chip` | clean | clean, on the signed-off core | run 24 |
 
 The table below gives the core in its functional and test modes at the
-slow and fast corners, from run 23's signoff run. IR is the worst static
+slow and fast corners, from run 24's signoff run (equal to run 23's). IR is the worst static
 drop at the typical corner as signoff measures it (1.0 times each mode's
 power), against the core's share of 0.32%.
 
@@ -160,7 +158,7 @@ timing of both levels, shift-mode IR drop and detours at global route).
 core alone (with `-j $(SIGNOFF_JOBS)`, 6 by default, to stay within the
 machine's memory), then the chip's whole `signoff` beside the scan
 simulation, and the own checks after the chip. The core's run peaks at
-about 33 GB and the chip's at about 45 GB (run 23), so a machine of 47 GB
+about 35 GB and the chip's at about 46 GB (run 24), so a machine of 47 GB
 needs some swap beside them. `make handoff HANDOFF_RUN=N` packs the views of both
 levels for chip integration with a manifest and reads each back,
 `make pad-list` writes `doc/pad_list.rst` from the chip database, and
