@@ -108,7 +108,23 @@ detours at global route              119              119
 Figures of the core's modes and corners other than the worst are read
 from ``build/signoff/iboc_core/report.json`` of this run.
 
-3 Memory
+3 Hand-off views
+================
+
+``make handoff HANDOFF_DEPENDS= HANDOFF_RUN=24`` packed run 24's build
+as it stood, in 2 min 13 s::
+
+    PASS layout_iboc_chip: build/handoff/iboc_chip/iboc_chip.gds: iboc_chip (0,0;3498,3498), 370 cells, 21 masters, 1582130 fill shapes, 24 seal ring shapes
+    HANDOFF PASS: 22 files in build/handoff, commit a2db86fef519b604c869c2e75aa0e9188b57bbc4, run 24
+
+Its own OpenSTA read-back of the core gives func setup +0.231 ns and hold
++0.143 ns at the slow corner, as signoff does. At the fast corner it reads
+func setup +5.559 ns against signoff's +6.069 ns. Its session is its own
+(the hand-off SPEF, the flow's libraries of the corner, the SDC as
+handed off), and the two worst paths were not compared, so the cause is
+not known; fast-corner setup has over 5 ns to spare in both.
+
+4 Memory
 ========
 
 Sampled every 20 s. The core's run left at least 12.3 GB of the machine
@@ -120,7 +136,7 @@ left. The swap file took 104 kB. The chip's sign-off therefore needs
 about 46 GB with the scan simulation beside it, which a machine of 47 GB
 only just holds.
 
-4 Not run or left open
+5 Not run or left open
 ======================
 
 - The shift variants run power and IR only (``make check-shift-ir``).

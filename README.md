@@ -32,6 +32,8 @@ in 208 minutes (`runs/r14_release_1_0.rst`):
   simulation, its figures within the record.
 - The scan simulation and every own check pass, but `check-detours`
   (119 nets, listed), so make ends with that check's failure.
+- `make handoff HANDOFF_RUN=24` packs the 22 hand-off views of run 24
+  with their manifest and reads each back (HANDOFF PASS).
 
 The chip's run needs about 44 GB at its peak (run 24: 43.9 GB in its own
 process, 1.8 GB of the machine left beside the scan simulation), so a
