@@ -764,12 +764,16 @@ func, 25.11 mW in random-fill shift), against the core's share of 0.32%.
 Mode     Corner   Setup      Hold       Static drop, VDD
 ======== ======== ========== ========== =====================
 func     slow     +0.231 ns  +0.143 ns  0.103% (run 24)
-func     fast     +6.069 ns  +0.037 ns
+func     fast     +5.558 ns  +0.037 ns
 shift    slow     +1.301 ns  +0.311 ns  0.036% (run 24)
 shift    fast     +2.143 ns  +0.085 ns
 capture  slow     +1.955 ns  +0.317 ns  (as shift)
 capture  fast     +5.702 ns  +0.085 ns
 ======== ======== ========== ========== =====================
+
+Setup and hold are the worst over registers and output ports. The func
+setup at the fast corner is the output ``spi_miso`` (+5.558 ns); the worst
+at a register there is +6.069 ns (``spi_mosi`` to ``u_spi.hold_addr[0]``).
 
 9 Port budgets of iboc_core
 ===========================

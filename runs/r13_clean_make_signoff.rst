@@ -131,7 +131,9 @@ entry, run 22's views, equal to run 23's).
 
 The README and the specification gave +5.558 ns of func setup at the fast
 corner. That figure was run 20's. Runs 22 and 23 read +6.069 ns (an SPI
-input to ``u_spi.hold_addr[0]``), and both tables now say so.
+input to ``u_spi.hold_addr[0]``), and both tables now say so. (Corrected
+in run 24's record: +5.558 ns is the output setup at ``spi_miso`` in runs
+20 to 24, and +6.069 ns the worst at a register.)
 
 6 Not run or left open
 ======================

@@ -119,10 +119,16 @@ as it stood, in 2 min 13 s::
 
 Its own OpenSTA read-back of the core gives func setup +0.231 ns and hold
 +0.143 ns at the slow corner, as signoff does. At the fast corner it reads
-func setup +5.559 ns against signoff's +6.069 ns. Its session is its own
-(the hand-off SPEF, the flow's libraries of the corner, the SDC as
-handed off), and the two worst paths were not compared, so the cause is
-not known; fast-corner setup has over 5 ns to spare in both.
+func setup +5.559 ns. An OpenSTA session on the hand-off views (fast
+Liberty, fast SPEF, func SDC) found that path: the output ``spi_miso``,
++5.56 ns, which signoff reports as ``output_setup/func/fast`` (+5.5578
+ns), apart from its register setup of +6.069 ns.
+
+Correction: run 23's record took +5.558 ns for run 20's func setup at the
+fast corner and replaced it by +6.069 ns. Both figures stand in runs 20 to
+24: +5.558 ns is the worst setup over registers and outputs (``spi_miso``)
+and +6.069 ns the worst at a register. The README and specification tables
+now give +5.558 ns, with the register figure beside it.
 
 4 Memory
 ========

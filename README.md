@@ -106,14 +106,15 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 | LVS of `iboc_chip` | clean | clean, on the signed-off core | run 24 |
 
 The table below gives the core in its functional and test modes at the
-slow and fast corners, from run 24's signoff run (equal to run 23's). IR is the worst static
-drop at the typical corner as signoff measures it (1.0 times each mode's
-power), against the core's share of 0.32%.
+slow and fast corners, from run 24's signoff run (equal to run 23's).
+Setup and hold are the worst over registers and output ports. IR is the
+worst static drop at the typical corner as signoff measures it (1.0 times
+each mode's power), against the core's share of 0.32%.
 
 | Mode | Corner | Setup | Hold | Slew, capacitance | IR drop |
 |---|---|---|---|---|---|
 | func | slow | +0.231 ns | +0.143 ns | none over | 0.103% (1.24 mV) |
-| func | fast | +6.069 ns | +0.037 ns | none over | |
+| func | fast | +5.558 ns (output `spi_miso`; +6.069 ns at a register) | +0.037 ns | none over | |
 | shift | slow | +1.301 ns | +0.311 ns | none over | 0.036% (0.43 mV) |
 | shift | fast | +2.143 ns | +0.085 ns | none over | |
 | capture | slow | +1.955 ns | +0.317 ns | none over | (as shift) |
