@@ -142,10 +142,30 @@ left. The swap file took 104 kB. The chip's sign-off therefore needs
 about 46 GB with the scan simulation beside it, which a machine of 47 GB
 only just holds.
 
-5 Not run or left open
+5 The core's shift variant, whole
+=================================
+
+After run 24, ``signoff run signoff/iboc_core_shift.toml -j 6 --record``
+ran every check of the core's shift variant on run 24's build (the same
+clone at ``a2db86f``), alone but for a CI run in its last minutes. It
+passed in 87 minutes and wrote the variant's 18 figures to
+``runs/signoff.csv``::
+
+    PASS  power        6 of 6 items passed, 1459 s
+    PASS  ir           2 of 2 items passed, 3900 s
+    PASS  drc          3 of 3 items passed, 5231 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS iboc_core_shift: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its power is 25.11 mW in random-fill shift; every other figure equals the
+core's. The chip's shift variant has not run whole.
+
+6 Not run or left open
 ======================
 
-- The shift variants run power and IR only (``make check-shift-ir``).
+- Inside ``make signoff`` the shift variants run power and IR only
+  (``make check-shift-ir``); the core's variant passed whole apart from
+  make (section 5), the chip's has not run whole.
 - 119 detoured nets at global route stay listed (three attempts).
 - Mutant survivors 26 and 27 (scan path in the core), 105 (core), 95,
   104 and 113 (chip).

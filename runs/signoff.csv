@@ -35,3 +35,21 @@ iboc_core,setup_slack_ns,0.230832
 iboc_core,synth_cells,100870
 iboc_core,timed_endpoints,34527
 iboc_core,wire_length_um,4.08957e+06
+iboc_core_shift,bench_latency_cycles,2892
+iboc_core_shift,bench_shift_fill_from_ns,51526
+iboc_core_shift,bench_shift_fill_to_ns,102726
+iboc_core_shift,bench_symbol_cycles,1948
+iboc_core_shift,cell_area_um2,963270
+iboc_core_shift,core_area_um2,7.26135e+06
+iboc_core_shift,die_area_um2,7.37725e+06
+iboc_core_shift,excepted_endpoints,22397
+iboc_core_shift,exceptions,18
+iboc_core_shift,hold_slack_ns,0.037053
+iboc_core_shift,max_delays_ns,105.872
+iboc_core_shift,multicycles,3
+iboc_core_shift,period_ns,11.111
+iboc_core_shift,power_mw,25.1079
+iboc_core_shift,setup_slack_ns,0.230832
+iboc_core_shift,synth_cells,100870
+iboc_core_shift,timed_endpoints,34527
+iboc_core_shift,wire_length_um,4.08957e+06

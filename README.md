@@ -32,6 +32,8 @@ in 208 minutes (`runs/r14_release_1_0.rst`):
   simulation, its figures within the record.
 - The scan simulation and every own check pass, but `check-detours`
   (119 nets, listed), so make ends with that check's failure.
+- The core's shift variant passed whole after run 24, apart from make:
+  **SIGNOFF PASS iboc_core_shift** (29 checks, 87 minutes, recorded).
 - `make handoff HANDOFF_RUN=24` packs the 22 hand-off views of run 24
   with their manifest and reads each back (HANDOFF PASS).
 
@@ -50,9 +52,11 @@ antenna, power (45.12 mW), IR (0.103%), gatesim, equiv, crossings, mutants
 runs 22 and 23's.
 
 Open:
-- The shift variants (`iboc_core_shift`, `iboc_chip_shift`) run power and
-  IR only (`make check-shift-ir`), since every other check reads the same
-  files as the main configurations; both pass.
+- Inside `make signoff` the shift variants (`iboc_core_shift`,
+  `iboc_chip_shift`) run power and IR only (`make check-shift-ir`), since
+  every other check reads the same files as the main configurations; both
+  pass. The core's variant passed whole apart from make; the chip's has
+  not run whole.
 - 119 nets at global route over three times their span plus 100 um, where
   carrier recovery and the FFT sit on both sides of the loop-state memory
   and of the working-set column (`make check-detours`, run 24; run 15 had
