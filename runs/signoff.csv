@@ -17,6 +17,24 @@ iboc_chip,setup_slack_ns,2.75805
 iboc_chip,synth_cells,45
 iboc_chip,timed_endpoints,112
 iboc_chip,wire_length_um,3317.51
+iboc_chip_shift,bench_latency_cycles,2892
+iboc_chip_shift,bench_shift_fill_from_ns,51526
+iboc_chip_shift,bench_shift_fill_to_ns,102726
+iboc_chip_shift,bench_symbol_cycles,1948
+iboc_chip_shift,cell_area_um2,244.944
+iboc_chip_shift,core_area_um2,7.53996e+06
+iboc_chip_shift,die_area_um2,1.2236e+07
+iboc_chip_shift,excepted_endpoints,101
+iboc_chip_shift,exceptions,16
+iboc_chip_shift,hold_slack_ns,0.66882
+iboc_chip_shift,max_delays_ns,62.222
+iboc_chip_shift,multicycles,3
+iboc_chip_shift,period_ns,11.111
+iboc_chip_shift,power_mw,26.705
+iboc_chip_shift,setup_slack_ns,2.75805
+iboc_chip_shift,synth_cells,45
+iboc_chip_shift,timed_endpoints,112
+iboc_chip_shift,wire_length_um,3317.51
 iboc_core,bench_latency_cycles,2892
 iboc_core,bench_shift_fill_from_ns,51526
 iboc_core,bench_shift_fill_to_ns,102726
