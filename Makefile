@@ -86,12 +86,19 @@ SIGNOFF_ARGS        ?=
 # still overlapped (43.4 GB) while every tool ran one at a time, so the
 # chip keeps -j 6, runs beside the scan simulation alone (about 1 GB), and
 # the own checks follow it. On a machine of 47 GB, some swap guards the peak.
+#
+# The shift variants run whole and alone after the chip, since they hold
+# as much memory as the levels. The chip counts the core at the power of
+# the core's latest whole run on the same GDS, whichever mode that was, so
+# each chip run follows the core run of its own mode. The variants' power
+# and IR runs (check-shift-ir) are then left out of the own checks.
 # Each step's output is printed whole when it ends.
 SIGNOFF_JOBS        ?= 6
-SIGNOFF_OWN_CHECKS  ?= $(OWN_CHECKS)
+SIGNOFF_OWN_CHECKS  ?= $(filter-out check-shift-ir,$(OWN_CHECKS))
 SIGNOFF_AFTER_CORE  := signoff-chip-checks signoff-scan-sim
 
-.PHONY: signoff-core signoff-chip signoff-own-checks $(SIGNOFF_AFTER_CORE)
+.PHONY: signoff-core signoff-core-shift signoff-chip signoff-chip-shift signoff-own-checks \
+        $(SIGNOFF_AFTER_CORE)
 
 signoff: final views chip chip-image
 	@status=0; \
@@ -102,14 +109,22 @@ signoff: final views chip chip-image
 signoff-chip-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-chip || status=1; \
+	$(MAKE) --no-print-directory signoff-core-shift || status=1; \
+	$(MAKE) --no-print-directory signoff-chip-shift || status=1; \
 	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
 	exit $$status
 
 signoff-core:
 	signoff run signoff/iboc_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_core
 
+signoff-core-shift:
+	signoff run signoff/iboc_core_shift.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_core_shift
+
 signoff-chip:
 	signoff run signoff/iboc_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_chip
+
+signoff-chip-shift:
+	signoff run signoff/iboc_chip_shift.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_chip_shift
 
 signoff-scan-sim:
 	$(MAKE) --no-print-directory scan-sim

@@ -43,7 +43,7 @@ check-flat-timing:
 check-detours:
 	openroad -no_init -python -exit flow/scripts/count_detours.py $(CHECKS_GRT_ODB) $(DETOUR_BOUND)
 
-# Core first, then chip
+# Power and IR of both shift variants, core first (make signoff runs them whole)
 check-shift-ir:
 	signoff run signoff/iboc_core_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_core_shift
 	signoff run signoff/iboc_chip_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_chip_shift

@@ -4,9 +4,10 @@
 include = "signoff/iboc_chip.toml"
 
 # Random-fill shift workload
-# The core block's power is taken from the best earlier run of iboc_core on
-# the same GDS. A whole run outranks the partial shift run, so the block
-# counts at its functional power unless macro_mw gives its shift figure.
+# The core block counts with the power of the core's latest whole run on
+# the same GDS, so the core's whole shift run must come just before this one
+# (make signoff keeps that order). After only a partial shift run of the
+# core, the block counts at its functional power.
 [power]
 mode     = "shift"
 workload = "+test=shiftfill"

@@ -15,6 +15,8 @@ from that mode's own SDC, and this script joins the models of one corner:
 - a pin's capacitance is the largest of the modes;
 - lookup-table templates are renamed per mode, so that equal names with
   different indices cannot clash.
+- each pin's timing groups are sorted by their text, since
+  write_timing_model gives some pins' arcs in a varying order.
 
 The script stops on anything that it does not expect: pins that differ in
 direction or in presence, a missing cell, or unbalanced braces.
@@ -231,6 +233,15 @@ def main():
                 if isinstance(item, str) and re.match(r'\s*capacitance\s*:', item):
                     indent = item[:len(item) - len(item.lstrip())]
                     pin.items[index] = f"{indent}capacitance : {capacitance};"
+
+    # Arcs in a fixed order
+    for pin in lead_pins.values():
+        slots = [index for index, item in enumerate(pin.items)
+                 if isinstance(item, Group) and item.kind() == "timing"]
+        ordered = sorted((pin.items[index] for index in slots),
+                         key=lambda timing: "\n".join(line.strip() for line in timing.text().splitlines()))
+        for index, timing in zip(slots, ordered):
+            pin.items[index] = timing
 
     lead.header = re.sub(r'library\s*\(\s*[^)]*\)', f"library ({args.name})", lead.header)
     with open(args.out, "w") as handle:
