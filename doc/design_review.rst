@@ -239,5 +239,10 @@ W1   A weak fresh station at +/-50 Hz is unlocked   serious  The equalizer updat
      degrees, which the decision-directed update                                                          jobs
      cannot leave, so 1 to 4 hard-decision errors
      stayed in every later block (25 of 32 seeds).
+S1   A write frame sent after ``rst_n`` rises       minor    Specification, section 6.2, states the       bench ``spi``: with ``clk_core`` stopped
+     but before ``clk_core`` runs is applied once            SPI port's exception: one frame is held      after ``rst_n``, a read gives 0 and a
+     the clock starts, while section 6.2 said that           while the register file waits for            write is applied once the clock starts
+     no port accepts a transfer while the logic              ``clk_core``, and a second frame replaces
+     behind it is in reset.                                  it. The RTL is unchanged.
 ==== ============================================== ======== ============================================ =========================================
 

@@ -351,9 +351,10 @@ the 200 ns minimum between frames, and the vector cases keep it high for
 550 ns.
 
 A write frame sent after ``rst_n`` rises but before ``clk_core`` runs is
-applied once the clock starts. This has been reasoned from the RTL and not
-simulated, and it may conflict with the rule of the specification (section
-6.2) that no port accepts a transfer while the logic behind it is in reset.
+held and applied once the clock starts, and a read frame sent then returns
+0. The specification (section 6.2) now states this exception, and the
+bench's ``spi`` case checks it at the pins. The start-up sequence above
+starts both clocks before the release, which avoids it.
 
 Up to run 20 the SPI inputs were constrained against the rising edge of
 ``spi_sck``. They now count from the falling edge, on which a mode-0 host

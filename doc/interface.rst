@@ -77,7 +77,8 @@ taken within 8 ``clk_core`` cycles after the 8th rising edge of ``spi_sck``. A
 write takes effect within 8 ``clk_core`` cycles after the 32nd rising edge.
 A frame that ends before its 32nd rising edge writes nothing, and bits after
 the 32nd are ignored. ``spi_csn`` must be high for at least 200 ns between
-frames. The first frame after ``rst_n`` is released works like any other.
+frames. The first frame after ``rst_n`` is released works like any other
+once ``clk_core`` runs (specification, section 6.2).
 
 3 Registers
 ===========

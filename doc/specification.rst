@@ -480,8 +480,16 @@ ends of both crossing FIFOs. After any reset the front-end receive drops
 words until the next header, and carrier recovery discards an unfinished
 block and ignores words until a header, so the two sides of the sample FIFO
 never disagree about framing. No port accepts a transfer while the logic
-behind it is in reset. In test mode the synchronizers are bypassed and
-``rst_n`` drives the resets directly.
+behind it is in reset, with one exception at the SPI port. Its transaction
+logic leaves reset with ``rst_n`` and ``spi_csn``, while the register file
+and the ``clk_core`` end of the SPI handshake leave it two ``clk_core``
+cycles after ``rst_n`` rises. While ``clk_core`` is stopped after the
+release, the SPI logic therefore holds one frame. A write frame takes effect
+within 8 ``clk_core`` cycles after the clock starts, and a read frame returns
+0 in all 32 bits. A second frame before ``clk_core`` runs replaces the held
+address, and a second write cancels the first, so the host must start
+``clk_core`` before it sends more than one frame. In test mode the
+synchronizers are bypassed and ``rst_n`` drives the resets directly.
 
 6.3 Modes
 ---------

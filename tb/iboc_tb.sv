@@ -128,6 +128,7 @@ module iboc_tb;
   // ==========================================================================
 
   string case_name   = "";
+  bit    vector_case = 1'b0;
   string test_name   = "";
   string cases_dir   = "tests/cases";
   real   core_period = 11.111;
@@ -812,6 +813,8 @@ module iboc_tb;
     check_fifo_overrun();
     if (!failed)
       check_read_in_reset();
+    if (!failed)
+      check_early_frames();
     spi_gap = SPI_GAP;
   endtask
 
@@ -880,6 +883,59 @@ module iboc_tb;
     expect_register(ADDRESS_CONTROL, 16'hffff, 16'h0001, "CONTROL after a read in reset and capture");
     expect_register(ADDRESS_IRQ_MASK, 16'hffff, 16'h0000, "IRQ_MASK after a read in reset and capture");
     expect_irq(1'b0, "after a read in reset and capture");
+  endtask
+
+  // ==========================================================================
+  // SPI frames before clk_core runs
+  // ==========================================================================
+
+  // clk_core off after the early write
+  localparam real STOPPED_TIME = 2000.0;
+
+  // rst_n rises while clk_core is stopped. spi_csn releases the SPI frame
+  // logic at once, but the register file and the clk_core half of the
+  // handshake leave reset only at the second clk_core edge, so a frame sent
+  // now waits in the spi_sck half until the clock starts.
+  task automatic reset_with_core_stopped();
+    core_running = 1'b0;
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    last_reset_edge = $realtime;
+    #(spi_gap);
+  endtask
+
+  task automatic early_read(input logic [6:0] address, input logic [15:0] expected, input string step);
+    logic [31:0] received;
+    spi_frame({1'b1, address, 8'h00, 16'h0000}, 32, received);
+    $display("%0.3f ns: spiearly, %s: read of %02h gives %08h", $realtime, step, address, received);
+    if (received !== {16'h0000, expected})
+      fail($sformatf("spiearly, %s: read of %02h gives %08h, expected %08h",
+                     step, address, received, {16'h0000, expected}));
+  endtask
+
+  // A read with clk_core stopped has no register behind it and returns 0.
+  // One write is held and takes effect once clk_core runs. The two run
+  // after separate resets, because a later frame replaces the held address.
+  task automatic check_early_frames();
+    $display("spiearly: a read of ID after rst_n rises with clk_core stopped");
+    reset_with_core_stopped();
+    early_read(ADDRESS_ID, 16'h0000, "clk_core stopped");
+    core_running = 1'b1;
+    #(spi_gap);
+    early_read(ADDRESS_ID, 16'h1b0c, "clk_core running");
+    if (failed)
+      return;
+
+    $display("spiearly: a write of IRQ_MASK after rst_n rises with clk_core stopped");
+    reset_with_core_stopped();
+    write_register(ADDRESS_IRQ_MASK, 16'h007f, 32);
+    #(STOPPED_TIME);
+    $display("%0.3f ns: spiearly: clk_core starts", $realtime);
+    core_running = 1'b1;
+    #(spi_gap);
+    early_read(ADDRESS_IRQ_MASK, 16'h007f, "write sent with clk_core stopped");
+    expect_irq(1'b0, "spiearly, IRQ_MASK written with STATUS clear");
   endtask
 
   // ==========================================================================
@@ -1478,6 +1534,98 @@ module iboc_tb;
                      retune_edges, range_edges));
     else
       $display("group order: both raised spi_irq %0d test_clk edges after the header", range_edges);
+    if (!failed)
+      run_group_stop(range_edges);
+  endtask
+
+  // ==========================================================================
+  // Group 1 across a stop in mid-round
+  // ==========================================================================
+
+  localparam int STOP_CYCLES = 16;
+
+  // One header, offered to the group 0 edge as above. test_clk stops low
+  // after the falling edge that follows rising edge stop_edges, counted from
+  // the header's edge, and test_mode falls there. The result counts the
+  // clk_core edges from the restart to the one that raises spi_irq, or is -1.
+  task automatic header_then_stop(input logic [15:0] header, input int stop_edges, output int cycles);
+    int taken;
+    cycles = -1;
+    @(negedge test_clk);
+    while (edges_since_release() % 4 != 0)
+      @(negedge test_clk);
+    fe_data  = header;
+    fe_valid = 1'b1;
+    fe_sob   = 1'b1;
+    @(negedge test_clk);
+    taken    = edges_since_release();
+    fe_valid = 1'b0;
+    fe_sob   = 1'b0;
+    while (edges_since_release() - taken < stop_edges)
+      @(posedge test_clk);
+    test_running = 1'b0;
+    @(negedge test_clk);
+    #(TEST_HALF);
+    test_mode    = 1'b0;
+    core_running = 1'b1;
+    fe_running   = 1'b1;
+    for (int cycle = 1; cycle <= STOP_CYCLES && cycles < 0; cycle++) begin
+      @(posedge clk_core);
+      #(SAMPLE_HOLD);
+      if (spi_irq === 1'b1)
+        cycles = cycle;
+    end
+    #(spi_gap);
+  endtask
+
+  // The stop falls after the group 0 edge at which the front end takes the
+  // header word, half a test_clk period before group 1 would take it from
+  // there. SLOT_RANGE, raised by the front end at that edge, then reaches
+  // spi_irq at the second clk_core edge, through STATUS. Carrier recovery
+  // must leave the header until the first clk_core edge, so
+  // RETUNE_UNEXPECTED takes one edge more.
+  task automatic run_group_stop(input int range_edges);
+    int stop_edges    = range_edges - 8;
+    int range_cycles  = -1;
+    int retune_cycles = -1;
+    if (stop_edges < 0 || stop_edges % 4 != 0) begin
+      fail($sformatf("group stop: SLOT_RANGE took %0d test_clk edges, where the bench expects two rounds past a group 0 edge",
+                     range_edges));
+      return;
+    end
+    $display("group stop: test_mode falls after the falling test_clk edge %0d edges past the header", stop_edges);
+
+    // rst_n is driven here, not by pulse_reset, whose release compares
+    // $realtime with a stored sum and was missed by rounding in this run.
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    #(SPI_GAP);
+    group_base = test_rises;
+
+    write_register(ADDRESS_IRQ_MASK, 16'h0001, 32);
+    write_register(ADDRESS_SLOT_EN0, 16'h0002, 32);
+    expect_irq(1'b0, "group stop, before the slot 127 header");
+    enter_capture();
+    header_then_stop(16'h007f, stop_edges, range_cycles);
+
+    write_register(ADDRESS_STATUS, 16'h0001, 32);
+    write_register(ADDRESS_IRQ_MASK, 16'h0020, 32);
+    expect_irq(1'b0, "group stop, before the slot 1 header");
+    enter_capture();
+    header_then_stop(16'h0081, stop_edges, retune_cycles);
+    if (failed)
+      return;
+
+    if (range_cycles != 2)
+      fail($sformatf("group stop: SLOT_RANGE raised spi_irq at clk_core edge %0d after the stop, expected 2",
+                     range_cycles));
+    else if (retune_cycles != 3)
+      fail($sformatf("group stop: RETUNE_UNEXPECTED raised spi_irq at clk_core edge %0d after the stop, expected 3; group 1 took the header before its own test_clk edge",
+                     retune_cycles));
+    else
+      $display("group stop: spi_irq at clk_core edge %0d (SLOT_RANGE) and %0d (RETUNE_UNEXPECTED)",
+               range_cycles, retune_cycles);
   endtask
 
   // ==========================================================================
@@ -1525,9 +1673,12 @@ module iboc_tb;
     spi_csn = 1'b1;
 
     // The shift fill may run alone, with its own short functional check.
-    if (case_name != "")
+    // The spiearly case runs the early frames of the spi case alone, without
+    // vectors.
+    vector_case = (case_name != "" && case_name != "spiearly");
+    if (vector_case)
       load_case();
-    else if (test_name != "shiftfill")
+    else if (case_name == "" && test_name != "shiftfill")
       fail("no +case=NAME given");
 
     if (!failed && test_name == "scan")
@@ -1557,12 +1708,14 @@ module iboc_tb;
       // The first word is taken at the third fe_clk edge after release, the
       // first one after the two-stage reset synchronizer lets go.
       @(posedge fe_clk);
-      if (case_name != "")
+      if (vector_case)
         run_stimulus();
+      else if (case_name == "spiearly")
+        check_early_frames();
       else
         check_rejected_header();
     end
-    if (!failed && case_name != "")
+    if (!failed && vector_case)
       finish_run();
     else if (!failed)
       finish_quiet();
