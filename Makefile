@@ -18,6 +18,7 @@ help:
 	@echo "make fft-test    FFT unit test at FFT_MULTS 2, 3 and 4"
 	@echo "make tb-all      every bench run under Verilator"
 	@echo "make bench-fft4  the chip bench with FFT_MULTS = 4"
+	@echo "make prove-mutants  equivalence proofs of the surviving mutants"
 	@echo "make place       iboc_core through detailed placement"
 
 include tb/tb.mk
@@ -31,6 +32,7 @@ include tb/scan/scan.mk
 include mk/views.mk
 include mk/chip.mk
 include mk/handoff.mk
+include tests/formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Model and vectors
@@ -65,7 +67,7 @@ early: global_place chip-synth
 	signoff run signoff/iboc_core.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/iboc_chip.toml --early $(CHIP_SYNTH)
 
-test ci: model-test signoff-ci flow-ci early
+test ci: model-test prove-mutants signoff-ci flow-ci early
 
 # ----------------------------------------------------------------------------
 # Every level to GDS, then the whole sign-off and the own checks
