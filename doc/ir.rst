@@ -41,10 +41,11 @@ its supply pins and reported as one pin (``u_core``) at its centre. The
 chip's figures rest on that abstract and are estimates. The pads' own
 current is left out, as ``signoff`` does.
 
-Note that ``iboc_chip_shift`` counts the block at its functional power
-(45.1 mW in run 22). ``signoff`` takes a block's power from the block's whole run,
-and only the functional run of ``iboc_core`` is whole. The chip's shift
-figures are therefore those of the functional run, which bounds them.
+Note that ``signoff`` counts the block at the power of the core's latest
+whole run on the same GDS, whatever its mode. ``make signoff`` therefore
+runs the core's shift variant whole just before the chip's, so that the
+chip's shift run counts the block at its shift power (25.1 mW on run 24's
+build).
 
 3 Results
 =========
@@ -59,15 +60,16 @@ one cell.
 
 Every rail of both modes meets its share. The largest use is the core's
 functional VDD rail, at 32% of its 0.40%. Both levels together reach
-0.220% of the 2% limit on VDD in functional mode (run 22). Against run 11
+0.220% of the 2% limit on VDD in functional mode (run 24). Against run 11
 the core's functional drop at 1.0 times power fell from 1.260 to 1.236 mV
 on VDD and from 1.071 to 0.823 mV on VSS.
 
-The chip's drop at the core's shift power (24.9 mW) follows by the same
-linearity. It is 0.60 mV (0.050%) on VDD and 0.48 mV (0.040%) on VSS at
-1.25 times power, against 1.096 mV and 0.871 mV in the table. Both are
-estimates scaled from run 22. No chip run at the core's shift power was
-made.
+Runs 22 to 24 share the core's layout, and their functional figures and
+the core's shift figures are equal. The table and the maps are drawn from
+run 24's build, with each shift variant run whole after the run. The
+chip's shift rows count the block at its shift power, and agree with the
+0.60 mV and 0.48 mV that run 22 had estimated by linearity. Section 4
+reads run 22's files.
 
 4 Worst points
 ==============
@@ -189,35 +191,35 @@ to its own worst drop.
 
 .. figure:: ir/iboc_core_func_vdd.png
 
-   ``iboc_core``, functional, VDD (run 22)
+   ``iboc_core``, functional, VDD (run 24)
 
 .. figure:: ir/iboc_core_func_vss.png
 
-   ``iboc_core``, functional, VSS (run 22)
+   ``iboc_core``, functional, VSS (run 24)
 
 .. figure:: ir/iboc_core_shift_vdd.png
 
-   ``iboc_core``, shift, VDD (run 22)
+   ``iboc_core``, shift, VDD (run 24)
 
 .. figure:: ir/iboc_core_shift_vss.png
 
-   ``iboc_core``, shift, VSS (run 22)
+   ``iboc_core``, shift, VSS (run 24)
 
 .. figure:: ir/iboc_chip_func_vdd.png
 
-   ``iboc_chip``, functional, VDD (run 22, estimate)
+   ``iboc_chip``, functional, VDD (run 24, estimate)
 
 .. figure:: ir/iboc_chip_func_vss.png
 
-   ``iboc_chip``, functional, VSS (run 22, estimate)
+   ``iboc_chip``, functional, VSS (run 24, estimate)
 
 .. figure:: ir/iboc_chip_shift_vdd.png
 
-   ``iboc_chip``, shift, VDD, block at functional power (run 22, estimate)
+   ``iboc_chip``, shift, VDD, block at shift power (run 24, estimate)
 
 .. figure:: ir/iboc_chip_shift_vss.png
 
-   ``iboc_chip``, shift, VSS, block at functional power (run 22, estimate)
+   ``iboc_chip``, shift, VSS, block at shift power (run 24, estimate)
 
 6 Regeneration
 ==============
@@ -229,6 +231,5 @@ under ``IR_MAPS_SIGNOFF`` (default ``build/signoff``), and the limits from
 ``signoff/*.limits.toml``. A missing or unreadable file, an unparsed line,
 or a worst pin that differs from the worst drop in the solver's log stops
 it with an error before any file is written. The maps and the table above
-were drawn from run 22 (run 21's routing with the fill of ``ef5c4a9``; the
-chip's straps moved into the core's lanes, which changed the chip's drop by
-under 0.01 mV).
+were drawn from run 24 (``a2db86f``), with ``IR_MAPS_SIGNOFF`` pointing at
+its whole runs of all four configurations.
