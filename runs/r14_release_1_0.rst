@@ -158,14 +158,15 @@ passed in 87 minutes and wrote the variant's 18 figures to
     SIGNOFF PASS iboc_core_shift: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Its power is 25.11 mW in random-fill shift; every other figure equals the
-core's. The chip's shift variant has not run whole.
+core's. The chip's shift variant ran whole afterwards
+(``runs/r15_shift_variants.rst``).
 
 6 Not run or left open
 ======================
 
 - Inside ``make signoff`` the shift variants run power and IR only
   (``make check-shift-ir``); the core's variant passed whole apart from
-  make (section 5), the chip's has not run whole.
+  make (section 5), the chip's afterwards (``runs/r15_shift_variants.rst``).
 - 119 detoured nets at global route stay listed (three attempts).
 - Mutant survivors 26 and 27 (scan path in the core), 105 (core), 95,
   104 and 113 (chip).

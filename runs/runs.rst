@@ -259,3 +259,7 @@ nets). The netlist, DEF and LEF equal run 23's byte for byte, the GDS
 differs only in its time stamps (``strmcmp``), and the Liberty views only
 in the order of ``rst_n``'s timing groups (see
 ``runs/r14_release_1_0.rst``).
+After the run, on its build, each shift variant ran whole with
+``--record`` (``iboc_core_shift`` 87 minutes, ``iboc_chip_shift`` 60
+minutes, both SIGNOFF PASS; see ``runs/r14_release_1_0.rst`` and
+``runs/r15_shift_variants.rst``).

@@ -32,8 +32,10 @@ in 208 minutes (`runs/r14_release_1_0.rst`):
   simulation, its figures within the record.
 - The scan simulation and every own check pass, but `check-detours`
   (119 nets, listed), so make ends with that check's failure.
-- The core's shift variant passed whole after run 24, apart from make:
-  **SIGNOFF PASS iboc_core_shift** (29 checks, 87 minutes, recorded).
+- Both shift variants passed whole on run 24's build after the run,
+  apart from make: **SIGNOFF PASS iboc_core_shift** (29 checks, 87
+  minutes) and **SIGNOFF PASS iboc_chip_shift** (30 checks, 60 minutes),
+  both recorded (`runs/r14_release_1_0.rst`, `runs/r15_shift_variants.rst`).
 - `make handoff HANDOFF_RUN=24` packs the 22 hand-off views of run 24
   with their manifest and reads each back (HANDOFF PASS).
 
@@ -51,27 +53,35 @@ antenna, power (45.12 mW), IR (0.103%), gatesim, equiv, crossings, mutants
 (93.3%) and coverage (98.47% lines, 98.51% branches). Every figure equals
 runs 22 and 23's.
 
+Since `70ad7d2`, `make signoff` runs both shift variants whole, after
+the chip, in the order core, chip, core shift, chip shift, because
+`signoff` counts the core block in the chip at the power of the core's
+latest whole run. Release 1.0's make signoff ran them as power and IR
+only (`make check-shift-ir`). The specification, section 6.2, now states
+that the SPI port holds one frame while `clk_core` is stopped after
+`rst_n` (checked by the bench's `spi` case; the RTL is unchanged).
+
 Open:
-- Inside `make signoff` the shift variants (`iboc_core_shift`,
-  `iboc_chip_shift`) run power and IR only (`make check-shift-ir`), since
-  every other check reads the same files as the main configurations; both
-  pass. The core's variant passed whole apart from make; the chip's has
-  not run whole.
+- `make signoff` in its new form has not yet run from a clean checkout.
+  From run 24's step times it should take about 300 minutes with
+  `--release` (208, less 19 for the partial shift runs, plus about 52 for
+  the core's variant and 60 for the chip's); this is an estimate.
 - 119 nets at global route over three times their span plus 100 um, where
   carrier recovery and the FFT sit on both sides of the loop-state memory
   and of the working-set column (`make check-detours`, run 24; run 15 had
   298).
-- Mutant survivors 26 and 27 of the core change only the scan path, which
-  RTL without chains cannot show, and 105 (core), 95, 104 and 113 (chip)
-  alter logic that no reachable state uses. Survivor 101 is now caught by
-  the `spi` case.
+- Mutant survivors: 27 of run 24's core draw is now caught by the
+  `test=scan,case=spi` run (core 96.7%, 29 of 30, in `signoff run --only
+  mutants` on run 24's build with the new bench). 26, 105 (core), 95, 104
+  and 113 (chip) change no output, which `make prove-mutants` proves by
+  k-induction for each against a copy of its unit. `signoff`'s own proofs
+  do not settle them, so its mutants check still lists them.
 - Capture mode's output hold is not simulated (the scan simulation
   covers shift).
 - The chip's sign-off leaves little of a 47 GB machine free (see above).
-- A write frame sent after `rst_n` rises but before `clk_core` runs is
-  applied once the clock starts. This is reasoned from the RTL, not
-  simulated, and may conflict with the specification, section 6.2
-  (`doc/integration.rst`, section 8).
+- A second call of the bench's `pulse_reset` in one run was seen not to
+  release `rst_n` (its release time is compared with a stored sum). The
+  new checks drive `rst_n` themselves; the cause is not settled.
 
 Figures below name their run; `runs/runs.rst` and the records in `runs/`
 give the details.
@@ -98,7 +108,7 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 | Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 24 |
 | Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 24 |
 | IR drop, func | 0.32% (core), 1.28% (chip) | core 0.103% (1.24 mV at 45.12 mW); chip 0.073% (0.88 mV at 55.24 mW) | run 24 |
-| IR drop, shift (random fill) | 0.32% (core) | core 0.036% (0.43 mV at 25.11 mW) | `make check-shift-ir`, run 24 |
+| IR drop, shift (random fill) | 0.32% (core), 1.28% (chip) | core 0.036% (0.43 mV at 25.11 mW); chip 0.041% (0.49 mV, block at 25.11 mW, 26.71 mW in all) | whole shift runs on run 24's build |
 | DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes; Metal2 40.97%, TopMetal2 30.81% outside the chip's strap lanes, run 22); the release ran the main and density rules (590), run 23 the extra rules too (862) | run 24 |
 | DRC of `iboc_chip` | clean | `signoff` drc passes (3 of 3 items; core and the kit's pads as black boxes, 857 Pad.fR noted); global Metal2 36.63% (run 22) | run 24 |
 | Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them) | `make scan-sim`, run 24 |
@@ -131,14 +141,14 @@ Open items stand in `signoff/pending`, with their reasons.
 The project is signed off only by the installed `signoff` command (version
 1.6d), and only its `SIGNOFF PASS` counts. It also needs Yosys, OpenROAD
 with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA, Verilator, Icarus
-Verilog, KLayout, Python 3 with NumPy and pytest, and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+Verilog, KLayout, SymbiYosys with Yices, Python 3 with NumPy and pytest,
+and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Test command
 
     bash .ci/run
 
-It runs `make test`: the model tests, `signoff run --only
+It runs `make test`: the model tests, the mutant proofs, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the flow of `iboc_core`
 through global placement and scan stitching with its constraint, macro,
 supply, floorplan and scan-chain checks, and `signoff run --early` on the
@@ -161,12 +171,15 @@ slow and fast corners, with each output port held for two `test_clk`
 periods at least. `make own-checks` runs the project's own checks
 (four-state reset, utilization, `fe_clk` insertion, hold-buffer area, flat
 timing of both levels, shift-mode IR drop and detours at global route).
+`make prove-mutants` proves that each listed mutant survivor changes no
+output of its unit (sby, k-induction).
 `make signoff` builds every level to GDS and runs the whole `signoff` on the
 core alone (with `-j $(SIGNOFF_JOBS)`, 6 by default, to stay within the
 machine's memory), then the chip's whole `signoff` beside the scan
-simulation, and the own checks after the chip. The core's run peaks at
-about 35 GB and the chip's at about 46 GB (run 24), so a machine of 47 GB
-needs some swap beside them. `make handoff HANDOFF_RUN=N` packs the views of both
+simulation, then each shift variant whole and alone (core, then chip), and
+the own checks last (without their shift-mode power and IR runs). The
+core's run peaks at about 35 GB and the chip's at about 46 GB (run 24), so
+a machine of 47 GB needs some swap beside them. `make handoff HANDOFF_RUN=N` packs the views of both
 levels for chip integration with a manifest and reads each back,
 `make pad-list` writes `doc/pad_list.rst` from the chip database, and
 `make ir-maps IR_MAPS_RUN=N` draws the IR maps of `doc/ir.rst` from a
