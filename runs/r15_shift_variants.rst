@@ -117,5 +117,7 @@ gatesim items on the core (303 s) and on the chip.
   and control survivor 105; chip 100% and 85%, survivors 95, 104 and
   113; coverage unchanged at 98.47% of lines and 98.51% of branches), and
   in CI, not in a whole sign-off.
-- A second ``pulse_reset`` in one bench run did not release ``rst_n``; its
-  cause is not settled.
+- While the group check was written, a second ``pulse_reset`` in one
+  bench run was once seen not to release ``rst_n``. A probe run of the
+  committed bench with ``pulse_reset`` in the check's place released it
+  (``+test=scan +case=spi`` passed), so the cause is not known.

@@ -1595,8 +1595,6 @@ module iboc_tb;
     end
     $display("group stop: test_mode falls after the falling test_clk edge %0d edges past the header", stop_edges);
 
-    // rst_n is driven here, not by pulse_reset, whose release compares
-    // $realtime with a stored sum and was missed by rounding in this run.
     rst_n = 1'b0;
     #(RESET_LENGTH);
     rst_n = 1'b1;

@@ -79,9 +79,11 @@ Open:
 - Capture mode's output hold is not simulated (the scan simulation
   covers shift).
 - The chip's sign-off leaves little of a 47 GB machine free (see above).
-- A second call of the bench's `pulse_reset` in one run was seen not to
-  release `rst_n` (its release time is compared with a stored sum). The
-  new checks drive `rst_n` themselves; the cause is not settled.
+- While the new group check was written, a second call of the bench's
+  `pulse_reset` in one run was once seen not to release `rst_n`. A probe
+  run of the committed bench with `pulse_reset` in the check's place
+  released it, so the cause is not known. The new checks drive `rst_n`
+  themselves.
 
 Figures below name their run; `runs/runs.rst` and the records in `runs/`
 give the details.
