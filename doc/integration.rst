@@ -191,8 +191,9 @@ Chain Scan in        Scan out       Group Band         Length
 ===== ============== ============== ===== ============ ======
 
 The ``fe_clk`` and ``spi_sck`` domains take group 0. ``make scan-sim``
-shifted random data through all eight chains of run 21's final netlist at
-zero delay and with SDF at the slow and fast corners, and passed.
+shifted random data through all eight chains of run 24's final netlist at
+zero delay and with SDF at the slow and fast corners, ran one capture
+window after the load, and passed.
 
 5.2 Sequence
 ------------
@@ -225,7 +226,8 @@ before the end of the ``test_clk`` period that follows that edge. The
 outputs carry 5 pF in these modes, and ``sb_*`` and ``sb_clk`` 10 pF. The
 constraints time every output over two periods, which rests on each output
 holding at least two periods. The scan bench measured at least four, in
-shift only, on run 21's netlist.
+shift and around one capture window, on run 24's netlist at zero delay and
+with SDF at both corners.
 
 While ``test_mode`` is high every SRAM is held idle (``A_MEN``, ``A_WEN`` and
 ``A_REN`` low) and the reset synchronizers are bypassed. The SRAMs are
@@ -330,8 +332,6 @@ Detoured nets                  119 nets at global route over three times their  
 Chip sign-off memory           the chip's whole run peaks at 43.9 GB in its own     24         (none)
                                process on a machine of 47 GB (1.8 GB left beside
                                the scan simulation), with swap as a guard
-Capture mode output hold       not simulated, since the scan bench covers shift     (none)     two periods
-                               only
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
 ============================== ==================================================== ========== =================

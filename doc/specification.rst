@@ -533,7 +533,7 @@ cycles, hold on the launching edge (func)       the time step of a rising ``sb_c
 Group clocks to every output: setup over two    the scan shift bench on the final netlist
 ``test_clk`` periods, hold on the launching     (``make scan-sim``): every output port, once
 edge (shift, capture)                           changed, holds for two periods at least, in
-                                                shift mode; capture mode is not simulated
+                                                shift mode and around one capture window
 No hold check to the scan data pins (func,      the chain trace of ``make scan-sim``: every
 capture)                                        scan flop's SCE follows ``scan_en`` through
                                                 buffers and an even number of inverters, or a

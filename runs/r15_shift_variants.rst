@@ -91,7 +91,7 @@ m113_pending_data      equalizer ``pending_data`` loaded every cycle  PASS    3 
 Changes that do reach an output fail the target: ``control_scan_mux``
 with a counterexample, ``control_pack_header`` as UNKNOWN at the
 induction step. ``signoff``'s own proofs still leave the five as
-survivors, since it does not read these proofs (section 6).
+survivors, since it does not read these proofs (section 7).
 
 5 SPI frames before ``clk_core`` runs
 =====================================
@@ -108,10 +108,30 @@ this. ``make tb-all`` passes 12 of 12 runs in 21 s with the build.
 ``signoff run --only bench,gatesim`` on run 24's netlists passed 24 of 24
 gatesim items on the core (303 s) and on the chip.
 
-6 Not run or left open
+6 Output hold around capture
+============================
+
+The scan bench now runs one capture window after the load (``scan_en`` low
+for four ``test_clk`` periods, each group capturing once) and four rounds
+of shift after it, and requires every output to hold four periods across
+that window. On run 24's final netlist the shortest hold is 4 periods
+(50.0 ns) at zero delay and with SDF at both corners::
+
+    output hold around capture: PASS (every output held at least 4 periods; shortest 4)
+
+Chain results, the shift hold figure and the timing checks equal those of
+the old bench. The slow SDF run took 19:42 against 15:46 under heavier
+load, the fast one 20:34 against 20:58. With ``+capture_hold=5`` the
+zero-delay run fails (13 changes held under 5 periods), as does a copy of
+the netlist whose ``spi_irq`` toggles every period in capture.
+
+7 Not run or left open
 ======================
 
 - ``make signoff`` in its new order from a clean checkout.
+- The capture window is not timed, its captured values are not compared,
+  and on run 24's netlist ``sb_last`` captures differently at the slow and
+  fast corners from the same load; the cause was not traced.
 - ``signoff``'s mutants check with the new bench ran as ``--only
   mutants,coverage`` on run 24's build (core 96.7%, 29 of 30, survivor 26
   and control survivor 105; chip 100% and 85%, survivors 95, 104 and

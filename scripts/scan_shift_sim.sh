@@ -10,7 +10,7 @@ netlist=${1:-}
 report=${2:-build/flow/iboc_core/reports/ihp-sg13g2/iboc_core/base/3_3_scan_chains.txt}
 out=${SCAN_SIM_DIR:-build/scan_sim}
 threads=${SCAN_SIM_THREADS:-2}
-# extra plusargs, such as +output_hold=N
+# extra plusargs, such as +output_hold=N or +capture_hold=N
 extra_args=${SCAN_SIM_ARGS:-}
 
 fail() {

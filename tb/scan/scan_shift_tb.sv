@@ -64,6 +64,26 @@ module scan_shift_tb;
     integer     output_index;
     integer     shortest_hold;
 
+    // Output hold around capture
+    // After the load, scan_en is low for four periods, so each group captures
+    // once, and the shift then resumes for four rounds. A hold that overlaps
+    // the capture window must last four periods, since no group clocks twice
+    // in four, and is kept apart from the shift figure. +capture_hold=N asks
+    // for N periods instead of 4. The timing probes stop at the end of the
+    // load, so that their checks stay those of shift mode.
+    localparam CAPTURE_CYCLES = GROUPS;
+    localparam UNLOAD_CYCLES  = 4 * GROUPS;
+    localparam real PERIOD    = 12.5;
+    integer     capture_start;
+    integer     capture_hold;
+    integer     capture_faults;
+    integer     capture_holds [0:OUTPUTS-1];
+    integer     capture_shortest [0:OUTPUTS-1];
+    integer     port_holds;
+    integer     port_shortest;
+    integer     port_unchanged;
+    integer     shortest_capture;
+
     iboc_core dut (
         .clk_core  (clk_core),
         .fe_clk    (fe_clk),
@@ -98,6 +118,29 @@ module scan_shift_tb;
         if (index == 1)  return "spi_miso";
         return "spi_irq";
     endfunction
+
+    function automatic string port_name(input integer index);
+        if (index >= 14) return "ofs_data";
+        if (index >= 4 && index < 12) return "sb_data";
+        return output_name(index);
+    endfunction
+
+    // A change that ends a hold overlapping the capture window
+    task automatic capture_change(input integer index);
+        integer held;
+        held = unchanged_for[index];
+        if (held < capture_hold || held < output_hold) begin
+            capture_faults = capture_faults + 1;
+            if (capture_faults <= 5) begin
+                $display("output %s changed again %0d period(s) after its last change, at cycle %0d, around capture",
+                         output_name(index), held, cycle);
+            end
+        end
+        capture_holds[index] = capture_holds[index] + 1;
+        if (capture_shortest[index] < 0 || held < capture_shortest[index]) begin
+            capture_shortest[index] = held;
+        end
+    endtask
 
     // Timing probes of the SDF runs
     // Icarus applies the SDF delays but evaluates no timing check, so every
@@ -316,6 +359,14 @@ module scan_shift_tb;
         for (output_index = 0; output_index < OUTPUTS; output_index = output_index + 1) begin
             unchanged_for[output_index] = -1;
         end
+        if (!$value$plusargs("capture_hold=%d", capture_hold)) begin
+            capture_hold = GROUPS;
+        end
+        capture_faults = 0;
+        for (output_index = 0; output_index < OUTPUTS; output_index = output_index + 1) begin
+            capture_holds[output_index] = 0;
+            capture_shortest[output_index] = -1;
+        end
 
         // Every chain sees at least as many checked bits as its length.
         pulses = 2 * longest + 16;
@@ -358,9 +409,19 @@ module scan_shift_tb;
         // Test clock cycle n pulses group n mod 4 at its rising edge. A
         // group's inputs change 2 ns after its pulse ends and its outputs
         // are read 1 ns before its next pulse, so falling-edge flops at the
-        // chain heads see stable data too.
-        for (cycle = 0; cycle < GROUPS * pulses; cycle = cycle + 1) begin
+        // chain heads see stable data too. scan_en changes at the same time.
+        capture_start = GROUPS * pulses;
+        for (cycle = 0; cycle < capture_start + CAPTURE_CYCLES + UNLOAD_CYCLES; cycle = cycle + 1) begin
+            if (cycle == capture_start) begin
+                probes_armed = 0;
+            end
             #2.0;
+            if (cycle == capture_start) begin
+                scan_en = 1'b0;
+            end
+            if (cycle == capture_start + CAPTURE_CYCLES) begin
+                scan_en = 1'b1;
+            end
             if (cycle > 0) begin
                 group = (cycle - 1) % GROUPS;
                 pulse = (cycle - 1) / GROUPS + 1;
@@ -380,7 +441,7 @@ module scan_shift_tb;
             #3.25;
             group = cycle % GROUPS;
             pulse = cycle / GROUPS;
-            for (chain = 2 * group; chain < 2 * group + 2; chain = chain + 1) begin
+            for (chain = 2 * group; chain < 2 * group + 2 && pulse < pulses; chain = chain + 1) begin
                 shifted_out[chain][pulse] = sb_data[chain];
             end
             // unchanged_for counts the periods since an output last changed,
@@ -389,16 +450,23 @@ module scan_shift_tb;
             if (cycle > 0) begin
                 for (output_index = 0; output_index < OUTPUTS; output_index = output_index + 1) begin
                     if (sample_now[output_index] !== sample_before[output_index]) begin
-                        if (unchanged_for[output_index] >= 0 && unchanged_for[output_index] < output_hold) begin
-                            hold_faults = hold_faults + 1;
-                            if (hold_faults <= 5) begin
-                                $display("output %s changed again %0d period(s) after its last change, at cycle %0d",
-                                         output_name(output_index), unchanged_for[output_index], cycle);
+                        // scan_en is low in samples capture_start to + 3, and the
+                        // capture pulses show in samples + 1 to + 4.
+                        if (unchanged_for[output_index] >= 0 && cycle >= capture_start
+                            && cycle - unchanged_for[output_index] <= capture_start + CAPTURE_CYCLES) begin
+                            capture_change(output_index);
+                        end else begin
+                            if (unchanged_for[output_index] >= 0 && unchanged_for[output_index] < output_hold) begin
+                                hold_faults = hold_faults + 1;
+                                if (hold_faults <= 5) begin
+                                    $display("output %s changed again %0d period(s) after its last change, at cycle %0d",
+                                             output_name(output_index), unchanged_for[output_index], cycle);
+                                end
                             end
-                        end
-                        if (unchanged_for[output_index] >= 0 &&
-                            (shortest_hold < 0 || unchanged_for[output_index] < shortest_hold)) begin
-                            shortest_hold = unchanged_for[output_index];
+                            if (unchanged_for[output_index] >= 0 &&
+                                (shortest_hold < 0 || unchanged_for[output_index] < shortest_hold)) begin
+                                shortest_hold = unchanged_for[output_index];
+                            end
                         end
                         unchanged_for[output_index] = 1;
                     end else if (unchanged_for[output_index] >= 0) begin
@@ -453,6 +521,50 @@ module scan_shift_tb;
                      hold_faults, output_hold, shortest_hold);
         end
 
+        // Shortest hold per port around capture
+        shortest_capture = -1;
+        port_holds = 0;
+        port_shortest = -1;
+        port_unchanged = -1;
+        for (output_index = OUTPUTS - 1; output_index >= 0; output_index = output_index - 1) begin
+            port_holds = port_holds + capture_holds[output_index];
+            if (capture_shortest[output_index] >= 0 &&
+                (port_shortest < 0 || capture_shortest[output_index] < port_shortest)) begin
+                port_shortest = capture_shortest[output_index];
+            end
+            if (unchanged_for[output_index] >= 0 &&
+                (port_unchanged < 0 || unchanged_for[output_index] < port_unchanged)) begin
+                port_unchanged = unchanged_for[output_index];
+            end
+            if (output_index == 0 || port_name(output_index - 1) != port_name(output_index)) begin
+                if (port_holds == 0 && port_unchanged < 0) begin
+                    $display("output hold around capture, %s: no change in the run", port_name(output_index));
+                end else if (port_holds == 0) begin
+                    $display("output hold around capture, %s: no change, held the last %0d periods (%0.1f ns)",
+                             port_name(output_index), port_unchanged, PERIOD * port_unchanged);
+                end else begin
+                    $display("output hold around capture, %s: shortest %0d periods (%0.1f ns), %0d hold(s)",
+                             port_name(output_index), port_shortest, PERIOD * port_shortest, port_holds);
+                end
+                if (port_shortest >= 0 && (shortest_capture < 0 || port_shortest < shortest_capture)) begin
+                    shortest_capture = port_shortest;
+                end
+                port_holds = 0;
+                port_shortest = -1;
+                port_unchanged = -1;
+            end
+        end
+        if (shortest_capture < 0) begin
+            $display("output hold around capture: FAIL (no output changed)");
+            capture_faults = capture_faults + 1;
+        end else if (capture_faults == 0) begin
+            $display("output hold around capture: PASS (every output held at least %0d periods; shortest %0d)",
+                     capture_hold > output_hold ? capture_hold : output_hold, shortest_capture);
+        end else begin
+            $display("output hold around capture: FAIL (%0d changes held under %0d periods; shortest %0d)",
+                     capture_faults, capture_hold > output_hold ? capture_hold : output_hold, shortest_capture);
+        end
+
 `ifdef SCAN_SDF
         // Smallest margin per group crossing
         for (crossing = 0; crossing < CROSSINGS; crossing = crossing + 1) begin
@@ -473,12 +585,12 @@ module scan_shift_tb;
                  timing_faults, unselected_checks);
 `endif
 
-        if (failed_chains == 0 && hold_faults == 0 && timing_faults == 0) begin
+        if (failed_chains == 0 && hold_faults == 0 && capture_faults == 0 && timing_faults == 0) begin
             $display("SCAN SHIFT PASS");
             $finish;
         end else begin
-            $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d output hold faults, %0d timing faults",
-                     failed_chains, CHAINS, hold_faults, timing_faults);
+            $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d output hold faults, %0d around capture, %0d timing faults",
+                     failed_chains, CHAINS, hold_faults, capture_faults, timing_faults);
             $fatal(1);
         end
     end

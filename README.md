@@ -76,9 +76,11 @@ Open:
   and 113 (chip) change no output, which `make prove-mutants` proves by
   k-induction for each against a copy of its unit. `signoff`'s own proofs
   do not settle them, so its mutants check still lists them.
-- Capture mode's output hold is not simulated (the scan simulation
-  covers shift).
 - The chip's sign-off leaves little of a 47 GB machine free (see above).
+- The scan bench's capture window checks output hold only: the capture
+  cycles are not timed, and the captured values are not compared (on run
+  24's netlist `sb_last` captures differently at the slow and fast
+  corners from the same load, cause not traced).
 - While the new group check was written, a second call of the bench's
   `pulse_reset` in one run was once seen not to release `rst_n`. A probe
   run of the committed bench with `pulse_reset` in the check's place
@@ -113,7 +115,7 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 | IR drop, shift (random fill) | 0.32% (core), 1.28% (chip) | core 0.036% (0.43 mV at 25.11 mW); chip 0.041% (0.49 mV, block at 25.11 mW, 26.71 mW in all) | whole shift runs on run 24's build |
 | DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes; Metal2 40.97%, TopMetal2 30.81% outside the chip's strap lanes, run 22); the release ran the main and density rules (590), run 23 the extra rules too (862) | run 24 |
 | DRC of `iboc_chip` | clean | `signoff` drc passes (3 of 3 items; core and the kit's pads as black boxes, 857 Pad.fR noted); global Metal2 36.63% (run 22) | run 24 |
-| Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them) | `make scan-sim`, run 24 |
+| Scan shift through every chain | passes | 8 of 8 chains, lengths 641 to 696, at zero delay and with SDF at both corners, 0 timing faults (smallest scan hold margin 0.074 ns, fast; data and scan data pins checked while the scan enable selects them); around one capture window every output holds 4 periods at least (run 24's netlist, bench of `r15`) | `make scan-sim`, run 24 |
 | Latency, last sample to `sb_last` | 4,000 cycles | 2,892 (`FFT_MULTS` = 2), 2,316 (4) | `make tb-all`, `make bench-fft4` |
 | Symbol period at full input rate | 4,350 cycles | 1,948 at both ends | burst run |
 | Bench on RTL and the final netlist | every run passes | 12 of 12 on RTL and at gate level | `signoff` bench and gatesim, run 24 |
@@ -170,7 +172,8 @@ chip with its pad ring, seal ring and fill.
 `make scan-sim` traces every chain and scan enable of the core's final
 netlist and shifts through every chain at zero delay and with SDF at the
 slow and fast corners, with each output port held for two `test_clk`
-periods at least. `make own-checks` runs the project's own checks
+periods at least, and runs one capture window after the load, around
+which every output must hold four periods. `make own-checks` runs the project's own checks
 (four-state reset, utilization, `fe_clk` insertion, hold-buffer area, flat
 timing of both levels, shift-mode IR drop and detours at global route).
 `make prove-mutants` proves that each listed mutant survivor changes no
