@@ -48,6 +48,21 @@ checks last, without their partial shift runs. From run 24's step times
 this takes about 300 minutes with ``--release``, an estimate, since the
 new order has not run from a clean checkout.
 
+Both variants then ran with ``--release`` at ``c7b5d10`` (the new bench
+of sections 4 and 5), in a clone whose build folder held a copy of run
+24's flow results, the views and chip of section 3 and run 24's core
+sign-off, each alone at ``-j 6``, the core's first::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS iboc_core_shift: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS iboc_chip_shift: 31 passed; not applicable: frozen, rebuilt, faults
+
+The core's variant took 56 minutes (drc 3,374 s) and the chip's 60
+(drc 3,578 s). The chip's again counted the block at 25.11 mW. Beside the
+chip's run, two scan simulations left 1.6 GB of the machine free at the
+peak, with no swap used.
+
 3 Views in a fixed order
 ========================
 

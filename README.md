@@ -36,6 +36,8 @@ in 208 minutes (`runs/r14_release_1_0.rst`):
   apart from make: **SIGNOFF PASS iboc_core_shift** (29 checks, 87
   minutes) and **SIGNOFF PASS iboc_chip_shift** (30 checks, 60 minutes),
   both recorded (`runs/r14_release_1_0.rst`, `runs/r15_shift_variants.rst`).
+  With the bench of `c7b5d10` both passed again with `--release`, their
+  figures within the record (30 and 31 checks, 56 and 60 minutes).
 - `make handoff HANDOFF_RUN=24` packs the 22 hand-off views of run 24
   with their manifest and reads each back (HANDOFF PASS).
 
