@@ -229,12 +229,24 @@ holding at least two periods. The scan bench measured at least four, in
 shift and around one capture window, on run 24's netlist at zero delay and
 with SDF at both corners.
 
+From the same load, the SDF runs at the slow and fast corners capture the
+same state in every flop, which the scan simulation compares flop by flop
+after the capture window (5,435 flops on run 24's netlist, 0 differ). The
+zero-delay run loads other random data and is not compared.
+
 While ``test_mode`` is high every SRAM is held idle (``A_MEN``, ``A_WEN`` and
 ``A_REN`` low) and the reset synchronizers are bypassed. The SRAMs are
 therefore not covered by the scan patterns, and their BIST ports are tied
 off, so the memories have no test of their own. ``ofs_*``, ``sb_valid``,
 ``sb_last``, ``sb_clk``, ``spi_miso`` and ``spi_irq`` follow scan flops in
 test mode and can be compared after capture or masked.
+
+The SRAMs' read registers take the memories' outputs, which hold an unknown
+value while the memories are idle, so they capture an unknown value, as do
+the flops that they feed within one capture. On run 24's netlist these are
+711 flops (671 read-register bits and 40 others), unknown at both corners.
+Test patterns must mask them on unload. ``make scan-sim`` lists them, with
+an ``x`` in the value column, in ``build/scan_sim/slow/capture_state.txt``.
 
 A slower ``test_clk`` keeps the order of the group edges and moves them
 further apart, which adds margin to every path between groups. Timing was

@@ -92,8 +92,9 @@ iverilog -g2012 -gspecify -ginterconnect -Tmin -DFUNCTIONAL -DSCAN_SDF="\"$out/a
 build_seconds=$((SECONDS - start - sdf_seconds))
 
 # run
-timeout -k 30 "${SCAN_SDF_TIMEOUT:-5400}" vvp -n "$out/scan_shift_tb.vvp" $(cat "$out/lengths.args") $extra_args \
-    > "$out/run.log" 2>&1
+rm -f "$out/capture_state.txt"
+timeout -k 30 "${SCAN_SDF_TIMEOUT:-5400}" vvp -n "$out/scan_shift_tb.vvp" $(cat "$out/lengths.args") \
+    +capture_state="$out/capture_state.txt" $extra_args > "$out/run.log" 2>&1
 run_status=$?
 run_seconds=$((SECONDS - start - sdf_seconds - build_seconds))
 sdf_messages=$(grep -c -E "^(SDF (ERROR|WARNING)|Error:|ERROR:)" "$out/run.log")
@@ -102,5 +103,6 @@ grep -E "^(chain [0-9]+ group|output |crossing |timing checks|(setup|hold) viola
 echo "times: SDF ${sdf_seconds} s, build ${build_seconds} s, simulation ${run_seconds} s"
 [ "$sdf_messages" -eq 0 ] || fail "$sdf_messages SDF messages in $out/run.log"
 grep -q "^SCAN SHIFT PASS" "$out/run.log" && [ $run_status -eq 0 ] || fail "shift, see $out/run.log"
+[ -s "$out/capture_state.txt" ] || fail "no captured state in $out/capture_state.txt"
 [ $trace_status -eq 0 ] || fail "the netlist's chains differ from $report"
 echo "SCAN SHIFT PASS ($corner SDF): $netlist"

@@ -14,15 +14,20 @@ SCAN_SIM_DIR     ?= build/scan_sim
 SCAN_TABLE       ?= $(SCAN_SIM_DIR)/scan_chains.rst
 SCAN_RUN         ?= the final netlist
 
-.PHONY: scan-sim scan-sim-zero $(addprefix scan-sim-,$(SCAN_SDF_CORNERS))
+.PHONY: scan-sim scan-sim-zero scan-sim-capture $(addprefix scan-sim-,$(SCAN_SDF_CORNERS))
 
 # Every run goes ahead after a failure; the exit status reports any.
 scan-sim:
 	@status=0; \
-	for run in zero $(SCAN_SDF_CORNERS); do \
+	for run in zero $(SCAN_SDF_CORNERS) capture; do \
 	    $(MAKE) --no-print-directory scan-sim-$$run || status=1; \
 	done; \
 	exit $$status
+
+# The SDF corners load the same data, so they must capture the same state.
+scan-sim-capture:
+	python3 tb/scan/compare_capture.py \
+	    $(foreach corner,$(SCAN_SDF_CORNERS),$(corner)=$(SCAN_SIM_DIR)/$(corner)/capture_state.txt)
 
 scan-sim-zero:
 	SCAN_SIM_DIR=$(SCAN_SIM_DIR)/zero SCAN_TABLE=$(SCAN_TABLE) SCAN_RUN="$(SCAN_RUN)" \

@@ -238,6 +238,16 @@ for index, (name, cell, group, edge, scan_source) in enumerate(flops):
         lines.append(f"always @(posedge {path}.CLK) probe_clock({index}, {path}.SCE);")
         lines.append(f"always @({path}.D) probe_data({2 * index}, {path}.D, {path}.SCE);")
         lines.append(f"always @({path}.SCD) probe_data({2 * index + 1}, {path}.SCD, {path}.SCE);")
+
+# Captured state: group, value and name of every flop, clock gates left out
+lines.append("")
+lines.append("task automatic write_capture_state(input integer file);")
+lines.append("    begin")
+for name, cell, group, edge, scan_source in flops:
+    if name in cells and not cell.startswith("sg13g2_slgcp"):
+        lines.append(f'        $fdisplay(file, "{group} %b {name}", dut.{simulated(name)}.Q);')
+lines.append("    end")
+lines.append("endtask")
 with open(arguments.probes, "w") as probes:
     probes.write("\n".join(lines) + "\n")
 

@@ -84,6 +84,13 @@ module scan_shift_tb;
     integer     port_unchanged;
     integer     shortest_capture;
 
+    // Captured state
+    // With +capture_state=FILE the SDF runs write every flop's value after
+    // the capture window, read 1 ns before the first unload pulse, so that
+    // the corners can be compared flop by flop.
+    reg  [8*512-1:0] state_path;
+    integer     state_file;
+
     iboc_core dut (
         .clk_core  (clk_core),
         .fe_clk    (fe_clk),
@@ -368,6 +375,20 @@ module scan_shift_tb;
             capture_shortest[output_index] = -1;
         end
 
+        state_file = 0;
+        if ($value$plusargs("capture_state=%s", state_path)) begin
+`ifdef SCAN_SDF
+            state_file = $fopen(state_path, "w");
+            if (state_file == 0) begin
+                $display("SCAN SHIFT FAIL: cannot write the captured state to %0s", state_path);
+                $fatal(1);
+            end
+`else
+            $display("SCAN SHIFT FAIL: +capture_state needs the SDF bench's flop list");
+            $fatal(1);
+`endif
+        end
+
         // Every chain sees at least as many checked bits as its length.
         pulses = 2 * longest + 16;
         if (pulses > MAX_PULSES) begin
@@ -439,6 +460,12 @@ module scan_shift_tb;
                 armed_time = $realtime;
             end
             #3.25;
+`ifdef SCAN_SDF
+            if (cycle == capture_start + CAPTURE_CYCLES && state_file != 0) begin
+                write_capture_state(state_file);
+                $fclose(state_file);
+            end
+`endif
             group = cycle % GROUPS;
             pulse = cycle / GROUPS;
             for (chain = 2 * group; chain < 2 * group + 2 && pulse < pulses; chain = chain + 1) begin
@@ -451,9 +478,11 @@ module scan_shift_tb;
                 for (output_index = 0; output_index < OUTPUTS; output_index = output_index + 1) begin
                     if (sample_now[output_index] !== sample_before[output_index]) begin
                         // scan_en is low in samples capture_start to + 3, and the
-                        // capture pulses show in samples + 1 to + 4.
+                        // capture pulses show in samples + 1 to + 5. An output has
+                        // two periods to settle, so a slow one (sb_last at the slow
+                        // corner, 12 ns) shows a pulse one sample later.
                         if (unchanged_for[output_index] >= 0 && cycle >= capture_start
-                            && cycle - unchanged_for[output_index] <= capture_start + CAPTURE_CYCLES) begin
+                            && cycle - unchanged_for[output_index] <= capture_start + CAPTURE_CYCLES + 1) begin
                             capture_change(output_index);
                         end else begin
                             if (unchanged_for[output_index] >= 0 && unchanged_for[output_index] < output_hold) begin

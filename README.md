@@ -79,10 +79,13 @@ Open:
   k-induction for each against a copy of its unit. `signoff`'s own proofs
   do not settle them, so its mutants check still lists them.
 - The chip's sign-off leaves little of a 47 GB machine free (see above).
-- The scan bench's capture window checks output hold only: the capture
-  cycles are not timed, and the captured values are not compared (on run
-  24's netlist `sb_last` captures differently at the slow and fast
-  corners from the same load, cause not traced).
+- The scan bench does not time the capture window. Its captured state is
+  now compared between the slow and fast SDF runs flop by flop (run 24's
+  netlist: 5,435 flops, 0 differ, 711 unknown at both, which are the
+  SRAMs' read registers and the flops they feed). The `sb_last`
+  difference seen before came from the bench's sample window: at the
+  slow corner `sb_last` settles 12 ns after its group's edge and was
+  counted one sample late.
 - While the new group check was written, a second call of the bench's
   `pulse_reset` in one run was once seen not to release `rst_n`. A probe
   run of the committed bench with `pulse_reset` in the check's place
@@ -175,7 +178,8 @@ chip with its pad ring, seal ring and fill.
 netlist and shifts through every chain at zero delay and with SDF at the
 slow and fast corners, with each output port held for two `test_clk`
 periods at least, and runs one capture window after the load, around
-which every output must hold four periods. `make own-checks` runs the project's own checks
+which every output must hold four periods, and after which the slow and
+fast runs must hold the same state in every flop. `make own-checks` runs the project's own checks
 (four-state reset, utilization, `fe_clk` insertion, hold-buffer area, flat
 timing of both levels, shift-mode IR drop and detours at global route).
 `make prove-mutants` proves that each listed mutant survivor changes no
