@@ -271,13 +271,15 @@ if {$functional} {
   # they are left free only so that both families and the scan paths are
   # timed. Toward the functional clocks no path starts at them. The scan
   # enable tree keeps its setup against the test clocks but no hold check,
-  # which asked for 7,491 hold repairs that no mode needs: the tester holds
-  # scan_en for whole test_clk periods around each change. test_mode stays
-  # at one value through a whole test (case analysis in every sign-off
-  # mode), so no path starts at it toward any clock. Timed against
-  # test_clk, its paths through the soft-bit output muxes were the flow's
-  # worst endpoint at global route (-0.547 ns, run 11), on which repair
-  # stopped.
+  # which asked for 7,491 hold repairs. Hold is met by the tester instead,
+  # which changes scan_en 3.25 to 5.75 ns after a test_clk edge at the pins,
+  # once the group clocked at that edge has taken the old value (integration
+  # notes, section 5.2). make check-scan-enable times that window flat
+  # against every group clock. test_mode stays at one value through a whole
+  # test (case analysis in every sign-off mode), so no path starts at it
+  # toward any clock. Timed against test_clk, its paths through the soft-bit
+  # output muxes were the flow's worst endpoint at global route (-0.547 ns,
+  # run 11), on which repair stopped.
   if {$merged} {
     set_false_path -from [must_ports scan_en] -to [get_clocks {clk_core fe_clk spi_sck sb_clk}]
     set_false_path -from [must_ports test_mode]
@@ -291,7 +293,9 @@ if {$functional} {
 
 # The tester drives and strobes every pin at 20% of the test_clk period at
 # the pads; the budget tables carry that figure through the pads. In the
-# flow these delays come on top of the functional ones.
+# flow these delays come on top of the functional ones. scan_en changes
+# later than the other inputs, in a window of its own that the flat check
+# times.
 if {$testing} {
   set add [expr {$merged ? "-add_delay" : ""}]
   set clock_ports [expr {$merged ? {test_clk clk_core fe_clk spi_sck} : {test_clk}}]

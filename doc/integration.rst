@@ -166,7 +166,7 @@ section 6.2.
 5.1 Group clocks
 ----------------
 
-Every flop but the two-bit test clock counter is a scan flop, 5,424 in
+Every flop but the two-bit test clock counter is a scan flop, 5,433 in
 all, in eight chains of two per group. A group is a horizontal band of the
 core with about a quarter of the flops. The counter advances on every
 rising edge of ``test_clk`` and is cleared by ``rst_n``, and group g is
@@ -175,7 +175,7 @@ clocked at the edges where the count is g. The first rising edge after
 each group runs at 20 MHz and consecutive group edges are 12.5 ns apart.
 Shift and capture use the same stagger.
 
-The chains are listed below with their lengths in run 21's final netlist.
+The chains are listed below with their lengths in run 24's final netlist.
 
 ===== ============== ============== ===== ============ ======
 Chain Scan in        Scan out       Group Band         Length
@@ -219,15 +219,42 @@ A test runs as follows:
    ``test_mode``, start the functional clocks and release ``rst_n`` after
    200 ns, as in section 4.1.
 
-The tester drives every input 0 to 2.5 ns after a rising edge of
-``test_clk`` at the pins and holds it to the next rising edge. Each output
-changes once per four periods, after its group's edge, and is strobed 2.5 ns
-before the end of the ``test_clk`` period that follows that edge. The
-outputs carry 5 pF in these modes, and ``sb_*`` and ``sb_clk`` 10 pF. The
-constraints time every output over two periods, which rests on each output
-holding at least two periods. The scan bench measured at least four, in
-shift and around one capture window, on run 24's netlist at zero delay and
-with SDF at both corners.
+The tester drives every input except ``scan_en`` 0 to 2.5 ns after a rising
+edge of ``test_clk`` at the pins and holds it to the next rising edge.
+``scan_en`` changes 3.25 to 5.75 ns after a rising edge at the pins,
+whichever group that edge clocks, and holds to the next change. An earlier
+change would reach the group just clocked before its clock does, since the
+group clock passes the counter's gate, the clock mux and the group's tree
+(4.76 ns from the pin to the flop of the worst hold path at the slow corner,
+against 1.44 ns for ``scan_en``). The latest change must still meet setup at
+the falling edge of group 0 half a period later, which clocks
+``u_spi.miso_q``.
+
+The bounds below were found by flat timing of both levels with the change
+placed at the pin edge (run 24, 5% OCV).
+
+============ ========================================= ========= ========= ==============================
+Bound        Limiting check                            Slow      Fast      Worst endpoint (slow)
+============ ========================================= ========= ========= ==============================
+Earliest     hold at the group clocked at that edge    3.006 ns  1.441 ns  ``u_cr.outstanding[10]``,
+                                                                           group 0
+Latest       setup at the falling edge of group 0      5.970 ns  6.137 ns  ``u_spi.miso_q``
+============ ========================================= ========= ========= ==============================
+
+The window keeps the 20% of the period that the other inputs have, and
+``make check-scan-enable`` times it against every group clock at both
+corners. In run 24 it passes with setup +0.220 ns and hold +0.244 ns, both
+at the slow corner. Placed at 0 to 2.5 ns like the other inputs,
+``scan_en`` misses hold by up to 3.006 ns, at 2,272 scan flops at the slow
+corner and 4,240 at the fast corner.
+
+Each output changes once per four periods, after its group's edge, and is
+strobed 2.5 ns before the end of the ``test_clk`` period that follows that
+edge. The outputs carry 5 pF in these modes, and ``sb_*`` and ``sb_clk``
+10 pF. The constraints time every output over two periods, which rests on
+each output holding at least two periods. The scan bench measured at least
+four, in shift and around one capture window, on run 24's netlist at zero
+delay and with SDF at both corners.
 
 From the same load, the SDF runs at the slow and fast corners capture the
 same state in every flop, which the scan simulation compares flop by flop

@@ -506,8 +506,10 @@ There are eight scan chains, two per group. Chain ``c`` shifts in on
 ``fe_data[c]`` and out on ``sb_data[c]`` while ``test_mode`` is high.
 
 The tester releases ``rst_n`` before it raises ``test_mode`` and holds it
-high through shift and capture. It drives inputs within 20% of the
-``test_clk`` period after each rising edge. A group's registers change once
+high through shift and capture. It drives every input but ``scan_en``
+within 20% of the ``test_clk`` period after each rising edge, and changes
+``scan_en`` 3.25 to 5.75 ns after one, once the group clocked at that edge
+has taken the old value (integration notes, section 5.2). A group's registers change once
 in four ``test_clk`` periods, so the tester strobes each output 20% before
 the end of the ``test_clk`` period that follows the group pulse which
 changed it. The SPI output register changes on the falling edge of group 0's

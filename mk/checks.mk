@@ -13,7 +13,7 @@ PYTHON_EXE      ?= /opt/eda/bin/python
 export CHECKS_OUT CHECKS_THREADS CHECKS_CORE_ODB CHECKS_CHIP_ODB CHECKS_SIGNOFF PYTHON_EXE
 
 OWN_CHECKS := check-reset check-utilization check-insertion check-hold-buffers \
-              check-flat-timing check-shift-ir check-detours
+              check-flat-timing check-scan-enable check-shift-ir check-detours
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -38,6 +38,13 @@ check-hold-buffers:
 check-flat-timing:
 	IBOC_CORE_OUT=$(CHECKS_SIGNOFF)/iboc_core IBOC_CHIP_OUT=$(CHECKS_SIGNOFF)/iboc_chip \
 	  scripts/flat_timing.sh
+
+# scan_en window of the integration notes against every group clock.
+# SCAN_ENABLE_WINDOW="EARLIEST LATEST" (ns) times another window instead.
+SCAN_ENABLE_WINDOW ?=
+check-scan-enable:
+	IBOC_CORE_OUT=$(CHECKS_SIGNOFF)/iboc_core IBOC_CHIP_OUT=$(CHECKS_SIGNOFF)/iboc_chip \
+	  scripts/check_scan_enable.sh $(SCAN_ENABLE_WINDOW)
 
 # Nets of the core's global route over three times their span plus 100 um
 check-detours:

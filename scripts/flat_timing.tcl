@@ -5,7 +5,8 @@
 # usage: IBOC_MODE=func IBOC_CORNER=slow IBOC_CORE_OUT=DIR IBOC_CHIP_OUT=DIR \
 #          sta -no_init -no_splash -exit scripts/flat_timing.tcl
 # Each DIR is a level's signoff output folder; scripts/flat_timing.sh runs
-# every mode and corner.
+# every mode and corner. IBOC_MODE=scan_enable times the scan_en window,
+# which IBOC_SCAN_ENABLE_WINDOW ("EARLIEST LATEST" in ns) can replace.
 
 proc fail {message} {
   puts "FLAT FAIL: $message"
@@ -94,6 +95,9 @@ read_parasitics $core_spef -path u_core
 # A load set once arrivals were asked for is timed wrongly until the
 # parasitics are read again, so they are read once more after the SDC.
 set ::clock_tree_built 1
+if {[info exists ::env(IBOC_SCAN_ENABLE_WINDOW)]} {
+  set scan_enable_window $::env(IBOC_SCAN_ENABLE_WINDOW)
+}
 source $sdc
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
@@ -171,4 +175,79 @@ if {$mode eq "func"} {
     fail "fe_clk reaches no register of u_core"
   }
   puts [format "INSERTION fe_clk %s %.3f %d %s" $corner $latest $count $latest_pin]
+}
+
+# ------------------------------------------------------------------------------
+# scan_en window
+# ------------------------------------------------------------------------------
+
+# Worst slack from scan_en at each group clock edge. Every scan flop must be
+# reached, and only from the pin's copy of test_clk. The test clock counter
+# is built of scan cells whose SCE is tied low.
+if {$mode eq "scan_enable"} {
+  set scan_enable_pins {}
+  set tied 0
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] ne "SCE"} continue
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] eq "sg13g2_tielo"} {
+        incr tied
+        continue
+      }
+      dict set scan_enable_pins [get_full_name $pin] 1
+    }
+  }
+  if {[dict size $scan_enable_pins] == 0} {
+    fail "no scan flops"
+  }
+
+  foreach side {max min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side \
+                -group_path_count 100000 -endpoint_path_count 1]
+    set reached 0
+    set worst($side) ""
+    set groups {}
+    foreach end $ends {
+      set launch [get_full_name [get_property $end startpoint_clock]]
+      if {$launch ne "test_clk_pin"} {
+        fail "scan_en launched by $launch"
+      }
+      set pin [get_full_name [get_property $end endpoint]]
+      if {[dict exists $scan_enable_pins $pin]} {
+        incr reached
+      }
+      set slack [get_property $end slack]
+      set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
+      set key "[get_full_name [get_property $end endpoint_clock]] $edge"
+      if {![dict exists $groups $key]} {
+        dict set groups $key [list $slack $pin 0 0]
+      }
+      lassign [dict get $groups $key] least least_pin count failing
+      if {$slack < $least} {
+        set least $slack
+        set least_pin $pin
+      }
+      dict set groups $key [list $least $least_pin [incr count] [expr {$failing + ($slack < 0)}]]
+      if {$worst($side) eq "" || $slack < $worst($side)} {
+        set worst($side) $slack
+      }
+    }
+    foreach key [lsort [dict keys $groups]] {
+      lassign [dict get $groups $key] least least_pin count failing
+      puts [format "SCAN_EN_EDGE %s %s %-12s %9.3f %5d endpoints %5d failing  %s" \
+              $corner $side $key $least $count $failing $least_pin]
+    }
+    if {$reached != [dict size $scan_enable_pins]} {
+      fail "scan_en reaches $reached of [dict size $scan_enable_pins] scan enable pins ($side)"
+    }
+  }
+  puts [format "SCAN_EN %s window %s %s setup %.3f hold %.3f scan flops %d, %d tied off" $corner \
+          $scan_enable_earliest $scan_enable_latest $worst(max) $worst(min) [dict size $scan_enable_pins] $tied]
+  foreach side {max min} {
+    report_checks -from [get_ports scan_en] -path_delay $side -format full_clock_expanded -digits 3
+  }
+  foreach group {0 1 2 3} {
+    report_checks -from [get_ports scan_en] -to [get_clocks tck_g$group] -path_delay min -format full_clock_expanded -digits 3
+  }
 }
