@@ -244,5 +244,18 @@ S1   A write frame sent after ``rst_n`` rises       minor    Specification, sect
      the clock starts, while section 6.2 said that           while the register file waits for            write is applied once the clock starts
      no port accepts a transfer while the logic              ``clk_core``, and a second frame replaces
      behind it is in reset.                                  it. The RTL is unchanged.
+S2   No check timed the change of ``scan_en``       serious  ``scan_en`` changes 3.25 to 5.75 ns after a  ``make check-scan-enable`` (flat, both
+     between shift and capture. At the 0 to 2.5 ns           ``test_clk`` edge at the pins (integration   corners): runs 24 and 25 pass, setup
+     after an edge given for every input, it                 notes, section 5.2; specification, section   +0.220 ns, hold +0.244 ns; fails at 0 to
+     reaches the group just clocked before its               6.3). No constraint or layout changed.       2.5 ns with hold -3.006 ns
+     clock does (hold -3.006 ns, slow).
+S3   The scan bench did not compare captured        moderate The SDF runs write every flop's state after  ``make scan-sim`` (``scan-sim-capture``)
+     values, and ``sb_last`` seemed to capture               capture and the corners are compared flop    on run 24's netlist: 5,435 flops, 0
+     differently at the slow and fast corners.               by flop. The difference was the bench's      differ; fails with ``sb_last``'s D
+                                                             sample window (``sb_last`` settles 12 ns     delayed 13 ns
+                                                             after its edge at the slow corner). The 711
+                                                             flops that capture an unknown value (SRAM
+                                                             read registers and their fanout) are
+                                                             listed for masking.
 ==== ============================================== ======== ============================================ =========================================
 

@@ -18,6 +18,9 @@ run that produced it.
 Release 1.0 is commit ``a2db86f``. Its one ``make signoff`` from a clean
 checkout (run 24) gives SIGNOFF PASS on ``iboc_core`` and ``iboc_chip``,
 each with ``signoff run --release``, and every figure equals run 23's.
+Run 25 repeats that layout byte for byte in one ``make signoff`` from a
+clean checkout of ``a55c2ba``, which also runs both shift variants whole,
+and gives SIGNOFF PASS on all four with the same figures.
 Section 8 lists every open item, and each figure below names the run that
 produced it.
 
@@ -371,19 +374,22 @@ Detoured nets                  119 nets at global route over three times their  
 Chip sign-off memory           the chip's whole run peaks at 43.9 GB in its own     24         (none)
                                process on a machine of 47 GB (1.8 GB left beside
                                the scan simulation), with swap as a guard
+``scan_en`` window margin      setup +0.220 ns into ``u_spi.miso_q`` on group 0's   24, 25     0 ns
+                               falling edge and hold +0.244 ns at the slow corner;
+                               the flow does not repair toward the window
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
 ============================== ==================================================== ========== =================
 
-The core is signed off on runs 21 to 24 (SIGNOFF PASS each time, equal
-figures; run 24 with ``--release``), with timing met in every mode at both
+The core is signed off on runs 21 to 25 (SIGNOFF PASS each time, equal
+figures; runs 24 and 25 with ``--release``), with timing met in every mode at both
 corners (func setup +0.231 ns at the slow corner, hold +0.037 ns at the
 fast corner), no slew, capacitance or clock slew miss, and drc with the
 kit's density deck clean. Flat timing across both levels passes.
 
-The chip's whole sign-off passes in runs 23 and 24 (31 checks in run 24
-with ``--release``, ``levels``, ``lvs`` and ``drc`` on the passing core
-among them).
+The chip's whole sign-off passes in runs 23 to 25 (31 checks in runs 24
+and 25 with ``--release``, ``levels``, ``lvs`` and ``drc`` on the passing
+core among them). Both shift variants pass whole in run 25.
 
 The register checks of the bench's ``spi`` case keep ``spi_csn`` high for
 the 200 ns minimum between frames, and the vector cases keep it high for

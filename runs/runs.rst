@@ -82,6 +82,12 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            --release,
                            release 1.0
                            [28]
+25  a55c2ba      2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r16
+                           signoff
+                           --release,
+                           shift
+                           variants
+                           whole [29]
 === ============ ========= ============ ========== ========== ================ ======= ============= ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -263,3 +269,16 @@ After the run, on its build, each shift variant ran whole with
 ``--record`` (``iboc_core_shift`` 87 minutes, ``iboc_chip_shift`` 60
 minutes, both SIGNOFF PASS; see ``runs/r14_release_1_0.rst`` and
 ``runs/r15_shift_variants.rst``).
+
+[29] ``make signoff FLOW_CORES=8 SIGNOFF_ARGS=--release`` in a clean clone
+of ``a55c2ba`` with an empty build folder, run to its end in one
+invocation: core, chip beside the scan simulation, core shift variant and
+chip shift variant, each ``signoff`` run whole, then the own checks.
+Synth 72 s, floorplan 15 s, global placement 264 s, placement 139 s,
+clock tree 280 s, global route 277 s, detailed route 1,160 s, ECO
+1,743 s, final 482 s, fill 332 s; the core's sign-off 58 minutes, the
+chip's 60, the core's shift variant 52, the chip's 59, the
+whole make 316 minutes. All four SIGNOFF PASS with ``--release`` and
+their figures within the record; the own checks pass but
+``check-detours`` (119 nets). The netlist, DEF and SDC equal run 24's
+byte for byte (see ``runs/r16_make_signoff_shift.rst``).

@@ -21,72 +21,90 @@ working set in its centre and the soft-bit buffer in its east.
 
 ## Status
 
-**Release 1.0** is commit `a2db86f`, signed off by run 24: one `make
-signoff FLOW_CORES=8 SIGNOFF_ARGS=--release` in a clean clone of that
-commit with an empty build folder, which ran to its end in one invocation
-in 208 minutes (`runs/r14_release_1_0.rst`):
-- **SIGNOFF PASS iboc_core** (30 checks, `--release`), alone at `-j 6`
-  in 52 minutes, its figures within the record of `runs/signoff.csv`.
-- **SIGNOFF PASS iboc_chip** (31 checks, `--release`, drc and lvs of the
-  whole chip included), at `-j 6` in 57 minutes beside the scan
-  simulation, its figures within the record.
+**Run 25** is one `make signoff FLOW_CORES=8 SIGNOFF_ARGS=--release` in a
+clean clone of `a55c2ba` with an empty build folder, which ran to its end
+in one invocation in 316 minutes (`runs/r16_make_signoff_shift.rst`). It
+gave, each with `--release` at `-j 6` and its figures within the record
+of `runs/signoff.csv`:
+- **SIGNOFF PASS iboc_core** (30 checks), alone, in 58 minutes.
+- **SIGNOFF PASS iboc_chip** (31 checks, drc and lvs of the whole chip
+  included), beside the scan simulation, in 60 minutes.
+- **SIGNOFF PASS iboc_core_shift** (30 checks), alone, in 52 minutes.
+- **SIGNOFF PASS iboc_chip_shift** (31 checks), alone, in 59 minutes.
 - The scan simulation and every own check pass, but `check-detours`
   (119 nets, listed), so make ends with that check's failure.
-- Both shift variants passed whole on run 24's build after the run,
-  apart from make: **SIGNOFF PASS iboc_core_shift** (29 checks, 87
-  minutes) and **SIGNOFF PASS iboc_chip_shift** (30 checks, 60 minutes),
-  both recorded (`runs/r14_release_1_0.rst`, `runs/r15_shift_variants.rst`).
-  With the bench of `c7b5d10` both passed again with `--release`, their
-  figures within the record (30 and 31 checks, 56 and 60 minutes).
-- `make handoff HANDOFF_RUN=24` packs the 22 hand-off views of run 24
-  with their manifest and reads each back (HANDOFF PASS).
+
+Its netlist, DEF and SDC are byte for byte those of run 24, and every
+signoff figure of both levels equals run 24's, but the core's mutant
+score (96.7%, with the bench of `08e7fd7`).
+
+**Release 1.0** is commit `a2db86f`, signed off by run 24, the same
+layout (`runs/r14_release_1_0.rst`). `make handoff HANDOFF_RUN=24` packs
+the 22 hand-off views of run 24 with their manifest and reads each back
+(HANDOFF PASS).
 
 The chip's run needs about 44 GB at its peak (run 24: 43.9 GB in its own
-process, 1.8 GB of the machine left beside the scan simulation), so a
-machine of 47 GB needs some swap as a guard (24 GB here, of which it took
-104 kB).
+process, 1.8 GB of the machine left beside the scan simulation; run 25:
+43.9 GB again, 2.7 GB left), so a machine of 47 GB needs some swap as a guard (24 GB here).
 
-In run 24 the core meets every mode at every corner: func setup
+In runs 24 and 25 the core meets every mode at every corner: func setup
 +0.231 ns (slow), hold +0.037 ns (func, fast), shift setup +1.301 ns and
 hold +0.085 ns, capture setup +1.955 ns and hold +0.085 ns, with no slew,
 capacitance, fanout or clock-slew miss (worst clock slew 85.5 ps). Its drc
 with the kit's density deck passes with 0 markers, as do lvs, routing,
 antenna, power (45.12 mW), IR (0.103%), gatesim, equiv, crossings, mutants
-(93.3%) and coverage (98.47% lines, 98.51% branches). Every figure equals
-runs 22 and 23's.
+(96.7% in run 25) and coverage (98.47% lines, 98.51% branches).
 
-Since `70ad7d2`, `make signoff` runs both shift variants whole, after
-the chip, in the order core, chip, core shift, chip shift, because
-`signoff` counts the core block in the chip at the power of the core's
-latest whole run. Release 1.0's make signoff ran them as power and IR
-only (`make check-shift-ir`). The specification, section 6.2, now states
-that the SPI port holds one frame while `clk_core` is stopped after
-`rst_n` (checked by the bench's `spi` case; the RTL is unchanged).
+`make signoff` runs both shift variants whole, after the chip, in the
+order core, chip, core shift, chip shift, because `signoff` counts the
+core block in the chip at the power of the core's latest whole run. The
+specification, section 6.2, states that the SPI port holds one frame
+while `clk_core` is stopped after `rst_n` (checked by the bench's `spi`
+case).
+
+After run 25, two test-mode findings were fixed in the documents and the
+benches, with no change to the design or its constraints:
+- Nothing timed the change of `scan_en` between shift and capture. At the
+  0 to 2.5 ns after a `test_clk` edge that the integration notes gave for
+  every input, `scan_en` misses hold by up to 3.006 ns (flat, slow). The
+  notes and the specification now give `scan_en` its own window, 3.25 to
+  5.75 ns after an edge at the pins, and `make check-scan-enable` times it
+  flat against every group clock at both corners (runs 24 and 25: setup
+  +0.220 ns, hold +0.244 ns).
+- The scan simulation now compares the state captured at the slow and
+  fast corners flop by flop (run 24's netlist: 5,435 flops, 0 differ; 711
+  unknown at both, the SRAMs' read registers and the flops they feed,
+  which a pattern must mask). The `sb_last` difference listed before came
+  from the bench's sample window: at the slow corner `sb_last` settles
+  12 ns after its group's edge and was counted one sample late.
 
 Open:
-- `make signoff` in its new form has not yet run from a clean checkout.
-  From run 24's step times it should take about 300 minutes with
-  `--release` (208, less 19 for the partial shift runs, plus about 52 for
-  the core's variant and 60 for the chip's); this is an estimate.
+- `make signoff` takes 316 minutes (run 25), within six hours but not
+  well within them. The four whole `signoff` runs take about 229
+  minutes of it, and each needs most of the machine's memory, so they run
+  one after the other.
 - 119 nets at global route over three times their span plus 100 um, where
   carrier recovery and the FFT sit on both sides of the loop-state memory
-  and of the working-set column (`make check-detours`, run 24; run 15 had
-  298).
-- Mutant survivors: 27 of run 24's core draw is now caught by the
-  `test=scan,case=spi` run (core 96.7%, 29 of 30, in `signoff run --only
-  mutants` on run 24's build with the new bench). 26, 105 (core), 95, 104
-  and 113 (chip) change no output, which `make prove-mutants` proves by
-  k-induction for each against a copy of its unit. `signoff`'s own proofs
-  do not settle them, so its mutants check still lists them.
+  and of the working-set column (`make check-detours`, runs 24 and 25;
+  run 15 had 298).
+- Mutant survivors 26, 105 (core) and 95, 104, 113 (chip) change no
+  output, which `make prove-mutants` proves by k-induction for each
+  against a copy of its unit. `signoff`'s own proofs do not settle them,
+  so its mutants check still lists them (run 25).
 - The chip's sign-off leaves little of a 47 GB machine free (see above).
-- The scan bench does not time the capture window. Its captured state is
-  now compared between the slow and fast SDF runs flop by flop (run 24's
-  netlist: 5,435 flops, 0 differ, 711 unknown at both, which are the
-  SRAMs' read registers and the flops they feed). The `sb_last`
-  difference seen before came from the bench's sample window: at the
-  slow corner `sb_last` settles 12 ns after its group's edge and was
-  counted one sample late.
-- While the new group check was written, a second call of the bench's
+- `check-scan-enable`'s margins are thin at the slow corner (+0.220 ns
+  setup into `u_spi.miso_q` on group 0's falling edge, +0.244 ns hold),
+  and the upper bound assumes a `test_clk` duty cycle of 50%. The flow
+  does not repair toward this window; only the own check would show a
+  miss in a new layout.
+- The scan bench changes `scan_en` 8.25 ns after a group 3 edge, which
+  its sequence allows (flat bounds for changes after group 3 only: 1.366
+  to 10.905 ns, slow) but which lies outside the window given to the
+  tester. The bench does not time the capture window, and the zero-delay
+  run loads other random data than the SDF runs, so it is not compared.
+- The scan simulation of run 25 is that of `a55c2ba`; the captured-state
+  comparison ran on run 24's netlist, which run 25 repeats byte for byte.
+- While the group check was written, a second call of the bench's
   `pulse_reset` in one run was once seen not to release `rst_n`. A probe
   run of the committed bench with `pulse_reset` in the check's place
   released it, so the cause is not known. The new checks drive `rst_n`
@@ -116,6 +134,7 @@ puts the core's cells and macros at 52.3% of it (target 53%).
 | `fe_clk` insertion from the pad | 3.5 ns | 1.298 ns (flat, slow corner) | `make check-insertion`, run 24 |
 | Hold-buffer area | under 10% of cell area | 4.42% | `make check-hold-buffers`, run 24 |
 | Flat timing, both levels | 0 ns | setup +0.231 ns, hold +0.037 ns | `make check-flat-timing`, run 24 |
+| `scan_en` change window at the pins | 3.25 to 5.75 ns after a `test_clk` edge (integration notes, section 5.2) | setup +0.220 ns, hold +0.244 ns (slow; fast +0.387, +1.809) | `make check-scan-enable`, runs 24 and 25 |
 | IR drop, func | 0.32% (core), 1.28% (chip) | core 0.103% (1.24 mV at 45.12 mW); chip 0.073% (0.88 mV at 55.24 mW) | run 24 |
 | IR drop, shift (random fill) | 0.32% (core), 1.28% (chip) | core 0.036% (0.43 mV at 25.11 mW); chip 0.041% (0.49 mV, block at 25.11 mW, 26.71 mW in all) | whole shift runs on run 24's build |
 | DRC, LVS of `iboc_core` | clean | clean, with the kit's density deck (SRAMs as the kit's black boxes; Metal2 40.97%, TopMetal2 30.81% outside the chip's strap lanes, run 22); the release ran the main and density rules (590), run 23 the extra rules too (862) | run 24 |
@@ -181,7 +200,8 @@ periods at least, and runs one capture window after the load, around
 which every output must hold four periods, and after which the slow and
 fast runs must hold the same state in every flop. `make own-checks` runs the project's own checks
 (four-state reset, utilization, `fe_clk` insertion, hold-buffer area, flat
-timing of both levels, shift-mode IR drop and detours at global route).
+timing of both levels, the `scan_en` change window, shift-mode IR drop
+and detours at global route).
 `make prove-mutants` proves that each listed mutant survivor changes no
 output of its unit (sby, k-induction).
 `make signoff` builds every level to GDS and runs the whole `signoff` on the
