@@ -189,7 +189,8 @@ space of 8.4 um.
 
 The records of runs 11 to 16 were read against the requirements. Each
 finding below was taken up before the next closure run, and the table gives
-its disposition with the run or test that covers it.
+its disposition with the run or test that covers it. T1 to T3 were found
+after release 1.0 and are checked on the build of run 24.
 
 ==== ============================================== ======== ============================================ =========================================
 No.  Failing case                                   Severity Fix or disposition                           Covered by
@@ -239,17 +240,17 @@ W1   A weak fresh station at +/-50 Hz is unlocked   serious  The equalizer updat
      degrees, which the decision-directed update                                                          jobs
      cannot leave, so 1 to 4 hard-decision errors
      stayed in every later block (25 of 32 seeds).
-S1   A write frame sent after ``rst_n`` rises       minor    Specification, section 6.2, states the       bench ``spi``: with ``clk_core`` stopped
+T1   A write frame sent after ``rst_n`` rises       minor    Specification, section 6.2, states the       bench ``spi``: with ``clk_core`` stopped
      but before ``clk_core`` runs is applied once            SPI port's exception: one frame is held      after ``rst_n``, a read gives 0 and a
      the clock starts, while section 6.2 said that           while the register file waits for            write is applied once the clock starts
      no port accepts a transfer while the logic              ``clk_core``, and a second frame replaces
      behind it is in reset.                                  it. The RTL is unchanged.
-S2   No check timed the change of ``scan_en``       serious  ``scan_en`` changes 3.25 to 5.75 ns after a  ``make check-scan-enable`` (flat, both
+T2   No check timed the change of ``scan_en``       serious  ``scan_en`` changes 3.25 to 5.75 ns after a  ``make check-scan-enable`` (flat, both
      between shift and capture. At the 0 to 2.5 ns           ``test_clk`` edge at the pins (integration   corners): runs 24 and 25 pass, setup
      after an edge given for every input, it                 notes, section 5.2; specification, section   +0.220 ns, hold +0.244 ns; fails at 0 to
      reaches the group just clocked before its               6.3). No constraint or layout changed.       2.5 ns with hold -3.006 ns
      clock does (hold -3.006 ns, slow).
-S3   The scan bench did not compare captured        moderate The SDF runs write every flop's state after  ``make scan-sim`` (``scan-sim-capture``)
+T3   The scan bench did not compare captured        moderate The SDF runs write every flop's state after  ``make scan-sim`` (``scan-sim-capture``)
      values, and ``sb_last`` seemed to capture               capture and the corners are compared flop    on run 24's netlist: 5,435 flops, 0
      differently at the slow and fast corners.               by flop. The difference was the bench's      differ; fails with ``sb_last``'s D
                                                              sample window (``sb_last`` settles 12 ns     delayed 13 ns
@@ -259,3 +260,201 @@ S3   The scan bench did not compare captured        moderate The SDF runs write 
                                                              listed for masking.
 ==== ============================================== ======== ============================================ =========================================
 
+5 Review of release 1.1
+=======================
+
+Release 1.1 changes one function. The SPI port refuses every frame that
+starts before the register file has left reset, where release 1.0 held one
+such frame (T1). The change was reviewed against the requirements, sections
+6.2 and 6.4 of the specification, sections 2 and 4 of the interface
+description and section 4 of the integration notes, from the patches of the
+RTL and of the bench. The patched RTL and bench were built under Verilator
+and run at RTL only. Cases that the bench lacks were run on a probe copy of
+the bench with extra steps and traces of the chip's SPI handshake, which is
+not part of the repository. No netlist, layout or sign-off step was run for
+the review. The findings are listed below. E4 and E13 must be settled
+before release 1.1 is signed off.
+
+==== ============================================== ======== ============================================ =========================================
+No.  Case, read or probed                           Severity Verdict and fix                              Covered by
+==== ============================================== ======== ============================================ =========================================
+E1   Edge 1 of a frame just before or just after    none     Frames are refused up to 0.1 ns before the   bench ``spiearly``, steps "rst_n, edge 1
+     readiness, the 3rd rising ``clk_core`` edge             edge and served from 0.1 ns after it, as     at ..., 5.556 ns before the 3rd clk_core
+     after ``rst_n`` rises. In the RTL                       section 6.2 of the specification says.       edge after rst_n, refused" and "... after
+     ``u_spi.spi_ready`` (D at 1, cleared by the             Release 1.0 serves every one of them.        ..., served", which also run in ``spi``
+     register file's reset) rises at that edge,                                                           and ``test=scan,case=spi``
+     ``u_spi.u_sync_ready`` samples it at rising
+     ``spi_sck`` edge 1 and ``u_spi.frame_ready``
+     loads it at edge 3. A probe moved edge 1 from
+     12 ns before to 12 ns after ``clk_core`` edge
+     3 for reads of ``ID`` and writes of
+     ``IRQ_MASK``.
+E2   A frame that starts while the register file is minor    Every such read gives 0 and every such write not covered (the bench's frames with the
+     in reset and ends after it has left reset. A            leaves ``IRQ_MASK`` at 0, so the RTL is      clock stopped end before it starts, and
+     probe placed edge 1 0.9 ns before ``clk_core``          sound. The bench should add a read and a     its running-clock frames start in cycles
+     edge 2 with the clock running, and also                 write with edge 1 in ``clk_core`` cycle 2.   3 and 4)
+     started a stopped ``clk_core`` after                    Its task for cycles 3 and 4 takes the cycle
+     ``spi_sck`` edge 2 or 20 of a frame.                    as an argument, and the write needs a
+                                                             variant of it.
+E3   ``rst_n`` for 307.3 ns in a 32-edge write of   minor    In every run no register is written,         not covered (in a probe over the ``spi``,
+     ``IRQ_MASK``, falling before edge 1, before             ``spi_miso`` stays 0, and the next frames    ``resets``, ``cutoff`` and seven other
+     edge 3, between edges 3 and 8, between 8 and            read ``IRQ_MASK`` 0 and ``ID`` 0x1B0C. The   vector cases ``rst_n`` never falls while
+     32, and after 32 before ``spi_csn`` rises,              bench should add these points at the 200 ns  ``spi_csn`` is low)
+     with the host clocking on. Twice more with the          minimum (see E4).
+     host raising ``spi_csn`` when ``rst_n`` falls
+     (probe).
+E4   ``frame_rst_n`` rises with ``rst_n`` when      moderate The requirement holds, since what is         not covered
+     ``spi_csn`` is already low. The rest of a               accepted starts after the logic behind the
+     frame cut by ``rst_n``, or a frame whose edge           port has left reset. The stated outcomes do
+     1 came while ``rst_n`` was low, then counts as          not. The specification, section 6.2, says
+     a new frame from the next rising edge, and it           that the rest of the frame is refused or cut
+     is served if that edge follows readiness. In a          off and that ``spi_csn`` releases the frame
+     probe, 200 ns of ``rst_n`` over edges 1 and 2           logic, and the interface description,
+     of a 32-edge read of unlisted address 0x20              sections 2 and 4, says refused and writes
+     decodes the rest as a read of ``ID``, and               nothing. The proposed RTL fix takes
+     ``spi_miso`` returns 0x06C3 (``ID`` two bits            ``spi_csn`` into ``clk_core`` through an
+     late). 307.3 ns of ``rst_n`` over edges 2 to 4          ``iboc_sync`` cleared by the register file's
+     of a 40-edge frame lands a write (``IRQ_MASK``          reset and lets ``spi_ready`` rise only once
+     then reads 0x000F). A frame whose edge 1 came           ``spi_csn`` has been seen high. A frame
+     2.2 ns before ``rst_n`` rose is served one bit          across ``rst_n`` is then refused whole.
+     late. Release 1.0 behaves alike.                        Readiness moves to the 5th ``clk_core``
+                                                             edge, a frame whose ``spi_csn`` falls before
+                                                             readiness is refused, and section 6.2, the
+                                                             interface description and the bench's cycle
+                                                             4 step change with it. Without it, the
+                                                             documents must require ``spi_csn`` high
+                                                             while ``rst_n`` is low and until readiness,
+                                                             and give the outcome otherwise. A bench step
+                                                             must repeat both probes.
+E5   ``spi_csn`` rising after 2, 7, 20 and 31 edges minor    No cut write lands. A read cut after edge 8  bench ``spi``, step "a 31-bit frame
+     of a write of ``IRQ_MASK`` and after 2, 7, 12           raises its request as in release 1.0,        writes nothing"; the other cuts are not
+     and 20 edges of a read of ``ID``, each                  ``spi_miso`` is 0 up to edge 16 and then     covered
+     followed by a full read (probe).                        carries the leading bits of ``ID``, and the
+     ``frame_ready`` is cleared with the frame               next frame is served (``IRQ_MASK`` 0x0011).
+     logic, so each frame decides afresh.                    This is what section 2 of the interface
+                                                             description says. The bench should add cuts
+                                                             before edges 3 and 8 and cut reads.
+E6   Core and front-end soft resets in and around a none     Every frame is served. In the core steps     bench ``spiearly``, steps "core soft
+     frame. Neither pulse reaches                            after edges 17 to 21 ``core_rst_n`` rises    reset, edge 1 in the clk_core cycle after
+     ``u_rst.u_sync_regs``, so the register file,            50.0 to 5.6 ns after the read's edge 1, so   edge 17" to "26 from the write, served"
+     the ``clk_core`` end of the handshake and               the frame meets the end of the reset, and in and the same for the front-end soft
+     ``spi_ready`` stay out of reset. A trace of             the step after edge 22 edge 1 falls in the   reset; bench ``resets``
+     bench ``spiearly`` shows ``core_rst_n``                 first ``clk_core`` cycle after the release.
+     falling 38.8 ns after the write's 32nd edge             In the front-end steps after edges 17 to 19
+     and rising 200.0 ns later.                              ``fe_rst_n`` rises 82.8 ns after edge 1. A
+                                                             write during a pulse is not in the bench.
+E7   Test mode. With ``test_mode`` high             none     Sound. Capture with ``rst_n`` high after the bench ``test=scan,case=spi``; bench
+     ``regs_rst_n`` and ``frame_rst_n`` follow               register file was reset with ``clk_core``    ``spi``, step "CONTROL after a read in
+     ``rst_n``, ``spi_ready`` and ``u_sync_ready``           stopped releases it through the bypass,      reset and capture"; the scan shift
+     both run on group 0, and ``u_sync_ready`` is            ``spi_ready`` follows at the next group 0    simulation of release 1.1's netlist was
+     not bypassed. ``spi_ready`` is cleared                  pulse, and the frame after capture is        not run for this review
+     whenever ``regs_rst_n`` is low, so it is 1              served. Leaving test mode under ``rst_n``
+     only while the register file is out of reset,           clears all three flops. The shift and
+     in every mode. An RTL trace of                          capture constraints carry no exception on
+     ``test=scan,case=spi`` shows ``spi_ready``              the path from ``spi_ready`` to ``stage1``,
+     rising at the 1st group 0 pulse after                   so it is timed as a group 0 path. The RTL
+     ``rst_n``, ``stage1`` at the 2nd, ``stage2``            has no chains, so shifted values of the new
+     at the 3rd, and ``frame_ready`` loading 0 at            flops are not simulated.
+     the 3rd. The frame logic counts group 0 pulses
+     up to 32.
+E8   Metastability at readiness. ``u_sync_ready``   none     A frame is served or refused whole, as       not covered (the window cannot be
+     feeds only ``frame_ready``, which loads once            section 6.2 of the specification says.       simulated at RTL, and the bench's frames
+     per frame at edge 3 (``bit_count`` stops at                                                          lie 5.556 ns from the edge)
+     32) and holds until ``spi_csn`` rises. It
+     gates every action of the frame (address and
+     read request at edge 8, read data at 16, write
+     data and request at 32), and nothing before
+     edge 3 depends on readiness. ``stage1`` has
+     one ``spi_sck`` period of 100 ns to settle.
+E9   ``spi_miso`` of a refused read. ``shift_out``  none     0 in all 32 bits. With the clock stopped     bench ``spiearly``, steps "clk_core
+     and ``miso_q`` are cleared by the frame reset,          release 1.0 also reads 0, so only the write  stopped, refused: read of 00" and "rst_n,
+     and ``shift_out`` loads only at edge 16 of a            step and the cycle 3 step tell the releases  edge 1 ..., refused", which compare all
+     served read. The ``frame_ready`` term is                apart (a probe of release 1.0 serves ``ID``  32 bits
+     needed there, because ``read_answered`` is              with edge 1 5.556 ns before edge 3).
+     true in a refused frame, which raises no
+     request.
+E10  A refused frame that follows a served frame    none     It cannot happen while the port is ready.    bench ``spiearly``, step "first frame
+     whose request is still in flight.                       E13 gives the case in which a held frame is  with clk_core running" after the refused
+     ``spi_ready`` falls only with the register              disturbed.                                   write
+     file's reset, so a refused frame always
+     follows ``rst_n``, which also clears the
+     toggles, the held address and data and the
+     ``clk_core`` end. A refused frame loads none
+     of them.
+E11  The crossing from ``spi_ready`` into           none     A clean two-stage synchronizer. The          signoff ``cdc`` of release 1.1 (not run
+     ``u_sync_ready``, read and checked on a                 functional constraints bound ``clk_core`` to for this review)
+     generic synthesis of the patched ``iboc_spi``.          ``spi_sck`` at 11.111 ns with no hold check,
+     ``stage1`` takes ``spi_ready`` with no logic            and the release 1.1 sign-off configuration
+     between, ``stage1`` drives only ``stage2``,             lists the crossing as a synchronizer.
+     ``stage2`` only the load of ``frame_ready``,
+     and ``spi_ready`` drives only ``stage1``.
+     ``u_sync_ready`` is cleared by ``rst_n`` like
+     the other ``spi_sck`` handshake flops.
+E12  Scan of the four new flops, read in the ECO's  none     ``stage1`` is followed directly by           the scan shift simulation of release
+     netlist step. Each takes the scan twin of its           ``stage2`` and no chain ends on it, as       1.1's final netlist (not run for this
+     master from the database and the chain of the           sections 6.4 and 7 of the specification      review)
+     nearest register on its clock. The step moves           require.
+     a synchronizer's ``stage2`` into the chain
+     list of its ``stage1``, orders the list by
+     synchronizer and stage, and inserts it inside
+     an existing chain after a register of the same
+     clock.
+E13  ``clk_core`` stopped after readiness. The      moderate The read gives 0. When the clock runs again  not covered
+     specification, section 6.2, and the                     the chip writes 0x0033 to address 0x00,
+     integration notes, section 4.1, say that every          because the read replaced the held address,
+     frame is refused while ``clk_core`` is                  and ``IRQ_MASK`` stays 0. The statement
+     stopped. A probe stopped the clock 200 ns               holds only for a stop before readiness.
+     after readiness and sent a write of 0x0033 to           Later frames are held as in release 1.0, and
+     ``IRQ_MASK``, then a read of ``ID``.                    a write followed by a read lands at the
+                                                             read's address (a write of ``SLOT_EN0``
+                                                             followed by a read of ``CONTROL`` would
+                                                             write ``CONTROL``). The documents must limit
+                                                             the statement to the time before readiness
+                                                             and require ``clk_core`` to run while frames
+                                                             are sent after it, and a bench step should
+                                                             show the held write.
+E14  The documents' numbers. The event table of     minor    The figure that a host and the bench need is not covered
+     section 6.2 (``clk_core`` edges 2 and 3,                missing. The interface description, section
+     ``spi_sck`` edges 1 and 3) matches the RTL and          2, gives no margin at all, and the
+     E1, and 33.3 ns is 3 periods of 11.111 ns. The          integration notes, section 4.1, say "only
+     margin after edge 3 is given as the                     if", against the window of section 6.2 in
+     synchronizer's setup time, with no figure. At           which a frame may go either way. Section 6.2
+     the pins it is the ``clk_core`` insertion               should give one figure at the pins, from the
+     delay, the ``spi_ready`` path and the setup of          release 1.1 timing of the ``spi_ready`` path
+     ``stage1`` less the ``spi_sck`` insertion               at both corners, and the other documents
+     delay, and a release of ``rst_n`` within the            should cite it. The 11.111 ns bound of the
+     recovery window of ``u_rst.u_sync_regs`` moves          constraints already gives a bound of 4
+     readiness by one cycle.                                 ``clk_core`` periods after ``rst_n`` rises,
+                                                             plus the insertion-delay difference and the
+                                                             recovery window.
+E15  The bench patch. It checks the refusal with    none     At RTL the bench fails on release 1.0 and    the runs in the table below
+     ``clk_core`` stopped and around readiness, and          passes on release 1.1, as the change asks.
+     frames around both soft resets. It also                 Every run passes on release 1.1, and on
+     replaces the end-time rule of ``pulse_reset``           release 1.0 ``spiearly``, ``spi`` and
+     by a count of pulses, which every vector case           ``test=scan,case=spi`` fail at the refused
+     with ``rst_n`` uses.                                    write. The bench stops at that first
+                                                             failure. ``spiearly`` also gives the same
+                                                             verdicts at ``clk_core`` periods of 5, 8, 20
+                                                             and 40 ns. A gate-level build of the
+                                                             synthesized netlists under Verilator failed
+                                                             on both releases alike at the first read of
+                                                             ``ID``, so it gives no verdict, and the
+                                                             sign-off gate-level runs were not made.
+==== ============================================== ======== ============================================ =========================================
+
+The bench runs below were made on the patched bench at the default
+``clk_core`` period of 11.111 ns, unless the period is given. The failing
+step on release 1.0 is "IRQ_MASK after the write refused in reset".
+
+=================================== =============================== ===============
+Run                                 Release 1.0 RTL                 Release 1.1 RTL
+=================================== =============================== ===============
+``spiearly``                        fail, ``IRQ_MASK`` reads 0x007F pass
+``spi``                             fail, same step                 pass
+``test=scan,case=spi``              fail, same step                 pass
+``spiearly`` at 5, 8, 20 and 40 ns  fail, same step                 pass
+``workload``, ``burst``, ``levels`` pass                            pass
+``retune``, ``reject``, ``fresh``   pass                            pass
+``weakfresh``, ``resets``           pass                            pass
+``cutoff``, ``test=shiftfill``      pass                            pass
+=================================== =============================== ===============

@@ -6,89 +6,92 @@ Each row is one run of the flow on ``iboc_core`` at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.33 ns setup uncertainty. WNS and TNS are
 the functional mode's setup at the stage reached, from
 ``flow/scripts/report_placed.tcl`` on the placed database unless noted.
-Hold, overflow and DRC are not judged before routing. Area is the cell area
-at synthesis (flops at their scan area, buffers aside) plus 2.983 mm2 of
-SRAMs.
+Hold, overflow and DRC are not judged before routing. Area is the
+standard-cell area of the core in mm2, without the 13 SRAMs, which add
+2.983 mm2 in every run. Unless noted it is signoff's own figure from its
+placement check on the routed core (``cell_area_um2`` in its
+``report.json``), as the run's record gives it. A run whose records give
+no area reads "not measured".
 
-=== ============ ========= ============ ========== ========== ================ ======= ============= ======
-No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        DRC     Overflow, GPL Record
-=== ============ ========= ============ ========== ========== ================ ======= ============= ======
-1   (stub)       (none)    detailed     -0.13 [1]  (n/a)      not judged       n/a     0.099, 1.04   r01
+=== ============ ========= ============ ========== ========== ================ ======= ============= ============ ======
+No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        DRC     Overflow, GPL Area (mm2)   Record
+=== ============ ========= ============ ========== ========== ================ ======= ============= ============ ======
+1   (stub)       (none)    detailed     -0.13 [1]  (n/a)      not judged       n/a     0.099, 1.04   not measured r01
                            placement
-2   59e82d2 [2]  4         detailed     -3.44 [1]  -92.4 [1]  not judged       n/a     0.0995, 1.03  r02
+2   59e82d2 [2]  4         detailed     -3.44 [1]  -92.4 [1]  not judged       n/a     0.0995, 1.03  0.814 [30]   r02
                            placement
-3   34ae148      2         detailed     -0.264     -4.71      not judged       n/a     0.0997, 1.03  r03
+3   34ae148      2         detailed     -0.264     -4.71      not judged       n/a     0.0997, 1.03  0.746 [30]   r03
                            placement
-4   51b7134      2         placement    +0.087 [3] 0.000      1,293 buffers    n/a     0.0986, 1.03  r04
+4   51b7134      2         placement    +0.087 [3] 0.000      1,293 buffers    n/a     0.0986, 1.03  not measured r04
                            repair                             (ideal clocks)
-5   21cd248 [4]  2         GDS, no scan -1.745 [5] -32.8      -0.214 [5]       0       0, 1.03       r05
+5   21cd248 [4]  2         GDS, no scan -1.745 [5] -32.8      -0.214 [5]       0       0, 1.03       not measured r05
                            chains
-6   ee06549 [6]  2         GDS          -1.082 [5] -33.8      -3.62 (shift),   0 [5]   0, 1.03       r05
+6   ee06549 [6]  2         GDS          -1.082 [5] -33.8      -3.62 (shift),   0 [5]   0, 1.03       0.961        r05
                                                               -0.150 (func)
-6e  a54599a      2         ECO on run 5 -0.076 [7] -1.91      -0.060           1       (n/a)         r05
-7   a54599a      2         clock tree,  (n/a)      (n/a)      7,491 endpoints  n/a     (n/a)         r05
+6e  a54599a      2         ECO on run 5 -0.076 [7] -1.91      -0.060           1       (n/a)         not measured r05
+7   a54599a      2         clock tree,  (n/a)      (n/a)      7,491 endpoints  n/a     (n/a)         not measured r05
                            stopped
-8   244213d      2         global route -0.273 [8] -1.96      +0.093 (func),   n/a     0, 1.03       r05
+8   244213d      2         global route -0.273 [8] -1.96      +0.093 (func),   n/a     0, 1.03       not measured r05
                                                               +0.103 (shift)
-8r  244213d      2         routed       -0.883 [9] -32.7      -0.905 [9]       n/a     (n/a)         r06
-8e  244213d      2         ECO on run   -0.577 [9] -21.9      +0.076 (shift,   0       (n/a)         r06
+8r  244213d      2         routed       -0.883 [9] -32.7      -0.905 [9]       n/a     (n/a)         not measured r06
+8e  244213d      2         ECO on run   -0.577 [9] -21.9      +0.076 (shift,   0       (n/a)         not measured r06
                            8r                                 capture), -0.002
                                                               (func) [10]
-9   f5ac870      2         route, then  (n/a)      (n/a)      (n/a)            n/a     (n/a)         r06
+9   f5ac870      2         route, then  (n/a)      (n/a)      (n/a)            n/a     (n/a)         not measured r06
                            stopped [11]
-10  95a4d9d      2         GDS with ECO -0.461 [9] -7.86      -0.803 [9]       0 [12]  0, 1.03       r06
+10  95a4d9d      2         GDS with ECO -0.461 [9] -7.86      -0.803 [9]       0 [12]  0, 1.03       0.966        r06
                            [13]
-11  d63478b      2         make         -0.461 [5] -1.31 [5]  +0.009 [5]       0 [5]   0, 1.03       r07
+11  d63478b      2         make         -0.461 [5] -1.31 [5]  +0.009 [5]       0 [5]   0, 1.03       0.966        r07
                            signoff [14]
-12  cd5ff58      2         ECO on run   -0.217 [5] -0.72 [5]  +0.005 [5]       not run (n/a)         r07
+12  cd5ff58      2         ECO on run   -0.217 [5] -0.72 [5]  +0.005 [5]       not run (n/a)         not measured r07
                            10's route                                          [15]
                            [15]
-13  (working     2         ECO on run   -0.217 [5] -0.72 [5]  (n/a)            0 [12]  (n/a)         r07
+13  (working     2         ECO on run   -0.217 [5] -0.72 [5]  (n/a)            0 [12]  (n/a)         not measured r07
     tree)                  10's route
                            [16]
-14  51e6a45      2         make         +0.325 [9] 0.000 [9]  +0.042 (slow)    22 [18] 0, 1.03       r08
+14  51e6a45      2         make         +0.325 [9] 0.000 [9]  +0.042 (slow)    22 [18] 0, 1.03       not measured r08
     [17]                   signoff,
                            stopped in
                            the ECO [17]
-15  cfd5d52      2         ECO round 2  +0.280 [5] 0.000 [5]  -0.003 [5]       0 [12]  (n/a)         r08
+15  cfd5d52      2         ECO round 2  +0.280 [5] 0.000 [5]  -0.003 [5]       0 [12]  (n/a)         not measured r08
                            on run 12
                            [19]
-16  (working     2         ECO round 3  (n/a)      (n/a)      (n/a)            1,185   (n/a)         r08
+16  (working     2         ECO round 3  (n/a)      (n/a)      (n/a)            1,185   (n/a)         not measured r08
     tree)                  on run 15,                                          [20]
                            stopped [20]
-17  (working     2         global route -0.039 [8] (n/a)      not judged       n/a     0, 1.03       r10
+17  (working     2         global route -0.039 [8] (n/a)      not judged       n/a     0, 1.03       not measured r10
     tree) [21]             (trial)
-18  c99b661,     2         detailed     (n/a)      (n/a)      (n/a)            554,    0, 1.03       r10
+18  c99b661,     2         detailed     (n/a)      (n/a)      (n/a)            554,    0, 1.03       not measured r10
     c78c40b                routing,                                            636
     [22]                   stopped                                             [22]
-19  30504a0      2         detailed     (n/a)      (n/a)      (n/a)            0       0, 1.03       r10
+19  30504a0      2         detailed     (n/a)      (n/a)      (n/a)            0       0, 1.03       not measured r10
     [23]                   routing
                            (trial)
-20  30504a0,     2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [12]  0, 1.03       r10
+20  30504a0,     2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [12]  0, 1.03       not measured r10
     4b6a3c2                signoff [24]
     [24]
-21  1fcc6a7,     2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r11
+21  1fcc6a7,     2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       0.963 [31]   r11
     b7f0370                signoff [25]
     [25]
-22  ef5c4a9,     2         fill, views, +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r12
+22  ef5c4a9,     2         fill, views, +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       0.963 [31]   r12
     bfc86ab                chip and
     [26]                   sign-off on
                            run 21's ECO
                            [26]
-23  8933e1e      2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r13
+23  8933e1e      2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       0.963 [31]   r13
     [27]                   signoff [27]
-24  a2db86f      2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r14
+24  a2db86f      2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       0.963 [31]   r14
     [28]                   signoff
                            --release,
                            release 1.0
                            [28]
-25  a55c2ba      2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       r16
+25  a55c2ba      2         make         +0.231 [5] 0.000 [5]  +0.037 [5]       0 [5]   0, 1.03       0.963 [31]   r16
                            signoff
                            --release,
                            shift
                            variants
                            whole [29]
-=== ============ ========= ============ ========== ========== ================ ======= ============= ======
+=== ============ ========= ============ ========== ========== ================ ======= ============= ============ ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
 report gives it, not the functional mode alone.
@@ -282,3 +285,13 @@ whole make 316 minutes. All four SIGNOFF PASS with ``--release`` and
 their figures within the record; the own checks pass but
 ``check-detours`` (119 nets). The netlist, DEF and SDC equal run 24's
 byte for byte (see ``runs/r16_make_signoff_shift.rst``).
+
+[30] The synthesis report, with every flop at its scan-flop area and the
+ABC buffers aside, before placement and repair (``runs/r02_first_synthesis.rst``
+and ``runs/r03_fft_mults_2.rst``).
+
+[31] signoff's ``cell_area_um2`` of 963,270 um2, which run 21 wrote to
+``runs/signoff.csv`` with ``--record``. Runs 22 and 23 recorded the same
+figures. Runs 24 and 25 rebuilt the netlist and DEF of run 23 byte for
+byte and passed the ``record`` check (main figures within 2% of the file),
+so their area is the recorded one.
