@@ -8,9 +8,14 @@ CHECKS_CORE_ODB ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/eco/6_final
 CHECKS_CHIP_ODB ?= build/flow/iboc_chip/results/ihp-sg13g2/iboc_chip/base/6_final.odb
 CHECKS_SIGNOFF  ?= build/signoff
 CHECKS_GRT_ODB  ?= build/flow/iboc_core/results/ihp-sg13g2/iboc_core/base/5_1_grt.odb
+CHECKS_CORE_OUT ?= $(CHECKS_SIGNOFF)/iboc_core
+CHECKS_CHIP_OUT ?= $(CHECKS_SIGNOFF)/iboc_chip
+CHECKS_RTL      ?= rtl
+CHECKS_SHIFT    ?= iboc_core_shift iboc_chip_shift
 DETOUR_BOUND    ?= 0
 PYTHON_EXE      ?= /opt/eda/bin/python
-export CHECKS_OUT CHECKS_THREADS CHECKS_CORE_ODB CHECKS_CHIP_ODB CHECKS_SIGNOFF PYTHON_EXE
+export CHECKS_OUT CHECKS_THREADS CHECKS_CORE_ODB CHECKS_CHIP_ODB CHECKS_SIGNOFF CHECKS_CORE_OUT \
+       CHECKS_CHIP_OUT CHECKS_RTL CHECKS_SHIFT PYTHON_EXE
 
 OWN_CHECKS := check-reset check-utilization check-insertion check-hold-buffers \
               check-flat-timing check-scan-enable check-shift-ir check-detours
@@ -22,28 +27,28 @@ OWN_CHECKS := check-reset check-utilization check-insertion check-hold-buffers \
 # ------------------------------------------------------------------------------
 
 check-reset:
-	scripts/reset_xcheck.sh
+	scripts/reset_xcheck.sh $(CHECKS_RTL)
 
 check-utilization:
 	IBOC_CORE_ODB=$(CHECKS_CORE_ODB) IBOC_CHIP_ODB=$(CHECKS_CHIP_ODB) \
 	  openroad -no_init -exit -threads 1 scripts/check_utilization.tcl
 
 check-insertion:
-	IBOC_CORE_OUT=$(CHECKS_SIGNOFF)/iboc_core IBOC_CHIP_OUT=$(CHECKS_SIGNOFF)/iboc_chip \
+	IBOC_CORE_OUT=$(CHECKS_CORE_OUT) IBOC_CHIP_OUT=$(CHECKS_CHIP_OUT) \
 	  scripts/flat_timing.sh insertion
 
 check-hold-buffers:
 	IBOC_CORE_ODB=$(CHECKS_CORE_ODB) openroad -no_init -exit -threads 1 scripts/check_hold_buffers.tcl
 
 check-flat-timing:
-	IBOC_CORE_OUT=$(CHECKS_SIGNOFF)/iboc_core IBOC_CHIP_OUT=$(CHECKS_SIGNOFF)/iboc_chip \
+	IBOC_CORE_OUT=$(CHECKS_CORE_OUT) IBOC_CHIP_OUT=$(CHECKS_CHIP_OUT) \
 	  scripts/flat_timing.sh
 
 # scan_en window of the integration notes against every group clock.
 # SCAN_ENABLE_WINDOW="EARLIEST LATEST" (ns) times another window instead.
 SCAN_ENABLE_WINDOW ?=
 check-scan-enable:
-	IBOC_CORE_OUT=$(CHECKS_SIGNOFF)/iboc_core IBOC_CHIP_OUT=$(CHECKS_SIGNOFF)/iboc_chip \
+	IBOC_CORE_OUT=$(CHECKS_CORE_OUT) IBOC_CHIP_OUT=$(CHECKS_CHIP_OUT) \
 	  scripts/check_scan_enable.sh $(SCAN_ENABLE_WINDOW)
 
 # Nets of the core's global route over three times their span plus 100 um
@@ -52,8 +57,9 @@ check-detours:
 
 # Power and IR of both shift variants, core first (make signoff runs them whole)
 check-shift-ir:
-	signoff run signoff/iboc_core_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_core_shift
-	signoff run signoff/iboc_chip_shift.toml --only power,ir --out $(CHECKS_SIGNOFF)/iboc_chip_shift
+	set -e; for config in $(CHECKS_SHIFT); do \
+	  signoff run signoff/$$config.toml --only power,ir --out $(CHECKS_SIGNOFF)/$$config; \
+	done
 
 # ------------------------------------------------------------------------------
 # All of them, one line each

@@ -35,6 +35,9 @@ VIEWS_SPEF_fast ?= $(VIEWS_SPEF)
 VIEWS_SPEF_typ  ?= $(VIEWS_SPEF)
 VIEWS_SPEF_lef  ?= $(VIEWS_SPEF)
 
+# Constraints that a later release adds to every mode
+VIEWS_EXTRA_SDC ?=
+
 # The partition's own settings give the Liberty files of each corner; the
 # sessions log to a work folder of their own.
 VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -65,7 +68,8 @@ define write_view
 	@test -z "$(VIEWS_SPEF_NEEDED)" || test -f $(VIEWS_SPEF_$(1)) || { echo "views: $(VIEWS_SPEF_$(1)) does not exist"; exit 1; }
 	$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)$(3) \
 	  IBOC_VIEW=$(1) IBOC_VIEW_MODE=$(3) IBOC_VIEW_ODB=$(CURDIR)/$(VIEWS_ODB) \
-	  IBOC_VIEW_SPEF=$(CURDIR)/$(VIEWS_SPEF_$(1)) IBOC_VIEW_OUT=$(CURDIR)/$(2) > /dev/null
+	  IBOC_VIEW_SPEF=$(CURDIR)/$(VIEWS_SPEF_$(1)) IBOC_VIEW_OUT=$(CURDIR)/$(2) \
+	  IBOC_VIEW_EXTRA_SDC=$(VIEWS_EXTRA_SDC) > /dev/null
 	@if grep -n '^\[ERROR\|^Error' $(VIEWS_LOGS)/views_$(1)$(3).log; then rm -f $(2); exit 1; fi
 	@test -s $(2) || { echo "views: $(2) was not written, see $(VIEWS_LOGS)/views_$(1)$(3).log"; exit 1; }
 	@echo "views: $(2)"
@@ -75,7 +79,7 @@ $(VIEWS_DIR)/iboc_core.lef: $(VIEWS_ODB) flow/scripts/write_views.tcl
 	$(call write_view,lef,$@)
 
 # One model per mode and corner, each from the mode's own SDC
-VIEWS_MODE_SDC := $(FLOW_SDC) $(wildcard constraints/iboc_core.*.sdc)
+VIEWS_MODE_SDC := $(FLOW_SDC) $(wildcard constraints/iboc_core.*.sdc) $(VIEWS_EXTRA_SDC)
 $(VIEWS_DIR)/modes/iboc_core_%.lib: $(VIEWS_ODB) $(VIEWS_MODE_SDC) flow/scripts/write_views.tcl
 	$(call write_view,$(lastword $(subst _, ,$*)),$@,$(firstword $(subst _, ,$*)))
 

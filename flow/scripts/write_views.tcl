@@ -130,6 +130,9 @@ catch {rename ::set_driving_cell {}}
 proc ::set_driving_cell {args} {}
 cd $::env(IBOC_ROOT)
 read_sdc constraints/iboc_core.$mode.sdc
+if {[info exists ::env(IBOC_VIEW_EXTRA_SDC)] && $::env(IBOC_VIEW_EXTRA_SDC) ne ""} {
+  read_sdc $::env(IBOC_VIEW_EXTRA_SDC)
+}
 
 # write_timing_model relates arcs only to clocks that enter at a port.
 # A generated clock on an output port (sb_clk) is declared again by the
