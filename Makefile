@@ -20,6 +20,10 @@ help:
 	@echo "make bench-fft4  the chip bench with FFT_MULTS = 4"
 	@echo "make prove-mutants  equivalence proofs of the surviving mutants"
 	@echo "make place       iboc_core through detailed placement"
+	@echo "make signoff     release 1.1: 1.0 to GDS, the ECO, the chip, sign-off and own checks"
+	@echo "make signoff-shift   both release 1.1 shift variants whole"
+	@echo "make signoff-1.0 release 1.0's four levels whole, as released"
+	@echo "make eco-1.1     the functional ECO of release 1.1 on the released core"
 
 include tb/tb.mk
 include tb/unit/fft/fft.mk
@@ -32,6 +36,7 @@ include tb/scan/scan.mk
 include mk/views.mk
 include mk/chip.mk
 include mk/handoff.mk
+include mk/eco.mk
 include tests/formal/formal.mk
 
 # ----------------------------------------------------------------------------
@@ -55,13 +60,16 @@ $(CHIP_SYNTH): rtl/iboc_chip.v rtl/iboc_core.v flow/iboc_chip/synth.ys
 	yosys -q -l build/chip/synth/yosys.log -s flow/iboc_chip/synth.ys
 
 # ----------------------------------------------------------------------------
-# Sign-off runs for CI (each with its own output folder)
+# Sign-off runs for CI (each with its own output folder), release 1.0 and
+# the patched sources of release 1.1
 # ----------------------------------------------------------------------------
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-signoff-ci:
+signoff-ci: eco-src
 	signoff run signoff/iboc_core.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_core
 	signoff run signoff/iboc_chip.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_chip
+	signoff run signoff/iboc_core_eco.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_core_eco
+	signoff run signoff/iboc_chip_eco.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_chip_eco
 
 early: global_place chip-synth
 	signoff run signoff/iboc_core.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -70,39 +78,78 @@ early: global_place chip-synth
 test ci: model-test prove-mutants signoff-ci flow-ci early
 
 # ----------------------------------------------------------------------------
-# Every level to GDS, then the whole sign-off and the own checks
+# Release 1.1: every level to GDS, the ECO, then its sign-off
 # ----------------------------------------------------------------------------
 # Each step runs even after a failure; the exit status reports any.
 views-abstract: final
 
 SIGNOFF_ARGS        ?=
-
-# At its default of every core, the core's run keeps up to nine KLayout,
-# OpenROAD and Magic processes beside its own 24 GB, and the kernel stopped
-# it at this machine's 47 GB in run 21. Six cores bound it, and it runs
-# alone.
-#
-# The chip's lvs and drc each hold the whole chip in signoff's own process.
-# In run 23 they did so together, beside the scan simulation and the own
-# checks, until the kernel stopped the process at 44.5 GB. At -j 1 they
-# still overlapped (43.4 GB) while every tool ran one at a time, so the
-# chip keeps -j 6, runs beside the scan simulation alone (about 1 GB), and
-# the own checks follow it. On a machine of 47 GB, some swap guards the peak.
-#
-# The shift variants run whole and alone after the chip, since they hold
-# as much memory as the levels. The chip counts the core at the power of
-# the core's latest whole run on the same GDS, whichever mode that was, so
-# each chip run follows the core run of its own mode. The variants' power
-# and IR runs (check-shift-ir) are then left out of the own checks.
-# Each step's output is printed whole when it ends.
 SIGNOFF_JOBS        ?= 6
 SIGNOFF_OWN_CHECKS  ?= $(filter-out check-shift-ir,$(OWN_CHECKS))
+
+# The shift variants differ from their levels only in the workload, so
+# make signoff runs their power and IR alone (SIGNOFF PARTIAL), beside the
+# core's whole run: the core's run holds about 23 GB, and the chip's lvs and
+# drc hold the whole chip in signoff's own process (43.9 GB in run 25), so
+# the chip runs beside the scan simulation alone. The chip's shift run
+# counts the core at the power of the core's shift run, which comes first.
+# make signoff-shift runs both variants whole, once for each layout.
+ECO_OWN_CHECKS = CHECKS_CORE_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_CHIP_ODB=$(ECO_CHIP_RESULTS)/6_final.odb \
+  CHECKS_CORE_OUT=build/signoff/iboc_core_eco CHECKS_CHIP_OUT=build/signoff/iboc_chip_eco \
+  CHECKS_RTL=$(ECO_SRC)/rtl CHECKS_OUT=build/checks_eco
+ECO_SCAN_SIM = SCAN_RESULTS=$(ECO_RESULTS) SCAN_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
+  SCAN_PARASITICS=build/signoff/iboc_core_eco/parasitics SCAN_SIM_DIR=build/scan_sim_eco \
+  SCAN_RUN="release 1.1's final netlist"
+
+.PHONY: signoff-core-eco signoff-chip-eco signoff-shift-partial signoff-chip-eco-checks \
+        signoff-scan-sim-eco signoff-own-checks-eco signoff-shift signoff-1.0 \
+        signoff-core signoff-core-shift signoff-chip signoff-chip-shift signoff-own-checks \
+        signoff-chip-checks signoff-scan-sim
+
+signoff: eco-chip eco-chip-image
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-core-eco signoff-shift-partial || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-chip-eco-checks signoff-scan-sim-eco || status=1; \
+	exit $$status
+
+signoff-core-eco:
+	signoff run signoff/iboc_core_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_core_eco
+
+signoff-chip-eco:
+	signoff run signoff/iboc_chip_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_chip_eco
+
+signoff-shift-partial:
+	signoff run signoff/iboc_core_eco_shift.toml --only power,ir --out build/signoff/iboc_core_eco_shift
+	signoff run signoff/iboc_chip_eco_shift.toml --only power,ir --out build/signoff/iboc_chip_eco_shift
+
+signoff-chip-eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-chip-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-own-checks-eco || status=1; \
+	exit $$status
+
+signoff-scan-sim-eco:
+	$(MAKE) --no-print-directory scan-sim $(ECO_SCAN_SIM)
+
+signoff-own-checks-eco:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" $(ECO_OWN_CHECKS)
+
+# Both shift variants whole, core first
+signoff-shift: eco-chip
+	@status=0; \
+	signoff run signoff/iboc_core_eco_shift.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_core_eco_shift || status=1; \
+	signoff run signoff/iboc_chip_eco_shift.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_chip_eco_shift || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.0, as released
+# ----------------------------------------------------------------------------
+# The four levels whole, one after the other, as in runs 24 and 25. The
+# chip runs beside the scan simulation; the shift variants run whole and
+# alone after the chip, each after the core run of its own mode.
 SIGNOFF_AFTER_CORE  := signoff-chip-checks signoff-scan-sim
 
-.PHONY: signoff-core signoff-core-shift signoff-chip signoff-chip-shift signoff-own-checks \
-        $(SIGNOFF_AFTER_CORE)
-
-signoff: final views chip chip-image
+signoff-1.0: final views chip chip-image
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-core || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target $(SIGNOFF_AFTER_CORE) || status=1; \

@@ -458,3 +458,63 @@ Run                                 Release 1.0 RTL                 Release 1.1 
 ``weakfresh``, ``resets``           pass                            pass
 ``cutoff``, ``test=shiftfill``      pass                            pass
 =================================== =============================== ===============
+
+5.1 Resolution
+--------------
+
+The review above read the first form of the change, in which readiness
+came at the 3rd ``clk_core`` edge. Each finding was then answered as listed
+below, and the RTL and the bench of release 1.1 are the second form. In it
+``u_spi.spi_ready`` is set only once ``spi_csn``, taken into ``clk_core`` by
+the new synchronizer ``u_spi.u_sync_csn``, reads high after the register
+file has left reset. With ``spi_csn`` high, readiness therefore comes at the
+5th ``clk_core`` edge after ``rst_n`` rises, and the rest of a frame cut by
+``rst_n`` is refused whole. A host must keep ``spi_csn`` high for 7
+``clk_core`` periods after ``rst_n`` rises (specification, section 6.2). The
+vector cases of the bench did not, and now wait 5 ``clk_core`` edges before
+their first frame. Bench steps named below are those of ``+case=spiearly``,
+which also runs inside ``+case=spi`` and ``+test=scan +case=spi``.
+
+==== ================================================== ===========================================================
+No.  Answer                                             Covered by
+==== ================================================== ===========================================================
+E1   Readiness moved to the 5th edge                    steps with edge 1 just before ``clk_core`` edges 2 to 5
+                                                        (refused) and just after edge 5 (served)
+E2   Bench steps added                                  steps with edge 1 before edge 2 on a running clock, a read
+                                                        and a write, both refused
+E3   Bench steps added                                  ``rst_n`` for 200 ns after edges 2, 5, 20 and 32 of a frame
+                                                        with ``spi_csn`` low, the host clocking 32 more edges; no
+                                                        write lands, ``spi_miso`` is 0 after the cut, the next
+                                                        frame is served unshifted
+E4   RTL changed: readiness waits for ``spi_csn`` high  the E3 steps, and a frame whose edge 1 comes 2 ns before
+                                                        ``rst_n`` rises (refused whole, not one bit late); both
+                                                        fail on release 1.0 and on the first form
+E5   Bench steps added                                  ``spi_csn`` rising after 2, 7 and 20 edges of a write and a
+                                                        read, each followed by a full read
+E6   Bench steps added                                  a write during the core pulse and during the front-end
+                                                        pulse lands
+E7   No change                                          as above; the scan shift simulation of release 1.1's final
+                                                        netlist runs in ``make signoff``
+E8   No change                                          not covered (cannot be simulated)
+E9   No change                                          as above
+E10  No change                                          as above
+E11  A second synchronizer, ``u_sync_csn``, with its    signoff ``crossings`` of release 1.1
+     own crossing entry and timing exception
+E12  Six new flops; both synchronizers are stitched     ``make eco-netlist`` chain lines, and the scan shift
+     stage 1 then stage 2                               simulation of release 1.1
+E13  The specification now requires ``clk_core`` to     not covered (outside the specified use)
+     run while frames are sent after readiness
+E14  Section 6.2 of the specification gives one bound   rests on the RTL and the constraints, not on a timing
+     at the pins                                        report of release 1.1
+E15  Gate level runs in sign-off                        signoff bench and gatesim of ``iboc_core_eco``
+==== ================================================== ===========================================================
+
+The bench was run at RTL on release 1.0, on the first form and on the
+second form of the change. Every one of the 12 runs passes on the second
+form. On release 1.0 and on the first form ``spiearly``, ``spi`` and
+``test=scan,case=spi`` fail, and the other runs pass. Steps that pass on
+every release (the served frame after edge 5, the frames after each cut and
+the writes during soft resets) were each seen to fail on a deliberately
+broken copy of the RTL. The ``spi`` case fails at a ``clk_core`` period of
+40 ns on every bench and RTL, release 1.0's included, at stimulus word 2220;
+that is not caused by this change and is listed as open.

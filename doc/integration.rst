@@ -21,6 +21,10 @@ each with ``signoff run --release``, and every figure equals run 23's.
 Run 25 repeats that layout byte for byte in one ``make signoff`` from a
 clean checkout of ``a55c2ba``, which also runs both shift variants whole,
 and gives SIGNOFF PASS on all four with the same figures.
+These notes describe release 1.1, which differs from release 1.0 in one
+function, the SPI port's refusal of frames that start before the port is
+ready after ``rst_n`` (section 4.1). No figure of release 1.1 has been
+measured yet, so the figures below are those of release 1.0.
 Section 8 lists every open item, and each figure below names the run that
 produced it.
 
@@ -128,9 +132,21 @@ The chip is brought up as follows:
 2. Start ``clk_core`` and ``fe_clk``.
 3. Release ``rst_n`` after at least 200 ns. The release passes a two-stage
    synchronizer in each of the two clock domains, so both clocks must run.
-4. Configure the chip over SPI. The first frame after the release works
-   like any other. After ``rst_n`` every slot is disabled, ``REPORT_EN`` is
-   1 and ``IRQ_MASK`` is 0.
+4. Read ``ID`` until it returns 0x1B0C, then configure the chip over SPI.
+   The SPI port refuses every frame that starts before it is ready, with
+   ``clk_core`` running or stopped. A refused write changes nothing and a
+   refused read returns 0, so the host must not rely on any write before
+   ``ID`` has read 0x1B0C. The register file leaves reset at the 2nd rising
+   ``clk_core`` edge after the release, and the port becomes ready 2
+   ``clk_core`` cycles (22.2 ns at 90 MHz) after the first rising edge after
+   that at which ``spi_csn`` is high. A frame whose ``spi_csn`` falls before
+   the 3rd edge is therefore refused. The host need not keep ``spi_csn``
+   high while ``rst_n`` is low, because a frame cut by ``rst_n`` is refused
+   whole. The specification, section 6.2, gives the bound at the pins after
+   which the first frame is served. After readiness ``clk_core`` must run
+   while frames are sent.
+   After ``rst_n`` every slot is disabled, ``REPORT_EN`` is 1 and
+   ``IRQ_MASK`` is 0.
 5. Enable slots in ``SLOT_EN0`` to ``SLOT_EN7``. An enable takes effect at
    the slot's next header, and blocks of a disabled slot are dropped and
    flagged in ``STATUS``.
@@ -145,8 +161,9 @@ transfer while the logic behind it is in reset.
 Reset              Started by               Minimum length         Released
 ================== ======================== ====================== =========================================
 ``rst_n``          pin low                  200 ns                 two-stage synchronizers in ``clk_core``
-                                                                   and ``fe_clk``, SPI at the next falling
-                                                                   ``spi_csn``
+                                                                   and ``fe_clk``, SPI frames served from
+                                                                   the 5th ``clk_core`` edge, with
+                                                                   ``spi_csn`` high (section 4.1)
 Core soft reset    1 to ``CONTROL`` bit 8   16 ``clk_core`` cycles two-stage synchronizer in ``clk_core``
                                             (178 ns), counted on
                                             chip
@@ -156,11 +173,12 @@ reset                                       (178 ns), counted on
 SPI frame          ``spi_csn`` high         200 ns between frames  falling ``spi_csn``
 ================== ======================== ====================== =========================================
 
-A soft reset bit reads 1 until its pulse ends, so the host can read
-``CONTROL`` to see the pulse end. A core soft reset cuts off a job on
-``sb_data`` and leaves ``sb_clk`` running. After any reset the front-end
-receive drops words until the next header, so the front end must resume
-with a header. The effects of each reset are given in the specification,
+The soft resets leave the register file running, so SPI frames are served
+while their pulses run. A soft reset bit reads 1 until its pulse ends, so
+the host can read ``CONTROL`` to see the pulse end. A core soft reset cuts
+off a job on ``sb_data`` and leaves ``sb_clk`` running. After any reset the
+front-end receive drops words until the next header, so the front end must
+resume with a header. The effects of each reset are given in the specification,
 section 6.2.
 
 5 Test mode and scan
@@ -379,6 +397,9 @@ Chip sign-off memory           the chip's whole run peaks at 43.9 GB in its own 
                                the flow does not repair toward the window
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
+Release 1.1 timing             not run; the SPI readiness bound at the pins rests   (none)     (none)
+                               on the RTL and the constraints (specification,
+                               section 6.2)
 ============================== ==================================================== ========== =================
 
 The core is signed off on runs 21 to 25 (SIGNOFF PASS each time, equal
@@ -395,11 +416,10 @@ The register checks of the bench's ``spi`` case keep ``spi_csn`` high for
 the 200 ns minimum between frames, and the vector cases keep it high for
 550 ns.
 
-A write frame sent after ``rst_n`` rises but before ``clk_core`` runs is
-held and applied once the clock starts, and a read frame sent then returns
-0. The specification (section 6.2) now states this exception, and the
-bench's ``spi`` case checks it at the pins. The start-up sequence above
-starts both clocks before the release, which avoids it.
+Release 1.0 held a write frame sent after ``rst_n`` rose but before
+``clk_core`` ran, and applied it once the clock started. Release 1.1
+refuses such a frame, as it refuses every frame that starts before the
+port is ready after ``rst_n`` (section 4.1).
 
 Up to run 20 the SPI inputs were constrained against the rising edge of
 ``spi_sck``. They now count from the falling edge, on which a mode-0 host

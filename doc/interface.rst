@@ -77,8 +77,22 @@ taken within 8 ``clk_core`` cycles after the 8th rising edge of ``spi_sck``. A
 write takes effect within 8 ``clk_core`` cycles after the 32nd rising edge.
 A frame that ends before its 32nd rising edge writes nothing, and bits after
 the 32nd are ignored. ``spi_csn`` must be high for at least 200 ns between
-frames. The first frame after ``rst_n`` is released works like any other
-once ``clk_core`` runs (specification, section 6.2).
+frames.
+
+A frame that starts before the port is ready after ``rst_n`` is refused. A
+refused write changes no register, and a refused read returns 0 in all 32
+bits, so ``ID`` reads 0 in a refused frame and 0x1B0C in a served one. The
+register file leaves reset at the 2nd rising ``clk_core`` edge after
+``rst_n`` rises, and the port becomes ready 2 ``clk_core`` cycles (22.2 ns
+at 90 MHz) after the first rising edge after that at which ``spi_csn`` is
+high. With ``spi_csn`` high from the release of ``rst_n``, readiness comes
+at the 5th rising edge. A frame is served if its first rising ``spi_sck``
+edge comes after readiness and its ``spi_csn`` fell after the 3rd rising
+edge. The host need not hold ``spi_csn`` high while ``rst_n`` is low,
+because the rest of a frame cut by ``rst_n`` is refused whole. The bound at
+the pins is given in the specification, section 6.2. After readiness
+``clk_core`` must run while frames are sent, and the soft resets do not
+stop the port.
 
 3 Registers
 ===========
@@ -144,6 +158,14 @@ Soft reset during a report on ``ofs_data``     the report is cut off; ``ofs_vali
                                                the reset and the report is cancelled
 Core soft reset during a job on ``sb_data``    the job is cut off; ``sb_valid`` falls with the
                                                reset
-SPI frame while its ``CORE_RESET`` pulse runs  the register file works; the write lands
-``rst_n`` during an SPI frame                  the frame is abandoned and writes nothing
+SPI frame while a ``CORE_RESET`` or            served, because the soft resets do not reset the
+``FE_RESET`` pulse runs                        register file; a write lands
+SPI frame that starts before the port is ready refused; a write changes nothing and a read
+after ``rst_n``                                returns 0 in all 32 bits
+SPI frame whose first rising ``spi_sck`` edge  served or refused as a whole
+meets the port becoming ready
+``rst_n`` during an SPI frame                  the rest of the frame is refused whole, because
+                                               readiness waits for ``spi_csn`` high; a write
+                                               lands only if its 32nd rising edge came before
+                                               ``rst_n`` fell and the register file took it
 ============================================== ==================================================

@@ -463,7 +463,8 @@ the data trail ``sb_clk`` at the pins by the board's hold time.
 Reset            Clears                                           Minimum length      Release
 ================ ================================================ =================== ==========================
 ``rst_n``        everything, registers included                   200 ns low          two-stage synchronizer per
-                                                                                      domain, SPI by ``spi_csn``
+                                                                                      domain, SPI frame logic by
+                                                                                      ``spi_csn``
 Core soft reset  ``clk_core`` logic except the register file and  16 ``clk_core``     two-stage synchronizer in
                  SPI handshake, both ends of both crossing FIFOs  cycles (counted)    ``clk_core`` after the pulse
 Front-end soft   ``fe_clk`` logic, both ends of both crossing     16 ``clk_core``     two-stage synchronizer in
@@ -479,17 +480,88 @@ cycles; the bit reads 1 until the pulse ends. Each soft reset resets both
 ends of both crossing FIFOs. After any reset the front-end receive drops
 words until the next header, and carrier recovery discards an unfinished
 block and ignores words until a header, so the two sides of the sample FIFO
-never disagree about framing. No port accepts a transfer while the logic
-behind it is in reset, with one exception at the SPI port. Its transaction
-logic leaves reset with ``rst_n`` and ``spi_csn``, while the register file
-and the ``clk_core`` end of the SPI handshake leave it two ``clk_core``
-cycles after ``rst_n`` rises. While ``clk_core`` is stopped after the
-release, the SPI logic therefore holds one frame. A write frame takes effect
-within 8 ``clk_core`` cycles after the clock starts, and a read frame returns
-0 in all 32 bits. A second frame before ``clk_core`` runs replaces the held
-address, and a second write cancels the first, so the host must start
-``clk_core`` before it sends more than one frame. In test mode the
-synchronizers are bypassed and ``rst_n`` drives the resets directly.
+never disagree about framing.
+
+No port accepts a transfer while the logic behind it is in reset. The SPI
+frame logic leaves reset with ``rst_n`` and ``spi_csn``, but the register
+file and the ``clk_core`` end of the SPI handshake leave it only at the 2nd
+rising ``clk_core`` edge after ``rst_n`` rises. The SPI port therefore
+refuses every frame that starts before the port is ready. A refused write
+changes no register, and a refused read returns 0 in all 32 bits. Nothing
+is held for a later frame. Release 1.0 held one such frame instead and
+applied it once ``clk_core`` ran.
+
+The port becomes ready once ``spi_csn``, synchronized into ``clk_core`` by
+``u_spi.u_sync_csn``, reads high after the register file has left reset.
+This is needed because ``rst_n`` can rise while ``spi_csn`` is low, when
+``rst_n`` has cut a frame or a frame has started while ``rst_n`` was low.
+The frame logic is then released in mid-frame and would take the rest of
+that frame as a new frame, shifted by the bits already sent. Readiness
+waits until the host has ended that frame, so the rest of a frame cut by
+``rst_n`` is always refused, and the host need not hold ``spi_csn`` high
+while ``rst_n`` is low.
+
+The port decides at the events below. ``clk_core`` edges are counted from
+the rise of ``rst_n`` and assume ``spi_csn`` high at edge 3. ``spi_sck``
+edges are counted from the start of the frame.
+
+========================================================= ====================================
+Event                                                     Edge
+========================================================= ====================================
+Register file and ``clk_core`` handshake leave reset      rising ``clk_core`` edge 2
+``spi_csn`` sampled by the stages of ``u_spi.u_sync_csn``  rising ``clk_core`` edges 3 and 4
+Readiness flop ``u_spi.spi_ready`` set                    rising ``clk_core`` edge 5
+Readiness sampled by ``u_spi.u_sync_ready``               rising ``spi_sck`` edge 1
+Frame served or refused (``u_spi.frame_ready`` loaded)    rising ``spi_sck`` edge 3
+========================================================= ====================================
+
+``u_spi.spi_ready`` is set 2 ``clk_core`` cycles after the first rising
+edge, from edge 3 on, at which ``spi_csn`` is high, and it stays set until
+the next ``rst_n``. If ``spi_csn`` is low at edge 3, readiness therefore
+follows its rise. The decision holds to the end of the frame. A refused
+frame raises no read or write request, loads no address or data, and
+leaves the read shift register at 0, so ``spi_miso`` stays low. For this
+rule a frame starts at its first rising ``spi_sck`` edge, not at the fall
+of ``spi_csn``. A frame whose ``spi_csn`` falls after edge 3 but before the
+readiness flop is set is therefore served if its first rising edge comes
+after readiness. A frame whose ``spi_csn`` falls before edge 3 is refused,
+because readiness then waits for ``spi_csn`` to rise again. A frame whose
+first rising edge falls within the resolution window of
+``u_spi.u_sync_ready`` may go either way, but it is served or refused as a
+whole. The host tells a refused frame from a served one by ``ID`` (address
+0x00), which reads 0 when refused and 0x1B0C when served.
+
+At the pins, readiness is bounded from the RTL and the functional
+constraints. The constraints bound ``rst_n`` into ``u_rst.u_sync_regs``,
+recovery included, and ``u_spi.spi_ready`` into the first stage of
+``u_spi.u_sync_ready``, setup included, to one ``clk_core`` period each.
+The first puts edge 1 within 2 periods of the rise of ``rst_n``, edge 5
+follows 4 periods after edge 1, and the second adds one period. The
+``clk_core`` insertion delay cancels to within its skew, and the ``spi_sck``
+insertion delay only adds margin. A frame is therefore served if
+``spi_csn`` stays high from the rise of ``rst_n`` at the pins until it falls
+for the frame, 7 ``clk_core`` periods (77.8 ns at 90 MHz) or more later. This bound
+rests on the RTL and the constraints, not on a timing report, because the
+release 1.1 layout has not been timed yet.
+
+After readiness, ``clk_core`` must run while frames are sent, because the
+``clk_core`` end of the handshake takes each request within 8 ``clk_core``
+cycles and the ``spi_sck`` end holds only one. With ``clk_core`` stopped
+after readiness a write is held in ``spi_sck``, and a later frame replaces
+its address, as in release 1.0. That is outside the specified use, and no
+test covers it. Before readiness every frame is refused, with ``clk_core``
+running or stopped.
+
+The core and front-end soft resets do not reset the register file or the
+SPI handshake, so frames are served while their pulses run. If ``rst_n``
+falls in mid-frame, it clears at once the frame logic, the ``spi_sck`` end
+of the handshake, ``u_spi.u_sync_ready``, and through the register file's
+reset ``u_spi.u_sync_csn`` and ``u_spi.spi_ready``. The rest of that frame,
+after ``rst_n`` rises, is refused whole, because readiness waits for
+``spi_csn`` to go high. No write lands unless its 32nd rising edge came
+before ``rst_n`` fell and the register file took it. In test mode the reset
+synchronizers are bypassed and ``rst_n`` drives the resets directly. The
+two readiness synchronizers are not bypassed.
 
 6.3 Modes
 ---------
@@ -542,6 +614,50 @@ capture)                                        scan flop's SCE follows ``scan_e
                                                 tie-low cell, so SCD is ignored while
                                                 ``scan_en`` is low
 =============================================== ===============================================
+
+6.4 Clock-domain crossings
+--------------------------
+
+Every signal that passes between clocks takes one of the crossings below.
+Each synchronizer is an ``iboc_sync`` of two stages.
+
+============================ ======================== ====================================================
+Signal                       Clocks                   Crossing
+============================ ======================== ====================================================
+Sample FIFO pointers         ``fe_clk`` and           Gray code through ``u_fe_rx.u_fifo.u_sync_wr_gray``
+                             ``clk_core``, both ways  and ``u_sync_rd_gray``, a word is read only once the
+                                                      synchronized write pointer shows it
+Offset report FIFO pointers  ``clk_core`` and         the same, in ``u_ofs_tx.u_fifo``
+                             ``fe_clk``, both ways
+FIFO overrun flag            ``fe_clk`` to            toggle ``u_fe_rx.fe_overrun_toggle`` through
+                             ``clk_core``             ``u_fe_rx.u_sync_overrun``
+SPI read and write requests  ``spi_sck`` to           toggles ``u_spi.read_toggle`` and
+                             ``clk_core``             ``u_spi.write_toggle`` through ``u_spi.u_sync_read``
+                                                      and ``u_spi.u_sync_write``, address and data held in
+                                                      ``u_spi.hold_addr`` and ``u_spi.hold_data`` until
+                                                      the next served frame
+SPI read acknowledge         ``clk_core`` to          toggle ``u_spi.read_ack`` through
+                             ``spi_sck``              ``u_spi.u_sync_read_ack``, read data held in
+                                                      ``u_spi.core_rdata`` until the acknowledge lets the
+                                                      shift register load it
+SPI readiness                ``clk_core`` to          level ``u_spi.spi_ready`` through
+                             ``spi_sck``              ``u_spi.u_sync_ready``, taken once per frame at
+                                                      rising ``spi_sck`` edge 3 (section 6.2)
+SPI frame select             ``spi_csn`` pin to       asynchronous input through ``u_spi.u_sync_csn``,
+                             ``clk_core``             read as a level by ``u_spi.spi_ready`` once the
+                                                      register file has left reset (section 6.2)
+Soft-reset pulses            ``clk_core`` to          ``u_regs.core_reset_q`` and ``u_regs.fe_reset_q``
+                             ``fe_clk``               into the asynchronous clears of the reset
+                                                      synchronizers in ``iboc_rst``
+``rst_n``                    pin to every domain      one reset synchronizer per domain, taken directly by
+                                                      the ``spi_sck`` logic of the SPI port
+============================ ======================== ====================================================
+
+The stages of every synchronizer are scan flops. The stitching places each
+first stage directly ahead of its second stage (``stage1`` then
+``stage2``), so no scan chain ends on a first stage. The two readiness
+synchronizers, ``u_spi.u_sync_csn`` and ``u_spi.u_sync_ready``, follow the
+same rule.
 
 7 Floorplan and sizes
 =====================
@@ -769,6 +885,8 @@ corners, with 5% OCV on extracted parasitics. Slew and capacitance are
 within their Liberty and SDC limits everywhere. The static drop is
 measured at the typical corner at 1.0 times each mode's power (45.12 mW in
 func, 25.11 mW in random-fill shift), against the core's share of 0.32%.
+Release 1.1, which adds the SPI port's refusal of section 6.2, has no
+measured figures yet.
 
 ======== ======== ========== ========== =====================
 Mode     Corner   Setup      Hold       Static drop, VDD

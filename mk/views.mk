@@ -35,8 +35,9 @@ VIEWS_SPEF_fast ?= $(VIEWS_SPEF)
 VIEWS_SPEF_typ  ?= $(VIEWS_SPEF)
 VIEWS_SPEF_lef  ?= $(VIEWS_SPEF)
 
-# Constraints that a later release adds to every mode
-VIEWS_EXTRA_SDC ?=
+# Constraints that a later release adds to every mode, and the files they read
+VIEWS_EXTRA_SDC  ?=
+VIEWS_EXTRA_DEPS ?=
 
 # The partition's own settings give the Liberty files of each corner; the
 # sessions log to a work folder of their own.
@@ -79,7 +80,7 @@ $(VIEWS_DIR)/iboc_core.lef: $(VIEWS_ODB) flow/scripts/write_views.tcl
 	$(call write_view,lef,$@)
 
 # One model per mode and corner, each from the mode's own SDC
-VIEWS_MODE_SDC := $(FLOW_SDC) $(wildcard constraints/iboc_core.*.sdc) $(VIEWS_EXTRA_SDC)
+VIEWS_MODE_SDC := $(FLOW_SDC) $(wildcard constraints/iboc_core.*.sdc) $(VIEWS_EXTRA_SDC) $(VIEWS_EXTRA_DEPS)
 $(VIEWS_DIR)/modes/iboc_core_%.lib: $(VIEWS_ODB) $(VIEWS_MODE_SDC) flow/scripts/write_views.tcl
 	$(call write_view,$(lastword $(subst _, ,$*)),$@,$(firstword $(subst _, ,$*)))
 

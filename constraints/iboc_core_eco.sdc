@@ -1,0 +1,22 @@
+# ==============================================================================
+# iboc_core_eco.sdc -- release 1.1 additions to every core mode
+# ==============================================================================
+
+# spi_csn into clk_core
+# Release 1.1 takes spi_csn into clk_core through the synchronizer
+# u_spi.u_sync_csn for the port's readiness. spi_csn carries the SPI input
+# budget against spi_sck, which no clk_core path can meet, and the
+# synchronizer only has to see its level between frames. The path is
+# bounded to one clk_core period beyond that budget, without hold, as the
+# other crossings are. In capture mode the tester holds spi_csn and the path
+# is timed like any other input.
+if {$::iboc_mode in {func flow}} {
+  set csn_sync [get_pins -quiet {u_spi.u_sync_csn.stage1*/D}]
+  if {[llength $csn_sync] != 1} {
+    error "constraints: [llength $csn_sync] D pins of u_spi.u_sync_csn.stage1 found, 1 expected"
+  }
+  # spi_csn level into its synchronizer: one clk_core period past the SPI input budget
+  set_max_delay [expr {$::budget(spi_in_max) + 11.111}] -ignore_clock_latency -from [must_ports spi_csn] -to $csn_sync
+  # no hold across the crossing
+  set_false_path -hold -from [must_ports spi_csn] -to $csn_sync
+}
