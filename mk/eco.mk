@@ -137,6 +137,14 @@ eco-views: eco-final
 eco-chip: eco-views
 	$(MAKE) --no-print-directory chip CHIP_WORK=$(ECO_CHIP_WORK) CHIP_VIEWS=$(ECO_VIEWS)
 
+# The chip's database must be release 1.0's, byte for byte
+.PHONY: eco-chip-check
+eco-chip-check: eco-chip chip
+	@cmp $(CHIP_RESULTS)/6_final.odb $(ECO_CHIP_RESULTS)/6_final.odb && \
+	  cmp $(CHIP_RESULTS)/6_final.def $(ECO_CHIP_RESULTS)/6_final.def || \
+	  { echo "eco: the chip's database differs from release 1.0's"; exit 1; }
+	@echo "eco: the chip's database and DEF equal release 1.0's"
+
 eco-chip-image: eco-chip
 	$(MAKE) --no-print-directory chip-image CHIP_WORK=$(ECO_CHIP_WORK) CHIP_IMAGE=doc/iboc_chip_1_1.png
 
@@ -144,3 +152,24 @@ eco-chip-image: eco-chip
 eco-image: eco-final
 	$(PYTHON_EXE) flow/scripts/eco_image.py --gds $(ECO_RESULTS)/6_final.gds --cells $(ECO_RESULTS)/5_route_cells.txt \
 	  --layers $(FLOW_PLATFORM)/sg13g2.lyp --png doc/iboc_core_eco.png
+
+# ------------------------------------------------------------------------------
+# The bench of release 1.1 on both releases' RTL
+# ------------------------------------------------------------------------------
+
+# Every run passes on release 1.1's RTL, spiearly included. On release 1.0's
+# RTL spiearly must fail: its write sent before readiness is held there.
+.PHONY: eco-bench eco-bench-1.0
+
+eco-bench: eco-src
+	$(MAKE) --no-print-directory tb-all TB_DIR=$(ECO_DIR)/tb_1_1 TB_BENCH=$(ECO_SRC)/tb/iboc_tb.sv \
+	  TB_DESIGN="$$(echo $(ECO_SRC)/rtl/*.v)" TB_RUNS="$(TB_RUNS) case=spiearly"
+
+eco-bench-1.0: eco-src
+	@mkdir -p $(ECO_DIR)/tb_1_0
+	$(MAKE) --no-print-directory tb-run TB_DIR=$(ECO_DIR)/tb_1_0 TB_BENCH=$(ECO_SRC)/tb/iboc_tb.sv \
+	  TB_DESIGN="$$(echo rtl/*.v)" TB_ARGS=+case=spiearly > $(ECO_DIR)/tb_1_0/spiearly.log 2>&1 || true
+	@grep 'spiearly' $(ECO_DIR)/tb_1_0/spiearly.log | tail -4
+	@grep -q '^BENCH FAIL' $(ECO_DIR)/tb_1_0/spiearly.log && ! grep -q '^BENCH PASS' $(ECO_DIR)/tb_1_0/spiearly.log || \
+	  { echo "eco: the release 1.1 bench did not fail on release 1.0's RTL"; exit 1; }
+	@echo "eco: the release 1.1 bench fails on release 1.0's RTL, as it must"

@@ -81,7 +81,9 @@ libs() {
 # SDC per mode, resolved on the slow corner
 for level in iboc_core iboc_chip; do
     for mode in $modes; do
-        session "sdc_${level}_$mode" IBOC_HANDOFF_TOP=$level IBOC_HANDOFF_MODE=$mode \
+        extra=""
+        [ "$level" = iboc_core ] && extra=${HANDOFF_CORE_EXTRA_SDC:-}
+        session "sdc_${level}_$mode" IBOC_HANDOFF_TOP=$level IBOC_HANDOFF_MODE=$mode IBOC_HANDOFF_EXTRA_SDC="$extra" \
             IBOC_HANDOFF_LIBS="$(libs $level slow)" IBOC_HANDOFF_NETLIST="$out/$level/$level.v" \
             IBOC_HANDOFF_SPEF="$out/$level/${level}_slow.spef" IBOC_HANDOFF_SDC="$out/$level/$level.$mode.sdc" \
             sta -no_init -no_splash -exit scripts/handoff_sdc.tcl

@@ -4,7 +4,7 @@
 
 # usage: IBOC_HANDOFF_TOP=NAME IBOC_HANDOFF_MODE=func IBOC_HANDOFF_LIBS="..." \
 #          IBOC_HANDOFF_NETLIST=NAME.v IBOC_HANDOFF_SPEF=NAME_slow.spef \
-#          IBOC_HANDOFF_SDC=OUT.sdc sta -no_init -exit scripts/handoff_sdc.tcl
+#          IBOC_HANDOFF_SDC=OUT.sdc [IBOC_HANDOFF_EXTRA_SDC=MORE.sdc] sta -no_init -exit scripts/handoff_sdc.tcl
 # Runs from the project's root, where the SDC finds its sourced files.
 
 set top $::env(IBOC_HANDOFF_TOP)
@@ -23,6 +23,9 @@ read_spef $::env(IBOC_HANDOFF_SPEF)
 # helpers, and every budget stands as a delay against a reference pin.
 set ::clock_tree_built 1
 source constraints/$top.$mode.sdc
+if {[info exists ::env(IBOC_HANDOFF_EXTRA_SDC)] && $::env(IBOC_HANDOFF_EXTRA_SDC) ne ""} {
+  source $::env(IBOC_HANDOFF_EXTRA_SDC)
+}
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} {
     set_propagated_clock $clock

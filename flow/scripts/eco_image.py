@@ -12,7 +12,7 @@ parser.add_argument("--cells", required=True)
 parser.add_argument("--layers", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--margin", type=float, default=15.0)
-parser.add_argument("--width", type=int, default=1200)
+parser.add_argument("--width", type=int, default=800)
 args = parser.parse_args()
 
 boxes = []
@@ -40,12 +40,16 @@ node = view.begin_layers()
 while not node.at_end():
     props = node.current()
     if props.source_layer == 1000:
-        props.fill_color = 0xff0000
-        props.frame_color = 0xff0000
-        props.dither_pattern = 1
+        props.fill_color = 0x0050ff
+        props.frame_color = 0x0030a0
+        props.dither_pattern = 0
         props.width = 2
-    elif any(key in props.name for key in ("Fil", "NWell", "pSD", "nSD", "Activ", "Cont", "GatPoly", "TopMetal")):
+    elif props.source_datatype != 0 or not any(props.name.startswith(key) for key in ("Metal2", "Metal3")):
+        # Fill, the lower layers and the straps hidden, so the cells' wiring reads
         props.visible = False
+    else:
+        props.fill_color = 0xc8c8c8
+        props.frame_color = 0xb0b0b0
     view.set_layer_properties(node, props)
     node.next()
 

@@ -343,6 +343,9 @@ for name in added_registers:
 # Old nets by value, for logic that the database already has
 old_by_value = {}
 for net, value in old_values.items():
+    driver = old.drivers.get(net)
+    if driver is not None and driver[0] == "port":
+        continue
     if value not in (0, MASK) and net in db_nets and db_nets[net].getITerms():
         old_by_value.setdefault(value, net)
 
@@ -398,10 +401,13 @@ def port_net(name):
     if bterm is None or bterm.getNet() is None:
         fail(f"no port {name}")
     net = bterm.getNet()
-    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-    if len(loads) == 1 and BUFFER.match(loads[0].getInst().getMaster().getName()):
+    loads = [iterm for iterm in net.getITerms()
+             if iterm.isInputSignal() and "antenna" not in iterm.getInst().getMaster().getName()]
+    # An input buffer, or a hold repair's delay cell, separates a port from
+    # its logic.
+    if len(loads) == 1 and re.match(r"^sg13g2_(buf|dlygate)", loads[0].getInst().getMaster().getName()):
         return loads[0].getInst().findITerm("X").getNet()
-    return net
+    fail(f"port {name} reaches logic with no input buffer")
 
 
 def state_net(cell, pin):
@@ -427,11 +433,11 @@ def resolve(net):
         if driver is None:
             fail(f"net {net} of the new netlist has no driver")
         cell, pin = driver
-        if value in old_by_value:
+        if cell == "port":
+            result = port_net(pin)
+        elif value in old_by_value:
             result = db_nets[old_by_value[value]]
             reused_nets.add(old_by_value[value])
-        elif cell == "port":
-            result = port_net(pin)
         else:
             master, pins = new.cells[cell]
             if master in TIE:

@@ -196,6 +196,34 @@ step_done legalize
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# Hold at the new registers
+# repair_timing -hold leaves the path from spi_csn into u_sync_csn in the
+# test modes, where the group clock's insertion delay exceeds the input's
+# minimum (RSZ-0064, -2.9 ns at the slow corner). Each new register's data
+# pin that still misses hold gets delay cells ahead of it, one at a time,
+# while its setup keeps room; the test modes' input budget leaves tens of ns.
+set delay_index 0
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  for {set count 0} {$count < 12} {incr count} {
+    set pin [get_pins "$name/D"]
+    if {[get_property $pin slack_min] >= 0.05 || [get_property $pin slack_max] < 2.0} break
+    set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+    set location [lmap coordinate $location {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
+    incr delay_index
+    while {[$block findInst eco_delay_$delay_index] ne "NULL" || [$block findNet eco_delay_$delay_index] ne "NULL"} {
+      incr delay_index
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins $pin -location $location -buffer_name eco_delay_$delay_index -net_name eco_delay_$delay_index
+  }
+  set pin [get_pins "$name/D"]
+  puts [format "functional_eco: %s/D hold %.3f ns, setup %.3f ns, %d delay cells" $name \
+    [get_property $pin slack_min] [get_property $pin slack_max] $count]
+}
+
 legalize
 check_placement -verbose
 step_done repair
