@@ -88,11 +88,10 @@ SIGNOFF_JOBS        ?= 6
 SIGNOFF_OWN_CHECKS  ?= $(filter-out check-shift-ir,$(OWN_CHECKS))
 
 # The shift variants differ from their levels only in the workload, so
-# make signoff runs their power and IR alone (SIGNOFF PARTIAL), beside the
-# core's whole run: the core's run holds about 23 GB, and the chip's lvs and
-# drc hold the whole chip in signoff's own process (43.9 GB in run 25), so
-# the chip runs beside the scan simulation alone. The chip's shift run
-# counts the core at the power of the core's shift run, which comes first.
+# make signoff runs their power and IR alone (SIGNOFF PARTIAL): the core's
+# beside the core's whole run, which holds about 23 GB, and the chip's
+# beside the chip's whole run, whose lvs and drc hold the whole chip in
+# signoff's own process (43.9 GB in run 25), with the scan simulation.
 # make signoff-shift runs both variants whole, once for each layout.
 ECO_OWN_CHECKS = CHECKS_CORE_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_CHIP_ODB=$(ECO_CHIP_RESULTS)/6_final.odb \
   CHECKS_CORE_OUT=build/signoff/iboc_core_eco CHECKS_CHIP_OUT=build/signoff/iboc_chip_eco \
@@ -101,15 +100,17 @@ ECO_SCAN_SIM = SCAN_RESULTS=$(ECO_RESULTS) SCAN_CHAINS=$(ECO_REPORTS)/scan_chain
   SCAN_PARASITICS=build/signoff/iboc_core_eco/parasitics SCAN_SIM_DIR=build/scan_sim_eco \
   SCAN_RUN="release 1.1's final netlist"
 
-.PHONY: signoff-core-eco signoff-chip-eco signoff-shift-partial signoff-chip-eco-checks \
+.PHONY: signoff-core-eco signoff-chip-eco signoff-core-shift-partial signoff-chip-shift-partial \
+        signoff-chip-eco-checks \
         signoff-scan-sim-eco signoff-own-checks-eco signoff-shift signoff-1.0 \
         signoff-core signoff-core-shift signoff-chip signoff-chip-shift signoff-own-checks \
         signoff-chip-checks signoff-scan-sim
 
-signoff: eco-chip eco-chip-image
+signoff: eco-chip eco-chip-image eco-chip-check
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-core-eco signoff-shift-partial || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-chip-eco-checks signoff-scan-sim-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-core-eco signoff-core-shift-partial || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-chip-eco-checks signoff-scan-sim-eco \
+	  signoff-chip-shift-partial || status=1; \
 	exit $$status
 
 signoff-core-eco:
@@ -118,9 +119,14 @@ signoff-core-eco:
 signoff-chip-eco:
 	signoff run signoff/iboc_chip_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_chip_eco
 
-signoff-shift-partial:
+signoff-core-shift-partial:
 	signoff run signoff/iboc_core_eco_shift.toml --only power,ir --out build/signoff/iboc_core_eco_shift
-	signoff run signoff/iboc_chip_eco_shift.toml --only power,ir --out build/signoff/iboc_chip_eco_shift
+
+# A partial run does not give the chip the core's power, so the chip's
+# shift drop is bounded with the core at its functional power.
+signoff-chip-shift-partial:
+	signoff run signoff/iboc_chip_eco_shift.toml --only power,ir -D core_run=iboc_core_eco \
+	  --out build/signoff/iboc_chip_eco_shift
 
 signoff-chip-eco-checks:
 	@status=0; \

@@ -3,6 +3,12 @@
 # ============================================================================
 include = "signoff/iboc_chip_eco.base.toml"
 
+# The core counts at the power of the run named here: its whole shift run.
+# make signoff, whose core shift run is partial, names the core's
+# functional run instead (-D core_run=iboc_core_eco), which bounds the drop.
+[vars]
+core_run = "iboc_core_eco_shift"
+
 # ----------------------------------------------------------------------------
 # Hardened block of release 1.1, counted at its shift power
 # ----------------------------------------------------------------------------
@@ -11,7 +17,7 @@ name   = "iboc_core"
 lef    = "build/eco/views/iboc_core.lef"
 gds    = "build/eco/views/iboc_core.gds"
 lib    = { slow = "build/eco/views/iboc_core_slow.lib", typical = "build/eco/views/iboc_core_typ.lib", fast = "build/eco/views/iboc_core_fast.lib" }
-report = "build/signoff/iboc_core_eco_shift/report.json"
+report = "build/signoff/$core_run/report.json"
 
 # Random-fill shift workload
 [power]
