@@ -541,8 +541,8 @@ follows 4 periods after edge 1, and the second adds one period. The
 insertion delay only adds margin. A frame is therefore served if
 ``spi_csn`` stays high from the rise of ``rst_n`` at the pins until it falls
 for the frame, 7 ``clk_core`` periods (77.8 ns at 90 MHz) or more later. This bound
-rests on the RTL and the constraints, not on a timing report, because the
-release 1.1 layout has not been timed yet.
+rests on the RTL and the constraints. The sign-off of run 26 meets those
+constraints on release 1.1's core; no report measures the bound itself.
 
 After readiness, ``clk_core`` must run while frames are sent, because the
 ``clk_core`` end of the handshake takes each request within 8 ``clk_core``

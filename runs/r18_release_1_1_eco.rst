@@ -109,3 +109,146 @@ room. Only the nets whose pins changed are routed again, antennas are
 repaired, every fill or decap cell that a new cell does not cover goes back
 under its own name, and the rest of each place gets fill cells. The flow's
 own finish then fills the metal and writes the GDS as variant ``v1_1``.
+
+Each step of ``make eco-1.1`` in run 26:
+
+============================================ ==============================
+Step                                         Time, threads
+============================================ ==============================
+``eco-synth`` (patched RTL)                  94 s
+``eco-netlist``                              20 s
+``eco-route`` (``functional_eco.tcl``)       750 s, eight
+``eco-final`` (finish, GDS, core fill)       787 s, eight
+views and chip on them                       about 8 minutes
+============================================ ==============================
+
+The script's own summary, on the flow's merged constraints (both clock
+families, which is why fast hold reads -0.662 ns here as on release 1.0's
+own ECO rounds; signoff times each mode alone)::
+
+    functional_eco: 232 fill and decap cells left out where cells went
+    functional_eco: 88 fill cells in the rest of their places
+    functional_eco: figure                             edited     routed
+    functional_eco: slow setup WNS ns                   0.231      0.230
+    functional_eco: slow hold WNS ns                   -2.922      0.143
+    functional_eco: slow max_fanout pins                    7          0
+    functional_eco: fast hold WNS ns                   -2.197     -0.662
+    functional_eco: nets routed                           229
+    functional_eco: router markers                          0
+    functional_eco: antenna nets                            0
+
+4 Three failures on the way
+===========================
+
+A sign-off run on the ECO's first layout, stopped after 30 minutes once it
+had failed, showed three failing items, each mended at its cause before
+the layout of run 26 was built:
+
+- ``hold/shift`` and ``hold/capture``, -3.52 ns (slow) from ``spi_csn`` to
+  ``u_spi.u_sync_csn.stage1``. The exception of ``constraints/iboc_core_eco.sdc``
+  dropped the hold check in the flow's merged constraints for every clock,
+  so the flow saw no miss against the test clocks. The flow's form now
+  names ``clk_core`` (the sign-off form names the pin), and the script puts
+  delay cells ahead of a new register's data pin while it misses hold,
+  since ``repair_timing -hold`` leaves that path (RSZ-0064): 10 cells, hold
+  +0.151 ns and setup +3.006 ns on the script's estimate.
+- ``electrical``, ``port_buffers``: ``spi_csn`` met the new synchronizer
+  directly. The netlist edit now joins a port behind its input buffer or
+  hold delay cell (here ``hold12868``).
+- ``electrical``, two clock leaf buffers over the fanout limit of 8 (10 and
+  9 sinks): a new register now takes the clock of the nearest register
+  whose leaf has room, and never goes into a chain after a synchronizer's
+  first stage (which would feed a second flop).
+
+Before that, the first trial of the netlist edit hung a synchronizer pair
+between another synchronizer's two stages, and the exceptions check found
+that ``-to [get_clocks clk_core]`` matches no path in ``func``, so the
+sign-off form names the pin.
+
+5 Sign-off
+==========
+
+``iboc_core_eco``, whole, ``signoff run ... -j 6 --record`` (85 minutes,
+beside the scan simulation and the shift variants' power and IR; the drc
+ran the main, density and extra rules)::
+
+    PASS  slack        51 of 51 items passed, 300 s
+    PASS  frozen       6 of 6 items passed, 352 s
+            note: placement: frozen.except allows 96 changes
+            note: clock_tree: frozen.except allows 6 changes
+    PASS  gatesim      24 of 24 items passed, 1529 s
+    PASS  lvs          13 of 13 items passed, 2453 s
+    PASS  mutants      2 of 2 items passed, 3747 s
+    PASS  drc          3 of 3 items passed, 5108 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS iboc_core_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``--record`` wrote the level's figures to ``runs/signoff.csv``, so a later
+``--release`` run compares with them.
+
+``iboc_chip_eco`` was not run whole. Two partial runs cover every check
+but drc and lvs: the first (``--only`` every check but drc, lvs, mutants,
+levels, power, ir and record) passes 27 checks, ``frozen`` and ``goals``
+included; the second runs levels, power, ir and mutants after the core.
+
+The shift variants, each ``--only power,ir`` (SIGNOFF PARTIAL): the core
+25.13 mW and 0.036% (0.427 mV), as release 1.0's 25.11 mW and 0.036%. The
+chip's partial run counted the block at 0 mW (1.597 mW, pads alone),
+since signoff takes a block's power only from a whole run of it; make
+signoff now names the core's functional run for the chip's shift run,
+which bounds the drop.
+
+The scan simulation (``make signoff-scan-sim-eco``) passes at zero delay
+and with SDF at both corners on all eight chains (chain 0 now 699 flops),
+with every output held at least 4 periods in shift and around capture
+and the smallest scan hold margin 0.074 ns (g2, fast). The capture
+comparison finds 5,441 flops, 0 differing between the corners and 722
+unknown at both (711 on release 1.0).
+
+6 Before and after
+==================
+
+Release 1.0's figures are those of run 24 (``runs/r14_release_1_0.rst``);
+release 1.1's are run 26's.
+
+===================================== ================ ================
+Figure                                Release 1.0      Release 1.1
+===================================== ================ ================
+func setup, slow                      +0.231 ns        +0.230 ns
+func hold, fast                       +0.037 ns        +0.038 ns
+shift setup, hold                     +1.301, +0.085   +1.302, +0.085
+capture setup, hold                   +1.955, +0.085   +1.955, +0.085
+slew, capacitance, fanout             none over        none over
+clock slew                            85.5 ps          85.5 ps
+core power, func; IR                  45.12 mW; 0.103% 45.14 mW; 0.103%
+core power, shift; IR                 25.11 mW; 0.036% 25.13 mW; 0.036%
+core cell area                        963,270 um2      963,911 um2
+core DRC, LVS                         clean            clean
+chip setup, hold                      +2.758, +0.669   +2.758, +0.679
+chip IR, func                         0.073%           see section 5
+chip DRC, LVS                         clean            not run
+scan flops                            5,435            5,441
+===================================== ================ ================
+
+7 Bench
+=======
+
+``make eco-bench`` runs the patched bench on release 1.1's RTL: all 12
+runs of the sign-off list and ``spiearly`` pass. ``make eco-bench-1.0``
+runs it on release 1.0's RTL and requires the failure::
+
+    BENCH FAIL spiearly, IRQ_MASK after the write refused in reset: read of 03 gives 0000007f, expected 00000000
+    eco: the release 1.1 bench fails on release 1.0's RTL, as it must
+
+At gate level, ``iboc_core_eco``'s gatesim ran all 12 runs, ``+case=spi``
+with its refused-frame steps among them, on the resynthesized netlist and
+on the ECO's final netlist (24 of 24 items).
+
+8 Not done in this run
+======================
+
+- A clean ``make signoff`` of release 1.1, and so its time; the chip's
+  whole run (drc and lvs); the own checks on the ECO build; the whole
+  runs of both shift variants; ``make handoff`` of release 1.1.
+- The 11 more unknown flops of the capture comparison are not named.
+- Release 1.1 is not marked.

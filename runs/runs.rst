@@ -91,6 +91,9 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            shift
                            variants
                            whole [29]
+26  4991865      2         release 1.1  +0.230 [5] 0.000 [5]  +0.038 [5]       0 [5]   0, 1.03       0.964 [32]   r18
+    [32]                   ECO, core
+                           signoff
 === ============ ========= ============ ========== ========== ================ ======= ============= ============ ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -295,3 +298,12 @@ and ``runs/r03_fft_mults_2.rst``).
 figures. Runs 24 and 25 rebuilt the netlist and DEF of run 23 byte for
 byte and passed the ``record`` check (main figures within 2% of the file),
 so their area is the recorded one.
+
+[32] Release 1.1 as a functional ECO on release 1.0's routed core, which
+run 26 rebuilt on a new machine from the inputs of runs 24 and 25 and
+recorded in ``eco/base.sha256``: the patched RTL synthesized, its changed
+cones copied in, placed and routed alone, then the flow's finish as
+variant ``v1_1``. Figures are those of ``iboc_core_eco``'s whole
+``signoff`` run with ``--record`` (SIGNOFF PASS, 30 checks); the area is
+its ``cell_area_um2`` of 963,911 um2. The chip was not run whole. See
+``runs/r18_release_1_1_eco.rst``.

@@ -53,6 +53,24 @@ iboc_core,setup_slack_ns,0.230832
 iboc_core,synth_cells,100870
 iboc_core,timed_endpoints,34527
 iboc_core,wire_length_um,4.08957e+06
+iboc_core_eco,bench_latency_cycles,2892
+iboc_core_eco,bench_shift_fill_from_ns,51526
+iboc_core_eco,bench_shift_fill_to_ns,102726
+iboc_core_eco,bench_symbol_cycles,1948
+iboc_core_eco,cell_area_um2,963911
+iboc_core_eco,core_area_um2,7.26135e+06
+iboc_core_eco,die_area_um2,7.37725e+06
+iboc_core_eco,excepted_endpoints,22439
+iboc_core_eco,exceptions,20
+iboc_core_eco,hold_slack_ns,0.03837
+iboc_core_eco,max_delays_ns,157.813
+iboc_core_eco,multicycles,3
+iboc_core_eco,period_ns,11.111
+iboc_core_eco,power_mw,45.1377
+iboc_core_eco,setup_slack_ns,0.230272
+iboc_core_eco,synth_cells,100679
+iboc_core_eco,timed_endpoints,34569
+iboc_core_eco,wire_length_um,4.09761e+06
 iboc_core_shift,bench_latency_cycles,2892
 iboc_core_shift,bench_shift_fill_from_ns,51526
 iboc_core_shift,bench_shift_fill_to_ns,102726

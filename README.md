@@ -11,18 +11,43 @@ Full scan runs on four staggered group clocks in shift and capture.
 
 `iboc_chip` on the routed and filled core of run 23 (`8933e1e`, the same layout as
 runs 22 and 24), as `make chip` builds it (section 6 of the [README status history as of run 25](runs/r17_readme_history.rst)).
+Release 1.1 changes the core inside a box of about 130 x 370 um; its cells
+are outlined in [the ECO's picture](doc/iboc_core_eco.png) (run 26).
 
 ## Targets and results
+
+**Release 1.1** (in progress) refuses SPI frames until the port is ready after
+`rst_n` (specification, section 6.2), as a functional ECO on release 1.0's
+routed core: the RTL and bench changes are patches in `eco/`, and
+`make eco-1.1` applies them to a copy, checks the rebuilt start against
+`eco/base.sha256`, and places and routes only the changed cones. Run 26, on
+the build of `4991865` (whose flow and ECO inputs equal the head's), gives:
+
+| Release 1.1 target | Limit | Measured, run 26 |
+|---|---|---|
+| `signoff` verdict, core | SIGNOFF PASS | `iboc_core_eco`: SIGNOFF PASS, 30 checks (with `--record`, not `--release`) |
+| `signoff` verdict, chip | SIGNOFF PASS | `iboc_chip_eco`: not run whole; every check but drc and lvs passes in two partial runs |
+| ECO size (goals) | cells added 126, removed 96, moved 0, nets rerouted 450 | 123 added (97 of the netlist edit, 26 of repair), 96 removed, 0 moved, 411 rerouted |
+| Core func setup, hold | 0 ns | +0.230 ns (slow), +0.038 ns (fast); release 1.0 +0.231, +0.037 |
+| Shift and capture setup, hold | 0 ns | +1.302, +0.085 ns; +1.955, +0.085 ns |
+| Chip timing | 0 ns | setup +2.758 ns, hold +0.679 ns |
+| Power and IR drop, core | 0.32% | func 45.14 mW, 0.103%; shift 25.13 mW, 0.036% (partial run) |
+| DRC, LVS, antennas of the core | clean | clean (main, density and extra rules) |
+| Bench, RTL and gate level | every run passes | 12 of 12, the new SPI steps inside `+case=spi`; the new case fails on release 1.0's RTL (`make eco-bench-1.0`) |
+| Scan shift and capture | passes | 8 chains, 641 to 699 flops, zero delay and both SDF corners; 0 flops differ between corners, 722 unknown |
+| Mutants, coverage | 90% | 96.7% (control 95.0%); 98.48% lines, 98.52% branches |
+| `make signoff`, clean | under 5.5 hours | not measured yet |
 
 **Release 1.0** is commit `a2db86f`, signed off by run 24. The RTL was frozen at
 commit `21cd248`. It has changed once since, at `3ab42a7`, for the weak fresh
 station finding of the design review (a failing model test and bench case). The
 outline at the freeze is the chip's core of 2,747.5 x 2,744.3 um inside a die of
 3,498 um square, which puts the core's cells and macros at 52.3% of it (target
-53%). Figures below name their run; `runs/runs.rst` and the records in `runs/`
-give the details.
+53%). Its own check `check-detours` is a listed miss, so release 1.0 is not
+signed off in full. Figures below name their run; `runs/runs.rst` and the
+records in `runs/` give the details.
 
-| Target | Limit | Measured | Run |
+| Release 1.0 target | Limit | Measured | Run |
 |---|---|---|---|
 | `signoff` verdict | SIGNOFF PASS | `iboc_core`: PASS (30 checks); `iboc_chip`: PASS (31 checks), both with `--release` | run 24 |
 | Core clock, func setup, slow corner | 0 ns | +0.231 ns | run 24 |
@@ -52,21 +77,27 @@ give the details.
 
 ## Closed and open
 
-Closed, in full in sections 2 to 4 of that [status history](runs/r17_readme_history.rst):
-- Run 25, one `make signoff` with `--release` of `a55c2ba` in 316 minutes: SIGNOFF PASS for `iboc_core`, `iboc_chip`, `iboc_core_shift` and `iboc_chip_shift`, the scan simulation and every own check but `check-detours`.
-- Run 25 repeats run 24's netlist, DEF and SDC byte for byte and every signoff figure but the core's mutant score (96.7%).
-- Release 1.0 hand-off: `make handoff HANDOFF_RUN=24` packs and reads back the 22 views of run 24 (HANDOFF PASS).
-- After run 25, the `scan_en` change window and the comparison of the state captured at both corners.
+Closed, in full in [run 26's record](runs/r18_release_1_1_eco.rst) and sections 2 to 4 of the [status history](runs/r17_readme_history.rst):
+- Release 1.1's RTL and bench as patches, reviewed (design review, section 5, E1 to E15) and run on both releases: 13 of 13 bench runs pass on 1.1, `spiearly` fails on 1.0.
+- The ECO as a scripted stage on the released core, checked against `eco/base.sha256`; `iboc_core_eco` SIGNOFF PASS (run 26); the chip's database equals release 1.0's byte for byte (`make eco-chip-check`).
+- `pulse_reset`'s miss: it compared real end times after a rounded delay, which at some times left `rst_n` low; release 1.1's bench counts pulses.
+- Release 1.0: run 25, one `make signoff` with `--release`, SIGNOFF PASS on all four levels and the own checks but `check-detours`; hand-off of run 24 (HANDOFF PASS).
 
-Open, in full in section 5 of that record:
-- `make signoff` takes 316 minutes (run 25), within six hours but not well within them.
-- 119 nets over the detour bound at global route (`make check-detours`, runs 24 and 25; run 15 had 298).
-- Mutant survivors 26, 105 (core) and 95, 104, 113 (chip), proved to change no output but still listed by `signoff` (run 25).
-- The chip's sign-off leaves little of a 47 GB machine free (about 44 GB at its peak).
-- `check-scan-enable`'s margins are thin at the slow corner and assume a 50% `test_clk` duty cycle, and the flow does not repair toward them.
-- The scan bench changes `scan_en` outside the tester's window, does not time the capture window and does not compare its zero-delay run.
-- The scan simulation of run 25 is that of `a55c2ba`, and the captured-state comparison ran on run 24's netlist.
-- A second `pulse_reset` in one bench run was once seen not to release `rst_n`, for a cause not known.
+Open, in full in run 26's record and section 5 of the status history:
+- No clean `make signoff` of release 1.1 yet: its time, the chip's whole run (drc, lvs) and the own checks on the ECO are not measured; release 1.1 is not marked.
+- Inside `make signoff` the shift variants run power and IR alone (SIGNOFF PARTIAL): they repeat every other check of their levels on the same files. Each must run whole once on release 1.1's layout (`make signoff-shift`); not yet run.
+- `make handoff` of release 1.1 not yet run.
+- The scan capture leaves 722 flops unknown on release 1.1 (711 on 1.0); the 11 more are not yet named in the integration notes' mask list.
+- 119 nets over the detour bound at global route (`make check-detours`, runs 24 and 25); the ECO keeps release 1.0's global route.
+- Mutant survivors 26, 105 (core) and 95, 104, 113 (chip), proved to change no output but still listed by `signoff`.
+- `check-scan-enable`'s margins are thin at the slow corner and assume a 50% `test_clk` duty cycle; the scan bench changes `scan_en` outside the tester's window.
+- The bench's `spi` case fails at a `clk_core` period of 40 ns on both releases (stimulus word 2220).
+
+`make signoff` builds release 1.0 to GDS, checks it against the release, applies
+the ECO, builds the chip on the new views and signs off `iboc_core_eco` and
+`iboc_chip_eco` whole, their shift variants' power and IR, the scan simulation
+and the own checks. `make signoff-1.0` rebuilds and signs off release 1.0's four
+levels as released, and release 1.0's record stands for them.
 
 ## Required tools
 
@@ -81,7 +112,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
     bash .ci/run
 
 It runs `make test`: the model tests, the mutant proofs, `signoff run --only
-lock,design,bench,mutants,coverage` on both levels, the flow of `iboc_core`
+lock,design,bench,mutants,coverage` on both levels of both releases, the flow of `iboc_core`
 through global placement and scan stitching with its constraint, macro,
 supply, floorplan and scan-chain checks, and `signoff run --early` on the
 placed core and the chip netlist.
