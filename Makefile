@@ -93,9 +93,10 @@ SIGNOFF_OWN_CHECKS  ?= $(filter-out check-shift-ir,$(OWN_CHECKS))
 # beside the chip's whole run, whose lvs and drc hold the whole chip in
 # signoff's own process (43.9 GB in run 25), with the scan simulation.
 # make signoff-shift runs both variants whole, once for each layout.
+ECO_CHIP_OUT  ?= build/signoff/iboc_chip_eco
 ECO_OWN_CHECKS = CHECKS_CORE_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_CHIP_ODB=$(ECO_CHIP_RESULTS)/6_final.odb \
-  CHECKS_CORE_OUT=build/signoff/iboc_core_eco CHECKS_CHIP_OUT=build/signoff/iboc_chip_eco \
-  CHECKS_RTL=$(ECO_SRC)/rtl CHECKS_OUT=build/checks_eco
+  CHECKS_CORE_OUT=build/signoff/iboc_core_eco CHECKS_CHIP_OUT=$(ECO_CHIP_OUT) \
+  CHECKS_RTL=$(ECO_SRC)/rtl CHECKS_OUT=build/checks_eco CHECKS_FLAT_SDC=constraints/iboc_chip_eco.flat.sdc
 ECO_SCAN_SIM = SCAN_RESULTS=$(ECO_RESULTS) SCAN_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
   SCAN_PARASITICS=build/signoff/iboc_core_eco/parasitics SCAN_SIM_DIR=build/scan_sim_eco \
   SCAN_RUN="release 1.1's final netlist"

@@ -187,9 +187,14 @@ ran the main, density and extra rules)::
 ``--release`` run compares with them.
 
 ``iboc_chip_eco`` was not run whole. Two partial runs cover every check
-but drc and lvs: the first (``--only`` every check but drc, lvs, mutants,
-levels, power, ir and record) passes 27 checks, ``frozen`` and ``goals``
-included; the second runs levels, power, ir and mutants after the core.
+but drc, lvs and record: the first (``--only`` every check but drc, lvs,
+mutants, levels, power, ir and record) passes 27 checks, ``frozen`` and
+``goals`` included, with chip setup +2.758 ns and hold +0.679 ns; the
+second, after the core, passes levels, power (55.26 mW, the block at
+45.14 mW), ir (0.073%, 0.878 mV) and mutants (96.7%, control 85.0%). Its
+survivors are 95, 104 and 113, as on release 1.0, and 19, new in this
+draw: ``u_core.u_cr.commit_q`` stuck at 1 in ``iboc_fft_frames.v``, line
+83, which no test or proof answers yet.
 
 The shift variants, each ``--only power,ir`` (SIGNOFF PARTIAL): the core
 25.13 mW and 0.036% (0.427 mV), as release 1.0's 25.11 mW and 0.036%. The
@@ -225,7 +230,7 @@ core power, shift; IR                 25.11 mW; 0.036% 25.13 mW; 0.036%
 core cell area                        963,270 um2      963,911 um2
 core DRC, LVS                         clean            clean
 chip setup, hold                      +2.758, +0.669   +2.758, +0.679
-chip IR, func                         0.073%           see section 5
+chip power, func; IR                  55.24 mW; 0.073% 55.26 mW; 0.073%
 chip DRC, LVS                         clean            not run
 scan flops                            5,435            5,441
 ===================================== ================ ================
@@ -248,7 +253,7 @@ on the ECO's final netlist (24 of 24 items).
 ======================
 
 - A clean ``make signoff`` of release 1.1, and so its time; the chip's
-  whole run (drc and lvs); the own checks on the ECO build; the whole
-  runs of both shift variants; ``make handoff`` of release 1.1.
+  whole run (drc and lvs); the whole runs of both shift variants.
+- The chip's new mutant survivor 19.
 - The 11 more unknown flops of the capture comparison are not named.
 - Release 1.1 is not marked.

@@ -25,7 +25,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Areas
 # OpenROAD's hold repair names each cell that it inserts hold1, hold2 and so
 # on, and marks it as a timing cell. The delay chains on the soft-bit paths
-# (sb_hold_*, post_cts.tcl) are hold cells too. Fill and decap (CORE
+# (sb_hold_*, post_cts.tcl) and the delay cells that an ECO puts ahead of
+# single pins (eco_hold_*, eco_delay_*) are hold cells too. Fill and decap (CORE
 # SPACER) and the macros are no standard-cell area.
 set cell_area 0.0
 set hold_area 0.0
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  set named [regexp {^(hold[0-9]+|sb_hold_.*)$} [$inst getName]]
+  set named [regexp {^(hold[0-9]+|sb_hold_.*|eco_(hold|delay)_.*)$} [$inst getName]]
   set repair [expr {[$inst getSourceType] eq "TIMING"}]
   if {$named && !$repair} {
     fail "[$inst getName] has a hold cell's name but was not inserted by repair"

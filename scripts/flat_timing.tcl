@@ -99,6 +99,9 @@ if {[info exists ::env(IBOC_SCAN_ENABLE_WINDOW)]} {
   set scan_enable_window $::env(IBOC_SCAN_ENABLE_WINDOW)
 }
 source $sdc
+if {[info exists ::env(IBOC_FLAT_EXTRA_SDC)] && $::env(IBOC_FLAT_EXTRA_SDC) ne ""} {
+  source [must_file $::env(IBOC_FLAT_EXTRA_SDC)]
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock

@@ -26,7 +26,7 @@ the build of `4991865` (whose flow and ECO inputs equal the head's), gives:
 | Release 1.1 target | Limit | Measured, run 26 |
 |---|---|---|
 | `signoff` verdict, core | SIGNOFF PASS | `iboc_core_eco`: SIGNOFF PASS, 30 checks (with `--record`, not `--release`) |
-| `signoff` verdict, chip | SIGNOFF PASS | `iboc_chip_eco`: not run whole; every check but drc and lvs passes in two partial runs |
+| `signoff` verdict, chip | SIGNOFF PASS | `iboc_chip_eco`: not run whole; every check but drc and lvs passes in two partial runs (func 55.26 mW, IR 0.073%) |
 | ECO size (goals) | cells added 126, removed 96, moved 0, nets rerouted 450 | 123 added (97 of the netlist edit, 26 of repair), 96 removed, 0 moved, 411 rerouted |
 | Core func setup, hold | 0 ns | +0.230 ns (slow), +0.038 ns (fast); release 1.0 +0.231, +0.037 |
 | Shift and capture setup, hold | 0 ns | +1.302, +0.085 ns; +1.955, +0.085 ns |
@@ -35,7 +35,9 @@ the build of `4991865` (whose flow and ECO inputs equal the head's), gives:
 | DRC, LVS, antennas of the core | clean | clean (main, density and extra rules) |
 | Bench, RTL and gate level | every run passes | 12 of 12, the new SPI steps inside `+case=spi`; the new case fails on release 1.0's RTL (`make eco-bench-1.0`) |
 | Scan shift and capture | passes | 8 chains, 641 to 699 flops, zero delay and both SDF corners; 0 flops differ between corners, 722 unknown |
-| Mutants, coverage | 90% | 96.7% (control 95.0%); 98.48% lines, 98.52% branches |
+| Mutants, coverage | 90% | core 96.7% (control 95.0%), survivors 26, 105; chip 96.7% (control 85.0%), survivors 19, 95, 104, 113; 98.48% lines, 98.52% branches |
+| Own checks on the ECO | pass | all but `check-detours` (119, listed): flat setup +0.230, hold +0.038 ns; `scan_en` window setup +0.187, hold +0.244 ns; hold buffers 4.43% |
+| Hand-off | read back | `make handoff HANDOFF_RUN=26`: HANDOFF PASS, 22 files |
 | `make signoff`, clean | under 5.5 hours | not measured yet |
 
 **Release 1.0** is commit `a2db86f`, signed off by run 24. The RTL was frozen at
@@ -84,9 +86,9 @@ Closed, in full in [run 26's record](runs/r18_release_1_1_eco.rst) and sections 
 - Release 1.0: run 25, one `make signoff` with `--release`, SIGNOFF PASS on all four levels and the own checks but `check-detours`; hand-off of run 24 (HANDOFF PASS).
 
 Open, in full in run 26's record and section 5 of the status history:
-- No clean `make signoff` of release 1.1 yet: its time, the chip's whole run (drc, lvs) and the own checks on the ECO are not measured; release 1.1 is not marked.
+- No clean `make signoff` of release 1.1 yet: its time and the chip's whole run (drc, lvs) are not measured; release 1.1 is not marked.
 - Inside `make signoff` the shift variants run power and IR alone (SIGNOFF PARTIAL): they repeat every other check of their levels on the same files. Each must run whole once on release 1.1's layout (`make signoff-shift`); not yet run.
-- `make handoff` of release 1.1 not yet run.
+- The chip's mutant draw on release 1.1 leaves a new survivor, 19 (`u_cr.commit_q` stuck at 1 in `iboc_fft_frames.v`), not yet answered by a test or a proof.
 - The scan capture leaves 722 flops unknown on release 1.1 (711 on 1.0); the 11 more are not yet named in the integration notes' mask list.
 - 119 nets over the detour bound at global route (`make check-detours`, runs 24 and 25); the ECO keeps release 1.0's global route.
 - Mutant survivors 26, 105 (core) and 95, 104, 113 (chip), proved to change no output but still listed by `signoff`.
