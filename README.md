@@ -40,7 +40,7 @@ the build of `4991865` (whose flow and ECO inputs equal the head's), gives:
 | Hand-off | read back | `make handoff HANDOFF_RUN=26`: HANDOFF PASS, 22 files |
 | `make signoff`, clean | under 5.5 hours | not measured yet |
 
-**Release 1.0** is commit `a2db86f`, signed off by run 24. The RTL was frozen at
+**Release 1.0** is commit `a2db86f` (tag `v1.0`); run 24 gave SIGNOFF PASS at both levels. The RTL was frozen at
 commit `21cd248`. It has changed once since, at `3ab42a7`, for the weak fresh
 station finding of the design review (a failing model test and bench case). The
 outline at the freeze is the chip's core of 2,747.5 x 2,744.3 um inside a die of
