@@ -17,6 +17,24 @@ iboc_chip,setup_slack_ns,2.75805
 iboc_chip,synth_cells,45
 iboc_chip,timed_endpoints,112
 iboc_chip,wire_length_um,3317.51
+iboc_chip_eco,bench_latency_cycles,2892
+iboc_chip_eco,bench_shift_fill_from_ns,51526
+iboc_chip_eco,bench_shift_fill_to_ns,102726
+iboc_chip_eco,bench_symbol_cycles,1948
+iboc_chip_eco,cell_area_um2,244.944
+iboc_chip_eco,core_area_um2,7.53996e+06
+iboc_chip_eco,die_area_um2,1.2236e+07
+iboc_chip_eco,excepted_endpoints,101
+iboc_chip_eco,exceptions,16
+iboc_chip_eco,hold_slack_ns,0.678611
+iboc_chip_eco,max_delays_ns,62.222
+iboc_chip_eco,multicycles,3
+iboc_chip_eco,period_ns,11.111
+iboc_chip_eco,power_mw,55.2569
+iboc_chip_eco,setup_slack_ns,2.75796
+iboc_chip_eco,synth_cells,45
+iboc_chip_eco,timed_endpoints,114
+iboc_chip_eco,wire_length_um,3317.51
 iboc_chip_shift,bench_latency_cycles,2892
 iboc_chip_shift,bench_shift_fill_from_ns,51526
 iboc_chip_shift,bench_shift_fill_to_ns,102726
