@@ -516,5 +516,12 @@ form. On release 1.0 and on the first form ``spiearly``, ``spi`` and
 every release (the served frame after edge 5, the frames after each cut and
 the writes during soft resets) were each seen to fail on a deliberately
 broken copy of the RTL. The ``spi`` case fails at a ``clk_core`` period of
-40 ns on every bench and RTL, release 1.0's included, at stimulus word 2220;
-that is not caused by this change and is listed as open.
+40 ns on every bench and RTL, release 1.0's included, at stimulus word 2220.
+That is not caused by this change. The read of ``STATUS`` after two blocks
+sent back to back gives 0x34 for 0x20: at 40 ns the carrier-recovery loop
+takes a word every 20 ns against one every ``fe_clk`` period, the sample
+FIFO overruns and the block is cut short, as section 2.2 of the
+specification requires. Every other run with traffic fails at 40 ns too.
+The period is outside the specified rate (specification, section 6.1,
+which now gives the longest ``clk_core`` period that keeps the full bus
+rate, 14.9 ns).

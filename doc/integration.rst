@@ -290,11 +290,18 @@ off, so the memories have no test of their own. ``ofs_*``, ``sb_valid``,
 test mode and can be compared after capture or masked.
 
 The SRAMs' read registers take the memories' outputs, which hold an unknown
-value while the memories are idle, so they capture an unknown value, as do
-the flops that they feed within one capture. On run 24's netlist these are
-711 flops (671 read-register bits and 40 others), unknown at both corners.
-Test patterns must mask them on unload. ``make scan-sim`` lists them, with
-an ``x`` in the value column, in ``build/scan_sim/slow/capture_state.txt``.
+value while the memories are idle, so all 671 read-register bits capture an
+unknown value in every pattern. The flops that they feed capture an unknown
+value only where the loaded pattern passes the read data on, so which of
+them do depends on the pattern. From one random load each, at both corners,
+these were 40 flops on release 1.0's netlist (run 24, 711 in all) and 51 on
+release 1.1's (run 26, 722 in all), with no flop in common. The two loads
+differ, since the chains differ (chain 0 holds 696 flops on release 1.0 and
+699 on release 1.1). Test patterns must mask the read registers on every
+unload, and the other flops as the simulation of each pattern shows. ``make
+scan-sim`` lists the unknown flops of its load, with an ``x`` in the value
+column, in ``build/scan_sim/slow/capture_state.txt``
+(``build/scan_sim_eco`` for release 1.1).
 
 A slower ``test_clk`` keeps the order of the group edges and moves them
 further apart, which adds margin to every path between groups. Timing was

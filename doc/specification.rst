@@ -451,6 +451,16 @@ quarter of the flops each; every ``clk_core`` register and every SRAM takes
 the group of the band that holds it. The counter and its clock gates are
 the only flops outside the scan chains.
 
+``clk_core`` can run slower than 90 MHz only while every unit still keeps
+up with blocks sent back to back (section 1.2). The FFT binds first at
+``FFT_MULTS`` = 2: its 1,452 cycles per job must fit in the 21.64 us of one
+block, which bounds the period at 14.9 ns. The carrier-recovery loop takes
+one sample every four cycles and bounds it at 20 ns, which binds at
+``FFT_MULTS`` = 4. At a longer period words are lost and blocks cut short
+(``STATUS.FIFO_OVERRUN`` and ``SHORT_BLOCK``). At RTL, on release 1.1, every
+bench run passes at 14.5 ns, four runs with traffic fail at 16 ns, and every
+run with traffic fails at 40 ns.
+
 ``sb_clk`` leaves from a register of its own beside the soft-bit output
 registers. The soft bits change on the ``clk_core`` edge at which ``sb_clk``
 rises, and each functional soft-bit path carries four delay cells, so that

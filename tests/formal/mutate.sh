@@ -4,15 +4,55 @@
 # ============================================================================
 
 # usage: mutate.sh RUN RTL_DIR OUT_DIR
-# Writes the copy, with the suffix _mutant on its module, and prints the
-# proof script, the state listing, the unit's path in the miter and any
-# register left out of the pairing.
+# Writes the copy, with the suffix _mutant on its module and on any parent
+# unit that instantiates it, and prints the proof script, the state
+# listing, the unit's path in the miter and any register left out of the
+# pairing.
 set -eu
 run=$1
 rtl=$2
 out=$3
 unpaired=
 path=original
+parent=
+changed=1
+mkdir -p "$out"
+
+# The queue registers share the compares of one case, so survivor 19 and
+# its control give queue_entry_0 an always block of its own in the copy.
+# $1 is its commit compare, $2 the condition on its load.
+queue_entry_0_apart() {
+    cat > "$out/queue_entry_0.v" <<EOF
+
+// queue_entry_0 apart from the other queue registers
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        queue_entry_0 <= 10'd0;
+    end else begin
+        case (1'b1)
+            $1: begin
+                if ($2) begin
+                    queue_entry_0 <= commit_entry;
+                end
+            end
+            {input_done, in_commit} == 2'b10: begin
+                queue_entry_0 <= queue_entry_1;
+            end
+            {input_done, in_commit} == 2'b11: begin
+                if (queue_valid_1) begin
+                    queue_entry_0 <= queue_entry_1;
+                end else begin
+                    queue_entry_0 <= commit_entry;
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+end
+EOF
+    printf '%s\n' "/^\s*queue_entry_0 <= /d; /^assign commit_entry = /r $out/queue_entry_0.v"
+}
 
 case $run in
     m26_scan_tie)
@@ -55,6 +95,19 @@ case $run in
         edit='/if (new_write \&\& (read_now || pending_valid)) begin/{N;s/if (new_write \&\& (read_now || pending_valid)) begin\(\n\s*pending_data <= new_wdata;\)/if (1'"'"'b1) begin\1/;}'
         unpaired=pending_data
         ;;
+    m19_queue_entry)
+        # The survivor ties in_commit to 1 at the 2'b01 compare of
+        # queue_entry_0 alone, so an idle cycle loads it as a commit would.
+        # Its 2'b10 and 2'b11 compares are cells of their own and keep the
+        # real bit.
+        proof=m19_queue_entry
+        state=fft
+        file=iboc_fft_frames.v
+        parent=iboc_fft.v
+        edit=$(queue_entry_0_apart "{input_done, 1'b1} == 2'b01" "!queue_valid_0")
+        changed=5
+        unpaired=u_frames.queue_entry_0
+        ;;
 
     # changes that reach an output, to see each miter fail
     control_scan_mux)
@@ -77,6 +130,16 @@ case $run in
         edit='s/^\(\s*\)pending_data <= new_wdata;/\1pending_data <= ~new_wdata;/'
         unpaired=pending_data
         ;;
+    control_queue_entry)
+        # as m19, with the load also while the head is valid
+        proof=m19_queue_entry
+        state=fft
+        file=iboc_fft_frames.v
+        parent=iboc_fft.v
+        edit=$(queue_entry_0_apart "{input_done, 1'b1} == 2'b01" "1'b1")
+        changed=5
+        unpaired=u_frames.queue_entry_0
+        ;;
     control_pack_header)
         proof=m95_pack_header
         state=sb_tx
@@ -90,7 +153,6 @@ case $run in
         ;;
 esac
 
-mkdir -p "$out"
 if [ -z "$file" ]; then
     echo $proof $state $path
     exit 0
@@ -99,9 +161,10 @@ fi
 module=${file%.v}
 sed -e "$edit" "$rtl/$file" > "$out/$file.edited"
 
-# one line changed or removed, none for a change made in the proof script
+# one line changed or removed unless the run gives a count, none for a
+# change made in the proof script
 removed=$(diff "$rtl/$file" "$out/$file.edited" | grep -c '^<' || true)
-expected=1
+expected=$changed
 [ -n "$edit" ] || expected=0
 if [ "$removed" -ne "$expected" ]; then
     echo "mutate.sh: $run changes $removed lines of $file, expected $expected" >&2
@@ -111,4 +174,13 @@ fi
 sed -e "s/^module $module /module ${module}_mutant /" "$out/$file.edited" > "$out/${module}_mutant.v"
 rm "$out/$file.edited"
 grep -q "^module ${module}_mutant " "$out/${module}_mutant.v"
+
+# parent unit around a mutant submodule
+if [ -n "$parent" ]; then
+    top=${parent%.v}
+    sed -e "s/^module $top /module ${top}_mutant /" -e "s/^\(\s*\)$module /\1${module}_mutant /" \
+        "$rtl/$parent" > "$out/${top}_mutant.v"
+    grep -q "^module ${top}_mutant " "$out/${top}_mutant.v"
+    grep -q "^\s*${module}_mutant " "$out/${top}_mutant.v"
+fi
 echo $proof $state $path $unpaired
