@@ -22,7 +22,8 @@ help:
 	@echo "make place       iboc_core through detailed placement"
 	@echo "make signoff     release 1.1: 1.0 to GDS, the ECO, the chip, sign-off and own checks"
 	@echo "make signoff-shift   both release 1.1 shift variants whole"
-	@echo "make signoff-1.0 release 1.0's four levels whole, as released"
+	@echo "make signoff-1.0 release 1.0's levels whole, shift variants' power and IR"
+	@echo "make signoff-shift-1.0   both release 1.0 shift variants whole"
 	@echo "make eco-1.1     the functional ECO of release 1.1 on the released core"
 
 include tb/tb.mk
@@ -103,7 +104,8 @@ ECO_SCAN_SIM = SCAN_RESULTS=$(ECO_RESULTS) SCAN_CHAINS=$(ECO_REPORTS)/scan_chain
 
 .PHONY: signoff-core-eco signoff-chip-eco signoff-core-shift-partial signoff-chip-shift-partial \
         signoff-chip-eco-checks \
-        signoff-scan-sim-eco signoff-own-checks-eco signoff-shift signoff-1.0 \
+        signoff-scan-sim-eco signoff-own-checks-eco signoff-shift signoff-1.0 signoff-shift-1.0 \
+        signoff-core-shift-partial-1.0 signoff-chip-shift-partial-1.0 \
         signoff-core signoff-core-shift signoff-chip signoff-chip-shift signoff-own-checks \
         signoff-chip-checks signoff-scan-sim
 
@@ -151,23 +153,34 @@ signoff-shift: eco-chip
 # ----------------------------------------------------------------------------
 # Release 1.0, as released
 # ----------------------------------------------------------------------------
-# The four levels whole, one after the other, as in runs 24 and 25. The
-# chip runs beside the scan simulation; the shift variants run whole and
-# alone after the chip, each after the core run of its own mode.
-SIGNOFF_AFTER_CORE  := signoff-chip-checks signoff-scan-sim
-
+# The levels whole, as at release 1.0, with the shift variants' power and IR
+# beside them as in make signoff. A partial core run gives the chip's shift
+# run the core's functional power. make signoff-shift-1.0 runs both
+# variants whole; run 25 did so on release 1.0's layout.
 signoff-1.0: final views chip chip-image
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-core || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target $(SIGNOFF_AFTER_CORE) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-core signoff-core-shift-partial-1.0 || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-chip-checks signoff-scan-sim \
+	  signoff-chip-shift-partial-1.0 || status=1; \
 	exit $$status
 
 signoff-chip-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-chip || status=1; \
+	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
+	exit $$status
+
+signoff-core-shift-partial-1.0:
+	signoff run signoff/iboc_core_shift.toml --only power,ir --out build/signoff/iboc_core_shift
+
+signoff-chip-shift-partial-1.0:
+	signoff run signoff/iboc_chip_shift.toml --only power,ir --out build/signoff/iboc_chip_shift
+
+# Both shift variants whole, core first
+signoff-shift-1.0: final views chip
+	@status=0; \
 	$(MAKE) --no-print-directory signoff-core-shift || status=1; \
 	$(MAKE) --no-print-directory signoff-chip-shift || status=1; \
-	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
 	exit $$status
 
 signoff-core:
