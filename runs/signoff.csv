@@ -89,6 +89,24 @@ iboc_core_eco,setup_slack_ns,0.230272
 iboc_core_eco,synth_cells,100679
 iboc_core_eco,timed_endpoints,34569
 iboc_core_eco,wire_length_um,4.09761e+06
+iboc_core_eco_shift,bench_latency_cycles,2892
+iboc_core_eco_shift,bench_shift_fill_from_ns,51526
+iboc_core_eco_shift,bench_shift_fill_to_ns,102726
+iboc_core_eco_shift,bench_symbol_cycles,1948
+iboc_core_eco_shift,cell_area_um2,963911
+iboc_core_eco_shift,core_area_um2,7.26135e+06
+iboc_core_eco_shift,die_area_um2,7.37725e+06
+iboc_core_eco_shift,excepted_endpoints,22439
+iboc_core_eco_shift,exceptions,20
+iboc_core_eco_shift,hold_slack_ns,0.03837
+iboc_core_eco_shift,max_delays_ns,157.813
+iboc_core_eco_shift,multicycles,3
+iboc_core_eco_shift,period_ns,11.111
+iboc_core_eco_shift,power_mw,25.1308
+iboc_core_eco_shift,setup_slack_ns,0.230272
+iboc_core_eco_shift,synth_cells,100679
+iboc_core_eco_shift,timed_endpoints,34569
+iboc_core_eco_shift,wire_length_um,4.09761e+06
 iboc_core_shift,bench_latency_cycles,2892
 iboc_core_shift,bench_shift_fill_from_ns,51526
 iboc_core_shift,bench_shift_fill_to_ns,102726
