@@ -50,7 +50,7 @@ define chip_stage
 	fi
 endef
 
-.PHONY: chip chip-floorplan chip-place chip-route chip-final chip-image chip-clean pad-list
+.PHONY: chip chip-floorplan chip-place chip-route chip-final chip-keys-check chip-image chip-clean pad-list
 
 chip: chip-final
 
@@ -94,6 +94,16 @@ chip-final: chip-route $(CHIP_CORE_GDS)
 	  test -s $(CHIP_WORK)/sealring.gds && \
 	  $(PYTHON_EXE) flow/scripts/chip_fill.py --gds $(CHIP_RESULTS)/6_1_merged.gds \
 	    --seal $(CHIP_WORK)/sealring.gds --top iboc_chip --block iboc_core --out $(CHIP_RESULTS)/6_final.gds)
+
+# The stamps in CHIP_WORK must be the keys of the views and core GDS named
+# now, so that a chip built on other views fails
+chip-keys-check:
+	@for stage in chip-floorplan:'$(CHIP_FLOOR_IN)' chip-final:'$(CHIP_FINAL_IN)'; do \
+	  name=$${stage%%:*}; key=$$(cat $${stage#*:} | sha256sum | cut -c1-16); \
+	  [ "$$(cat $(CHIP_WORK)/$$name.key 2>/dev/null)" = "$$key" ] || \
+	    { echo "chip: $(CHIP_WORK) was not built on $(CHIP_VIEWS) ($$name)"; exit 1; }; \
+	done
+	@echo "chip: $(CHIP_WORK) was built on $(CHIP_VIEWS) and $(CHIP_CORE_GDS)"
 
 # ------------------------------------------------------------------------------
 # Layout picture

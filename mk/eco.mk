@@ -134,19 +134,25 @@ eco-views: eco-final
 # The chip's flow on the new views, in a work folder of its own. Its
 # database must equal release 1.0's, which [frozen] in the chip's ECO
 # configuration checks.
-eco-chip: eco-views
-	$(MAKE) --no-print-directory chip CHIP_WORK=$(ECO_CHIP_WORK) CHIP_VIEWS=$(ECO_VIEWS)
+# Every make of that folder must name the views too: without them it
+# rebuilds the chip on release 1.0's views and core GDS.
+ECO_CHIP_VARS = CHIP_WORK=$(ECO_CHIP_WORK) CHIP_VIEWS=$(ECO_VIEWS)
 
-# The chip's database must be release 1.0's, byte for byte
+eco-chip: eco-views
+	$(MAKE) --no-print-directory chip $(ECO_CHIP_VARS)
+
+# The chip's database must be release 1.0's, byte for byte, and the chip
+# must have been built on release 1.1's views and core GDS
 .PHONY: eco-chip-check
 eco-chip-check: eco-chip chip
 	@cmp $(CHIP_RESULTS)/6_final.odb $(ECO_CHIP_RESULTS)/6_final.odb && \
 	  cmp $(CHIP_RESULTS)/6_final.def $(ECO_CHIP_RESULTS)/6_final.def || \
 	  { echo "eco: the chip's database differs from release 1.0's"; exit 1; }
 	@echo "eco: the chip's database and DEF equal release 1.0's"
+	@$(MAKE) --no-print-directory chip-keys-check $(ECO_CHIP_VARS)
 
 eco-chip-image: eco-chip
-	$(MAKE) --no-print-directory chip-image CHIP_WORK=$(ECO_CHIP_WORK) CHIP_IMAGE=doc/iboc_chip_1_1.png
+	$(MAKE) --no-print-directory chip-image $(ECO_CHIP_VARS) CHIP_IMAGE=doc/iboc_chip_1_1.png
 
 # The ECO's area, with the added and moved cells outlined
 eco-image: eco-final
