@@ -2,7 +2,8 @@
 # flow.mk -- iboc_core through ORFS, rebuilt by content
 # ==============================================================================
 
-FLOW_HOME      ?= /opt/orfs/flow
+# Exported, since the own checks' scripts read it from the environment
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES     ?= 8
 FLOW_WORK      ?= build/flow/iboc_core
 FLOW_CONFIG    := flow/iboc_core/config.mk
