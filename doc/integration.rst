@@ -187,8 +187,9 @@ section 6.2.
 5.1 Group clocks
 ----------------
 
-Every flop but the two-bit test clock counter is a scan flop, 5,433 in
-all, in eight chains of two per group. A group is a horizontal band of the
+Every flop but the two-bit test clock counter is a scan flop, 5,439 in
+all on release 1.1 (5,433 on release 1.0), in eight chains of two per
+group. A group is a horizontal band of the
 core with about a quarter of the flops. The counter advances on every
 rising edge of ``test_clk`` and is cleared by ``rst_n``, and group g is
 clocked at the edges where the count is g. The first rising edge after
@@ -196,12 +197,14 @@ clocked at the edges where the count is g. The first rising edge after
 each group runs at 20 MHz and consecutive group edges are 12.5 ns apart.
 Shift and capture use the same stagger.
 
-The chains are listed below with their lengths in run 24's final netlist.
+The chains are listed below with their lengths in release 1.1's final
+netlist (run 26). Release 1.1 adds six flops to chain 0, which holds 693 on
+release 1.0 (run 24).
 
 ===== ============== ============== ===== ============ ======
 Chain Scan in        Scan out       Group Band         Length
 ===== ============== ============== ===== ============ ======
-0     ``fe_data[0]`` ``sb_data[0]`` 0     north        693
+0     ``fe_data[0]`` ``sb_data[0]`` 0     north        699
 1     ``fe_data[1]`` ``sb_data[1]`` 0     north        694
 2     ``fe_data[2]`` ``sb_data[2]`` 1     upper middle 641
 3     ``fe_data[3]`` ``sb_data[3]`` 1     upper middle 641
@@ -212,9 +215,9 @@ Chain Scan in        Scan out       Group Band         Length
 ===== ============== ============== ===== ============ ======
 
 The ``fe_clk`` and ``spi_sck`` domains take group 0. ``make scan-sim``
-shifted random data through all eight chains of run 24's final netlist at
-zero delay and with SDF at the slow and fast corners, ran one capture
-window after the load, and passed.
+shifted random data through all eight chains of run 24's final netlist,
+and of run 27's for release 1.1, at zero delay and with SDF at the slow
+and fast corners, ran one capture window after the load, and passed.
 
 5.2 Sequence
 ------------
@@ -296,7 +299,7 @@ value only where the loaded pattern passes the read data on, so which of
 them do depends on the pattern. From one random load each, at both corners,
 these were 40 flops on release 1.0's netlist (run 24, 711 in all) and 51 on
 release 1.1's (run 26, 722 in all), with no flop in common. The two loads
-differ, since the chains differ (chain 0 holds 696 flops on release 1.0 and
+differ, since the chains differ (chain 0 holds 693 flops on release 1.0 and
 699 on release 1.1). Test patterns must mask the read registers on every
 unload, and the other flops as the simulation of each pattern shows. ``make
 scan-sim`` lists the unknown flops of its load, with an ``x`` in the value
