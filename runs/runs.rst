@@ -94,6 +94,11 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
 26  4991865      2         release 1.1  +0.230 [5] 0.000 [5]  +0.038 [5]       0 [5]   0, 1.03       0.964 [32]   r18
     [32]                   ECO, core
                            signoff
+27  9fb024d      2         make         +0.230 [5] 0.000 [5]  +0.038 [5]       0 [5]   0, 1.03       0.964 [32]   r19
+    [33]                   signoff
+                           --release,
+                           release 1.1
+                           [33]
 === ============ ========= ============ ========== ========== ================ ======= ============= ============ ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -307,3 +312,13 @@ variant ``v1_1``. Figures are those of ``iboc_core_eco``'s whole
 ``signoff`` run with ``--record`` (SIGNOFF PASS, 30 checks); the area is
 its ``cell_area_um2`` of 963,911 um2. The chip was not run whole. See
 ``runs/r18_release_1_1_eco.rst``.
+
+[33] ``make signoff FLOW_CORES=8 SIGNOFF_ARGS=--release`` in a new clone of
+``9fb024d``: release 1.0 rebuilt to the released layout, the ECO, and
+SIGNOFF PASS on ``iboc_core_eco`` (31 checks) and ``iboc_chip_eco`` (32,
+its first drc and lvs), in 3 h 58 min with a largest process of 45.1 GB.
+The ECO chip was built again by hand before its sign-off and three own
+checks were run again, for two faults of the make files fixed in
+``f2259e9`` and ``07c4924``, so it is not a clean run. Both shift variants
+ran whole on run 26's build, the same layout. Step times and memory per
+step are in ``runs/r19_release_1_1_signoff.rst``.

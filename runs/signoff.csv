@@ -35,6 +35,24 @@ iboc_chip_eco,setup_slack_ns,2.75796
 iboc_chip_eco,synth_cells,45
 iboc_chip_eco,timed_endpoints,114
 iboc_chip_eco,wire_length_um,3317.51
+iboc_chip_eco_shift,bench_latency_cycles,2892
+iboc_chip_eco_shift,bench_shift_fill_from_ns,51526
+iboc_chip_eco_shift,bench_shift_fill_to_ns,102726
+iboc_chip_eco_shift,bench_symbol_cycles,1948
+iboc_chip_eco_shift,cell_area_um2,244.944
+iboc_chip_eco_shift,core_area_um2,7.53996e+06
+iboc_chip_eco_shift,die_area_um2,1.2236e+07
+iboc_chip_eco_shift,excepted_endpoints,101
+iboc_chip_eco_shift,exceptions,16
+iboc_chip_eco_shift,hold_slack_ns,0.678611
+iboc_chip_eco_shift,max_delays_ns,62.222
+iboc_chip_eco_shift,multicycles,3
+iboc_chip_eco_shift,period_ns,11.111
+iboc_chip_eco_shift,power_mw,26.7279
+iboc_chip_eco_shift,setup_slack_ns,2.75796
+iboc_chip_eco_shift,synth_cells,45
+iboc_chip_eco_shift,timed_endpoints,114
+iboc_chip_eco_shift,wire_length_um,3317.51
 iboc_chip_shift,bench_latency_cycles,2892
 iboc_chip_shift,bench_shift_fill_from_ns,51526
 iboc_chip_shift,bench_shift_fill_to_ns,102726

@@ -12,33 +12,40 @@ Full scan runs on four staggered group clocks in shift and capture.
 `iboc_chip` on the routed and filled core of run 23 (`8933e1e`, the same layout as
 runs 22 and 24), as `make chip` builds it (section 6 of the [README status history as of run 25](runs/r17_readme_history.rst)).
 Release 1.1 changes the core inside a box of about 130 x 370 um; its cells
-are outlined in [the ECO's picture](doc/iboc_core_eco.png) (run 26).
+are outlined in [the ECO's picture](doc/iboc_core_eco.png) (run 26), and
+[its chip](doc/iboc_chip_1_1.png) looks the same at this scale.
 
 ## Targets and results
 
-**Release 1.1** (in progress) refuses SPI frames until the port is ready after
-`rst_n` (specification, section 6.2), as a functional ECO on release 1.0's
-routed core: the RTL and bench changes are patches in `eco/`, and
-`make eco-1.1` applies them to a copy, checks the rebuilt start against
-`eco/base.sha256`, and places and routes only the changed cones. Run 26, on
-the build of `4991865` (whose flow and ECO inputs equal the head's), gives:
+**Release 1.1** refuses SPI frames until the port is ready after `rst_n`
+(specification, section 6.2), as a functional ECO on release 1.0's routed
+core: the RTL and bench changes are patches in `eco/`, and `make eco-1.1`
+applies them to a copy, checks the rebuilt start against `eco/base.sha256`,
+and places and routes only the changed cones. Run 27 is `make signoff
+FLOW_CORES=8 SIGNOFF_ARGS=--release` in a new clone of `9fb024d`. Both levels
+pass, but two faults of the make files, since fixed (`f2259e9`, `07c4924`),
+took a step by hand (the ECO chip built again on release 1.1's views before
+its sign-off) and a second run of three own checks, so it is not the clean
+run that marks the release. Release 1.1 is not marked yet.
 
-| Release 1.1 target | Limit | Measured, run 26 |
+| Release 1.1 target | Limit | Measured, run 27 |
 |---|---|---|
-| `signoff` verdict, core | SIGNOFF PASS | `iboc_core_eco`: SIGNOFF PASS, 30 checks (with `--record`, not `--release`) |
-| `signoff` verdict, chip | SIGNOFF PASS | `iboc_chip_eco`: not run whole; every check but drc and lvs passes in two partial runs (func 55.26 mW, IR 0.073%) |
+| `signoff` verdict, core | SIGNOFF PASS | `iboc_core_eco`: SIGNOFF PASS, 31 checks, with `--release` |
+| `signoff` verdict, chip | SIGNOFF PASS | `iboc_chip_eco`: SIGNOFF PASS, 32 checks, with `--release`, its first drc and lvs |
+| Shift variants, power and IR | 0.32% (core), 1.28% (chip) | in `make signoff` (power and IR only, SIGNOFF PARTIAL): core 25.13 mW, 0.036%; chip 46.73 mW, 0.073% with the block at its functional power |
+| Shift variants whole, once on the layout | SIGNOFF PASS | `iboc_core_eco_shift`: SIGNOFF PASS, 30 checks; `iboc_chip_eco_shift`: SIGNOFF PASS, 31 checks, 26.73 mW and 0.041% with the block at 25.13 mW (both on run 26's build, the same layout) |
 | ECO size (goals) | cells added 126, removed 96, moved 0, nets rerouted 450 | 123 added (97 of the netlist edit, 26 of repair), 96 removed, 0 moved, 411 rerouted |
 | Core func setup, hold | 0 ns | +0.230 ns (slow), +0.038 ns (fast); release 1.0 +0.231, +0.037 |
 | Shift and capture setup, hold | 0 ns | +1.302, +0.085 ns; +1.955, +0.085 ns |
 | Chip timing | 0 ns | setup +2.758 ns, hold +0.679 ns |
-| Power and IR drop, core | 0.32% | func 45.14 mW, 0.103%; shift 25.13 mW, 0.036% (partial run) |
-| DRC, LVS, antennas of the core | clean | clean (main, density and extra rules) |
-| Bench, RTL and gate level | every run passes | 12 of 12, the new SPI steps inside `+case=spi`; the new case fails on release 1.0's RTL (`make eco-bench-1.0`) |
-| Scan shift and capture | passes | 8 chains, 641 to 699 flops, zero delay and both SDF corners; 0 flops differ between corners, 722 unknown |
-| Mutants, coverage | 90% | core 96.7% (control 95.0%), survivors 26, 105; chip 96.7% (control 85.0%), survivors 19, 95, 104, 113; 98.48% lines, 98.52% branches |
-| Own checks on the ECO | pass | all but `check-detours` (119, listed): flat setup +0.230, hold +0.038 ns; `scan_en` window setup +0.187, hold +0.244 ns; hold buffers 4.43% |
+| Power and IR drop, func | 0.32% (core), 1.28% (chip) | core 45.14 mW, 0.103%; chip 55.26 mW, 0.073% |
+| DRC, LVS, antennas | clean | clean at both levels |
+| Bench, RTL and gate level | every run passes | 12 of 12, the new SPI steps inside `+case=spi`; the new case fails on release 1.0's RTL (`make eco-bench-1.0`, run 26) |
+| Scan shift and capture | passes | 8 chains, 641 to 699 flops, zero delay and both SDF corners; 0 flops differ between corners; 722 unknown (671 read-register bits, 51 that depend on the load) |
+| Mutants, coverage | 90% | core 96.7% (control 95.0%), survivors 26, 105; chip 96.7% (control 85.0%), survivors 19, 95, 104, 113, each proved to change no output (`make prove-mutants`); 98.48% lines, 98.52% branches |
+| Own checks on the ECO | pass | all but `check-detours` (119, listed): flat setup +0.230, hold +0.038 ns; `scan_en` window setup +0.187, hold +0.244 ns; hold buffers 4.43%; `fe_clk` insertion 1.298 ns |
 | Hand-off | read back | `make handoff HANDOFF_RUN=26`: HANDOFF PASS, 22 files |
-| `make signoff`, clean | under 5.5 hours | not measured yet |
+| `make signoff`, clean | under 5.5 hours | 3 h 58 min in run 27, largest process 45.1 GB; no clean run of a commit with the fixes yet |
 
 **Release 1.0** is commit `a2db86f` (tag `v1.0`); run 24 gave SIGNOFF PASS at both levels. The RTL was frozen at
 commit `21cd248`. It has changed once since, at `3ab42a7`, for the weak fresh
@@ -79,27 +86,32 @@ records in `runs/` give the details.
 
 ## Closed and open
 
-Closed, in full in [run 26's record](runs/r18_release_1_1_eco.rst) and sections 2 to 4 of the [status history](runs/r17_readme_history.rst):
+Closed, in full in [run 27's record](runs/r19_release_1_1_signoff.rst), [run 26's](runs/r18_release_1_1_eco.rst) and sections 2 to 4 of the [status history](runs/r17_readme_history.rst):
 - Release 1.1's RTL and bench as patches, reviewed (design review, section 5, E1 to E15) and run on both releases: 13 of 13 bench runs pass on 1.1, `spiearly` fails on 1.0.
-- The ECO as a scripted stage on the released core, checked against `eco/base.sha256`; `iboc_core_eco` SIGNOFF PASS (run 26); the chip's database equals release 1.0's byte for byte (`make eco-chip-check`).
+- The ECO as a scripted stage on the released core, checked against `eco/base.sha256`; `iboc_core_eco` and `iboc_chip_eco` SIGNOFF PASS with `--release` (run 27); the chip's database equals release 1.0's byte for byte.
+- Both shift variants whole on release 1.1's layout (SIGNOFF PASS, 30 and 31 checks, recorded).
 - `pulse_reset`'s miss: it compared real end times after a rounded delay, which at some times left `rst_n` low; release 1.1's bench counts pulses.
+- The chip's survivor 19, proved to change no output (`m19_queue_entry`, with a control that fails).
+- The `spi` case's failure at a `clk_core` period of 40 ns: the sample FIFO overruns below the specified rate, as section 2.2 of the specification requires. Section 6.1 now gives the longest period that keeps the full bus rate, 14.9 ns.
+- The unknown flops of the scan capture are named in the integration notes (section 5): 671 read-register bits in every pattern, and others that depend on the load.
+- The hand-off's two `check_setup` findings (`sb_clk`, the forwarded clock's port) are the same on release 1.0's hand-off.
 - Release 1.0: run 25, one `make signoff` with `--release`, SIGNOFF PASS on all four levels and the own checks but `check-detours`; hand-off of run 24 (HANDOFF PASS).
 
-Open, in full in run 26's record and section 5 of the status history:
-- No clean `make signoff` of release 1.1 yet: its time and the chip's whole run (drc, lvs) are not measured; release 1.1 is not marked.
-- Inside `make signoff` the shift variants run power and IR alone (SIGNOFF PARTIAL): they repeat every other check of their levels on the same files. Each must run whole once on release 1.1's layout (`make signoff-shift`); not yet run.
-- The chip's mutant draw on release 1.1 leaves a new survivor, 19 (`u_cr.commit_q` stuck at 1 in `iboc_fft_frames.v`), not yet answered by a test or a proof.
-- The scan capture leaves 722 flops unknown on release 1.1 (711 on 1.0); the 11 more are not yet named in the integration notes' mask list.
-- 119 nets over the detour bound at global route (`make check-detours`, runs 24 and 25); the ECO keeps release 1.0's global route.
-- Mutant survivors 26, 105 (core) and 95, 104, 113 (chip), proved to change no output but still listed by `signoff`.
+Open, in full in run 27's record and section 5 of the status history:
+- No clean `make signoff` of a commit with the fixes of run 27, so release 1.1 is not marked.
+- `make signoff-1.0` now runs like `make signoff` (the levels whole, the shift variants' power and IR beside them) and has not run since the change.
+- 119 nets over the detour bound at global route (`make check-detours`, runs 24 to 27); the ECO keeps release 1.0's global route.
+- Mutant survivors, each proved to change no output by `make prove-mutants`, are still listed by `signoff`.
 - `check-scan-enable`'s margins are thin at the slow corner and assume a 50% `test_clk` duty cycle; the scan bench changes `scan_en` outside the tester's window.
-- The bench's `spi` case fails at a `clk_core` period of 40 ns on both releases (stimulus word 2220).
 
 `make signoff` builds release 1.0 to GDS, checks it against the release, applies
 the ECO, builds the chip on the new views and signs off `iboc_core_eco` and
 `iboc_chip_eco` whole, their shift variants' power and IR, the scan simulation
-and the own checks. `make signoff-1.0` rebuilds and signs off release 1.0's four
-levels as released, and release 1.0's record stands for them.
+and the own checks. The shift variants then report SIGNOFF PARTIAL, because
+they repeat every other check of their levels on the same files; `make
+signoff-shift` runs them whole. `make signoff-1.0` rebuilds and signs off
+release 1.0's levels in the same way, and release 1.0's record stands for
+them.
 
 ## Required tools
 
