@@ -10,3 +10,4 @@ set iboc_mode flow
 
 source constraints/iboc_core_budgets.tcl
 source constraints/iboc_constraints.tcl
+source constraints/iboc_core.spi.sdc

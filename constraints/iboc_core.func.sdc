@@ -7,3 +7,4 @@ set iboc_mode func
 
 source constraints/iboc_core_budgets.tcl
 source constraints/iboc_constraints.tcl
+source constraints/iboc_core.spi.sdc

@@ -12,7 +12,7 @@ CHECKS_CORE_OUT ?= $(CHECKS_SIGNOFF)/iboc_core
 CHECKS_CHIP_OUT ?= $(CHECKS_SIGNOFF)/iboc_chip
 CHECKS_RTL      ?= rtl
 CHECKS_SHIFT    ?= iboc_core_shift iboc_chip_shift
-CHECKS_FLAT_SDC ?=
+CHECKS_FLAT_SDC ?= constraints/iboc_chip.flat.sdc
 DETOUR_BOUND    ?= 0
 PYTHON_EXE      ?= /opt/eda/bin/python
 export CHECKS_OUT CHECKS_THREADS CHECKS_CORE_ODB CHECKS_CHIP_ODB CHECKS_SIGNOFF CHECKS_CORE_OUT \

@@ -28,7 +28,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ------------------------------------------------------------------------------
 
 FLOW_RTL       := $(sort $(filter-out rtl/iboc_chip.v,$(wildcard rtl/*.v)))
-FLOW_SDC       := constraints/iboc_core.flow.sdc constraints/iboc_core_budgets.tcl constraints/iboc_constraints.tcl
+FLOW_SDC       := constraints/iboc_core.flow.sdc constraints/iboc_core_budgets.tcl constraints/iboc_constraints.tcl \
+                  constraints/iboc_core.spi.sdc
 FLOW_SYNTH_IN  := $(FLOW_CONFIG) $(FLOW_RTL) $(FLOW_SDC) flow/scripts/core_size.tcl
 FLOW_FLOOR_IN  := $(FLOW_WORK)/synth.key $(FLOW_WORK)/core_size.mk \
   $(addprefix flow/scripts/,floorplan.tcl test_regions.tcl pins.tcl make_tracks.tcl fastroute.tcl \

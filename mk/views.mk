@@ -35,8 +35,8 @@ VIEWS_SPEF_fast ?= $(VIEWS_SPEF)
 VIEWS_SPEF_typ  ?= $(VIEWS_SPEF)
 VIEWS_SPEF_lef  ?= $(VIEWS_SPEF)
 
-# Constraints that a later release adds to every mode, and the files they read
-VIEWS_EXTRA_SDC  ?=
+# Constraints that the views add to every mode, and the files they read
+VIEWS_EXTRA_SDC  ?= constraints/iboc_core_views.sdc
 VIEWS_EXTRA_DEPS ?=
 
 # The partition's own settings give the Liberty files of each corner; the

@@ -38,6 +38,10 @@ module iboc_core #(
     wire         fifo_rst_n;
     wire         fe_rst_n;
     wire         fe_fifo_rst_n;
+    wire         fe_pin_rst_n;
+    wire         fe_soft_n;
+    wire         refused_retune;
+    wire [6:0]   refused_slot;
     wire         spi_rst_n;
     wire         frame_rst_n;
 
@@ -154,6 +158,8 @@ module iboc_core #(
         .fifo_rst_n    (fifo_rst_n),
         .fe_rst_n      (fe_rst_n),
         .fe_fifo_rst_n (fe_fifo_rst_n),
+        .fe_pin_rst_n  (fe_pin_rst_n),
+        .fe_soft_n     (fe_soft_n),
         .spi_rst_n     (spi_rst_n),
         .frame_rst_n   (frame_rst_n)
     );
@@ -165,6 +171,7 @@ module iboc_core #(
         .sck         (spi_sck_muxed),
         .sck_rst_n   (spi_rst_n),
         .frame_rst_n (frame_rst_n),
+        .spi_csn     (spi_csn),
         .spi_mosi    (spi_mosi),
         .spi_miso    (spi_miso),
         .reg_write   (reg_write),
@@ -209,7 +216,9 @@ module iboc_core #(
         .evt_slot_disabled (status_event[1]),
         .evt_short_block   (status_event[2]),
         .evt_long_block    (status_event[3]),
-        .evt_fifo_overrun  (status_event[4])
+        .evt_fifo_overrun  (status_event[4]),
+        .refused_retune    (refused_retune),
+        .refused_slot      (refused_slot)
     );
 
     // carrier recovery
@@ -236,6 +245,8 @@ module iboc_core #(
         .rep_slot              (rep_slot),
         .rep_value             (rep_value),
         .slot_enable_rise      (slot_enable_rise),
+        .refused_retune        (refused_retune),
+        .refused_slot          (refused_slot),
         .report_en             (report_en),
         .evt_retune_unexpected (status_event[5]),
         .evt_busy_drop         (status_event[6])
@@ -250,6 +261,8 @@ module iboc_core #(
         .rep_value     (rep_value),
         .fe_clk        (fe_clk_muxed),
         .fe_fifo_rst_n (fe_fifo_rst_n),
+        .fe_pin_rst_n  (fe_pin_rst_n),
+        .fe_soft_n     (fe_soft_n),
         .ofs_data      (ofs_data),
         .ofs_valid     (ofs_valid)
     );
@@ -362,6 +375,7 @@ module iboc_core #(
         .clk       (group_clk[3]),
         .rst_n     (core_rst_n),
         .clock_rst_n (regs_rst_n),
+        .soft_reset  (core_reset),
         .test_mode (test_mode),
         .sbw_start (sbw_start),
         .sbw_slot  (sbw_slot),

@@ -29,6 +29,8 @@ module iboc_cr (
     output [15:0]  rep_value,
 
     input  [119:0] slot_enable_rise,
+    input          refused_retune,
+    input  [6:0]   refused_slot,
     input          report_en,
 
     output         evt_retune_unexpected,
@@ -283,18 +285,22 @@ end
 // slot marks
 wire [119:0] slot_decode;
 wire [119:0] header_decode;
+wire [119:0] refused_decode;
 wire [119:0] fresh_clear;
 wire [119:0] outstanding_clear;
 wire [119:0] outstanding_set;
 
 assign slot_decode = 120'd1 << slot;
 assign header_decode = 120'd1 << header_slot;
+assign refused_decode = 120'd1 << refused_slot;
 assign fresh_clear = {120{commit & ~rise_since_header}} & slot_decode;
 assign outstanding_set = {120{commit & report_send}} & slot_decode;
 
-// The mark is cleared at the flagged header even if the block is later
-// discarded, because the front end applies a report only once.
-assign outstanding_clear = {120{header_pop & header_retune}} & header_decode;
+// The front end applies a report only once, so every flagged header of the
+// slot clears the mark: one that carrier recovery takes, even if its block
+// is later discarded, and one that the front end refuses.
+assign outstanding_clear = ({120{header_pop & header_retune}} & header_decode) |
+                           ({120{refused_retune}} & refused_decode);
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -23,7 +23,11 @@ module iboc_fe_rx (
     output         evt_slot_disabled,
     output         evt_short_block,
     output         evt_long_block,
-    output         evt_fifo_overrun
+    output         evt_fifo_overrun,
+
+    // a refused header with the retune flag, for the slot's report mark
+    output         refused_retune,
+    output [6:0]   refused_slot
 );
 
 localparam FIFO_ADDR_WIDTH = 3;
@@ -176,6 +180,8 @@ reg         range_pulse;
 reg         disabled_pulse;
 reg         short_pulse;
 reg         long_pulse;
+reg         refused_retune_q;
+reg  [6:0]  refused_slot_q;
 
 always @(posedge clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
@@ -185,14 +191,17 @@ always @(posedge clk or negedge fifo_rst_n) begin
         disabled_pulse <= 1'b0;
         short_pulse <= 1'b0;
         long_pulse <= 1'b0;
+        refused_retune_q <= 1'b0;
     end else begin
         range_pulse <= 1'b0;
         disabled_pulse <= 1'b0;
         short_pulse <= 1'b0;
         long_pulse <= 1'b0;
+        refused_retune_q <= 1'b0;
         if (word_take) begin
             if (word_start) begin
                 range_pulse <= header_range;
+                refused_retune_q <= ~header_accept & word_data[7];
                 disabled_pulse <= ~header_range & ~header_enabled;
                 short_pulse <= block_open & ~block_full;
                 block_open <= header_accept;
@@ -205,6 +214,14 @@ always @(posedge clk or negedge fifo_rst_n) begin
                 end
             end
         end
+    end
+end
+
+// A refused header never reaches carrier recovery, so its slot and retune
+// flag are passed on beside it.
+always @(posedge clk) begin
+    if (word_take & word_start) begin
+        refused_slot_q <= word_data[6:0];
     end
 end
 
@@ -236,5 +253,7 @@ assign evt_slot_disabled = disabled_pulse;
 assign evt_short_block = short_pulse;
 assign evt_long_block = long_pulse;
 assign evt_fifo_overrun = overrun_pulse;
+assign refused_retune = refused_retune_q;
+assign refused_slot = refused_slot_q;
 
 endmodule

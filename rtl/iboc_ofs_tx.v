@@ -11,6 +11,8 @@ module iboc_ofs_tx (
 
     input         fe_clk,
     input         fe_fifo_rst_n,
+    input         fe_pin_rst_n,
+    input         fe_soft_n,
     output [3:0]  ofs_data,
     output        ofs_valid
 );
@@ -57,14 +59,28 @@ end
 always @(posedge fe_clk or negedge fe_fifo_rst_n) begin
     if (!fe_fifo_rst_n) begin
         nibbles_left <= 3'd0;
-        data_q <= 4'd0;
-        valid_q <= 1'b0;
     end else begin
         if (report_load) begin
             nibbles_left <= 3'd6;
         end else if (nibbles_left != 3'd0) begin
             nibbles_left <= nibbles_left - 3'd1;
         end
+    end
+end
+
+// The pin registers change only at rising fe_clk edges. Only the chip reset
+// clears them at once (fe_pin_rst_n); the soft resets reach them through a
+// synchronizer in fe_clk (fe_soft_n) as a synchronous clear. A report cut
+// by a soft reset ends at the first fe_clk edge that sees nibbles_left
+// cleared, since valid_q follows it.
+always @(posedge fe_clk or negedge fe_pin_rst_n) begin
+    if (!fe_pin_rst_n) begin
+        data_q <= 4'd0;
+        valid_q <= 1'b0;
+    end else if (!fe_soft_n) begin
+        data_q <= 4'd0;
+        valid_q <= 1'b0;
+    end else begin
         if (nibbles_left != 3'd0) begin
             data_q <= shift[23:20];
         end else begin

@@ -15,6 +15,8 @@ module iboc_rst (
     output fifo_rst_n,
     output fe_rst_n,
     output fe_fifo_rst_n,
+    output fe_pin_rst_n,
+    output fe_soft_n,
     output spi_rst_n,
     output frame_rst_n
 );
@@ -29,6 +31,7 @@ module iboc_rst (
     wire fifo_sync;
     wire fe_sync;
     wire fe_fifo_sync;
+    wire fe_pin_sync;
 
     // The soft-reset pulses come from scan flops, so they are masked in test
     // mode to keep the synchronizer flops clear of random values in shift.
@@ -77,12 +80,29 @@ module iboc_rst (
         .q     (fe_fifo_sync)
     );
 
+    // The offset pins take the chip reset alone at once, and the soft resets
+    // as a level synchronized into fe_clk, which they apply at an edge.
+    iboc_sync u_sync_fe_pin (
+        .clk   (fe_clk),
+        .rst_n (rst_n),
+        .d     (1'b1),
+        .q     (fe_pin_sync)
+    );
+
+    iboc_sync u_sync_fe_soft (
+        .clk   (fe_clk),
+        .rst_n (rst_n),
+        .d     (fifo_clear_n),
+        .q     (fe_soft_n)
+    );
+
     // test mode bypass
     assign regs_rst_n = test_mode ? rst_n : regs_sync;
     assign core_rst_n = test_mode ? rst_n : core_sync;
     assign fifo_rst_n = test_mode ? rst_n : fifo_sync;
     assign fe_rst_n = test_mode ? rst_n : fe_sync;
     assign fe_fifo_rst_n = test_mode ? rst_n : fe_fifo_sync;
+    assign fe_pin_rst_n = test_mode ? rst_n : fe_pin_sync;
 
     // SPI
     // spi_sck runs only inside a frame, so the handshake flops take rst_n

@@ -6,6 +6,7 @@ module iboc_sb_tx (
     input            clk,
     input            rst_n,
     input            clock_rst_n,
+    input            soft_reset,
     input            test_mode,
 
     // soft-bit stream
@@ -188,7 +189,7 @@ iboc_sram_256x32 u_sb_buf (
 // Half state
 // -----------------------------------------------------------------------------
 
-// A half is taken at sbw_start and given back when its sb_last has left.
+// A half is taken at sbw_start and given back when its sb_last is launched.
 // It drains only once complete, because the bin reads that feed it wait for
 // FFT grants and could fall behind the pins.
 always @(posedge clk or negedge rst_n) begin
@@ -258,17 +259,12 @@ end
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        sb_data <= 8'd0;
-        sb_valid <= 1'b0;
-        sb_last <= 1'b0;
-        job_done <= 1'b0;
         draining <= 1'b0;
         read_half <= 1'b0;
         out_byte <= 9'd0;
         next_ready <= 1'b0;
         read_return <= 3'd0;
     end else begin
-        job_done <= 1'b0;
         read_return <= {read_return[1:0], read_now};
 
         if (read_return[2]) begin
@@ -282,17 +278,40 @@ always @(posedge clk or negedge rst_n) begin
             out_byte <= 9'd0;
         end
 
+        if (byte_due) begin
+            out_byte <= out_byte + 9'd1;
+            if (out_byte == LAST_BYTE) begin
+                draining <= 1'b0;
+                read_half <= ~read_half;
+            end
+        end
+    end
+end
+
+// The pin registers and the job count change only at load edges, so that
+// the board sees each byte for a whole sb_clk period. Only the chip reset
+// clears them at once; the core soft reset (soft_reset, the clk_core pulse
+// that also clears rst_n) clears them at the next load edge. A job is
+// counted at the edge that launches its sb_last, which the board then
+// samples at the next load edge whatever reset follows.
+always @(posedge clk or negedge clock_rst_n) begin
+    if (!clock_rst_n) begin
+        sb_data <= 8'd0;
+        sb_valid <= 1'b0;
+        sb_last <= 1'b0;
+        job_done <= 1'b0;
+    end else begin
+        job_done <= 1'b0;
         if (load_now) begin
-            job_done <= sb_last;
-            if (byte_due) begin
+            if (soft_reset) begin
+                sb_data <= 8'd0;
+                sb_valid <= 1'b0;
+                sb_last <= 1'b0;
+            end else if (byte_due) begin
                 sb_data <= out_value;
                 sb_valid <= 1'b1;
                 sb_last <= (out_byte == LAST_BYTE);
-                out_byte <= out_byte + 9'd1;
-                if (out_byte == LAST_BYTE) begin
-                    draining <= 1'b0;
-                    read_half <= ~read_half;
-                end
+                job_done <= (out_byte == LAST_BYTE);
             end else begin
                 sb_valid <= 1'b0;
                 sb_last <= 1'b0;

@@ -1,10 +1,10 @@
 # ==============================================================================
-# iboc_core_eco.sdc -- release 1.1 additions to every core mode
+# iboc_core.spi.sdc -- spi_csn into clk_core, every core mode
 # ==============================================================================
 
 # spi_csn into clk_core
-# Release 1.1 takes spi_csn into clk_core through the synchronizer
-# u_spi.u_sync_csn for the port's readiness. spi_csn carries the SPI input
+# spi_csn enters clk_core through the synchronizer u_spi.u_sync_csn for
+# the port's readiness (specification, section 6.2). spi_csn carries the SPI input
 # budget against spi_sck, which no clk_core path can meet, and the
 # synchronizer only has to see its level between frames. The path is
 # bounded to one clk_core period beyond that budget, without hold, as the

@@ -1,5 +1,5 @@
 # ==============================================================================
-# iboc_chip_eco.flat.sdc -- release 1.1's core exception in flat timing
+# iboc_chip.flat.sdc -- the core's spi_csn exception in flat timing
 # ==============================================================================
 
 # spi_csn into the core's readiness synchronizer
