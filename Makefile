@@ -20,11 +20,8 @@ help:
 	@echo "make bench-fft4  the chip bench with FFT_MULTS = 4"
 	@echo "make prove-mutants  equivalence proofs of the surviving mutants"
 	@echo "make place       iboc_core through detailed placement"
-	@echo "make signoff     release 1.1: 1.0 to GDS, the ECO, the chip, sign-off and own checks"
-	@echo "make signoff-shift   both release 1.1 shift variants whole"
-	@echo "make signoff-1.0 release 1.0's levels whole, shift variants' power and IR"
-	@echo "make signoff-shift-1.0   both release 1.0 shift variants whole"
-	@echo "make eco-1.1     the functional ECO of release 1.1 on the released core"
+	@echo "make signoff     the core to GDS, the chip, sign-off of both levels and own checks"
+	@echo "make signoff-shift   both shift variants whole"
 
 include tb/tb.mk
 include tb/unit/fft/fft.mk
@@ -37,7 +34,6 @@ include tb/scan/scan.mk
 include mk/views.mk
 include mk/chip.mk
 include mk/handoff.mk
-include mk/eco.mk
 include tests/formal/formal.mk
 
 # ----------------------------------------------------------------------------
@@ -61,16 +57,13 @@ $(CHIP_SYNTH): rtl/iboc_chip.v rtl/iboc_core.v flow/iboc_chip/synth.ys
 	yosys -q -l build/chip/synth/yosys.log -s flow/iboc_chip/synth.ys
 
 # ----------------------------------------------------------------------------
-# Sign-off runs for CI (each with its own output folder), release 1.0 and
-# the patched sources of release 1.1
+# Sign-off runs for CI, each with its own output folder
 # ----------------------------------------------------------------------------
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-signoff-ci: eco-src
+signoff-ci:
 	signoff run signoff/iboc_core.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_core
 	signoff run signoff/iboc_chip.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_chip
-	signoff run signoff/iboc_core_eco.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_core_eco
-	signoff run signoff/iboc_chip_eco.toml --only $(CI_CHECKS) --out build/signoff/ci_iboc_chip_eco
 
 early: global_place chip-synth
 	signoff run signoff/iboc_core.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -79,7 +72,7 @@ early: global_place chip-synth
 test ci: model-test prove-mutants signoff-ci flow-ci early
 
 # ----------------------------------------------------------------------------
-# Release 1.1: every level to GDS, the ECO, then its sign-off
+# Both levels to GDS, then their sign-off
 # ----------------------------------------------------------------------------
 # Each step runs even after a failure; the exit status reports any.
 views-abstract: final
@@ -90,78 +83,19 @@ SIGNOFF_OWN_CHECKS  ?= $(filter-out check-shift-ir,$(OWN_CHECKS))
 
 # The shift variants differ from their levels only in the workload, so
 # make signoff runs their power and IR alone (SIGNOFF PARTIAL): the core's
-# beside the core's whole run, which holds about 23 GB, and the chip's
-# beside the chip's whole run, whose lvs and drc hold the whole chip in
-# signoff's own process (43.9 GB in run 25), with the scan simulation.
-# make signoff-shift runs both variants whole, once for each layout.
-ECO_CHIP_OUT  ?= build/signoff/iboc_chip_eco
-ECO_OWN_CHECKS = CHECKS_CORE_ODB=$(ECO_RESULTS)/6_final.odb CHECKS_CHIP_ODB=$(ECO_CHIP_RESULTS)/6_final.odb \
-  CHECKS_CORE_OUT=build/signoff/iboc_core_eco CHECKS_CHIP_OUT=$(ECO_CHIP_OUT) \
-  CHECKS_RTL=$(ECO_SRC)/rtl CHECKS_OUT=build/checks_eco CHECKS_FLAT_SDC=constraints/iboc_chip_eco.flat.sdc
-ECO_SCAN_SIM = SCAN_RESULTS=$(ECO_RESULTS) SCAN_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
-  SCAN_PARASITICS=build/signoff/iboc_core_eco/parasitics SCAN_SIM_DIR=build/scan_sim_eco \
-  SCAN_RUN="release 1.1's final netlist"
+# beside the core's whole run, and the chip's beside the chip's whole run,
+# whose lvs and drc hold the whole chip in signoff's own process (45 GB),
+# with the scan simulation. A partial core run gives the chip's shift run
+# the core's functional power. make signoff-shift runs both variants whole.
+.PHONY: signoff-core signoff-core-shift signoff-chip signoff-chip-shift signoff-own-checks \
+        signoff-chip-checks signoff-scan-sim signoff-core-shift-partial signoff-chip-shift-partial \
+        signoff-shift
 
-.PHONY: signoff-core-eco signoff-chip-eco signoff-core-shift-partial signoff-chip-shift-partial \
-        signoff-chip-eco-checks \
-        signoff-scan-sim-eco signoff-own-checks-eco signoff-shift signoff-1.0 signoff-shift-1.0 \
-        signoff-core-shift-partial-1.0 signoff-chip-shift-partial-1.0 \
-        signoff-core signoff-core-shift signoff-chip signoff-chip-shift signoff-own-checks \
-        signoff-chip-checks signoff-scan-sim
-
-signoff: eco-chip eco-chip-image eco-chip-check
+signoff: final views chip chip-image
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-core-eco signoff-core-shift-partial || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-chip-eco-checks signoff-scan-sim-eco \
-	  signoff-chip-shift-partial || status=1; \
-	exit $$status
-
-signoff-core-eco:
-	signoff run signoff/iboc_core_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_core_eco
-
-signoff-chip-eco:
-	signoff run signoff/iboc_chip_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_chip_eco
-
-signoff-core-shift-partial:
-	signoff run signoff/iboc_core_eco_shift.toml --only power,ir --out build/signoff/iboc_core_eco_shift
-
-# A partial run does not give the chip the core's power, so the chip's
-# shift drop is bounded with the core at its functional power.
-signoff-chip-shift-partial:
-	signoff run signoff/iboc_chip_eco_shift.toml --only power,ir -D core_run=iboc_core_eco \
-	  --out build/signoff/iboc_chip_eco_shift
-
-signoff-chip-eco-checks:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-chip-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-own-checks-eco || status=1; \
-	exit $$status
-
-signoff-scan-sim-eco:
-	$(MAKE) --no-print-directory scan-sim $(ECO_SCAN_SIM)
-
-signoff-own-checks-eco:
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" $(ECO_OWN_CHECKS)
-
-# Both shift variants whole, core first
-signoff-shift: eco-chip
-	@status=0; \
-	signoff run signoff/iboc_core_eco_shift.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_core_eco_shift || status=1; \
-	signoff run signoff/iboc_chip_eco_shift.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/iboc_chip_eco_shift || status=1; \
-	exit $$status
-
-# ----------------------------------------------------------------------------
-# Release 1.0, as released
-# ----------------------------------------------------------------------------
-# The levels whole, as at release 1.0, with the shift variants' power and IR
-# beside them as in make signoff. A partial core run gives the chip's shift
-# run the core's functional power. make signoff-shift-1.0 runs both
-# variants whole; run 25 did so on release 1.0's layout.
-signoff-1.0: final views chip chip-image
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-core signoff-core-shift-partial-1.0 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-core signoff-core-shift-partial || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-chip-checks signoff-scan-sim \
-	  signoff-chip-shift-partial-1.0 || status=1; \
+	  signoff-chip-shift-partial || status=1; \
 	exit $$status
 
 signoff-chip-checks:
@@ -170,14 +104,14 @@ signoff-chip-checks:
 	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
 	exit $$status
 
-signoff-core-shift-partial-1.0:
+signoff-core-shift-partial:
 	signoff run signoff/iboc_core_shift.toml --only power,ir --out build/signoff/iboc_core_shift
 
-signoff-chip-shift-partial-1.0:
+signoff-chip-shift-partial:
 	signoff run signoff/iboc_chip_shift.toml --only power,ir --out build/signoff/iboc_chip_shift
 
 # Both shift variants whole, core first
-signoff-shift-1.0: final views chip
+signoff-shift: final views chip
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-core-shift || status=1; \
 	$(MAKE) --no-print-directory signoff-chip-shift || status=1; \

@@ -11,12 +11,11 @@ HANDOFF_WORK         ?= build/handoff_work
 HANDOFF_RUN          ?= unrecorded
 HANDOFF_THREADS      ?= 2
 
-# Release 1.1 by default; make handoff-1.0 packs release 1.0's build
-HANDOFF_DEPENDS      ?= eco-chip
-HANDOFF_CORE_RESULTS ?= $(ECO_RESULTS)
-HANDOFF_CHIP_RESULTS ?= $(ECO_CHIP_RESULTS)
-HANDOFF_VIEWS        ?= $(ECO_VIEWS)
-HANDOFF_CORE_EXTRA_SDC ?= $(ECO_SDC)
+HANDOFF_DEPENDS      ?= final views chip
+HANDOFF_CORE_RESULTS ?= $(FLOW_FINAL_RESULTS)
+HANDOFF_CHIP_RESULTS ?= $(CHIP_RESULTS)
+HANDOFF_VIEWS        ?= $(VIEWS_DIR)
+HANDOFF_CORE_EXTRA_SDC ?=
 
 # ------------------------------------------------------------------------------
 # Liberty of each level and corner
@@ -40,12 +39,7 @@ export HANDOFF_LIBS_iboc_chip_fast = $(call HANDOFF_CHIP_LIBS,fast_1p32V_m40C,fa
 # Views, read-back and manifest
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff handoff-1.0
-
-handoff-1.0: final views chip
-	$(MAKE) --no-print-directory handoff HANDOFF_DEPENDS= HANDOFF_CORE_RESULTS=$(FLOW_FINAL_RESULTS) \
-	  HANDOFF_CHIP_RESULTS=$(CHIP_RESULTS) HANDOFF_VIEWS=$(VIEWS_DIR) HANDOFF_CORE_EXTRA_SDC= \
-	  HANDOFF_DIR=build/handoff_1_0 HANDOFF_WORK=build/handoff_1_0_work
+.PHONY: handoff
 
 handoff: $(HANDOFF_DEPENDS)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_RUN="$(HANDOFF_RUN)" \

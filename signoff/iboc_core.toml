@@ -26,10 +26,28 @@ name = "capture"
 sdc  = ["constraints/iboc_core.capture.sdc"]
 
 # ----------------------------------------------------------------------------
-# SPI reset of release 1.0
+# SPI readiness, SPI reset and the offset pins' soft clear
 # ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spi.spi_ready"]
+to     = ["u_spi.u_sync_ready.stage1"]
+reason = "readiness of the register file, a level from clk_core into a two-stage synchronizer in spi_sck; the port decides at the frame's third rising edge from the value sampled at its first"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_csn"]
+to     = ["u_spi.u_sync_csn.stage1"]
+reason = "the SPI frame select, a level sampled in clk_core by a two-stage synchronizer; readiness waits until it reads high after the register file leaves reset"
+
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_spi.*", "u_tcu.phase"]
-reason = "the SPI frame logic and its handshake take rst_n unsynchronized, because spi_sck runs only inside a frame and no frame starts within the reset's 200 ns minimum after rst_n rises; the test clock counter runs only while test_clk toggles, which the tester starts after rst_n is high"
+reason = "the SPI frame logic and its handshake take rst_n unsynchronized, because spi_sck runs only inside a frame and a frame that starts before the register file is ready is refused by u_spi.frame_ready; the test clock counter runs only while test_clk toggles, which the tester starts after rst_n is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_reset_q", "u_regs.fe_reset_q"]
+to     = ["u_rst.u_sync_fe_soft.stage1"]
+reason = "the soft-reset pulses as a level into a two-stage synchronizer in fe_clk, which clears the offset pins at an fe_clk edge; each pulse lasts 16 clk_core cycles, over four fe_clk periods"
