@@ -32,6 +32,7 @@ module iboc_rst (
     wire fe_sync;
     wire fe_fifo_sync;
     wire fe_pin_sync;
+    reg  soft_clear_n;
 
     // The soft-reset pulses come from scan flops, so they are masked in test
     // mode to keep the synchronizer flops clear of random values in shift.
@@ -81,7 +82,17 @@ module iboc_rst (
     );
 
     // The offset pins take the chip reset alone at once, and the soft resets
-    // as a level synchronized into fe_clk, which they apply at an edge.
+    // as a level synchronized into fe_clk, which they apply at an edge. The
+    // two pulses are joined in a register ahead of the synchronizer, so that
+    // it never samples a glitch of the gate between them.
+    always @(posedge clk or negedge regs_rst_n) begin
+        if (!regs_rst_n) begin
+            soft_clear_n <= 1'b0;
+        end else begin
+            soft_clear_n <= ~(core_pulse | fe_pulse);
+        end
+    end
+
     iboc_sync u_sync_fe_pin (
         .clk   (fe_clk),
         .rst_n (rst_n),
@@ -92,7 +103,7 @@ module iboc_rst (
     iboc_sync u_sync_fe_soft (
         .clk   (fe_clk),
         .rst_n (rst_n),
-        .d     (fifo_clear_n),
+        .d     (soft_clear_n),
         .q     (fe_soft_n)
     );
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# iboc_core.common.toml : modes, budgets, macros and crossings of both releases
+# iboc_core.common.toml : budgets, macros and crossings of the core
 # ============================================================================
 # ----------------------------------------------------------------------------
 # Port budgets: the chip's, less the pad cells (derived in
@@ -105,6 +105,7 @@ reason = "chip reset, asserted asynchronously and released through a two-stage s
 [[crossing]]
 scheme = "reset"
 from   = ["u_regs.core_reset_q", "u_regs.fe_reset_q"]
+to     = ["u_rst.u_sync_fe.stage*", "u_rst.u_sync_fe_fifo.stage*"]
 reason = "soft-reset pulses, counted over 16 clk_core cycles, into the asynchronous clears of the fe_clk reset synchronizers"
 
 [[crossing]]

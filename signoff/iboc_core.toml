@@ -48,6 +48,6 @@ reason = "the SPI frame logic and its handshake take rst_n unsynchronized, becau
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.core_reset_q", "u_regs.fe_reset_q"]
+from   = ["u_rst.soft_clear_n"]
 to     = ["u_rst.u_sync_fe_soft.stage1"]
-reason = "the soft-reset pulses as a level into a two-stage synchronizer in fe_clk, which clears the offset pins at an fe_clk edge; each pulse lasts 16 clk_core cycles, over four fe_clk periods"
+reason = "the soft-reset pulses, joined in a clk_core register, as a level into a two-stage synchronizer in fe_clk that clears the offset pins at an fe_clk edge; each pulse lasts 16 clk_core cycles, over four fe_clk periods"
