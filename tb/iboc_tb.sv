@@ -474,14 +474,26 @@ module iboc_tb;
     if (monitors_on && !failed && !test_mode && rst_n)
       check_soft_bit_phase();
 
+  // A core soft reset that cuts a job clears the pins at a rising sb_clk
+  // edge as well. Only rst_n clears them at once.
   task automatic check_soft_bit_phase();
     real changed = $realtime;
     #(SAMPLE_HOLD);
-    // A core soft reset clears the pins at once, which is the one change
-    // allowed off the edge.
-    if (rst_n && sb_rise_time != changed && {sb_data, sb_valid, sb_last} !== 10'd0)
-      fail($sformatf("sb_data %02h sb_valid %b sb_last %b changed at %0.3f ns, not with a rising sb_clk edge",
-                     sb_data, sb_valid, sb_last, changed));
+    if (rst_n && sb_rise_time != changed)
+      note_phase_fault($sformatf("sb_data %02h sb_valid %b sb_last %b changed at %0.3f ns, not with a rising sb_clk edge (last one at %0.3f ns, sb_clk now %b)",
+                                 sb_data, sb_valid, sb_last, changed, sb_rise_time, sb_clk));
+  endtask
+
+  // Pin moves off their launching edge are judged at the end, like the
+  // forward clock, so that the register and count checks behind them still
+  // run.
+  string phase_fault = "";
+
+  task automatic note_phase_fault(input string reason);
+    if (phase_fault == "") begin
+      phase_fault = reason;
+      $display("%0.3f ns: %s", $realtime, reason);
+    end
   endtask
 
   task automatic sample_soft_bits();
@@ -500,6 +512,11 @@ module iboc_tb;
       end
     end
     sb_previous_edge = now;
+
+    if (framing_only) begin
+      frame_soft_bits(now);
+      return;
+    end
 
     if (!sb_valid_seen) begin
       if (job_open) begin
@@ -587,6 +604,25 @@ module iboc_tb;
     if (monitors_on && !failed)
       sample_reports();
 
+  // ofs_data and ofs_valid are launched by fe_clk, so they may move only in
+  // the time step of a rising fe_clk edge, a soft reset included.
+  real fe_rise_time = -1.0;
+
+  always @(posedge fe_clk)
+    fe_rise_time = $realtime;
+
+  always @(ofs_data or ofs_valid)
+    if (monitors_on && !failed && !test_mode && rst_n)
+      check_offset_phase();
+
+  task automatic check_offset_phase();
+    real changed = $realtime;
+    #(SAMPLE_HOLD);
+    if (rst_n && fe_rise_time != changed)
+      note_phase_fault($sformatf("ofs_data %h ofs_valid %b changed at %0.3f ns, %0.3f ns after the last rising fe_clk edge",
+                                 ofs_data, ofs_valid, changed, changed - fe_rise_time));
+  endtask
+
   // rst_n asserts asynchronously in every domain, so the qualifiers and
   // spi_irq fall in the time step of its falling edge.
   always @(negedge rst_n)
@@ -607,6 +643,11 @@ module iboc_tb;
     if (!rst_n_seen && (ofs_valid_seen || sb_valid_seen))
       fail($sformatf("ofs_valid %0b, sb_valid %0b at %0.3f ns while rst_n is low",
                      ofs_valid_seen, sb_valid_seen, now));
+
+    if (framing_only) begin
+      frame_reports(now);
+      return;
+    end
 
     if (ofs_valid_seen) begin
       last_output_time = now;
@@ -652,6 +693,83 @@ module iboc_tb;
       $display("%0.3f ns: optional report %0d cut off after %0d nibbles", now, report_next, nibbles);
       report_next++;
       reports_cut++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Framing board for cases without vectors
+  // ==========================================================================
+
+  // The board checks the framing of jobs and reports, but not their data.
+  // A cut job or report is an error unless the case allows cuts.
+  bit          framing_only    = 1'b0;
+  bit          cuts_allowed    = 1'b0;
+  logic [6:0]  framing_slot    = 7'd0;
+  int          jobs_started    = 0;
+  int          jobs_whole      = 0;
+  int          job_cut_bytes   = 0;
+  real         first_byte_time = 0.0;
+  logic [7:0]  symbol_counts   [$];
+  logic [23:0] report_log      [$];
+  real         report_times    [$];
+  int          report_cut_nibbles = 0;
+
+  task automatic frame_soft_bits(input real now);
+    if (!sb_valid_seen) begin
+      if (job_open) begin
+        job_open = 1'b0;
+        jobs_cut++;
+        job_cut_bytes = job_byte;
+        if (!cuts_allowed)
+          fail($sformatf("job of slot %02h: sb_valid low after %0d of %0d bytes at %0.3f ns",
+                         framing_slot, job_byte, JOB_BYTES, now));
+      end
+      return;
+    end
+
+    last_output_time = now;
+    if ($isunknown({sb_data_seen, sb_last_seen})) begin
+      fail($sformatf("sb_data %b sb_last %b unknown with sb_valid high at %0.3f ns", sb_data_seen, sb_last_seen, now));
+      return;
+    end
+    if (!job_open) begin
+      job_open = 1'b1;
+      job_byte = 0;
+      jobs_started++;
+      first_byte_time = now;
+      if (sb_data_seen !== {1'b0, framing_slot})
+        fail($sformatf("job at %0.3f ns starts with %02h, expected slot %02h", now, sb_data_seen, framing_slot));
+    end
+    if (job_byte == 1)
+      symbol_counts.push_back(sb_data_seen);
+    job_byte++;
+    if (sb_last_seen !== (job_byte == JOB_BYTES))
+      fail($sformatf("job of slot %02h byte %0d at %0.3f ns: sb_last %b", framing_slot, job_byte - 1, now,
+                     sb_last_seen));
+    if (job_byte == JOB_BYTES) begin
+      job_open = 1'b0;
+      jobs_whole++;
+      jobs_done++;
+    end
+  endtask
+
+  task automatic frame_reports(input real now);
+    if (ofs_valid_seen) begin
+      last_output_time = now;
+      report_value = {report_value[19:0], ofs_data_seen};
+      report_nibbles++;
+      if (report_nibbles == 6) begin
+        report_log.push_back(report_value);
+        report_times.push_back(now);
+        reports_done++;
+        report_nibbles = 0;
+      end
+    end else if (report_nibbles != 0) begin
+      reports_cut++;
+      report_cut_nibbles = report_nibbles;
+      if (!cuts_allowed)
+        fail($sformatf("report cut off after %0d nibbles at %0.3f ns", report_nibbles, now));
+      report_nibbles = 0;
     end
   endtask
 
@@ -1437,6 +1555,8 @@ module iboc_tb;
       $display("note: latency %0d cycles is above the %0d-cycle limit", worst_latency, LATENCY_LIMIT);
     if (errors > 0)
       fail($sformatf("%0d mismatches, the first: %s", errors, first_error));
+    if (phase_fault != "")
+      fail(phase_fault);
     if (clock_fault != "")
       fail(clock_fault);
   endtask
@@ -1446,7 +1566,9 @@ module iboc_tb;
     #(real'(GAP_CYCLES) * core_period);
     if (failed)
       return;
-    if (clock_fault != "")
+    if (phase_fault != "")
+      fail(phase_fault);
+    else if (clock_fault != "")
       fail(clock_fault);
     else if (sb_previous_edge <= last_reset_edge)
       fail("sb_clk did not run after rst_n");
@@ -1977,6 +2099,488 @@ module iboc_tb;
   endtask
 
   // ==========================================================================
+  // Carrier-only station
+  // ==========================================================================
+
+  localparam real SAMPLE_RATE   = 46500.0;
+  localparam real REPORT_HZ     = SAMPLE_RATE / 262144.0;
+  localparam real CARRIER_LEVEL = 10000.0;
+  localparam real TURN          = 6.283185307179586;
+  localparam int  BLOCK_SAMPLES = 270;
+
+  real  station_hz        = 0.0;
+  real  station_phase     = 0.0;
+  real  block_header_edge = 0.0;
+  real  block_end_edge    = 0.0;
+  event block_header_sent;
+
+  // One block of an unmodulated carrier, whose phase runs on from block to
+  // block. The edges are those at which the chip takes the header and the
+  // last sample word.
+  task automatic carrier_block(input logic [7:0] header);
+    real step;
+    real angle;
+    step = TURN * station_hz / SAMPLE_RATE;
+    fe_cycle(1'b1, 1'b1, {8'h00, header});
+    block_header_edge = $realtime - FE_INPUT_DELAY + FE_PERIOD;
+    block_end_edge    = block_header_edge + 540.0 * FE_PERIOD;
+    -> block_header_sent;
+    for (int n = 0; n < BLOCK_SAMPLES; n++) begin
+      angle = station_phase + step * real'(n);
+      fe_cycle(1'b1, 1'b0, 16'(int'(CARRIER_LEVEL * $cos(angle))));
+      fe_cycle(1'b1, 1'b0, 16'(int'(CARRIER_LEVEL * $sin(angle))));
+    end
+    station_phase = station_phase + step * real'(BLOCK_SAMPLES);
+    station_phase = station_phase - TURN * $floor(station_phase / TURN);
+    fe_cycle(1'b0, 1'b0, 16'h0000);
+  endtask
+
+  task automatic idle_cycles(input int cycles);
+    repeat (cycles)
+      fe_cycle(1'b0, 1'b0, 16'h0000);
+  endtask
+
+  task automatic enable_slot(input logic [6:0] slot);
+    write_register(ADDRESS_SLOT_EN0 + 7'(slot / 16), 16'h0001 << (slot % 16), 32);
+  endtask
+
+  // report value in Hz
+  function automatic real report_hz(input logic [15:0] value);
+    return real'($signed(value)) * REPORT_HZ;
+  endfunction
+
+  // ==========================================================================
+  // Soft resets aimed at the output pins
+  // ==========================================================================
+
+  localparam logic [6:0] ADDRESS_JOB_COUNT = 7'h04;
+
+  // A CONTROL write lands within 8 clk_core cycles of its 32nd spi_sck edge,
+  // which comes 283.75 cycles after the frame starts at 90 MHz, so the pulse
+  // is aimed 4 cycles after the first clk_core edge that follows it (288).
+  function automatic int write_cycles();
+    return int'($ceil(0.25 + (SPI_HALF + 31.0 * 2.0 * SPI_HALF) / core_period)) + 4;
+  endfunction
+
+  // pulse, synchronizers and a rising sb_clk edge after the write's frame
+  localparam real SETTLE_NS = 1000.0;
+
+  // the rising sb_clk edge that launches sb_last, counted in clk_core cycles
+  // from the one that launches the first byte
+  localparam int LAST_LAUNCH = 2 * (JOB_BYTES - 1);
+
+  // The write must start before the first byte leaves for aims below this,
+  // so the first byte's edge is predicted from the block's end.
+  function automatic int seen_aim();
+    return write_cycles() + 4;
+  endfunction
+
+  int  sweep_writes = 0;
+  real job_delay    = 0.0;
+  real report_delay = 0.0;
+
+  // The frame starts a quarter clk_core period after the first clk_core
+  // edge at or after the given time, away from every edge that samples its
+  // handshake. The result tells whether sb_clk rose at that edge.
+  task automatic control_write_at(input real start, input logic [15:0] control, output bit sb_rose);
+    if (start > $realtime)
+      #(start - $realtime);
+    @(posedge clk_core);
+    #(SAMPLE_HOLD);
+    sb_rose = sb_clk;
+    #(core_period / 4.0 - SAMPLE_HOLD);
+    write_register(ADDRESS_CONTROL, control, 32);
+    sweep_writes++;
+  endtask
+
+  // A job with no reset gives the delay from the block's last word to the
+  // rising sb_clk edge that launches the job's first byte.
+  task automatic calibrate_job(input string name);
+    int started = jobs_started;
+    carrier_block({1'b0, framing_slot});
+    wait (jobs_started != started || failed);
+    job_delay = first_byte_time - 2.0 * core_period - block_end_edge;
+    wait (!job_open || failed);
+    $display("%0.3f ns: %s, first byte launched %0.3f ns after the block's last word", $realtime, name, job_delay);
+  endtask
+
+  // One block and its job under a core soft reset aimed at the given clk_core
+  // cycle, counted from the rising sb_clk edge that launches the job's first
+  // byte. The result is the count of bytes the board took, JOB_BYTES for a
+  // whole job.
+  task automatic job_with_reset(input int aim, input string name, output int bytes);
+    int  started;
+    int  whole;
+    real launch;
+    bit  sb_rose;
+    started = jobs_started;
+    whole   = jobs_whole;
+    bytes   = 0;
+    carrier_block({1'b0, framing_slot});
+    if (jobs_started != started) begin
+      fail($sformatf("%s: a job left while the block was on the bus, %0.3f ns", name, first_byte_time));
+      return;
+    end
+    // A predicted edge is moved to the nearest rising sb_clk edge, so that
+    // each aim keeps its own sb_clk phase.
+    if (aim < seen_aim()) begin
+      launch = block_end_edge + job_delay;
+      launch = sb_rise_time + 2.0 * core_period * $floor((launch - sb_rise_time) / (2.0 * core_period) + 0.5);
+    end else begin
+      wait (jobs_started != started || failed);
+      launch = first_byte_time - 2.0 * core_period;
+    end
+    control_write_at(launch + (real'(aim - write_cycles()) - 0.5) * core_period, CONTROL_CORE_RESET, sb_rose);
+    #(SETTLE_NS);
+    if (failed)
+      return;
+    if (job_open) begin
+      fail($sformatf("%s: job still open %0.0f ns after a core soft reset aimed at cycle %0d of its drain",
+                     name, SETTLE_NS, aim));
+      return;
+    end
+    if (jobs_started > started + 1)
+      fail($sformatf("%s: %0d jobs from one block", name, jobs_started - started));
+    if (jobs_whole != whole)
+      bytes = JOB_BYTES;
+    else if (jobs_started != started)
+      bytes = job_cut_bytes;
+    $display("%0.3f ns: %s, core soft reset aimed at cycle %0d of the drain (frame after a clk_core edge where sb_clk %s): %0d bytes taken%s",
+             $realtime, name, aim, sb_rose ? "rose" : "fell", bytes, bytes == JOB_BYTES ? ", whole" : "");
+  endtask
+
+  // Pulses aimed at every clk_core cycle around the first byte and around
+  // sb_last, and at both phases of sb_clk in mid-drain. The pin monitor
+  // checks every change against the rising sb_clk edges.
+  localparam int MIDDLE_AIMS [0:3] = '{333, 334, 601, 602};
+
+  task automatic sweep_soft_bits();
+    int  bytes;
+    bit  early_none   = 1'b0;
+    bit  early_cut    = 1'b0;
+    bit  last_missing = 1'b0;
+    bit  last_whole   = 1'b0;
+    string name = "softbitcut";
+    framing_slot = 7'd17;
+    cuts_allowed = 1'b1;
+    station_hz   = 5.0;
+    enable_slot(framing_slot);
+    calibrate_job(name);
+
+    for (int aim = -8; aim <= 7 && !failed; aim++) begin
+      job_with_reset(aim, name, bytes);
+      if (bytes == 0)
+        early_none = 1'b1;
+      else if (bytes < JOB_BYTES)
+        early_cut = 1'b1;
+    end
+    for (int index = 0; index < 4 && !failed; index++)
+      job_with_reset(MIDDLE_AIMS[index], name, bytes);
+    for (int aim = LAST_LAUNCH - 8; aim <= LAST_LAUNCH + 9 && !failed; aim++) begin
+      job_with_reset(aim, name, bytes);
+      if (bytes == JOB_BYTES - 1)
+        last_missing = 1'b1;
+      else if (bytes == JOB_BYTES)
+        last_whole = 1'b1;
+    end
+    if (failed)
+      return;
+
+    if (!early_none || !early_cut)
+      fail($sformatf("%s: the pulses around the first byte did not span it (a job lost whole %0b, a job cut after its first byte %0b)",
+                     name, early_none, early_cut));
+    else if (!last_missing || !last_whole)
+      fail($sformatf("%s: the pulses around sb_last did not span it (a job cut just before sb_last %0b, a whole job %0b)",
+                     name, last_missing, last_whole));
+    else
+      $display("%s: %0d jobs whole and %0d cut", name, jobs_whole, jobs_cut);
+  endtask
+
+  // Pulses aimed from just after the board takes sb_last back to just before
+  // sb_last leaves. JOB_COUNT must count exactly the jobs whose sb_last the
+  // board took.
+  task automatic sweep_job_count();
+    int  bytes;
+    int  pulses       = 0;
+    bit  last_missing = 1'b0;
+    bit  last_whole   = 1'b0;
+    string name = "jobcount";
+    framing_slot = 7'd18;
+    cuts_allowed = 1'b1;
+    station_hz   = 5.0;
+    enable_slot(framing_slot);
+    calibrate_job(name);
+    expect_register(ADDRESS_JOB_COUNT, 16'hffff, 16'(jobs_whole), "jobcount, after the job with no reset");
+
+    for (int aim = LAST_LAUNCH + 9; aim >= LAST_LAUNCH - 8 && !failed; aim--) begin
+      job_with_reset(aim, name, bytes);
+      pulses++;
+      if (bytes == JOB_BYTES - 1)
+        last_missing = 1'b1;
+      else if (bytes == JOB_BYTES)
+        last_whole = 1'b1;
+      if (!failed)
+        expect_register(ADDRESS_JOB_COUNT, 16'hffff, 16'(jobs_whole),
+                        $sformatf("jobcount, core soft reset aimed at cycle %0d of the drain, %0d bytes taken, %0d whole jobs",
+                                  aim, bytes, jobs_whole));
+    end
+    if (failed)
+      return;
+
+    if (!last_missing || !last_whole)
+      fail($sformatf("%s: the pulses around sb_last did not span it (a job cut just before sb_last %0b, a whole job %0b)",
+                     name, last_missing, last_whole));
+    else
+      $display("%s: JOB_COUNT equal to the %0d whole jobs after each of %0d pulses", name, jobs_whole, pulses);
+  endtask
+
+  // One block of a locked slot with a soft reset aimed at the given clk_core
+  // cycle, counted from the rising fe_clk edge predicted to launch the
+  // report's first nibble. The result is the count of nibbles the board
+  // took, 6 for a whole report.
+  task automatic report_with_reset(input int aim, input logic [15:0] control, input string name,
+                                   output int nibbles);
+    int done   = reports_done;
+    int cut    = reports_cut;
+    int writes = sweep_writes;
+    fork
+      begin
+        bit sb_rose;
+        @(block_header_sent);
+        control_write_at(block_end_edge + report_delay + (real'(aim - write_cycles()) - 0.5) * core_period,
+                         control, sb_rose);
+      end
+    join_none
+    carrier_block({1'b0, framing_slot});
+    wait (sweep_writes != writes || failed);
+    #(SETTLE_NS);
+    nibbles = 0;
+    if (failed)
+      return;
+    if (report_nibbles != 0)
+      fail($sformatf("%s: report still open %0.0f ns after the reset", name, SETTLE_NS));
+    else if (reports_done + reports_cut > done + cut + 1)
+      fail($sformatf("%s: more than one report from one block", name));
+    else if (reports_done != done && report_log[$][23:16] != {1'b0, framing_slot})
+      fail($sformatf("%s: report of slot %02h, expected %02h", name, report_log[$][23:16], framing_slot));
+    if (reports_done != done)
+      nibbles = 6;
+    else if (reports_cut != cut)
+      nibbles = report_cut_nibbles;
+    $display("%0.3f ns: %s, CONTROL %04h aimed at cycle %0d of the report: %0d nibbles taken",
+             $realtime, name, control, aim, nibbles);
+  endtask
+
+  // fe_clk cycles after a block for its report
+  localparam int  REPORT_WAIT       = 64;
+
+  // aims around the six nibbles, 21.6 clk_core cycles long
+  localparam int  REPORT_AIM_FIRST  = -8;
+  localparam int  REPORT_AIM_LAST   = 27;
+  localparam real OFFSET_STATION_HZ = 12.0;
+
+  task automatic sweep_offset_reports();
+    int    nibbles;
+    int    done;
+    bit    taken [0:1][0:6];
+    logic [15:0] controls [0:1];
+    string name = "offsetcut";
+    controls[0] = CONTROL_FE_RESET;
+    controls[1] = CONTROL_CORE_RESET;
+    framing_slot = 7'd33;
+    cuts_allowed = 1'b1;
+    station_hz   = OFFSET_STATION_HZ;
+    enable_slot(framing_slot);
+
+    // a locked block and its report with no reset
+    done = reports_done;
+    for (int block = 0; block < 4 && reports_done == done && !failed; block++) begin
+      carrier_block({1'b0, framing_slot});
+      idle_cycles(REPORT_WAIT);
+    end
+    if (reports_done == done) begin
+      fail($sformatf("%s: slot %0d gave no report in 4 blocks at %0.1f Hz", name, framing_slot, station_hz));
+      return;
+    end
+    report_delay = report_times[$] - 6.0 * FE_PERIOD - block_end_edge;
+    $display("%0.3f ns: %s, report %06h, first nibble launched %0.3f ns after the block's last word",
+             $realtime, name, report_log[$], report_delay);
+
+    // The front-end reset cancels the outstanding report, so every block
+    // reports again.
+    write_register(ADDRESS_CONTROL, CONTROL_FE_RESET, 32);
+    #(SETTLE_NS);
+
+    for (int kind = 0; kind < 2; kind++)
+      for (int count = 0; count <= 6; count++)
+        taken[kind][count] = 1'b0;
+    for (int kind = 0; kind < 2 && !failed; kind++)
+      for (int aim = REPORT_AIM_FIRST; aim <= REPORT_AIM_LAST && !failed; aim++) begin
+        report_with_reset(aim, controls[kind], name, nibbles);
+        taken[kind][nibbles] = 1'b1;
+
+        // The core reset leaves the slot fresh, and the loop starts at
+        // phase 0, so the station does too and its first block locks.
+        if (kind == 1)
+          station_phase = 0.0;
+      end
+    if (failed)
+      return;
+
+    for (int kind = 0; kind < 2 && !failed; kind++)
+      for (int count = 0; count <= 6 && !failed; count++)
+        if (!taken[kind][count])
+          fail($sformatf("%s: no CONTROL %04h pulse left the board %0d nibbles; the pulses did not span the report",
+                         name, controls[kind], count));
+    if (!failed)
+      $display("%s: %0d reports whole and %0d cut", name, reports_done, reports_cut);
+  endtask
+
+  // ==========================================================================
+  // Retune flag on a refused header
+  // ==========================================================================
+
+  localparam logic [6:0] RETUNE_SLOT       = 7'd100;
+  localparam real        RETUNE_HZ         = 66.0;
+  localparam real        RETUNE_DRIFT_HZ   = 130.0;
+  localparam int         RETUNE_BLOCKS     = 6;
+
+  // A locked loop reports the station's offset to within its dead band.
+  localparam int         REPORT_TOLERANCE  = 64;
+
+  localparam logic [6:0] ADDRESS_SLOT_EN6  = ADDRESS_SLOT_EN0 + 7'd6;
+  localparam logic [15:0] SLOT_EN6_RETUNE  = 16'h0010;
+
+  task automatic check_report(input string step, output logic [15:0] value);
+    logic [23:0] report;
+    real expected;
+    report   = report_log[$];
+    value    = report[15:0];
+    expected = station_hz / REPORT_HZ;
+    $display("%0.3f ns: retunerefused, %s: report %06h (r = %0d, %0.1f Hz) with the station at %0.1f Hz",
+             $realtime, step, report, $signed(value), report_hz(value), station_hz);
+    if (report[23:16] != {1'b0, RETUNE_SLOT})
+      fail($sformatf("retunerefused, %s: report of slot %02h, expected %02h", step, report[23:16], RETUNE_SLOT));
+    else if ($signed(value) < 16 && $signed(value) > -16)
+      fail($sformatf("retunerefused, %s: |r| of %0d is below 16", step, $signed(value)));
+    else if (real'($signed(value)) > expected + REPORT_TOLERANCE || real'($signed(value)) < expected - REPORT_TOLERANCE)
+      fail($sformatf("retunerefused, %s: r = %0d, where the station's offset gives %0.0f", step, $signed(value),
+                     expected));
+  endtask
+
+  task automatic retune_refused();
+    logic [15:0] value;
+    int          done;
+    int          report_block = -1;
+    int          accepted     = 0;
+    int          before_enable;
+    framing_slot  = RETUNE_SLOT;
+    station_hz    = RETUNE_HZ;
+    write_register(ADDRESS_SLOT_EN6, SLOT_EN6_RETUNE, 32);
+
+    // blocks until one locks and the slot reports
+    done = reports_done;
+    for (int block = 0; block < RETUNE_BLOCKS && reports_done == done && !failed; block++) begin
+      carrier_block({1'b0, RETUNE_SLOT});
+      accepted++;
+      idle_cycles(REPORT_WAIT);
+    end
+    if (failed)
+      return;
+    if (reports_done == done) begin
+      fail($sformatf("retunerefused: slot %0d gave no report in %0d blocks at %0.1f Hz", RETUNE_SLOT, RETUNE_BLOCKS,
+                     station_hz));
+      return;
+    end
+    check_report("first report", value);
+    if (failed)
+      return;
+
+    // The slot is disabled, and the board's retuned block with the flag is
+    // refused.
+    write_register(ADDRESS_SLOT_EN6, 16'h0000, 32);
+    station_hz = station_hz - report_hz(value);
+    carrier_block({1'b1, RETUNE_SLOT});
+    idle_cycles(REPORT_WAIT);
+    expect_register(ADDRESS_STATUS, 16'h007f, 16'h0002, "retunerefused, STATUS after the refused header with the retune flag");
+    write_register(ADDRESS_STATUS, 16'h0002, 32);
+    write_register(ADDRESS_SLOT_EN6, SLOT_EN6_RETUNE, 32);
+    if (failed)
+      return;
+
+    // The report was applied once and is no longer outstanding, so the
+    // slot's first locked block with |r| >= 16 reports again.
+    station_hz = station_hz + RETUNE_DRIFT_HZ;
+    before_enable = accepted;
+    done = reports_done;
+    for (int block = 0; block < RETUNE_BLOCKS && !failed; block++) begin
+      carrier_block({1'b0, RETUNE_SLOT});
+      accepted++;
+      idle_cycles(REPORT_WAIT);
+      if (reports_done != done && report_block < 0)
+        report_block = block;
+    end
+    if (failed)
+      return;
+    if (reports_done == done) begin
+      fail($sformatf("retunerefused: slot %0d gave no report in the %0d blocks after it was enabled again, with the station at %0.1f Hz; the refused header with the retune flag left the report outstanding",
+                     RETUNE_SLOT, RETUNE_BLOCKS, station_hz));
+      return;
+    end
+    if (reports_done > done + 1) begin
+      fail($sformatf("retunerefused: %0d reports of slot %0d while one was outstanding", reports_done - done, RETUNE_SLOT));
+      return;
+    end
+    check_report($sformatf("report after block %0d of %0d after the slot was enabled again", report_block + 1,
+                           RETUNE_BLOCKS), value);
+    if (failed)
+      return;
+
+    // The new report is outstanding, so the flagged block that applies it
+    // sets no RETUNE_UNEXPECTED.
+    station_hz = station_hz - report_hz(value);
+    carrier_block({1'b1, RETUNE_SLOT});
+    accepted++;
+    idle_cycles(REPORT_WAIT);
+    expect_register(ADDRESS_STATUS, 16'h007f, 16'h0000, "retunerefused, STATUS after the flagged block that applies the new report");
+
+    // Every accepted block gives a whole job, and enabling the slot again
+    // made it fresh, so its symbol count starts again at 0.
+    wait (jobs_whole == accepted || failed);
+    expect_register(ADDRESS_JOB_COUNT, 16'hffff, 16'(accepted), "retunerefused, JOB_COUNT after the last job");
+    for (int job = 0; job < accepted && !failed; job++) begin
+      int expected = (job < before_enable) ? job : job - before_enable;
+      if (symbol_counts[job] != 8'(expected))
+        fail($sformatf("retunerefused: job %0d has symbol count %0d, expected %0d", job, symbol_counts[job], expected));
+    end
+    if (!failed)
+      $display("retunerefused: %0d jobs, %0d reports, the second after block %0d of the slot enabled again",
+               accepted, reports_done, report_block + 1);
+  endtask
+
+  // ==========================================================================
+  // Cases without vectors
+  // ==========================================================================
+
+  function automatic bit framing_case(input string name);
+    return name == "softbitcut" || name == "jobcount" || name == "offsetcut" || name == "retunerefused";
+  endfunction
+
+  task automatic run_framing_case();
+    wait_spi_ready();
+    case (case_name)
+      "softbitcut":    sweep_soft_bits();
+      "jobcount":      sweep_job_count();
+      "offsetcut":     sweep_offset_reports();
+      "retunerefused": retune_refused();
+      default:         fail($sformatf("no case %s", case_name));
+    endcase
+  endtask
+
+  // The sweeps take up to 3 ms of functional time.
+  localparam real FRAMING_CASE_NS = 6.0e6;
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
@@ -1990,6 +2594,8 @@ module iboc_tb;
            + 1.0e5;
     if (case_name == "spi" || case_name == "spiearly")
       budget += EARLY_FRAMES_NS;
+    if (framing_case(case_name))
+      budget += FRAMING_CASE_NS;
     fork
       begin
         #(budget);
@@ -2023,9 +2629,10 @@ module iboc_tb;
     spi_csn = 1'b1;
 
     // The shift fill may run alone, with its own short functional check.
-    // The spiearly case runs the early frames of the spi case alone, without
-    // vectors.
-    vector_case = (case_name != "" && case_name != "spiearly");
+    // The spiearly case runs the early frames of the spi case alone, and the
+    // framing cases drive their own stations, both without vectors.
+    vector_case  = (case_name != "" && case_name != "spiearly" && !framing_case(case_name));
+    framing_only = framing_case(case_name);
     if (vector_case)
       load_case();
     else if (case_name == "" && test_name != "shiftfill")
@@ -2064,6 +2671,8 @@ module iboc_tb;
         run_stimulus();
       else if (case_name == "spiearly")
         check_early_frames();
+      else if (framing_only)
+        run_framing_case();
       else
         check_rejected_header();
     end

@@ -25,7 +25,8 @@ TB_MODELS    ?= $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
 # The runs, one per signoff plusargs entry, commas for spaces.
 TB_RUNS      ?= case=workload case=burst case=levels case=retune case=reject \
                 case=fresh case=weakfresh case=resets case=spi case=cutoff \
-                case=spiearly test=scan,case=spi test=shiftfill
+                case=spiearly case=softbitcut case=jobcount case=offsetcut \
+                case=retunerefused test=scan,case=spi test=shiftfill
 TB_ARGS      ?= +case=spi
 TB_EXTRA     ?=
 TB_VFLAGS    ?=
