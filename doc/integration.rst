@@ -103,7 +103,8 @@ Ports                          Reference         At the pins                    
 ``sb_last``                    at its own pin    edge, unchanged before the launching one
 ``sb_clk``                     (clock)           forwarded from a register beside the     10 pF
                                                  soft-bit output registers
-``spi_csn``, ``spi_mosi``      ``spi_sck`` rise  arrive 0 to 40.0 ns after a rising edge  (none)
+``spi_csn``, ``spi_mosi``      ``spi_sck`` fall  the host changes them 0 to 40.0 ns       (none)
+                                                 after a falling edge
 ``spi_miso``                   ``spi_sck`` fall  valid 40.0 ns before the next rising     5 pF
                                                  edge
 ``spi_irq``                    none              within 51.1 ns of the ``clk_core`` edge  5 pF
@@ -176,10 +177,10 @@ SPI frame          ``spi_csn`` high         200 ns between frames  falling ``spi
 The soft resets leave the register file running, so SPI frames are served
 while their pulses run. A soft reset bit reads 1 until its pulse ends, so
 the host can read ``CONTROL`` to see the pulse end. A core soft reset cuts
-off a job on ``sb_data`` and leaves ``sb_clk`` running. After any reset the
-front-end receive drops words until the next header, so the front end must
-resume with a header. The effects of each reset are given in the specification,
-section 6.2.
+off a job on ``sb_data`` at the next rising edge of ``sb_clk``, which keeps
+running. After any reset the front-end receive drops words until the next
+header, so the front end must resume with a header. The effects of each
+reset are given in the specification, section 6.2.
 
 5 Test mode and scan
 ====================

@@ -40,18 +40,18 @@ Port           Dir   Width Clock        Function
 The budgets below are the specification's, at the slow corner (1.08 V,
 125 C) with 5% OCV.
 
-================================ ============= ========== ========== ========
-Ports                            Clock         Input      Output     Load
-================================ ============= ========== ========== ========
-``fe_data``, ``fe_valid``,       ``fe_clk``    2.0 to     (none)     (none)
-``fe_sob``                                     26.0 ns
-``ofs_data``, ``ofs_valid``      ``fe_clk``    (none)     26.0 ns    5 pF
-``sb_data``, ``sb_valid``,       ``sb_clk`` at (none)     10.0 ns    10 pF
+================================ ================= ========== ========== ========
+Ports                            Clock             Input      Output     Load
+================================ ================= ========== ========== ========
+``fe_data``, ``fe_valid``,       ``fe_clk``        2.0 to     (none)     (none)
+``fe_sob``                                         26.0 ns
+``ofs_data``, ``ofs_valid``      ``fe_clk``        (none)     26.0 ns    5 pF
+``sb_data``, ``sb_valid``,       ``sb_clk`` at     (none)     10.0 ns    10 pF
 ``sb_last``                      the pin
-``spi_csn``, ``spi_mosi``,       ``spi_sck``   40.0 ns    40.0 ns    5 pF
-``spi_miso``
-all, shift and capture           ``test_clk``  20%        20%        5 pF, ``sb_*`` 10 pF
-================================ ============= ========== ========== ========
+``spi_csn``, ``spi_mosi``        ``spi_sck`` fall  40.0 ns    (none)     (none)
+``spi_miso``                     ``spi_sck``       (none)     40.0 ns    5 pF
+all, shift and capture           ``test_clk``      20%        20%        5 pF, ``sb_*`` 10 pF
+================================ ================= ========== ========== ========
 
 The ``fe_clk`` insertion delay from the pad to the capture registers is at
 most 3.5 ns.
@@ -108,12 +108,13 @@ Address   Name             Access  Reset      Function
                                               bit 9 ``FE_RESET``
 0x02      ``STATUS``       R/W1C   0x0000     event flags, table below
 0x03      ``IRQ_MASK``     RW      0x0000     ``spi_irq`` is high while a ``STATUS`` bit and its mask bit are 1
-0x04      ``JOB_COUNT``    R       0x0000     jobs whose ``sb_last`` has left, modulo 2^16
+0x04      ``JOB_COUNT``    R       0x0000     jobs whose ``sb_last`` has been launched, modulo 2^16
 0x10-0x17 ``SLOT_EN0..7``  RW      0x0000     bit b of ``SLOT_ENn`` enables slot 16 n + b
 ========= ================ ======= ========== ==========================================
 
 Bits 8 to 15 of ``SLOT_EN7`` (slots 120 to 127) read 0 and ignore writes.
 Bits 7 to 15 of ``STATUS`` and ``IRQ_MASK`` read 0.
+Bits 1 to 7 and 10 to 15 of ``CONTROL`` read 0 and ignore writes.
 Writing 1 to ``CORE_RESET`` or ``FE_RESET`` starts that soft reset, and the bit
 reads 1 while its pulse lasts. Writing 1 again during the pulse restarts it,
 and writing 0 has no effect.
@@ -128,9 +129,40 @@ Bit Name                    Set when
 2   ``SHORT_BLOCK``         a header ends an accepted block before its 540th sample word
 3   ``LONG_BLOCK``          a sample word follows the 540th of a block before the next header
 4   ``FIFO_OVERRUN``        a word finds the sample FIFO full
-5   ``RETUNE_UNEXPECTED``   a retune flag names a slot with no outstanding report
+5   ``RETUNE_UNEXPECTED``   a header of an enabled slot has the retune flag while the slot has
+                            no outstanding report
 6   ``BUSY_DROP``           a header finds both FFT input buffers occupied
 === ======================= ==============================================================
+
+3.1 Event timing
+----------------
+
+The table gives the latest point at which each event is visible. The bounds
+hold with ``clk_core`` at 90 MHz and ``fe_clk`` at 25 MHz while at least one
+sample word follows every accepted header. Each bound allows one extra cycle
+of the receiving clock at every synchronizer on the path, for a first stage
+that misses an edge.
+
+============================ ================================================== ==========================
+Event                        Counted from                                       Bound
+============================ ================================================== ==========================
+``STATUS`` bit set           the ``fe_clk`` edge that captures the header or    1 ``fe_clk`` and 16
+                             sample word that sets it                           ``clk_core`` cycles
+First nibble of a report     the ``fe_clk`` edge that captures the block's      7 ``fe_clk`` and 15
+                             last sample word, with no report waiting or        ``clk_core`` cycles
+                             being sent
+``spi_irq`` after a write    the 32nd rising ``spi_sck`` edge of a write to     6 ``clk_core`` cycles
+                             ``STATUS`` or ``IRQ_MASK``
+``JOB_COUNT`` counts a job   the ``clk_core`` edge that launches the job's      1 ``clk_core`` cycle,
+                             ``sb_last``                                        exactly
+============================ ================================================== ==========================
+
+The ``STATUS`` bound is reached by ``RETUNE_UNEXPECTED`` or ``BUSY_DROP`` on
+a header that directly follows a complete block, because carrier recovery
+takes that header only once the block has committed. ``spi_irq`` is a
+register that follows ``STATUS`` and ``IRQ_MASK`` one ``clk_core`` cycle
+after either changes. A job is counted one ``clk_core`` cycle before the
+board samples its ``sb_last``. A read over SPI adds the delay of section 2.
 
 4 Requests that meet
 ====================
@@ -154,10 +186,19 @@ Retune flag and a new report of the same slot  the flagged block applies the out
                                                a new report may follow at the end of that block
 Soft reset during a word in the sample FIFO    the word is lost; the open block is discarded
                                                without any slot-state write
-Soft reset during a report on ``ofs_data``     the report is cut off; ``ofs_valid`` falls with
-                                               the reset and the report is cancelled
-Core soft reset during a job on ``sb_data``    the job is cut off; ``sb_valid`` falls with the
-                                               reset
+Soft reset during a report on ``ofs_data``     the report is cut off and cancelled. Its nibble
+                                               counter clears at once, and ``ofs_valid`` and
+                                               ``ofs_data`` fall at the next rising ``fe_clk``
+                                               edge, the first or second after the ``clk_core``
+                                               edge that raises the pulse
+Core soft reset during a job on ``sb_data``    the job is cut off. ``sb_valid``, ``sb_last`` and
+                                               ``sb_data`` fall at the first rising ``sb_clk``
+                                               edge after the ``clk_core`` edge that raises the
+                                               pulse, so the byte on the pins keeps its whole
+                                               ``sb_clk`` period. A job whose
+                                               ``sb_last`` was launched no later than the edge
+                                               that raises the pulse leaves whole and is
+                                               counted in ``JOB_COUNT``
 SPI frame while a ``CORE_RESET`` or            served, because the soft resets do not reset the
 ``FE_RESET`` pulse runs                        register file; a write lands
 SPI frame that starts before the port is ready refused; a write changes nothing and a read

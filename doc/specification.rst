@@ -61,13 +61,16 @@ in 522,000 ``clk_core`` cycles, one every 4,350 cycles. Because the front end
 may send blocks back to back, every shared unit finishes a job in less than
 1,948 cycles, so a burst of any length does not accumulate latency.
 
-The latency of a job is counted in ``clk_core`` cycles from the last sample
-word at the pins to ``sb_last``. Its limit is 4,000 cycles. The budget below
-gives the planned and the measured figures. The FFT times are those of its
-unit test. A job drains to the pins only once it is completely in the
-soft-bit buffer, so that its bytes leave without a gap whatever the FFT
-grants to the combiner's reads. This costs about 470 cycles against a
-streamed drain.
+The latency of a job is counted in ``clk_core`` cycles from the ``fe_clk``
+edge that captures the block's last sample word to the rising ``sb_clk``
+edge at which the board samples ``sb_last``. Its limit is 4,000 cycles. That
+edge comes one ``sb_clk`` period (2 cycles) after the ``clk_core`` edge that
+launches ``sb_last``, so the measured 2,892 cycles at ``FFT_MULTS`` = 2 are
+2,890 cycles to the launch. The budget below gives the planned and the
+measured figures. The FFT times are those of its unit test. A job drains to
+the pins only once it is completely in the soft-bit buffer, so that its
+bytes leave without a gap whatever the FFT grants to the combiner's reads.
+This costs about 470 cycles against a streamed drain.
 
 ================================================= ============= =============
 Step                                              FFT_MULTS = 4 FFT_MULTS = 2
@@ -113,16 +116,19 @@ committed when its 540th sample word arrives. Acceptance is decided in the
 * A header with slot 120 to 127 sets ``STATUS.SLOT_RANGE``, and a disabled slot
   sets ``STATUS.SLOT_DISABLED``. The block's words are discarded.
 * A header that arrives before the 540th sample word of an accepted block
-  ends that block unfinished. It is discarded without any write to slot state
-  (loop state, fresh bit, report, equalizer) and sets ``STATUS.SHORT_BLOCK``.
+  ends that block unfinished. The unfinished block is discarded and sets
+  ``STATUS.SHORT_BLOCK``. It writes no loop state, fresh mark or equalizer
+  entry and sends no report, but a retune flag on its own header has already
+  cancelled the slot's outstanding report at the block's start (section 2.3).
   The new header is then processed normally.
 * Sample words after the 540th and before the next header are discarded and
   set ``STATUS.LONG_BLOCK``. The committed block stays valid.
 * Sample words that arrive with no accepted block open (after reset, or after
   a rejected header) are discarded silently.
-* A word that finds the sample FIFO full is lost and sets
-  ``STATUS.FIFO_OVERRUN``. The block it belonged to is then short and is
-  discarded by the rule above.
+* A word that finds the sample FIFO full is lost with the rest of its block
+  and sets ``STATUS.FIFO_OVERRUN``. A block that loses a sample word is then
+  short and is discarded by the rule above, and a block that loses its header
+  never reaches carrier recovery.
 * A block whose header finds both FFT input buffers occupied is discarded and
   sets ``STATUS.BUSY_DROP``. This cannot happen at the specified rates.
 
@@ -131,20 +137,47 @@ committed when its 540th sample word arrives. Acceptance is decided in the
 
 A report on ``ofs_data`` is six nibbles, most significant first, each with
 ``ofs_valid`` high for one ``fe_clk`` cycle, in consecutive cycles: the slot as
-8 bits, then a 16-bit two's complement frequency offset ``r``. ``r`` counts in
-units of 46,500 / 2^18 Hz (0.1774 Hz). The front end retunes the slot by ``r``
-at a block boundary and sets the retune flag on the first block tuned with it.
+8 bits, then a 16-bit two's complement frequency offset ``r``. Two reports are
+separated by at least one ``fe_clk`` cycle with ``ofs_valid`` low. ``r`` counts
+in units of 46,500 / 2^18 Hz (0.1774 Hz). The front end retunes the slot by
+``r`` at a block boundary and sets the retune flag on the first block tuned
+with it.
 
 Each slot has at most one outstanding report. A report is sent at the end of a
 committed block only if reports are enabled (``CONTROL.REPORT_EN``), the block
-was locked (section 3.5), the slot has no outstanding report, and ``|r|`` >=
-16. It is then outstanding until a block of that slot with the retune flag is
-accepted. At that block's start carrier recovery subtracts ``r`` from the
-slot's frequency state and clears the outstanding mark. A retune flag on a slot
-with no outstanding report sets ``STATUS.RETUNE_UNEXPECTED`` and is otherwise
-ignored. A front-end soft reset, a core soft reset and ``rst_n`` cancel every
-outstanding report, so a report lost in a reset never blocks the slot. Reports
-leave in the order of their blocks.
+was locked (section 3.3), the slot has no outstanding report, and ``|r|`` >=
+16. Reports leave in the order of their blocks.
+
+The front end applies a report only once, so the slot's next header with the
+retune flag cancels the outstanding report whatever becomes of its block. The
+events below clear the outstanding mark.
+
+* An accepted block with the retune flag clears the mark at its start, and
+  carrier recovery subtracts ``r`` from the frequency with which the block
+  starts (section 3.2). The loop state is stored only when the block commits,
+  so only a block that commits keeps the subtraction. A flagged block that is
+  cut short leaves the slot at its old frequency with no outstanding report.
+* A flagged header that finds both FFT input buffers occupied
+  (``BUSY_DROP``) clears the mark and subtracts nothing.
+* A flagged header refused because its slot is disabled clears the mark and
+  subtracts nothing. Front-end receive passes the slot and flag of a refused
+  header to carrier recovery for this.
+* ``rst_n``, a core soft reset and a front-end soft reset clear every mark, so
+  a report lost in a reset never blocks the slot.
+
+A retune flag on a header that carrier recovery takes (accepted, or dropped
+for ``BUSY_DROP``) while the slot has no outstanding report sets
+``STATUS.RETUNE_UNEXPECTED`` and is otherwise ignored. A refused header sets
+only ``STATUS.SLOT_RANGE`` or ``STATUS.SLOT_DISABLED``, whatever its flag.
+Enabling a slot again (its ``SLOT_EN`` bit from 0 to 1) marks it fresh but
+does not cancel its report, so the slot sends no new report until its next
+flagged header or a reset. A flagged header lost to a sample FIFO overrun
+never reaches carrier recovery, so the mark stays until the slot's next
+flagged header or a reset. While at least one sample word follows every
+accepted header, an overrun needs ``clk_core`` slower than section 6.1 allows
+(a period above 14.9 ns). A long run of accepted headers with no sample words
+between them can overrun the FIFO at 90 MHz, because carrier recovery takes
+4 ``clk_core`` cycles for each.
 
 2.4 Soft-bit job
 ----------------
@@ -156,7 +189,8 @@ bits. ``sb_last`` is high with the last byte. Data changes after the rising
 edge of ``sb_clk`` and is sampled by the board on the next rising edge.
 ``sb_clk`` runs continuously at 45 MHz in functional mode. Only ``rst_n``
 stops it, and a core soft reset leaves it running. Jobs leave in the
-order in which their blocks were committed.
+order in which their blocks were committed. The number of ``sb_clk`` cycles
+between two jobs is free, because ``sb_last`` ends each job.
 
 A soft bit is a signed byte. A positive value means that the bit is more
 likely 0. Section 3.8 gives the order of bits in a job.
@@ -487,10 +521,15 @@ held in reset while ``rst_n`` is low or ``spi_csn`` is high, because
 ``spi_sck`` runs only inside a frame. A soft reset is started by writing 1 to
 its bit in ``CONTROL``. The pulse is counted in ``clk_core`` and lasts 16
 cycles; the bit reads 1 until the pulse ends. Each soft reset resets both
-ends of both crossing FIFOs. After any reset the front-end receive drops
-words until the next header, and carrier recovery discards an unfinished
-block and ignores words until a header, so the two sides of the sample FIFO
-never disagree about framing.
+ends of both crossing FIFOs. No soft reset clears an output pin register
+asynchronously. A core soft reset clears the ``sb_*`` pin registers at the
+next rising edge of ``sb_clk``, and either soft reset clears the ``ofs_*``
+pin registers at a rising edge of ``fe_clk``, so a byte or nibble on the
+pins is never shortened. The interface description gives the edges in
+section 4. After any reset the front-end receive drops words until the next
+header, and carrier recovery discards an unfinished block and ignores words
+until a header, so the two sides of the sample FIFO never disagree about
+framing.
 
 No port accepts a transfer while the logic behind it is in reset. The SPI
 frame logic leaves reset with ``rst_n`` and ``spi_csn``, but the register
@@ -658,7 +697,9 @@ SPI frame select             ``spi_csn`` pin to       asynchronous input through
                                                       register file has left reset (section 6.2)
 Soft-reset pulses            ``clk_core`` to          ``u_regs.core_reset_q`` and ``u_regs.fe_reset_q``
                              ``fe_clk``               into the asynchronous clears of the reset
-                                                      synchronizers in ``iboc_rst``
+                                                      synchronizers in ``iboc_rst``, and as a level
+                                                      through ``u_rst.u_sync_fe_soft`` into the
+                                                      synchronous clear of the ``ofs_*`` pin registers
 ``rst_n``                    pin to every domain      one reset synchronizer per domain, taken directly by
                                                       the ``spi_sck`` logic of the SPI port
 ============================ ======================== ====================================================
