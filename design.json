@@ -81,6 +81,10 @@
       "+case=resets",
       "+case=spi",
       "+case=cutoff",
+      "+case=softbitcut",
+      "+case=jobcount",
+      "+case=offsetcut",
+      "+case=retunerefused",
       "+test=scan +case=spi",
       "+test=shiftfill"
     ]

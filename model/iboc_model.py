@@ -554,6 +554,9 @@ class Chip:
             return
         if not self.slot_enable[slot]:
             self.status |= STATUS_SLOT_DISABLED
+            # the board applied the report, so a refused flagged header ends it too
+            if retune:
+                self.outstanding[slot] = None
             return
         fresh = self.fresh[slot]
         outstanding = self.outstanding[slot]

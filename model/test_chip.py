@@ -220,3 +220,16 @@ def test_run_chip_events():
     outputs = list(model.run_chip(events))
     assert [item[0] for item in outputs] == ["job"]
     assert len(outputs[0][1]) == model.JOB_BYTES
+
+
+def test_refused_retune_ends_report():
+    chip = model.Chip()
+    chip.spi_write(model.REG_SLOT_EN, 0x0003)
+    chip.outstanding[1] = 40
+    chip.spi_write(model.REG_SLOT_EN, 0x0001)
+    chip.fe_word(1, 1, 0x81)
+    assert chip.spi_read(model.REG_STATUS) == model.STATUS_SLOT_DISABLED
+    assert chip.outstanding[1] is None
+    chip.outstanding[0] = 40
+    chip.fe_word(1, 1, 0x80 | 120)
+    assert chip.outstanding[0] == 40
