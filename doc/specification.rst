@@ -697,7 +697,8 @@ SPI frame select             ``spi_csn`` pin to       asynchronous input through
                                                       register file has left reset (section 6.2)
 Soft-reset pulses            ``clk_core`` to          ``u_regs.core_reset_q`` and ``u_regs.fe_reset_q``
                              ``fe_clk``               into the asynchronous clears of the reset
-                                                      synchronizers in ``iboc_rst``, and as a level
+                                                      synchronizers in ``iboc_rst``, and, joined in the
+                                                      register ``u_rst.soft_clear_n``, as a level
                                                       through ``u_rst.u_sync_fe_soft`` into the
                                                       synchronous clear of the ``ofs_*`` pin registers
 ``rst_n``                    pin to every domain      one reset synchronizer per domain, taken directly by
