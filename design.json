@@ -80,11 +80,7 @@
       "+case=weakfresh",
       "+case=resets",
       "+case=spi",
-      "+case=cutoff",
-      "+case=softbitcut",
-      "+case=jobcount",
-      "+case=offsetcut",
-      "+case=retunerefused",
+      "+case=cutoff +framing=all",
       "+test=scan +case=spi",
       "+test=shiftfill"
     ]

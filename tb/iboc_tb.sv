@@ -474,8 +474,9 @@ module iboc_tb;
     if (monitors_on && !failed && !test_mode && rst_n)
       check_soft_bit_phase();
 
-  // A core soft reset that cuts a job clears the pins at a rising sb_clk
-  // edge as well. Only rst_n clears them at once.
+  // A core soft reset clears the pins at the next rising sb_clk edge, so
+  // its changes are held to that edge too. Only rst_n clears them at once,
+  // and the check is off while it is low.
   task automatic check_soft_bit_phase();
     real changed = $realtime;
     #(SAMPLE_HOLD);
@@ -2566,19 +2567,95 @@ module iboc_tb;
     return name == "softbitcut" || name == "jobcount" || name == "offsetcut" || name == "retunerefused";
   endfunction
 
-  task automatic run_framing_case();
+  task automatic run_framing_case(input string name);
     wait_spi_ready();
-    case (case_name)
+    case (name)
       "softbitcut":    sweep_soft_bits();
       "jobcount":      sweep_job_count();
       "offsetcut":     sweep_offset_reports();
       "retunerefused": retune_refused();
-      default:         fail($sformatf("no case %s", case_name));
+      default:         fail($sformatf("no case %s", name));
     endcase
   endtask
 
   // The sweeps take up to 3 ms of functional time.
   localparam real FRAMING_CASE_NS = 6.0e6;
+
+  // ==========================================================================
+  // Framing cases after the run's own case
+  // ==========================================================================
+
+  // +framing=all or a comma list of framing cases, run after the run's own
+  // case so that they add no sign-off run
+  string framing_list  = "";
+  string framing_queue [$];
+
+  task automatic parse_framing_list();
+    string name = "";
+    if (framing_list == "all") begin
+      framing_queue.push_back("softbitcut");
+      framing_queue.push_back("jobcount");
+      framing_queue.push_back("offsetcut");
+      framing_queue.push_back("retunerefused");
+      return;
+    end
+    for (int index = 0; index <= framing_list.len(); index++) begin
+      if (index < framing_list.len() && framing_list[index] != ",") begin
+        name = {name, framing_list.substr(index, index)};
+        continue;
+      end
+      if (!framing_case(name))
+        fail($sformatf("+framing=%s: %s is not a framing case", framing_list, name));
+      framing_queue.push_back(name);
+      name = "";
+    end
+  endtask
+
+  // empty board for the next case
+  task automatic clear_board();
+    job_open           = 1'b0;
+    job_byte           = 0;
+    jobs_done          = 0;
+    jobs_cut           = 0;
+    jobs_started       = 0;
+    jobs_whole         = 0;
+    job_cut_bytes      = 0;
+    first_byte_time    = 0.0;
+    symbol_counts.delete();
+    report_value       = 24'h000000;
+    report_nibbles     = 0;
+    reports_done       = 0;
+    reports_cut        = 0;
+    report_cut_nibbles = 0;
+    report_log.delete();
+    report_times.delete();
+    cuts_allowed       = 1'b0;
+    framing_slot       = 7'd0;
+    station_hz         = 0.0;
+    station_phase      = 0.0;
+  endtask
+
+  // Each case starts from a chip reset, as it does when it runs alone.
+  task automatic run_framing_queue();
+    foreach (framing_queue[index]) begin
+      if (failed)
+        return;
+      $display("%0.3f ns: chip reset, then framing case %s", $realtime, framing_queue[index]);
+      rst_n = 1'b0;
+      last_reset_edge = $realtime;
+      #(RESET_LENGTH);
+      framing_only = 1'b1;
+      clear_board();
+      rst_n = 1'b1;
+      last_reset_edge = $realtime;
+      @(posedge fe_clk);
+      run_framing_case(framing_queue[index]);
+      if (!failed)
+        finish_quiet();
+      if (!failed)
+        $display("%0.3f ns: framing case %s passed", $realtime, framing_queue[index]);
+    end
+  endtask
 
   // ==========================================================================
   // Watchdog
@@ -2596,6 +2673,7 @@ module iboc_tb;
       budget += EARLY_FRAMES_NS;
     if (framing_case(case_name))
       budget += FRAMING_CASE_NS;
+    budget += real'(framing_queue.size()) * (FRAMING_CASE_NS + RESET_LENGTH);
     fork
       begin
         #(budget);
@@ -2613,6 +2691,7 @@ module iboc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("errors=%d", error_limit));
+    void'($value$plusargs("framing=%s", framing_list));
     if ($value$plusargs("period_ns=%f", core_period)) begin
       if (core_period < 1.0 || core_period > 1000.0)
         fail($sformatf("+period_ns=%0.3f is out of range", core_period));
@@ -2622,6 +2701,10 @@ module iboc_tb;
 
     if (test_name != "" && test_name != "scan" && test_name != "shiftfill")
       fail($sformatf("unknown +test=%s", test_name));
+    if (framing_list != "" && (test_name != "" || case_name == ""))
+      fail("+framing needs a +case run without +test");
+    else if (framing_list != "")
+      parse_framing_list();
     // Resets that are low from time zero give no falling edge, so flops on
     // clocks that are still stopped (spi_sck) would keep their start values.
     #(1.0);
@@ -2672,7 +2755,7 @@ module iboc_tb;
       else if (case_name == "spiearly")
         check_early_frames();
       else if (framing_only)
-        run_framing_case();
+        run_framing_case(case_name);
       else
         check_rejected_header();
     end
@@ -2680,6 +2763,8 @@ module iboc_tb;
       finish_run();
     else if (!failed)
       finish_quiet();
+    if (!failed)
+      run_framing_queue();
     if (!failed && test_name == "scan")
       run_group_order();
     if (!failed) begin

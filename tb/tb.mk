@@ -22,11 +22,13 @@ TB_MODELS    ?= $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
                 $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-# The runs, one per signoff plusargs entry, commas for spaces.
+# The sign-off plusargs entries, commas for spaces, and then each case that
+# sign-off runs only inside another run, alone.
 TB_RUNS      ?= case=workload case=burst case=levels case=retune case=reject \
-                case=fresh case=weakfresh case=resets case=spi case=cutoff \
+                case=fresh case=weakfresh case=resets case=spi \
+                case=cutoff,framing=all test=scan,case=spi test=shiftfill \
                 case=spiearly case=softbitcut case=jobcount case=offsetcut \
-                case=retunerefused test=scan,case=spi test=shiftfill
+                case=retunerefused
 TB_ARGS      ?= +case=spi
 TB_EXTRA     ?=
 TB_VFLAGS    ?=
@@ -69,7 +71,7 @@ tb-all: $(TB_BIN)
 	    $(TB_BIN) +verilator+seed+1 $$args $(TB_EXTRA) +period_ns=$(TB_PERIOD) > $$log 2>&1; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	    seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
-	    printf '%-22s %6s s  %s\n' "$$run" "$${seconds:-?}" "$${verdict:-no verdict}"; \
+	    printf '%-24s %6s s  %s\n' "$$run" "$${seconds:-?}" "$${verdict:-no verdict}"; \
 	    case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
