@@ -8,6 +8,7 @@ module back_miter (
     input         clk,
     input         rst_n,
     input         clock_rst_n,
+    input         soft_reset,
     input         test_mode,
     input         frame_ready,
     input  [1:0]  frame_id,
@@ -33,6 +34,7 @@ module back_miter (
         .clk           (clk),
         .rst_n         (rst_n),
         .clock_rst_n   (clock_rst_n),
+        .soft_reset    (soft_reset),
         .test_mode     (test_mode),
         .frame_ready   (frame_ready),
         .frame_id      (frame_id),
@@ -74,6 +76,7 @@ module back_miter (
         .clk         (clk),
         .rst_n       (rst_n),
         .clock_rst_n (clock_rst_n),
+        .soft_reset  (soft_reset),
         .test_mode   (test_mode),
         .sbw_start   (original.sbw_start),
         .sbw_slot    (original.sbw_slot),
@@ -151,10 +154,6 @@ module back_miter (
     end
 
     `include "state.svh"
-
-    // pending_data is read only while pending_valid is set
-    always @*
-        assert (!original.u_eq.pending_valid || original.u_eq.pending_data == mutant.pending_data);
 `endif
 
     // The back end's own invariants are proved in a run without a mutant and

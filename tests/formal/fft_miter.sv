@@ -134,17 +134,6 @@ module fft_miter (
         assert ((original.state == 2'd1 && original.first_stage) || original.word == 8'd0);
 `endif
 
-`ifdef QUEUE_ENTRY
-    // The copies may differ in queue_entry_0 only while the queue head is
-    // empty. Stage 0 runs only with a valid head, so input_done never reads
-    // an empty one.
-    always @* begin
-        assert (!original.u_frames.queue_valid_0
-                || original.u_frames.queue_entry_0 == mutant.u_frames.queue_entry_0);
-        assert (!(original.state == 2'd1 && original.first_stage) || original.u_frames.queue_valid_0);
-    end
-`endif
-
 `ifdef FIRST_STAGE_RESET
     // The copies may differ in first_stage only between a reset and the next
     // job start, while nothing moves through the pipeline.

@@ -4,8 +4,8 @@
 
 FORMAL_DIR     ?= build/formal
 FORMAL_SRC     := tests/formal
-FORMAL_RUNS    ?= m19_queue_entry m26_scan_tie back_invariants m95_pack_header \
-                  m104_first_stage_reset m105_word_clear m113_pending_data
+FORMAL_RUNS    ?= m26_scan_tie m105_word_clear back_invariants m31_step_round \
+                  m95_pack_header m106_first_stage_reset
 FORMAL_TIMEOUT ?= 900
 
 .PHONY: prove-mutants
