@@ -116,8 +116,11 @@ iboc_core  96.7%         95.0%          26, 105
 iboc_chip  96.7%         90.0%          31, 95, 106
 ========== ============= ============== =================================
 
-``make prove-mutants`` proves each survivor to change no output
-(6 of 6 runs pass, from 1 s to 59 s each, and each control fails). Survivor 31 (bit 4 of ``product_3 - product_4`` stuck at 1
+``make prove-mutants`` proves each survivor to change no output (6 of 6
+runs pass, from 1 s to 59 s each). Each control, run with
+``FORMAL_RUNS`` set to the five controls, fails: ``control_scan_mux`` and
+``control_first_stage_start`` by a failed assertion, the other three by a
+failed induction step (UNKNOWN), which the target counts as a failure. Survivor 31 (bit 4 of ``product_3 - product_4`` stuck at 1
 ahead of the rounding constant in ``iboc_eq``) is new to the list and also
 survives on release 1.1's sources; it is proved by ``m31_step_round``.
 Release 1.1's survivors 19 and 113 are no longer drawn or are now proved
