@@ -491,9 +491,9 @@ up with blocks sent back to back (section 1.2). The FFT binds first at
 block, which bounds the period at 14.9 ns. The carrier-recovery loop takes
 one sample every four cycles and bounds it at 20 ns, which binds at
 ``FFT_MULTS`` = 4. At a longer period words are lost and blocks cut short
-(``STATUS.FIFO_OVERRUN`` and ``SHORT_BLOCK``). At RTL, on release 1.1, every
-bench run passes at 14.5 ns, four runs with traffic fail at 16 ns, and every
-run with traffic fails at 40 ns.
+(``STATUS.FIFO_OVERRUN`` and ``SHORT_BLOCK``). At RTL every bench run passes
+at 14.5 ns, four runs with traffic fail at 16 ns, and every run with traffic
+fails at 40 ns.
 
 ``sb_clk`` leaves from a register of its own beside the soft-bit output
 registers. The soft bits change on the ``clk_core`` edge at which ``sb_clk``
@@ -537,8 +537,7 @@ file and the ``clk_core`` end of the SPI handshake leave it only at the 2nd
 rising ``clk_core`` edge after ``rst_n`` rises. The SPI port therefore
 refuses every frame that starts before the port is ready. A refused write
 changes no register, and a refused read returns 0 in all 32 bits. Nothing
-is held for a later frame. Release 1.0 held one such frame instead and
-applied it once ``clk_core`` ran.
+is held for a later frame.
 
 The port becomes ready once ``spi_csn``, synchronized into ``clk_core`` by
 ``u_spi.u_sync_csn``, reads high after the register file has left reset.
@@ -597,7 +596,7 @@ After readiness, ``clk_core`` must run while frames are sent, because the
 ``clk_core`` end of the handshake takes each request within 8 ``clk_core``
 cycles and the ``spi_sck`` end holds only one. With ``clk_core`` stopped
 after readiness a write is held in ``spi_sck``, and a later frame replaces
-its address, as in release 1.0. That is outside the specified use, and no
+its address. That is outside the specified use, and no
 test covers it. Before readiness every frame is refused, with ``clk_core``
 running or stopped.
 

@@ -128,6 +128,13 @@ puts "eco: estimates for changed nets from $estimate"
 remove_fillers
 if {$incremental} {
   global_route -start_incremental
+} else {
+  # repair_design still builds trees from the guides that the first round
+  # stored, and stopped on one that reached 1 of a net's 2 pins (RSZ-0074,
+  # run 28), so this round starts without guides.
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
 }
 estimate_parasitics -$estimate
 step_done load
