@@ -5,26 +5,27 @@ Bellows-IBOC integration notes
 1 Design
 ========
 
-``iboc_chip`` is a 3,498 um square die in IHP SG13G2 that demodulates
+``iboc_chip`` is a 3,502 um square die in IHP SG13G2 that demodulates
 hybrid AM IBOC for up to 120 station slots. It holds the hardened block
 ``iboc_core`` inside a ring of 65 pads: 45 signal pads, 6 core VDD and 6 core
 VSS pads, and 8 I/O supply pads. The core runs at 1.2 V (1.08 to 1.32 V over
 the sign-off corners) and the pad ring at 3.3 V (3.0 to 3.6 V). Formats,
 registers and the port list are given in the specification and the interface
 description. These notes cover what a board and a tester must provide.
-The pad list comes from run 20's chip, and every other figure names the
+The pad list comes from run 28's chip, and every other figure names the
 run that produced it.
 
-Release 1.0 is commit ``a2db86f``. Its one ``make signoff`` from a clean
-checkout (run 24) gives SIGNOFF PASS on ``iboc_core`` and ``iboc_chip``,
-each with ``signoff run --release``, and every figure equals run 23's.
-Run 25 repeats that layout byte for byte in one ``make signoff`` from a
-clean checkout of ``a55c2ba``, which also runs both shift variants whole,
-and gives SIGNOFF PASS on all four with the same figures.
-These notes describe release 1.1, which differs from release 1.0 in one
-function, the SPI port's refusal of frames that start before the port is
-ready after ``rst_n`` (section 4.1). No figure of release 1.1 has been
-measured yet, so the figures below are those of release 1.0.
+These notes describe release 1.2, the layout of run 28 (commit
+``12716d9``). Its whole sign-off of ``iboc_core`` passed every check that
+had finished, all but ``drc``, and the chip's sign-off, the scan simulation
+and the project's own checks have not yet run on it (section 8). Release 1.0 is
+commit ``a2db86f`` (runs 24 and 25), and release 1.1 (``744cefb``, run 27)
+was a functional ECO on its core. Release 1.2 holds release 1.1's SPI
+change and mends four faults of its soft resets and of the retune flag
+(specification, sections 2.3 and 6.2). Its die measures 3,502 um square,
+4 um more than release 1.0's, since the core's outline follows its
+synthesized area (specification, section 7.1).
+
 Section 8 lists every open item, and each figure below names the run that
 produced it.
 
@@ -188,9 +189,8 @@ reset are given in the specification, section 6.2.
 5.1 Group clocks
 ----------------
 
-Every flop but the two-bit test clock counter is a scan flop, 5,439 in
-all on release 1.1 (5,433 on release 1.0), in eight chains of two per
-group. A group is a horizontal band of the
+Every flop but the two-bit test clock counter is a scan flop, 5,452 in
+all, in eight chains of two per group. A group is a horizontal band of the
 core with about a quarter of the flops. The counter advances on every
 rising edge of ``test_clk`` and is cleared by ``rst_n``, and group g is
 clocked at the edges where the count is g. The first rising edge after
@@ -198,27 +198,26 @@ clocked at the edges where the count is g. The first rising edge after
 each group runs at 20 MHz and consecutive group edges are 12.5 ns apart.
 Shift and capture use the same stagger.
 
-The chains are listed below with their lengths in release 1.1's final
-netlist (run 26). Release 1.1 adds six flops to chain 0, which holds 693 on
-release 1.0 (run 24).
+The chains are listed below with their lengths in run 28's final netlist.
 
 ===== ============== ============== ===== ============ ======
 Chain Scan in        Scan out       Group Band         Length
 ===== ============== ============== ===== ============ ======
-0     ``fe_data[0]`` ``sb_data[0]`` 0     north        699
-1     ``fe_data[1]`` ``sb_data[1]`` 0     north        694
-2     ``fe_data[2]`` ``sb_data[2]`` 1     upper middle 641
-3     ``fe_data[3]`` ``sb_data[3]`` 1     upper middle 641
-4     ``fe_data[4]`` ``sb_data[4]`` 2     lower middle 686
-5     ``fe_data[5]`` ``sb_data[5]`` 2     lower middle 686
-6     ``fe_data[6]`` ``sb_data[6]`` 3     south        696
-7     ``fe_data[7]`` ``sb_data[7]`` 3     south        696
+0     ``fe_data[0]`` ``sb_data[0]`` 0     north        647
+1     ``fe_data[1]`` ``sb_data[1]`` 0     north        648
+2     ``fe_data[2]`` ``sb_data[2]`` 1     upper middle 672
+3     ``fe_data[3]`` ``sb_data[3]`` 1     upper middle 673
+4     ``fe_data[4]`` ``sb_data[4]`` 2     lower middle 718
+5     ``fe_data[5]`` ``sb_data[5]`` 2     lower middle 719
+6     ``fe_data[6]`` ``sb_data[6]`` 3     south        687
+7     ``fe_data[7]`` ``sb_data[7]`` 3     south        688
 ===== ============== ============== ===== ============ ======
 
 The ``fe_clk`` and ``spi_sck`` domains take group 0. ``make scan-sim``
-shifted random data through all eight chains of run 24's final netlist,
-and of run 27's for release 1.1, at zero delay and with SDF at the slow
-and fast corners, ran one capture window after the load, and passed.
+shifted random data through all eight chains of run 28's final netlist at
+zero delay and with SDF at the slow and fast corners, ran one capture
+window after the load, and passed on the netlists of releases 1.0 and 1.1
+(runs 24 and 27). It has not yet run on release 1.2's netlist.
 
 5.2 Sequence
 ------------
@@ -305,7 +304,7 @@ differ, since the chains differ (chain 0 holds 693 flops on release 1.0 and
 unload, and the other flops as the simulation of each pattern shows. ``make
 scan-sim`` lists the unknown flops of its load, with an ``x`` in the value
 column, in ``build/scan_sim/slow/capture_state.txt``
-(``build/scan_sim_eco`` for release 1.1).
+(for a run on another netlist, in the ``SCAN_SIM_DIR`` that it names).
 
 A slower ``test_clk`` keeps the order of the group edges and moves them
 further apart, which adds margin to every path between groups. Timing was
@@ -397,49 +396,33 @@ with their causes, among the project's pending sign-off items.
 ============================== ==================================================== ========== =================
 Item                           Latest figure                                        Run        Limit
 ============================== ==================================================== ========== =================
-Detoured nets                  119 nets at global route over three times their      24         (none)
-                               pins' span plus 100 um, across the loop-state
-                               memory and the FFT working-set column
-Chip sign-off memory           the chip's whole run peaks at 43.9 GB in its own     24         (none)
-                               process on a machine of 47 GB (1.8 GB left beside
-                               the scan simulation), with swap as a guard
-``scan_en`` window margin      setup +0.220 ns into ``u_spi.miso_q`` on group 0's   24, 25     0 ns
-                               falling edge and hold +0.244 ns at the slow corner;
-                               the flow does not repair toward the window
+Detoured nets                  119 nets at global route over three times their      24 to 27   (none)
+                               pins' span plus 100 um on releases 1.0 and 1.1;
+                               not yet counted on release 1.2
+Chip sign-off memory           the chip's whole run peaks at about 45 GB in its     27         (none)
+                               own process on a machine of 47 GB, with swap as a
+                               guard
+``scan_en`` window margin      setup +0.187 ns and hold +0.244 ns at the slow      27         0 ns
+                               corner on release 1.1; not yet run on release
+                               1.2; the flow does not repair toward the window
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
-Release 1.1 timing             not run; the SPI readiness bound at the pins rests   (none)     (none)
-                               on the RTL and the constraints (specification,
-                               section 6.2)
+Header-only traffic            a long run of accepted headers with no sample        (RTL)      (none)
+                               words between them overruns the sample FIFO at
+                               90 MHz (specification, section 2.3)
+Shift variants whole           not run on release 1.2's layout; their power and     28         (none)
+                               IR ran in ``make signoff``
 ============================== ==================================================== ========== =================
 
-The core is signed off on runs 21 to 25 (SIGNOFF PASS each time, equal
-figures; runs 24 and 25 with ``--release``), with timing met in every mode at both
-corners (func setup +0.231 ns at the slow corner, hold +0.037 ns at the
-fast corner), no slew, capacitance or clock slew miss, and drc with the
-kit's density deck clean. Flat timing across both levels passes.
-
-The chip's whole sign-off passes in runs 23 to 25 (31 checks in runs 24
-and 25 with ``--release``, ``levels``, ``lvs`` and ``drc`` on the passing
-core among them). Both shift variants pass whole in run 25.
+Run 28's whole sign-off of the core (release 1.2, ``12716d9``) passed every
+check that had finished, 27 of them, with timing met in every mode at both
+corners (func setup +0.234 ns at the slow corner, hold +0.049 ns at the
+fast corner) and no slew or capacitance miss. Its ``drc`` with the kit's
+extra rules had not finished when the run was stopped, so it has
+no verdict. The chip's whole sign-off, both shift variants whole, the scan
+simulation and the own checks are still to run on release 1.2. On release
+1.1 (run 27) both levels passed whole with ``--release``.
 
 The register checks of the bench's ``spi`` case keep ``spi_csn`` high for
 the 200 ns minimum between frames, and the vector cases keep it high for
 550 ns.
-
-Release 1.0 held a write frame sent after ``rst_n`` rose but before
-``clk_core`` ran, and applied it once the clock started. Release 1.1
-refuses such a frame, as it refuses every frame that starts before the
-port is ready after ``rst_n`` (section 4.1).
-
-Up to run 20 the SPI inputs were constrained against the rising edge of
-``spi_sck``. They now count from the falling edge, on which a mode-0 host
-changes them, so the capture margin of that launch is checked. On run 20's
-routed core this reads +2.22 ns of setup at the slow corner (own STA session
-on signoff's parasitics), where the old constraint had led the flow to put
-nine hold buffers on ``spi_mosi``.
-
-A weak station enabled fresh with a large carrier offset kept a few
-hard-decision errors per block in the lowest subcarrier pairs until the
-equalizer was changed to update only on locked blocks (specification,
-section 3.6). The bench case ``weakfresh`` covers it.

@@ -589,8 +589,8 @@ follows 4 periods after edge 1, and the second adds one period. The
 insertion delay only adds margin. A frame is therefore served if
 ``spi_csn`` stays high from the rise of ``rst_n`` at the pins until it falls
 for the frame, 7 ``clk_core`` periods (77.8 ns at 90 MHz) or more later. This bound
-rests on the RTL and the constraints. The sign-off of run 26 meets those
-constraints on release 1.1's core; no report measures the bound itself.
+rests on the RTL and the constraints. The timing of run 28 meets those
+constraints on release 1.2's core; no report measures the bound itself.
 
 After readiness, ``clk_core`` must run while frames are sent, because the
 ``clk_core`` end of the handshake takes each request within 8 ``clk_core``
@@ -742,15 +742,16 @@ before the units were written, and no unit is cut or padded to meet either
 figure. The routed core adds the clock tree, repair and hold buffers, tie
 cells and antenna diodes, which took run 11 to 65,385 placed cells.
 
-The routed core of run 6 has 0.961 mm2 of cells, 28% over the synthesized
-area where 15% was allowed, and fills 54.3% of its own core. The chip's
-core area holds the block, its gap and the supply ring, and measures
-2,747.5 x 2,744.3 um, so the block's cells and macros fill 52.3% of it.
-Each side of the die adds 390 um to the block (seal ring and bond pad
-140 um, pad 180 um, rings and gaps 70 um), and the die is 3,498 um square.
+The outline follows the synthesized area. In run 28 the block measures
+2,717.3 x 2,721.6 um. The chip's core area holds the block, its gap and the
+supply ring, and measures 2,751.4 x 2,748.1 um. ``make check-utilization``
+gives the block's cells and macros as a share of it (52.34% on release
+1.0, run 24; not yet run on release 1.2). Each side of the die adds 390 um to the block
+(seal ring and bond pad 140 um, pad 180 um, rings and gaps 70 um), and the
+die is 3,502 um square.
 
-The RTL is frozen at commit ``21cd248`` with this outline. A later RTL
-change needs a reason from a report, a review or a failing test.
+A change to the RTL needs a reason from a report, a review or a failing
+test.
 
 7.2 Regions
 -----------
@@ -930,29 +931,27 @@ at 40.97% Metal2 and 30.81% TopMetal2, and the chip at 36.63% Metal2
 
 The design counts as done only when the functional and test modes meet
 their targets at both corners. The table gives the core's figures of run
-24's signoff run (SIGNOFF PASS with ``--release``, release 1.0, equal to
-runs 21 to 23) at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-corners, with 5% OCV on extracted parasitics. Slew and capacitance are
-within their Liberty and SDC limits everywhere. The static drop is
-measured at the typical corner at 1.0 times each mode's power (45.12 mW in
-func, 25.11 mW in random-fill shift), against the core's share of 0.32%.
-Release 1.1, which adds the SPI port's refusal of section 6.2, has no
-measured figures yet.
+28's signoff run (release 1.2, commit ``12716d9``) at the slow (1.08 V,
+125 C) and fast (1.32 V, -40 C) corners, with 5% OCV on extracted
+parasitics. Slew and capacitance are within their Liberty and SDC limits
+everywhere. The static drop is measured at the typical corner at 1.0 times
+each mode's power (25.27 mW in random-fill shift), against the core's
+share of 0.32%. The run passed its timing, power and IR checks, and its
+``drc`` had not finished when the run was stopped.
 
 ======== ======== ========== ========== =====================
 Mode     Corner   Setup      Hold       Static drop, VDD
 ======== ======== ========== ========== =====================
-func     slow     +0.231 ns  +0.143 ns  0.103% (run 24)
-func     fast     +5.558 ns  +0.037 ns
-shift    slow     +1.301 ns  +0.311 ns  0.036% (run 24)
-shift    fast     +2.143 ns  +0.085 ns
-capture  slow     +1.955 ns  +0.317 ns  (as shift)
-capture  fast     +5.702 ns  +0.085 ns
+func     slow     +0.234 ns  +0.096 ns  0.12%
+func     fast     +5.551 ns  +0.049 ns
+shift    slow     +1.582 ns  +0.328 ns  0.042%
+shift    fast     +2.249 ns  +0.071 ns
+capture  slow     +1.781 ns  +0.341 ns  (as shift)
+capture  fast     +5.688 ns  +0.071 ns
 ======== ======== ========== ========== =====================
 
-Setup and hold are the worst over registers and output ports. The func
-setup at the fast corner is the output ``spi_miso`` (+5.558 ns); the worst
-at a register there is +6.069 ns (``spi_mosi`` to ``u_spi.hold_addr[0]``).
+Setup and hold are the worst over registers and output ports, from the
+timing reports of each mode and corner.
 
 9 Port budgets of iboc_core
 ===========================

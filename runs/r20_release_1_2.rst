@@ -126,3 +126,132 @@ survives on release 1.1's sources; it is proved by ``m31_step_round``.
 Release 1.1's survivors 19 and 113 are no longer drawn or are now proved
 by signoff itself, and release 1.1's 104 is 106. Coverage is 98.49% of
 lines and 98.53% of branches on both levels.
+
+5 The layout run
+================
+
+Release 1.2 is a new layout of the whole core: the changes touch five
+units and add 13 flops, and a functional ECO in the manner of release 1.1
+would have rebuilt release 1.0's layout first and then edited cones in
+``u_sb_tx``, ``u_ofs_tx``, ``u_rst``, ``u_fe_rx`` and ``u_cr``. The flow
+and its settings are release 1.0's.
+
+``make final FLOW_CORES=8`` ran in the working clone with an empty build
+folder on a machine of the usual kind (15 cores, 47 GB, 24 GB of swap),
+from ``944c2de``'s flow inputs. The first start, on ``4cbdf88``, was stopped
+at global placement when the crossings check, run on the placed core with
+a copy of the configuration that names its database, refused the gate
+ahead of the new synchronizer (section 2). The stage times:
+
+============================================ ==============================
+Step                                         Time
+============================================ ==============================
+synth                                        147 s
+floorplan                                    24 s
+global placement, scan stitching             520 s
+placement                                    238 s
+clock tree                                   554 s
+global route (no overflow)                   584 s
+detailed route (0 markers)                   2,340 s
+ECO, first round                             1,068 s (49 cells added, 5 resized)
+ECO, second round                            2,158 s (3 cells added; decap)
+final                                        822 s
+fill                                         671 s
+============================================ ==============================
+
+The stages ran beside bench and mutant runs on the same machine, which
+explains part of the difference from run 27 (81 minutes to GDS there).
+
+The ECO's second round stopped twice in ``repair_design`` with
+``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+'_179122_/Y' and net '_089366_' ... found route to 1 pins, expected 2``.
+Clearing the stored guides at the round's start did not help, nor did
+destroying the net's wires and running the pass again. The pass stops
+before it changes anything, and the first round ended with no pin over its
+slew, capacitance or fanout limit, so ``flow/scripts/eco.tcl`` now leaves
+such a pass out and logs it. The round was then run by hand with the
+stage's own command and the committed script, and its stage key written
+as the stage writes it, so that the first round's result (unchanged by
+the script's edit) was kept. A clean ``make`` runs both rounds.
+
+The second round's own summary, on its extraction and the flow's merged
+SDC::
+
+    eco: figure                                 before      after
+    eco: slow setup WNS ns                       0.234      0.234
+    eco: slow hold WNS ns                        0.060      0.096
+    eco: slow max_slew pins                          0          0
+    eco: fast setup WNS ns                       2.108      2.107
+    eco: fast hold WNS ns                       -1.071     -1.071
+    eco: fast hold failing                          10         10
+    eco: router markers                              -          0
+    eco: antenna nets                                -          0
+    eco: decap cells kept                            -     215047
+
+The fast hold misses are the soft-bit outputs, which the merged SDC times
+with both corners loaded (``flow/scripts/post_cts.tcl`` gives them fixed
+delay chains); sign-off times each corner alone.
+
+6 Sign-off
+==========
+
+``make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record`` started at 18:17 on
+``12716d9`` with the flow's stages up to date. The views took 10 minutes
+and the chip's flow on them 4 minutes (``doc/iboc_chip.png`` is its
+picture). The chip's die is 3,502 um square, 4 um more than release 1.0's,
+since the block measures 2,717.3 x 2,721.6 um. The core's shift power and
+IR (SIGNOFF PARTIAL) passed: 25.27 mW and 0.042% (0.50 mV).
+
+The core's whole run passed every check that finished, in this order
+(seconds from its start)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  equiv        6 of 6 items passed, 300 s
+    PASS  crossings    17 of 17 items passed, 326 s
+    PASS  bench        18 of 18 items passed, 357 s
+    PASS  electrical   28 of 28 items passed, 1577 s
+    PASS  slack        51 of 51 items passed, 1688 s
+    PASS  power        5 of 5 items passed, 3370 s
+    PASS  lvs          13 of 13 items passed, 4684 s
+    PASS  ir           2 of 2 items passed, 4911 s
+    PASS  gatesim      24 of 24 items passed, 4931 s
+    PASS  routing      5 of 5 items passed, 5830 s
+    PASS  rtl          6 of 6 items passed, 6224 s
+    PASS  mutants      2 of 2 items passed, 7097 s
+
+with size, structure, antenna, coverage, placement, grid, parasitics,
+corners, constrained, clocks, exceptions, sdc and macros passing too, and
+frozen and rebuilt not applicable. ``drc`` ran the kit's extra rules as
+well, since the run had no ``--release`` (a release run reads the main and
+density decks only). Two of the extra decks had run 75 and 30 minutes on
+one core each when the run was stopped at 20:54, so ``drc``, ``levels``,
+``goals``, ``faults`` and ``record`` have no result and the run no verdict.
+The routing check's per-tile runs listed 17 to 21 spacing markers in two
+tiles, which its second pass over each tile cleared (its violation list is
+empty).
+
+The worst slacks from the run's timing reports:
+
+======== ======== ========== ==========
+Mode     Corner   Setup      Hold
+======== ======== ========== ==========
+func     slow     +0.234 ns  +0.096 ns
+func     fast     +5.551 ns  +0.049 ns
+shift    slow     +1.582 ns  +0.328 ns
+shift    fast     +2.249 ns  +0.071 ns
+capture  slow     +1.781 ns  +0.341 ns
+capture  fast     +5.688 ns  +0.071 ns
+======== ======== ========== ==========
+
+The static drop in func is 1.44 mV (0.12%), from the run's own IR report.
+
+7 Not run
+=========
+
+* ``drc`` and the project checks of the core's whole run (above).
+* The chip's whole run and its shift power and IR, the scan simulation and
+  the own checks (``check-detours`` among them), which follow the core's
+  run in ``make signoff``.
+* Both shift variants whole, and ``make handoff``.
+* A clean ``make signoff`` with ``--release``, which marks the release.

@@ -99,6 +99,12 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            --release,
                            release 1.1
                            [33]
+28  12716d9      2         make         +0.234 [5] 0.000 [5]  +0.049 [5]       (not    0, (n/a)      not measured r20
+    [34]                   signoff                                              finished)
+                           --record,
+                           release 1.2,
+                           core only
+                           [34]
 === ============ ========= ============ ========== ========== ================ ======= ============= ============ ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -322,3 +328,12 @@ checks were run again, for two faults of the make files fixed in
 ``f2259e9`` and ``07c4924``, so it is not a clean run. Both shift variants
 ran whole on run 26's build, the same layout. Step times and memory per
 step are in ``runs/r19_release_1_1_signoff.rst``.
+
+[34] Release 1.2 as a new layout of the whole core: ``make final`` from
+``944c2de``'s flow inputs (the second ECO round run by hand with the
+stage's command and ``12716d9``'s script), then ``make signoff
+FLOW_CORES=8 SIGNOFF_ARGS=--record`` of ``12716d9`` in the working clone.
+Slacks are from the core's whole run's timing reports. Every check of that
+run that finished passed, but its ``drc`` with the kit's extra rules had
+not finished when the run was stopped, so it has no verdict and recorded
+no figures; the chip's run did not start. See ``runs/r20_release_1_2.rst``.
