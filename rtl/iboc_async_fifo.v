@@ -3,8 +3,9 @@
 // =============================================================================
 
 module iboc_async_fifo #(
-    parameter WIDTH      = 17,
-    parameter ADDR_WIDTH = 3
+    parameter WIDTH         = 17,
+    parameter ADDR_WIDTH    = 3,
+    parameter CLEAR_STORAGE = 0
 ) (
     input                  wr_clk,
     input                  wr_rst_n,
@@ -14,6 +15,7 @@ module iboc_async_fifo #(
 
     input                  rd_clk,
     input                  rd_rst_n,
+    input                  rd_flush,
     input                  rd_en,
     output [WIDTH-1:0]     rd_data,
     output                 rd_empty
@@ -38,6 +40,7 @@ reg                 rd_empty_q;
 wire [ADDR_WIDTH:0] rd_binary_next;
 wire [ADDR_WIDTH:0] rd_gray_next;
 wire [ADDR_WIDTH:0] wr_gray_at_rd;
+wire [ADDR_WIDTH:0] wr_binary_at_rd;
 wire                rd_pop;
 
 // write side
@@ -45,11 +48,29 @@ assign wr_push = wr_en & ~wr_full_q;
 assign wr_binary_next = wr_binary + {{ADDR_WIDTH{1'b0}}, wr_push};
 assign wr_gray_next = wr_binary_next ^ (wr_binary_next >> 1);
 
-always @(posedge wr_clk) begin
-    if (wr_push) begin
-        storage[wr_binary[ADDR_WIDTH-1:0]] <= wr_data;
+// A write side that a soft reset clears asynchronously clears its storage
+// too, since the storage registers sample its pointer and full flag.
+generate
+    if (CLEAR_STORAGE) begin : g_clear
+        integer entry;
+
+        always @(posedge wr_clk or negedge wr_rst_n) begin
+            if (!wr_rst_n) begin
+                for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+                    storage[entry] <= {WIDTH{1'b0}};
+                end
+            end else if (wr_push) begin
+                storage[wr_binary[ADDR_WIDTH-1:0]] <= wr_data;
+            end
+        end
+    end else begin : g_keep
+        always @(posedge wr_clk) begin
+            if (wr_push) begin
+                storage[wr_binary[ADDR_WIDTH-1:0]] <= wr_data;
+            end
+        end
     end
-end
+endgenerate
 
 always @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -79,10 +100,23 @@ assign rd_pop = rd_en & ~rd_empty_q;
 assign rd_binary_next = rd_binary + {{ADDR_WIDTH{1'b0}}, rd_pop};
 assign rd_gray_next = rd_binary_next ^ (rd_binary_next >> 1);
 
+// A flush empties the read side at a read clock edge by taking the
+// synchronized write pointer.
+genvar bit_index;
+generate
+    for (bit_index = 0; bit_index <= ADDR_WIDTH; bit_index = bit_index + 1) begin : g_binary
+        assign wr_binary_at_rd[bit_index] = ^wr_gray_at_rd[ADDR_WIDTH:bit_index];
+    end
+endgenerate
+
 always @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
         rd_binary <= {(ADDR_WIDTH+1){1'b0}};
         rd_gray <= {(ADDR_WIDTH+1){1'b0}};
+        rd_empty_q <= 1'b1;
+    end else if (rd_flush) begin
+        rd_binary <= wr_binary_at_rd;
+        rd_gray <= wr_gray_at_rd;
         rd_empty_q <= 1'b1;
     end else begin
         rd_binary <= rd_binary_next;

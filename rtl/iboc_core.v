@@ -40,8 +40,8 @@ module iboc_core #(
     wire         fe_fifo_rst_n;
     wire         fe_pin_rst_n;
     wire         fe_soft_n;
-    wire         refused_retune;
-    wire [6:0]   refused_slot;
+    wire         report_rst_n;
+    wire         report_live;
     wire         spi_rst_n;
     wire         frame_rst_n;
 
@@ -61,6 +61,7 @@ module iboc_core #(
     // sample stream
     wire         smp_valid;
     wire         smp_start;
+    wire         smp_refused;
     wire [15:0]  smp_data;
     wire         smp_ready;
 
@@ -160,6 +161,8 @@ module iboc_core #(
         .fe_fifo_rst_n (fe_fifo_rst_n),
         .fe_pin_rst_n  (fe_pin_rst_n),
         .fe_soft_n     (fe_soft_n),
+        .report_rst_n  (report_rst_n),
+        .report_live   (report_live),
         .spi_rst_n     (spi_rst_n),
         .frame_rst_n   (frame_rst_n)
     );
@@ -210,25 +213,25 @@ module iboc_core #(
         .slot_en           (slot_en),
         .smp_valid         (smp_valid),
         .smp_start         (smp_start),
+        .smp_refused       (smp_refused),
         .smp_data          (smp_data),
         .smp_ready         (smp_ready),
         .evt_slot_range    (status_event[0]),
         .evt_slot_disabled (status_event[1]),
         .evt_short_block   (status_event[2]),
         .evt_long_block    (status_event[3]),
-        .evt_fifo_overrun  (status_event[4]),
-        .refused_retune    (refused_retune),
-        .refused_slot      (refused_slot)
+        .evt_fifo_overrun  (status_event[4])
     );
 
     // carrier recovery
     iboc_cr u_cr (
         .clk                   (group_clk[1]),
         .rst_n                 (core_rst_n),
-        .report_rst_n          (fifo_rst_n),
+        .report_rst_n          (report_rst_n),
         .test_mode             (test_mode),
         .smp_valid             (smp_valid),
         .smp_start             (smp_start),
+        .smp_refused           (smp_refused),
         .smp_data              (smp_data),
         .smp_ready             (smp_ready),
         .in_we                 (in_we),
@@ -245,8 +248,6 @@ module iboc_core #(
         .rep_slot              (rep_slot),
         .rep_value             (rep_value),
         .slot_enable_rise      (slot_enable_rise),
-        .refused_retune        (refused_retune),
-        .refused_slot          (refused_slot),
         .report_en             (report_en),
         .evt_retune_unexpected (status_event[5]),
         .evt_busy_drop         (status_event[6])
@@ -255,12 +256,12 @@ module iboc_core #(
     // offset return
     iboc_ofs_tx u_ofs_tx (
         .clk           (group_clk[0]),
-        .fifo_rst_n    (fifo_rst_n),
+        .wr_rst_n      (regs_rst_n),
+        .wr_live       (report_live),
         .rep_valid     (rep_valid),
         .rep_slot      (rep_slot),
         .rep_value     (rep_value),
         .fe_clk        (fe_clk_muxed),
-        .fe_fifo_rst_n (fe_fifo_rst_n),
         .fe_pin_rst_n  (fe_pin_rst_n),
         .fe_soft_n     (fe_soft_n),
         .ofs_data      (ofs_data),

@@ -10,6 +10,7 @@ module iboc_cr (
 
     input          smp_valid,
     input          smp_start,
+    input          smp_refused,
     input  [15:0]  smp_data,
     output         smp_ready,
 
@@ -29,8 +30,6 @@ module iboc_cr (
     output [15:0]  rep_value,
 
     input  [119:0] slot_enable_rise,
-    input          refused_retune,
-    input  [6:0]   refused_slot,
     input          report_en,
 
     output         evt_retune_unexpected,
@@ -116,6 +115,8 @@ wire         in_block;
 wire         header_ready;
 wire         pop;
 wire         header_pop;
+wire         header_take;
+wire         refused_pop;
 
 // ready held low in reset
 reg          accepting;
@@ -137,8 +138,10 @@ assign header_ready = in_header | ((state == RUN) & loop_word_ready);
 assign smp_ready = smp_start ? header_ready : (in_header | (in_block & loop_word_ready));
 assign pop = smp_valid & smp_ready;
 assign header_pop = pop & smp_start;
+assign header_take = header_pop & ~smp_refused;
+assign refused_pop = header_pop & smp_refused;
 assign loop_word_valid = smp_valid & ~smp_start & in_block;
-assign loop_begin = header_pop;
+assign loop_begin = header_take;
 
 // header lookups
 wire [6:0]   header_slot;
@@ -223,7 +226,9 @@ always @(posedge clk or negedge rst_n) begin
         if (rise_padded[slot]) begin
             rise_since_header <= 1'b1;
         end
-        if (header_pop) begin
+        if (refused_pop) begin
+            state <= IDLE;
+        end else if (header_take) begin
             retune_unexpected_q <= header_retune & ~header_outstanding;
             busy_drop_q <= header_busy;
             rise_since_header <= 1'b0;
@@ -267,7 +272,7 @@ end
 
 // block registers
 always @(posedge clk) begin
-    if (header_pop) begin
+    if (header_take) begin
         slot <= header_slot;
         fresh_copy <= header_fresh;
         retune_apply <= header_retune & header_outstanding;
@@ -285,22 +290,19 @@ end
 // slot marks
 wire [119:0] slot_decode;
 wire [119:0] header_decode;
-wire [119:0] refused_decode;
 wire [119:0] fresh_clear;
 wire [119:0] outstanding_clear;
 wire [119:0] outstanding_set;
 
 assign slot_decode = 120'd1 << slot;
 assign header_decode = 120'd1 << header_slot;
-assign refused_decode = 120'd1 << refused_slot;
 assign fresh_clear = {120{commit & ~rise_since_header}} & slot_decode;
 assign outstanding_set = {120{commit & report_send}} & slot_decode;
 
 // The front end applies a report only once, so every flagged header of the
-// slot clears the mark: one that carrier recovery takes, even if its block
-// is later discarded, and one that the front end refuses.
-assign outstanding_clear = ({120{header_pop & header_retune}} & header_decode) |
-                           ({120{refused_retune}} & refused_decode);
+// slot clears the mark: one whose block is later discarded, and one that
+// the front end refuses, which reaches this point marked as refused.
+assign outstanding_clear = {120{header_pop & header_retune}} & header_decode;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -16,6 +16,7 @@ module iboc_fe_rx (
 
     output         smp_valid,
     output         smp_start,
+    output         smp_refused,
     output [15:0]  smp_data,
     input          smp_ready,
 
@@ -23,11 +24,7 @@ module iboc_fe_rx (
     output         evt_slot_disabled,
     output         evt_short_block,
     output         evt_long_block,
-    output         evt_fifo_overrun,
-
-    // a refused header with the retune flag, for the slot's report mark
-    output         refused_retune,
-    output [6:0]   refused_slot
+    output         evt_fifo_overrun
 );
 
 localparam FIFO_ADDR_WIDTH = 3;
@@ -87,8 +84,9 @@ wire [16:0] fifo_word;
 wire        word_load;
 
 iboc_async_fifo #(
-    .WIDTH      (17),
-    .ADDR_WIDTH (FIFO_ADDR_WIDTH)
+    .WIDTH         (17),
+    .ADDR_WIDTH    (FIFO_ADDR_WIDTH),
+    .CLEAR_STORAGE (1)
 ) u_fifo (
     .wr_clk   (fe_clk),
     .wr_rst_n (fe_fifo_rst_n),
@@ -97,6 +95,7 @@ iboc_async_fifo #(
     .wr_full  (fifo_full),
     .rd_clk   (clk),
     .rd_rst_n (fifo_rst_n),
+    .rd_flush (1'b0),
     .rd_en    (word_load),
     .rd_data  (fifo_word),
     .rd_empty (fifo_empty)
@@ -166,13 +165,17 @@ reg         block_open;
 reg  [9:0]  block_count;
 reg         out_valid;
 reg         out_start;
+reg         out_refused;
 reg  [15:0] out_data;
 wire        block_full;
 wire        word_forward;
 wire        out_free;
 
+// A refused header with the retune flag is passed on as well, marked as
+// refused, so that it cancels the slot's report in word order, after the
+// block ahead of it has committed.
 assign block_full = (block_count == BLOCK_WORDS);
-assign word_forward = word_start ? header_accept : (block_open & ~block_full);
+assign word_forward = word_start ? (header_accept | word_data[7]) : (block_open & ~block_full);
 assign out_free = ~out_valid | smp_ready;
 assign word_take = word_valid & (~word_forward | out_free);
 
@@ -180,8 +183,6 @@ reg         range_pulse;
 reg         disabled_pulse;
 reg         short_pulse;
 reg         long_pulse;
-reg         refused_retune_q;
-reg  [6:0]  refused_slot_q;
 
 always @(posedge clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
@@ -191,17 +192,14 @@ always @(posedge clk or negedge fifo_rst_n) begin
         disabled_pulse <= 1'b0;
         short_pulse <= 1'b0;
         long_pulse <= 1'b0;
-        refused_retune_q <= 1'b0;
     end else begin
         range_pulse <= 1'b0;
         disabled_pulse <= 1'b0;
         short_pulse <= 1'b0;
         long_pulse <= 1'b0;
-        refused_retune_q <= 1'b0;
         if (word_take) begin
             if (word_start) begin
                 range_pulse <= header_range;
-                refused_retune_q <= ~header_accept & word_data[7];
                 disabled_pulse <= ~header_range & ~header_enabled;
                 short_pulse <= block_open & ~block_full;
                 block_open <= header_accept;
@@ -217,14 +215,6 @@ always @(posedge clk or negedge fifo_rst_n) begin
     end
 end
 
-// A refused header never reaches carrier recovery, so its slot and retune
-// flag are passed on beside it.
-always @(posedge clk) begin
-    if (word_take & word_start) begin
-        refused_slot_q <= word_data[6:0];
-    end
-end
-
 // output register
 always @(posedge clk) begin
     if (word_take & word_forward) begin
@@ -236,9 +226,11 @@ always @(posedge clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
         out_valid <= 1'b0;
         out_start <= 1'b0;
+        out_refused <= 1'b0;
     end else if (word_take & word_forward) begin
         out_valid <= 1'b1;
         out_start <= word_start;
+        out_refused <= word_start & ~header_accept;
     end else if (smp_ready) begin
         out_valid <= 1'b0;
     end
@@ -246,6 +238,7 @@ end
 
 assign smp_valid = out_valid;
 assign smp_start = out_start;
+assign smp_refused = out_refused;
 assign smp_data = out_data;
 
 assign evt_slot_range = range_pulse;
@@ -253,7 +246,5 @@ assign evt_slot_disabled = disabled_pulse;
 assign evt_short_block = short_pulse;
 assign evt_long_block = long_pulse;
 assign evt_fifo_overrun = overrun_pulse;
-assign refused_retune = refused_retune_q;
-assign refused_slot = refused_slot_q;
 
 endmodule

@@ -4,13 +4,13 @@
 
 module iboc_ofs_tx (
     input         clk,
-    input         fifo_rst_n,
+    input         wr_rst_n,
+    input         wr_live,
     input         rep_valid,
     input  [6:0]  rep_slot,
     input  [15:0] rep_value,
 
     input         fe_clk,
-    input         fe_fifo_rst_n,
     input         fe_pin_rst_n,
     input         fe_soft_n,
     output [3:0]  ofs_data,
@@ -24,17 +24,24 @@ wire        report_load;
 
 // One report per committed block, at most one per 1,948 cycles, and six
 // fe_clk cycles to send it, so two entries never fill.
+//
+// Every fe_clk register up to the pins takes the soft resets only as the
+// synchronized clear fe_soft_n, which empties the FIFO's read end, so that
+// nothing ahead of the pin registers changes between fe_clk edges. The
+// clk_core end is not reset by them and drops reports until the read end
+// has been emptied (wr_live).
 iboc_async_fifo #(
     .WIDTH      (23),
     .ADDR_WIDTH (1)
 ) u_fifo (
     .wr_clk   (clk),
-    .wr_rst_n (fifo_rst_n),
-    .wr_en    (rep_valid),
+    .wr_rst_n (wr_rst_n),
+    .wr_en    (rep_valid & wr_live),
     .wr_data  ({rep_slot, rep_value}),
     .wr_full  (),
     .rd_clk   (fe_clk),
-    .rd_rst_n (fe_fifo_rst_n),
+    .rd_rst_n (fe_pin_rst_n),
+    .rd_flush (~fe_soft_n),
     .rd_en    (report_load),
     .rd_data  (fifo_word),
     .rd_empty (fifo_empty)
@@ -56,23 +63,19 @@ always @(posedge fe_clk) begin
     end
 end
 
-always @(posedge fe_clk or negedge fe_fifo_rst_n) begin
-    if (!fe_fifo_rst_n) begin
+always @(posedge fe_clk or negedge fe_pin_rst_n) begin
+    if (!fe_pin_rst_n) begin
         nibbles_left <= 3'd0;
-    end else begin
-        if (report_load) begin
-            nibbles_left <= 3'd6;
-        end else if (nibbles_left != 3'd0) begin
-            nibbles_left <= nibbles_left - 3'd1;
-        end
+    end else if (!fe_soft_n) begin
+        nibbles_left <= 3'd0;
+    end else if (report_load) begin
+        nibbles_left <= 3'd6;
+    end else if (nibbles_left != 3'd0) begin
+        nibbles_left <= nibbles_left - 3'd1;
     end
 end
 
-// The pin registers change only at rising fe_clk edges. Only the chip reset
-// clears them at once (fe_pin_rst_n); the soft resets reach them through a
-// synchronizer in fe_clk (fe_soft_n) as a synchronous clear. A report cut
-// by a soft reset ends at the first fe_clk edge that sees nibbles_left
-// cleared, since valid_q follows it.
+// pin registers
 always @(posedge fe_clk or negedge fe_pin_rst_n) begin
     if (!fe_pin_rst_n) begin
         data_q <= 4'd0;

@@ -17,6 +17,8 @@ module iboc_rst (
     output fe_fifo_rst_n,
     output fe_pin_rst_n,
     output fe_soft_n,
+    output report_rst_n,
+    output report_live,
     output spi_rst_n,
     output frame_rst_n
 );
@@ -32,7 +34,10 @@ module iboc_rst (
     wire fe_sync;
     wire fe_fifo_sync;
     wire fe_pin_sync;
+    wire soft_back;
     reg  soft_clear_n;
+    reg  report_flushed;
+    reg  report_ready;
 
     // The soft-reset pulses come from scan flops, so they are masked in test
     // mode to keep the synchronizer flops clear of random values in shift.
@@ -107,6 +112,36 @@ module iboc_rst (
         .q     (fe_soft_n)
     );
 
+    // The report FIFO's fe_clk end is emptied while fe_soft_n is low. Its
+    // clk_core end drops reports, and the slots' report marks stay clear,
+    // from the pulse until fe_soft_n has been seen low and high again, so
+    // that no report is marked outstanding and then emptied.
+    iboc_sync u_sync_soft_back (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (fe_soft_n),
+        .q     (soft_back)
+    );
+
+    always @(posedge clk or negedge regs_rst_n) begin
+        if (!regs_rst_n) begin
+            report_flushed <= 1'b0;
+            report_ready <= 1'b0;
+        end else if (core_pulse | fe_pulse) begin
+            report_flushed <= 1'b0;
+            report_ready <= 1'b0;
+        end else begin
+            if (!soft_back) begin
+                report_flushed <= 1'b1;
+            end
+            if (report_flushed & soft_back) begin
+                report_ready <= 1'b1;
+            end
+        end
+    end
+
+    assign report_live = report_ready;
+
     // test mode bypass
     assign regs_rst_n = test_mode ? rst_n : regs_sync;
     assign core_rst_n = test_mode ? rst_n : core_sync;
@@ -114,6 +149,7 @@ module iboc_rst (
     assign fe_rst_n = test_mode ? rst_n : fe_sync;
     assign fe_fifo_rst_n = test_mode ? rst_n : fe_fifo_sync;
     assign fe_pin_rst_n = test_mode ? rst_n : fe_pin_sync;
+    assign report_rst_n = test_mode ? rst_n : report_ready;
 
     // SPI
     // spi_sck runs only inside a frame, so the handshake flops take rst_n
