@@ -176,11 +176,19 @@ module iboc_tb;
   bit fe_running   = 1'b0;
   bit test_running = 1'b0;
 
+  // A stretch lengthens the next low phase once, so the period only grows.
+  // The phase sweeps use it to move clk_core against fe_clk.
+  real core_stretch = 0.0;
+
   initial begin : core_clock
     forever begin
       wait (core_running);
       while (core_running) begin
         #(core_low);
+        if (core_stretch > 0.0) begin
+          #(core_stretch);
+          core_stretch = 0.0;
+        end
         clk_core = 1'b1;
         #(core_high);
         clk_core = 1'b0;
@@ -715,6 +723,10 @@ module iboc_tb;
   real         report_times    [$];
   int          report_cut_nibbles = 0;
 
+  // the rising fe_clk edge that launched the latest report's first nibble
+  real         report_start_time = 0.0;
+  int          reports_started   = 0;
+
   task automatic frame_soft_bits(input real now);
     if (!sb_valid_seen) begin
       if (job_open) begin
@@ -757,6 +769,10 @@ module iboc_tb;
   task automatic frame_reports(input real now);
     if (ofs_valid_seen) begin
       last_output_time = now;
+      if (report_nibbles == 0) begin
+        report_start_time = now - FE_PERIOD;
+        reports_started++;
+      end
       report_value = {report_value[19:0], ofs_data_seen};
       report_nibbles++;
       if (report_nibbles == 6) begin
@@ -2111,14 +2127,16 @@ module iboc_tb;
 
   real  station_hz        = 0.0;
   real  station_phase     = 0.0;
+  real  carrier_level     = CARRIER_LEVEL;
   real  block_header_edge = 0.0;
   real  block_end_edge    = 0.0;
   event block_header_sent;
 
   // One block of an unmodulated carrier, whose phase runs on from block to
   // block. The edges are those at which the chip takes the header and the
-  // last sample word.
-  task automatic carrier_block(input logic [7:0] header);
+  // last sample word. A header may follow the 540th word in the next
+  // fe_clk cycle, or after the idle cycle of carrier_block.
+  task automatic carrier_words(input logic [7:0] header);
     real step;
     real angle;
     step = TURN * station_hz / SAMPLE_RATE;
@@ -2128,11 +2146,15 @@ module iboc_tb;
     -> block_header_sent;
     for (int n = 0; n < BLOCK_SAMPLES; n++) begin
       angle = station_phase + step * real'(n);
-      fe_cycle(1'b1, 1'b0, 16'(int'(CARRIER_LEVEL * $cos(angle))));
-      fe_cycle(1'b1, 1'b0, 16'(int'(CARRIER_LEVEL * $sin(angle))));
+      fe_cycle(1'b1, 1'b0, 16'(int'(carrier_level * $cos(angle))));
+      fe_cycle(1'b1, 1'b0, 16'(int'(carrier_level * $sin(angle))));
     end
     station_phase = station_phase + step * real'(BLOCK_SAMPLES);
     station_phase = station_phase - TURN * $floor(station_phase / TURN);
+  endtask
+
+  task automatic carrier_block(input logic [7:0] header);
+    carrier_words(header);
     fe_cycle(1'b0, 1'b0, 16'h0000);
   endtask
 
@@ -2452,20 +2474,21 @@ module iboc_tb;
   localparam logic [6:0] ADDRESS_SLOT_EN6  = ADDRESS_SLOT_EN0 + 7'd6;
   localparam logic [15:0] SLOT_EN6_RETUNE  = 16'h0010;
 
-  task automatic check_report(input string step, output logic [15:0] value);
+  task automatic check_report(input string name, input logic [6:0] slot, input string step,
+                              output logic [15:0] value);
     logic [23:0] report;
     real expected;
     report   = report_log[$];
     value    = report[15:0];
     expected = station_hz / REPORT_HZ;
-    $display("%0.3f ns: retunerefused, %s: report %06h (r = %0d, %0.1f Hz) with the station at %0.1f Hz",
-             $realtime, step, report, $signed(value), report_hz(value), station_hz);
-    if (report[23:16] != {1'b0, RETUNE_SLOT})
-      fail($sformatf("retunerefused, %s: report of slot %02h, expected %02h", step, report[23:16], RETUNE_SLOT));
+    $display("%0.3f ns: %s, %s: report %06h (r = %0d, %0.1f Hz) with the station at %0.1f Hz",
+             $realtime, name, step, report, $signed(value), report_hz(value), station_hz);
+    if (report[23:16] != {1'b0, slot})
+      fail($sformatf("%s, %s: report of slot %02h, expected %02h", name, step, report[23:16], slot));
     else if ($signed(value) < 16 && $signed(value) > -16)
-      fail($sformatf("retunerefused, %s: |r| of %0d is below 16", step, $signed(value)));
+      fail($sformatf("%s, %s: |r| of %0d is below 16", name, step, $signed(value)));
     else if (real'($signed(value)) > expected + REPORT_TOLERANCE || real'($signed(value)) < expected - REPORT_TOLERANCE)
-      fail($sformatf("retunerefused, %s: r = %0d, where the station's offset gives %0.0f", step, $signed(value),
+      fail($sformatf("%s, %s: r = %0d, where the station's offset gives %0.0f", name, step, $signed(value),
                      expected));
   endtask
 
@@ -2493,7 +2516,7 @@ module iboc_tb;
                      station_hz));
       return;
     end
-    check_report("first report", value);
+    check_report("retunerefused", RETUNE_SLOT, "first report", value);
     if (failed)
       return;
 
@@ -2532,7 +2555,8 @@ module iboc_tb;
       fail($sformatf("retunerefused: %0d reports of slot %0d while one was outstanding", reports_done - done, RETUNE_SLOT));
       return;
     end
-    check_report($sformatf("report after block %0d of %0d after the slot was enabled again", report_block + 1,
+    check_report("retunerefused", RETUNE_SLOT,
+                 $sformatf("report after block %0d of %0d after the slot was enabled again", report_block + 1,
                            RETUNE_BLOCKS), value);
     if (failed)
       return;
@@ -2560,11 +2584,483 @@ module iboc_tb;
   endtask
 
   // ==========================================================================
+  // Refused retune header behind a committing block
+  // ==========================================================================
+
+  localparam logic [6:0]  ORDER_SLOT     = 7'd96;
+  localparam logic [15:0] SLOT_EN6_ORDER = 16'h0001;
+  localparam real         ORDER_HZ       = 66.0;
+  localparam real         ORDER_LEVEL    = 12000.0;
+  localparam int          ORDER_BLOCKS   = 6;
+
+  // The SLOT_EN6 write starts this long after the chip takes B2's header
+  // and lands inside B2.
+  localparam real         ORDER_WRITE_NS = 2000.0;
+
+  int    order_accepted = 0;
+  int    order_writes   = 0;
+  string order_fault    = "";
+  int    order_extra    [0:1] = '{0, 0};
+
+  // Blocks of the slot until a locked one reports, with time for the
+  // report after each.
+  task automatic order_report(input string step, output logic [15:0] value);
+    int done = reports_done;
+    value = 16'h0000;
+    for (int block = 0; block < ORDER_BLOCKS && reports_done == done && !failed; block++) begin
+      carrier_block({1'b0, ORDER_SLOT});
+      order_accepted++;
+      idle_cycles(REPORT_WAIT);
+    end
+    if (failed)
+      return;
+    if (reports_done == done)
+      fail($sformatf("refusedorder, %s: slot %0d gave no report in %0d blocks at %0.1f Hz", step, ORDER_SLOT,
+                     ORDER_BLOCKS, station_hz));
+    else if (reports_done > done + 1)
+      fail($sformatf("refusedorder, %s: %0d reports from one block", step, reports_done - done));
+    else
+      check_report("refusedorder", ORDER_SLOT, step, value);
+  endtask
+
+  // every accepted block's job, whole
+  task automatic order_drain(input string step);
+    real deadline = $realtime + JOB_WAIT_NS;
+    while ((jobs_whole < order_accepted || job_open) && $realtime < deadline && !failed)
+      idle_cycles(1);
+    if (!failed && jobs_whole != order_accepted)
+      fail($sformatf("refusedorder, %s: %0d whole jobs for %0d accepted blocks", step, jobs_whole, order_accepted));
+  endtask
+
+  // B1 reports, the host disables the slot while B2 runs, and B3, the
+  // retuned block with the flag, follows B2's 540th word in the next fe_clk
+  // cycle or after one idle cycle. B3 is refused and cancels B1's report,
+  // which was still outstanding when B2 committed, so B2 must not report.
+  task automatic refused_behind_block(input bit idle);
+    logic [15:0] value;
+    int          done;
+    int          writes;
+    real         second_end;
+    string       variant = "B3 directly behind B2";
+    if (idle)
+      variant = "B3 one idle fe_clk cycle behind B2";
+
+    write_register(ADDRESS_CONTROL, 16'h0001, 32);
+    write_register(ADDRESS_SLOT_EN6, SLOT_EN6_ORDER, 32);
+    station_hz    = ORDER_HZ;
+    station_phase = 0.0;
+    order_report($sformatf("%s, B1", variant), value);
+    if (failed)
+      return;
+
+    // B2, with the SLOT_EN6 write in flight
+    done   = reports_done;
+    writes = order_writes;
+    fork
+      begin
+        @(block_header_sent);
+        #(block_header_edge + ORDER_WRITE_NS - $realtime);
+        write_register(ADDRESS_SLOT_EN6, 16'h0000, 32);
+        order_writes++;
+      end
+    join_none
+    carrier_words({1'b0, ORDER_SLOT});
+    order_accepted++;
+    second_end = block_end_edge;
+    if (idle)
+      idle_cycles(1);
+
+    // B3, tuned with B1's report
+    station_hz = station_hz - report_hz(value);
+    carrier_block({1'b1, ORDER_SLOT});
+    idle_cycles(REPORT_WAIT);
+    if (order_writes == writes)
+      fail($sformatf("refusedorder, %s: the SLOT_EN6 write had not ended by the end of B3", variant));
+    if (failed)
+      return;
+    expect_register(ADDRESS_STATUS, 16'h007f, 16'h0002, $sformatf("refusedorder, %s: STATUS after B3", variant));
+    write_register(ADDRESS_STATUS, 16'h007f, 32);
+    order_drain(variant);
+    if (failed)
+      return;
+
+    for (int index = done; index < reports_done; index++) begin
+      string fault;
+      fault = $sformatf("refusedorder, %s: report %06h (r = %0d) taken at %0.3f ns, %0.0f ns after B2's 540th word; B1's report was still outstanding when B2 committed",
+                        variant, report_log[index], $signed(report_log[index][15:0]), report_times[index],
+                        report_times[index] - second_end);
+      $display("%0.3f ns: %s", $realtime, fault);
+      if (order_fault == "")
+        order_fault = fault;
+    end
+    order_extra[idle] = reports_done - done;
+    $display("%0.3f ns: refusedorder, %s: STATUS 0002, %0d reports after B1's", $realtime, variant,
+             reports_done - done);
+  endtask
+
+  // Each run of the sequence starts from a chip reset, with every job out.
+  task automatic order_chip_reset();
+    order_drain("before the chip reset");
+    if (failed)
+      return;
+    rst_n = 1'b0;
+    last_reset_edge = $realtime;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    last_reset_edge = $realtime;
+    wait_spi_ready();
+    @(posedge fe_clk);
+  endtask
+
+  // Enabled again, the slot is fresh and its mark clear, so its next
+  // locked block reports.
+  task automatic order_enabled_again(input string step);
+    logic [15:0] value;
+    write_register(ADDRESS_SLOT_EN6, SLOT_EN6_ORDER, 32);
+    station_hz    = ORDER_HZ;
+    station_phase = 0.0;
+    order_report(step, value);
+    order_drain(step);
+  endtask
+
+  // A report that B2 should not have sent stays outstanding and blocks the
+  // slot, so the slot is enabled again only after a run without one.
+  task automatic refused_order();
+    int again = 0;
+    framing_slot  = ORDER_SLOT;
+    carrier_level = ORDER_LEVEL;
+
+    refused_behind_block(1'b0);
+    if (!failed && order_extra[0] == 0) begin
+      order_enabled_again("enabled again after B3 directly behind B2");
+      again++;
+    end
+    if (!failed)
+      order_chip_reset();
+    if (!failed)
+      refused_behind_block(1'b1);
+    if (!failed && order_extra[1] == 0) begin
+      order_enabled_again("enabled again after B3 one idle fe_clk cycle behind B2");
+      again++;
+    end
+    if (failed)
+      return;
+
+    $display("refusedorder: %0d and %0d reports after B1's with B3 directly behind B2 and one idle cycle behind it, STATUS 0002 after each B3, %0d of 2 runs reported again once enabled, %0d jobs",
+             order_extra[0], order_extra[1], again, jobs_whole);
+    if (order_fault != "")
+      fail(order_fault);
+  endtask
+
+  // ==========================================================================
+  // Soft reset pulses against fe_clk at the offset pin registers
+  // ==========================================================================
+
+  // The inputs of the offset pin registers (u_ofs_tx.nibbles_left, shift
+  // and fe_soft_n) may change in the time step of a rising edge of their
+  // fe_clk, and otherwise not within this window before one.
+  localparam real OFFSET_WINDOW = 0.2;
+
+  // Those registers are watched by tb/iboc_ofs_probe.sv, which tb.mk binds
+  // into the RTL and which sets offset_probe. A netlist has no such names,
+  // so without the probe the case rests on its pin checks.
+  bit    offset_probe        = 1'b0;
+  bit    offset_watch        = 1'b0;
+  real   offset_move_time    = -1.0;
+  string offset_move_text    = "";
+  real   offset_prior_time   = -1.0;
+  string offset_prior_text   = "";
+  int    offset_edges        = 0;
+  int    offset_input_faults = 0;
+  string offset_input_fault  = "";
+  real   pulse_rise_time     = -1.0;
+  int    pulse_rises         = 0;
+
+  // A move keeps the last one from an earlier time step, so the edge check
+  // finds it whether the edge runs before or after its own moves.
+  task automatic offset_input_moved(input string name, input logic [31:0] value);
+    real now = $realtime;
+    if (!offset_watch)
+      return;
+    if (now != offset_move_time) begin
+      offset_prior_time = offset_move_time;
+      offset_prior_text = offset_move_text;
+    end
+    offset_move_time = now;
+    offset_move_text = $sformatf("%s moved to %0h", name, value);
+  endtask
+
+  task automatic offset_clock_rose();
+    real   now = $realtime;
+    real   moved;
+    string text;
+    if (!offset_watch)
+      return;
+    offset_edges++;
+    moved = offset_move_time;
+    text  = offset_move_text;
+    if (moved > now - 0.0005) begin
+      moved = offset_prior_time;
+      text  = offset_prior_text;
+    end
+    if (moved >= 0.0 && now - moved <= OFFSET_WINDOW + 0.0005) begin
+      offset_input_faults++;
+      if (offset_input_fault == "") begin
+        offset_input_fault = $sformatf("offsetphase: %s at %0.3f ns, %0.3f ns before the rising fe_clk edge at %0.3f ns, not at an fe_clk edge",
+                                       text, moved, now - moved, now);
+        $display("%0.3f ns: %s", now, offset_input_fault);
+      end
+    end
+  endtask
+
+  task automatic soft_pulse_rose();
+    pulse_rise_time = $realtime;
+    pulse_rises++;
+  endtask
+
+  function automatic longint picoseconds(input real nanoseconds);
+    return longint'($floor(nanoseconds * 1000.0 + 0.5));
+  endfunction
+
+  function automatic string lead_text(input longint lead_ps);
+    if (lead_ps < 0)
+      return $sformatf("%0.3f ns after", real'(-lead_ps) / 1000.0);
+    return $sformatf("%0.3f ns before", real'(lead_ps) / 1000.0);
+  endfunction
+
+  // The pulse's clk_core edge is placed this far ahead of the rising fe_clk
+  // edge that launches the sixth nibble, from 507 ps before it to 292 ps
+  // after it in 47 ps steps. No offset is 0, so the two edges never share a
+  // time step.
+  localparam int PHASE_TRIALS   = 18;
+  localparam int PHASE_FIRST_PS = 507;
+  localparam int PHASE_STEP_PS  = 47;
+  localparam int PHASE_ATTEMPTS = 3;
+
+  // A CONTROL write whose frame starts a quarter period after a clk_core
+  // edge has its 32nd spi_sck edge 283.75 periods later, and the register
+  // file raises the pulse at the 287th edge. The probe checks this, since
+  // the specification bounds the delay only.
+  localparam int PULSE_EDGES = 287;
+
+  localparam logic [6:0] PHASE_SLOT = 7'd34;
+
+  int    phase_trials     = 0;
+  string phase_pin_fault  = "";
+  int    phase_pin_faults = 0;
+
+  // One block and its report, with one clk_core low phase stretched before
+  // the block so that the pulse of the CONTROL write rises lead_ps ahead of
+  // the predicted sixth nibble's edge. The rated periods drift by 2 ps in
+  // 200 ns, about 240 ps over a trial, so the stretch (under one period) is
+  // worked out afresh from the clocks' own edges in each trial. The results
+  // are the nibbles the board took and the measured lead of the pulse edge,
+  // or a large value when no nibble showed where the report stood.
+  task automatic phase_trial(input logic [15:0] control, input int lead_ps, output int nibbles,
+                             output longint measured_ps);
+    longint period_ps = picoseconds(core_period);
+    longint base_ps;
+    longint sixth_ps;
+    longint pulse_ps;
+    longint stretch_ps;
+    longint frame_ps;
+    longint start_ps;
+    longint edge_ps;
+    real    header_edge;
+    int     done    = reports_done;
+    int     cut     = reports_cut;
+    int     started = reports_started;
+    int     rises   = pulse_rises;
+    int     writes  = sweep_writes;
+    int     nibble;
+    measured_ps = 64'd1000000;
+    nibbles     = 0;
+    phase_trials++;
+
+    // the fe_clk edge that will take the header, and the clk_core edge
+    // ahead of the stretched low phase
+    @(posedge fe_clk);
+    #(FE_INPUT_DELAY);
+    header_edge = $realtime - FE_INPUT_DELAY + 2.0 * FE_PERIOD;
+    @(posedge clk_core);
+    base_ps = picoseconds($realtime);
+    #(SAMPLE_HOLD);
+
+    sixth_ps   = picoseconds(header_edge + 540.0 * FE_PERIOD + report_delay + 5.0 * FE_PERIOD);
+    pulse_ps   = sixth_ps - lead_ps;
+    stretch_ps = (pulse_ps - base_ps) % period_ps;
+    frame_ps   = pulse_ps - PULSE_EDGES * period_ps;
+    core_stretch = real'(stretch_ps) / 1000.0;
+    sb_previous_edge = -1.0;
+    fork
+      begin
+        bit sb_rose;
+        control_write_at(real'(frame_ps - period_ps / 2) / 1000.0, control, sb_rose);
+      end
+    join_none
+    carrier_block({1'b0, framing_slot});
+    if (picoseconds(block_header_edge) != picoseconds(header_edge))
+      fail($sformatf("offsetphase: header taken at %0.3f ns, predicted at %0.3f ns", block_header_edge, header_edge));
+    wait (sweep_writes != writes || failed);
+    #(SETTLE_NS);
+    if (failed)
+      return;
+
+    if (report_nibbles != 0)
+      fail($sformatf("offsetphase: report still open %0.0f ns after the reset", SETTLE_NS));
+    else if (reports_done + reports_cut > done + cut + 1)
+      fail("offsetphase: more than one report from one block");
+    else if (reports_done != done && report_log[$][23:16] != {1'b0, framing_slot})
+      fail($sformatf("offsetphase: report of slot %02h, expected %02h", report_log[$][23:16], framing_slot));
+    if (offset_probe && pulse_rises != rises + 1)
+      fail($sformatf("offsetphase: %0d pulse edges from one CONTROL %04h write", pulse_rises - rises, control));
+    else if (offset_probe && picoseconds(pulse_rise_time) != pulse_ps)
+      fail($sformatf("offsetphase: the pulse rose at %0.3f ns, where the sweep placed it at %0.3f ns",
+                     pulse_rise_time, real'(pulse_ps) / 1000.0));
+    if (failed)
+      return;
+    if (reports_done != done)
+      nibbles = 6;
+    else if (reports_cut != cut)
+      nibbles = report_cut_nibbles;
+    if (reports_started == started) begin
+      $display("%0.3f ns: offsetphase, CONTROL %04h aimed %s the sixth nibble's fe_clk edge: no nibble taken",
+               $realtime, control, lead_text(lead_ps));
+      return;
+    end
+
+    // Pulse edge against the report as it was sent. The nibble launched
+    // at the first rising fe_clk edge after the pulse edge was decided
+    // before it, so that nibble must leave.
+    report_delay = report_start_time - block_end_edge;
+    start_ps     = picoseconds(report_start_time);
+    measured_ps  = start_ps + 5 * picoseconds(FE_PERIOD) - pulse_ps;
+    edge_ps      = pulse_ps - start_ps;
+    nibble       = 1;
+    if (edge_ps > 0)
+      nibble = int'((edge_ps + picoseconds(FE_PERIOD) - 1) / picoseconds(FE_PERIOD)) + 1;
+    $display("%0.3f ns: offsetphase, CONTROL %04h pulse edge %s the sixth nibble's fe_clk edge: %0d nibbles taken",
+             $realtime, control, lead_text(measured_ps), nibbles);
+    if (nibble <= 6 && nibbles < nibble) begin
+      phase_pin_faults++;
+      if (phase_pin_fault == "") begin
+        phase_pin_fault = $sformatf("offsetphase: CONTROL %04h pulse edge at %0.3f ns cut the report before nibble %0d, launched at %0.3f ns by the first rising fe_clk edge after it",
+                                    control, real'(pulse_ps) / 1000.0, nibble,
+                                    real'(start_ps) / 1000.0 + real'(nibble - 1) * FE_PERIOD);
+        $display("%0.3f ns: %s", $realtime, phase_pin_fault);
+      end
+    end
+  endtask
+
+  task automatic sweep_offset_phase();
+    int     nibbles;
+    int     done;
+    int     hits    [0:1];
+    longint earliest[0:1];
+    longint latest  [0:1];
+    longint step    [0:1];
+    longint previous;
+    longint measured_ps;
+    logic [15:0] controls [0:1];
+    string  name = "offsetphase";
+    controls[0]  = CONTROL_FE_RESET;
+    controls[1]  = CONTROL_CORE_RESET;
+    framing_slot = PHASE_SLOT;
+    cuts_allowed = 1'b1;
+    station_hz   = OFFSET_STATION_HZ;
+    offset_watch = 1'b1;
+    enable_slot(framing_slot);
+
+    // a locked block and its report with no reset
+    done = reports_done;
+    for (int block = 0; block < 4 && reports_done == done && !failed; block++) begin
+      carrier_block({1'b0, framing_slot});
+      idle_cycles(REPORT_WAIT);
+    end
+    if (reports_done == done) begin
+      fail($sformatf("%s: slot %0d gave no report in 4 blocks at %0.1f Hz", name, framing_slot, station_hz));
+      return;
+    end
+    report_delay = report_start_time - block_end_edge;
+    $display("%0.3f ns: %s, report %06h, first nibble launched %0.3f ns after the block's last word",
+             $realtime, name, report_log[$], report_delay);
+
+    // The front-end reset cancels the outstanding report, so every block
+    // reports again.
+    write_register(ADDRESS_CONTROL, CONTROL_FE_RESET, 32);
+    #(SETTLE_NS);
+
+    for (int kind = 0; kind < 2 && !failed; kind++) begin
+      hits[kind]     = 0;
+      earliest[kind] = -64'd1000000;
+      latest[kind]   = 64'd1000000;
+      step[kind]     = 0;
+      previous       = 64'd1000000;
+      for (int trial = 0; trial < PHASE_TRIALS && !failed; trial++) begin
+        int lead_ps = PHASE_FIRST_PS - trial * PHASE_STEP_PS;
+
+        // A report that starts an fe_clk cycle off the prediction moves the
+        // pulse by a whole period against it, so the trial is repeated
+        // with the delay just measured.
+        measured_ps = 64'd1000000;
+        for (int attempt = 0; attempt < PHASE_ATTEMPTS && measured_ps != lead_ps && !failed; attempt++) begin
+          phase_trial(controls[kind], lead_ps, nibbles, measured_ps);
+
+          // The core reset leaves the slot fresh, and the loop starts at
+          // phase 0, so the station does too and its first block locks.
+          if (kind == 1)
+            station_phase = 0.0;
+        end
+        if (failed)
+          return;
+        if (measured_ps != lead_ps) begin
+          fail($sformatf("%s: CONTROL %04h could not be placed %0d ps ahead of the sixth nibble in %0d attempts",
+                         name, controls[kind], lead_ps, PHASE_ATTEMPTS));
+          return;
+        end
+        if (measured_ps > 0 && measured_ps <= picoseconds(OFFSET_WINDOW))
+          hits[kind]++;
+        if (measured_ps > earliest[kind])
+          earliest[kind] = measured_ps;
+        if (measured_ps < latest[kind])
+          latest[kind] = measured_ps;
+        if (previous != 64'd1000000 && previous - measured_ps > step[kind])
+          step[kind] = previous - measured_ps;
+        previous = measured_ps;
+      end
+    end
+    offset_watch = 1'b0;
+    if (failed)
+      return;
+
+    for (int kind = 0; kind < 2; kind++)
+      $display("%s: CONTROL %04h, pulse edge from %s to %s the sixth nibble's rising fe_clk edge in steps of %0d ps or less, %0d trials within %0.3f ns before it",
+               name, controls[kind], lead_text(earliest[kind]), lead_text(latest[kind]), step[kind], hits[kind],
+               OFFSET_WINDOW);
+    $display("%s: %0d trials, %0d reports whole and %0d cut", name, phase_trials, reports_done, reports_cut);
+    if (offset_probe)
+      $display("%s: register monitor on %0d rising fe_clk edges, %0d input moves within %0.3f ns before one; %0d reports cut at the first edge after the pulse",
+               name, offset_edges, offset_input_faults, OFFSET_WINDOW, phase_pin_faults);
+    else
+      $display("%s: no register monitor in this build, pin checks only; %0d reports cut at the first edge after the pulse",
+               name, phase_pin_faults);
+
+    if (offset_input_fault != "")
+      fail(offset_input_fault);
+    else if (phase_pin_fault != "")
+      fail(phase_pin_fault);
+    else if (hits[0] == 0 || hits[1] == 0 || step[0] > 50 || step[1] > 50)
+      fail($sformatf("%s: the sweep did not cover the %0.3f ns window in steps of 50 ps or less for both resets",
+                     name, OFFSET_WINDOW));
+  endtask
+
+  // ==========================================================================
   // Cases without vectors
   // ==========================================================================
 
   function automatic bit framing_case(input string name);
-    return name == "softbitcut" || name == "jobcount" || name == "offsetcut" || name == "retunerefused";
+    return name == "softbitcut" || name == "jobcount" || name == "offsetcut" || name == "retunerefused"
+        || name == "refusedorder" || name == "offsetphase";
   endfunction
 
   task automatic run_framing_case(input string name);
@@ -2574,6 +3070,8 @@ module iboc_tb;
       "jobcount":      sweep_job_count();
       "offsetcut":     sweep_offset_reports();
       "retunerefused": retune_refused();
+      "refusedorder":  refused_order();
+      "offsetphase":   sweep_offset_phase();
       default:         fail($sformatf("no case %s", name));
     endcase
   endtask
@@ -2597,6 +3095,8 @@ module iboc_tb;
       framing_queue.push_back("jobcount");
       framing_queue.push_back("offsetcut");
       framing_queue.push_back("retunerefused");
+      framing_queue.push_back("refusedorder");
+      framing_queue.push_back("offsetphase");
       return;
     end
     for (int index = 0; index <= framing_list.len(); index++) begin
@@ -2629,6 +3129,19 @@ module iboc_tb;
     report_cut_nibbles = 0;
     report_log.delete();
     report_times.delete();
+    report_start_time  = 0.0;
+    reports_started    = 0;
+    carrier_level      = CARRIER_LEVEL;
+    order_accepted     = 0;
+    order_fault        = "";
+    order_extra        = '{0, 0};
+    offset_watch       = 1'b0;
+    offset_edges       = 0;
+    offset_input_faults = 0;
+    offset_input_fault = "";
+    phase_trials       = 0;
+    phase_pin_faults   = 0;
+    phase_pin_fault    = "";
     cuts_allowed       = 1'b0;
     framing_slot       = 7'd0;
     station_hz         = 0.0;

@@ -10,6 +10,10 @@ TB_THREADS   ?= 2
 TB_PERIOD    ?= 11.111
 TB_BENCH     := tb/iboc_tb.sv
 
+# The probe binds into the RTL hierarchy, so only this build takes it.
+# Sign-off builds the bench alone, for netlists as well.
+TB_PROBES    ?= tb/iboc_ofs_probe.sv
+
 # design and kit models
 TB_DESIGN    ?= $(wildcard rtl/*.v)
 TB_KIT       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -28,7 +32,7 @@ TB_RUNS      ?= case=workload case=burst case=levels case=retune case=reject \
                 case=fresh case=weakfresh case=resets case=spi \
                 case=cutoff,framing=all test=scan,case=spi test=shiftfill \
                 case=spiearly case=softbitcut case=jobcount case=offsetcut \
-                case=retunerefused
+                case=retunerefused case=refusedorder case=offsetphase
 TB_ARGS      ?= +case=spi
 TB_EXTRA     ?=
 TB_VFLAGS    ?=
@@ -51,10 +55,10 @@ $(TB_DIR)/kit_io.v: $(TB_KIT)/sg13g2_io/verilog/sg13g2_io.v
 	sed -e '/^module sg13g2_IOPadIn /,/^endmodule/s/inout pad;/input pad;/' \
 	    -e '/^module sg13g2_IOPad\(Tri\)\{0,1\}Out/,/^endmodule/s/inout pad;/output pad;/' $< > $@
 
-$(TB_BIN): $(TB_BENCH) $(TB_DESIGN) $(TB_DIR)/kit_io.v
+$(TB_BIN): $(TB_BENCH) $(TB_PROBES) $(TB_DESIGN) $(TB_DIR)/kit_io.v
 	@mkdir -p $(TB_OBJ)
 	verilator $(TB_FLAGS) $(TB_VFLAGS) --top-module iboc_tb --Mdir $(TB_OBJ) -o Viboc_tb \
-	    $(TB_BENCH) $(TB_DESIGN) $(TB_MODELS) > $(TB_DIR)/build.log 2>&1 \
+	    $(TB_BENCH) $(TB_PROBES) $(TB_DESIGN) $(TB_MODELS) > $(TB_DIR)/build.log 2>&1 \
 	    || { grep -m 5 '%Error' $(TB_DIR)/build.log; exit 1; }
 
 # one run: make tb-run TB_ARGS="+case=burst"
