@@ -27,7 +27,9 @@ R3   The first SPI frame after ``rst_n`` is two     serious  SPI logic held in r
      on ``spi_sck``, which idles outside frames.             falling
 R4   A soft reset of one domain clears one FIFO     serious  Each soft reset is a counted pulse of 16     bench ``resets``: each soft reset in
      pointer, the other side reads stale words,              ``clk_core`` cycles and clears both ends of   mid-block and in mid-transfer, first
-     swaps I and Q and may start a phantom job.              both FIFOs; start marks through the FIFO      block after it checked
+     swaps I and Q and may start a phantom job.              the sample FIFO, and the report FIFO's        block after it checked
+                                                             ``fe_clk`` end is emptied at ``fe_clk``
+                                                             edges; start marks through the FIFO
 R5   All groups pulsing together in capture, and    serious  Group g pulses on count g in shift and in    bench ``test=scan`` and ``shiftfill``;
      SRAM accesses on test edges, overload the               capture; every SRAM idle while                scan shift simulation on the routed
      grid on one edge.                                       ``test_mode`` is high                         netlist (run 6); shift-mode IR variant

@@ -186,11 +186,15 @@ Retune flag and a new report of the same slot  the flagged block applies the out
                                                a new report may follow at the end of that block
 Soft reset during a word in the sample FIFO    the word is lost; the open block is discarded
                                                without any slot-state write
-Soft reset during a report on ``ofs_data``     the report is cut off and cancelled. Its nibble
-                                               counter clears at once, and ``ofs_valid`` and
-                                               ``ofs_data`` fall at the next rising ``fe_clk``
-                                               edge, the first or second after the ``clk_core``
-                                               edge that raises the pulse
+Soft reset during a report on ``ofs_data``     the report is cut off and cancelled.
+                                               ``ofs_valid`` and ``ofs_data`` fall at the rising
+                                               ``fe_clk`` edge that first samples ``fe_soft_n``
+                                               low, the third after the ``clk_core`` edge that
+                                               follows the pulse's rise, or the fourth if the
+                                               synchronizer resolves late. A report whose sixth
+                                               nibble is launched before that edge leaves whole,
+                                               but the reset has cleared its mark, so its retune
+                                               flag sets ``RETUNE_UNEXPECTED``
 Core soft reset during a job on ``sb_data``    the job is cut off. ``sb_valid``, ``sb_last`` and
                                                ``sb_data`` fall at the first rising ``sb_clk``
                                                edge after the ``clk_core`` edge that raises the

@@ -159,11 +159,15 @@ events below clear the outstanding mark.
   cut short leaves the slot at its old frequency with no outstanding report.
 * A flagged header that finds both FFT input buffers occupied
   (``BUSY_DROP``) clears the mark and subtracts nothing.
-* A flagged header refused because its slot is disabled clears the mark and
-  subtracts nothing. Front-end receive passes the slot and flag of a refused
-  header to carrier recovery for this.
+* A flagged header refused because its slot is disabled clears the mark once
+  the blocks ahead of it have committed, and subtracts nothing. Front-end
+  receive passes such a header to carrier recovery in word order, marked as
+  refused, and carrier recovery takes it only once the block ahead of it has
+  committed, as it does an accepted header.
 * ``rst_n``, a core soft reset and a front-end soft reset clear every mark, so
-  a report lost in a reset never blocks the slot.
+  a report lost in a reset never blocks the slot. The marks stay clear, and
+  reports are dropped, from the pulse until the report FIFO's ``fe_clk`` end
+  has been emptied (section 6.2).
 
 A retune flag on a header that carrier recovery takes (accepted, or dropped
 for ``BUSY_DROP``) while the slot has no outstanding report sets
@@ -510,9 +514,10 @@ Reset            Clears                                           Minimum length
                                                                                       domain, SPI frame logic by
                                                                                       ``spi_csn``
 Core soft reset  ``clk_core`` logic except the register file and  16 ``clk_core``     two-stage synchronizer in
-                 SPI handshake, both ends of both crossing FIFOs  cycles (counted)    ``clk_core`` after the pulse
-Front-end soft   ``fe_clk`` logic, both ends of both crossing     16 ``clk_core``     two-stage synchronizer in
-reset            FIFOs, outstanding report marks                  cycles (counted)    ``fe_clk``
+                 SPI handshake, both ends of the sample FIFO,     cycles (counted)    ``clk_core`` after the pulse
+                 the offset path, outstanding report marks
+Front-end soft   ``fe_clk`` logic, both ends of the sample FIFO,  16 ``clk_core``     two-stage synchronizer in
+reset            the offset path, outstanding report marks        cycles (counted)    ``fe_clk``
 SPI frame        SPI transaction logic                            ``spi_csn`` high    falling ``spi_csn``
 ================ ================================================ =================== ==========================
 
@@ -520,13 +525,24 @@ SPI frame        SPI transaction logic                            ``spi_csn`` hi
 held in reset while ``rst_n`` is low or ``spi_csn`` is high, because
 ``spi_sck`` runs only inside a frame. A soft reset is started by writing 1 to
 its bit in ``CONTROL``. The pulse is counted in ``clk_core`` and lasts 16
-cycles; the bit reads 1 until the pulse ends. Each soft reset resets both
-ends of both crossing FIFOs. No soft reset clears an output pin register
-asynchronously. A core soft reset clears the ``sb_*`` pin registers at the
-next rising edge of ``sb_clk``, and either soft reset clears the ``ofs_*``
-pin registers at a rising edge of ``fe_clk``, so a byte or nibble on the
-pins is never shortened. The interface description gives the edges in
-section 4. After any reset the front-end receive drops words until the next
+cycles; the bit reads 1 until the pulse ends. Each soft reset clears both
+ends of the sample FIFO asynchronously, its storage included. No soft reset
+clears an output pin register asynchronously. A core soft reset clears the
+``sb_*`` pin registers at the next rising edge of ``sb_clk``, so a byte on
+the pins is never shortened.
+
+The offset path takes the soft resets only at ``fe_clk`` edges. Both pulses
+are joined in the register ``u_rst.soft_clear_n`` and reach ``fe_clk``
+through the synchronizer ``u_rst.u_sync_fe_soft`` as the level
+``fe_soft_n``. While it is low, the report FIFO's read end is emptied to the
+synchronized write pointer, and the nibble counter and the ``ofs_*`` pin
+registers are cleared, all at rising ``fe_clk`` edges, so that no register
+ahead of the pins changes between edges. The FIFO's ``clk_core`` end is not
+reset by the pulses. From the pulse on it drops reports, and the report
+marks stay clear, until ``fe_soft_n``, synchronized back into ``clk_core``
+by ``u_rst.u_sync_soft_back``, has read low and then high, so no report is
+marked outstanding and then emptied. The interface description gives the
+edges in section 4. After any reset the front-end receive drops words until the next
 header, and carrier recovery discards an unfinished block and ignores words
 until a header, so the two sides of the sample FIFO never disagree about
 framing.
@@ -699,7 +715,10 @@ Soft-reset pulses            ``clk_core`` to          ``u_regs.core_reset_q`` an
                                                       synchronizers in ``iboc_rst``, and, joined in the
                                                       register ``u_rst.soft_clear_n``, as a level
                                                       through ``u_rst.u_sync_fe_soft`` into the
-                                                      synchronous clear of the ``ofs_*`` pin registers
+                                                      synchronous clear of the offset path
+Synchronized soft clear      ``fe_clk`` to            level ``u_rst.fe_soft_n`` through
+                             ``clk_core``             ``u_rst.u_sync_soft_back``, which lets the report
+                                                      FIFO take reports again (section 6.2)
 ``rst_n``                    pin to every domain      one reset synchronizer per domain, taken directly by
                                                       the ``spi_sck`` logic of the SPI port
 ============================ ======================== ====================================================

@@ -50,4 +50,10 @@ reason = "the SPI frame logic and its handshake take rst_n unsynchronized, becau
 scheme = "synchroniser"
 from   = ["u_rst.soft_clear_n"]
 to     = ["u_rst.u_sync_fe_soft.stage1"]
-reason = "the soft-reset pulses, joined in a clk_core register, as a level into a two-stage synchronizer in fe_clk that clears the offset pins at an fe_clk edge; each pulse lasts 16 clk_core cycles, over four fe_clk periods"
+reason = "the soft-reset pulses, joined in a clk_core register, as a level into a two-stage synchronizer in fe_clk that clears the offset path at an fe_clk edge; each pulse lasts 16 clk_core cycles, over four fe_clk periods"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst.u_sync_fe_soft.stage2"]
+to     = ["u_rst.u_sync_soft_back.stage1"]
+reason = "the synchronized soft clear, a level back from fe_clk into a two-stage synchronizer in clk_core; the report FIFO's clk_core end takes reports again only once it has read low and then high after a pulse"
