@@ -43,11 +43,14 @@ class Framing:
                 self.events.append("slot_disabled")
             else:
                 self.open = True
-                self.forwarded.append((1, data))
+                self.forwarded.append((1, 0, data))
+            # a refused header with the retune flag goes on, marked refused
+            if not self.open and data & 0x80:
+                self.forwarded.append((1, 1, data))
         elif self.open:
             if self.count < BLOCK_WORDS:
                 self.count += 1
-                self.forwarded.append((0, data))
+                self.forwarded.append((0, 0, data))
             else:
                 self.events.append("long_block")
 
@@ -176,7 +179,7 @@ def read_output(path):
             if not fields:
                 continue
             if fields[0] == "F":
-                forwarded.append((int(fields[1]), int(fields[2], 16)))
+                forwarded.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
             elif fields[0] == "E":
                 events.append(fields[1])
     return forwarded, events
@@ -184,11 +187,13 @@ def read_output(path):
 
 def split_blocks(forwarded):
     blocks = []
-    for start, data in forwarded:
+    for start, refused, data in forwarded:
+        if refused and not start:
+            return None
         if start:
-            blocks.append((data, []))
-        elif blocks:
-            blocks[-1][1].append(data)
+            blocks.append((data, refused, []))
+        elif blocks and not blocks[-1][1]:
+            blocks[-1][2].append(data)
         else:
             return None
     return blocks
@@ -212,17 +217,23 @@ def check_prefixes(stimulus, output_path, need_overrun):
     forwarded, events = read_output(output_path)
     blocks = split_blocks(forwarded)
     if blocks is None:
-        return "a sample word was forwarded before any header", None
-    sent = [(h, w) for h, w in stimulus.blocks
-            if (h & 0x7F) < model.SLOTS and stimulus.slot_enable[h & 0x7F]]
+        return "a sample word was forwarded before any header, after a refused one, or marked refused", None
+    accepted = [i for i, (h, w) in enumerate(stimulus.blocks)
+                if (h & 0x7F) < model.SLOTS and stimulus.slot_enable[h & 0x7F]]
+    # accepted blocks, and refused headers with the retune flag
+    sent = [(h, w, i not in accepted, i) for i, (h, w) in enumerate(stimulus.blocks)
+            if i in accepted or h & 0x80]
     position = 0
     complete = 0
     forwarded_index = []
-    for header, words in blocks:
-        while position < len(sent) and sent[position][0] != header:
+    for header, refused, words in blocks:
+        while position < len(sent) and (sent[position][0], sent[position][2]) != (header, bool(refused)):
             position += 1
         if position == len(sent):
-            return f"forwarded header {header:04x} not sent in this order", None
+            return f"forwarded header {header:04x} (refused {refused}) not sent in this order", None
+        if refused:
+            position += 1
+            continue
         expected = sent[position][1][:BLOCK_WORDS]
         if words != expected[:len(words)]:
             return f"block {header:04x}: forwarded words are not a prefix of the sent block", None
@@ -230,13 +241,12 @@ def check_prefixes(stimulus, output_path, need_overrun):
             return f"block {header:04x}: more than 540 words forwarded", None
         complete += int(len(words) == len(expected))
         if len(words) == len(expected):
-            forwarded_index.append(position)
+            forwarded_index.append(sent[position][3])
         position += 1
-    accepted = [i for i, (h, w) in enumerate(stimulus.blocks)
-                if (h & 0x7F) < model.SLOTS and stimulus.slot_enable[h & 0x7F]]
-    clean = [accepted.index(i) for i in stimulus.clean_headers() if i in accepted]
+    clean = [i for i in stimulus.clean_headers() if i in accepted]
     missing = [i for i in clean if i not in forwarded_index]
-    counts = {"complete": complete, "clean": len(clean), "clean_missing": len(missing), "sent": len(sent), "forwarded": len(blocks),
+    counts = {"complete": complete, "clean": len(clean), "clean_missing": len(missing),
+              "sent": len(accepted), "forwarded": sum(1 for b in blocks if not b[1]),
               "overruns": events.count("fifo_overrun"), "short": events.count("short_block")}
     if need_overrun and "fifo_overrun" not in events:
         return "no FIFO overrun was flagged", counts

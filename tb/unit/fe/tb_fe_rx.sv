@@ -18,6 +18,7 @@ logic [119:0] slot_en;
 logic         smp_ready = 1'b0;
 wire          smp_valid;
 wire          smp_start;
+wire          smp_refused;
 wire  [15:0]  smp_data;
 wire          evt_slot_range;
 wire          evt_slot_disabled;
@@ -53,6 +54,10 @@ iboc_rst u_rst (
     .fifo_rst_n    (fifo_rst_n),
     .fe_rst_n      (fe_rst_n),
     .fe_fifo_rst_n (fe_fifo_rst_n),
+    .fe_pin_rst_n  (),
+    .fe_soft_n     (),
+    .report_rst_n  (),
+    .report_live   (),
     .spi_rst_n     (),
     .frame_rst_n   ()
 );
@@ -69,6 +74,7 @@ iboc_fe_rx dut (
     .slot_en           (slot_en),
     .smp_valid         (smp_valid),
     .smp_start         (smp_start),
+    .smp_refused       (smp_refused),
     .smp_data          (smp_data),
     .smp_ready         (smp_ready),
     .evt_slot_range    (evt_slot_range),
@@ -101,7 +107,7 @@ end
 // Random initial values last until the first clock edge applies the reset.
 always @(posedge clk) begin
     if (core_cycle >= 2) begin
-        if (smp_valid && smp_ready) $fdisplay(output_file, "F %0d %04x", smp_start, smp_data);
+        if (smp_valid && smp_ready) $fdisplay(output_file, "F %0d %0d %04x", smp_start, smp_refused, smp_data);
         if (evt_short_block) $fdisplay(output_file, "E short_block");
         if (evt_slot_range) $fdisplay(output_file, "E slot_range");
         if (evt_slot_disabled) $fdisplay(output_file, "E slot_disabled");
