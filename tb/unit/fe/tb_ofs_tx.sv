@@ -16,8 +16,10 @@ logic [6:0]  rep_slot = 7'd0;
 logic [15:0] rep_value = 16'd0;
 wire  [3:0]  ofs_data;
 wire         ofs_valid;
-wire         fifo_rst_n;
-wire         fe_fifo_rst_n;
+wire         regs_rst_n;
+wire         fe_pin_rst_n;
+wire         fe_soft_n;
+wire         report_live;
 
 real fe_half_period = 20.0;
 real fe_phase = 0.0;
@@ -37,48 +39,82 @@ iboc_rst u_rst (
     .spi_csn       (1'b1),
     .core_reset    (core_reset),
     .fe_reset      (fe_reset),
-    .regs_rst_n    (),
+    .regs_rst_n    (regs_rst_n),
     .core_rst_n    (),
-    .fifo_rst_n    (fifo_rst_n),
+    .fifo_rst_n    (),
     .fe_rst_n      (),
-    .fe_fifo_rst_n (fe_fifo_rst_n),
+    .fe_fifo_rst_n (),
+    .fe_pin_rst_n  (fe_pin_rst_n),
+    .fe_soft_n     (fe_soft_n),
+    .report_rst_n  (),
+    .report_live   (report_live),
     .spi_rst_n     (),
     .frame_rst_n   ()
 );
 
 iboc_ofs_tx dut (
-    .clk           (clk),
-    .fifo_rst_n    (fifo_rst_n),
-    .rep_valid     (rep_valid),
-    .rep_slot      (rep_slot),
-    .rep_value     (rep_value),
-    .fe_clk        (fe_clk),
-    .fe_fifo_rst_n (fe_fifo_rst_n),
-    .ofs_data      (ofs_data),
-    .ofs_valid     (ofs_valid)
+    .clk          (clk),
+    .wr_rst_n     (regs_rst_n),
+    .wr_live      (report_live),
+    .rep_valid    (rep_valid),
+    .rep_slot     (rep_slot),
+    .rep_value    (rep_value),
+    .fe_clk       (fe_clk),
+    .fe_pin_rst_n (fe_pin_rst_n),
+    .fe_soft_n    (fe_soft_n),
+    .ofs_data     (ofs_data),
+    .ofs_valid    (ofs_valid)
 );
 
-logic [22:0] pending [$];
+// Bit 23 of a pending entry marks a report written before a soft pulse. It
+// may still leave whole until the read end has been flushed, or be cut off.
+logic [23:0] pending [$];
 int          errors = 0;
 int          sent = 0;
+int          writes = 0;
+int          dropped = 0;
 int          received = 0;
+int          cancelled = 0;
 int          cut = 0;
 int          resets = 0;
 int          nibble_count = 0;
 logic [23:0] report_bits;
+logic        soft_seen = 1'b1;
+realtime     last_fe_edge = 0.0;
+
+// writes as the FIFO takes them
+always @(posedge clk) begin
+    if (rep_valid && regs_rst_n) begin
+        if (!report_live) begin
+            dropped++;
+        end else if (dut.u_fifo.wr_full) begin
+            $display("ERROR: report offered with the FIFO full");
+            errors++;
+        end else begin
+            pending.push_back({1'b0, rep_slot, rep_value});
+            sent++;
+            writes++;
+        end
+    end
+end
 
 // decode and compare in order
 always @(posedge fe_clk) begin
+    last_fe_edge = $realtime;
     if (ofs_valid) begin
         report_bits = {report_bits[19:0], ofs_data};
         nibble_count++;
         if (nibble_count == 6) begin
             nibble_count = 0;
+            while (pending.size() != 0 && pending[0][23] && pending[0][22:0] != report_bits[22:0]) begin
+                void'(pending.pop_front());
+                cancelled++;
+            end
             if (pending.size() == 0) begin
                 $display("ERROR: report %06x with none pending", report_bits);
                 errors++;
-            end else if (report_bits != {1'b0, pending[0]}) begin
-                $display("ERROR: report %06x, expected %06x", report_bits, {1'b0, pending[0]});
+            end else if (report_bits != {1'b0, pending[0][22:0]}) begin
+                $display("ERROR: report %06x, expected %06x", report_bits, {1'b0, pending[0][22:0]});
                 errors++;
                 void'(pending.pop_front());
             end else begin
@@ -87,24 +123,59 @@ always @(posedge fe_clk) begin
             end
         end
     end else if (nibble_count != 0) begin
-        if (fe_fifo_rst_n) begin
+        if (soft_seen && fe_pin_rst_n) begin
             $display("ERROR: report cut after %0d nibbles outside reset", nibble_count);
             errors++;
         end
+        cut++;
         nibble_count = 0;
+    end
+    soft_seen = fe_soft_n;
+end
+
+// The pins move only at a rising fe_clk edge, except when rst_n clears them.
+always @(ofs_valid or ofs_data) begin
+    if (fe_pin_rst_n && $realtime != last_fe_edge) begin
+        $display("ERROR: ofs pins changed %0.3f ns after a rising fe_clk edge", $realtime - last_fe_edge);
+        errors++;
     end
 end
 
-// every reset cancels what is queued, and ofs_valid falls with it
-always @(negedge fe_fifo_rst_n) begin
+// rst_n clears the pins at once and cancels what is queued
+always @(negedge fe_pin_rst_n) begin
     #0.1;
-    if (ofs_valid) begin
-        $display("ERROR: ofs_valid still high in reset");
+    if (ofs_valid || ofs_data != 4'd0) begin
+        $display("ERROR: ofs pins still set in rst_n");
         errors++;
     end
     if (nibble_count != 0) cut++;
+    cancelled += pending.size();
     pending.delete();
     nibble_count = 0;
+end
+
+// A soft pulse cancels every report written before it.
+always @(negedge report_live) begin
+    foreach (pending[index]) pending[index][23] = 1'b1;
+end
+
+always @(posedge fe_soft_n) begin
+    while (pending.size() != 0 && pending[0][23]) begin
+        void'(pending.pop_front());
+        cancelled++;
+    end
+end
+
+// Only rst_n resets the write end, so its pointer counts the reports that
+// it took since then.
+always @(negedge regs_rst_n) writes = 0;
+
+always @(negedge clk) begin
+    if (dut.u_fifo.wr_binary != 2'(writes)) begin
+        $display("ERROR: write pointer %0d after %0d writes", dut.u_fifo.wr_binary, writes);
+        errors++;
+        writes = dut.u_fifo.wr_binary;
+    end
 end
 
 task automatic report(input int spacing);
@@ -113,20 +184,30 @@ task automatic report(input int spacing);
     rep_valid = 1'b1;
     rep_slot = $urandom;
     rep_value = $urandom;
-    if (fifo_rst_n && fe_fifo_rst_n !== 1'bx) begin
-        pending.push_back({rep_slot, rep_value});
-        sent++;
-    end
     @(posedge clk);
     #1;
     rep_valid = 1'b0;
 endtask
 
+// The pins fall at the third fe_clk edge after the first clk_core edge of
+// the pulse: two synchronizer stages and the clear itself. On silicon a
+// first stage that misses an edge adds one, which no simulation here shows.
 task automatic soft_reset(input logic core, input logic fe);
     @(posedge clk);
     #1;
     core_reset = core;
     fe_reset = fe;
+    fork
+        begin
+            @(posedge clk);
+            repeat (3) @(posedge fe_clk);
+            #0.1;
+            if (ofs_valid || ofs_data != 4'd0) begin
+                $display("ERROR: ofs pins still set 3 fe_clk edges into the soft reset");
+                errors++;
+            end
+        end
+    join_none
     repeat (16) @(posedge clk);
     #1;
     core_reset = 1'b0;
@@ -156,16 +237,18 @@ initial begin
                 report(60);
                 report(0);
             end
-            1: begin
-                // reset in the middle of a report
+            1, 2: begin
+                // a reset in the middle of a report, and reports offered
+                // from the pulse until the write end is live again
                 report(40);
                 fork
                     begin
                         repeat (8 + $urandom % 20) @(posedge clk);
                         resets++;
-                        case ($urandom % 3)
+                        case ($urandom % 4)
                             0: soft_reset(1'b1, 1'b0);
                             1: soft_reset(1'b0, 1'b1);
+                            2: soft_reset(1'b1, 1'b1);
                             default: begin
                                 #($urandom % 40);
                                 rst_n = 1'b0;
@@ -174,9 +257,13 @@ initial begin
                             end
                         endcase
                     end
+                    begin
+                        wait (!report_live);
+                        while (!report_live) report(1 + $urandom % 6);
+                    end
                 join
-                // a report in the first cycle after the core end is released
-                wait (fifo_rst_n);
+                // a report in the first cycle after the write end is live
+                wait (report_live);
                 report(0);
             end
             default: report(40 + $urandom % 40);
@@ -187,8 +274,8 @@ initial begin
         $display("ERROR: %0d reports never sent", pending.size());
         errors++;
     end
-    $display("tb_ofs_tx: %0d sent, %0d received, %0d cut by a reset, %0d resets, %0d errors",
-             sent, received, cut, resets, errors);
+    $display("tb_ofs_tx: %0d sent, %0d dropped, %0d received, %0d cancelled, %0d cut by a reset, %0d resets, %0d errors",
+             sent, dropped, received, cancelled, cut, resets, errors);
     if (errors != 0) $display("FAIL");
     $finish;
 end
