@@ -57,6 +57,13 @@ class CarrierRecoveryReference:
                      "retune": retune and outstanding is not None,
                      "outstanding": outstanding, "enabled_again": False, "words": []}
 
+    def refused_header(self, word):
+        # ends an open block, clears a flagged slot's mark, starts nothing
+        self.open = None
+        slot = word & 0x7F
+        if word & 0x80 and slot < model.SLOTS:
+            self.outstanding[slot] = None
+
     def word(self, value):
         block = self.open
         if block is None:
@@ -175,7 +182,7 @@ class SaturationScenario:
                 words += [model.to_unsigned(xi, 16), model.to_unsigned(xq, 16)]
                 p, f, amplitude = loop_step(p, f, amplitude, xi, xq)
             word = self.SLOT | (0x80 if retune else 0)
-            self.records.append(f"H {word:04x} 0")
+            self.records.append(f"H {word:04x} 0 0")
             self.reference.header(word, False)
             self.statistics["retunes"] += int(retune)
             result = None
@@ -195,6 +202,9 @@ class Scenario:
 
     def __init__(self, seed, blocks, slots=None, profile="mixed"):
         self.rng = random.Random(seed)
+        # Refused headers draw from their own generator, so the other
+        # choices of a seed stay as they were.
+        self.refused_rng = random.Random(seed + 7919)
         self.reference = CarrierRecoveryReference()
         self.records = []
         self.profile = profile
@@ -212,7 +222,8 @@ class Scenario:
         self.block_complete = True
         self.statistics = {"commits": 0, "reports": 0, "short": 0, "busy": 0,
                            "retunes": 0, "unexpected": 0, "rises": 0, "core_resets": 0,
-                           "mark_resets": 0, "locked": 0, "fresh_commits": 0}
+                           "mark_resets": 0, "locked": 0, "fresh_commits": 0, "refused": 0,
+                           "refused_marks": 0}
         self.build(blocks)
 
     def chance(self, name):
@@ -227,6 +238,29 @@ class Scenario:
                       "noise": 0.0},
         }[self.profile]
         return self.rng.random() < table[name]
+
+    def refused(self, where):
+        """A refused header with the retune flag, as front-end receive passes it on."""
+        rng = self.refused_rng
+        share = {"before": 0.06, "mid": 0.05}[where] if self.profile == "mixed" else 0.0
+        if rng.random() >= share:
+            return
+        marked = [s for s in self.slots if self.reference.outstanding[s] is not None]
+        if marked and rng.random() < 0.5:
+            slot = rng.choice(marked)
+        elif rng.random() < 0.7:
+            slot = rng.choice(self.slots)
+        else:
+            slot = rng.randrange(model.SLOTS, 128)
+        word = slot | 0x80 | (rng.randrange(256) << 8)
+        self.records.append(f"H {word:04x} {int(rng.random() < 0.2)} 1")
+        self.statistics["refused"] += 1
+        self.statistics["refused_marks"] += int(slot < model.SLOTS and
+                                                self.reference.outstanding[slot] is not None)
+        self.reference.refused_header(word)
+        # carrier recovery ignores words until the next header
+        for _ in range(rng.choice([0, 0, 1, 3])):
+            self.records.append(f"W {rng.randrange(65536):04x}")
 
     def idle(self):
         if self.block_complete:
@@ -261,13 +295,15 @@ class Scenario:
                 reference.mark_reset()
                 self.statistics["mark_resets"] += 1
 
+            self.refused("before")
+
             if self.chance("unexpected"):
                 retune = True
             word = slot | (0x80 if retune else 0) | (self.rng.randrange(256) << 8)
             busy = self.chance("busy")
             if busy:
                 self.idle()
-            self.records.append(f"H {word:04x} {int(busy)}")
+            self.records.append(f"H {word:04x} {int(busy)} 0")
             unexpected_before = reference.expected.count("U")
             reference.header(word, busy)
             if retune:
@@ -294,6 +330,7 @@ class Scenario:
                 mark_at = self.rng.randrange(540)
             rise_at = self.rng.randrange(540) if self.chance("rise_mid") else None
             rise_slot = slot if self.rng.random() < 0.7 else self.rng.choice(self.slots)
+            refused_at = self.refused_rng.randrange(540)
 
             result = None
             for position in range(length):
@@ -305,6 +342,8 @@ class Scenario:
                     self.records.append("X")
                     reference.mark_reset()
                     self.statistics["mark_resets"] += 1
+                if refused_at == position and length == model.BLOCK_WORDS:
+                    self.refused("mid")
                 self.records.append(f"W {words[position]:04x}")
                 result = reference.word(words[position]) or result
             if ending == "C":

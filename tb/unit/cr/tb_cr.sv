@@ -13,6 +13,7 @@ logic         rst_n = 1'b1;
 logic         report_rst_n = 1'b1;
 logic         smp_valid = 1'b0;
 logic         smp_start = 1'b0;
+logic         smp_refused = 1'b0;
 logic [15:0]  smp_data = 16'd0;
 wire          smp_ready;
 wire          in_we;
@@ -42,6 +43,7 @@ iboc_cr dut (
     .test_mode            (1'b0),
     .smp_valid            (smp_valid),
     .smp_start            (smp_start),
+    .smp_refused          (smp_refused),
     .smp_data             (smp_data),
     .smp_ready            (smp_ready),
     .in_we                (in_we),
@@ -142,13 +144,14 @@ always @(posedge clk) begin
 end
 
 // stimulus
-task automatic present(input logic start, input logic [15:0] data);
+task automatic present(input logic start, input logic refused, input logic [15:0] data);
     int gap;
     gap = (max_gap > 0) ? ($urandom % (max_gap + 1)) : 0;
     repeat (gap) @(posedge clk);
     #1;
     smp_valid = 1'b1;
     smp_start = start;
+    smp_refused = refused;
     smp_data = data;
     forever begin
         @(negedge clk);
@@ -158,6 +161,7 @@ task automatic present(input logic start, input logic [15:0] data);
     #1;
     smp_valid = 1'b0;
     smp_start = 1'bx;
+    smp_refused = 1'bx;
     smp_data = 16'hxxxx;
 endtask
 
@@ -199,6 +203,7 @@ initial begin
     int    stimulus_file;
     int    value;
     int    flag;
+    int    refused;
     int    count;
 
     if (!$value$plusargs("stimulus=%s", stimulus_name)) stimulus_name = "stimulus.txt";
@@ -230,16 +235,16 @@ initial begin
         record++;
         case (kind)
             "H": begin
-                void'($fscanf(stimulus_file, "%h %d", value, flag));
+                void'($fscanf(stimulus_file, "%h %d %d", value, flag, refused));
                 if (flag != 0) begin
                     force_busy = 1'b1;
                 end
-                present(1'b1, value[15:0]);
+                present(1'b1, refused[0], value[15:0]);
                 force_busy = 1'b0;
             end
             "W": begin
                 void'($fscanf(stimulus_file, "%h", value));
-                present(1'b0, value[15:0]);
+                present(1'b0, 1'b0, value[15:0]);
             end
             "R": begin
                 void'($fscanf(stimulus_file, "%d", value));
