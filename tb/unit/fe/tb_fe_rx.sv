@@ -204,8 +204,11 @@ initial begin
         if (kind == "R") begin
             void'($fscanf(stimulus_file, "%s", kind));
             resets++;
+            // The kind is copied as the fork starts, since the loop reads
+            // the next record into kind before the forked reset runs.
             fork
-                case (kind)
+                automatic string reset_kind = kind;
+                case (reset_kind)
                     "fe": soft_reset(1'b0, 1'b1);
                     "core": soft_reset(1'b1, 1'b0);
                     "both": soft_reset(1'b1, 1'b1);
