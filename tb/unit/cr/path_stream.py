@@ -22,6 +22,9 @@ class PathScenario:
 
     def __init__(self, seed, blocks, extras=True, resets=False):
         self.rng = random.Random(seed)
+        # Retune flags of refused headers and late resets draw from their
+        # own generator, so the other choices of a seed stay as they were.
+        self.extra_rng = random.Random(seed + 7919)
         self.resets = resets
         self.tagged = {}
         self.slot_enable = [True] * model.SLOTS
@@ -54,6 +57,8 @@ class PathScenario:
         if sob:
             if data & 0x7F < model.SLOTS and self.slot_enable[data & 0x7F]:
                 self.reference.header(data, False)
+            elif data & 0x80:
+                self.reference.refused_header(data)
             else:
                 # the rejected header still closes the open block
                 self.reference.open = None
@@ -70,14 +75,15 @@ class PathScenario:
             if self.extras:
                 kind = rng.choices(["normal", "range", "disabled", "short", "long"],
                                    [16, 1, 1, 1, 1])[0]
+            flag = 0x80 if self.extra_rng.random() < 0.5 else 0
             if kind == "range":
-                self.word(1, rng.randrange(120, 128))
+                self.word(1, rng.randrange(120, 128) | flag)
                 for _ in range(model.BLOCK_WORDS):
                     self.word(0, rng.randrange(65536))
                 continue
             if kind == "disabled":
                 slot = rng.choice([s for s in range(model.SLOTS) if not self.slot_enable[s]])
-                self.word(1, slot)
+                self.word(1, slot | flag)
                 for _ in range(model.BLOCK_WORDS):
                     self.word(0, rng.randrange(65536))
                 continue
@@ -102,8 +108,11 @@ class PathScenario:
             result = self.word(1, header)
             for value in words:
                 result = self.word(0, value) or result
-            if reset_at is not None:
-                self.records.insert(reset_at, f"R {reset_kind}")
+            if reset_at is not None and self.extra_rng.random() < 0.25:
+                # a few fe_clk cycles after the last word, as the block commits
+                self.records.append(f"R {reset_kind} {self.extra_rng.randrange(8)}")
+            elif reset_at is not None:
+                self.records.insert(reset_at, f"R {reset_kind} 0")
             if result is not None and result["report"] is not None:
                 self.stations[slot].apply_report(model.to_unsigned(result["report"], 16))
         for _ in range(300):
@@ -115,19 +124,29 @@ class PathScenario:
         with open(output_path) as handle:
             lines = [line.split() for line in handle if line.strip()]
         header = None
+        mark_held = False
         for fields in lines:
-            if fields[0] == "H":
+            if fields[0] == "H" and fields[2] == "1":
+                reference.refused_header(int(fields[1], 16))
+                header = None
+            elif fields[0] == "H":
                 header = int(fields[1], 16)
                 reference.header(header, False)
-            elif fields[0] == "C" and header is not None:
-                for value in self.tagged[header][:model.BLOCK_WORDS]:
-                    reference.word(value)
+            elif fields[0] == "M":
+                mark_held = True
+            elif fields[0] == "C":
+                if header is not None:
+                    for value in self.tagged[header][:model.BLOCK_WORDS]:
+                        reference.word(value)
+                    if mark_held:
+                        reference.outstanding[header & 0x7F] = None
                 header = None
+                mark_held = False
             elif fields[0] == "R":
-                header = None if fields[1] == "core" else header
                 if fields[1] == "core":
+                    header = None
                     reference.core_reset()
-                else:
+                elif fields[1] == "marks":
                     reference.mark_reset()
         return reference
 

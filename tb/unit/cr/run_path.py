@@ -47,7 +47,11 @@ def check_resets(scenario, output_path):
                      min(len(want), len(have)))
         return (f"stream line {index}: expected {want[index] if index < len(want) else '<end>'}, "
                 f"got {have[index] if index < len(have) else '<end>'}")
-    sent = [l.replace("P", "O", 1) for l in want if l[0] == "P"]
+    # reports that carrier recovery offered while the write end was live
+    with open(output_path) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    sent = [l.replace("P", "O", 1) for i, l in enumerate(lines)
+            if l[0] == "P" and (i + 1 == len(lines) or lines[i + 1] != "L")]
     position = 0
     for line in offsets:
         while position < len(sent) and sent[position] != line:
@@ -55,6 +59,22 @@ def check_resets(scenario, output_path):
         if position == len(sent):
             return f"offset report {line} was never sent by carrier recovery"
         position += 1
+    # A report whose slot stays marked outstanding must reach the pins,
+    # unless a later reset clears the mark.
+    mark_kept = True
+    commit_kept = True
+    for index, line in enumerate(lines):
+        if line == "M":
+            mark_kept = False
+        elif line[0] == "C":
+            commit_kept = mark_kept
+            mark_kept = True
+        elif line[0] == "P" and commit_kept:
+            rest = lines[index + 1:]
+            if rest[:1] == ["L"]:
+                return f"report {line[2:]} marked outstanding but dropped"
+            if "R marks" not in rest and line.replace("P", "O", 1) not in rest:
+                return f"report {line[2:]} marked outstanding but never sent"
     resets = sum(1 for r in scenario.records if r.startswith("R"))
     if len(offsets) < len(sent) - resets:
         return f"only {len(offsets)} of {len(sent)} reports reached the pins"

@@ -21,8 +21,14 @@ wire          core_rst_n;
 wire          fifo_rst_n;
 wire          fe_rst_n;
 wire          fe_fifo_rst_n;
+wire          regs_rst_n;
+wire          fe_pin_rst_n;
+wire          fe_soft_n;
+wire          report_rst_n;
+wire          report_live;
 wire          smp_valid;
 wire          smp_start;
+wire          smp_refused;
 wire  [15:0]  smp_data;
 wire          smp_ready;
 wire          in_we;
@@ -60,11 +66,15 @@ iboc_rst u_rst (
     .spi_csn       (1'b1),
     .core_reset    (core_reset),
     .fe_reset      (fe_reset),
-    .regs_rst_n    (),
+    .regs_rst_n    (regs_rst_n),
     .core_rst_n    (core_rst_n),
     .fifo_rst_n    (fifo_rst_n),
     .fe_rst_n      (fe_rst_n),
     .fe_fifo_rst_n (fe_fifo_rst_n),
+    .fe_pin_rst_n  (fe_pin_rst_n),
+    .fe_soft_n     (fe_soft_n),
+    .report_rst_n  (report_rst_n),
+    .report_live   (report_live),
     .spi_rst_n     (),
     .frame_rst_n   ()
 );
@@ -81,6 +91,7 @@ iboc_fe_rx u_fe_rx (
     .slot_en           (slot_en),
     .smp_valid         (smp_valid),
     .smp_start         (smp_start),
+    .smp_refused       (smp_refused),
     .smp_data          (smp_data),
     .smp_ready         (smp_ready),
     .evt_slot_range    (event_pulse[0]),
@@ -93,10 +104,11 @@ iboc_fe_rx u_fe_rx (
 iboc_cr u_cr (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .report_rst_n         (fifo_rst_n),
+    .report_rst_n         (report_rst_n),
     .test_mode            (1'b0),
     .smp_valid            (smp_valid),
     .smp_start            (smp_start),
+    .smp_refused          (smp_refused),
     .smp_data             (smp_data),
     .smp_ready            (smp_ready),
     .in_we                (in_we),
@@ -119,23 +131,27 @@ iboc_cr u_cr (
 );
 
 iboc_ofs_tx u_ofs_tx (
-    .clk           (clk),
-    .fifo_rst_n    (fifo_rst_n),
-    .rep_valid     (rep_valid),
-    .rep_slot      (rep_slot),
-    .rep_value     (rep_value),
-    .fe_clk        (fe_clk),
-    .fe_fifo_rst_n (fe_fifo_rst_n),
-    .ofs_data      (ofs_data),
-    .ofs_valid     (ofs_valid)
+    .clk          (clk),
+    .wr_rst_n     (regs_rst_n),
+    .wr_live      (report_live),
+    .rep_valid    (rep_valid),
+    .rep_slot     (rep_slot),
+    .rep_value    (rep_value),
+    .fe_clk       (fe_clk),
+    .fe_pin_rst_n (fe_pin_rst_n),
+    .fe_soft_n    (fe_soft_n),
+    .ofs_data     (ofs_data),
+    .ofs_valid    (ofs_valid)
 );
 
-// FFT stand-in
+// FFT stand-in, in the core domain like the FFT
 int hold [2] = '{0, 0};
 
 always @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-        if (in_commit && in_commit_buf == b[0]) begin
+        if (!core_rst_n) begin
+            hold[b] <= 0;
+        end else if (in_commit && in_commit_buf == b[0]) begin
             hold[b] <= FFT_HOLD;
         end else if (hold[b] > 0) begin
             hold[b] <= hold[b] - 1;
@@ -155,20 +171,27 @@ int          max_view = 0;
 int          last_word_cycle = 0;
 int          words_since_header = 0;
 int          max_commit_delay = 0;
+logic        marks_before = 1'b0;
 
 always @(posedge clk) begin
     core_cycle <= core_cycle + 1;
     if (in_we) buffer_memory[in_buf][in_addr] <= in_wdata;
     // random initial values last until the first clock edge applies the reset
     if (core_cycle >= 2) begin
+        // A commit sets its slot's report mark at the edge before in_commit,
+        // and the mark stays only if the marks' reset was high on both sides
+        // of it.
+        if (in_commit && !(marks_before && u_cr.report_rst_n)) $fdisplay(output_file, "M");
         if (in_commit) begin
             $fdisplay(output_file, "C %0d %0d %0d %0d", in_commit_buf, in_commit_slot, in_commit_fresh, in_commit_locked);
             for (int a = 0; a < 256; a++) $fdisplay(output_file, "D %08x", buffer_memory[in_commit_buf][a]);
             if (core_cycle - last_word_cycle > max_commit_delay) max_commit_delay = core_cycle - last_word_cycle;
         end
         if (rep_valid) $fdisplay(output_file, "P %0d %04x", rep_slot, rep_value);
+        // a report offered while the write end is not live is dropped
+        if (rep_valid && !report_live) $fdisplay(output_file, "L");
         // a commit and the next header can meet in one cycle; the commit is older
-        if (u_cr.header_pop) $fdisplay(output_file, "H %04x", smp_data);
+        if (u_cr.header_pop) $fdisplay(output_file, "H %04x %0d", smp_data, smp_refused);
         if (event_pulse[0]) $fdisplay(output_file, "E slot_range");
         if (event_pulse[1]) $fdisplay(output_file, "E slot_disabled");
         if (event_pulse[2]) $fdisplay(output_file, "E short_block");
@@ -177,6 +200,7 @@ always @(posedge clk) begin
         if (event_pulse[5]) $fdisplay(output_file, "U");
         if (event_pulse[6]) $fdisplay(output_file, "B");
     end
+    marks_before = u_cr.report_rst_n;
 end
 
 // reset order as carrier recovery sees it
@@ -185,6 +209,11 @@ always @(negedge core_rst_n) $fdisplay(output_file, "R core");
 always @(negedge fifo_rst_n) begin
     #0.01;
     if (core_rst_n) $fdisplay(output_file, "R fe");
+end
+
+always @(negedge u_cr.report_rst_n) begin
+    #0.02;
+    $fdisplay(output_file, "R marks");
 end
 
 
@@ -209,6 +238,7 @@ endtask
 // offset return decoding
 int          nibble_count = 0;
 logic [23:0] report_bits;
+logic        soft_seen = 1'b1;
 
 always @(posedge fe_clk) begin
     if (ofs_valid) begin
@@ -223,13 +253,17 @@ always @(posedge fe_clk) begin
             nibble_count = 0;
         end
     end else if (nibble_count != 0) begin
-        if (fe_fifo_rst_n) begin
+        // only rst_n, or the edge after one that saw fe_soft_n low, cuts a report
+        if (fe_pin_rst_n && soft_seen) begin
             $display("ERROR: report cut after %0d nibbles", nibble_count);
             errors++;
         end
         nibble_count = 0;
     end
+    soft_seen = fe_soft_n;
 end
+
+always @(negedge fe_pin_rst_n) nibble_count = 0;
 
 function automatic int gray_to_binary(input int gray);
     int value;
@@ -251,6 +285,7 @@ initial begin
     int    stimulus_file;
     int    sob;
     int    data;
+    int    delay;
     int    period_ps;
     int    phase_ps;
 
@@ -274,14 +309,21 @@ initial begin
     forever begin
         if ($fscanf(stimulus_file, "%s", kind) != 1 || kind == "Q") break;
         if (kind == "R") begin
-            void'($fscanf(stimulus_file, "%s", kind));
+            void'($fscanf(stimulus_file, "%s %d", kind, delay));
+            // Kind and delay are copied as the fork starts, since the loop
+            // reads the next record before the forked reset runs.
             fork
-                case (kind)
-                    "fe": soft_reset(1'b0, 1'b1);
-                    "core": soft_reset(1'b1, 1'b0);
-                    "both": soft_reset(1'b1, 1'b1);
-                    default: chip_reset();
-                endcase
+                automatic string reset_kind = kind;
+                automatic int reset_delay = delay;
+                begin
+                    repeat (reset_delay) @(posedge fe_clk);
+                    case (reset_kind)
+                        "fe": soft_reset(1'b0, 1'b1);
+                        "core": soft_reset(1'b1, 1'b0);
+                        "both": soft_reset(1'b1, 1'b1);
+                        default: chip_reset();
+                    endcase
+                end
             join_none
             continue;
         end

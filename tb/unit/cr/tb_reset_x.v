@@ -13,8 +13,14 @@ wire         core_rst_n;
 wire         fifo_rst_n;
 wire         fe_rst_n;
 wire         fe_fifo_rst_n;
+wire         regs_rst_n;
+wire         fe_pin_rst_n;
+wire         fe_soft_n;
+wire         report_rst_n;
+wire         report_live;
 wire         smp_valid;
 wire         smp_start;
+wire         smp_refused;
 wire [15:0]  smp_data;
 wire         smp_ready;
 wire [6:0]   event_pulse;
@@ -47,11 +53,15 @@ iboc_rst u_rst (
     .spi_csn       (1'b1),
     .core_reset    (1'b0),
     .fe_reset      (1'b0),
-    .regs_rst_n    (),
+    .regs_rst_n    (regs_rst_n),
     .core_rst_n    (core_rst_n),
     .fifo_rst_n    (fifo_rst_n),
     .fe_rst_n      (fe_rst_n),
     .fe_fifo_rst_n (fe_fifo_rst_n),
+    .fe_pin_rst_n  (fe_pin_rst_n),
+    .fe_soft_n     (fe_soft_n),
+    .report_rst_n  (report_rst_n),
+    .report_live   (report_live),
     .spi_rst_n     (),
     .frame_rst_n   ()
 );
@@ -69,6 +79,7 @@ iboc_fe_rx u_fe_rx (
     .slot_en           ({120{1'b1}}),
     .smp_valid         (smp_valid),
     .smp_start         (smp_start),
+    .smp_refused       (smp_refused),
     .smp_data          (smp_data),
     .smp_ready         (smp_ready),
     .evt_slot_range    (event_pulse[0]),
@@ -81,10 +92,11 @@ iboc_fe_rx u_fe_rx (
 iboc_cr u_cr (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
-    .report_rst_n          (fifo_rst_n),
+    .report_rst_n          (report_rst_n),
     .test_mode             (1'b0),
     .smp_valid             (smp_valid),
     .smp_start             (smp_start),
+    .smp_refused           (smp_refused),
     .smp_data              (smp_data),
     .smp_ready             (smp_ready),
     .in_we                 (in_we),
@@ -107,15 +119,17 @@ iboc_cr u_cr (
 );
 
 iboc_ofs_tx u_ofs_tx (
-    .clk           (clk),
-    .fifo_rst_n    (fifo_rst_n),
-    .rep_valid     (rep_valid),
-    .rep_slot      (rep_slot),
-    .rep_value     (rep_value),
-    .fe_clk        (fe_clk),
-    .fe_fifo_rst_n (fe_fifo_rst_n),
-    .ofs_data      (ofs_data),
-    .ofs_valid     (ofs_valid)
+    .clk          (clk),
+    .wr_rst_n     (regs_rst_n),
+    .wr_live      (report_live),
+    .rep_valid    (rep_valid),
+    .rep_slot     (rep_slot),
+    .rep_value    (rep_value),
+    .fe_clk       (fe_clk),
+    .fe_pin_rst_n (fe_pin_rst_n),
+    .fe_soft_n    (fe_soft_n),
+    .ofs_data     (ofs_data),
+    .ofs_valid    (ofs_valid)
 );
 
 task check;
@@ -137,6 +151,7 @@ initial begin
     #400;
     check("smp_valid", smp_valid);
     check("smp_start", smp_start);
+    check("smp_refused", smp_refused);
     check("smp_ready", smp_ready);
     check("event pulses", ^event_pulse);
     check("in_we", in_we);
@@ -145,6 +160,8 @@ initial begin
     check("rep_valid", rep_valid);
     check("ofs_valid", ofs_valid);
     check("ofs_data", ^ofs_data);
+    check("report_live", report_live);
+    check("report_rst_n", report_rst_n);
     $display("tb_reset_x: %0d errors", errors);
     if (errors != 0) $display("FAIL");
     $finish;
