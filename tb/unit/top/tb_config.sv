@@ -6,8 +6,9 @@
 
 module tb_config;
 
-    localparam real CORE_HALF = 5.5555;
-    localparam real SCK_HALF  = 50.0;
+    localparam real CORE_HALF  = 5.5555;
+    localparam real SCK_HALF   = 50.0;
+    localparam real READY_WAIT = 14.0 * CORE_HALF;
 
     reg          clk_core;
     reg          fe_clk;
@@ -73,6 +74,10 @@ module tb_config;
         .fifo_rst_n    (fifo_rst_n),
         .fe_rst_n      (fe_rst_n),
         .fe_fifo_rst_n (fe_fifo_rst_n),
+        .fe_pin_rst_n  (),
+        .fe_soft_n     (),
+        .report_rst_n  (),
+        .report_live   (),
         .spi_rst_n     (spi_rst_n),
         .frame_rst_n   (frame_rst_n)
     );
@@ -83,6 +88,7 @@ module tb_config;
         .sck         (spi_sck),
         .sck_rst_n   (spi_rst_n),
         .frame_rst_n (frame_rst_n),
+        .spi_csn     (spi_csn),
         .spi_mosi    (spi_mosi),
         .spi_miso    (spi_miso),
         .reg_write   (reg_write),
@@ -198,11 +204,14 @@ module tb_config;
         end
     endtask
 
+    // A frame is served once spi_csn has stayed high for 7 clk_core periods
+    // after rst_n rises.
     task reset_chip;
         begin
             rst_n = 1'b0;
             #200.0;
             rst_n = 1'b1;
+            #(READY_WAIT);
         end
     endtask
 
@@ -246,16 +255,27 @@ module tb_config;
         rst_n = 1'b1;
         #3.0;
 
-        // first frame after rst_n is a read
-        reset_chip;
-        spi_read(7'h00, read_value);
-        check(read_value == 16'h1B0C, "ID in the first frame after rst_n");
-
-        // first frame after rst_n is a write, spi_csn falling at once
+        // A frame that starts at once after rst_n is refused: a read
+        // returns 0, a write changes nothing.
+        rst_n = 1'b0;
+        #200.0;
+        rst_n = 1'b1;
+        spi_frame(1'b1, 7'h00, 16'h0000, 32, 1'b0, read_value, miso_clean);
+        check(read_value == 16'h0000 && miso_clean, "read refused at once after rst_n");
         rst_n = 1'b0;
         #200.0;
         rst_n = 1'b1;
         #0.5;
+        spi_write(7'h03, 16'h007F);
+        check(u_regs.irq_mask == 7'h00, "write refused at once after rst_n");
+        spi_read(7'h03, read_value);
+        check(read_value == 16'h0000, "IRQ_MASK unchanged by the refused write");
+
+        // first frame once the port is ready, a read and then a write
+        reset_chip;
+        spi_read(7'h00, read_value);
+        check(read_value == 16'h1B0C, "ID in the first frame after rst_n");
+        reset_chip;
         fork
             spi_write(7'h03, 16'h007F);
             begin
