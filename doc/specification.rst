@@ -541,8 +541,10 @@ ahead of the pins changes between edges. The FIFO's ``clk_core`` end is not
 reset by the pulses. From the pulse on it drops reports, and the report
 marks stay clear, until ``fe_soft_n``, synchronized back into ``clk_core``
 by ``u_rst.u_sync_soft_back``, has read low and then high, so no report is
-marked outstanding and then emptied. The interface description gives the
-edges in section 4. After any reset the front-end receive drops words until the next
+marked outstanding and then emptied. ``fe_clk`` must run while a pulse runs,
+as the front end's own reset also needs it. A pulse during which ``fe_clk``
+stops throughout leaves reports dropped until the next soft reset or
+``rst_n``. The interface description gives the edges in section 4. After any reset the front-end receive drops words until the next
 header, and carrier recovery discards an unfinished block and ignores words
 until a header, so the two sides of the sample FIFO never disagree about
 framing.

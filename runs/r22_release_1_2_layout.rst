@@ -1,0 +1,115 @@
+=====================================================================
+Run 29: release 1.2, refused-header order and offset soft clear
+=====================================================================
+
+1 The faults
+============
+
+Release 1.2 as laid out in run 28 (``231620f``) broke two rules at RTL, at
+``FFT_MULTS`` = 2 and 4 alike, with legal inputs and the clocks at their
+rated periods.
+
+* ``iboc_fe_rx`` took a refused header at once, since a word that is not
+  forwarded never waits for the output register, and passed its retune flag
+  beside the stream (``refused_retune``). Carrier recovery cleared the slot's
+  mark in the next cycle, while the last words of the block ahead were still
+  on their way. When that block committed, ``report_send`` found no mark and
+  sent a second report, which the board then applied on top of the first.
+  A retune header of a disabled slot directly behind the slot's block was
+  enough.
+* ``nibbles_left`` and the read end of the report FIFO in ``iboc_ofs_tx``
+  took ``fe_fifo_rst_n``, which both soft pulses assert asynchronously to
+  ``fe_clk``. Run 28 had moved the asynchronous clear off the pin registers
+  ``data_q`` and ``valid_q``, but not off the registers that feed them, so
+  their D inputs could still change just ahead of the ``fe_clk`` edge that
+  captures them. The sample FIFO's ``fe_clk`` storage had the same pattern:
+  it samples the write pointer and full flag, which the soft pulses clear,
+  and had no reset of its own.
+
+2 The mends
+===========
+
+* ``iboc_fe_rx`` forwards a refused header with the retune flag through the
+  output register, marked ``smp_refused``. Carrier recovery takes it like
+  any header, so only once the block ahead has committed, clears the slot's
+  mark and goes back to ``IDLE``. It starts no block and sets neither
+  ``RETUNE_UNEXPECTED`` nor ``BUSY_DROP``. The side signals
+  ``refused_retune`` and ``refused_slot`` are gone.
+* ``iboc_ofs_tx``: the report FIFO's read end, the nibble counter and the
+  pin registers take only the chip reset asynchronously
+  (``fe_pin_rst_n``). The soft pulses reach them as ``fe_soft_n`` at
+  ``fe_clk`` edges, which flushes the read end to the synchronized write
+  pointer and clears the counter and the pins. The ``clk_core`` end is no
+  longer reset by the pulses.
+* ``iboc_rst``: because the read end now leaves its clear later than the
+  pulse ends, the write end and the slots' report marks must wait for it.
+  ``report_live`` and ``report_rst_n`` fall with either pulse and rise only
+  once ``fe_soft_n``, synchronized back into ``clk_core`` by the new
+  ``u_sync_soft_back``, has read low and then high. Reports are dropped
+  while ``report_live`` is low and the marks stay clear, so no report can be
+  marked outstanding and then flushed.
+* ``iboc_async_fifo`` has a parameter ``CLEAR_STORAGE``, set for the sample
+  FIFO, whose storage is then cleared with its write side, and an input
+  ``rd_flush`` for the report FIFO.
+
+The specification (sections 2.3, 6.2 and 6.4), the interface description
+(section 4) and the design review (R4) follow the new rules. The cut
+report's pins now fall at the ``fe_clk`` edge that first samples
+``fe_soft_n`` low, the third after the ``clk_core`` edge that follows the
+pulse's rise.
+
+3 Bench
+=======
+
+Two framing cases were added to the chip bench and run inside
+``+case=cutoff +framing=all`` as well.
+
+* ``refusedorder`` sends the retune block B3 of a disabled slot directly
+  behind, and then one idle ``fe_clk`` cycle behind, the slot's block B2
+  while B1's report is outstanding, and allows no second report.
+* ``offsetphase`` stretches one ``clk_core`` low phase before each block
+  so that the edge raising the pulse moves in steps of at most 47 ps, from
+  0.507 ns before to 0.292 ns after the ``fe_clk`` edge that launches the
+  sixth nibble, for ``FE_RESET`` and ``CORE_RESET`` (18 trials each, 4 of
+  them within 200 ps of the edge). A probe that ``tb/tb.mk`` binds into the
+  RTL watches ``nibbles_left``, ``shift`` and ``fe_soft_n`` at every rising
+  ``fe_clk`` edge and fails on any change in the 200 ps before an edge that
+  the edge did not cause. Sign-off's own bench builds leave the probe out,
+  so there the case checks the pins only.
+
+Both were run on the old RTL (``231620f`` with the new bench) and on the
+new RTL (``5eb930a``), with ``+verilator+seed+1`` at 11.111 ns:
+
+================== ============================================ ===========
+Run                231620f                                      5eb930a
+================== ============================================ ===========
+``refusedorder``   FAIL                                         PASS
+``offsetphase``    FAIL                                         PASS
+``framing=all``    FAIL, at ``refusedorder``                    PASS
+other 16 runs      (not run)                                    PASS
+================== ============================================ ===========
+
+The failures on the old RTL read::
+
+    BENCH FAIL refusedorder, B3 directly behind B2: report 600163 (r = 355)
+      taken at 102928.071 ns, 600 ns after B2's 540th word; B1's report was
+      still outstanding when B2 committed
+    offsetphase: register monitor on 22313 rising fe_clk edges, 8 input moves
+      within 0.200 ns before one; 22 reports cut at the first edge after the pulse
+    BENCH FAIL offsetphase: u_ofs_tx.nibbles_left moved to 0 at 222607.893 ns,
+      0.178 ns before the rising fe_clk edge at 222608.071 ns, not at an fe_clk edge
+
+With one idle cycle between B2 and B3 the old RTL passed, as expected. The
+station used gives ``r`` = 355 where the fault was first seen with 366.
+On the new RTL ``offsetphase`` sees 37 reports leave whole and none cut,
+since the pins now clear two ``fe_clk`` edges later than the pulse edges
+swept, and ``offsetcut`` still finds every cut length from 0 to 6 nibbles.
+
+The unit benches of ``tb/unit`` (``fe``, ``cr`` and ``top``) were brought to
+the new ports and rules, and all of them pass (``make fe-test``, ``make
+cr-test``, ``tb/unit/top/run.sh``). Two of them had failed before the
+change for older reasons: ``tb_ofs_tx`` never connected the pins' resets
+added in run 28, and ``tb_config`` predated the SPI readiness rule. The
+mid-block resets of ``tb_fe_rx`` and ``tb_path`` were all chip resets,
+because the forked process read its reset kind after the loop had moved
+on; they now apply the soft resets they name.
