@@ -3055,12 +3055,223 @@ module iboc_tb;
   endtask
 
   // ==========================================================================
+  // Report marks after a front-end soft reset
+  // ==========================================================================
+
+  localparam logic [6:0] MARK_SLOT = 7'd52;
+
+  // Pulse aims in clk_core edges after the fe_clk edge that takes the
+  // block's last word, 1 for the first. The first aims lose that word in the
+  // sample FIFO, and the later ones let the block commit while the pulse
+  // runs.
+  localparam int MARK_AIM_FIRST    = 6;
+  localparam int MARK_AIM_LAST     = 18;
+  localparam int MARK_QUIET_BLOCKS = 2;
+
+  int mark_committed = 0;
+  int mark_lost      = 0;
+  int mark_kept      = 0;
+
+  // Blocks until one locks and reports, then the delay from that block's
+  // last word to its job's first byte.
+  task automatic mark_first_report();
+    int done = reports_done;
+    for (int block = 0; block < 4 && reports_done == done && !failed; block++) begin
+      carrier_block({1'b0, MARK_SLOT});
+      mark_committed++;
+      idle_cycles(REPORT_WAIT);
+    end
+    if (reports_done == done) begin
+      fail($sformatf("reportmark: slot %0d gave no report in 4 blocks at %0.1f Hz", MARK_SLOT, station_hz));
+      return;
+    end
+    wait (jobs_started == mark_committed || failed);
+    job_delay = first_byte_time - block_end_edge;
+    $display("%0.3f ns: reportmark, report %06h, job's first byte %0.3f ns after the block's last word",
+             $realtime, report_log[$], job_delay);
+  endtask
+
+  task automatic mark_next_report(input string step, input int done, input int cut);
+    if (reports_done == done)
+      fail($sformatf("reportmark: slot %0d sent no report from the block after %s; the reset left the slot marked with a report outstanding",
+                     MARK_SLOT, step));
+    else if (reports_done > done + 1 || reports_cut != cut)
+      fail($sformatf("reportmark: %0d whole and %0d cut reports from the block after %s", reports_done - done,
+                     reports_cut - cut, step));
+    else if (report_log[$][23:16] != {1'b0, MARK_SLOT})
+      fail($sformatf("reportmark: report of slot %02h after %s, expected %02h", report_log[$][23:16], step,
+                     MARK_SLOT));
+  endtask
+
+  // Block B under a front-end soft reset aimed at the given clk_core edge
+  // after its last word, then a block with no reset. The pulse clears the
+  // slot's mark and B, committed or not, must leave none, so the second
+  // block reports. B has committed if its job leaves before the second
+  // block's job is due.
+  task automatic mark_trial(input int aim);
+    longint period_ps = picoseconds(core_period);
+    longint pulse_ps  = 0;
+    int     done;
+    int     cut;
+    int     writes;
+    int     jobs_before;
+    int     block_nibbles = 0;
+    bit     committed     = 1'b0;
+    real    block_end;
+    string  fate;
+    string  step;
+
+    // no outstanding report
+    write_register(ADDRESS_CONTROL, CONTROL_FE_RESET, 32);
+    #(SETTLE_NS);
+
+    done        = reports_done;
+    cut         = reports_cut;
+    writes      = sweep_writes;
+    jobs_before = mark_committed;
+    // The register file raises the pulse at the clk_core edge ahead of the
+    // one that write_cycles() counts from the frame start.
+    fork
+      begin
+        bit     sb_rose;
+        longint base_ps;
+        longint end_ps;
+        @(block_header_sent);
+        @(posedge clk_core);
+        base_ps  = picoseconds($realtime);
+        end_ps   = picoseconds(block_end_edge);
+        pulse_ps = base_ps + ((end_ps - base_ps) / period_ps + longint'(aim)) * period_ps;
+        control_write_at(real'(pulse_ps - longint'(write_cycles() - 1) * period_ps - period_ps / 2) / 1000.0,
+                         CONTROL_FE_RESET, sb_rose);
+      end
+    join_none
+    carrier_block({1'b0, MARK_SLOT});
+    block_end = block_end_edge;
+    wait (sweep_writes != writes || failed);
+    idle_cycles(REPORT_WAIT);
+    if (offset_probe && picoseconds(pulse_rise_time) != pulse_ps)
+      fail($sformatf("reportmark: the pulse rose at %0.3f ns, where the sweep placed it at %0.3f ns",
+                     pulse_rise_time, real'(pulse_ps) / 1000.0));
+    if (failed)
+      return;
+    if (reports_done + reports_cut > done + cut + 1) begin
+      fail($sformatf("reportmark: %0d reports from one block", reports_done + reports_cut - done - cut));
+      return;
+    end
+    if (reports_done != done)
+      block_nibbles = 6;
+    else if (reports_cut != cut)
+      block_nibbles = report_cut_nibbles;
+    done = reports_done;
+    cut  = reports_cut;
+
+    fork
+      begin
+        #(block_end + job_delay + SETTLE_NS - $realtime);
+        committed = (jobs_started > jobs_before);
+        if (jobs_started > jobs_before + 1)
+          fail($sformatf("reportmark: %0d jobs from one block", jobs_started - jobs_before));
+      end
+      carrier_block({1'b0, MARK_SLOT});
+    join
+    idle_cycles(REPORT_WAIT);
+    if (failed)
+      return;
+    mark_committed += 1 + int'(committed);
+
+    if (!committed)
+      fate = "lost";
+    else if (block_nibbles == 0)
+      fate = "committed, no report";
+    else
+      fate = $sformatf("committed, %0d report nibbles", block_nibbles);
+    step = $sformatf("a front-end soft reset at clk_core edge %0d after the last word of a block (%s)", aim, fate);
+    $display("%0.3f ns: reportmark, FE_RESET pulse at clk_core edge %0d after the block's last word (%0.2f cycles): block %s; next block's reports %0d",
+             $realtime, aim, cycles_of(real'(pulse_ps) / 1000.0 - block_end), fate, reports_done - done);
+    if (!committed && block_nibbles != 0)
+      fail($sformatf("reportmark: a block lost to a front-end soft reset at clk_core edge %0d after its last word sent %0d report nibbles",
+                     aim, block_nibbles));
+    else
+      mark_next_report(step, done, cut);
+    if (committed)
+      mark_kept++;
+    else
+      mark_lost++;
+  endtask
+
+  // A pulse with fe_clk stopped throughout never empties the report FIFO's
+  // read end, so reports stay dropped until the next soft reset.
+  task automatic mark_stopped_clock();
+    int done = reports_done;
+    int cut  = reports_cut;
+    fe_running = 1'b0;
+    #(2.0 * FE_PERIOD);
+    write_register(ADDRESS_CONTROL, CONTROL_FE_RESET, 32);
+    expect_register(ADDRESS_CONTROL, 16'hffff, 16'h0001, "reportmark, CONTROL after FE_RESET with fe_clk stopped");
+    fe_running = 1'b1;
+    #(SETTLE_NS);
+    for (int block = 1; block <= MARK_QUIET_BLOCKS && !failed; block++) begin
+      carrier_block({1'b0, MARK_SLOT});
+      mark_committed++;
+      idle_cycles(REPORT_WAIT);
+      if (reports_done != done)
+        fail($sformatf("reportmark: report %06h taken at %0.3f ns after block %0d of %0d behind a front-end soft reset whose pulse ran with fe_clk stopped; reports stay dropped until the next soft reset",
+                       report_log[$], report_times[$], block, MARK_QUIET_BLOCKS));
+      else if (reports_cut != cut)
+        fail($sformatf("reportmark: %0d report nibbles after block %0d of %0d behind a front-end soft reset whose pulse ran with fe_clk stopped; reports stay dropped until the next soft reset",
+                       report_cut_nibbles, block, MARK_QUIET_BLOCKS));
+    end
+    if (failed)
+      return;
+    $display("%0.3f ns: reportmark, FE_RESET with fe_clk stopped, then %0d locked blocks and no report", $realtime,
+             MARK_QUIET_BLOCKS);
+
+    write_register(ADDRESS_CONTROL, CONTROL_FE_RESET, 32);
+    #(SETTLE_NS);
+    carrier_block({1'b0, MARK_SLOT});
+    mark_committed++;
+    idle_cycles(REPORT_WAIT);
+    mark_next_report("the next front-end soft reset with fe_clk running", done, cut);
+  endtask
+
+  task automatic report_marks();
+    real deadline;
+    framing_slot = MARK_SLOT;
+    cuts_allowed = 1'b1;
+    station_hz   = OFFSET_STATION_HZ;
+    enable_slot(framing_slot);
+    mark_first_report();
+    for (int aim = MARK_AIM_FIRST; aim <= MARK_AIM_LAST && !failed; aim++)
+      mark_trial(aim);
+    if (!failed)
+      mark_stopped_clock();
+    if (failed)
+      return;
+
+    // every committed block's job, whole
+    deadline = $realtime + JOB_WAIT_NS;
+    while ((jobs_whole < mark_committed || job_open) && $realtime < deadline && !failed)
+      idle_cycles(1);
+    if (failed)
+      return;
+    if (jobs_whole != mark_committed || jobs_cut != 0)
+      fail($sformatf("reportmark: %0d whole and %0d cut jobs for %0d committed blocks", jobs_whole, jobs_cut,
+                     mark_committed));
+    else if (mark_lost == 0 || mark_kept == 0)
+      fail($sformatf("reportmark: the aims did not span the last word's entry into carrier recovery (%0d blocks lost, %0d committed)",
+                     mark_lost, mark_kept));
+    else
+      $display("reportmark: %0d blocks lost and %0d committed under the pulse, each followed by a report; %0d jobs",
+               mark_lost, mark_kept, jobs_whole);
+  endtask
+
+  // ==========================================================================
   // Cases without vectors
   // ==========================================================================
 
   function automatic bit framing_case(input string name);
     return name == "softbitcut" || name == "jobcount" || name == "offsetcut" || name == "retunerefused"
-        || name == "refusedorder" || name == "offsetphase";
+        || name == "refusedorder" || name == "offsetphase" || name == "reportmark";
   endfunction
 
   task automatic run_framing_case(input string name);
@@ -3072,6 +3283,7 @@ module iboc_tb;
       "retunerefused": retune_refused();
       "refusedorder":  refused_order();
       "offsetphase":   sweep_offset_phase();
+      "reportmark":    report_marks();
       default:         fail($sformatf("no case %s", name));
     endcase
   endtask
@@ -3097,6 +3309,7 @@ module iboc_tb;
       framing_queue.push_back("retunerefused");
       framing_queue.push_back("refusedorder");
       framing_queue.push_back("offsetphase");
+      framing_queue.push_back("reportmark");
       return;
     end
     for (int index = 0; index <= framing_list.len(); index++) begin
@@ -3142,6 +3355,9 @@ module iboc_tb;
     phase_trials       = 0;
     phase_pin_faults   = 0;
     phase_pin_fault    = "";
+    mark_committed     = 0;
+    mark_lost          = 0;
+    mark_kept          = 0;
     cuts_allowed       = 1'b0;
     framing_slot       = 7'd0;
     station_hz         = 0.0;
