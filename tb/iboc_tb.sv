@@ -719,6 +719,7 @@ module iboc_tb;
   int          job_cut_bytes   = 0;
   real         first_byte_time = 0.0;
   logic [7:0]  symbol_counts   [$];
+  real         job_times       [$];
   logic [23:0] report_log      [$];
   real         report_times    [$];
   int          report_cut_nibbles = 0;
@@ -750,6 +751,7 @@ module iboc_tb;
       job_byte = 0;
       jobs_started++;
       first_byte_time = now;
+      job_times.push_back(now);
       if (sb_data_seen !== {1'b0, framing_slot})
         fail($sformatf("job at %0.3f ns starts with %02h, expected slot %02h", now, sb_data_seen, framing_slot));
     end
@@ -2492,6 +2494,66 @@ module iboc_tb;
                      expected));
   endtask
 
+  // Slot 101 is never enabled, so it never has a report outstanding.
+  localparam logic [6:0]  QUIET_SLOT     = 7'd101;
+  localparam logic [15:0] QUIET_RETUNE   = {8'h00, 1'b1, QUIET_SLOT};
+  localparam logic [15:0] RANGE_RETUNE   = 16'h00f8;
+  localparam logic [15:0] TOP_RETUNE     = 16'h00ff;
+  localparam int          REFUSED_WORDS  = 8;
+  localparam int          CUT_WORDS      = 100;
+
+  // a header and the words after it, which the chip discards
+  task automatic discarded_words(input logic [15:0] header, input int words);
+    fe_cycle(1'b1, 1'b1, header);
+    repeat (words)
+      fe_cycle(1'b1, 1'b0, 16'h0155);
+  endtask
+
+  task automatic refused_status(input logic [15:0] expected, input string step);
+    idle_cycles(REPORT_WAIT);
+    expect_register(ADDRESS_STATUS, 16'h007f, expected, $sformatf("retunerefused, STATUS after %s", step));
+    write_register(ADDRESS_STATUS, 16'h007f, 32);
+  endtask
+
+  // A refused header sets only SLOT_RANGE or SLOT_DISABLED, whatever its
+  // flag, so none of these may set RETUNE_UNEXPECTED. Each one directly
+  // follows a block of the case's slot, whole or cut short, and directly
+  // precedes another, and every whole block must give its job.
+  task automatic refused_flags_quiet(inout int accepted);
+    carrier_words({1'b0, RETUNE_SLOT});
+    accepted++;
+    discarded_words(QUIET_RETUNE, REFUSED_WORDS);
+    carrier_block({1'b0, RETUNE_SLOT});
+    accepted++;
+    refused_status(16'h0002, "a flagged header of disabled slot 101, with no report outstanding, between two blocks");
+    if (failed)
+      return;
+
+    carrier_words({1'b0, RETUNE_SLOT});
+    accepted++;
+    discarded_words(RANGE_RETUNE, REFUSED_WORDS);
+    carrier_block({1'b0, RETUNE_SLOT});
+    accepted++;
+    refused_status(16'h0001, "header 00f8 (slot 120, flagged) between two blocks");
+    if (failed)
+      return;
+
+    // The cut blocks write no state, so the station does not move on.
+    discarded_words({9'h000, RETUNE_SLOT}, CUT_WORDS);
+    discarded_words(QUIET_RETUNE, REFUSED_WORDS);
+    carrier_block({1'b0, RETUNE_SLOT});
+    accepted++;
+    refused_status(16'h0006, "a flagged header of disabled slot 101 that cuts a block short");
+    if (failed)
+      return;
+
+    discarded_words({9'h000, RETUNE_SLOT}, CUT_WORDS);
+    discarded_words(TOP_RETUNE, REFUSED_WORDS);
+    carrier_block({1'b0, RETUNE_SLOT});
+    accepted++;
+    refused_status(16'h0005, "header 00ff (slot 127, flagged) that cuts a block short");
+  endtask
+
   task automatic retune_refused();
     logic [15:0] value;
     int          done;
@@ -2568,6 +2630,10 @@ module iboc_tb;
     accepted++;
     idle_cycles(REPORT_WAIT);
     expect_register(ADDRESS_STATUS, 16'h007f, 16'h0000, "retunerefused, STATUS after the flagged block that applies the new report");
+    if (!failed)
+      refused_flags_quiet(accepted);
+    if (failed)
+      return;
 
     // Every accepted block gives a whole job, and enabling the slot again
     // made it fresh, so its symbol count starts again at 0.
@@ -3055,12 +3121,309 @@ module iboc_tb;
   endtask
 
   // ==========================================================================
+  // Soft resets at every sample FIFO pointer
+  // ==========================================================================
+
+  localparam logic [6:0]  POINTER_SLOT     = 7'd41;
+  localparam logic [6:0]  ADDRESS_SLOT_EN2 = ADDRESS_SLOT_EN0 + 7'd2;
+  localparam logic [15:0] SLOT_EN2_POINTER = 16'h0200;
+
+  // CONTROL values with REPORT_EN off, so that no report meets a pulse
+  localparam logic [15:0] POINTER_FE_RESET   = 16'h0200;
+  localparam logic [15:0] POINTER_CORE_RESET = 16'h0100;
+
+  // The eight-word FIFO counts its words in 4-bit pointers, and a whole
+  // block moves the write pointer by 541 mod 16.
+  localparam int FIFO_POINTERS = 16;
+  localparam int BLOCK_POINTER = 13;
+  localparam int PULSE_CYCLES  = 16;
+
+  // Each pulse is placed to end at least this far, and less than one
+  // clk_core period more, ahead of a rising fe_clk edge, so that every
+  // trial meets the same fe_clk phase.
+  localparam real POINTER_LEAD = 15.0;
+
+  // Header edges count the rising fe_clk edges after the pulse ends, from
+  // 1. With the pointer at 0 the headers go to every edge up to the first
+  // at which the specification requires the port to take them. The other
+  // pointers take the earliest edge that gave a job there, and after a
+  // front-end reset the next edge as well. A core reset trial waits for
+  // the last job to leave, so it takes one edge only.
+  localparam int POINTER_PROBE_EDGES = 8;
+  localparam int POINTER_FE_EDGES    = 2;
+  localparam int POINTER_CORE_EDGES  = 1;
+
+  // A header at the last edge before the port takes words is lost, and the
+  // block's header then follows at each of these edges from the first one
+  // that gave a job.
+  localparam int POINTER_PAIR_EDGES = 3;
+
+  // a job belongs to the block whose predicted first byte lies this close
+  localparam real POINTER_JOB_WINDOW = 2000.0;
+
+  int          pointer_kind  [$];
+  int          pointer_value [$];
+  int          pointer_edge  [$];
+  int          pointer_early [$];
+  real         pointer_end   [$];
+  bit          pointer_bound [$];
+  int          pointer_jobs  [$];
+  logic [7:0]  pointer_count [$];
+  int          pointer_taken     = 0;
+  real         pointer_job_delay = 0.0;
+
+  function automatic string pointer_name(input int kind);
+    if (kind == 0)
+      return "front-end reset";
+    return "core reset";
+  endfunction
+
+  function automatic string pointer_trial_name(input int trial);
+    string early = "";
+    if (pointer_early[trial] != 0)
+      early = $sformatf(", after a header at edge %0d", pointer_early[trial]);
+    return $sformatf("%s with the FIFO pointer at %0d, header at fe_clk edge %0d after the pulse%s",
+                     pointer_name(pointer_kind[trial]), pointer_value[trial], pointer_edge[trial], early);
+  endfunction
+
+  function automatic real next_fe_edge(input real time_ns);
+    return fe_rise_time + FE_PERIOD * $ceil((time_ns - fe_rise_time) / FE_PERIOD);
+  endfunction
+
+  // Words of an open block move the write pointer from one value to another.
+  task automatic pointer_words(input int from, input int to);
+    int words = (to - from + FIFO_POINTERS) % FIFO_POINTERS;
+    if (words == 0)
+      return;
+    discarded_words({9'h000, POINTER_SLOT}, words - 1);
+    idle_cycles(1);
+  endtask
+
+  // A core reset would cut a job on sb_data, so the job of the last block
+  // leaves first.
+  task automatic pointer_jobs_out();
+    real due = block_end_edge + pointer_job_delay + 1000.0;
+    if (due > $realtime)
+      #(due - $realtime);
+    wait (!job_open || failed);
+  endtask
+
+  // One soft reset with the bus idle and the write pointer at the given
+  // value, and the next block's header taken at the given edge, after a
+  // lone header at the early edge unless that is 0.
+  task automatic pointer_trial(input int kind, input int pointer, input int edge_index, input int early_edge);
+    logic [15:0] control;
+    real   base;
+    real   finish;
+    real   lead;
+    real   header_edge;
+    real   latest;
+    real   required;
+    int    writes = sweep_writes;
+    int    trial  = pointer_kind.size();
+    bit    placed = 1'b0;
+    control = (kind == 0) ? POINTER_FE_RESET : POINTER_CORE_RESET;
+    if (kind == 1)
+      pointer_jobs_out();
+
+    @(posedge clk_core);
+    base = $realtime + core_period;
+    for (int step = 0; step < 5 && !placed; step++) begin
+      finish = base + real'(PULSE_EDGES + PULSE_CYCLES) * core_period;
+      lead   = next_fe_edge(finish) - finish;
+      if (lead >= POINTER_LEAD && lead < POINTER_LEAD + core_period)
+        placed = 1'b1;
+      else
+        base = base + core_period;
+    end
+    if (!placed) begin
+      fail($sformatf("fifopointer: no clk_core edge ends the pulse %0.1f ns ahead of an fe_clk edge", POINTER_LEAD));
+      return;
+    end
+    fork
+      begin
+        bit sb_rose;
+        control_write_at(base - core_period / 2.0, control, sb_rose);
+      end
+    join_none
+
+    // The write lands within 8 clk_core cycles of the frame's 32nd spi_sck
+    // edge and the pulse lasts 16, and the fe_clk end leaves reset through a
+    // two-stage synchronizer that may miss one edge, so a header from the
+    // fourth fe_clk edge after that must be taken.
+    latest   = base + core_period / 4.0 + SPI_HALF + 62.0 * SPI_HALF + 24.0 * core_period;
+    required = next_fe_edge(latest) + 3.0 * FE_PERIOD;
+    header_edge = next_fe_edge(finish) + real'(edge_index - 1) * FE_PERIOD;
+    if (early_edge > 0) begin
+      #(header_edge - real'(edge_index - early_edge + 1) * FE_PERIOD - 10.0 - $realtime);
+      fe_cycle(1'b1, 1'b1, {9'h000, POINTER_SLOT});
+      if (early_edge < edge_index - 1)
+        fe_cycle(1'b0, 1'b0, 16'h0000);
+    end
+    #(header_edge - FE_PERIOD - 10.0 - $realtime);
+    carrier_block({1'b0, POINTER_SLOT});
+    if (picoseconds(block_header_edge) != picoseconds(header_edge))
+      fail($sformatf("fifopointer: header taken at %0.3f ns, placed at %0.3f ns", block_header_edge, header_edge));
+    wait (sweep_writes != writes || failed);
+
+    pointer_kind.push_back(kind);
+    pointer_value.push_back(pointer);
+    pointer_edge.push_back(edge_index);
+    pointer_early.push_back(early_edge);
+    pointer_end.push_back(block_end_edge);
+    pointer_bound.push_back(header_edge >= required - 0.001);
+    pointer_jobs.push_back(0);
+    pointer_count.push_back(8'd0);
+    if (failed)
+      return;
+
+    idle_cycles(2);
+    begin
+      logic [31:0] received;
+      spi_frame({1'b1, ADDRESS_STATUS, 8'h00, 16'h0000}, 32, received);
+      if (received[6:0] != 7'd0)
+        fail($sformatf("fifopointer, %s: STATUS %04h after the block, expected 0000",
+                       pointer_trial_name(trial), received[15:0]));
+    end
+  endtask
+
+  // Jobs are matched to blocks by their first byte, since a front-end
+  // reset leaves the job of the block before it in the pipeline.
+  task automatic pointer_match_jobs();
+    for (int job = pointer_taken; job < job_times.size() && !failed; job++) begin
+      int owner = -1;
+      for (int trial = 0; trial < pointer_end.size(); trial++) begin
+        real offset = job_times[job] - pointer_end[trial] - pointer_job_delay;
+        if (offset < POINTER_JOB_WINDOW && offset > -POINTER_JOB_WINDOW)
+          owner = trial;
+      end
+      if (owner < 0) begin
+        fail($sformatf("fifopointer: job at %0.3f ns belongs to no block", job_times[job]));
+        return;
+      end
+      pointer_jobs[owner]  = 1;
+      pointer_count[owner] = symbol_counts[job];
+    end
+    pointer_taken = job_times.size();
+  endtask
+
+  task automatic pointer_drain();
+    pointer_jobs_out();
+    #(SETTLE_NS);
+    pointer_match_jobs();
+  endtask
+
+  task automatic sweep_fifo_pointer();
+    int  first_edge [0:1];
+    int  bound_edge [0:1];
+    int  edges      [0:1];
+    int  fifo;
+    int  started    = jobs_started;
+    logic [7:0] count_next;
+    string name = "fifopointer";
+    edges[0]     = POINTER_FE_EDGES;
+    edges[1]     = POINTER_CORE_EDGES;
+    framing_slot = POINTER_SLOT;
+    station_hz   = 0.0;
+    write_register(ADDRESS_CONTROL, 16'h0000, 32);
+    write_register(ADDRESS_SLOT_EN2, SLOT_EN2_POINTER, 32);
+
+    // a block with no reset gives the job's delay
+    carrier_block({1'b0, POINTER_SLOT});
+    wait (jobs_started != started || failed);
+    pointer_job_delay = first_byte_time - block_end_edge;
+    wait (!job_open || failed);
+    pointer_taken = job_times.size();
+    $display("%0.3f ns: %s, first byte %0.3f ns after the block's last word", $realtime, name, pointer_job_delay);
+
+    for (int kind = 0; kind < 2 && !failed; kind++) begin
+      int row = pointer_end.size();
+
+      // Pointer 0, from a front-end reset with no words after it. A header
+      // may be lost here, so each trial starts from an empty FIFO.
+      for (int edge_index = 1; edge_index <= POINTER_PROBE_EDGES && !failed; edge_index++) begin
+        write_register(ADDRESS_CONTROL, POINTER_FE_RESET, 32);
+        pointer_trial(kind, 0, edge_index, 0);
+        if (failed || pointer_bound[$])
+          break;
+      end
+      pointer_drain();
+      if (failed)
+        return;
+      if (pointer_jobs[$] == 0) begin
+        fail($sformatf("%s, %s: no job, though the specification requires the port to take a header at this edge",
+                       name, pointer_trial_name(pointer_end.size() - 1)));
+        return;
+      end
+      bound_edge[kind] = pointer_edge[$];
+      for (int trial = pointer_end.size() - 1; trial >= row; trial--)
+        if (pointer_jobs[trial] != 0)
+          first_edge[kind] = pointer_edge[trial];
+      if (first_edge[kind] == 1) begin
+        fail($sformatf("%s: a header at the first fe_clk edge after a %s gave a job, so the sweep did not start before the FIFO left reset",
+                       name, pointer_name(kind)));
+        return;
+      end
+      $display("%0.3f ns: %s, %s with the FIFO pointer at 0: first job from the header at fe_clk edge %0d after the pulse, edge %0d required",
+               $realtime, name, pointer_name(kind), first_edge[kind], bound_edge[kind]);
+
+      // A lone header at the last edge that loses it, with the block's
+      // header closely behind. After a core reset the pin registers run,
+      // so the lone header meets the FIFO's write end in its last cycle
+      // in reset.
+      for (int edge_index = first_edge[kind]; edge_index < first_edge[kind] + POINTER_PAIR_EDGES && !failed; edge_index++) begin
+        write_register(ADDRESS_CONTROL, POINTER_FE_RESET, 32);
+        pointer_trial(kind, 0, edge_index, first_edge[kind] - 1);
+      end
+
+      // Every other pointer, with the headers from the earliest edge on.
+      // Those headers are all taken, so the pointer follows the words.
+      fifo = BLOCK_POINTER;
+      for (int pointer = 1; pointer < FIFO_POINTERS && !failed; pointer++)
+        for (int edge_index = first_edge[kind]; edge_index < first_edge[kind] + edges[kind] && !failed; edge_index++) begin
+          pointer_words(fifo, pointer);
+          pointer_trial(kind, pointer, edge_index, 0);
+          fifo = BLOCK_POINTER;
+        end
+      pointer_drain();
+    end
+    if (failed)
+      return;
+
+    // The board takes only whole jobs, and a core reset makes the slot
+    // fresh.
+    count_next = 8'd1;
+    for (int trial = 0; trial < pointer_end.size() && !failed; trial++) begin
+      if (pointer_kind[trial] == 1)
+        count_next = 8'd0;
+      if (pointer_jobs[trial] == 0)
+        continue;
+      if (pointer_count[trial] != count_next)
+        fail($sformatf("%s, %s: symbol count %0d, expected %0d", name, pointer_trial_name(trial),
+                       pointer_count[trial], count_next));
+      count_next++;
+    end
+
+    // What the port takes after a reset cannot depend on the pointer the
+    // reset cleared, nor on a header that came before the port was ready.
+    for (int trial = 0; trial < pointer_end.size() && !failed; trial++)
+      for (int other = 0; other < trial && !failed; other++)
+        if (pointer_kind[other] == pointer_kind[trial] && pointer_edge[other] == pointer_edge[trial]
+            && pointer_jobs[other] != pointer_jobs[trial])
+          fail($sformatf("%s, %s: %0d jobs, where the %s gave %0d", name, pointer_trial_name(trial),
+                         pointer_jobs[trial], pointer_trial_name(other), pointer_jobs[other]));
+    if (!failed)
+      $display("%s: %0d pulses, first job at fe_clk edge %0d (front-end reset) and %0d (core reset) after the pulse, %0d jobs, STATUS 0000 after every block",
+               name, pointer_end.size(), first_edge[0], first_edge[1], jobs_whole);
+  endtask
+
+  // ==========================================================================
   // Cases without vectors
   // ==========================================================================
 
   function automatic bit framing_case(input string name);
     return name == "softbitcut" || name == "jobcount" || name == "offsetcut" || name == "retunerefused"
-        || name == "refusedorder" || name == "offsetphase";
+        || name == "refusedorder" || name == "offsetphase" || name == "fifopointer";
   endfunction
 
   task automatic run_framing_case(input string name);
@@ -3072,6 +3435,7 @@ module iboc_tb;
       "retunerefused": retune_refused();
       "refusedorder":  refused_order();
       "offsetphase":   sweep_offset_phase();
+      "fifopointer":   sweep_fifo_pointer();
       default:         fail($sformatf("no case %s", name));
     endcase
   endtask
@@ -3097,6 +3461,7 @@ module iboc_tb;
       framing_queue.push_back("retunerefused");
       framing_queue.push_back("refusedorder");
       framing_queue.push_back("offsetphase");
+      framing_queue.push_back("fifopointer");
       return;
     end
     for (int index = 0; index <= framing_list.len(); index++) begin
@@ -3122,6 +3487,7 @@ module iboc_tb;
     job_cut_bytes      = 0;
     first_byte_time    = 0.0;
     symbol_counts.delete();
+    job_times.delete();
     report_value       = 24'h000000;
     report_nibbles     = 0;
     reports_done       = 0;
@@ -3142,6 +3508,15 @@ module iboc_tb;
     phase_trials       = 0;
     phase_pin_faults   = 0;
     phase_pin_fault    = "";
+    pointer_kind.delete();
+    pointer_value.delete();
+    pointer_edge.delete();
+    pointer_early.delete();
+    pointer_end.delete();
+    pointer_bound.delete();
+    pointer_jobs.delete();
+    pointer_count.delete();
+    pointer_taken      = 0;
     cuts_allowed       = 1'b0;
     framing_slot       = 7'd0;
     station_hz         = 0.0;

@@ -32,7 +32,7 @@ TB_RUNS      ?= case=workload case=burst case=levels case=retune case=reject \
                 case=fresh case=weakfresh case=resets case=spi \
                 case=cutoff,framing=all test=scan,case=spi test=shiftfill \
                 case=spiearly case=softbitcut case=jobcount case=offsetcut \
-                case=retunerefused case=refusedorder case=offsetphase
+                case=retunerefused case=refusedorder case=offsetphase case=fifopointer
 TB_ARGS      ?= +case=spi
 TB_EXTRA     ?=
 TB_VFLAGS    ?=
