@@ -2181,10 +2181,16 @@ module iboc_tb;
   localparam logic [6:0] ADDRESS_JOB_COUNT = 7'h04;
 
   // A CONTROL write lands within 8 clk_core cycles of its 32nd spi_sck edge,
-  // which comes 283.75 cycles after the frame starts at 90 MHz, so the pulse
-  // is aimed 4 cycles after the first clk_core edge that follows it (288).
+  // which comes 283.75 cycles after the clk_core edge ahead of the frame at
+  // 90 MHz, so the pulse is aimed 4 cycles after the first clk_core edge
+  // that follows it (288). The count is kept in picoseconds, as the clocks
+  // are, because an spi_sck edge that meets a clk_core edge is taken at the
+  // next one (at 14.4 ns, for example).
   function automatic int write_cycles();
-    return int'($ceil(0.25 + (SPI_HALF + 31.0 * 2.0 * SPI_HALF) / core_period)) + 4;
+    longint period_ps = picoseconds(core_period);
+    longint last_ps   = picoseconds(SAMPLE_HOLD) + picoseconds(core_period / 4.0 - SAMPLE_HOLD)
+                        + picoseconds(SPI_HALF + 31.0 * 2.0 * SPI_HALF);
+    return int'(last_ps / period_ps) + 5;
   endfunction
 
   // pulse, synchronizers and a rising sb_clk edge after the write's frame
@@ -2904,10 +2910,12 @@ module iboc_tb;
   localparam int PHASE_ATTEMPTS = 3;
 
   // A CONTROL write whose frame starts a quarter period after a clk_core
-  // edge has its 32nd spi_sck edge 283.75 periods later, and the register
-  // file raises the pulse at the 287th edge. The probe checks this, since
-  // the specification bounds the delay only.
-  localparam int PULSE_EDGES = 287;
+  // edge raises the pulse at the edge ahead of the one that write_cycles()
+  // counts from that edge (the 287th at 90 MHz). The probe checks this,
+  // since the specification bounds the delay only.
+  function automatic int pulse_edges();
+    return write_cycles() - 1;
+  endfunction
 
   localparam logic [6:0] PHASE_SLOT = 7'd34;
 
@@ -2955,7 +2963,7 @@ module iboc_tb;
     sixth_ps   = picoseconds(header_edge + 540.0 * FE_PERIOD + report_delay + 5.0 * FE_PERIOD);
     pulse_ps   = sixth_ps - lead_ps;
     stretch_ps = (pulse_ps - base_ps) % period_ps;
-    frame_ps   = pulse_ps - PULSE_EDGES * period_ps;
+    frame_ps   = pulse_ps - longint'(pulse_edges()) * period_ps;
     core_stretch = real'(stretch_ps) / 1000.0;
     sb_previous_edge = -1.0;
     fork
@@ -3195,8 +3203,6 @@ module iboc_tb;
     cut         = reports_cut;
     writes      = sweep_writes;
     jobs_before = mark_committed;
-    // The register file raises the pulse at the clk_core edge ahead of the
-    // one that write_cycles() counts from the frame start.
     fork
       begin
         bit     sb_rose;
@@ -3207,7 +3213,7 @@ module iboc_tb;
         base_ps  = picoseconds($realtime);
         end_ps   = picoseconds(block_end_edge);
         pulse_ps = base_ps + ((end_ps - base_ps) / period_ps + longint'(aim)) * period_ps;
-        control_write_at(real'(pulse_ps - longint'(write_cycles() - 1) * period_ps - period_ps / 2) / 1000.0,
+        control_write_at(real'(pulse_ps - longint'(pulse_edges()) * period_ps - period_ps / 2) / 1000.0,
                          CONTROL_FE_RESET, sb_rose);
       end
     join_none
@@ -3440,7 +3446,7 @@ module iboc_tb;
     @(posedge clk_core);
     base = $realtime + core_period;
     for (int step = 0; step < 5 && !placed; step++) begin
-      finish = base + real'(PULSE_EDGES + PULSE_CYCLES) * core_period;
+      finish = base + real'(pulse_edges() + PULSE_CYCLES) * core_period;
       lead   = next_fe_edge(finish) - finish;
       if (lead >= POINTER_LEAD && lead < POINTER_LEAD + core_period)
         placed = 1'b1;
