@@ -2930,6 +2930,14 @@ module iboc_tb;
   // worked out afresh from the clocks' own edges in each trial. The results
   // are the nibbles the board took and the measured lead of the pulse edge,
   // or a large value when no nibble showed where the report stood.
+  //
+  // The stretch sets the clk_core phase at the report's crossing into
+  // fe_clk, so at some periods the report starts an fe_clk cycle later than
+  // predicted whichever delay is assumed. A report that starts late is
+  // caught up by a second stretch of whole fe_clk periods, two edges ahead
+  // of the pulse, where the write has already passed its synchronizer. The
+  // prediction is then kept, since a late start can be caught up and an
+  // early one cannot.
   task automatic phase_trial(input logic [15:0] control, input int lead_ps, output int nibbles,
                              output longint measured_ps);
     longint period_ps = picoseconds(core_period);
@@ -2940,6 +2948,7 @@ module iboc_tb;
     longint frame_ps;
     longint start_ps;
     longint edge_ps;
+    longint late_ps = 0;
     real    header_edge;
     int     done    = reports_done;
     int     cut     = reports_cut;
@@ -2970,6 +2979,22 @@ module iboc_tb;
       begin
         bit sb_rose;
         control_write_at(real'(frame_ps - period_ps / 2) / 1000.0, control, sb_rose);
+      end
+      begin
+        real due = real'(pulse_ps - 2 * period_ps) / 1000.0 + SAMPLE_HOLD;
+        if (due > $realtime)
+          #(due - $realtime);
+        if (reports_started != started) begin
+          late_ps = picoseconds(report_start_time + 5.0 * FE_PERIOD) - sixth_ps;
+          if (late_ps > 0) begin
+            core_stretch     = real'(late_ps) / 1000.0;
+            sb_previous_edge = -1.0;
+            sixth_ps         = sixth_ps + late_ps;
+            pulse_ps         = pulse_ps + late_ps;
+            $display("%0.3f ns: offsetphase, report started %0.3f ns late, pulse moved to %0.3f ns",
+                     $realtime, real'(late_ps) / 1000.0, real'(pulse_ps) / 1000.0);
+          end
+        end
       end
     join_none
     carrier_block({1'b0, framing_slot});
@@ -3006,7 +3031,8 @@ module iboc_tb;
     // Pulse edge against the report as it was sent. The nibble launched
     // at the first rising fe_clk edge after the pulse edge was decided
     // before it, so that nibble must leave.
-    report_delay = report_start_time - block_end_edge;
+    if (late_ps <= 0)
+      report_delay = report_start_time - block_end_edge;
     start_ps     = picoseconds(report_start_time);
     measured_ps  = start_ps + 5 * picoseconds(FE_PERIOD) - pulse_ps;
     edge_ps      = pulse_ps - start_ps;
