@@ -113,3 +113,64 @@ added in run 28, and ``tb_config`` predated the SPI readiness rule. The
 mid-block resets of ``tb_fe_rx`` and ``tb_path`` were all chip resets,
 because the forked process read its reset kind after the loop had moved
 on; they now apply the soft resets they name.
+
+Three mutants of the new RTL survived the bench at first and each got a
+check. On the core's draw, ``out_refused`` stuck at 0 (a refused flagged
+header reaching carrier recovery unmarked) is caught by STATUS checks after
+refused flagged headers with no report outstanding, in ``retunerefused``,
+and the sample FIFO's ``wr_gray`` left out of its reset by the new case
+``fifopointer``, which resets at every write pointer and sends the next
+header at the earliest ``fe_clk`` edges. On the chip's draw,
+``report_ready`` rising without the round trip is caught by the new case
+``reportmark``, whose pulse runs with ``fe_clk`` stopped, since with
+``fe_clk`` running no commit can land in the cycles where that mutant
+differs. Each check was seen to fail on its mutant, applied by hand to a
+copy of the RTL. ``offsetphase``, ``reportmark`` and ``fifopointer`` take
+the pulse's edge count from the ``clk_core`` period, so the bench passes
+at 14.5 ns as section 6.1 of the specification states (at the first
+count, fixed at 287 edges, three runs failed there). At 16 ns the four
+runs ``burst``, ``levels``, ``retune`` and ``fresh`` fail, as stated.
+
+4 The layout run
+================
+
+Release 1.2 was laid out again from RTL with all the mends, and the flow
+and its settings are those of run 28. ``make final views chip chip-image
+FLOW_CORES=8`` ran in the working clone at ``f6c9950`` (the RTL of this
+run; later commits change the bench, documents and the crossings list
+only), with every stage rebuilt because the synthesized netlist changed.
+Bench, mutant and helper runs shared the machine.
+
+================================ =========
+Stage                            Time
+================================ =========
+synth                            161 s
+floorplan                        26 s
+global placement, scan stitching 550 s
+placement                        242 s
+clock tree                       500 s
+global route (no overflow)       634 s
+detailed route                   1,549 s
+ECO, both rounds                 5,425 s
+final                            1,068 s
+================================ =========
+
+The ECO's own summary after its second round, on its extraction and the
+flow's merged SDC::
+
+    eco: figure                                 before      after
+    eco: slow setup WNS ns                       0.193      0.193
+    eco: slow hold WNS ns                        0.172      0.172
+    eco: slow max_slew pins                          0          0
+    eco: fast setup WNS ns                       2.100      2.100
+    eco: fast hold WNS ns                       -1.238     -1.238
+    eco: fast hold failing                          10         10
+    eco: router markers                              -          0
+    eco: antenna nets                                -          0
+    eco: decap cells kept                            -     214078
+
+The first round added 61 cells and resized 3. As in run 28, the fast hold
+misses are the soft-bit outputs, which the merged SDC times with both
+corners loaded; sign-off times each corner alone. Neither round met
+RSZ-0074. The crossings check, run on the placed core with a copy of the
+configuration that names its database, passed 18 of 18.
