@@ -22,6 +22,7 @@ help:
 	@echo "make place       iboc_core through detailed placement"
 	@echo "make signoff     the core to GDS, the chip, sign-off of both levels and own checks"
 	@echo "make signoff-shift   both shift variants whole"
+	@echo "make signoff-record  both levels' recorded figures, before a release run"
 
 include tb/tb.mk
 include tb/unit/fft/fft.mk
@@ -89,7 +90,7 @@ SIGNOFF_OWN_CHECKS  ?= $(filter-out check-shift-ir,$(OWN_CHECKS))
 # the core's functional power. make signoff-shift runs both variants whole.
 .PHONY: signoff-core signoff-core-shift signoff-chip signoff-chip-shift signoff-own-checks \
         signoff-chip-checks signoff-scan-sim signoff-core-shift-partial signoff-chip-shift-partial \
-        signoff-shift
+        signoff-shift signoff-record
 
 signoff: final views chip chip-image
 	@status=0; \
@@ -115,6 +116,18 @@ signoff-shift: final views chip
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-core-shift || status=1; \
 	$(MAKE) --no-print-directory signoff-chip-shift || status=1; \
+	exit $$status
+
+# A release run compares its figures with runs/signoff.csv, which only a
+# run of its own may write: these checks give every recorded figure.
+RECORD_CHECKS ?= bench,size,placement,constrained,sdc,exceptions,slack,power,routing
+
+signoff-record: final views chip
+	@status=0; \
+	signoff run signoff/iboc_core.toml -j $(SIGNOFF_JOBS) --record --only $(RECORD_CHECKS) \
+	  --out build/signoff/record_iboc_core || status=1; \
+	signoff run signoff/iboc_chip.toml -j $(SIGNOFF_JOBS) --record --only $(RECORD_CHECKS) \
+	  --out build/signoff/record_iboc_chip || status=1; \
 	exit $$status
 
 signoff-core:
