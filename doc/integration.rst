@@ -5,26 +5,21 @@ Bellows-IBOC integration notes
 1 Design
 ========
 
-``iboc_chip`` is a 3,502 um square die in IHP SG13G2 that demodulates
+``iboc_chip`` is a 3,498 um square die in IHP SG13G2 that demodulates
 hybrid AM IBOC for up to 120 station slots. It holds the hardened block
 ``iboc_core`` inside a ring of 65 pads: 45 signal pads, 6 core VDD and 6 core
 VSS pads, and 8 I/O supply pads. The core runs at 1.2 V (1.08 to 1.32 V over
 the sign-off corners) and the pad ring at 3.3 V (3.0 to 3.6 V). Formats,
 registers and the port list are given in the specification and the interface
 description. These notes cover what a board and a tester must provide.
-The pad list comes from run 28's chip, and every other figure names the
+The pad list comes from run 29's chip, and every other figure names the
 run that produced it.
 
-These notes describe release 1.2, the layout of run 28 (commit
-``12716d9``). Its whole sign-off of ``iboc_core`` passed every check that
-had finished, all but ``drc``, and the chip's sign-off, the scan simulation
-and the project's own checks have not yet run on it (section 8). Release 1.0 is
-commit ``a2db86f`` (runs 24 and 25), and release 1.1 (``744cefb``, run 27)
-was a functional ECO on its core. Release 1.2 holds release 1.1's SPI
-change and mends four faults of its soft resets and of the retune flag
-(specification, sections 2.3 and 6.2). Its die measures 3,502 um square,
-4 um more than release 1.0's, since the core's outline follows its
-synthesized area (specification, section 7.1).
+These notes describe release 1.2, a new layout of the whole core from RTL
+(run 29, RTL of commit ``f6c9950``). Its whole sign-off of ``iboc_core`` with ``--release`` passed (SIGNOFF PASS), as did the scan simulation, and the chip's whole sign-off has not yet run on it (section 8). Release 1.0 is commit
+``a2db86f`` (runs 24 and 25), and release 1.1 (``744cefb``, run 27) was a
+functional ECO on its core. Its die measures 3,498 um square, since the
+core's outline follows its synthesized area (specification, section 7.1).
 
 Section 8 lists every open item, and each figure below names the run that
 produced it.
@@ -189,7 +184,7 @@ reset are given in the specification, section 6.2.
 5.1 Group clocks
 ----------------
 
-Every flop but the two-bit test clock counter is a scan flop, 5,452 in
+Every flop but the two-bit test clock counter is a scan flop, 5,449 in
 all, in eight chains of two per group. A group is a horizontal band of the
 core with about a quarter of the flops. The counter advances on every
 rising edge of ``test_clk`` and is cleared by ``rst_n``, and group g is
@@ -198,26 +193,25 @@ clocked at the edges where the count is g. The first rising edge after
 each group runs at 20 MHz and consecutive group edges are 12.5 ns apart.
 Shift and capture use the same stagger.
 
-The chains are listed below with their lengths in run 28's final netlist.
+The chains are listed below with their lengths in run 29's final netlist.
 
 ===== ============== ============== ===== ============ ======
 Chain Scan in        Scan out       Group Band         Length
 ===== ============== ============== ===== ============ ======
-0     ``fe_data[0]`` ``sb_data[0]`` 0     north        647
-1     ``fe_data[1]`` ``sb_data[1]`` 0     north        648
-2     ``fe_data[2]`` ``sb_data[2]`` 1     upper middle 672
-3     ``fe_data[3]`` ``sb_data[3]`` 1     upper middle 673
-4     ``fe_data[4]`` ``sb_data[4]`` 2     lower middle 718
-5     ``fe_data[5]`` ``sb_data[5]`` 2     lower middle 719
-6     ``fe_data[6]`` ``sb_data[6]`` 3     south        687
-7     ``fe_data[7]`` ``sb_data[7]`` 3     south        688
+0     ``fe_data[0]`` ``sb_data[0]`` 0     north        680
+1     ``fe_data[1]`` ``sb_data[1]`` 0     north        680
+2     ``fe_data[2]`` ``sb_data[2]`` 1     upper middle 676
+3     ``fe_data[3]`` ``sb_data[3]`` 1     upper middle 676
+4     ``fe_data[4]`` ``sb_data[4]`` 2     lower middle 660
+5     ``fe_data[5]`` ``sb_data[5]`` 2     lower middle 661
+6     ``fe_data[6]`` ``sb_data[6]`` 3     south        708
+7     ``fe_data[7]`` ``sb_data[7]`` 3     south        708
 ===== ============== ============== ===== ============ ======
 
 The ``fe_clk`` and ``spi_sck`` domains take group 0. ``make scan-sim``
-shifted random data through all eight chains of run 28's final netlist at
-zero delay and with SDF at the slow and fast corners, ran one capture
-window after the load, and passed on the netlists of releases 1.0 and 1.1
-(runs 24 and 27). It has not yet run on release 1.2's netlist.
+shifts random data through all eight chains of the final netlist at zero
+delay and with SDF at the slow and fast corners, and runs one capture
+window after the load. It passed on run 29's netlist, as on those of releases 1.0 and 1.1 (runs 24 and 27).
 
 5.2 Sequence
 ------------
@@ -231,8 +225,8 @@ A test runs as follows:
    through shift and capture, and the functional clocks stay low, so the
    clock muxes pass the group clocks alone.
 3. For shift, run ``test_clk`` at 80 MHz or slower. Chain c reads ``fe_data[c]``
-   at its group's edge and drives ``sb_data[c]``. A full load takes 696
-   pulses of group 3, that is 2,784 ``test_clk`` periods (34.8 us at
+   at its group's edge and drives ``sb_data[c]``. A full load takes 708
+   pulses of group 3, that is 2,832 ``test_clk`` periods (35.4 us at
    80 MHz).
 4. For capture, hold ``scan_en`` low for four ``test_clk`` periods, so that each
    group captures once, in counter order. A group that captures later sees
@@ -396,9 +390,11 @@ with their causes, among the project's pending sign-off items.
 ============================== ==================================================== ========== =================
 Item                           Latest figure                                        Run        Limit
 ============================== ==================================================== ========== =================
-Detoured nets                  119 nets at global route over three times their      24 to 27   (none)
-                               pins' span plus 100 um on releases 1.0 and 1.1;
-                               not yet counted on release 1.2
+Detoured nets                  115 nets at global route over three times their      29         (none)
+                               pins' span plus 100 um (119 on releases 1.0 and
+                               1.1)
+Chip sign-off                  the chip's whole run has not run on release 1.2;     29         SIGNOFF PASS
+                               it needs the core's passing run on the same GDS
 Chip sign-off memory           the chip's whole run peaks at about 45 GB in its     27         (none)
                                own process on a machine of 47 GB, with swap as a
                                guard
@@ -410,17 +406,23 @@ SRAM test                      none, since the SRAMs are idle in test mode and  
 Header-only traffic            a long run of accepted headers with no sample        (RTL)      (none)
                                words between them overruns the sample FIFO at
                                90 MHz (specification, section 2.3)
-Shift variants whole           not run on release 1.2's layout; their power and     28         (none)
-                               IR ran in ``make signoff``
+Report left whole by a reset   a report whose sixth nibble leaves before a soft     (RTL)      (none)
+                               reset's clear reaches the pins is applied by the
+                               board, but its mark is cleared (interface
+                               description, section 4)
+Stopped ``fe_clk``             a soft pulse with ``fe_clk`` stopped throughout      (RTL)      (none)
+                               leaves reports dropped until the next soft reset
+                               or ``rst_n`` (specification, section 6.2)
+Shift variants whole           not run on release 1.2's layout; the core's power    29         (none)
+                               and IR in shift passed (25.10 mW, 0.032%)
 ============================== ==================================================== ========== =================
 
-Run 28's whole sign-off of the core (release 1.2, ``12716d9``) passed every
-check that had finished, 27 of them, with timing met in every mode at both
-corners (func setup +0.234 ns at the slow corner, hold +0.049 ns at the
-fast corner) and no slew or capacitance miss. Its ``drc`` with the kit's
-extra rules had not finished when the run was stopped, so it has
-no verdict. The chip's whole sign-off, both shift variants whole, the scan
-simulation and the own checks are still to run on release 1.2. On release
+Run 29's whole sign-off of the core with ``--release`` (release 1.2, at
+``c56eaf7``) passed every check, with timing met in every mode at both
+corners (func setup +0.194 ns at the slow corner, hold +0.061 ns at the
+fast corner), no slew or capacitance miss, and a static drop of 0.112% in
+func. The scan simulation passed on its netlist. The chip's whole sign-off
+and both shift variants whole are still to run on release 1.2. On release
 1.1 (run 27) both levels passed whole with ``--release``.
 
 The register checks of the bench's ``spi`` case keep ``spi_csn`` high for

@@ -607,7 +607,7 @@ follows 4 periods after edge 1, and the second adds one period. The
 insertion delay only adds margin. A frame is therefore served if
 ``spi_csn`` stays high from the rise of ``rst_n`` at the pins until it falls
 for the frame, 7 ``clk_core`` periods (77.8 ns at 90 MHz) or more later. This bound
-rests on the RTL and the constraints. The timing of run 28 meets those
+rests on the RTL and the constraints. The timing of run 29 meets those
 constraints on release 1.2's core; no report measures the bound itself.
 
 After readiness, ``clk_core`` must run while frames are sent, because the
@@ -763,13 +763,12 @@ before the units were written, and no unit is cut or padded to meet either
 figure. The routed core adds the clock tree, repair and hold buffers, tie
 cells and antenna diodes, which took run 11 to 65,385 placed cells.
 
-The outline follows the synthesized area. In run 28 the block measures
-2,717.3 x 2,721.6 um. The chip's core area holds the block, its gap and the
-supply ring, and measures 2,751.4 x 2,748.1 um. ``make check-utilization``
-gives the block's cells and macros as a share of it (52.34% on release
-1.0, run 24; not yet run on release 1.2). Each side of the die adds 390 um to the block
-(seal ring and bond pad 140 um, pad 180 um, rings and gaps 70 um), and the
-die is 3,502 um square.
+The outline follows the synthesized area. In run 29 the block measures
+2,713.0 x 2,717.8 um. The chip's core area holds the block, its gap and the
+supply ring, and measures 2,747.5 x 2,744.3 um. ``make check-utilization``
+gives the block's cells and macros as a share of it (52.31% in run 29).
+Each side of the die adds 390 um to the block (seal ring and bond pad
+140 um, pad 180 um, rings and gaps 70 um), and the die is 3,498 um square.
 
 A change to the RTL needs a reason from a report, a review or a failing
 test.
@@ -952,23 +951,22 @@ at 40.97% Metal2 and 30.81% TopMetal2, and the chip at 36.63% Metal2
 
 The design counts as done only when the functional and test modes meet
 their targets at both corners. The table gives the core's figures of run
-28's signoff run (release 1.2, commit ``12716d9``) at the slow (1.08 V,
-125 C) and fast (1.32 V, -40 C) corners, with 5% OCV on extracted
-parasitics. Slew and capacitance are within their Liberty and SDC limits
-everywhere. The static drop is measured at the typical corner at 1.0 times
-each mode's power (25.27 mW in random-fill shift), against the core's
-share of 0.32%. The run passed its timing, power and IR checks, and its
-``drc`` had not finished when the run was stopped.
+29's signoff run with ``--release`` (release 1.2, commit ``c56eaf7``)
+at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with 5% OCV
+on extracted parasitics. Slew and capacitance are within their Liberty and
+SDC limits everywhere. The static drop is measured at the typical corner at
+1.0 times each mode's power (45.21 mW in func, 25.10 mW in random-fill
+shift), against the core's share of 0.32%. The run passed every check (SIGNOFF PASS).
 
 ======== ======== ========== ========== =====================
 Mode     Corner   Setup      Hold       Static drop, VDD
 ======== ======== ========== ========== =====================
-func     slow     +0.234 ns  +0.096 ns  0.12%
-func     fast     +5.551 ns  +0.049 ns
-shift    slow     +1.582 ns  +0.328 ns  0.042%
-shift    fast     +2.249 ns  +0.071 ns
-capture  slow     +1.781 ns  +0.341 ns  (as shift)
-capture  fast     +5.688 ns  +0.071 ns
+func     slow     +0.194 ns  +0.173 ns  0.112%
+func     fast     +5.561 ns  +0.061 ns
+shift    slow     +1.551 ns  +0.319 ns  0.032%
+shift    fast     +2.246 ns  +0.082 ns
+capture  slow     +1.646 ns  +0.319 ns  (as shift)
+capture  fast     +5.681 ns  +0.082 ns
 ======== ======== ========== ========== =====================
 
 Setup and hold are the worst over registers and output ports, from the

@@ -174,3 +174,88 @@ misses are the soft-bit outputs, which the merged SDC times with both
 corners loaded; sign-off times each corner alone. Neither round met
 RSZ-0074. The crossings check, run on the placed core with a copy of the
 configuration that names its database, passed 18 of 18.
+
+5 Sign-off
+==========
+
+signoff refuses ``--record`` together with ``--release`` ("CI and releases
+compare figures with the record; write it in a run of your own"), so the
+first ``make signoff FLOW_CORES=8 SIGNOFF_ARGS="--release --record"`` of
+``fffabf3`` stopped at both levels' runs at once. Its other steps ran: the
+core's shift power and IR (SIGNOFF PARTIAL), the scan simulation and the
+own checks, the last three of which need the levels' runs. The core's
+figures were then recorded by ``signoff run signoff/iboc_core.toml
+--record --only bench,size,placement,constrained,sdc,exceptions,slack,power,routing``
+(9 checks pass, 66 minutes beside the release run), which ``make
+signoff-record`` now runs for both levels. Against release 1.1's record
+the exceptions rose from 18 to 20 and ``max_delays_ns`` from 105.9 to
+157.8, beyond the 2% that a release run allows. A chip record run made
+before the core's run had passed counted the block at no power
+(10.12 mW in place of about 55 mW), so its figures were not kept.
+
+The core's whole run, ``signoff run signoff/iboc_core.toml -j 6 --release
+--out build/signoff/rel_core``, started at 01:27 on ``c56eaf7`` beside the
+record run, whose figures it then compared (``record`` 20 of 20), and took
+118 minutes with a largest process of 23.5 GB. It gave SIGNOFF PASS, with
+frozen, rebuilt, levels and faults not applicable::
+
+    PASS  equiv        6 of 6 items passed, 310 s
+    PASS  crossings    18 of 18 items passed, 426 s
+    PASS  bench        18 of 18 items passed, 847 s
+    PASS  electrical   28 of 28 items passed, 1761 s
+    PASS  slack        51 of 51 items passed, 1902 s
+    PASS  clocks       39 of 39 items passed, 3337 s
+    PASS  power        5 of 5 items passed, 3927 s
+    PASS  lvs          13 of 13 items passed, 5463 s
+    PASS  gatesim      24 of 24 items passed, 5861 s
+    PASS  routing      5 of 5 items passed, 6303 s
+    PASS  mutants      2 of 2 items passed, 6626 s
+    PASS  ir           2 of 2 items passed, 6894 s
+    PASS  drc          3 of 3 items passed, 7049 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS iboc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The other checks (lock, design, size, structure, antenna, coverage,
+placement, parasitics, corners, grid, constrained, exceptions, sdc, macros,
+rtl and goals) passed too. As at every release of over 10,000 cells,
+``drc`` read the kit's main and density decks and not its extra rules.
+The mutants are 96.7% caught (control 95.0%), with survivors 26 and 105,
+which ``make prove-mutants`` proves; coverage is 98.51% of lines and
+98.55% of branches. Power in func is 45.21 mW and the static drop 0.112%
+(1.35 mV).
+
+The worst slacks from the run's timing reports:
+
+======== ======== ========== ==========
+Mode     Corner   Setup      Hold
+======== ======== ========== ==========
+func     slow     +0.194 ns  +0.173 ns
+func     fast     +5.561 ns  +0.061 ns
+shift    slow     +1.551 ns  +0.319 ns
+shift    fast     +2.246 ns  +0.082 ns
+capture  slow     +1.646 ns  +0.319 ns
+capture  fast     +5.681 ns  +0.082 ns
+======== ======== ========== ==========
+
+The core's shift power and IR passed at 25.10 mW and 0.032% (0.384 mV).
+The own checks that need no level run passed: ``check-reset``,
+``check-utilization`` (52.31%, target 53.0% +- 1.5) and
+``check-hold-buffers`` (4.51% of cell area, limit 10%). ``check-detours``
+counts 115 nets over its bound and fails, as it did on releases 1.0 and
+1.1 (119 nets). ``make scan-sim`` passed on run 29's netlist: the eight chains traced
+(680, 680, 676, 676, 660, 661, 708 and 708 flops), shift at zero delay and
+with SDF at the slow and fast corners (each SDF simulation about 40
+minutes), and the capture window, where both corners capture the same
+state. ``doc/scan_chains.rst`` is the trace's table.
+
+6 Not run
+=========
+
+* The chip's whole run and its shift power and IR, which need the core's
+  passing run on the same GDS, and the own checks that read the chip's
+  run (``check-insertion``, ``check-flat-timing``, ``check-scan-enable``).
+* Both shift variants whole, and ``make handoff``.
+* A clean ``make signoff`` with ``--release``, which marks the release.
+* The gate-level bench beyond sign-off's own ``gatesim``, and the unit
+  benches of ``tb/unit/back`` and ``tb/unit/fft``, which these changes do
+  not touch.

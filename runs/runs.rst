@@ -105,6 +105,10 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            release 1.2,
                            core only
                            [34]
+29  c56eaf7      2         release 1.2, +0.194 [5] 0.000 [5]  +0.061 [5]       0 [5]   0, (n/a)      0.961 [35]   r22
+    [35]                   new layout,
+                           core whole
+                           --release
 === ============ ========= ============ ========== ========== ================ ======= ============= ============ ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -337,3 +341,11 @@ Slacks are from the core's whole run's timing reports. Every check of that
 run that finished passed, but its ``drc`` with the kit's extra rules had
 not finished when the run was stopped, so it has no verdict and recorded
 no figures; the chip's run did not start. See ``runs/r20_release_1_2.rst``.
+
+[35] Release 1.2 laid out again with the refused header's order and the
+offset path's soft clear: ``make final views chip chip-image
+FLOW_CORES=8`` at ``f6c9950``, the core's figures recorded by ``signoff
+run --record --only`` of the checks that give them, then the core's whole
+``signoff`` run with ``--release`` at ``c56eaf7``. Figures are that run's;
+the area is its ``cell_area_um2`` of 960,587 um2. The chip's whole run did
+not run. See ``runs/r22_release_1_2_layout.rst``.
