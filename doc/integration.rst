@@ -398,9 +398,10 @@ Chip sign-off                  the chip's whole run has not run on release 1.2; 
 Chip sign-off memory           the chip's whole run peaks at about 45 GB in its     27         (none)
                                own process on a machine of 47 GB, with swap as a
                                guard
-``scan_en`` window margin      setup +0.187 ns and hold +0.244 ns at the slow      27         0 ns
-                               corner on release 1.1; not yet run on release
-                               1.2; the flow does not repair toward the window
+``scan_en`` window margin      setup +0.187 ns and hold +0.244 ns at the            27         0 ns
+                               slow corner on release 1.1; not yet run on
+                               release 1.2; the flow does not repair toward the
+                               window
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
 Header-only traffic            a long run of accepted headers with no sample        (RTL)      (none)

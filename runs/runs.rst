@@ -99,8 +99,8 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            --release,
                            release 1.1
                            [33]
-28  12716d9      2         make         +0.234 [5] 0.000 [5]  +0.049 [5]       (not    0, (n/a)      not measured r20
-    [34]                   signoff                                              finished)
+28  12716d9      2         make         +0.234 [5] 0.000 [5]  +0.049 [5]       open    0, (n/a)      not measured r20
+    [34]                   signoff
                            --record,
                            release 1.2,
                            core only
