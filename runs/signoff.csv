@@ -8,15 +8,15 @@ iboc_chip,core_area_um2,7.53996e+06
 iboc_chip,die_area_um2,1.2236e+07
 iboc_chip,excepted_endpoints,101
 iboc_chip,exceptions,16
-iboc_chip,hold_slack_ns,0.66882
+iboc_chip,hold_slack_ns,0.720362
 iboc_chip,max_delays_ns,62.222
 iboc_chip,multicycles,3
 iboc_chip,period_ns,11.111
-iboc_chip,power_mw,55.238
-iboc_chip,setup_slack_ns,2.75805
+iboc_chip,power_mw,55.3294
+iboc_chip,setup_slack_ns,2.8402
 iboc_chip,synth_cells,45
-iboc_chip,timed_endpoints,112
-iboc_chip,wire_length_um,3317.51
+iboc_chip,timed_endpoints,114
+iboc_chip,wire_length_um,3337.53
 iboc_chip_eco,bench_latency_cycles,2892
 iboc_chip_eco,bench_shift_fill_from_ns,51526
 iboc_chip_eco,bench_shift_fill_to_ns,102726
