@@ -16,7 +16,9 @@ The pad list comes from run 29's chip, and every other figure names the
 run that produced it.
 
 These notes describe release 1.2, a new layout of the whole core from RTL
-(run 29, RTL of commit ``f6c9950``). Its whole sign-off of ``iboc_core`` with ``--release`` passed (SIGNOFF PASS), as did the scan simulation, and the chip's whole sign-off has not yet run on it (section 8). Release 1.0 is commit
+(run 29, RTL of commit ``f6c9950``), signed off by run 30's ``make
+signoff`` with ``--release`` at ``9e04bf2``: both levels passed every
+check (SIGNOFF PASS), as did the scan simulation. Release 1.0 is commit
 ``a2db86f`` (runs 24 and 25), and release 1.1 (``744cefb``, run 27) was a
 functional ECO on its core. Its die measures 3,498 um square, since the
 core's outline follows its synthesized area (specification, section 7.1).
@@ -73,11 +75,11 @@ Clock        Pad        Frequency                 Relation                      
 
 Every clock is constrained with a 50% duty cycle, 0.33 ns setup and 0.05 ns
 hold uncertainty, except ``fe_clk``, which carries 1.0 ns for both. The
-``fe_clk`` tree from the pad to the capture registers is 1.298 ns against
-its limit of 3.5 ns (run 21, flat, slow corner). The two pad cells, the
+``fe_clk`` tree from the pad to the capture registers is 1.313 ns against
+its limit of 3.5 ns (run 30, flat, slow corner). The two pad cells, the
 clock pad and the tree share the 14 ns that the board's 26 ns leave of the
 ``fe_clk`` period, and the chip's timing in all three modes at every corner
-shows setup +2.758 ns and hold +0.669 ns worst (run 21, by the core's
+shows setup +2.840 ns and hold +0.720 ns worst (run 30, by the core's
 timing views, each at its own corner's parasitics).
 
 3.2 Timing at the pins
@@ -393,14 +395,12 @@ Item                           Latest figure                                    
 Detoured nets                  115 nets at global route over three times their      29         (none)
                                pins' span plus 100 um (119 on releases 1.0 and
                                1.1)
-Chip sign-off                  the chip's whole run has not run on release 1.2;     29         SIGNOFF PASS
-                               it needs the core's passing run on the same GDS
-Chip sign-off memory           the chip's whole run peaks at about 45 GB in its     27         (none)
-                               own process on a machine of 47 GB, with swap as a
-                               guard
-``scan_en`` window margin      setup +0.187 ns and hold +0.244 ns at the            27         0 ns
-                               slow corner on release 1.1; not yet run on
-                               release 1.2; the flow does not repair toward the
+Chip sign-off memory           the chip's whole run holds up to about 45 GB in its  27, 30     (none)
+                               own process on a machine of 47 GB; with swap as a
+                               guard it passed beside the core's shift run in
+                               run 30, in 140 minutes
+``scan_en`` window margin      setup +0.166 ns and hold +0.491 ns at the slow       30         0 ns
+                               corner; the flow does not repair toward the
                                window
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
@@ -414,17 +414,21 @@ Report left whole by a reset   a report whose sixth nibble leaves before a soft 
 Stopped ``fe_clk``             a soft pulse with ``fe_clk`` stopped throughout      (RTL)      (none)
                                leaves reports dropped until the next soft reset
                                or ``rst_n`` (specification, section 6.2)
-Shift variants whole           not run on release 1.2's layout; the core's power    29         (none)
-                               and IR in shift passed (25.10 mW, 0.032%)
+Shift variants whole           the core's variant was stopped before its ``drc``    30         SIGNOFF PASS
+                               and ``mutants`` ended, its other 28 checks
+                               passed; the chip's variant, and the chip's shift
+                               drop at the core's shift power, did not run
 ============================== ==================================================== ========== =================
 
-Run 29's whole sign-off of the core with ``--release`` (release 1.2, at
-``c56eaf7``) passed every check, with timing met in every mode at both
-corners (func setup +0.194 ns at the slow corner, hold +0.061 ns at the
-fast corner), no slew or capacitance miss, and a static drop of 0.112% in
-func. The scan simulation passed on its netlist. The chip's whole sign-off
-and both shift variants whole are still to run on release 1.2. On release
-1.1 (run 27) both levels passed whole with ``--release``.
+Run 30's ``make signoff`` with ``--release`` (release 1.2, ``9e04bf2``, on
+run 29's layout) passed every check of both levels. The core's timing is
+met in every mode at both corners (func setup +0.194 ns at the slow
+corner, hold +0.061 ns at the fast corner), and the chip's, by the core's
+views, with func setup +2.840 ns and hold +0.720 ns; the flat timing of
+both netlists gives the core's own figures. No slew or capacitance is
+over its limit. The static drop in func is 0.112% in the core and 0.073%
+at the chip's pads (55.33 mW). The scan simulation passed on the core's
+netlist, and every own check but ``check-detours``.
 
 The register checks of the bench's ``spi`` case keep ``spi_csn`` high for
 the 200 ns minimum between frames, and the vector cases keep it high for

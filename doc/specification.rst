@@ -950,27 +950,44 @@ at 40.97% Metal2 and 30.81% TopMetal2, and the chip at 36.63% Metal2
 =====================================
 
 The design counts as done only when the functional and test modes meet
-their targets at both corners. The table gives the core's figures of run
-29's signoff run with ``--release`` (release 1.2, commit ``c56eaf7``)
-at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with 5% OCV
-on extracted parasitics. Slew and capacitance are within their Liberty and
-SDC limits everywhere. The static drop is measured at the typical corner at
-1.0 times each mode's power (45.21 mW in func, 25.10 mW in random-fill
-shift), against the core's share of 0.32%. The run passed every check (SIGNOFF PASS).
+their targets at both corners. The table gives the figures of run 30's
+``make signoff`` with ``--release`` (release 1.2, commit ``9e04bf2``, on
+run 29's layout) at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+corners, with 5% OCV on extracted parasitics: the core's whole run and
+the chip's, which times the core by its Liberty views. Both runs passed
+every check (SIGNOFF PASS). Slew and capacitance are within their Liberty
+and SDC limits everywhere. The static drop is measured at the typical
+corner at 1.0 times each mode's power, against the core's share of 0.32%
+and the chip's 1.28%.
 
-======== ======== ========== ========== =====================
-Mode     Corner   Setup      Hold       Static drop, VDD
-======== ======== ========== ========== =====================
-func     slow     +0.194 ns  +0.173 ns  0.112%
-func     fast     +5.561 ns  +0.061 ns
-shift    slow     +1.551 ns  +0.319 ns  0.032%
-shift    fast     +2.246 ns  +0.082 ns
-capture  slow     +1.646 ns  +0.319 ns  (as shift)
-capture  fast     +5.681 ns  +0.082 ns
-======== ======== ========== ========== =====================
+======== ======== ========== ========== ========== ==========
+Mode     Corner   Core setup Core hold  Chip setup Chip hold
+======== ======== ========== ========== ========== ==========
+func     slow     +0.194 ns  +0.173 ns  +2.840 ns  +1.912 ns
+func     fast     +5.561 ns  +0.061 ns  +6.888 ns  +0.720 ns
+shift    slow     +1.551 ns  +0.319 ns  +3.233 ns  +2.097 ns
+shift    fast     +2.246 ns  +0.082 ns  +3.452 ns  +0.802 ns
+capture  slow     +1.646 ns  +0.319 ns  +4.654 ns  +2.097 ns
+capture  fast     +5.681 ns  +0.082 ns  +7.749 ns  +0.802 ns
+======== ======== ========== ========== ========== ==========
 
 Setup and hold are the worst over registers and output ports, from the
-timing reports of each mode and corner.
+timing items of each run. The chip's flat timing of both netlists
+(``check-flat-timing``) gives +0.194 ns setup and +0.061 ns hold, the
+core's own worst paths.
+
+======== ============ ================================ ================================
+Mode     Power        Static drop, core (VDD)          Static drop, chip (VDD)
+======== ============ ================================ ================================
+func     core 45.21   0.112% (1.35 mV)                 0.073% (0.881 mV)
+         mW, chip
+         55.33 mW
+shift    core 25.10   0.031% (0.367 mV)                not measured: the chip counts
+         mW                                            the block at the core's
+                                                       latest whole run, and the
+                                                       core's shift variant has not
+                                                       finished whole
+======== ============ ================================ ================================
 
 9 Port budgets of iboc_core
 ===========================

@@ -251,11 +251,9 @@ state. ``doc/scan_chains.rst`` is the trace's table.
 6 Not run
 =========
 
-* The chip's whole run and its shift power and IR, which need the core's
-  passing run on the same GDS, and the own checks that read the chip's
-  run (``check-insertion``, ``check-flat-timing``, ``check-scan-enable``).
-* Both shift variants whole, and ``make handoff``.
-* A clean ``make signoff`` with ``--release``, which marks the release.
+* The chip's whole run, its shift power and IR, the own checks that read
+  the chip's run and a ``make signoff`` with ``--release`` ran in run 30
+  (``runs/r23_release_1_2_signoff.rst``), on this layout.
 * The gate-level bench beyond sign-off's own ``gatesim``, and the unit
   benches of ``tb/unit/back`` and ``tb/unit/fft``, which these changes do
   not touch.

@@ -109,6 +109,12 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
     [35]                   new layout,
                            core whole
                            --release
+30  9e04bf2      2         make         +0.194 [5] 0.000 [5]  +0.061 [5]       0 [5]   0, (n/a)      0.961 [36]   r23
+    [36]                   signoff
+                           --release on
+                           run 29's
+                           layout, both
+                           levels
 === ============ ========= ============ ========== ========== ================ ======= ============= ============ ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -349,3 +355,11 @@ run --record --only`` of the checks that give them, then the core's whole
 ``signoff`` run with ``--release`` at ``c56eaf7``. Figures are that run's;
 the area is its ``cell_area_um2`` of 960,587 um2. The chip's whole run did
 not run. See ``runs/r22_release_1_2_layout.rst``.
+
+[36] ``make signoff SIGNOFF_ARGS=--release`` at ``9e04bf2`` on run 29's
+build, after the chip's record run: SIGNOFF PASS on ``iboc_core`` (30
+checks) and ``iboc_chip`` (31), the scan simulation, and every own check
+but ``check-detours``. No stage was rebuilt, so the figures are run 29's;
+the area is the core's ``cell_area_um2`` of 960,587 um2. The core's
+shift variant whole was stopped unfinished. See
+``runs/r23_release_1_2_signoff.rst``.

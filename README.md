@@ -19,31 +19,34 @@ resets change the `sb_*` and `ofs_*` pins, and every register ahead of the
 offset pins, only at their own clock edges, `JOB_COUNT` counts every job
 whose `sb_last` the board received, and a retune-flagged header refused
 for a disabled slot cancels the slot's report in word order (specification,
-sections 2.3 and 6.2; interface description, sections 3 and 4). Run 29 is
-`make final views chip chip-image FLOW_CORES=8` at `f6c9950` in the working
-clone, the core's record run as `make signoff-record` runs it, the core's
-whole run with `--release` at `c56eaf7`, the scan simulation and the own
-checks. The core's whole run passed every check (SIGNOFF PASS, 30 checks
-and 4 not applicable, in 118 minutes), so the core is signed off. The
-chip's whole run has not run on release 1.2, because it needs the core's
-passing run on the same GDS first, so release 1.2 is not marked.
+sections 2.3 and 6.2; interface description, sections 3 and 4). Its layout
+is run 29 (`make final views chip chip-image FLOW_CORES=8` at `f6c9950`).
+Run 30 is `make signoff SIGNOFF_ARGS=--release` on that build at
+`9e04bf2`, after the chip's record run. Both levels passed every check
+with `--release` (SIGNOFF PASS: the core 30 checks, the chip 31), so
+release 1.2 is signed off and marked (tag `v1.2` at `9e04bf2`). The
+scan simulation passed, and every own check but `check-detours`. The
+shift variants' power and IR ran as partial runs; neither shift variant
+finished whole (see Open).
 
-| Release 1.2 target | Limit | Measured, run 29 |
+| Release 1.2 target | Limit | Measured, run 30 |
 |---|---|---|
 | `signoff` verdict, core | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks passed, frozen, rebuilt, levels and faults not applicable |
-| `signoff` verdict, chip | SIGNOFF PASS | not run on release 1.2 |
+| `signoff` verdict, chip | SIGNOFF PASS | SIGNOFF PASS with `--release`: 31 checks passed (`levels` reads the core's passing run), frozen, rebuilt and faults not applicable |
 | Core func setup, hold | 0 ns | +0.194 ns (slow), +0.061 ns (fast) |
-| Shift and capture setup, hold | 0 ns | +1.551, +0.082 ns; +1.646, +0.082 ns |
-| Slew and capacitance | Liberty and SDC limits | none over (`electrical`, 28 of 28) |
-| IR drop, func and shift | 0.32% (core), 1.28% (chip) | core 0.112% (1.35 mV at 45.21 mW, func), 0.032% (0.384 mV at 25.10 mW, shift, SIGNOFF PARTIAL); chip not run |
-| LVS, DRC, routing, antennas of the core | clean | `lvs` 13 of 13, `drc` 3 of 3 (main and density decks, as at a release), `routing` 5 of 5, `antenna` pass |
-| Crossings | an entry for every crossing | 18 of 18 |
-| Bench, RTL and gate level | every run passes | 21 of 21 `make tb-all` runs; `bench` 18 of 18; `gatesim` 24 of 24 in the core's run |
-| Mutants, coverage | 90% | core 96.7% (control 95.0%), survivors 26 and 105; chip's draw in CI 96.7% (90.0%), survivors 31, 96 and 107; each proved to change no output (`make prove-mutants`); 98.51% lines, 98.55% branches |
-| Scan shift and capture | passes | passes at zero delay, with SDF at the slow and fast corners, and in capture (`make scan-sim`) |
-| Own checks | pass | `check-reset`, `check-utilization` (52.31%), `check-hold-buffers` (4.51%) pass; `check-detours` fails (115 nets); `check-insertion`, `check-flat-timing` and `check-scan-enable` need the chip's run |
+| Core shift and capture setup, hold | 0 ns | +1.551, +0.082 ns; +1.646, +0.082 ns |
+| Chip setup, hold, every mode | 0 ns | +2.840 ns (func, slow), +0.720 ns (func, fast), by the core's Liberty views; flat (`check-flat-timing`) +0.194, +0.061 ns |
+| Slew and capacitance | Liberty and SDC limits | none over (`electrical`, 28 of 28 at each level) |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.112% (1.35 mV at 45.21 mW); chip 0.073% (0.881 mV at 55.33 mW) |
+| IR drop, shift | 0.32% (core), 1.28% (chip) | core 0.032% (0.384 mV at 25.10 mW; SIGNOFF PARTIAL in `make signoff`); chip not measured at the core's shift power, since that needs the core's shift variant whole |
+| LVS, DRC, routing, antennas | clean | core `lvs` 13 of 13, chip 25 of 25; `drc` 3 of 3 at each level (main and density decks, as at a release); `routing` 5 of 5; `antenna` pass |
+| Crossings | an entry for every crossing | core 18 of 18, chip 8 of 8 |
+| Bench, RTL and gate level | every run passes | 21 of 21 `make tb-all` runs (run 29); `bench` 18 of 18, `gatesim` 24 of 24 at each level |
+| Mutants, coverage | 90% | core 96.7% (control 95.0%), survivors 26 and 105; chip 96.7% (control 90.0%); each survivor proved to change no output (`make prove-mutants`); 98.51% lines, 98.55% branches |
+| Scan shift and capture | passes | passes at zero delay, with SDF at the slow and fast corners, and in capture (`make scan-sim` in `make signoff`) |
+| Own checks | pass | `check-reset`, `check-utilization` (52.31%), `check-insertion` (`fe_clk` 1.313 ns, limit 3.5), `check-hold-buffers` (4.51%), `check-flat-timing`, `check-scan-enable` (setup +0.166 ns, hold +0.491 ns) pass; `check-detours` fails (115 nets) |
 | Die | (none) | 3,498 um square; the core 2,713.0 x 2,717.8 um |
-| `make signoff`, clean | under 5.5 hours | not measured; the flow's stages took 2 h 50 min to GDS beside other runs |
+| `make signoff`, clean | under 5.5 hours | not measured from an empty build: run 30's `make signoff` on run 29's build (no stage rebuilt) took 4 h 56 min, with the core's whole shift run beside it from 06:53 to its end (09:14) |
 
 **Release 1.1** (`744cefb`, run 27) was a functional ECO on release 1.0's
 routed core. Its scripts, patches and sign-off files are kept in `eco/` and
@@ -56,23 +59,23 @@ older status.
 
 ## Closed and open
 
-Closed, in full in [run 29's record](runs/r22_release_1_2_layout.rst) and
-[run 28's record](runs/r20_release_1_2.rst):
-- The soft resets, the retune flag and `JOB_COUNT` follow the rules of the specification (sections 2.3 and 6.2) and the interface description (sections 3 and 4). Each rule has a bench case that fails on the RTL before its change: `softbitcut`, `jobcount`, `offsetcut`, `retunerefused`, `refusedorder` and `offsetphase`, which sign-off runs after `+case=cutoff`.
-- The bench checks that catch the new RTL's mutants: STATUS after refused flagged headers, `fifopointer` and `reportmark`; the pulse's edge count follows the `clk_core` period, so every bench run passes at 14.5 ns.
-- The unit benches of `tb/unit` follow the new ports and rules, and all pass.
-- Release 1.1's ECO files stay in `eco/`, outside the build and CI; they run at `744cefb`.
+How release 1.2 came about (the bench cases that failed before each
+change, the mutants that the bench now catches, the unit benches brought up
+to date) is in [run 29's record](runs/r22_release_1_2_layout.rst) and
+[run 28's record](runs/r20_release_1_2.rst); its sign-off is in
+[run 30's record](runs/r23_release_1_2_signoff.rst). Release 1.1's ECO
+files stay in `eco/`, outside the build and CI; they run at `744cefb`.
 
 Open:
-- The chip's whole sign-off, with the chip's shift power and IR and the own checks that read its run (`check-insertion`, `check-flat-timing`, `check-scan-enable`), has not run on release 1.2; it follows a passing core run (`make signoff-record`, then `make signoff SIGNOFF_ARGS=--release`). A clean `make signoff` with `--release` then marks the release.
-- The shift variants have not run whole on release 1.2's layout; the core's power and IR in shift passed (SIGNOFF PARTIAL).
+- The shift variants whole on release 1.2. The core's ran beside the chip's run and was stopped before its `drc` (with the kit's extra rules) and `mutants` ended; its other 28 checks had passed. The chip's did not run, and the chip's shift power and IR, which count the block at the power of the core's latest whole run, need the core's first.
 - No hand-off of release 1.2 (`make handoff`).
-- `check-detours` counts 115 nets at global route over three times their pins' span plus 100 um (119 on releases 1.0 and 1.1), and allows none.
+- `check-detours` counts 115 nets at global route over three times their pins' span plus 100 um (119 on releases 1.0 and 1.1), and allows none, so `make signoff` ends with an error after both levels pass.
 - A long run of accepted headers with no sample words between them overruns the sample FIFO at 90 MHz, and a retune-flagged header lost there keeps its slot's report outstanding until the next flagged header or a reset (specification, section 2.3).
 - A report whose sixth nibble leaves before a soft reset's clear reaches the pins is applied by the board, while the reset has cleared its mark, so its retune flag sets `RETUNE_UNEXPECTED` (interface description, section 4).
 - A soft pulse during which `fe_clk` stops throughout leaves reports dropped until the next soft reset or `rst_n` (specification, section 6.2).
-- Mutant survivors, each proved to change no output by `make prove-mutants`, are still listed by `signoff`.
-- `check-scan-enable`'s margins are thin at the slow corner and assume a 50% `test_clk` duty cycle; the scan bench changes `scan_en` outside the tester's window.
+- Mutant survivors, each proved to change no output by `make prove-mutants`, are still listed by `signoff`: 26 and 105 on the core's draw, 31, 96 and 107 on the chip's.
+- `check-scan-enable`'s margins are thin at the slow corner (setup +0.166 ns) and assume a 50% `test_clk` duty cycle; the scan bench changes `scan_en` outside the tester's window.
+- The views' make rules follow file dates, so a new checkout writes the views and the chip's netlist again (about 9 minutes); the chip's stage keys hash their content and stay up to date.
 
 ## Make targets
 
