@@ -70,7 +70,7 @@ early: global_place chip-synth
 	signoff run signoff/iboc_core.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/iboc_chip.toml --early $(CHIP_SYNTH)
 
-test ci: model-test prove-mutants signoff-ci flow-ci early
+test ci: model-test test-antenna prove-mutants signoff-ci flow-ci early
 
 # ----------------------------------------------------------------------------
 # Both levels to GDS, then their sign-off
