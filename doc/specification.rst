@@ -946,6 +946,35 @@ none on run 22's chip. The kit's density deck reads the block of run 22
 at 40.97% Metal2 and 30.81% TopMetal2, and the chip at 36.63% Metal2
 (31.32% in run 21).
 
+7.6 Antenna protection
+----------------------
+
+The antenna rule counts a driver's drain or a diode only through the metal
+that joins it to the gate: on each layer, a gate's ratio sums the metal of
+that layer and those below it, unless a diffusion of over 0.16 um2 joins the
+gate through them. Each SRAM's own wire from a pin to its gates takes up to
+about two fifths of the technology LEF's limit of 200, and an SRAM's output
+driver reaches its pin through the SRAM's own metal. A net into or out of
+an SRAM can therefore break the rule where ``check_antennas``, which sees
+the SRAM only through its LEF, and the kit's antenna deck, which counts a
+diode that any metal joins, both pass it.
+
+So every SRAM input gets an ``sg13g2_antennanp`` beside it, and so does
+every gate that an SRAM drives, unless a diode or a driving cell of the net
+stands within 50 um already; a tie cell beside a tied pin counts, since its
+drain is such a diffusion. ``flow/scripts/macro_diodes.tcl`` adds the
+missing diodes before global routing, in up to three rounds with a
+legalization after each, and again in each ECO round after its repair,
+which moves loads to new nets. The chip does the same for the core block's
+inputs and the gates that the block drives (``flow/iboc_chip/antenna.tcl``).
+
+``make check-antenna-strict`` runs a copy of the kit's antenna deck, written
+at run time, that counts a diffusion only through the metal that joins it
+and holds every gate to the ratio without a diode, on the core's and the
+chip's GDS, SRAM and pad contents included. A cumulative metal ratio above
+200 and up to 220 may stand and is listed; a higher one, or an item of any
+other antenna rule, fails the check.
+
 8 Measured results by mode and corner
 =====================================
 

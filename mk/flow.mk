@@ -39,10 +39,10 @@ FLOW_GP_IN     := $(FLOW_WORK)/floorplan.key \
 FLOW_BACKEND   := flow/iboc_core/backend.mk
 FLOW_PLACE_IN  := $(FLOW_WORK)/global_place.key $(FLOW_BACKEND)
 FLOW_CTS_IN    := $(FLOW_WORK)/place.key flow/scripts/post_cts.tcl
-FLOW_GRT_IN    := $(FLOW_WORK)/cts.key flow/scripts/pre_global_route.tcl
+FLOW_GRT_IN    := $(FLOW_WORK)/cts.key flow/scripts/pre_global_route.tcl flow/scripts/macro_diodes.tcl
 FLOW_ROUTE_IN  := $(FLOW_WORK)/grt.key
 FLOW_ECO_IN    := $(FLOW_WORK)/route.key flow/scripts/eco.tcl flow/scripts/extract_corners.tcl \
-                  flow/scripts/decap_fill.tcl
+                  flow/scripts/decap_fill.tcl flow/scripts/macro_diodes.tcl
 FLOW_FINAL_IN  := $(FLOW_WORK)/eco.key flow/scripts/fill_rules.py
 FLOW_FILL_IN   := $(FLOW_FINAL_RESULTS)/6_1_merged.gds flow/scripts/core_fill.py flow/straps.mk
 FLOW_FILL_GDS  := $(FLOW_FINAL_RESULTS)/6_final_fill.gds

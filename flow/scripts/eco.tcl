@@ -188,12 +188,25 @@ foreach net [$block getNets] {
 repair_design_unless_stopped
 step_done repair_design
 
+# Rebuffering in a round without the global router's grid
+# The setup repair's rebuffering can read the global router's grid
+# (Resizer::makeBufferedNetGroute), which only the incremental estimate
+# sets up. In a placement-estimate round it stopped openroad with signal 11
+# in GlobalRouter::getPinGridPositions, at the first endpoint, the flop
+# that u_eq.u_eq_bank_0's SRAM drives over a net that now holds a diode
+# (run 31). Such a round resizes, swaps pins, removes and clones, and
+# inserts no buffer for setup.
+set setup_options {}
+if {!$incremental} {
+  set setup_options -skip_buffering
+}
+
 # Nets that the repair changes are timed on global-route estimates, and
 # after detailed routing the worst path came out about 0.25 ns slower than
 # estimated. With a margin of 0.1 ns run 10's ECO ended at -0.461 ns; with
 # 0.3 ns and a second round after repair_design, -0.218 ns on the same
 # routed database (run 12; the stage's own figures, merged SDC).
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 {*}$setup_options
 step_done repair_setup
 
 repair_timing -hold -hold_margin 0.05
@@ -239,7 +252,7 @@ step_done repair_design_again
 
 # The second pass of repair_design resizes and buffers again, which moves
 # the setup and hold of the paths that it touches.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 {*}$setup_options
 step_done repair_setup_again
 repair_timing -hold -hold_margin 0.05
 step_done repair_hold_again
@@ -295,6 +308,14 @@ repair_timing -hold -hold_margin 0.05
 step_done repair_hold_last
 delay_hold_misses
 step_done hold_delay_cells_last
+
+# SRAM diodes
+# The repair puts buffers and delay cells on nets into and out of the SRAMs,
+# which moves their loads to new nets without diodes; macro_diodes.tcl adds
+# the missing ones, which the legalization below places with the new cells.
+source [file join $script_dir macro_diodes.tcl]
+set macro_diode_counts [macro_diodes]
+step_done macro_diodes
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -463,6 +484,10 @@ dict for {name value} [dict get $figures before] {
 }
 puts [format "eco: %-34s %10s %10s" "cells, fill aside" $cells_before $cells_after]
 puts [format "eco: %-34s %10s %10s" "router markers" - $route_markers]
+lassign $macro_diode_counts diodes_inputs diodes_loads diodes_kept
+puts [format "eco: %-34s %10s %10s" "SRAM diodes added, inputs" - $diodes_inputs]
+puts [format "eco: %-34s %10s %10s" "SRAM diodes added, loads" - $diodes_loads]
+puts [format "eco: %-34s %10s %10s" "SRAM pins already protected" - $diodes_kept]
 puts [format "eco: %-34s %10s %10s" "antenna nets" - $antenna_nets]
 puts [format "eco: %-34s %10s %10s" "antenna rounds" - $antenna_rounds]
 lassign $decap_counts decap_markers decap_kept decap_reverted

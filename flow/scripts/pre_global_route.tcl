@@ -1,6 +1,18 @@
 # ==============================================================================
-# pre_global_route.tcl -- new cells' supplies, routes across SRAMs
+# pre_global_route.tcl -- SRAM diodes, new cells' supplies, routes across SRAMs
 # ==============================================================================
+
+# Diodes beside the SRAMs' inputs and beside the gates that they drive.
+# Legalization pushes a few diodes beyond their reach where the rows under
+# an SRAM's pins are full (9 of 1,360 on run 29's clock tree), so the
+# missing ones are added again, up to three rounds.
+source [file join $::env(IBOC_ROOT) flow scripts macro_diodes.tcl]
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [macro_diodes] inputs loads protected
+  if {$inputs + $loads == 0} break
+  detailed_placement
+}
+check_placement -verbose
 
 global_connect
 
