@@ -73,7 +73,7 @@ def top_transforms(database, cell_id, top_name, depth=0):
         raise RuntimeError("report cell hierarchy deeper than 32 at %s" % cell.name())
     found = []
     for reference in cell.each_reference():
-        for parent in top_transforms(database, reference.parent_cell_id(), top_name, depth + 1):
+        for parent in top_transforms(database, reference.parent_cell_id, top_name, depth + 1):
             found.append(reference.trans if parent is None else parent * reference.trans)
     if not found:
         raise RuntimeError("report cell %s has no path to %s" % (cell.name(), top_name))
@@ -207,8 +207,8 @@ def main():
 
     try:
         items = read_report(report, args.top)
-    except RuntimeError as error:
-        sys.exit("check-antenna-strict: FAIL, report %s: %s" % (report, error))
+    except Exception as error:
+        sys.exit("check-antenna-strict: FAIL, report %s not read: %s: %s" % (report, type(error).__name__, error))
 
     # One line per gate: the first layer where it breaks and its worst ratio
     gates = {}
