@@ -74,7 +74,8 @@ check-antenna-strict:
 
 # The strict antenna check on three small layouts of tests/antenna: it must
 # fail on a diode joined only through Metal4, pass on one joined on Metal1,
-# and pass a ratio of about 210 as standing.
+# pass a ratio of about 210 as standing, and place a gate inside a placed
+# cell in the top cell's coordinates.
 ANTENNA_TEST_OUT ?= build/tests/antenna
 test-antenna:
 	@rm -rf $(ANTENNA_TEST_OUT) && mkdir -p $(ANTENNA_TEST_OUT)
@@ -90,7 +91,11 @@ test-antenna:
 	@$(PYTHON_EXE) scripts/check_antenna_strict.py $(ANTENNA_TEST_OUT)/margin.gds TOP $(ANTENNA_TEST_OUT)/margin \
 	  --threads 2 > $(ANTENNA_TEST_OUT)/margin.txt 2>&1 || { cat $(ANTENNA_TEST_OUT)/margin.txt; echo "test-antenna: FAIL, margin.gds failed"; exit 1; }
 	@grep -q "^STANDS gate at (1.00, 0.50) in -: metal ratio 210.2" $(ANTENNA_TEST_OUT)/margin.txt || { cat $(ANTENNA_TEST_OUT)/margin.txt; echo "test-antenna: FAIL, margin.gds not listed as standing"; exit 1; }
-	@echo "test-antenna: PASS, high.gds fails on Metal3 (305.2), joined.gds passes, margin.gds stands (210.2)"
+	@if $(PYTHON_EXE) scripts/check_antenna_strict.py $(ANTENNA_TEST_OUT)/nested.gds TOP $(ANTENNA_TEST_OUT)/nested \
+	    --threads 2 > $(ANTENNA_TEST_OUT)/nested.txt 2>&1; then \
+	  cat $(ANTENNA_TEST_OUT)/nested.txt; echo "test-antenna: FAIL, the check passed nested.gds"; exit 1; fi
+	@grep -q "^FAIL   gate at (101.00, 50.50) in -: metal ratio 305.2" $(ANTENNA_TEST_OUT)/nested.txt || { cat $(ANTENNA_TEST_OUT)/nested.txt; echo "test-antenna: FAIL, nested.gds's gate not placed in the top cell"; exit 1; }
+	@echo "test-antenna: PASS, high.gds fails on Metal3 (305.2), joined.gds passes, margin.gds stands (210.2), nested.gds fails at its place in the top cell"
 
 # Power and IR of both shift variants, core first (make signoff runs them whole)
 check-shift-ir:

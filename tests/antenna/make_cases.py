@@ -10,10 +10,12 @@ and an n+ diode of 1 um2 on the same net:
   gate stands unprotected and the check must fail on Metal3, which the
   kit's own deck, counting a diode that any metal joins, lets pass;
 - margin: as high with a Metal3 plate of 41 um2, a ratio of about 210,
-  which the check lists as standing and passes.
+  which the check lists as standing and passes;
+- nested: high's layout as a cell placed at (100, 50) um in the top cell,
+  so that the check must give the gate's place in the top cell.
 
-Usage: make_cases.py OUTDIR (writes joined.gds, high.gds and margin.gds,
-top cell TOP)
+Usage: make_cases.py OUTDIR (writes joined.gds, high.gds, margin.gds and
+nested.gds, top cell TOP)
 """
 import os
 import sys
@@ -40,10 +42,14 @@ def stack(cell, layout, x, y, top):
         box(cell, layout, name, x - half, y - half, x + half, y + half)
 
 
-def write(path, joined, plate_height=6.0):
+def write(path, joined, plate_height=6.0, offset=None):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("TOP")
+    if offset is not None:
+        holder = top
+        top = layout.create_cell("INNER")
+        holder.insert(db.DCellInstArray(top.cell_index(), db.DTrans(*offset)))
     # Gate: poly 0.2 um wide across 1 um of active
     box(top, layout, "Activ", 0.0, 0.0, 2.0, 1.0)
     box(top, layout, "GatPoly", 0.9, -0.3, 1.1, 2.0)
@@ -78,6 +84,7 @@ def main():
     write(os.path.join(out, "joined.gds"), True)
     write(os.path.join(out, "high.gds"), False)
     write(os.path.join(out, "margin.gds"), False, 4.1)
+    write(os.path.join(out, "nested.gds"), False, offset=(100.0, 50.0))
 
 
 if __name__ == "__main__":
