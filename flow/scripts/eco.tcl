@@ -188,17 +188,21 @@ foreach net [$block getNets] {
 repair_design_unless_stopped
 step_done repair_design
 
-# Rebuffering in a round without the global router's grid
-# The setup repair's rebuffering can read the global router's grid
-# (Resizer::makeBufferedNetGroute), which only the incremental estimate
-# sets up. In a placement-estimate round it stopped openroad with signal 11
-# in GlobalRouter::getPinGridPositions, at the first endpoint, the flop
-# that u_eq.u_eq_bank_0's SRAM drives over a net that now holds a diode
-# (run 31). Such a round resizes, swaps pins, removes and clones, and
-# inserts no buffer for setup.
-set setup_options {}
-if {!$incremental} {
-  set setup_options -skip_buffering
+# Setup repair in a round without the global router's grid
+# In a placement-estimate round the setup repair's moves stopped openroad
+# with signal 11 at the first endpoint that they touched, the flop that
+# u_eq.u_eq_bank_0's SRAM drives (run 31): rebuffering and buffer removal
+# in GlobalRouter::getPinGridPositions (Resizer::makeBufferedNetGroute),
+# and with both left out, resizing in GlobalRouter::addDirtyNet
+# (dbInst::swapMaster). In run 29 and in run 31's first layout that round's
+# setup repair changed no cell. Such a round repairs no setup; signoff's
+# slack check judges its result.
+proc repair_setup_unless_placement {incremental} {
+  if {$incremental} {
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100
+  } else {
+    puts "eco: no setup repair in a placement-estimate round"
+  }
 }
 
 # Nets that the repair changes are timed on global-route estimates, and
@@ -206,7 +210,7 @@ if {!$incremental} {
 # estimated. With a margin of 0.1 ns run 10's ECO ended at -0.461 ns; with
 # 0.3 ns and a second round after repair_design, -0.218 ns on the same
 # routed database (run 12; the stage's own figures, merged SDC).
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 {*}$setup_options
+repair_setup_unless_placement $incremental
 step_done repair_setup
 
 repair_timing -hold -hold_margin 0.05
@@ -252,7 +256,7 @@ step_done repair_design_again
 
 # The second pass of repair_design resizes and buffers again, which moves
 # the setup and hold of the paths that it touches.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 {*}$setup_options
+repair_setup_unless_placement $incremental
 step_done repair_setup_again
 repair_timing -hold -hold_margin 0.05
 step_done repair_hold_again
@@ -294,6 +298,61 @@ proc buffer_macro_slew_pins {} {
 }
 buffer_macro_slew_pins
 step_done macro_slew_pins
+
+# SRAM outputs near their capacitance limit
+# repair_design leaves them too: on run 31's first layout u_eq.u_eq_bank_0's
+# A_DOUT[63] drove the wire to its flop, 200 um away, and the diode beside
+# that flop, and signoff read 65.41 fF at the slow corner against the pin's
+# 64 fF, since its maximum RC is the extraction's capacitance times 1.12.
+# Each SRAM output whose capacitance here, with the flow's CAP_MARGIN added,
+# is over its limit gets a buffer beside the pin that drives all of the
+# net's loads.
+proc buffer_macro_cap_pins {} {
+  set block [ord::get_db_block]
+  set margin [expr {1.0 + $::env(CAP_MARGIN) / 100.0}]
+  sta::redirect_string_begin
+  report_check_types -scenes slow -max_capacitance -max_count 1000000 -digits 4
+  set report [sta::redirect_string_end]
+  set pins [dict create]
+  set read 0
+  foreach {line name limit load} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((?:MET|VIOLATED)\)} $report] {
+    incr read
+    if {$load * $margin <= $limit} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      dict set pins $name $pin
+    }
+  }
+  if {$read == 0} {
+    error "eco: no capacitance check read from report_check_types"
+  }
+  set buffered 0
+  set index 0
+  dict for {name pin} $pins {
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+    set location [lmap coordinate $location {expr {$coordinate / double([$block getDbUnitsPerMicron])}}]
+    incr index
+    while {[$block findInst eco_cap_$index] ne "NULL" || [$block findNet eco_cap_$index] ne "NULL"} {
+      incr index
+    }
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name $net] \
+      -load_pins $loads -location $location -buffer_name eco_cap_$index -net_name eco_cap_$index
+  }
+  puts "eco: $buffered buffers at SRAM outputs within CAP_MARGIN of their capacitance limit, of $read pins read"
+}
+buffer_macro_cap_pins
+step_done macro_cap_pins
 
 # The hold round drives whole nets from delay cells, which on run 12 left
 # 11 pins over the capacitance limit and 10 over the slew limit at the slow
