@@ -392,9 +392,9 @@ with their causes, among the project's pending sign-off items.
 ============================== ==================================================== ========== =================
 Item                           Latest figure                                        Run        Limit
 ============================== ==================================================== ========== =================
-Detoured nets                  115 nets at global route over three times their      29         (none)
-                               pins' span plus 100 um (119 on releases 1.0 and
-                               1.1)
+Detoured nets                  118 nets at global route over three times their      31         (none)
+                               pins' span plus 100 um (115 on release 1.2, 119
+                               on releases 1.0 and 1.1)
 Chip sign-off memory           the chip's whole run holds up to about 45 GB in its  27, 30     (none)
                                own process on a machine of 47 GB; with swap as a
                                guard it passed beside the core's shift run in
@@ -414,11 +414,26 @@ Report left whole by a reset   a report whose sixth nibble leaves before a soft 
 Stopped ``fe_clk``             a soft pulse with ``fe_clk`` stopped throughout      (RTL)      (none)
                                leaves reports dropped until the next soft reset
                                or ``rst_n`` (specification, section 6.2)
-Shift variants whole           the core's variant was stopped before its ``drc``    30         SIGNOFF PASS
-                               and ``mutants`` ended, its other 28 checks
-                               passed; the chip's variant, and the chip's shift
-                               drop at the core's shift power, did not run
+Shift variants whole           neither has run whole on run 31's layout; on run     30, 31     SIGNOFF PASS
+                               29's the core's variant was stopped before its
+                               ``drc`` and ``mutants`` ended
+Chip's whole run               not run on run 31's layout; its partial run          31         SIGNOFF PASS
+                               passed 16 checks and failed ``lvs``, which needs
+                               the core's passing whole run on the same GDS
+Antenna rule, strict           ``check-antenna-strict``: 2 gates of a delay cell    31         200; up to 220
+                               at 202.0 on Metal5 stand in the core and the                    may stand
+                               chip, none fails (release 1.2's layout: 2 gates
+                               at 254.3 on Metal3 at ``u_eq.u_eq_bank_2``'s
+                               SRAM); ``signoff``'s antenna check does not see
+                               such nets
 ============================== ==================================================== ========== =================
+
+Run 31 laid the core out again from its clock tree with diodes at the
+SRAMs' pins (specification, section 7.6). Its core's whole run with
+``--release`` passed (func setup +0.074 ns at the slow corner, hold
++0.055 ns at the fast corner), and the chip's partial run gave func setup
++2.838 ns and hold +0.717 ns by the core's new views; the chip's whole run
+did not run on it. The figures below are release 1.2's, on its own layout.
 
 Run 30's ``make signoff`` with ``--release`` (release 1.2, ``9e04bf2``, on
 run 29's layout) passed every check of both levels. The core's timing is

@@ -967,6 +967,10 @@ missing diodes before global routing, in up to three rounds with a
 legalization after each, and again in each ECO round after its repair,
 which moves loads to new nets. The chip does the same for the core block's
 inputs and the gates that the block drives (``flow/iboc_chip/antenna.tcl``).
+A diode and its wire add to a net, and some SRAM outputs drive a flop up to
+200 um away, so the ECO also puts a buffer beside each SRAM output whose
+capacitance, with the flow's margin of 20%, is over the pin's limit of
+64 fF at the slow corner (10 outputs in run 31).
 
 ``make check-antenna-strict`` runs a copy of the kit's antenna deck, written
 at run time, that counts a diffusion only through the metal that joins it
@@ -1017,6 +1021,16 @@ shift    core 25.10   0.031% (0.367 mV)                not measured: the chip co
                                                        core's shift variant has not
                                                        finished whole
 ======== ============ ================================ ================================
+
+Run 31 laid the core out again with diodes at the SRAMs' pins and buffers
+at the SRAM outputs nearest their capacitance limit (section 7.6). Its
+core's whole run with ``--release`` passed: func setup +0.074 ns (slow)
+and hold +0.055 ns (fast), shift +1.525 and +0.055 ns, capture +1.525 and
++0.055 ns, 45.22 mW and 0.113% (1.35 mV) of static drop in func, and in
+shift (partial run) 25.06 mW and 0.040% (0.477 mV). The chip's partial
+run on it gave func setup +2.838 ns and hold +0.717 ns by the core's new
+views; the chip's whole run did not run on that layout, so the table
+above stays release 1.2's.
 
 9 Port budgets of iboc_core
 ===========================

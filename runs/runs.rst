@@ -115,6 +115,13 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            run 29's
                            layout, both
                            levels
+31  e392436      2         SRAM         +0.074 [5] 0.000 [5]  +0.055 [5]       0 [5]   0, (n/a)      0.967 [37]   r24
+    [37]                   diodes, new
+                           layout from
+                           the clock
+                           tree, core
+                           whole
+                           --release
 === ============ ========= ============ ========== ========== ================ ======= ============= ============ ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -363,3 +370,12 @@ but ``check-detours``. No stage was rebuilt, so the figures are run 29's;
 the area is the core's ``cell_area_um2`` of 960,587 um2. The core's
 shift variant whole was stopped unfinished. See
 ``runs/r23_release_1_2_signoff.rst``.
+
+[37] Diodes beside the SRAMs' inputs and the gates that they drive, and
+buffers at the SRAM outputs nearest their capacitance limit: ``make final
+views chip chip-image FLOW_CORES=8`` in the working clone from the clock
+tree of a clean clone of ``b1a69d9`` (equal stage keys), the ECO's second
+round run by hand with the stage's command at ``e392436``. Then the
+core's whole ``signoff`` run with ``--release``, the chip's checks that
+need no whole core run as a partial run, and ``check-antenna-strict`` on
+both levels. The core's run gave SIGNOFF PASS (30 checks, 73 minutes); the area is its ``cell_area_um2`` of 966,716 um2. The chip's whole run did not run. See ``runs/r24_sram_antenna_diodes.rst``.

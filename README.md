@@ -9,10 +9,34 @@ Full scan runs on four staggered group clocks in shift and capture.
 
 ![iboc_chip with its pad ring](doc/iboc_chip.png)
 
-`iboc_chip` of release 1.2 on the routed and filled core of run 29
-(`f6c9950`'s RTL), as `make chip` builds it.
+`iboc_chip` on the routed and filled core of run 31 (release 1.2's RTL,
+with diodes at the SRAMs' pins), as `make chip-image` draws it.
 
 ## Targets and results
+
+**The head** is release 1.2's RTL laid out again from its clock tree
+(run 31, `make final views chip chip-image FLOW_CORES=8`; commit
+`e392436`'s flow): a diode beside every SRAM input and every gate that an
+SRAM drives, unless a tie cell, driver or diode of the net stands within
+50 um, and a buffer at each of the 10 SRAM outputs nearest their
+capacitance limit (specification, section 7.6). Release 1.2's own layout
+breaks the antenna rule on one net into an SRAM, which neither level's
+sign-off showed: `check-antenna-strict` finds 2 gates at 254.3 against 200
+on Metal3 at `u_eq.u_eq_bank_2`'s SRAM (`A_ADDR[7]`, run 31's rebuild of
+release 1.2). Run 31's results are below; the table under them is release
+1.2's, on its own layout. See [run 31's record](runs/r24_sram_antenna_diodes.rst).
+
+| Run 31 (head's layout) | Limit | Measured, run 31 |
+|---|---|---|
+| `check-antenna-strict`, core and chip | no gate over 220, and each over 200 listed | pass at both levels: 2 gates of the delay cell `hold12797` at 202.0 on Metal5 stand, none fails (release 1.2's layout: 2 gates fail at 254.3 on Metal3, 2 stand at 208.1) |
+| `signoff` verdict, core | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks passed (`record` 20 of 20 against release 1.2's figures), frozen, rebuilt, levels and faults not applicable; 73 minutes |
+| Core setup, hold, every mode | 0 ns | func +0.074 ns setup (slow), +0.055 ns hold (fast); shift +1.525, +0.055 ns; capture +1.525, +0.055 ns (release 1.2: func +0.194, +0.061 ns; the buffers at the SRAM outputs cost the read paths about 0.1 ns) |
+| Slew and capacitance, core | Liberty and SDC limits | none over (`electrical`, 28 of 28); run 31's first layout had `u_eq.u_eq_bank_0`'s `A_DOUT[63]` at 65.41 fF of 64, which the SRAM output buffers mend |
+| Chip, partial run | SIGNOFF PASS of a whole run | 16 checks pass (`slack`, `electrical`, `routing`, `antenna`, `placement`, `grid`, `macros`, `parasitics`, `corners`, `clocks`, `structure`, `equiv`, `crossings` and the constraint checks); `lvs` failed, since it needs the core's passing whole run on this GDS, which had not ended; `drc`, `power`, `ir`, `levels`, `record` and the functional checks did not run |
+| Chip setup, hold, every mode | 0 ns | +2.838 ns (func, slow), +0.717 ns (func, fast), by the core's Liberty views |
+| Power, IR drop, core | 0.32% | 45.22 mW, 0.113% (1.35 mV) on VDD and 0.098% (1.17 mV) on VSS in func; shift (partial run) 25.06 mW, 0.040% (0.477 mV) |
+| Own checks | pass | `check-reset`, `check-utilization` (52.39%) and `check-hold-buffers` (4.42%) pass; `check-detours` fails (118 nets); `check-insertion`, `check-flat-timing` and `check-scan-enable` did not run, since they read the chip's whole run |
+| Scan shift and capture | passes | passes at zero delay and with slow-corner SDF; the fast-corner SDF run was stopped unfinished at the session's end and capture did not run |
 
 **Release 1.2** is a new layout of the whole core from RTL. Its soft
 resets change the `sb_*` and `ofs_*` pins, and every register ahead of the
@@ -67,9 +91,11 @@ to date) is in [run 29's record](runs/r22_release_1_2_layout.rst) and
 files stay in `eco/`, outside the build and CI; they run at `744cefb`.
 
 Open:
-- The shift variants whole on release 1.2. The core's ran beside the chip's run and was stopped before its `drc` (with the kit's extra rules) and `mutants` ended; its other 28 checks had passed. The chip's did not run, and the chip's shift power and IR, which count the block at the power of the core's latest whole run, need the core's first.
-- No hand-off of release 1.2 (`make handoff`).
-- `check-detours` counts 115 nets at global route over three times their pins' span plus 100 um (119 on releases 1.0 and 1.1), and allows none, so `make signoff` ends with an error after both levels pass.
+- The chip's whole run and record run on run 31's layout did not run: its partial run passed 16 checks and failed `lvs`, which needs the core's passing whole run on the same GDS; its `drc`, `power`, `ir` and `levels` did not run. Both shift variants whole did not run on either layout (on release 1.2's, the core's was stopped before its `drc` and `mutants` ended).
+- Release 1.2's layout (tag `v1.2`) breaks the antenna rule at one net into `u_eq.u_eq_bank_2`'s SRAM (2 gates at 254.3 against 200 on Metal3), which its sign-off passed; the head's layout does not, by `check-antenna-strict`.
+- `signoff`'s antenna check does not see nets into an SRAM that break the rule below their diode's layer (`tool:` row in `signoff/pending`); `check-antenna-strict` stands in, and lists 2 gates of the delay cell `hold12797` at 202.0 on Metal5 in run 31's core and chip, within the 220 that may stand.
+- No hand-off of release 1.2 or of run 31's layout (`make handoff`).
+- `check-detours` counts 118 nets at run 31's global route over three times their pins' span plus 100 um (115 on release 1.2, 119 on releases 1.0 and 1.1), and allows none, so `make signoff` ends with an error after both levels pass.
 - A long run of accepted headers with no sample words between them overruns the sample FIFO at 90 MHz, and a retune-flagged header lost there keeps its slot's report outstanding until the next flagged header or a reset (specification, section 2.3).
 - A report whose sixth nibble leaves before a soft reset's clear reaches the pins is applied by the board, while the reset has cleared its mark, so its retune flag sets `RETUNE_UNEXPECTED` (interface description, section 4).
 - A soft pulse during which `fe_clk` stops throughout leaves reports dropped until the next soft reset or `rst_n` (specification, section 6.2).
@@ -81,7 +107,7 @@ Open:
 
 | Target | What it does |
 |---|---|
-| `make test` | CI: model tests, mutant proofs, the checks of the sources, the flow to global placement, early checks |
+| `make test` | CI: model tests, the strict antenna check's own test, mutant proofs, the checks of the sources, the flow to global placement, early checks |
 | `make tb-all`, `make bench-fft4` | every bench run on RTL; the bench with `FFT_MULTS` = 4 |
 | `make cases`, `make fft-test` | bench vectors from the stimulus generator; the FFT unit test at 2, 3 and 4 multipliers |
 | `make prove-mutants` | equivalence proofs of the surviving mutants |
@@ -90,6 +116,7 @@ Open:
 | `make signoff-shift` | both shift variants whole, core first |
 | `make signoff-record` | the recorded figures of both levels (`runs/signoff.csv`), in runs of their own before a release run |
 | `make scan-sim`, `make own-checks` | the chains at zero delay and with SDF; the project's own checks |
+| `make check-antenna-strict` | the antenna rule on the core's and the chip's GDS, a driver or diode counted only through the metal that joins it |
 | `make handoff HANDOFF_RUN=N` | views of both levels for integration, read back, with a manifest |
 
 Each flow stage runs again only when the content of its inputs changes.
@@ -115,11 +142,20 @@ with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA, Verilator, Icarus
 Verilog, KLayout, SymbiYosys with Yices, Python 3 with NumPy and pytest,
 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
+`signoff`'s antenna check reads an SRAM and the core block only through
+their LEF, and the kit's antenna deck counts a diode that any metal joins,
+so neither sees a net into an SRAM that breaks the rule below its diode's
+layer. That item stands in `signoff/pending` as a `tool:` row, and the own
+check `make check-antenna-strict` stands in for it on both levels' GDS.
+
 ## Test command
 
     bash .ci/run
 
-It runs `make test`: the model tests, the mutant proofs, `signoff run --only
+It runs `make test`: the model tests, `make test-antenna` (the strict
+antenna check must fail a diode joined only through Metal4, pass one joined
+on Metal1, list a ratio of 210 as standing and place a gate inside a placed
+cell in the top cell), the mutant proofs, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the flow of `iboc_core`
 through global placement and scan stitching with its constraint, macro,
 supply, floorplan and scan-chain checks, and `signoff run --early` on the
