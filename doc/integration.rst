@@ -16,9 +16,12 @@ The pad list comes from run 29's chip, and every other figure names the
 run that produced it.
 
 These notes describe release 1.2, a new layout of the whole core from RTL
-(run 29, RTL of commit ``f6c9950``), signed off by run 30's ``make
-signoff`` with ``--release`` at ``9e04bf2``: both levels passed every
-check (SIGNOFF PASS), as did the scan simulation. Release 1.0 is commit
+(run 29, RTL of commit ``f6c9950``), and the head's layout of the same RTL
+(run 31), which adds diodes at the SRAMs' pins. In run 30's ``make
+signoff`` with ``--release`` at ``9e04bf2`` both levels of release 1.2
+gave SIGNOFF PASS, as did the scan simulation; in runs 31 and 32 both
+levels of the head's layout and both shift variants did. Neither is
+signed off: section 8 gives what is missing. Release 1.0 is commit
 ``a2db86f`` (runs 24 and 25), and release 1.1 (``744cefb``, run 27) was a
 functional ECO on its core. Its die measures 3,498 um square, since the
 core's outline follows its synthesized area (specification, section 7.1).
@@ -399,9 +402,9 @@ Chip sign-off memory           the chip's whole run holds up to about 45 GB in i
                                own process on a machine of 47 GB; with swap as a
                                guard it passed beside the core's shift run in
                                run 30, in 140 minutes
-``scan_en`` window margin      setup +0.166 ns and hold +0.491 ns at the slow       30         0 ns
-                               corner; the flow does not repair toward the
-                               window
+``scan_en`` window margin      setup +0.191 ns and hold +0.437 ns at the slow       32         0 ns
+                               corner (release 1.2: +0.166 and +0.491 ns); the
+                               flow does not repair toward the window
 SRAM test                      none, since the SRAMs are idle in test mode and      (none)     (none)
                                their BIST ports are tied off
 Header-only traffic            a long run of accepted headers with no sample        (RTL)      (none)
@@ -414,12 +417,12 @@ Report left whole by a reset   a report whose sixth nibble leaves before a soft 
 Stopped ``fe_clk``             a soft pulse with ``fe_clk`` stopped throughout      (RTL)      (none)
                                leaves reports dropped until the next soft reset
                                or ``rst_n`` (specification, section 6.2)
-Shift variants whole           neither has run whole on run 31's layout; on run     30, 31     SIGNOFF PASS
-                               29's the core's variant was stopped before its
-                               ``drc`` and ``mutants`` ended
-Chip's whole run               not run on run 31's layout; its partial run          31         SIGNOFF PASS
-                               passed 16 checks and failed ``lvs``, which needs
-                               the core's passing whole run on the same GDS
+Sign-off                       neither release 1.2 nor the head's layout is         30, 32     SIGNOFF PASS
+                               signed off: ``check-detours`` fails on both, no      and own
+                               ``make signoff`` has run on the head's layout from   checks
+                               a clean checkout, release 1.2's layout breaks the
+                               antenna rule (below), and neither shift variant
+                               ran whole on it
 Antenna rule, strict           ``check-antenna-strict``: 2 gates of a delay cell    31         200; up to 220
                                at 202.0 on Metal5 stand in the core and the                    may stand
                                chip, none fails (release 1.2's layout: 2 gates
@@ -429,21 +432,22 @@ Antenna rule, strict           ``check-antenna-strict``: 2 gates of a delay cell
 ============================== ==================================================== ========== =================
 
 Run 31 laid the core out again from its clock tree with diodes at the
-SRAMs' pins (specification, section 7.6). Its core's whole run with
-``--release`` passed (func setup +0.074 ns at the slow corner, hold
-+0.055 ns at the fast corner), and the chip's partial run gave func setup
-+2.838 ns and hold +0.717 ns by the core's new views; the chip's whole run
-did not run on it. The figures below are release 1.2's, on its own layout.
+SRAMs' pins (specification, section 7.6). On that layout the core's whole
+run with ``--release`` passed (run 31), as did the chip's and both shift
+variants' (run 32). The core's timing is met in every mode at both corners
+(func setup +0.074 ns at the slow corner, hold +0.055 ns at the fast
+corner), and the chip's, by the core's views, with func setup +2.838 ns
+and hold +0.717 ns; the flat timing of both netlists gives the core's own
+figures. No slew or capacitance is over its limit. The static drop in
+func is 0.113% in the core and 0.073% at the chip's pads (55.34 mW).
+The scan simulation passed on the core's netlist, and every own check
+but ``check-detours``. Specification section 8 gives the figures per mode
+and corner.
 
 Run 30's ``make signoff`` with ``--release`` (release 1.2, ``9e04bf2``, on
-run 29's layout) passed every check of both levels. The core's timing is
-met in every mode at both corners (func setup +0.194 ns at the slow
-corner, hold +0.061 ns at the fast corner), and the chip's, by the core's
-views, with func setup +2.840 ns and hold +0.720 ns; the flat timing of
-both netlists gives the core's own figures. No slew or capacitance is
-over its limit. The static drop in func is 0.112% in the core and 0.073%
-at the chip's pads (55.33 mW). The scan simulation passed on the core's
-netlist, and every own check but ``check-detours``.
+run 29's layout) gave SIGNOFF PASS at both levels, with func setup
++0.194 ns and hold +0.061 ns in the core, and +2.840 ns and +0.720 ns at
+the chip.
 
 The register checks of the bench's ``spi`` case keep ``spi_csn`` high for
 the 200 ns minimum between frames, and the vector cases keep it high for

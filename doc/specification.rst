@@ -983,54 +983,46 @@ other antenna rule, fails the check.
 =====================================
 
 The design counts as done only when the functional and test modes meet
-their targets at both corners. The table gives the figures of run 30's
-``make signoff`` with ``--release`` (release 1.2, commit ``9e04bf2``, on
-run 29's layout) at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-corners, with 5% OCV on extracted parasitics: the core's whole run and
-the chip's, which times the core by its Liberty views. Both runs passed
-every check (SIGNOFF PASS). Slew and capacitance are within their Liberty
+their targets at both corners. The table gives the figures of the head's
+layout (run 31: release 1.2's RTL with the diodes and buffers of section
+7.6) at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with 5%
+OCV on extracted parasitics: the core's whole run with ``--release`` (run
+31) and the chip's (run 32), which times the core by its Liberty views.
+Both runs gave SIGNOFF PASS. Slew and capacitance are within their Liberty
 and SDC limits everywhere. The static drop is measured at the typical
 corner at 1.0 times each mode's power, against the core's share of 0.32%
-and the chip's 1.28%.
+and the chip's 1.28%. Release 1.2's own figures, on its own layout, are in
+run 30's record.
 
 ======== ======== ========== ========== ========== ==========
 Mode     Corner   Core setup Core hold  Chip setup Chip hold
 ======== ======== ========== ========== ========== ==========
-func     slow     +0.194 ns  +0.173 ns  +2.840 ns  +1.912 ns
-func     fast     +5.561 ns  +0.061 ns  +6.888 ns  +0.720 ns
-shift    slow     +1.551 ns  +0.319 ns  +3.233 ns  +2.097 ns
-shift    fast     +2.246 ns  +0.082 ns  +3.452 ns  +0.802 ns
-capture  slow     +1.646 ns  +0.319 ns  +4.654 ns  +2.097 ns
-capture  fast     +5.681 ns  +0.082 ns  +7.749 ns  +0.802 ns
+func     slow     +0.074 ns  +0.157 ns  +2.838 ns  +1.909 ns
+func     fast     +5.558 ns  +0.055 ns  +6.884 ns  +0.717 ns
+shift    slow     +1.525 ns  +0.284 ns  +3.258 ns  +2.064 ns
+shift    fast     +2.269 ns  +0.055 ns  +3.476 ns  +0.777 ns
+capture  slow     +1.525 ns  +0.284 ns  +4.692 ns  +2.064 ns
+capture  fast     +5.678 ns  +0.055 ns  +7.775 ns  +0.777 ns
 ======== ======== ========== ========== ========== ==========
 
 Setup and hold are the worst over registers and output ports, from the
 timing items of each run. The chip's flat timing of both netlists
-(``check-flat-timing``) gives +0.194 ns setup and +0.061 ns hold, the
-core's own worst paths.
+(``check-flat-timing``, run 32) gives +0.074 ns setup and +0.055 ns hold,
+the core's own worst paths.
 
 ======== ============ ================================ ================================
 Mode     Power        Static drop, core (VDD)          Static drop, chip (VDD)
 ======== ============ ================================ ================================
-func     core 45.21   0.112% (1.35 mV)                 0.073% (0.881 mV)
+func     core 45.22   0.113% (1.35 mV)                 0.073% (0.881 mV)
          mW, chip
-         55.33 mW
-shift    core 25.10   0.031% (0.367 mV)                not measured: the chip counts
-         mW                                            the block at the core's
-                                                       latest whole run, and the
-                                                       core's shift variant has not
-                                                       finished whole
+         55.34 mW
+shift    core 25.06   0.040% (0.477 mV)                0.041% (0.488 mV)
+         mW, chip
+         26.65 mW
 ======== ============ ================================ ================================
 
-Run 31 laid the core out again with diodes at the SRAMs' pins and buffers
-at the SRAM outputs nearest their capacitance limit (section 7.6). Its
-core's whole run with ``--release`` passed: func setup +0.074 ns (slow)
-and hold +0.055 ns (fast), shift +1.525 and +0.055 ns, capture +1.525 and
-+0.055 ns, 45.22 mW and 0.113% (1.35 mV) of static drop in func, and in
-shift (partial run) 25.06 mW and 0.040% (0.477 mV). The chip's partial
-run on it gave func setup +2.838 ns and hold +0.717 ns by the core's new
-views; the chip's whole run did not run on that layout, so the table
-above stays release 1.2's.
+The shift figures are the whole runs of the shift variants (run 32), the
+chip's counting the block at the core's shift power.
 
 9 Port budgets of iboc_core
 ===========================

@@ -143,6 +143,10 @@ run, its second as run by hand):
 4 Not run
 =========
 
+Run 32 (``runs/r25_head_signoff.rst``) ran the chip's whole run, the
+record runs, both shift variants whole, the three own checks and the
+scan simulation's fast-corner and capture runs on this layout.
+
 * The chip's whole run and its record run on run 31's layout, and so the
   chip's ``drc``, ``power``, ``ir``, ``levels`` and its ``lvs`` after the
   core's pass.

@@ -122,6 +122,13 @@ No. Commit       FFT_MULTS Stage        WNS (ns)   TNS (ns)   Hold (ns)        D
                            tree, core
                            whole
                            --release
+32  1c22b20      2         chip and     +0.074 [5] 0.000 [5]  +0.055 [5]       0 [5]   0, (n/a)      0.967 [38]   r25
+    [38]                   shift
+                           variants
+                           whole
+                           --release on
+                           run 31's
+                           layout
 === ============ ========= ============ ========== ========== ================ ======= ============= ============ ======
 
 [1] Flow SDC (all modes in one file, ideal clocks), as the flow's own
@@ -379,3 +386,10 @@ round run by hand with the stage's command at ``e392436``. Then the
 core's whole ``signoff`` run with ``--release``, the chip's checks that
 need no whole core run as a partial run, and ``check-antenna-strict`` on
 both levels. The core's run gave SIGNOFF PASS (30 checks, 73 minutes); the area is its ``cell_area_um2`` of 966,716 um2. The chip's whole run did not run. See ``runs/r24_sram_antenna_diodes.rst``.
+
+[38] The chip's whole ``signoff`` run with ``--release`` on run 31's build
+(no stage rebuilt), then both shift variants whole with ``--release``,
+core first, each after its record run; the scan simulation and the own
+checks beside them. Figures are run 31's core run's; the chip gave
+SIGNOFF PASS (31 checks, 66 minutes), and both shift variants SIGNOFF PASS (the core's 30 checks in 72 minutes, the chip's 31 in 67). See
+``runs/r25_head_signoff.rst``.

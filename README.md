@@ -16,27 +16,34 @@ with diodes at the SRAMs' pins), as `make chip-image` draws it.
 
 **The head** is release 1.2's RTL laid out again from its clock tree
 (run 31, `make final views chip chip-image FLOW_CORES=8`; commit
-`e392436`'s flow): a diode beside every SRAM input and every gate that an
-SRAM drives, unless a tie cell, driver or diode of the net stands within
+`e392436`'s flow, the ECO's second round run by hand with the stage's
+command): a diode beside every SRAM input and every gate that an SRAM
+drives, unless a tie cell, driver or diode of the net stands within
 50 um, and a buffer at each of the 10 SRAM outputs nearest their
-capacitance limit (specification, section 7.6). Release 1.2's own layout
-breaks the antenna rule on one net into an SRAM, which neither level's
-sign-off showed: `check-antenna-strict` finds 2 gates at 254.3 against 200
-on Metal3 at `u_eq.u_eq_bank_2`'s SRAM (`A_ADDR[7]`, run 31's rebuild of
-release 1.2). Run 31's results are below; the table under them is release
-1.2's, on its own layout. See [run 31's record](runs/r24_sram_antenna_diodes.rst).
+capacitance limit (specification, section 7.6). On that build the
+core's whole run with `--release` gave SIGNOFF PASS in run 31, and the
+chip's and both shift variants' in run 32 (main at `1c22b20`), which also
+ran the scan simulation and the own checks. The head is not signed off: `check-detours` fails
+(118 nets), and no `make signoff` has run on it from a clean checkout.
+See [run 31's record](runs/r24_sram_antenna_diodes.rst) and
+[run 32's record](runs/r25_head_signoff.rst).
 
-| Run 31 (head's layout) | Limit | Measured, run 31 |
+| Head target | Limit | Measured, runs 31 and 32 |
 |---|---|---|
-| `check-antenna-strict`, core and chip | no gate over 220, and each over 200 listed | pass at both levels: 2 gates of the delay cell `hold12797` at 202.0 on Metal5 stand, none fails (release 1.2's layout: 2 gates fail at 254.3 on Metal3, 2 stand at 208.1) |
-| `signoff` verdict, core | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks passed (`record` 20 of 20 against release 1.2's figures), frozen, rebuilt, levels and faults not applicable; 73 minutes |
-| Core setup, hold, every mode | 0 ns | func +0.074 ns setup (slow), +0.055 ns hold (fast); shift +1.525, +0.055 ns; capture +1.525, +0.055 ns (release 1.2: func +0.194, +0.061 ns; the buffers at the SRAM outputs cost the read paths about 0.1 ns) |
-| Slew and capacitance, core | Liberty and SDC limits | none over (`electrical`, 28 of 28); run 31's first layout had `u_eq.u_eq_bank_0`'s `A_DOUT[63]` at 65.41 fF of 64, which the SRAM output buffers mend |
-| Chip, partial run | SIGNOFF PASS of a whole run | 16 checks pass (`slack`, `electrical`, `routing`, `antenna`, `placement`, `grid`, `macros`, `parasitics`, `corners`, `clocks`, `structure`, `equiv`, `crossings` and the constraint checks); `lvs` failed, since it needs the core's passing whole run on this GDS, which had not ended; `drc`, `power`, `ir`, `levels`, `record` and the functional checks did not run |
-| Chip setup, hold, every mode | 0 ns | +2.838 ns (func, slow), +0.717 ns (func, fast), by the core's Liberty views |
-| Power, IR drop, core | 0.32% | 45.22 mW, 0.113% (1.35 mV) on VDD and 0.098% (1.17 mV) on VSS in func; shift (partial run) 25.06 mW, 0.040% (0.477 mV) |
-| Own checks | pass | `check-reset`, `check-utilization` (52.39%) and `check-hold-buffers` (4.42%) pass; `check-detours` fails (118 nets); `check-insertion`, `check-flat-timing` and `check-scan-enable` did not run, since they read the chip's whole run |
-| Scan shift and capture | passes | passes at zero delay and with slow-corner SDF; the fast-corner SDF run was stopped unfinished at the session's end and capture did not run |
+| `signoff` verdict, core | SIGNOFF PASS | SIGNOFF PASS with `--release` (run 31): 30 checks passed, frozen, rebuilt, levels and faults not applicable |
+| `signoff` verdict, chip | SIGNOFF PASS | SIGNOFF PASS with `--release` (run 32): 31 checks passed (`levels` reads the core's run 31), frozen, rebuilt and faults not applicable |
+| `signoff` verdict, shift variants | SIGNOFF PASS | core SIGNOFF PASS with `--release` (run 32): 30 checks passed; chip SIGNOFF PASS with `--release` (run 32): 31 checks passed, the block counted at the core's shift power |
+| Core setup, hold, every mode | 0 ns | func +0.074 ns setup (slow), +0.055 ns hold (fast); shift +1.525, +0.055 ns; capture +1.525, +0.055 ns |
+| Chip setup, hold, every mode | 0 ns | func +2.838 ns (slow), +0.717 ns (fast); shift +3.258, +0.777 ns; capture +4.692, +0.777 ns, by the core's Liberty views; flat (`check-flat-timing`) +0.074, +0.055 ns |
+| Slew and capacitance | Liberty and SDC limits | none over (`electrical`, 28 of 28 at each level) |
+| IR drop, func | 0.32% (core), 1.28% (chip) | core 0.113% (1.35 mV at 45.22 mW); chip 0.073% (0.881 mV at 55.34 mW) |
+| IR drop, shift | 0.32% (core), 1.28% (chip) | core 0.040% (0.477 mV at 25.06 mW); chip 0.041% (0.488 mV at 26.65 mW) |
+| LVS, DRC, routing, antennas | clean | core `lvs` 13 of 13, chip 25 of 25; `drc` 3 of 3 at each level (main and density decks, as at a release); `routing` 5 of 5; `antenna` pass; `check-antenna-strict` passes the core and the chip, where 2 gates of the delay cell `hold12797` at 202.0 on Metal5 stand, within the 220 that may stand |
+| Bench, RTL and gate level | every run passes | `bench` 18 of 18, `gatesim` 24 of 24 at each level |
+| Mutants, coverage | 90% | core 96.7% (control 95.0%), survivors 26 and 105; chip 100% (control 90.0%), survivors 96 and 107; 98.51% lines, 98.55% branches |
+| Scan shift and capture | passes | passes at zero delay, with SDF at the slow and fast corners, and in capture (run 32) |
+| Own checks | pass | `check-reset`, `check-utilization` (52.39%), `check-insertion` (`fe_clk` 1.314 ns, limit 3.5), `check-hold-buffers` (4.42%), `check-flat-timing`, `check-scan-enable` (setup +0.191 ns, hold +0.437 ns) pass; `check-detours` fails (118 nets) |
+| `make signoff`, clean | under 5.5 hours | not run on the head |
 
 **Release 1.2** is a new layout of the whole core from RTL. Its soft
 resets change the `sb_*` and `ofs_*` pins, and every register ahead of the
@@ -46,12 +53,12 @@ for a disabled slot cancels the slot's report in word order (specification,
 sections 2.3 and 6.2; interface description, sections 3 and 4). Its layout
 is run 29 (`make final views chip chip-image FLOW_CORES=8` at `f6c9950`).
 Run 30 is `make signoff SIGNOFF_ARGS=--release` on that build at
-`9e04bf2`, after the chip's record run. Both levels passed every check
-with `--release` (SIGNOFF PASS: the core 30 checks, the chip 31), so
-release 1.2 is signed off and marked (tag `v1.2` at `9e04bf2`). The
-scan simulation passed, and every own check but `check-detours`. The
-shift variants' power and IR ran as partial runs; neither shift variant
-finished whole (see Open).
+`9e04bf2`, after the chip's record run. Both levels gave SIGNOFF PASS
+with `--release` (the core 30 checks, the chip 31), and the scan
+simulation passed. Release 1.2 is not signed off: `check-detours` fails
+(115 nets), neither shift variant ran whole on its layout, and its layout
+breaks the antenna rule at one net into an SRAM (`check-antenna-strict`,
+row below). The tag `v1.2` at `9e04bf2` marks the release.
 
 | Release 1.2 target | Limit | Measured, run 30 |
 |---|---|---|
@@ -63,7 +70,7 @@ finished whole (see Open).
 | Slew and capacitance | Liberty and SDC limits | none over (`electrical`, 28 of 28 at each level) |
 | IR drop, func | 0.32% (core), 1.28% (chip) | core 0.112% (1.35 mV at 45.21 mW); chip 0.073% (0.881 mV at 55.33 mW) |
 | IR drop, shift | 0.32% (core), 1.28% (chip) | core 0.032% (0.384 mV at 25.10 mW; SIGNOFF PARTIAL in `make signoff`); chip not measured at the core's shift power, since that needs the core's shift variant whole |
-| LVS, DRC, routing, antennas | clean | core `lvs` 13 of 13, chip 25 of 25; `drc` 3 of 3 at each level (main and density decks, as at a release); `routing` 5 of 5; `antenna` pass |
+| LVS, DRC, routing, antennas | clean | core `lvs` 13 of 13, chip 25 of 25; `drc` 3 of 3 at each level (main and density decks, as at a release); `routing` 5 of 5; `antenna` pass; `check-antenna-strict` fails: 2 gates at 254.3 against 200 on Metal3 at `u_eq.u_eq_bank_2`'s SRAM (`A_ADDR[7]`, net `net10647`), measured on run 31's rebuild of this layout |
 | Crossings | an entry for every crossing | core 18 of 18, chip 8 of 8 |
 | Bench, RTL and gate level | every run passes | 21 of 21 `make tb-all` runs (run 29); `bench` 18 of 18, `gatesim` 24 of 24 at each level |
 | Mutants, coverage | 90% | core 96.7% (control 95.0%), survivors 26 and 105; chip 96.7% (control 90.0%); each survivor proved to change no output (`make prove-mutants`); 98.51% lines, 98.55% branches |
@@ -91,16 +98,15 @@ to date) is in [run 29's record](runs/r22_release_1_2_layout.rst) and
 files stay in `eco/`, outside the build and CI; they run at `744cefb`.
 
 Open:
-- The chip's whole run and record run on run 31's layout did not run: its partial run passed 16 checks and failed `lvs`, which needs the core's passing whole run on the same GDS; its `drc`, `power`, `ir` and `levels` did not run. Both shift variants whole did not run on either layout (on release 1.2's, the core's was stopped before its `drc` and `mutants` ended).
-- Release 1.2's layout (tag `v1.2`) breaks the antenna rule at one net into `u_eq.u_eq_bank_2`'s SRAM (2 gates at 254.3 against 200 on Metal3), which its sign-off passed; the head's layout does not, by `check-antenna-strict`.
-- `signoff`'s antenna check does not see nets into an SRAM that break the rule below their diode's layer (`tool:` row in `signoff/pending`); `check-antenna-strict` stands in, and lists 2 gates of the delay cell `hold12797` at 202.0 on Metal5 in run 31's core and chip, within the 220 that may stand.
-- No hand-off of release 1.2 or of run 31's layout (`make handoff`).
+- The head is not signed off: `check-detours` fails (below), and no `make signoff` has run on it from a clean checkout; run 32 ran the sign-off steps one by one on run 31's build, whose ECO's second round ran by hand with the stage's command.
+- `signoff`'s antenna check does not see nets into an SRAM that break the rule below their diode's layer (`tool:` row in `signoff/pending`; tried again in run 32, it still passes release 1.2's core); `check-antenna-strict` stands in.
+- No hand-off of release 1.2 or of the head (`make handoff`).
 - `check-detours` counts 118 nets at run 31's global route over three times their pins' span plus 100 um (115 on release 1.2, 119 on releases 1.0 and 1.1), and allows none, so `make signoff` ends with an error after both levels pass.
 - A long run of accepted headers with no sample words between them overruns the sample FIFO at 90 MHz, and a retune-flagged header lost there keeps its slot's report outstanding until the next flagged header or a reset (specification, section 2.3).
 - A report whose sixth nibble leaves before a soft reset's clear reaches the pins is applied by the board, while the reset has cleared its mark, so its retune flag sets `RETUNE_UNEXPECTED` (interface description, section 4).
 - A soft pulse during which `fe_clk` stops throughout leaves reports dropped until the next soft reset or `rst_n` (specification, section 6.2).
-- Mutant survivors, each proved to change no output by `make prove-mutants`, are still listed by `signoff`: 26 and 105 on the core's draw, 31, 96 and 107 on the chip's.
-- `check-scan-enable`'s margins are thin at the slow corner (setup +0.166 ns) and assume a 50% `test_clk` duty cycle; the scan bench changes `scan_en` outside the tester's window.
+- Mutant survivors, each proved to change no output by `make prove-mutants`, are still listed by `signoff`: on the head, 26 and 105 on the core's draw, 96 and 107 on the chip's.
+- `check-scan-enable`'s margins are thin at the slow corner (setup +0.191 ns on the head) and assume a 50% `test_clk` duty cycle; the scan bench changes `scan_en` outside the tester's window.
 - The views' make rules follow file dates, so a new checkout writes the views and the chip's netlist again (about 9 minutes); the chip's stage keys hash their content and stay up to date.
 
 ## Make targets
